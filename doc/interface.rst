@@ -1,0 +1,130 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Tahr-RAKE ports, registers and access outcomes
+.. ----------------------------------------------------------------------------
+
+==============================
+Tahr-RAKE interface
+==============================
+
+1 Ports
+=======
+
+The ports are grouped by interface. Each group has one edge and one budget,
+counted from the mean clock arrival at the registers.
+
+=================  =================================================  ====  ========  ====================
+Group              Ports                                              Edge  Clock     Budget
+=================  =================================================  ====  ========  ====================
+samples            rx_i[7:0], rx_q[7:0], rx_valid, rx_frame (in)      west  core_clk  input 2.9 ns
+pass-through in    pt_in_data[135:0] (in)                             west  core_clk  input 3.3 ns
+pass-through out   pt_out_data[135:0] (out)                           east  core_clk  output 3.3 ns
+soft bits          sb_data[7:0], sb_valid (out), sb_ready (in)        east  core_clk  3.3 ns both ways
+TPC                tpc_valid, tpc_down (out)                          south core_clk  output 4.1 ns
+AHB-Lite           ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0],        north hclk      input 6.3 ns
+                   ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0],
+                   ahb_hready (in)
+AHB-Lite           ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp (out)   north hclk      output 5.0 ns
+clocks, resets     core_clk, hclk, core_rst_n, hresetn (in)           north           resets by max delay
+scan               scan_mode, scan_en, scan_in[7:0] (in),             north tester    10 ns in shift
+                   scan_out[7:0] (out)
+=================  =================================================  ====  ========  ====================
+
+1.1 Samples
+-----------
+
+A sample is taken in every cycle with ``rx_valid`` high. ``rx_frame`` is read only
+with ``rx_valid`` and marks the first sample of a reference frame. Samples are
+expected every 16 cycles. While ``core_rst_n`` is low, samples are ignored.
+
+1.2 Pass-through
+----------------
+
+``pt_out_data`` equals ``pt_in_data`` of exactly two cycles earlier, bit for bit.
+The bus has no valid bit. Each stage is gated in eight groups of 17 bits, and a
+group loads only when its input differs from its contents. After ``core_rst_n`` the
+stages hold zero until the input differs.
+
+1.3 Soft bits
+-------------
+
+A soft bit moves in every cycle with ``sb_valid`` and ``sb_ready`` high. The I soft
+bit of a symbol comes first, then its Q soft bit. ``sb_valid`` stays high until the
+soft bit moves, and ``sb_data`` does not change meanwhile. ``sb_valid`` is low
+while ``core_rst_n`` is low.
+
+1.4 TPC
+-------
+
+``tpc_valid`` is high for one cycle with each command, and ``tpc_down`` is high for
+a down command. Both are low while ``core_rst_n`` is low.
+
+1.5 AHB-Lite
+------------
+
+The slave takes word accesses (``ahb_hsize`` = 2) on word addresses. Every access
+is passed to the core domain and waits there for its acknowledge, so an OKAY
+access takes several wait states. An ERROR takes the usual two cycles
+(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
+
+2 Registers
+===========
+
+The registers are listed below. Reset values are zero unless stated. A write to a
+read-only register is ignored with OKAY, and reserved bits read as zero.
+
+=========  ============  ====  ===========================================================
+Address    Name          Type  Fields
+=========  ============  ====  ===========================================================
+0x000      ID            RO    [31:16] 0x5241, [15:8] NUM_FINGERS, [7:0] 0x01
+0x004      CTRL          RW    [0] run, [1] cm_enable
+0x008      STATUS        W1C   [0] late, [1] sb_overflow; [2] sweep_busy (RO)
+0x00C      ASSIGN        RW    [NUM_FINGERS-1:0] finger assigned
+0x010      BANK_ACTIVE   RW    [5:0] bank active
+0x014      DPCH          RW    [2:0] sf_log (SF = 4 x 2^sf_log), [15:8] t_ref (0 to 149)
+0x018      DESKEW        RW    [11:0] depth in chips (1 to 2,560), reset 256
+0x01C      SLOTFMT       RW    [9:0] tpc_first, [19:16] tpc_len (1 to 8), reset len 1
+0x020      SCALE         RW    [3:0] weight_shift, [11:8] comb_shift, [18:16] est_k
+0x024      SIR_THRESH    RW    [7:0] T, in sixteenths
+0x028      RLS_MAP       RW    [3b+2:3b] radio link set of cell b, b = 0 to 5
+0x02C      CM_CFG        RW    [2:0] length - 1, [6:4] repeat_from
+0x030      SB_LOST       RO    [15:0] lost soft-bit symbols, saturating
+0x034      DROP_COUNT    RO    [15:0] dropped contributions, saturating
+0x040+4j   CM_PATTERN j  RW    [14:0] gap-slot mask, [16] sf2; j = 0 to 7
+0x080+4c   SIR_S c       RO    [19:0] S_c; c = 0 to 5
+0x0A0+4c   SIR_I c       RO    [19:0] I_c; c = 0 to 5
+0x100+16f  F_OFFSET f    RW    [17:0] scrambling frame start, signed half-chips
+0x104+16f  F_XSEED f     RW    [17:0] x register seed
+0x108+16f  F_CODE f      RW    [8:0] OVSF index, [14:12] cell
+0x10C+16f  F_TN f        RW    [7:0] T_n (0 to 149)
+=========  ============  ====  ===========================================================
+
+Finger registers exist for f = 0 to NUM_FINGERS - 1. Every other address is
+unmapped.
+
+3 Access outcomes
+=================
+
+Where requests can meet on one address or resource, the outcome is fixed as
+follows.
+
+==================================================  ==========================================================
+Case                                                Outcome
+==================================================  ==========================================================
+Access with hsize other than word                   ERROR, no effect
+Access to an unmapped address                       ERROR, no effect
+Access while the core domain is in reset            ERROR, no effect
+Write to the F_* registers of an assigned finger    ERROR, no effect; unassign the finger first
+``hresetn`` during an access                        the access ends; a write may or may not take effect
+Access in the first cycle after ``hresetn``         served normally
+Weighting unit and combiner on one bank             the combiner's read and clear win; no weighting
+                                                    read-modify-write overlaps them
+Two fingers of one cell on one symbol               both are added, in order of completion time, then
+                                                    finger index, with saturation after each
+Two symbols of one bank, any addresses              one read-modify-write every three cycles
+Contribution outside the deskew window              dropped, DROP_COUNT and STATUS.late
+Finger unassigned with a symbol pending             the symbol is retired without a bank write
+Soft-bit FIFO full                                  the symbol is lost, sent later as two zero soft bits
+                                                    in its position, SB_LOST and STATUS.sb_overflow
+Bank activated                                      512-cycle clear, no contribution meanwhile
+STATUS write and a new flag in one cycle            the new flag is set
+==================================================  ==========================================================

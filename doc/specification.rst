@@ -1,0 +1,349 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Tahr-RAKE functional and physical specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Tahr-RAKE rake receiver and combiner
+=====================================
+
+1 Design
+========
+
+Tahr-RAKE is the multi-cell rake receiver and soft-handover combiner of a WCDMA
+handset modem. It is one flat hardened level, ``rake``, on IHP SG13G2, closed at
+122.88 MHz (32 cycles per chip) at the slow corner (1.08 V, 125 C) with 5% OCV,
+and for hold also at the fast corner.
+
+Antenna samples enter at two per chip and feed ``NUM_FINGERS`` fingers (default
+12, allowed 8 to 16). Each finger descrambles the samples of its own path and
+despreads the common pilot (CPICH, SF256) and the dedicated channel (DPCH, SF4 to
+SF512). A shared estimator filters each finger's pilot symbols into a channel
+estimate and tracks the signal and interference of each cell. A shared weighting
+unit multiplies every DPCH symbol by the conjugate estimate of its finger and
+accumulates the product into the deskew bank of its cell. The combiner reads all
+six banks at the reference timing, sums and saturates, and sends 8-bit soft bits
+east. The TPC unit combines the weighted TPC symbols and drives the power-control
+decision south. A 136-bit pass-through bus of a neighbouring block crosses from
+west to east through two register stages.
+
+Every format and rounding below is exact, and the Python model in ``model/`` is
+bit-exact with the RTL at the ports.
+
+1.1 Number formats
+------------------
+
+All values are two's complement unless stated. Two operations are used
+throughout.
+
+* ``rnd(x, n)`` is round half up of x / 2^n, that is floor((x + 2^(n-1)) / 2^n)
+  for n > 0, and x for n = 0.
+* ``sat(x, b)`` is symmetric saturation to b bits, that is to the range
+  -(2^(b-1) - 1) to 2^(b-1) - 1. The most negative code never appears.
+
+2 Clocks, resets and modes
+==========================
+
+The clocks and resets are listed in the following table.
+
+=============  =========  ===========================================================
+Name           Period     Use
+=============  =========  ===========================================================
+core_clk       8.138 ns   every functional register except the AHB-Lite slave
+hclk           12.5 ns    AHB-Lite slave, asynchronous to core_clk
+core_rst_n     low        core domain, asserted asynchronously, released by reset_sync
+hresetn        low        hclk domain, asserted asynchronously, released by reset_sync
+=============  =========  ===========================================================
+
+Each reset must be held low for at least 64 ns, which covers five hclk cycles and
+seven core_clk cycles. That is long enough for the other domain's two-flop
+synchronizers to see the core domain go down (section 10) and for the reset
+synchronizers to clear.
+
+The mode ``func`` is the functional mode. In the mode ``shift`` both clocks run at
+40 ns from one tester clock, ``scan_en`` and ``scan_mode`` are high, and every
+flip-flop is on one of eight scan chains. With ``scan_mode`` high the reset
+synchronizers are bypassed and the internal resets are held inactive while
+``scan_en`` is high.
+
+3 Sample input and reference timing
+===================================
+
+3.1 Samples
+-----------
+
+A sample is ``rx_i`` and ``rx_q`` (8 bits each) with ``rx_valid`` high for one
+cycle. Samples arrive at two per chip, every 16 cycles in normal operation.
+``rx_frame`` is high with the first sample of every reference radio frame
+(76,800 samples). The samples are registered at the input (``rx_front``), and
+nothing else is done to them.
+
+3.2 Reference counters
+----------------------
+
+``ref_timer`` counts half-chips hc from 0 to 76,799. A sample with ``rx_frame``
+sets hc to 0, every other sample adds one, and the count wraps at 76,800 without
+``rx_frame``. The reference frame number counts frame starts modulo 256.
+
+The reference DPCH timeline starts its frame at hc = 512 x T_ref (``DPCH.t_ref``,
+0 to 149, units of 256 chips). Its slot is 2,560 chips, and its symbols are SF_eff
+chips long, where SF_eff is the configured SF or SF/2 in a compressed frame
+(section 8). It keeps a 10-bit running symbol number n, which counts every DPCH
+symbol of the reference timeline modulo 1,024. At every reference DPCH frame start
+it stores last_num, the number of the frame's first symbol, and next_num =
+last_num + 38,400 / SF_eff of that frame (mod 1,024), the number that the next
+frame start will carry.
+
+Numbering starts when ``CTRL.run`` is set. The first reference DPCH frame start
+after that carries symbol number 0. Before it, next_num is 0 and last_num is not
+valid, and a finger whose DPCH frame start would load the invalid last_num waits
+for its next frame start. Clearing ``CTRL.run`` stops both timelines and the
+soft-bit stream, and setting it again restarts the numbering.
+
+The read timeline is the reference DPCH timeline delayed by the deskew depth D
+(``DESKEW.depth``, 1 to 2,560 chips). It ends symbol k exactly D chips after the
+reference timeline ends symbol k, and carries that symbol's frame, slot and
+compressed-mode flags with it. The combiner reads symbol k when the read timeline
+ends it (section 6). The soft-bit stream begins with the first frame start of the
+read timeline, whose first symbol is number 0, and from then on every symbol of
+the read timeline gives exactly one pair of soft bits.
+
+4 Fingers
+=========
+
+4.1 Timing of a finger
+----------------------
+
+A finger is configured with its cell (0 to 5), the start of its cell's scrambling
+frame as a signed offset O in half-chips from the reference frame start, the x
+seed of its scrambling code, its OVSF code index at the configured SF, and its
+cell's DPCH offset T_n (0 to 149, units of 256 chips). Its configuration can only
+be written while the finger is not assigned.
+
+When ``ASSIGN`` sets a finger, it waits for the sample at hc = O mod 76,800. That
+sample is half-chip 0 of its scrambling frame, and from then on the finger takes
+every second sample as its chip. Chip 0 of every scrambling frame restarts the
+Gold code. The finger's DPCH frame starts at scrambling chip 256 x T_n, and its
+slots, symbols and TPC field are counted from there. The finger is running from its
+first DPCH frame start until it is unassigned.
+
+At each DPCH frame start the finger loads its symbol number from the reference
+timeline. If the reference DPCH frame started at most 19,200 chips before (the
+reference DPCH half-chip count is below 38,400), it loads last_num, otherwise
+next_num. It loads the compressed-mode flags of the same reference frame in the
+same way. A finger and the reference therefore give one transmitted symbol the same
+number, for early and late paths alike. Its symbol number then advances by one for
+every DPCH symbol.
+
+4.2 Codes
+---------
+
+The scrambling code is the downlink Gold code of 3GPP TS 25.213, section 5.2.2.
+The x register holds 18 bits and is loaded with ``XSEED`` at chip 0 (code n has
+x shifted by n chips, which the software computes). The y register is loaded with
+all ones. Per chip, z_I = x0 xor y0 and z_Q is the same sum 131,072 chips later,
+formed from fixed masks of the two registers. The complex chip is
+S = (1 - 2 z_I) + j (1 - 2 z_Q).
+
+The OVSF chip j of code k at spreading factor SF = 2^m is
+(-1)^popcount(j and rev_m(k)), where rev_m reverses the m bits of k. In a compressed
+frame the finger despreads at SF/2 with the parent code k >> 1 (section 8).
+CPICH uses code 0 at SF256.
+
+4.3 Despreading
+---------------
+
+For a sample x = i + j q taken as a chip, with code chip S = a + j b, the
+descrambled chip is d = x conj(S) = (i a + q b) + j (q a - i b), 9 bits per
+component. The CPICH sum adds d over 256 chips, and the DPCH sum adds d times the
+OVSF chip over SF_eff chips. With SF_eff = 2^m the symbol is
+
+    y = sat(rnd(sum x 8, m), 12)
+
+for each component, so for SF4 it is sat(2 x sum, 12). The pilot symbol p is the
+same for m = 8. CPICH symbols are counted from scrambling chip 0, and DPCH symbols
+from the DPCH frame start.
+
+4.4 Hand-off
+------------
+
+A finished DPCH symbol is handed to the weighting unit with its symbol number, its
+cell, and whether it belongs to the TPC field. A finished pilot symbol is handed to
+the estimator. A finger holds one finished symbol of each kind until it is taken.
+In a gap slot (section 8) the finger hands off neither DPCH nor pilot symbols.
+
+The completion time of a symbol is the sample at which the finger took its last
+chip. Where several symbols meet on one resource, they are served in order of
+completion time, then by finger index.
+
+5 Channel estimation
+====================
+
+The estimator serves pilot symbols one at a time in order of completion time, then
+finger index. For a pilot p of finger f with estimate h_f:
+
+=========================  =====================================================
+Quantity                   Definition
+=========================  =====================================================
+raw estimate r             (p_I + p_Q) + j (p_Q - p_I), 13 bits
+error e                    r - h_f
+new estimate h_f           h_f + rnd(e, K) per component, K = ``SCALE.est_k``
+signal s                   rnd(h_I^2 + h_Q^2, 8) of the new estimate
+interference v             rnd(e_I^2 + e_Q^2, 8)
+cell signal S_c            S_c + rnd(s - S_c, 4), 20 bits unsigned
+cell interference I_c      I_c + rnd(v - I_c, 4), 20 bits unsigned
+cell reliable              16 x S_c >= T x I_c, T = ``SIR_THRESH``
+=========================  =====================================================
+
+h_f is cleared when the finger is assigned. S_c and I_c are cleared only by
+``core_rst_n``.
+
+A DPCH symbol is weighted with the estimate that includes exactly the pilots of its
+finger that completed before its own completion time. A pilot that completes on
+the same chip as a DPCH symbol is not used for that symbol. The estimator publishes
+a new h_f to the weighting unit only while finger f has no DPCH symbol waiting.
+
+6 Weighting and deskew banks
+============================
+
+6.1 Weighting
+-------------
+
+For a DPCH symbol y of finger f, with estimate h = h_f,
+
+    z = sat(rnd(y_I h_I + y_Q h_Q, W), 16) + j sat(rnd(y_Q h_I - y_I h_Q, W), 16)
+
+where W = ``SCALE.weight_shift``. The weighting unit grants one finger symbol per
+cycle at most, in order of completion time, then finger index, among the symbols
+whose bank can take an operation. Its multiplier inputs are held at zero in cycles
+without a grant.
+
+6.2 Banks
+---------
+
+Bank b holds cell b. A word is {I[15:0], Q[15:0]} at address s mod 512 for symbol
+number s. A contribution is one read-modify-write: the word is read, z is added
+with saturation to 16 bits per component, and the sum is written back. A bank
+takes at most one read-modify-write every three cycles, whatever the address, so a
+read never meets a write of the same bank. Contributions to one address are
+therefore applied in order of completion time, then finger index, and the bank
+saturates after each of them.
+
+Let r be the number of the symbol that the combiner read last. A contribution for
+symbol s is accepted only when (s - r) mod 1,024 lies between 1 and 512. Any other
+contribution is dropped, counted in ``DROP_COUNT`` and flagged in ``STATUS.late``.
+A contribution for a bank that is inactive or being cleared is discarded without
+status.
+
+6.3 Bank schedule
+-----------------
+
+The combiner owns two bank cycles for every symbol of the read timeline: it reads
+address k in all active banks in one cycle and writes zero to k in the next. The
+weighting unit starts no read-modify-write whose read or write would fall on
+either of these cycles.
+
+After ``core_rst_n`` is released, and whenever a bank is activated in
+``BANK_ACTIVE``, the combiner writes zero to all 512 words of that bank in 512
+cycles. The weighting unit grants nothing to the bank until the sweep ends, and the
+combiner reads it as zero meanwhile.
+
+The worst load is sixteen fingers on one cell at SF4: 16 x 3 + 4 = 52 bank cycles
+in every 128. A finger's symbol therefore waits at most 3 x (NUM_FINGERS - 1) + 4
+cycles for its grant.
+
+6.4 Unassigned fingers
+----------------------
+
+When a finger is unassigned, a symbol that it has handed off but that is not yet
+granted is retired without a bank write and without a TPC contribution.
+Assignment clears any stale request.
+
+7 Combiner and soft-bit output
+==============================
+
+When the read timeline ends symbol k and ``CTRL.run`` is set, the combiner reads
+address k mod 512 of every active bank, sums the words that are active and not
+being cleared (19 bits per component), and forms the soft bits
+
+    u = sat(rnd(sum, S), 8), S = ``SCALE.comb_shift``
+
+for I and for Q. A symbol in a gap slot of the read timeline gives zero soft bits.
+The symbol then becomes r, and its address is cleared in the next cycle.
+
+The soft bits leave on ``sb_data`` over valid and ready, I first, then Q. The
+output FIFO holds 16 symbols (32 soft bits). At SF4 a stall of ``sb_ready`` of up
+to 15 x 128 = 1,920 cycles loses nothing. When a symbol is produced while the FIFO
+is full, or while earlier symbols are still counted as lost, it is counted in
+``SB_LOST`` and ``STATUS.sb_overflow`` is set. Each lost symbol is later sent as
+two zero soft bits, in its position, as soon as the FIFO has room, so the
+deinterleaver keeps its alignment. ``SB_LOST`` saturates at 65,535.
+
+8 Compressed mode
+=================
+
+The pattern table holds up to eight frames. Each entry has a 15-bit gap-slot mask
+and an SF/2 flag. With ``CTRL.cm_enable`` set, the reference timeline takes entry
+0 at its next DPCH frame start, then 1, 2 and so on up to ``CM_CFG.length`` - 1,
+and then repeats from ``CM_CFG.repeat_from``. Each frame's flags travel with it to
+the fingers (section 4.1) and to the read timeline.
+
+In an SF/2 frame SF_eff is SF/2, and every finger despreads at SF/2 with the parent
+OVSF code. SF/2 is accepted from SF8 upward, so the symbol rate never exceeds one
+every 128 cycles. The TPC field of an SF/2 frame covers symbols 2 x tpc_first to
+2 x (tpc_first + tpc_len) - 1 of the slot, the same chips as in a normal frame.
+
+In a gap slot the fingers hand off no symbols, so the estimates and the cell SIR
+hold their values, the combiner sends zero soft bits, and no TPC field is
+delivered.
+
+9 TPC unit
+==========
+
+The TPC field is symbols tpc_first to tpc_first + tpc_len - 1 of every DPCH slot
+(``SLOTFMT``). Each cell belongs to one radio link set (``RLS_MAP``).
+
+A round opens when a running finger ends its TPC field and no round is open. Its
+fingers are those that were running before that cycle. A finger leaves the round
+when it is unassigned. The round reads the cell reliable flags when it opens, so a
+pilot that completed one chip or more before is counted, one on the same chip or
+later is not, and one in between may be counted or not.
+
+For each set, the round adds I + Q of every weighted TPC symbol of its fingers. It
+ends when each of its fingers has ended its TPC field and all those symbols are
+weighted. A set says down when its sum is above zero. A set is reliable when any
+of its cells is reliable. The command is down when any reliable set with a finger
+in the round says down, and up otherwise. It is registered at ``tpc_valid`` (one
+cycle) and ``tpc_down``. When every finger of the round had its field in a gap
+slot, no command is sent.
+
+Without contention, the command is registered at most 12 cycles after the last TPC
+chip of the latest cell is at the sample input, the combiner's two bank cycles
+included. Under full contention the bound grows by 3 x (NUM_FINGERS - 1) cycles.
+
+10 Configuration and resets
+===========================
+
+Configuration is written over 32-bit AHB-Lite in ``hclk``. The bridge passes each
+access to the core domain over a four-phase request and acknowledge through
+two-flop synchronizers, with address and data held stable while the request is
+open. The register map and every access outcome are in the interface
+specification.
+
+``core_rst_n`` alone clears every core register, configuration included, and the
+banks are swept again after it. While the core domain is in reset, AHB accesses
+are answered with an ERROR. ``hresetn`` alone clears the bridge. A transfer that it
+cuts may or may not take effect. The core domain carries on.
+
+11 Clock gating and power
+=========================
+
+Gating is in two levels. Each finger and each shared unit has a branch gate beside
+the clock root. A finger's branch opens only in cycles with work (its chip cycle or
+a pending hand-off) and never while it is unassigned. Every register bank below has
+its own gate on its load enable. Configuration registers are clocked through their
+own write-enable gates from the root. The design target is 98% of flip-flops
+behind a gate, against the requirement of 90%.
+
+Standard-cell power is budgeted at 10% of full load when idle (configured, no
+finger assigned) against the required 15%, so that four fingers on one cell at
+SF128 stay below the required 40%.
