@@ -103,7 +103,8 @@ The read timeline is the reference DPCH timeline delayed by the deskew depth D
 (``DESKEW.depth``, 1 to 2,560 chips). It ends symbol k exactly D chips after the
 reference timeline ends symbol k, and carries that symbol's frame, slot and
 compressed-mode flags with it. The combiner reads symbol k when the read timeline
-ends it (section 6). The soft-bit stream begins with the first frame start of the
+ends it (section 6), which is at sample 512 T_ref + 2 SF_eff (k + 1) - 1 + 2 D in
+the first frame. The soft-bit stream begins with the first frame start of the
 read timeline, whose first symbol is number 0, and from then on every symbol of
 the read timeline gives exactly one pair of soft bits.
 
@@ -130,9 +131,11 @@ At each DPCH frame start the finger loads its symbol number from the reference
 timeline. If the reference DPCH frame started at most 19,200 chips before (the
 reference DPCH half-chip count is below 38,400), it loads last_num, otherwise
 next_num. It loads the compressed-mode flags of the same reference frame in the
-same way. A finger and the reference therefore give one transmitted symbol the same
+same way. In the first frame after ``CTRL.run`` is set, a finger whose DPCH frame
+starts before the reference one loads next_num = 0 and the flags of pattern entry
+0. A finger and the reference therefore give one transmitted symbol the same
 number, for early and late paths alike. Its symbol number then advances by one for
-every DPCH symbol.
+every DPCH symbol. The x register bit k holds x(i + k), so code 0 has XSEED = 1.
 
 4.2 Codes
 ---------
@@ -153,8 +156,8 @@ CPICH uses code 0 at SF256.
 ---------------
 
 For a sample x = i + j q taken as a chip, with code chip S = a + j b, the
-descrambled chip is d = x conj(S) = (i a + q b) + j (q a - i b), 9 bits per
-component. The CPICH sum adds d over 256 chips, and the DPCH sum adds d times the
+descrambled chip is d = x conj(S) = (i a + q b) + j (q a - i b), 10 bits per
+component (the range is -256 to 256). The CPICH sum adds d over 256 chips, and the DPCH sum adds d times the
 OVSF chip over SF_eff chips. With SF_eff = 2^m the symbol is
 
     y = sat(rnd(sum x 8, m), 12)
@@ -172,7 +175,11 @@ the estimator. A finger holds one finished symbol of each kind until it is taken
 In a gap slot (section 8) the finger hands off neither DPCH nor pilot symbols.
 
 The completion time of a symbol is the sample at which the finger took its last
-chip. Where several symbols meet on one resource, they are served in order of
+chip. With samples numbered from the first sample of the reference frame, pilot j
+of a finger with offset O completes at sample O + 2 (256 (j + 1) - 1), and its DPCH
+symbol n of the frame at sample O + 512 T_n + 2 (SF_eff (n + 1) - 1). Pilots that
+complete before the first DPCH frame start are used by the estimator, and no gap
+applies to them. Where several symbols meet on one resource, they are served in order of
 completion time, then by finger index.
 
 5 Channel estimation
@@ -191,7 +198,7 @@ signal s                   rnd(h_I^2 + h_Q^2, 8) of the new estimate
 interference v             rnd(e_I^2 + e_Q^2, 8)
 cell signal S_c            S_c + rnd(s - S_c, 4), 20 bits unsigned
 cell interference I_c      I_c + rnd(v - I_c, 4), 20 bits unsigned
-cell reliable              16 x S_c >= T x I_c, T = ``SIR_THRESH``
+cell reliable              S_c > 0 and 16 x S_c >= T x I_c, T = ``SIR_THRESH``
 =========================  =====================================================
 
 h_f is cleared when the finger is assigned. S_c and I_c are cleared only by
@@ -228,7 +235,8 @@ read never meets a write of the same bank. Contributions to one address are
 therefore applied in order of completion time, then finger index, and the bank
 saturates after each of them.
 
-Let r be the number of the symbol that the combiner read last. A contribution for
+Let r be the number of the symbol that the combiner read last, or 1,023 before
+its first read, so that symbols 0 to 511 are accepted then. A contribution for
 symbol s is accepted only when (s - r) mod 1,024 lies between 1 and 512. Any other
 contribution is dropped, counted in ``DROP_COUNT`` and flagged in ``STATUS.late``.
 A contribution for a bank that is inactive or being cleared is discarded without
@@ -276,7 +284,8 @@ to 15 x 128 = 1,920 cycles loses nothing. When a symbol is produced while the FI
 is full, or while earlier symbols are still counted as lost, it is counted in
 ``SB_LOST`` and ``STATUS.sb_overflow`` is set. Each lost symbol is later sent as
 two zero soft bits, in its position, as soon as the FIFO has room, so the
-deinterleaver keeps its alignment. ``SB_LOST`` saturates at 65,535.
+deinterleaver keeps its alignment. A symbol produced while a lost symbol is still
+waiting for room is lost too. ``SB_LOST`` saturates at 65,535.
 
 8 Compressed mode
 =================
@@ -302,13 +311,20 @@ delivered.
 The TPC field is symbols tpc_first to tpc_first + tpc_len - 1 of every DPCH slot
 (``SLOTFMT``). Each cell belongs to one radio link set (``RLS_MAP``).
 
-A round opens when a running finger ends its TPC field and no round is open. Its
-fingers are those that were running before that cycle. A finger leaves the round
+TPC-field symbols are also added into the banks and leave as soft bits like every
+other symbol. Each TPC field end carries the finger's DPCH slot number (0 to 14). A round
+opens when a running finger ends its TPC field, no round is open, and the slot
+number differs from that of the last round. Its fingers are those that were
+running at the sample before, and each of them counts with its next TPC field
+end. A field end of a finger that is not in the open round, or that carries the
+slot of the last round, is ignored, so a finger that starts running during a slot
+joins from the next slot on. A finger leaves the round
 when it is unassigned. The round reads the cell reliable flags when it opens, so a
 pilot that completed one chip or more before is counted, one on the same chip or
 later is not, and one in between may be counted or not.
 
-For each set, the round adds I + Q of every weighted TPC symbol of its fingers. It
+For each set, the round adds I + Q of every weighted TPC symbol of its fingers
+in a 24-bit sum, which cannot overflow. It
 ends when each of its fingers has ended its TPC field and all those symbols are
 weighted. A set says down when its sum is above zero. A set is reliable when any
 of its cells is reliable. The command is down when any reliable set with a finger

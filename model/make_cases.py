@@ -1,0 +1,514 @@
+# ------------------------------------------------------------------------------
+# make_cases.py  Stimulus and expected outputs of every bench run
+# ------------------------------------------------------------------------------
+import argparse
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from model import rake_model as rm
+from model.codes import x_seed
+from model.rake_model import Hold, Read, Write
+from model.signal import Cell, Downlink, Path, antenna_samples, frame_symbols
+
+CASE_ROOT   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+CASE_FILES  = ("samples.hex", "events.hex", "softbits.hex", "tpc.hex")
+BUS_SPACING = 4
+UNUSED_SET  = 7
+
+
+# ------------------------------------------------------------------------------
+# Run description
+# ------------------------------------------------------------------------------
+@dataclass
+class Finger:
+    number: int
+    bank: int
+    path: int = 0
+    offset: int = None
+    code_number: int = None
+
+
+@dataclass
+class Scenario:
+    name: str
+    cells: dict
+    link: Downlink
+    length: int
+    sigma: int
+    seed: int
+    t_ref: int
+    depth: int
+    scale: tuple
+    threshold: int
+    fingers: list
+    banks: int
+    cm_enable: bool = False
+    cm_table: tuple = ()
+    cm_config: int = 0
+    other_cells: list = field(default_factory=list)
+    setup: list = field(default_factory=list)
+    timed: list = field(default_factory=list)
+    finals: list = field(default_factory=list)
+    assigned: list = None
+
+
+def finger_registers(cell, finger):
+    offset = cell.offset(finger.path) if finger.offset is None else finger.offset
+    seed = cell.seed if finger.code_number is None else x_seed(finger.code_number)
+    return {
+        rm.F_OFFSET: offset & 0x3FFFF,
+        rm.F_XSEED:  seed,
+        rm.F_CODE:   (finger.bank << 12) | cell.ovsf,
+        rm.F_TN:     cell.t_n,
+    }
+
+
+def timed_writes(index, writes):
+    for write in writes:
+        index += BUS_SPACING
+        write.index = index
+    return index, writes
+
+
+def finger_writes(index, number, registers):
+    base = rm.F_OFFSET + rm.FINGER_STEP * number
+    return [Write(index, base + register - rm.F_OFFSET, value)
+            for register, value in registers.items()]
+
+
+def configuration(scenario, num_fingers):
+    link = scenario.link
+    sf_log = link.spreading_factor.bit_length() - 3
+    rls_map = 0
+    for bank in range(rm.CELLS):
+        cell = scenario.cells.get(bank)
+        rls_map |= (cell.rls if cell else UNUSED_SET) << (3 * bank)
+    weight, combine, estimate = scenario.scale
+    writes = [
+        Write(0, rm.BANK_ACTIVE, scenario.banks),
+        Write(0, rm.DPCH,        (scenario.t_ref << 8) | sf_log),
+        Write(0, rm.DESKEW,      scenario.depth),
+        Write(0, rm.SLOTFMT,     (link.tpc_length << 16) | link.tpc_first),
+        Write(0, rm.SCALE,       (estimate << 16) | (combine << 8) | weight),
+        Write(0, rm.SIR_THRESH,  scenario.threshold),
+        Write(0, rm.RLS_MAP,     rls_map),
+    ]
+    for entry, value in enumerate(scenario.cm_table):
+        writes.append(Write(0, rm.CM_PATTERN + 4 * entry, value))
+    if scenario.cm_table:
+        writes.append(Write(0, rm.CM_CFG, scenario.cm_config))
+    for finger in scenario.fingers:
+        if finger.number < num_fingers:
+            registers = finger_registers(scenario.cells[finger.bank], finger)
+            writes += finger_writes(0, finger.number, registers)
+    writes += scenario.setup
+    assigned = scenario.assigned
+    if assigned is None:
+        assigned = [finger.number for finger in scenario.fingers]
+    mask = sum(1 << number for number in assigned if number < num_fingers)
+    writes.append(Write(0, rm.ASSIGN, mask))
+    writes.append(Write(0, rm.CTRL, 1 | (2 if scenario.cm_enable else 0)))
+    return writes
+
+
+def final_reads(index, cells):
+    reads = [Read(index, rm.STATUS), Read(index + BUS_SPACING, rm.DROP_COUNT)]
+    index += 2 * BUS_SPACING
+    for cell in cells:
+        reads.append(Read(index, rm.SIR_S + 4 * cell))
+        reads.append(Read(index + BUS_SPACING, rm.SIR_I + 4 * cell))
+        index += 2 * BUS_SPACING
+    return reads
+
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+def workload(num_fingers):
+    count = min(12, num_fingers)
+    link = Downlink(4, tpc_first=80, tpc_length=2, data_seed=101,
+                    tpc_bits={0: (0, 1), 1: (1, 0), 2: (1, 1)})
+    # Gold code, frame start, T_n, OVSF code, set, CPICH, DPCH, paths
+    cells = {
+        0: Cell(0,    500, 0, 1, 0, 8, 12, (Path(0, 0.62 + 0.10j), Path(9, -0.25 + 0.30j))),
+        1: Cell(16,    45, 1, 2, 0, 8, 12, (Path(0, 0.20 - 0.50j), Path(22, 0.35 + 0.05j))),
+        2: Cell(32,    56, 1, 3, 1, 8, 12, (Path(0, -0.45 + 0.15j), Path(5, 0.10 + 0.40j))),
+        3: Cell(48,   530, 0, 1, 1, 8, 12, (Path(0, 0.30 + 0.30j), Path(31, -0.30 + 0.10j))),
+        4: Cell(64,   470, 0, 2, 2, 8, 12, (Path(0, 0.50 - 0.05j), Path(14, 0.05 - 0.30j))),
+        5: Cell(80,    67, 1, 3, 2, 8, 12, (Path(0, -0.10 - 0.45j), Path(18, 0.30 + 0.15j))),
+    }
+    fingers = [Finger(2 * bank + path, bank, path) for bank in range(6) for path in range(2)]
+    fingers = fingers[:count]
+    length = 6700
+    scenario = Scenario("workload", cells, link, length, sigma=1024, seed=1001, t_ref=1, depth=128,
+                        scale=(4, 8, 1), threshold=32, fingers=fingers, banks=0x3F)
+    scenario.finals = final_reads(6000, range(6))
+    return scenario
+
+
+def idle(num_fingers):
+    scenario = workload(num_fingers)
+    scenario.name = "idle"
+    scenario.assigned = []
+    scenario.length = 2400
+    scenario.finals = final_reads(1900, range(2))
+    return scenario
+
+
+def partial(num_fingers):
+    link = Downlink(128, tpc_first=3, tpc_length=1, data_seed=202, tpc_bits={0: (0, 1)})
+    paths = (Path(0, 0.55 + 0.20j), Path(7, -0.30 + 0.35j), Path(16, 0.25 - 0.20j), Path(37, 0.20 + 0.10j))
+    cells = {0: Cell(112, 48, 0, 5, 0, 8, 12, paths)}
+    fingers = [Finger(number, 0, number) for number in range(4)]
+    scenario = Scenario("partial", cells, link, 6600, sigma=1536, seed=1002, t_ref=0, depth=64,
+                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x01)
+    scenario.finals = final_reads(5900, [0])
+    return scenario
+
+
+def handover(num_fingers):
+    # Cells of different T_n, and one path of cell 0 ahead of the reference
+    link = Downlink(16, tpc_first=20, tpc_length=1, data_seed=303, sf_half=True,
+                    tpc_bits={0: (0, 1), 1: (1, 0)})
+    cells = {
+        0: Cell(128, 964, 1, 5, 0, 8, 12, (Path(0, 0.50 + 0.25j), Path(100, -0.30 + 0.20j))),
+        1: Cell(144, 522, 2, 6, 0, 8, 12, (Path(0, 0.35 - 0.35j), Path(44, 0.20 + 0.15j))),
+        2: Cell(160, 40, 3, 7, 1, 8, 12, (Path(0, -0.40 + 0.30j), Path(30, 0.25 + 0.20j))),
+    }
+    fingers = [Finger(2 * bank + path, bank, path) for bank in range(3) for path in range(2)]
+    scenario = Scenario("handover", cells, link, 7700, sigma=1280, seed=1003, t_ref=3, depth=80,
+                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x07,
+                        cm_enable=True, cm_table=(1 << 16,), cm_config=0x00)
+    scenario.finals = final_reads(6600, range(3))
+    return scenario
+
+
+def window(num_fingers):
+    # Finger 2 is 150 chips late against a deskew depth of 100 chips
+    link = Downlink(4, tpc_first=600, tpc_length=1, data_seed=404)
+    cells = {
+        0: Cell(176, 48, 0, 1, 0, 8, 12,
+                (Path(0, 0.55 + 0.20j), Path(60, 0.30 - 0.25j), Path(300, 0.35 + 0.25j))),
+        1: Cell(192, 52, 0, 2, 0, 8, 12, (Path(0, -0.35 + 0.40j),)),
+    }
+    fingers = [Finger(0, 0, 0), Finger(1, 0, 1), Finger(2, 0, 2), Finger(3, 1, 0)]
+    scenario = Scenario("window", cells, link, 3700, sigma=1024, seed=1004, t_ref=0, depth=100,
+                        scale=(3, 8, 1), threshold=32, fingers=fingers, banks=0x03)
+    scenario.timed = [Write(2599, rm.ASSIGN, 0b1011)]
+    scenario.finals = [Read(2620, rm.ASSIGN)] + final_reads(2640, [0, 1])
+    return scenario
+
+
+def schedule(num_fingers):
+    # Eight fingers cover every half-chip phase of an SF4 symbol. Strong paths
+    # saturate bank words, and fingers on an absent code add small values of
+    # either sign between them, so the saturation order shows in the output.
+    link = Downlink(4, tpc_first=80, tpc_length=2, data_seed=505, tpc_bits={0: (1, 0)})
+    cells = {
+        0: Cell(208, 48, 0, 1, 0, 8, 12, (Path(0, 0.95 + 0.10j), Path(9, 0.20 - 0.85j))),
+        1: Cell(224, 50, 0, 3, 0, 8, 12,
+                (Path(0, 0.70 + 0.45j), Path(9, -0.55 + 0.45j), Path(20, 0.30 + 0.30j))),
+    }
+    fingers = [
+        Finger(0, 0, 0),
+        Finger(1, 0, 1),
+        Finger(2, 0, offset=48 + 4, code_number=1000),
+        Finger(3, 0, offset=48 + 5, code_number=1001),
+        Finger(4, 1, 0),
+        Finger(5, 1, 1),
+        Finger(6, 1, 2),
+        Finger(7, 1, offset=50 + 5, code_number=1002),
+    ]
+    scenario = Scenario("schedule", cells, link, 3000, sigma=1024, seed=1005, t_ref=0, depth=64,
+                        scale=(1, 9, 1), threshold=32, fingers=fingers, banks=0x03)
+    scenario.finals = final_reads(2500, [0, 1])
+    return scenario
+
+
+def resets(num_fingers):
+    # Bank 1 is taken from one cell and given to another in mid-run
+    link = Downlink(16, tpc_first=150, tpc_length=1, data_seed=606)
+    cells = {
+        0: Cell(240, 48, 0, 4, 0, 8, 12, (Path(0, 0.55 + 0.25j), Path(13, -0.30 + 0.25j))),
+        1: Cell(256, 60, 0, 5, 0, 8, 12, (Path(0, 0.45 - 0.30j), Path(6, 0.25 + 0.25j))),
+    }
+    newcomer = Cell(272, 1054, 1, 6, 0, 8, 12, (Path(0, 0.40 + 0.35j), Path(21, -0.25 - 0.20j)))
+    fingers = [Finger(0, 0, 0), Finger(1, 1, 0), Finger(2, 1, 1), Finger(3, 0, 1)]
+    scenario = Scenario("resets", cells, link, 4600, sigma=1280, seed=1006, t_ref=3, depth=128,
+                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x03,
+                        other_cells=[newcomer])
+    index = 717
+    timed = [Write(index, rm.ASSIGN, 0b1001)]
+    index, writes = timed_writes(index, [Write(0, rm.BANK_ACTIVE, 0b01), Read(0, rm.BANK_ACTIVE)])
+    timed += writes
+    for number, path in ((1, 0), (2, 1)):
+        registers = finger_registers(newcomer, Finger(number, 1, path))
+        index, writes = timed_writes(index, finger_writes(0, number, registers))
+        timed += writes
+    index, writes = timed_writes(index, [
+        Read(0, rm.F_XSEED + rm.FINGER_STEP),
+        Write(0, rm.BANK_ACTIVE, 0b11),
+        Write(0, rm.ASSIGN, 0b1111),
+        Read(0, rm.ASSIGN),
+    ])
+    scenario.timed = timed + writes
+    scenario.finals = final_reads(3900, [0, 1])
+    return scenario
+
+
+def config(num_fingers):
+    # Finger 5 is unassigned twice as a symbol completes while its bank is off,
+    # then moved to an active bank, so a stale request would show in the output.
+    # Finger 7 is 160 chips late and is unassigned before STATUS is cleared.
+    link = Downlink(4, tpc_first=630, tpc_length=1, data_seed=707)
+    cells = {
+        0: Cell(288, 40, 0, 1, 0, 8, 12, (Path(0, 0.55 + 0.25j), Path(11, -0.30 + 0.30j))),
+        1: Cell(304, 1044, 1, 2, 0, 8, 12,
+                (Path(0, 0.40 - 0.40j), Path(8, 0.25 + 0.20j), Path(300, 0.30 + 0.20j))),
+        3: Cell(288, 40, 0, 1, 1, 8, 12, ()),
+    }
+    # Bank 3 stays off, and its entry only gives finger 5 a path of cell 0
+    fingers = [Finger(0, 0, 0), Finger(1, 0, 1), Finger(5, 3, offset=40), Finger(6, 1, 0), Finger(7, 1, 2)]
+    scenario = Scenario("config", cells, link, 3800, sigma=1280, seed=1007, t_ref=3, depth=100,
+                        scale=(3, 8, 1), threshold=32, fingers=fingers, banks=0x03)
+
+    # Every other finger written and read back while unassigned
+    setup = []
+    used = {finger.number for finger in fingers}
+    for number in range(num_fingers):
+        if number in used:
+            continue
+        registers = {
+            rm.F_OFFSET: (0x2A5A5 + 977 * number) & 0x3FFFF,
+            rm.F_XSEED:  (0x15A5A + 4099 * number) & 0x3FFFF,
+            rm.F_CODE:   ((number % 6) << 12) | (number * 37 % 512),
+            rm.F_TN:     (number * 11) % 150,
+        }
+        setup += finger_writes(0, number, registers)
+    for number in range(num_fingers):
+        base = rm.F_OFFSET + rm.FINGER_STEP * number
+        setup += [Read(0, base + step) for step in (0, 4, 8, 12)]
+    for address in (rm.BANK_ACTIVE, rm.DPCH, rm.DESKEW, rm.SLOTFMT, rm.SCALE, rm.SIR_THRESH, rm.RLS_MAP):
+        setup.append(Read(0, address))
+
+    # Read-only registers and bus errors
+    setup += [
+        Read(0, rm.ID, mask=0x00FF),
+        Write(0, rm.ID, 0xFFFFFFFF),
+        Read(0, rm.ID, mask=0x00FF),
+        Write(0, rm.SB_LOST, 0x1234),
+        Read(0, rm.SB_LOST),
+        Write(0, 0x038, 0x1),
+        Read(0, 0x03C),
+        Read(0, 0x0C0),
+        Write(0, 0x0FC, 0x5),
+        Write(0, rm.F_OFFSET + rm.FINGER_STEP * rm.MAX_FINGERS, 0x1),
+        Read(0, rm.F_TN + rm.FINGER_STEP * rm.MAX_FINGERS),
+        Read(0, 0xFFC),
+        Read(0, rm.CM_PATTERN + 4 * rm.CM_ENTRIES),
+        Read(0, rm.SIR_I + 4 * rm.CELLS),
+    ]
+    scenario.setup = setup
+
+    # Write to an assigned finger
+    timed = [
+        Write(0, rm.F_CODE, 0x0003),
+        Read(0, rm.F_CODE),
+        Read(0, rm.ASSIGN),
+        Read(0, rm.CTRL),
+    ]
+
+    # Finger 5 off at a completion, on an absent code, off again one sample later
+    ghost = {rm.F_OFFSET: 600, rm.F_XSEED: x_seed(1003), rm.F_CODE: (3 << 12) | 1, rm.F_TN: 0}
+    index = 229
+    timed.append(Write(index, rm.ASSIGN, 0b11000011))
+    index, writes = timed_writes(index, finger_writes(0, 5, ghost) + [Write(0, rm.ASSIGN, 0b11100011)])
+    timed += writes
+    index = 726
+    timed.append(Write(index, rm.ASSIGN, 0b11000011))
+    moved = finger_registers(cells[1], Finger(5, 1, 1))
+    index, writes = timed_writes(index, finger_writes(0, 5, moved) + [
+        Write(0, rm.ASSIGN, 0b11100011),
+        Write(0, rm.F_TN + rm.FINGER_STEP * 5, 0x7),
+        Read(0, rm.F_TN + rm.FINGER_STEP * 5),
+    ])
+    timed += writes
+
+    # Finger 7 off, then STATUS cleared
+    index = 2603
+    timed.append(Write(index, rm.ASSIGN, 0b01100011))
+    index, writes = timed_writes(index + 8, [
+        Read(0, rm.STATUS),
+        Write(0, rm.STATUS, rm.STATUS_LATE),
+        Read(0, rm.STATUS),
+        Read(0, rm.DROP_COUNT),
+    ])
+    scenario.timed = timed + writes
+    scenario.finals = final_reads(2680, [0, 1])
+    return scenario
+
+
+def compressed(num_fingers):
+    # SF/2 frame with a gap over slots 1 and 2
+    link = Downlink(32, tpc_first=10, tpc_length=1, data_seed=808, sf_half=True, gap_mask=0b110,
+                    tpc_bits={0: (0, 1, 0, 1), 1: (0, 0, 1, 0)})
+    cells = {
+        0: Cell(320, 530, 0, 9, 0, 8, 12, (Path(0, 0.55 + 0.20j), Path(12, -0.30 + 0.30j))),
+        1: Cell(336, 40, 1, 11, 1, 8, 12, (Path(0, 0.45 - 0.30j), Path(27, 0.20 + 0.25j))),
+    }
+    fingers = [Finger(2 * bank + path, bank, path) for bank in range(2) for path in range(2)]
+    table = (1 << 16 | 0b110, 0x7FFF, 1 << 16, 0x0001, 0x4000, 1 << 16 | 0x2000, 0x0100, 0x0010)
+    scenario = Scenario("compressed", cells, link, 16900, sigma=1280, seed=1008, t_ref=1, depth=64,
+                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x03,
+                        cm_enable=True, cm_table=table, cm_config=(1 << 4) | 2)
+    scenario.setup = [Read(0, rm.CM_PATTERN + 4 * entry) for entry in range(rm.CM_ENTRIES)]
+    scenario.setup.append(Read(0, rm.CM_CFG))
+    scenario.timed = final_reads(9000, [0, 1])
+    scenario.finals = final_reads(15800, [0, 1])
+    return scenario
+
+
+def backpressure(num_fingers):
+    link = Downlink(4, tpc_first=600, tpc_length=1, data_seed=909)
+    cells = {0: Cell(352, 48, 0, 1, 0, 8, 12, (Path(0, 0.55 + 0.20j), Path(10, -0.30 + 0.30j)))}
+    fingers = [Finger(0, 0, 0), Finger(1, 0, 1)]
+    scenario = Scenario("backpressure", cells, link, 2400, sigma=1024, seed=1009, t_ref=0, depth=64,
+                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x01)
+    # 15 symbols fit, the second hold loses the symbols beyond 16
+    scenario.timed = [
+        Hold(499, 120),
+        Hold(899, 240),
+        Read(1400, rm.SB_LOST),
+        Read(1404, rm.STATUS),
+        Write(1408, rm.STATUS, rm.STATUS_OVERFLOW),
+        Read(1412, rm.STATUS),
+        Read(1416, rm.SB_LOST),
+    ]
+    scenario.finals = final_reads(1800, [0])
+    return scenario
+
+
+def tpc(num_fingers):
+    # Cells 1 and 2 are weak, so set 1 is unreliable. Finger 5 is assigned
+    # after its frame start and never runs in this run, and finger 4 leaves
+    # the slot 1 round before its field ends.
+    link = Downlink(128, tpc_first=3, tpc_length=1, data_seed=1010,
+                    tpc_bits={0: (0, 1, 1), 1: (1, 0, 1), 2: (1, 1, 0)})
+    cells = {
+        0: Cell(368, 48, 0, 3, 0, 8, 12, (Path(0, 0.60 + 0.20j), Path(210, 0.30 - 0.25j))),
+        1: Cell(384, 90, 0, 4, 0, 8, 12, (Path(0, 0.14 - 0.10j),)),
+        2: Cell(400, 131, 0, 5, 1, 8, 12, (Path(0, 0.10 + 0.14j),)),
+        3: Cell(416, 172, 0, 6, 2, 8, 12, (Path(0, -0.50 + 0.30j),)),
+    }
+    fingers = [Finger(0, 0, 0), Finger(1, 1, 0), Finger(2, 2, 0), Finger(3, 3, 0), Finger(4, 0, 1),
+               Finger(5, 0, 0)]
+    scenario = Scenario("tpc", cells, link, 11700, sigma=7680, seed=1028, t_ref=0, depth=200,
+                        scale=(3, 7, 1), threshold=48, fingers=fingers, banks=0x0F)
+    scenario.assigned = [0, 1, 2, 3, 4]
+    scenario.timed = [
+        Write(2000, rm.ASSIGN, 0b111111),
+        Read(2004, rm.ASSIGN),
+        Write(5740, rm.ASSIGN, 0b101111),
+    ]
+    scenario.finals = final_reads(10000, range(4))
+    return scenario
+
+
+RUNS = (workload, idle, partial, handover, window, schedule, resets, config, compressed,
+        backpressure, tpc)
+
+
+# ------------------------------------------------------------------------------
+# Generation
+# ------------------------------------------------------------------------------
+def check_bus_spacing(requests):
+    timed = sorted(request.index for request in requests if request.index > 0
+                   and not isinstance(request, Hold))
+    for first, second in zip(timed, timed[1:]):
+        if second - first < BUS_SPACING:
+            raise rm.AmbiguousCase(f"bus accesses at {first} and {second} are too close")
+
+
+def build(scenario, num_fingers):
+    transmitted = list(scenario.cells.values()) + scenario.other_cells
+    transmitted = [cell for cell in transmitted if cell.paths]
+    samples_i, samples_q = antenna_samples(transmitted, scenario.link, scenario.length,
+                                           scenario.sigma, scenario.seed)
+    requests = configuration(scenario, num_fingers) + scenario.timed + scenario.finals
+    requests = [request for request in requests if not _beyond_fingers(request, num_fingers)]
+    check_bus_spacing(requests)
+    result = rm.simulate(samples_i, samples_q, requests, num_fingers, scenario.length - 120)
+    if result.problems:
+        lines = "\n".join(f"  {time:6d}  {message}" for time, message in result.problems[:40])
+        raise rm.AmbiguousCase(f"{scenario.name}: {len(result.problems)} timing races\n{lines}")
+    result.samples_i = samples_i[:result.samples]
+    result.samples_q = samples_q[:result.samples]
+    return result
+
+
+def _beyond_fingers(request, num_fingers):
+    if isinstance(request, Hold) or request.address < rm.F_OFFSET:
+        return False
+    finger = (request.address - rm.F_OFFSET) // rm.FINGER_STEP
+    return finger >= num_fingers and finger < rm.MAX_FINGERS
+
+
+def write_case(folder, result):
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*.hex"):
+        stale.unlink()
+    frame = np.zeros(result.samples, dtype=np.int64)
+    frame[0] = 1
+    words = (frame << 16) | ((result.samples_i & 0xFF) << 8) | (result.samples_q & 0xFF)
+    (folder / "samples.hex").write_text("".join(f"{word:05x}\n" for word in words))
+    (folder / "events.hex").write_text("".join(event.hex() + "\n" for event in result.events))
+    soft = "".join(f"{value & 0xFF:02x}\n" for pair in result.soft_bits for value in pair)
+    (folder / "softbits.hex").write_text(soft)
+    lines = []
+    for _, down, check, latest, *_ in result.tpc:
+        lines.append(f"{(int(down) << 28) | (int(check) << 24) | latest:08x}\n")
+    (folder / "tpc.hex").write_text("".join(lines))
+
+
+def summary(scenario, result):
+    settings = result.notes["settings"]
+    receiver = result.notes["receiver"]
+    soft = result.soft_bits
+    cell = next(iter(scenario.cells.values()))
+    wanted_i, wanted_q = frame_symbols(scenario.link, cell, len(soft) + 1)
+    tpc_low, tpc_high = settings.tpc_range()
+    agree = total = 0
+    for number, (soft_i, soft_q) in enumerate(soft):
+        position = number % settings.per_slot
+        if soft_i == 0 and soft_q == 0 or tpc_low <= position < tpc_high:
+            continue
+        total += 2
+        agree += int(np.sign(soft_i) == wanted_i[number]) + int(np.sign(soft_q) == wanted_q[number])
+    saturated = sum(1 for pair in soft for value in pair if abs(value) == 127)
+    commands = " ".join(("D" if down else "U") + ("*" if check else "") for _, down, check, *_ in result.tpc)
+    return (f"{scenario.name:13s} samples {result.samples:6d}  soft {len(soft):5d}"
+            f"  agree {agree}/{total}  sat {saturated}  drops {receiver.drop_count}"
+            f"  lost {receiver.sb_lost}  tpc [{commands}]")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the bench run cases.")
+    parser.add_argument("--fingers", type=int, default=12, help="NUM_FINGERS of the RTL")
+    parser.add_argument("--out", type=pathlib.Path, default=CASE_ROOT)
+    parser.add_argument("--only", nargs="*", default=None)
+    arguments = parser.parse_args(argv)
+    for run in RUNS:
+        scenario = run(arguments.fingers)
+        if arguments.only and scenario.name not in arguments.only:
+            continue
+        result = build(scenario, arguments.fingers)
+        write_case(arguments.out / scenario.name, result)
+        print(summary(scenario, result))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1007 @@
+# ------------------------------------------------------------------------------
+# rake_model.py  Symbol-level model of fingers, banks, combiner and TPC
+# ------------------------------------------------------------------------------
+import bisect
+import heapq
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from model.arith import rnd, sat
+from model.codes import FRAME_CHIPS, gold_chips, ovsf_chips
+
+# ------------------------------------------------------------------------------
+# Register map
+# ------------------------------------------------------------------------------
+ID          = 0x000
+CTRL        = 0x004
+STATUS      = 0x008
+ASSIGN      = 0x00C
+BANK_ACTIVE = 0x010
+DPCH        = 0x014
+DESKEW      = 0x018
+SLOTFMT     = 0x01C
+SCALE       = 0x020
+SIR_THRESH  = 0x024
+RLS_MAP     = 0x028
+CM_CFG      = 0x02C
+SB_LOST     = 0x030
+DROP_COUNT  = 0x034
+CM_PATTERN  = 0x040
+SIR_S       = 0x080
+SIR_I       = 0x0A0
+F_OFFSET    = 0x100
+F_XSEED     = 0x104
+F_CODE      = 0x108
+F_TN        = 0x10C
+FINGER_STEP = 0x10
+
+CELLS           = 6
+MAX_FINGERS     = 16
+CM_ENTRIES      = 8
+ID_VALUE        = 0x5241_0001
+STATUS_LATE     = 1 << 0
+STATUS_OVERFLOW = 1 << 1
+STATUS_SWEEP    = 1 << 2
+
+# ------------------------------------------------------------------------------
+# Event file kinds
+# ------------------------------------------------------------------------------
+WRITE        = 1
+WRITE_ERROR  = 2
+READ         = 3
+READ_ERROR   = 4
+HOLD_READY   = 5
+END          = 6
+READ_MASKED  = 7
+
+# ------------------------------------------------------------------------------
+# Timing of the model
+# ------------------------------------------------------------------------------
+# Times are sample indices. A write issued at sample n takes effect somewhere
+# in [n, n + 2), so the model applies it at n + 1 and treats every event that
+# it could race with inside the windows below as a case to avoid.
+FRAME_HALF_CHIPS  = 76800
+SWEEP_SAMPLES     = 32
+START_GUARD       = 40
+WRITE_BEFORE      = 4
+WRITE_AFTER       = 2
+BANK_EARLY        = 3
+BANK_LATE         = 6
+HOLD_MARGIN       = 3
+TPC_CLOSE_MARGIN  = 6
+TPC_CONTENTION    = 3
+READ_BEFORE       = 6
+READ_AFTER        = 4
+OUTPUT_GAP        = 7
+END_DEADLINE      = 48
+FIFO_SYMBOLS      = 16
+SATURATE_COUNT    = 0xFFFF
+
+
+class AmbiguousCase(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Requests and results
+# ------------------------------------------------------------------------------
+@dataclass
+class Event:
+    index: int
+    kind: int
+    address: int = 0
+    data: int = 0
+    argument: int = 0
+
+    def hex(self):
+        word = (self.index << 64) | (self.kind << 60) | (self.address << 48)
+        word |= (self.data & 0xFFFFFFFF) << 16 | (self.argument & 0xFFFF)
+        return f"{word:024x}"
+
+
+@dataclass
+class Write:
+    index: int
+    address: int
+    data: int
+
+
+@dataclass
+class Read:
+    index: int
+    address: int
+    mask: int = 0xFFFF
+
+
+@dataclass
+class Hold:
+    index: int
+    samples: int
+
+
+@dataclass
+class Result:
+    events: list
+    soft_bits: list
+    tpc: list
+    samples: int
+    problems: list = field(default_factory=list)
+    notes: dict = field(default_factory=dict)
+
+
+# ------------------------------------------------------------------------------
+# Configuration registers
+# ------------------------------------------------------------------------------
+GLOBAL_MASKS = {
+    CTRL:        0x00003,
+    DPCH:        0x0FF07,
+    DESKEW:      0x00FFF,
+    SLOTFMT:     0xF03FF,
+    SCALE:       0x70F0F,
+    SIR_THRESH:  0x000FF,
+    RLS_MAP:     0x3FFFF,
+    CM_CFG:      0x00077,
+}
+for _entry in range(CM_ENTRIES):
+    GLOBAL_MASKS[CM_PATTERN + 4 * _entry] = 0x17FFF
+
+FINGER_MASKS = {
+    F_OFFSET: 0x3FFFF,
+    F_XSEED:  0x3FFFF,
+    F_CODE:   0x071FF,
+    F_TN:     0x000FF,
+}
+
+RESET_VALUES = {DESKEW: 256, SLOTFMT: 1 << 16}
+
+
+def finger_register(address, num_fingers):
+    if address < F_OFFSET:
+        return None
+    finger, offset = divmod(address - F_OFFSET, FINGER_STEP)
+    if finger >= num_fingers:
+        return None
+    return finger, F_OFFSET + offset
+
+
+def dynamic_register(address):
+    if address in (STATUS, SB_LOST, DROP_COUNT):
+        return True
+    return SIR_S <= address < SIR_S + 4 * CELLS or SIR_I <= address < SIR_I + 4 * CELLS
+
+
+@dataclass(frozen=True)
+class FingerConfig:
+    offset: int
+    seed: int
+    code: int
+    cell: int
+    t_n: int
+
+
+@dataclass
+class Epoch:
+    number: int
+    finger: int
+    config: FingerConfig
+    assign_index: int
+    unassign_index: int = None
+
+
+@dataclass
+class Settings:
+    run: bool
+    cm_enable: bool
+    sf_log: int
+    t_ref: int
+    depth: int
+    tpc_first: int
+    tpc_length: int
+    weight_shift: int
+    comb_shift: int
+    est_k: int
+    threshold: int
+    rls: tuple
+    cm_pattern: tuple
+
+    @classmethod
+    def from_registers(cls, values):
+        ctrl = values[CTRL]
+        dpch = values[DPCH]
+        slot_format = values[SLOTFMT]
+        scale = values[SCALE]
+        rls_map = values[RLS_MAP]
+        return cls(
+            run=bool(ctrl & 1),
+            cm_enable=bool(ctrl & 2),
+            sf_log=dpch & 7,
+            t_ref=(dpch >> 8) & 0xFF,
+            depth=values[DESKEW] & 0xFFF,
+            tpc_first=slot_format & 0x3FF,
+            tpc_length=(slot_format >> 16) & 0xF,
+            weight_shift=scale & 0xF,
+            comb_shift=(scale >> 8) & 0xF,
+            est_k=(scale >> 16) & 7,
+            threshold=values[SIR_THRESH] & 0xFF,
+            rls=tuple((rls_map >> (3 * cell)) & 7 for cell in range(CELLS)),
+            cm_pattern=tuple(values[CM_PATTERN + 4 * entry] for entry in range(CM_ENTRIES)),
+        )
+
+    @property
+    def spreading_factor(self):
+        return 4 << self.sf_log
+
+    @property
+    def sf_half(self):
+        # Runs stay inside reference frame 0, which takes pattern entry 0
+        return self.cm_enable and bool(self.cm_pattern[0] & (1 << 16))
+
+    @property
+    def gap_mask(self):
+        return self.cm_pattern[0] & 0x7FFF if self.cm_enable else 0
+
+    @property
+    def sf_effective(self):
+        return self.spreading_factor // 2 if self.sf_half else self.spreading_factor
+
+    @property
+    def per_slot(self):
+        return 2560 // self.sf_effective
+
+    def tpc_range(self):
+        scale = 2 if self.sf_half else 1
+        return scale * self.tpc_first, scale * (self.tpc_first + self.tpc_length)
+
+    def in_gap(self, slot):
+        return slot < 15 and bool((self.gap_mask >> slot) & 1)
+
+
+def effective_time(index):
+    return -1 if index == 0 else index + 1
+
+
+# ------------------------------------------------------------------------------
+# Bus replay
+# ------------------------------------------------------------------------------
+class Bus:
+    def __init__(self, num_fingers):
+        self.num_fingers = num_fingers
+        self.values = {address: RESET_VALUES.get(address, 0) for address in GLOBAL_MASKS}
+        self.values[ASSIGN] = 0
+        self.values[BANK_ACTIVE] = 0
+        self.fingers = [{register: 0 for register in FINGER_MASKS} for _ in range(num_fingers)]
+        self.epochs = []
+        self.open_epochs = {}
+        self.controls = []
+        self.events = []
+        self.settings = None
+
+    def finger_config(self, finger):
+        registers = self.fingers[finger]
+        offset = registers[F_OFFSET]
+        if offset & (1 << 17):
+            offset -= 1 << 18
+        return FingerConfig(
+            offset=offset,
+            seed=registers[F_XSEED],
+            code=registers[F_CODE] & 0x1FF,
+            cell=(registers[F_CODE] >> 12) & 7,
+            t_n=registers[F_TN],
+        )
+
+    def write(self, request):
+        address = request.address
+        data = request.data & 0xFFFFFFFF
+        index = request.index
+        ok = True
+        finger = finger_register(address, self.num_fingers)
+        if address % 4:
+            ok = False
+        elif finger is not None:
+            number, register = finger
+            if (self.values[ASSIGN] >> number) & 1:
+                ok = False
+            else:
+                self.fingers[number][register] = data & FINGER_MASKS[register]
+        elif address in GLOBAL_MASKS:
+            if index > 0 and (data & GLOBAL_MASKS[address]) != self.values[address]:
+                raise AmbiguousCase(f"write {address:#05x} at {index}: settings change only at index 0")
+            self.values[address] = data & GLOBAL_MASKS[address]
+        elif address == ASSIGN:
+            self.assign(index, data & ((1 << self.num_fingers) - 1))
+        elif address == BANK_ACTIVE:
+            new = data & 0x3F
+            old = self.values[BANK_ACTIVE]
+            for bank in range(CELLS):
+                if (new ^ old) >> bank & 1:
+                    self.controls.append((index, "bank", bank, bool(new >> bank & 1)))
+            self.values[BANK_ACTIVE] = new
+        elif address == STATUS:
+            self.controls.append((index, "status", data & (STATUS_LATE | STATUS_OVERFLOW), None))
+        elif address == ID or dynamic_register(address):
+            pass
+        else:
+            ok = False
+        self.events.append(Event(index, WRITE if ok else WRITE_ERROR, address, data))
+
+    def assign(self, index, new):
+        old = self.values[ASSIGN]
+        for finger in range(self.num_fingers):
+            if (new ^ old) >> finger & 1:
+                if new >> finger & 1:
+                    epoch = Epoch(len(self.epochs), finger, self.finger_config(finger), index)
+                    self.epochs.append(epoch)
+                    self.open_epochs[finger] = epoch
+                    self.controls.append((index, "assign", finger, epoch))
+                else:
+                    epoch = self.open_epochs.pop(finger)
+                    epoch.unassign_index = index
+                    self.controls.append((index, "unassign", finger, epoch))
+        self.values[ASSIGN] = new
+
+    def read(self, request):
+        # None when the datapath supplies the value
+        address = request.address
+        finger = finger_register(address, self.num_fingers)
+        if address % 4:
+            return False, 0
+        if finger is not None:
+            number, register = finger
+            return True, self.fingers[number][register]
+        if address == ID:
+            return True, ID_VALUE | (self.num_fingers << 8)
+        if address in GLOBAL_MASKS or address in (ASSIGN, BANK_ACTIVE):
+            return True, self.values[address]
+        if dynamic_register(address):
+            return True, None
+        return False, 0
+
+
+# ------------------------------------------------------------------------------
+# Finger despreading
+# ------------------------------------------------------------------------------
+@dataclass
+class FingerOutput:
+    epoch: Epoch
+    first_sample: int
+    running_start: int
+    stop: int
+    pilots: list
+    symbols: list
+    fields: list
+
+
+def despread_finger(epoch, settings, samples_i, samples_q, problems):
+    config = epoch.config
+    count = len(samples_i)
+    start = config.offset % FRAME_HALF_CHIPS
+    assign_time = epoch.assign_index
+    if assign_time > 0:
+        if assign_time - 1 <= start <= assign_time + WRITE_AFTER:
+            problems.append((start, f"finger {epoch.finger} assigned at {assign_time} as its frame starts"))
+        if start < assign_time + WRITE_AFTER:
+            start += FRAME_HALF_CHIPS
+    stop = count if epoch.unassign_index is None else epoch.unassign_index + 1
+    running_start = start + 512 * config.t_n
+    output = FingerOutput(epoch, start, running_start, stop, [], [], [])
+    if start >= count:
+        return output
+
+    # Symbol number at the first DPCH frame start, from reference frame 0
+    frame_start = 512 * settings.t_ref
+    if abs(running_start - frame_start) <= 2 and running_start < count:
+        problems.append((running_start, f"finger {epoch.finger} frame start meets the reference"))
+    if (running_start - frame_start) % FRAME_HALF_CHIPS < FRAME_HALF_CHIPS // 2:
+        if running_start < frame_start:
+            output.running_start = running_start = start + FRAME_HALF_CHIPS
+            return output
+        base = 0
+    else:
+        base = 0 if running_start < frame_start else FRAME_CHIPS // settings.sf_effective
+
+    chips = np.arange((count - start + 1) // 2)
+    x_i = samples_i[start + 2 * chips].astype(np.int64)
+    x_q = samples_q[start + 2 * chips].astype(np.int64)
+    if len(chips) > FRAME_CHIPS:
+        raise AmbiguousCase("run crosses a scrambling frame")
+    a_all, b_all = gold_chips(config.seed)
+    a = a_all[:len(chips)]
+    b = b_all[:len(chips)]
+    d_i = x_i * a + x_q * b
+    d_q = x_q * a - x_i * b
+
+    def completion(chip):
+        return start + 2 * chip
+
+    # Pilots, those before the first DPCH frame start outside any slot
+    dpch_chip = 256 * config.t_n
+    for number in range(len(chips) // 256):
+        end_chip = 256 * (number + 1) - 1
+        time = completion(end_chip)
+        slot = None if number < config.t_n else (256 * number - dpch_chip) // 2560
+        if slot is not None and settings.in_gap(slot):
+            continue
+        sum_i = int(d_i[256 * number:end_chip + 1].sum())
+        sum_q = int(d_q[256 * number:end_chip + 1].sum())
+        pilot = (sat(rnd(8 * sum_i, 8), 12), sat(rnd(8 * sum_q, 8), 12))
+        output.pilots.append((time, pilot))
+
+    # DPCH symbols and TPC fields
+    sf = settings.sf_effective
+    shift = sf.bit_length() - 1
+    code = config.code >> 1 if settings.sf_half else config.code
+    if code >= sf:
+        raise AmbiguousCase(f"finger {epoch.finger} has OVSF code {config.code} beyond SF{sf}")
+    spread = ovsf_chips(sf, code)
+    tpc_low, tpc_high = settings.tpc_range()
+    per_slot = settings.per_slot
+    if tpc_high > per_slot:
+        raise AmbiguousCase("TPC field beyond the end of the slot")
+    number = 0
+    while dpch_chip + sf * (number + 1) - 1 < len(chips):
+        first = dpch_chip + sf * number
+        time = completion(first + sf - 1)
+        slot, position = divmod(number, per_slot)
+        tpc = tpc_low <= position < tpc_high
+        gap = settings.in_gap(slot)
+        if tpc and position == tpc_high - 1:
+            output.fields.append((time, slot, gap))
+        if not gap:
+            sum_i = int((d_i[first:first + sf] * spread).sum())
+            sum_q = int((d_q[first:first + sf] * spread).sum())
+            value = (sat(rnd(8 * sum_i, shift), 12), sat(rnd(8 * sum_q, shift), 12))
+            output.symbols.append((time, (base + number) % 1024, slot, tpc, value))
+        number += 1
+    return output
+
+
+def trim_to_assignment(output, problems, exempt_banks):
+    epoch = output.epoch
+    if epoch.unassign_index is None:
+        return
+    index = epoch.unassign_index
+    low, high = index - WRITE_BEFORE, index + WRITE_AFTER
+
+    def racing(time):
+        return low <= time <= high
+
+    for time, _ in output.pilots:
+        if racing(time):
+            problems.append((time, f"pilot of finger {epoch.finger} at its unassignment {index}"))
+    for time, _, _ in output.fields:
+        if racing(time):
+            problems.append((time, f"TPC field end of finger {epoch.finger} at its unassignment {index}"))
+    for time, _, _, tpc, _ in output.symbols:
+        if racing(time) and (tpc or epoch.config.cell not in exempt_banks(time)):
+            problems.append((time, f"symbol of finger {epoch.finger} at its unassignment {index}"))
+    output.pilots = [item for item in output.pilots if item[0] < low]
+    output.fields = [item for item in output.fields if item[0] < low]
+    output.symbols = [item for item in output.symbols if item[0] < low]
+
+
+# ------------------------------------------------------------------------------
+# TPC round
+# ------------------------------------------------------------------------------
+@dataclass
+class Round:
+    opened: int
+    members: dict
+    reliable: dict
+    ended: dict = field(default_factory=dict)
+
+
+@dataclass
+class TpcField:
+    first: int
+    total: int = 0
+    counted: bool = False
+
+
+# ------------------------------------------------------------------------------
+# Receiver
+# ------------------------------------------------------------------------------
+class Receiver:
+
+    def __init__(self, settings, outputs, controls, holds, count):
+        self.settings = settings
+        self.outputs = outputs
+        self.count = count
+        self.problems = []
+
+        self.h = {}
+        self.signal = [0] * CELLS
+        self.interference = [0] * CELLS
+        self.pilot_seen = [False] * CELLS
+        self.flag_history = [[(-2, True)] for _ in range(CELLS)]
+
+        self.words = np.zeros((CELLS, 512, 2), dtype=np.int64)
+        self.bank_changes = []
+        self.active = [False] * CELLS
+        self.sweep_end = [None] * CELLS
+        self.drop_count = 0
+        self.status = 0
+        self.sb_lost = 0
+        self.flag_times = []
+
+        self.holding = None
+        self.fifo_stored = 0
+        self.fifo_pending = 0
+        self.release_guard = None
+        self.waiting = []
+        self.emitted = []
+
+        self.round = None
+        self.last_close = None
+        self.fields = {}
+        self.contributions = {}
+        self.commands = []
+        self.probes = {}
+
+        # Read timeline, frame 0 of the reference delayed by the deskew depth
+        self.reads = []
+        if settings.run:
+            frame_start = 512 * settings.t_ref
+            sf = settings.sf_effective
+            number = 0
+            while True:
+                time = frame_start + 2 * sf * (number + 1) - 1 + 2 * settings.depth
+                if time >= count:
+                    break
+                self.reads.append(time)
+                number += 1
+
+        self.handoffs = sorted((time, output.epoch.finger)
+                               for output in outputs for time, *_ in output.symbols)
+        # Order within one sample: writes, TPC field ends, DPCH symbols, pilots,
+        # combiner reads, sb_ready, register probes. A round thus reads the cell
+        # flags, and a symbol its estimate, before the pilots of the same sample.
+        self.queue = []
+        self.sequence = 0
+        for output in outputs:
+            finger = output.epoch.finger
+            for time, pilot in output.pilots:
+                self.push(time, 3, finger, ("pilot", output, pilot))
+            for time, number, slot, tpc, value in output.symbols:
+                self.push(time, 2, finger, ("symbol", output, number, slot, tpc, value))
+            for time, slot, gap in output.fields:
+                self.push(time, 1, finger, ("field", output, slot, gap))
+        for number, time in enumerate(self.reads):
+            self.push(time, 4, -1, ("read", number))
+        for index, what, target, value in controls:
+            self.push(effective_time(index), 0, -1, (what, index, target, value))
+        for hold in holds:
+            self.push(hold.index, 6, -1, ("hold", hold))
+            self.push(hold.index + hold.samples, 6, -1, ("release", hold))
+
+    def push(self, time, order, finger, payload):
+        heapq.heappush(self.queue, (time, order, finger, self.sequence, payload))
+        self.sequence += 1
+
+    def problem(self, time, message):
+        self.problems.append((time, message))
+
+    # --------------------------------------------------------------------------
+    # Main loop
+    # --------------------------------------------------------------------------
+    def run(self, probe_times):
+        for key, time in probe_times.items():
+            self.push(time, 9, -1, ("probe", key))
+        current = None
+        while self.queue:
+            time, _, _, _, payload = heapq.heappop(self.queue)
+            if current is not None and time > current:
+                self.close_round(current)
+            current = time
+            getattr(self, "on_" + payload[0])(time, *payload[1:])
+        if current is not None:
+            self.close_round(current)
+
+    # --------------------------------------------------------------------------
+    # Control writes
+    # --------------------------------------------------------------------------
+    def on_assign(self, time, index, finger, epoch):
+        self.h[finger] = (0, 0)
+
+    def on_unassign(self, time, index, finger, epoch):
+        current = self.round
+        if current is None or finger not in current.members:
+            return
+        started = any(key[0] == epoch.number and not record.counted
+                      for key, record in self.fields.items())
+        if finger in current.ended or started:
+            self.problem(time, f"finger {finger} unassigned after its TPC symbols reached the round")
+        del current.members[finger]
+        if not current.members:
+            self.problem(time, "round left without fingers")
+
+    def on_bank(self, time, index, bank, active):
+        self.active[bank] = active
+        if active:
+            self.words[bank] = 0
+            self.sweep_end[bank] = time + SWEEP_SAMPLES
+            low, high = index - WRITE_BEFORE, index + WRITE_AFTER + SWEEP_SAMPLES + BANK_LATE
+        else:
+            low, high = index - WRITE_BEFORE, index + WRITE_AFTER
+        if index == 0:
+            low, high = -1, START_GUARD
+        self.bank_changes.append((bank, low, high))
+
+    def on_status(self, time, index, bits, _):
+        self.status &= ~bits
+        for flag_time in self.flag_times:
+            if index - WRITE_BEFORE <= flag_time <= index + WRITE_AFTER:
+                self.problem(flag_time, f"status flag set as STATUS is written at {index}")
+
+    def set_flag(self, time, bit):
+        self.status |= bit
+        self.flag_times.append(time)
+
+    # --------------------------------------------------------------------------
+    # Estimator
+    # --------------------------------------------------------------------------
+    def on_pilot(self, time, output, pilot):
+        settings = self.settings
+        finger = output.epoch.finger
+        cell = output.epoch.config.cell
+        p_i, p_q = pilot
+        raw = (p_i + p_q, p_q - p_i)
+        h_i, h_q = self.h[finger]
+        error = (raw[0] - h_i, raw[1] - h_q)
+        h_i += rnd(error[0], settings.est_k)
+        h_q += rnd(error[1], settings.est_k)
+        self.h[finger] = (h_i, h_q)
+        signal = rnd(h_i * h_i + h_q * h_q, 8)
+        interference = rnd(error[0] * error[0] + error[1] * error[1], 8)
+        self.signal[cell] += rnd(signal - self.signal[cell], 4)
+        self.interference[cell] += rnd(interference - self.interference[cell], 4)
+        self.pilot_seen[cell] = True
+        self.flag_history[cell].append((time, self.reliable(cell)))
+
+    def reliable(self, cell):
+        return 16 * self.signal[cell] >= self.settings.threshold * self.interference[cell]
+
+    def flag_at(self, cell, time):
+        history = self.flag_history[cell]
+        position = bisect.bisect_right(history, (time, True)) - 1
+        return history[position][1]
+
+    # --------------------------------------------------------------------------
+    # Weighting and banks
+    # --------------------------------------------------------------------------
+    def on_symbol(self, time, output, number, slot, tpc, value):
+        settings = self.settings
+        finger = output.epoch.finger
+        bank = output.epoch.config.cell
+        y_i, y_q = value
+        h_i, h_q = self.h[finger]
+        shift = settings.weight_shift
+        z_i = sat(rnd(y_i * h_i + y_q * h_q, shift), 16)
+        z_q = sat(rnd(y_q * h_i - y_i * h_q, shift), 16)
+        accepted = self.contribute(time, finger, bank, number, z_i, z_q)
+        if tpc:
+            record = self.fields.setdefault((output.epoch.number, slot), TpcField(time))
+            record.total += z_i + z_q
+            if not accepted:
+                self.problem(time, f"TPC symbol of finger {finger} not taken by its bank")
+
+    def bank_settled(self, bank, low, high):
+        return not any(changed == bank and start <= high and low <= end
+                       for changed, start, end in self.bank_changes)
+
+    def last_read_at(self, time):
+        # Before the first read the last symbol counts as 1023, so 0 to 511 are taken
+        position = bisect.bisect_right(self.reads, time)
+        return 1023 if position == 0 else (position - 1) % 1024
+
+    def contribute(self, time, finger, bank, number, z_i, z_q):
+        if time < START_GUARD:
+            self.problem(time, "contribution before the start-up sweep is surely over")
+        if not self.bank_settled(bank, time - BANK_EARLY, time + BANK_LATE):
+            self.problem(time, f"contribution to bank {bank} as it changes")
+        sweeping = self.sweep_end[bank] is not None and time < self.sweep_end[bank]
+        if not self.active[bank] or sweeping:
+            return False
+
+        before = (number - self.last_read_at(time - BANK_EARLY)) % 1024
+        after = (number - self.last_read_at(time + BANK_LATE)) % 1024
+        accept = 1 <= before <= 512
+        if accept != (1 <= after <= 512):
+            self.problem(time, f"symbol {number} of finger {finger} at the edge of the window")
+        if not accept:
+            self.drop_count = min(self.drop_count + 1, SATURATE_COUNT)
+            self.set_flag(time, STATUS_LATE)
+            return False
+        self.contributions.setdefault((bank, number), []).append((z_i, z_q))
+        word = self.words[bank, number % 512]
+        word[0] = sat(int(word[0]) + z_i, 16)
+        word[1] = sat(int(word[1]) + z_q, 16)
+        return True
+
+    # --------------------------------------------------------------------------
+    # Combiner and soft-bit FIFO
+    # --------------------------------------------------------------------------
+    def on_read(self, time, number):
+        settings = self.settings
+        address = number % 512
+        total_i = total_q = 0
+        for bank in range(CELLS):
+            sweeping = self.sweep_end[bank] is not None and time < self.sweep_end[bank]
+            if self.active[bank] and not sweeping:
+                total_i += int(self.words[bank, address, 0])
+                total_q += int(self.words[bank, address, 1])
+            if self.words[bank, address].any() and not self.bank_settled(bank, time - 2, time + 2):
+                self.problem(time, f"read of symbol {number} as bank {bank} changes")
+        self.words[:, address] = 0
+        if settings.in_gap(number // settings.per_slot):
+            soft = (0, 0)
+        else:
+            shift = settings.comb_shift
+            soft = (sat(rnd(total_i, shift), 8), sat(rnd(total_q, shift), 8))
+        self.produce(time, soft)
+
+    def produce(self, time, soft):
+        if self.release_guard is not None and time < self.release_guard:
+            self.problem(time, "symbol produced while lost symbols may still be pending")
+        if self.holding is None:
+            self.emitted.append((time, soft))
+            return
+        hold = self.holding
+        if min(abs(time - hold.index), abs(time - hold.index - hold.samples)) <= HOLD_MARGIN:
+            self.problem(time, "symbol produced at the edge of an sb_ready hold")
+        if self.fifo_stored < FIFO_SYMBOLS and self.fifo_pending == 0:
+            self.fifo_stored += 1
+            self.waiting.append(soft)
+        else:
+            self.fifo_pending += 1
+            self.sb_lost = min(self.sb_lost + 1, SATURATE_COUNT)
+            self.set_flag(time, STATUS_OVERFLOW)
+            self.waiting.append((0, 0))
+
+    def on_hold(self, time, hold):
+        if self.holding is not None:
+            raise AmbiguousCase("sb_ready holds overlap")
+        if self.release_guard is not None and time < self.release_guard:
+            self.problem(time, "sb_ready hold while lost symbols may still be pending")
+        self.holding = hold
+
+    def on_release(self, time, hold):
+        for soft in self.waiting:
+            self.emitted.append((time, soft))
+        # A lost symbol enters the FIFO as each slot drains, two cycles a symbol,
+        # and a symbol produced before the last one has entered is lost too.
+        if self.fifo_pending or self.fifo_stored == FIFO_SYMBOLS:
+            cycles = 2 * self.fifo_pending + 2 + 2 * 16
+            self.release_guard = time + cycles // 16 + 1
+        self.waiting = []
+        self.fifo_stored = 0
+        self.fifo_pending = 0
+        self.holding = None
+
+    # --------------------------------------------------------------------------
+    # TPC rounds
+    # --------------------------------------------------------------------------
+    def running(self, time):
+        members = {}
+        for output in self.outputs:
+            if output.running_start >= min(output.stop, self.count):
+                continue
+            finger = output.epoch.finger
+            if abs(output.running_start - time) <= 1:
+                self.problem(time, f"finger {finger} starts running as a round opens")
+            if output.running_start <= time - 1 and time < output.stop:
+                if output.stop - WRITE_BEFORE - 1 <= time <= output.stop + WRITE_AFTER:
+                    self.problem(time, f"finger {finger} unassigned as a round opens")
+                members[finger] = output
+        return members
+
+    def on_field(self, time, output, slot, gap):
+        finger = output.epoch.finger
+        key = (output.epoch.number, slot)
+        current = self.round
+        if current is not None:
+            if current.members.get(finger) is output and finger not in current.ended:
+                current.ended[finger] = (time, key, gap)
+            elif key in self.fields:
+                self.problem(time, f"TPC field of finger {finger} ends while a round is open")
+            return
+        if self.last_close is not None and time - self.last_close <= TPC_CLOSE_MARGIN:
+            self.problem(time, "TPC field ends as the previous round closes")
+        members = self.running(time)
+        reliable = {cell: self.flag_at(cell, time - 1) for cell in range(CELLS)}
+        self.round = Round(time, members, reliable)
+        self.round.ended[finger] = (time, key, gap)
+        rls = self.settings.rls
+        for cell in {member.epoch.config.cell for member in members.values()}:
+            for other in range(CELLS):
+                if rls[other] != rls[cell]:
+                    continue
+                if self.flag_at(other, time - 2) != reliable[other]:
+                    self.problem(time, f"cell {other} reliability changes as a round opens")
+                if not self.pilot_seen[other]:
+                    self.problem(time, f"cell {other} of a TPC set has no pilot yet")
+
+    def close_round(self, time):
+        current = self.round
+        if current is None or not set(current.members) <= set(current.ended):
+            return
+        self.round = None
+        previous = self.last_close
+        self.last_close = time
+        if not current.members:
+            return
+        rls = self.settings.rls
+        sums = {}
+        latest = None
+        for finger, output in current.members.items():
+            end_time, key, gap = current.ended[finger]
+            record = self.fields.get(key)
+            total = 0
+            if record is not None:
+                record.counted = True
+                total = record.total
+                if previous is not None and record.first <= previous + TPC_CLOSE_MARGIN:
+                    self.problem(end_time, "TPC field starts before the previous round closed")
+            set_number = rls[output.epoch.config.cell]
+            sums[set_number] = sums.get(set_number, 0) + total
+            if not gap:
+                latest = end_time if latest is None else max(latest, end_time)
+        if latest is None:
+            return
+        down = False
+        for set_number, total in sums.items():
+            reliable = any(current.reliable[cell] for cell in range(CELLS) if rls[cell] == set_number)
+            if reliable and total > 0:
+                down = True
+        ends = [current.ended[finger][0] for finger in current.members]
+        check = time == latest and ends.count(latest) == 1 and not self.contended(latest)
+        self.commands.append((time, down, check, latest, sums, dict(current.reliable)))
+
+    def contended(self, time):
+        low = bisect.bisect_left(self.handoffs, (time - TPC_CONTENTION, -1))
+        high = bisect.bisect_right(self.handoffs, (time, MAX_FINGERS))
+        return high - low > 1
+
+    # --------------------------------------------------------------------------
+    # Register probes
+    # --------------------------------------------------------------------------
+    def on_probe(self, time, key):
+        sweeping = any(end is not None and time < end for end in self.sweep_end)
+        values = {
+            STATUS: self.status | (STATUS_SWEEP if sweeping else 0),
+            SB_LOST: self.sb_lost,
+            DROP_COUNT: self.drop_count,
+        }
+        for cell in range(CELLS):
+            values[SIR_S + 4 * cell] = self.signal[cell]
+            values[SIR_I + 4 * cell] = self.interference[cell]
+        self.probes[key] = values
+
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+def simulate(samples_i, samples_q, requests, num_fingers, end):
+    count = len(samples_i)
+    if count > FRAME_HALF_CHIPS:
+        raise AmbiguousCase("run crosses a reference frame")
+
+    # Bus order
+    bus = Bus(num_fingers)
+    requests = sorted(requests, key=lambda request: request.index)
+    holds = []
+    reads = []
+    last_write = -1
+    for request in requests:
+        if request.index > 0 and bus.settings is None:
+            bus.settings = Settings.from_registers(bus.values)
+        if isinstance(request, Write):
+            bus.write(request)
+            last_write = effective_time(request.index)
+        elif isinstance(request, Read):
+            ok, value = bus.read(request)
+            event = Event(request.index, READ if ok else READ_ERROR, request.address, value or 0)
+            event.argument = request.mask
+            bus.events.append(event)
+            reads.append((event, value, ok, last_write))
+        else:
+            holds.append(request)
+            bus.events.append(Event(request.index, HOLD_READY, argument=request.samples))
+    settings = bus.settings or Settings.from_registers(bus.values)
+
+    # Fingers
+    problems = []
+    bank_timeline = sorted((index, bank, active) for index, what, bank, active in bus.controls
+                           if what == "bank")
+
+    def inactive_banks(time):
+        banks = set()
+        for bank in range(CELLS):
+            state = False
+            changed = False
+            for index, changed_bank, active in bank_timeline:
+                if changed_bank != bank:
+                    continue
+                if effective_time(index) <= time:
+                    state = active
+                if time - WRITE_BEFORE - 2 <= index <= time + BANK_LATE + 2:
+                    changed = True
+            if not state and not changed:
+                banks.add(bank)
+        return banks
+
+    outputs = []
+    for epoch in bus.epochs:
+        output = despread_finger(epoch, settings, samples_i, samples_q, problems)
+        trim_to_assignment(output, problems, inactive_banks)
+        outputs.append(output)
+
+    # Datapath
+    receiver = Receiver(settings, outputs, bus.controls, holds, count)
+    probe_times = {}
+    for number, (event, value, ok, write_time) in enumerate(reads):
+        if ok and value is None:
+            index = event.index
+            if index == 0:
+                probe_times[(number, 0)] = probe_times[(number, 1)] = -1
+            else:
+                probe_times[(number, 0)] = max(index - READ_BEFORE, write_time)
+                probe_times[(number, 1)] = index + READ_AFTER
+    receiver.run(probe_times)
+    problems.extend(receiver.problems)
+
+    # Register reads from the datapath
+    for number, (event, value, ok, write_time) in enumerate(reads):
+        if not ok or value is not None:
+            if event.argument != 0xFFFF:
+                event.kind = READ_MASKED
+            continue
+        early = receiver.probes[(number, 0)][event.address]
+        late = receiver.probes[(number, 1)][event.address]
+        mask = event.argument
+        if event.address == STATUS:
+            low = probe_times[(number, 0)] - 2
+            high = probe_times[(number, 1)] + 2
+            sweep_changes = any(start <= high and low <= stop
+                                for _, start, stop in receiver.bank_changes)
+            if sweep_changes or ((early ^ late) & STATUS_SWEEP):
+                mask &= ~STATUS_SWEEP
+        if (early ^ late) & (0xFFFF0000 | mask):
+            problems.append((event.index, f"read of {event.address:#05x} at {event.index} races an update"))
+        event.data = late
+        event.argument = mask
+        if mask != 0xFFFF:
+            event.kind = READ_MASKED
+
+    # Outputs up to the end of the run
+    soft_times = [time for time, _ in receiver.emitted]
+    tpc_times = [command[0] for command in receiver.commands]
+    times = sorted(soft_times + tpc_times)
+    last = None
+    for position, time in enumerate(times):
+        if time > end:
+            break
+        following = times[position + 1] if position + 1 < len(times) else count
+        if following - time > OUTPUT_GAP:
+            last = time
+    if last is None:
+        raise AmbiguousCase("no output before the end of the run")
+    deadline = last + END_DEADLINE
+    if deadline >= count:
+        raise AmbiguousCase(f"run needs {deadline + 1} samples, has {count}")
+    for event in bus.events:
+        if event.index > last - 8:
+            problems.append((event.index, f"event at {event.index} after the last output at {last}"))
+
+    problems = sorted(item for item in problems if item[0] <= last + 8)
+    soft_bits = [soft for time, soft in receiver.emitted if time <= last]
+    commands = [command for command in receiver.commands if command[0] <= last]
+    events = bus.events + [Event(deadline, END)]
+    result = Result(events, soft_bits, commands, deadline + 1, problems)
+    result.notes = {
+        "settings": settings,
+        "receiver": receiver,
+        "outputs": outputs,
+        "last": last,
+    }
+    return result

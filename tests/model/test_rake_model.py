@@ -1,0 +1,214 @@
+# ------------------------------------------------------------------------------
+# test_rake_model.py  Receiver arithmetic, ordering and case files
+# ------------------------------------------------------------------------------
+import pathlib
+
+import numpy as np
+import pytest
+
+from model import make_cases
+from model import rake_model as rm
+from model.signal import Cell, Downlink, Path, antenna_samples, frame_symbols
+
+CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
+
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+def settings(**changes):
+    values = dict(run=True, cm_enable=False, sf_log=0, t_ref=0, depth=100, tpc_first=600,
+                  tpc_length=1, weight_shift=0, comb_shift=8, est_k=0, threshold=0,
+                  rls=(0, 1, 2, 3, 4, 5), cm_pattern=(0,) * rm.CM_ENTRIES)
+    values.update(changes)
+    return rm.Settings(**values)
+
+
+def finger(number, cell, pilots=(), symbols=(), fields=(), start=40):
+    config = rm.FingerConfig(offset=start, seed=1, code=1, cell=cell, t_n=0)
+    epoch = rm.Epoch(number, number, config, 0)
+    return rm.FingerOutput(epoch, start, start, 10_000, list(pilots), list(symbols), list(fields))
+
+
+def receive(chosen, outputs, banks=(0,), holds=(), count=2000, probes=None):
+    controls = [(0, "bank", bank, True) for bank in banks]
+    controls += [(0, "assign", output.epoch.finger, output.epoch) for output in outputs]
+    receiver = rm.Receiver(chosen, outputs, controls, list(holds), count)
+    receiver.run(probes or {})
+    return receiver
+
+
+def symbol(time, number, value, tpc=False):
+    return (time, number, 0, tpc, value)
+
+
+# ------------------------------------------------------------------------------
+# Bank order and window
+# ------------------------------------------------------------------------------
+@pytest.mark.parametrize("negative_time, expected", [(60, 117), (80, 89)])
+def test_saturation_follows_completion_order(negative_time, expected):
+    # +30016 and +9984 saturate before -9984 only when -9984 comes last
+    pilot = [(45, (16, 16))]
+    outputs = [
+        finger(0, 0, pilot, [symbol(70, 0, (938, 0))]),
+        finger(1, 0, pilot, [symbol(70, 0, (312, 0))]),
+        finger(2, 0, pilot, [symbol(negative_time, 0, (-312, 0))]),
+    ]
+    receiver = receive(settings(), outputs)
+    assert receiver.problems == []
+    assert receiver.emitted[0][1] == (expected, 0)
+
+
+def test_equal_completion_goes_by_finger_index():
+    pilot = [(45, (16, 16))]
+    outputs = [
+        finger(0, 0, pilot, [symbol(70, 0, (-312, 0))]),
+        finger(1, 0, pilot, [symbol(70, 0, (938, 0))]),
+        finger(2, 0, pilot, [symbol(70, 0, (312, 0))]),
+    ]
+    receiver = receive(settings(), outputs)
+    assert receiver.contributions[(0, 0)] == [(-9984, 0), (30016, 0), (9984, 0)]
+    assert receiver.emitted[0][1] == (117, 0)
+
+
+def test_window_drops_late_and_far_symbols():
+    pilot = [(45, (16, 16))]
+    symbols = [symbol(60, 511, (10, 0)), symbol(64, 512, (10, 0)), symbol(230, 0, (10, 0))]
+    receiver = receive(settings(), [finger(0, 0, pilot, symbols)])
+    assert receiver.drop_count == 2
+    assert receiver.status & rm.STATUS_LATE
+    assert receiver.contributions == {(0, 511): [(320, 0)]}
+
+
+def test_inactive_bank_discards_without_status():
+    pilot = [(45, (16, 16))]
+    receiver = receive(settings(), [finger(0, 1, pilot, [symbol(60, 3, (10, 0))])])
+    assert receiver.drop_count == 0
+    assert receiver.status == 0
+    assert receiver.contributions == {}
+
+
+# ------------------------------------------------------------------------------
+# Estimator and weighting
+# ------------------------------------------------------------------------------
+def test_estimator_arithmetic():
+    pilots = [(45, (100, 20)), (557, (90, 30))]
+    receiver = receive(settings(est_k=1, threshold=10), [finger(0, 0, pilots)])
+    assert receiver.h[0] == (90, -50)
+    assert receiver.signal[0] == 4
+    assert receiver.interference[0] == 6
+    assert receiver.reliable(0)
+    receiver.settings = settings(est_k=1, threshold=11)
+    assert not receiver.reliable(0)
+
+
+def test_weighting_uses_conjugate_estimate():
+    outputs = [finger(0, 0, [(45, (0, 16))], [symbol(60, 0, (10, 20))])]
+    receiver = receive(settings(comb_shift=2), outputs)
+    assert receiver.contributions[(0, 0)] == [(480, 160)]
+    assert receiver.emitted[0][1] == (120, 40)
+
+
+def test_pilot_on_the_same_chip_is_not_used():
+    outputs = [finger(0, 0, [(60, (16, 16))], [symbol(60, 0, (100, 0)), symbol(68, 1, (100, 0))])]
+    receiver = receive(settings(), outputs)
+    assert receiver.contributions[(0, 0)] == [(0, 0)]
+    assert receiver.contributions[(0, 1)] == [(3200, 0)]
+
+
+# ------------------------------------------------------------------------------
+# Soft-bit FIFO
+# ------------------------------------------------------------------------------
+def test_full_fifo_loses_symbols_in_place():
+    # Reads at 207 + 8k, a hold of 160 samples covers 20 of them
+    symbols = [symbol(60 + 8 * number, number, (number + 1, -number - 1)) for number in range(40)]
+    outputs = [finger(0, 0, [(45, (16, 16))], symbols)]
+    receiver = receive(settings(comb_shift=5), outputs, holds=[rm.Hold(211, 160)], count=600)
+    assert receiver.problems == []
+    values = [soft for _, soft in receiver.emitted]
+    assert values[:17] == [(number + 1, -number - 1) for number in range(17)]
+    assert values[17:21] == [(0, 0)] * 4
+    assert values[21] == (22, -22)
+    assert receiver.sb_lost == 4
+    assert receiver.status & rm.STATUS_OVERFLOW
+
+
+# ------------------------------------------------------------------------------
+# TPC
+# ------------------------------------------------------------------------------
+@pytest.mark.parametrize("threshold, down", [(16, True), (17, False)])
+def test_reliable_down_wins(threshold, down):
+    first = finger(0, 0, [(45, (40, 10))], [symbol(100, 0, (-50, -50), tpc=True)], [(100, 0, False)])
+    second = finger(1, 1, [(47, (30, 20))], [symbol(110, 0, (60, 60), tpc=True)], [(110, 0, False)])
+    receiver = receive(settings(threshold=threshold, tpc_first=0), [first, second], banks=(0, 1))
+    assert receiver.problems == []
+    (time, command, check, latest, sums, _), = receiver.commands
+    assert command == down
+    assert (time, check, latest) == (110, True, 110)
+    assert sums[0] < 0 < sums[1]
+
+
+def test_gap_round_sends_nothing():
+    first = finger(0, 0, [(45, (40, 10))], [], [(100, 0, True)])
+    receiver = receive(settings(tpc_first=0), [first])
+    assert receiver.commands == []
+
+
+# ------------------------------------------------------------------------------
+# Despreading against the transmitter
+# ------------------------------------------------------------------------------
+def test_noiseless_despreading():
+    link = Downlink(16, tpc_first=100, tpc_length=1, data_seed=5)
+    cell = Cell(48, 48, 1, 3, 0, 8, 12, (Path(0, 1.0),))
+    samples_i, samples_q = antenna_samples([cell], link, 3000, 0, 1)
+    config = rm.FingerConfig(offset=48, seed=cell.seed, code=3, cell=0, t_n=1)
+    epoch = rm.Epoch(0, 0, config, 0)
+    problems = []
+    output = rm.despread_finger(epoch, settings(sf_log=2, tpc_first=100), samples_i, samples_q, problems)
+    assert problems == []
+    assert output.running_start == 48 + 512
+    assert [pilot for _, pilot in output.pilots] == [(128, 128)] * 5
+    wanted_i, wanted_q = frame_symbols(link, cell, len(output.symbols))
+    for position, (time, number, _, _, value) in enumerate(output.symbols):
+        assert number == position
+        assert time == 48 + 512 + 32 * (position + 1) - 2
+        assert value == (192 * wanted_i[position], 192 * wanted_q[position])
+
+
+# ------------------------------------------------------------------------------
+# Races and case files
+# ------------------------------------------------------------------------------
+def test_assignment_at_frame_start_is_refused():
+    samples = np.zeros(1200, dtype=np.int64)
+    base = rm.F_OFFSET
+    requests = [
+        rm.Write(0, rm.BANK_ACTIVE, 1),
+        rm.Write(0, rm.CTRL, 1),
+        rm.Write(0, base, 401),
+        rm.Write(0, base + 4, 1),
+        rm.Write(0, base + 8, 1),
+        rm.Write(400, rm.ASSIGN, 1),
+    ]
+    result = rm.simulate(samples, samples, requests, 12, 1000)
+    assert any("assigned at 400" in message for _, message in result.problems)
+
+
+def test_settings_change_after_start_is_refused():
+    samples = np.zeros(1200, dtype=np.int64)
+    requests = [rm.Write(0, rm.CTRL, 1), rm.Write(300, rm.SCALE, 5)]
+    with pytest.raises(rm.AmbiguousCase):
+        rm.simulate(samples, samples, requests, 12, 1000)
+
+
+def test_event_word_layout():
+    event = rm.Event(5, rm.READ_MASKED, 0x104, 0xDEADBEEF, 0x12)
+    assert event.hex() == "00000005" + "7" + "104" + "deadbeef" + "0012"
+
+
+def test_cases_rebuild_exactly(tmp_path):
+    if not (CASES / "partial").exists():
+        pytest.skip("cases not generated")
+    make_cases.main(["--out", str(tmp_path), "--only", "partial", "tpc"])
+    for name in ("partial", "tpc"):
+        for file_name in make_cases.CASE_FILES:
+            assert (tmp_path / name / file_name).read_bytes() == (CASES / name / file_name).read_bytes()
