@@ -1,0 +1,220 @@
+// -----------------------------------------------------------------------------
+// ref_timer.sv  Reference half-chip, DPCH and read timelines
+// -----------------------------------------------------------------------------
+
+module ref_timer (
+  input  logic             clk,
+  input  logic             gclk,
+  input  logic             rst_n,
+  input  logic             smp_valid,
+  input  logic             smp_frame,
+  input  logic             run,
+  input  logic [2:0]       sf_log,
+  input  logic [7:0]       t_ref,
+  input  logic [11:0]      deskew,
+  input  logic             cm_enable,
+  input  logic [2:0]       cm_length,
+  input  logic [2:0]       cm_repeat,
+  input  logic [7:0][15:0] cm_pattern,
+  output logic [16:0]      hc,
+  output logic             ref_first_half,
+  output logic             ref_num_valid,
+  output logic [9:0]       ref_last_num,
+  output logic [9:0]       ref_next_num,
+  output logic [15:0]      ref_last_cm,
+  output logic [15:0]      ref_next_cm,
+  output logic             rd_sym_end,
+  output logic [9:0]       rd_sym_num,
+  output logic             rd_gap,
+  output logic             gate_en
+);
+
+  // ---------------------------------------------------------------------------
+  // Frame constants
+  // ---------------------------------------------------------------------------
+  localparam logic [16:0] LAST_HALF_CHIP  = 17'd76799;
+  localparam logic [16:0] HALF_FRAME      = 17'd38400;
+  localparam logic [16:0] FRAME_CHIPS     = 17'd38400;
+  localparam logic [12:0] LAST_SLOT_HALF  = 13'd5119;
+  localparam logic [3:0]  LAST_SLOT       = 4'd14;
+
+  // log2 of the symbol length in chips; SF/2 only applies from SF8 upward
+  function automatic logic [3:0] symbol_log(input logic [2:0] sf, input logic sf2);
+    return {1'b0, sf} + 4'd2 - {3'b000, sf2 & (sf != 3'd0)};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference counters, one step per sample
+  // ---------------------------------------------------------------------------
+  // These registers describe the sample held in rx_front. They load in the
+  // cycle of smp_valid, so fingers see them together with the sample.
+  logic [16:0] ref_pos;
+  logic [2:0]  cm_index;
+  logic        last_valid;
+
+  logic [16:0] hc_next;
+  logic        ref_start;
+  logic        frame_start;
+  logic [16:0] ref_pos_next;
+  logic        first_half_next;
+  logic        last_valid_next;
+  logic [9:0]  frame_symbols;
+  logic [2:0]  cm_index_step;
+  logic [2:0]  cm_index_next;
+  logic [15:0] next_cm_next;
+
+  assign hc_next = (smp_frame | (hc == LAST_HALF_CHIP)) ? 17'd0 : hc + 17'd1;
+
+  // Reference DPCH frame start at hc = 512 x T_ref
+  assign ref_start       = hc_next == {t_ref, 9'd0};
+  assign frame_start     = ref_start | (ref_pos == LAST_HALF_CHIP);
+  assign ref_pos_next    = frame_start ? 17'd0 : ref_pos + 17'd1;
+  assign first_half_next = ref_pos_next < HALF_FRAME;
+
+  // Symbols in the frame that starts now, modulo 1,024
+  assign frame_symbols = 10'(FRAME_CHIPS >> symbol_log(sf_log, ref_next_cm[15]));
+
+  // Compressed-mode pattern sequence
+  assign cm_index_step = (cm_index == cm_length) ? cm_repeat : cm_index + 3'd1;
+
+  always_comb begin
+    if (!run || !cm_enable) begin
+      cm_index_next = 3'd0;
+    end else if (frame_start) begin
+      cm_index_next = cm_index_step;
+    end else begin
+      cm_index_next = cm_index;
+    end
+  end
+
+  assign next_cm_next    = (run && cm_enable) ? cm_pattern[cm_index_next] : 16'h0000;
+  assign last_valid_next = run & (last_valid | frame_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hc             <= 17'd0;
+      ref_pos        <= 17'd0;
+      ref_first_half <= 1'b1;
+      cm_index       <= 3'd0;
+      ref_next_cm    <= 16'h0000;
+      last_valid     <= 1'b0;
+      ref_num_valid  <= 1'b0;
+    end else if (smp_valid) begin
+      hc             <= hc_next;
+      ref_pos        <= ref_pos_next;
+      ref_first_half <= first_half_next;
+      cm_index       <= cm_index_next;
+      ref_next_cm    <= next_cm_next;
+      last_valid     <= last_valid_next;
+      ref_num_valid  <= run & (last_valid_next | !first_half_next);
+    end
+  end
+
+  // Symbol numbers and flags at each reference frame start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_last_num <= 10'd0;
+      ref_next_num <= 10'd0;
+      ref_last_cm  <= 16'h0000;
+    end else if (smp_valid && !run) begin
+      ref_next_num <= 10'd0;
+      ref_last_cm  <= 16'h0000;
+    end else if (smp_valid && frame_start) begin
+      ref_last_num <= ref_next_num;
+      ref_next_num <= ref_next_num + frame_symbols;
+      ref_last_cm  <= ref_next_cm;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read timeline, D chips behind the reference
+  // ---------------------------------------------------------------------------
+  // The branch opens in the cycle after each sample and steps the read
+  // timeline for the sample whose reference counters are now valid.
+  logic [12:0] rd_pos;
+  logic [3:0]  rd_slot;
+  logic [15:0] rd_cm;
+  logic [9:0]  rd_num;
+  logic        rd_valid;
+
+  logic        rd_start;
+  logic        rd_slot_wrap;
+  logic [12:0] rd_pos_next;
+  logic [3:0]  rd_slot_next;
+  logic [15:0] rd_cm_next;
+  logic        rd_valid_next;
+  logic [9:0]  rd_num_now;
+  logic [8:0]  rd_mask;
+  logic        rd_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_en <= 1'b0;
+    end else begin
+      gate_en <= smp_valid & (run | rd_valid);
+    end
+  end
+
+  assign rd_start     = ref_pos == {4'd0, deskew, 1'b0};
+  assign rd_slot_wrap = rd_pos == LAST_SLOT_HALF;
+  assign rd_pos_next  = (rd_start || rd_slot_wrap) ? 13'd0 : rd_pos + 13'd1;
+
+  always_comb begin
+    if (rd_start) begin
+      rd_slot_next = 4'd0;
+    end else if (rd_slot_wrap) begin
+      rd_slot_next = (rd_slot == LAST_SLOT) ? 4'd0 : rd_slot + 4'd1;
+    end else begin
+      rd_slot_next = rd_slot;
+    end
+  end
+
+  assign rd_cm_next    = rd_start ? ref_last_cm : rd_cm;
+  assign rd_num_now    = rd_start ? ref_last_num : rd_num;
+  assign rd_valid_next = run & (rd_start ? last_valid : rd_valid);
+  assign rd_mask       = 9'((10'd1 << symbol_log(sf_log, rd_cm_next[15])) - 10'd1);
+
+  // A symbol ends on the first half-chip of its last chip
+  assign rd_end = rd_valid_next & !rd_pos_next[0] & (&(rd_pos_next[9:1] | ~rd_mask));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= rd_valid_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_pos  <= rd_pos_next;
+    rd_slot <= rd_slot_next;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rd_start) begin
+      rd_cm <= ref_last_cm;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rd_start || rd_end) begin
+      rd_num <= rd_end ? rd_num_now + 10'd1 : rd_num_now;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rd_end) begin
+      rd_sym_num <= rd_num_now;
+      rd_gap     <= rd_cm_next[rd_slot_next];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_sym_end <= 1'b0;
+    end else begin
+      rd_sym_end <= gate_en & rd_end;
+    end
+  end
+
+endmodule

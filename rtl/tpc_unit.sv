@@ -1,0 +1,225 @@
+// -----------------------------------------------------------------------------
+// tpc_unit.sv  TPC soft combining and reliable-down vote
+// -----------------------------------------------------------------------------
+
+module tpc_unit #(
+  parameter int NUM_FINGERS = 12
+) (
+  input  logic                               clk,
+  input  logic                               gclk,
+  input  logic                               rst_n,
+  input  logic [NUM_FINGERS-1:0]             running,
+  input  logic [NUM_FINGERS-1:0]             assigned,
+  input  logic [NUM_FINGERS-1:0]             tpc_end,
+  input  logic [NUM_FINGERS-1:0]             tpc_end_gap,
+  input  logic [NUM_FINGERS-1:0][2:0]        finger_cell,
+  input  logic                               tpc_valid_w,
+  input  logic [3:0]                         tpc_finger,
+  input  logic [16:0]                        tpc_sum,
+  input  logic                               tpc_last,
+  input  logic [17:0]                        rls_map,
+  input  logic [5:0]                         reliable,
+  output logic                               tpc_valid,
+  output logic                               tpc_down,
+  output logic                               gate_en
+);
+
+  localparam int CELLS = 6;
+  localparam int SETS  = 8;
+
+  // Sixteen fingers with sixteen TPC symbols each (tpc_len 8 in an SF/2
+  // frame) at the 17-bit limit of 65,534 reach 16,776,704, so 25 bits never
+  // overflow.
+  localparam int SUM_WIDTH = 25;
+
+  // -----------------------------------------------------------------------------
+  // Declarations
+  // -----------------------------------------------------------------------------
+  logic [NUM_FINGERS-1:0]              running_last;
+  logic [NUM_FINGERS-1:0]              alive;
+  logic [NUM_FINGERS-1:0]              member;
+  logic [NUM_FINGERS-1:0]              member_live;
+  logic [NUM_FINGERS-1:0]              joining;
+  logic [NUM_FINGERS-1:0]              ended;
+  logic [NUM_FINGERS-1:0]              gap;
+  logic [NUM_FINGERS-1:0]              delivered;
+  logic [NUM_FINGERS-1:0]              finished;
+  logic [NUM_FINGERS-1:0]              field_end;
+  logic [NUM_FINGERS-1:0]              symbol_hit;
+  logic [NUM_FINGERS-1:0]              last_hit;
+  logic [NUM_FINGERS-1:0]              eligible;
+  logic [NUM_FINGERS-1:0][2:0]         finger_set;
+  logic                                round_open;
+  logic                                round_update;
+  logic                                opening;
+  logic                                closing;
+  logic                                command;
+  logic                                vote_down;
+
+  logic [CELLS-1:0][2:0]               cell_set;
+  logic [CELLS-1:0]                    held_reliable;
+  logic [CELLS-1:0][NUM_FINGERS-1:0]   cell_fingers;
+  logic [CELLS-1:0]                    cell_member;
+  logic [SETS-1:0][CELLS-1:0]         set_cells;
+  logic [SETS-1:0]                     set_member;
+  logic [SETS-1:0]                     set_reliable;
+  logic [SETS-1:0]                     set_down;
+
+  logic [SETS-1:0][SUM_WIDTH-1:0]      set_sum;
+  logic [SETS-1:0]                     sum_load;
+  logic                                sum_clear;
+  logic                                symbol_add;
+  logic [2:0]                          symbol_set;
+  logic [SUM_WIDTH-1:0]                sum_pick;
+  logic [SUM_WIDTH-1:0]                sum_next;
+
+  // -----------------------------------------------------------------------------
+  // Set of each cell and finger
+  // -----------------------------------------------------------------------------
+  for (genvar c = 0; c < CELLS; c++) begin : g_cell_set
+    assign cell_set[c] = rls_map[3*c +: 3];
+  end
+
+  always_comb begin
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      finger_set[f] = '0;
+      for (int c = 0; c < CELLS; c++) begin
+        finger_set[f] = finger_set[f] | (cell_set[c] & {3{finger_cell[f] == 3'(c)}});
+      end
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Round membership
+  // -----------------------------------------------------------------------------
+  // A finger counts as running when it ran in the previous cycle and is still
+  // assigned, so a round never takes in a finger whose DPCH frame starts in
+  // its opening cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_last <= '0;
+    end else if (|(running ^ running_last)) begin
+      running_last <= running;
+    end
+  end
+
+  assign alive       = running_last & assigned;
+  assign member_live = member & assigned;
+  assign opening     = !round_open && |(tpc_end & alive);
+  assign joining     = opening ? alive : member_live & {NUM_FINGERS{round_open}};
+  assign field_end   = tpc_end & joining;
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_symbol
+    assign symbol_hit[f] = tpc_valid_w && tpc_finger == 4'(f);
+  end
+
+  assign last_hit = symbol_hit & joining & {NUM_FINGERS{tpc_last}};
+  assign finished = ~member_live | (ended & (gap | delivered));
+  assign closing  = round_open && &finished;
+  assign command  = |(member_live & ended & ~gap);
+
+  assign round_update = opening || round_open;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_open <= 1'b0;
+      member     <= '0;
+      ended      <= '0;
+      gap        <= '0;
+      delivered  <= '0;
+    end else if (round_update) begin
+      round_open <= !closing;
+      member     <= closing ? '0 : joining;
+      ended      <= closing ? '0 : ended | field_end;
+      gap        <= closing ? '0 : gap | (field_end & tpc_end_gap);
+      delivered  <= closing ? '0 : delivered | last_hit;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (opening) begin
+      held_reliable <= reliable;
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Set sums
+  // -----------------------------------------------------------------------------
+  // Symbols that arrive before the round opens belong to it, so running
+  // fingers add while no round is open. The sums are cleared when a round
+  // closes and when no finger is left running.
+  assign eligible   = round_open ? member_live : alive;
+  assign symbol_add = |(symbol_hit & eligible);
+
+  always_comb begin
+    symbol_set = '0;
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      symbol_set = symbol_set | (finger_set[f] & {3{symbol_hit[f]}});
+    end
+  end
+
+  always_comb begin
+    sum_pick = '0;
+    for (int s = 0; s < SETS; s++) begin
+      sum_pick = sum_pick | (set_sum[s] & {SUM_WIDTH{symbol_set == 3'(s)}});
+    end
+  end
+
+  assign sum_clear = closing || !(|running_last);
+  assign sum_next  = sum_pick + SUM_WIDTH'($signed(tpc_sum));
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    assign sum_load[s] = sum_clear || (symbol_add && symbol_set == 3'(s));
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        set_sum[s] <= '0;
+      end else if (sum_load[s]) begin
+        set_sum[s] <= sum_clear ? '0 : sum_next;
+      end
+    end
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_cell
+      assign set_cells[s][c] = cell_set[c] == 3'(s);
+    end
+
+    assign set_down[s]     = !set_sum[s][SUM_WIDTH-1] && |set_sum[s];
+    assign set_member[s]   = |(cell_member & set_cells[s]);
+    assign set_reliable[s] = |(held_reliable & set_cells[s]);
+  end
+
+  // -----------------------------------------------------------------------------
+  // Vote
+  // -----------------------------------------------------------------------------
+  for (genvar c = 0; c < CELLS; c++) begin : g_cell_member
+    for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+      assign cell_fingers[c][f] = finger_cell[f] == 3'(c);
+    end
+
+    assign cell_member[c] = |(member_live & cell_fingers[c]);
+  end
+
+  assign vote_down = |(set_down & set_member & set_reliable);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpc_valid <= 1'b0;
+      tpc_down  <= 1'b0;
+    end else if (closing || tpc_valid) begin
+      tpc_valid <= closing && command;
+      tpc_down  <= closing && command && vote_down;
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Branch clock enable
+  // -----------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_en <= 1'b0;
+    end else begin
+      gate_en <= |running || |running_last || round_open;
+    end
+  end
+
+endmodule
