@@ -318,7 +318,9 @@ number differs from that of the last round. Its fingers are those that were
 running at the sample before, and each of them counts with its next TPC field
 end. A field end of a finger that is not in the open round, or that carries the
 slot of the last round, is ignored, so a finger that starts running during a slot
-joins from the next slot on. A finger leaves the round
+joins from the next slot on. The DPCH slots of the cells of the active set must
+lie within half a slot of each other at the antenna, so that each finger of a
+round ends exactly one field of the round's slot while the round is open. A finger leaves the round
 when it is unassigned. The round reads the cell reliable flags when it opens, so a
 pilot that completed one chip or more before is counted, one on the same chip or
 later is not, and one in between may be counted or not.

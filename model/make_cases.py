@@ -392,26 +392,29 @@ def backpressure(num_fingers):
 
 
 def tpc(num_fingers):
-    # Cells 1 and 2 are weak, so set 1 is unreliable. Finger 5 is assigned
-    # after its frame start and never runs in this run, and finger 4 leaves
-    # the slot 1 round before its field ends.
-    link = Downlink(128, tpc_first=3, tpc_length=1, data_seed=1010,
+    # Cells 1 and 2 are weak, so set 1 is unreliable, and no cell has a pilot
+    # at the slot 0 round. Finger 5 is assigned after its frame start and never
+    # runs in this run. Finger 6 starts running after the slot 0 round opens,
+    # so it joins from slot 1, and finger 4 leaves the slot 1 round before its
+    # field ends.
+    link = Downlink(128, tpc_first=0, tpc_length=1, data_seed=1010,
                     tpc_bits={0: (0, 1, 1), 1: (1, 0, 1), 2: (1, 1, 0)})
     cells = {
-        0: Cell(368, 48, 0, 3, 0, 8, 12, (Path(0, 0.60 + 0.20j), Path(210, 0.30 - 0.25j))),
+        0: Cell(368, 48, 0, 3, 0, 8, 12,
+                (Path(0, 0.60 + 0.20j), Path(210, 0.30 - 0.25j), Path(320, -0.25 + 0.30j))),
         1: Cell(384, 90, 0, 4, 0, 8, 12, (Path(0, 0.14 - 0.10j),)),
         2: Cell(400, 131, 0, 5, 1, 8, 12, (Path(0, 0.10 + 0.14j),)),
         3: Cell(416, 172, 0, 6, 2, 8, 12, (Path(0, -0.50 + 0.30j),)),
     }
     fingers = [Finger(0, 0, 0), Finger(1, 1, 0), Finger(2, 2, 0), Finger(3, 3, 0), Finger(4, 0, 1),
-               Finger(5, 0, 0)]
-    scenario = Scenario("tpc", cells, link, 11700, sigma=7680, seed=1028, t_ref=0, depth=200,
+               Finger(5, 0, 0), Finger(6, 0, 2)]
+    scenario = Scenario("tpc", cells, link, 11100, sigma=7680, seed=1028, t_ref=0, depth=200,
                         scale=(3, 7, 1), threshold=48, fingers=fingers, banks=0x0F)
-    scenario.assigned = [0, 1, 2, 3, 4]
+    scenario.assigned = [0, 1, 2, 3, 4, 6]
     scenario.timed = [
-        Write(2000, rm.ASSIGN, 0b111111),
+        Write(2000, rm.ASSIGN, 0b1111111),
         Read(2004, rm.ASSIGN),
-        Write(5740, rm.ASSIGN, 0b101111),
+        Write(5520, rm.ASSIGN, 0b1101111),
     ]
     scenario.finals = final_reads(10000, range(4))
     return scenario

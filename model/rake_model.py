@@ -486,6 +486,7 @@ def trim_to_assignment(output, problems, exempt_banks):
 @dataclass
 class Round:
     opened: int
+    slot: int
     members: dict
     reliable: dict
     ended: dict = field(default_factory=dict)
@@ -512,8 +513,7 @@ class Receiver:
         self.h = {}
         self.signal = [0] * CELLS
         self.interference = [0] * CELLS
-        self.pilot_seen = [False] * CELLS
-        self.flag_history = [[(-2, True)] for _ in range(CELLS)]
+        self.flag_history = [[(-2, False)] for _ in range(CELLS)]
 
         self.words = np.zeros((CELLS, 512, 2), dtype=np.int64)
         self.bank_changes = []
@@ -532,8 +532,10 @@ class Receiver:
         self.emitted = []
 
         self.round = None
+        self.last_slot = None
         self.last_close = None
         self.fields = {}
+        self.ignored = set()
         self.contributions = {}
         self.commands = []
         self.probes = {}
@@ -607,7 +609,7 @@ class Receiver:
         current = self.round
         if current is None or finger not in current.members:
             return
-        started = any(key[0] == epoch.number and not record.counted
+        started = any(key[0] == epoch.number and not record.counted and key not in self.ignored
                       for key, record in self.fields.items())
         if finger in current.ended or started:
             self.problem(time, f"finger {finger} unassigned after its TPC symbols reached the round")
@@ -655,11 +657,11 @@ class Receiver:
         interference = rnd(error[0] * error[0] + error[1] * error[1], 8)
         self.signal[cell] += rnd(signal - self.signal[cell], 4)
         self.interference[cell] += rnd(interference - self.interference[cell], 4)
-        self.pilot_seen[cell] = True
         self.flag_history[cell].append((time, self.reliable(cell)))
 
     def reliable(self, cell):
-        return 16 * self.signal[cell] >= self.settings.threshold * self.interference[cell]
+        signal = self.signal[cell]
+        return signal > 0 and 16 * signal >= self.settings.threshold * self.interference[cell]
 
     def flag_at(self, cell, time):
         history = self.flag_history[cell]
@@ -800,17 +802,26 @@ class Receiver:
         key = (output.epoch.number, slot)
         current = self.round
         if current is not None:
-            if current.members.get(finger) is output and finger not in current.ended:
+            if current.members.get(finger) is not output:
+                self.ignored.add(key)
+            elif finger in current.ended or slot != current.slot:
+                self.problem(time, f"finger {finger} ends slot {slot} in the round of slot {current.slot}")
+            else:
                 current.ended[finger] = (time, key, gap)
-            elif key in self.fields:
-                self.problem(time, f"TPC field of finger {finger} ends while a round is open")
             return
+        if slot == self.last_slot:
+            self.ignored.add(key)
+            return
+
+        # The RTL closes a round some cycles after the model does, so a field
+        # end of a new slot just after a close may still find it open.
         if self.last_close is not None and time - self.last_close <= TPC_CLOSE_MARGIN:
             self.problem(time, "TPC field ends as the previous round closes")
         members = self.running(time)
         reliable = {cell: self.flag_at(cell, time - 1) for cell in range(CELLS)}
-        self.round = Round(time, members, reliable)
+        self.round = Round(time, slot, members, reliable)
         self.round.ended[finger] = (time, key, gap)
+        self.last_slot = slot
         rls = self.settings.rls
         for cell in {member.epoch.config.cell for member in members.values()}:
             for other in range(CELLS):
@@ -818,8 +829,6 @@ class Receiver:
                     continue
                 if self.flag_at(other, time - 2) != reliable[other]:
                     self.problem(time, f"cell {other} reliability changes as a round opens")
-                if not self.pilot_seen[other]:
-                    self.problem(time, f"cell {other} of a TPC set has no pilot yet")
 
     def close_round(self, time):
         current = self.round

@@ -38,8 +38,8 @@ def receive(chosen, outputs, banks=(0,), holds=(), count=2000, probes=None):
     return receiver
 
 
-def symbol(time, number, value, tpc=False):
-    return (time, number, 0, tpc, value)
+def symbol(time, number, value, tpc=False, slot=0):
+    return (time, number, slot, tpc, value)
 
 
 # ------------------------------------------------------------------------------
@@ -102,6 +102,21 @@ def test_estimator_arithmetic():
     assert not receiver.reliable(0)
 
 
+def test_cell_without_signal_is_not_reliable():
+    # The pilot leaves S_c and I_c of cell 0 at zero, and cell 1 of the same
+    # set has no pilot, so the set is unreliable even at a threshold of zero
+    outputs = [finger(0, 0, [(45, (20, 20))], [symbol(100, 0, (10, 10), tpc=True)], [(100, 0, False)])]
+    receiver = receive(settings(threshold=0, tpc_first=0, rls=(0, 0, 1, 2, 3, 4)), outputs)
+    assert (receiver.signal[0], receiver.interference[0]) == (0, 0)
+    assert not receiver.reliable(0)
+    assert not receiver.reliable(1)
+    (_, down, _, _, sums, reliable), = receiver.commands
+    assert sums[0] > 0
+    assert not reliable[0] and not reliable[1]
+    assert not down
+    assert receiver.problems == []
+
+
 def test_weighting_uses_conjugate_estimate():
     outputs = [finger(0, 0, [(45, (0, 16))], [symbol(60, 0, (10, 20))])]
     receiver = receive(settings(comb_shift=2), outputs)
@@ -146,6 +161,40 @@ def test_reliable_down_wins(threshold, down):
     assert command == down
     assert (time, check, latest) == (110, True, 110)
     assert sums[0] < 0 < sums[1]
+
+
+def test_round_is_keyed_by_slot():
+    # Finger 1 starts running after the slot 0 round opens, so its slot 0
+    # field is ignored and it joins the round of slot 1
+    pilot = (40, 10)
+    first = finger(0, 0, [(45, pilot)],
+                   [symbol(100, 20, (10, 10), tpc=True), symbol(400, 60, (-10, -10), tpc=True, slot=1)],
+                   [(100, 0, False), (400, 1, False)])
+    second = finger(1, 0, [(160, pilot)],
+                    [symbol(200, 21, (-30, -30), tpc=True), symbol(500, 61, (20, 20), tpc=True, slot=1)],
+                    [(200, 0, False), (500, 1, False)], start=150)
+    receiver = receive(settings(tpc_first=0), [first, second])
+    assert [(time, down, latest, sums) for time, down, _, latest, sums, _ in receiver.commands] == [
+        (100, True, 100, {0: 1000}),
+        (500, True, 500, {0: 1000}),
+    ]
+    assert receiver.problems == []
+
+
+@pytest.mark.parametrize("slot, raced", [(0, False), (1, True)])
+def test_field_end_after_a_close_races_only_for_a_new_slot(slot, raced):
+    first = finger(0, 0, [(45, (40, 10))], [symbol(100, 20, (10, 10), tpc=True)], [(100, 0, False)])
+    second = finger(1, 0, [], [symbol(104, 21, (10, 10), tpc=True, slot=slot)], [(104, slot, False)],
+                    start=102)
+    receiver = receive(settings(tpc_first=0), [first, second])
+    assert any("previous round closes" in message for _, message in receiver.problems) == raced
+
+
+def test_member_ending_another_slot_is_refused():
+    first = finger(0, 0, [(45, (40, 10))], [symbol(100, 20, (10, 10), tpc=True)], [(100, 0, False)])
+    second = finger(1, 1, [(47, (40, 10))], [symbol(130, 21, (10, 10), tpc=True, slot=1)], [(130, 1, False)])
+    receiver = receive(settings(tpc_first=0), [first, second], banks=(0, 1))
+    assert [message for _, message in receiver.problems] == ["finger 1 ends slot 1 in the round of slot 0"]
 
 
 def test_gap_round_sends_nothing():
@@ -203,6 +252,17 @@ def test_settings_change_after_start_is_refused():
 def test_event_word_layout():
     event = rm.Event(5, rm.READ_MASKED, 0x104, 0xDEADBEEF, 0x12)
     assert event.hex() == "00000005" + "7" + "104" + "deadbeef" + "0012"
+
+
+def test_tpc_case_has_a_late_joiner():
+    result = make_cases.build(make_cases.tpc(12), 12)
+    receiver = result.notes["receiver"]
+    joiner, = [output for output in result.notes["outputs"] if output.epoch.finger == 6]
+    opened = min(time for output in result.notes["outputs"] for time, slot, _ in output.fields if slot == 0)
+    assert opened < joiner.running_start
+    assert (joiner.epoch.number, 0) in receiver.ignored
+    slot_one_end = next(time for time, slot, _ in joiner.fields if slot == 1)
+    assert [latest for _, _, _, latest, *_ in result.tpc][1] == slot_one_end
 
 
 def test_cases_rebuild_exactly(tmp_path):
