@@ -33,6 +33,7 @@ module ref_timer (
   // Frame constants
   // ---------------------------------------------------------------------------
   localparam logic [16:0] LAST_HALF_CHIP  = 17'd76799;
+  localparam logic [16:0] FULL_FRAME      = 17'd76800;
   localparam logic [16:0] HALF_FRAME      = 17'd38400;
   localparam logic [16:0] FRAME_CHIPS     = 17'd38400;
   localparam logic [12:0] LAST_SLOT_HALF  = 13'd5119;
@@ -56,6 +57,7 @@ module ref_timer (
   logic        ref_start;
   logic        frame_start;
   logic [16:0] ref_pos_next;
+  logic [16:0] ref_phase;
   logic        first_half_next;
   logic        last_valid_next;
   logic [9:0]  frame_symbols;
@@ -68,7 +70,21 @@ module ref_timer (
   // Reference DPCH frame start at hc = 512 x T_ref
   assign ref_start       = hc_next == {t_ref, 9'd0};
   assign frame_start     = ref_start | (ref_pos == LAST_HALF_CHIP);
-  assign ref_pos_next    = frame_start ? 17'd0 : ref_pos + 17'd1;
+  assign ref_phase       = FULL_FRAME - {t_ref, 9'd0};
+
+  // The count is set from hc at every hc frame start, so that a finger that
+  // starts just ahead of the first reference frame sees the second half and
+  // loads next_num. With T_ref = 0 the reference frame start takes priority.
+  always_comb begin
+    if (frame_start) begin
+      ref_pos_next = 17'd0;
+    end else if (hc_next == 17'd0) begin
+      ref_pos_next = ref_phase;
+    end else begin
+      ref_pos_next = ref_pos + 17'd1;
+    end
+  end
+
   assign first_half_next = ref_pos_next < HALF_FRAME;
 
   // Symbols in the frame that starts now, modulo 1,024
