@@ -326,7 +326,7 @@ pilot that completed one chip or more before is counted, one on the same chip or
 later is not, and one in between may be counted or not.
 
 For each set, the round adds I + Q of every weighted TPC symbol of its fingers
-in a 24-bit sum, which cannot overflow. It
+in a 25-bit sum, which cannot overflow. It
 ends when each of its fingers has ended its TPC field and all those symbols are
 weighted. A set says down when its sum is above zero. A set is reliable when any
 of its cells is reliable. The command is down when any reliable set with a finger

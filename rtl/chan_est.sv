@@ -114,6 +114,7 @@ module chan_est #(
   logic [16:0]                         check_signal;
   logic [18:0]                         check_interference;
   logic [27:0]                         check_margin;
+  logic                                check_reliable;
 
   // -----------------------------------------------------------------------------
   // Sum of two squares
@@ -432,12 +433,14 @@ module chan_est #(
     end
   end
 
-  // Empty cells compare 0 >= 0, so every flag starts set.
+  // Reliable needs S_c above zero
+  assign check_reliable = !check_margin[27] && |check_signal;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      reliable <= '1;
+      reliable <= '0;
     end else if (check_go) begin
-      reliable <= (reliable & ~check_pick) | (check_pick & {CELLS{!check_margin[27]}});
+      reliable <= (reliable & ~check_pick) | (check_pick & {CELLS{check_reliable}});
     end
   end
 

@@ -46,6 +46,7 @@ module finger #(
   output logic [11:0] psym_q,
   output logic        tpc_end,
   output logic        tpc_end_gap,
+  output logic [3:0]  tpc_slot,
   output logic        running,
   output logic        gate_en
 );
@@ -495,6 +496,15 @@ module finger #(
     if (pilot_handoff) begin
       psym_i <= scale({{2{pilot_sum_i[17]}}, pilot_sum_i}, 3'd5);
       psym_q <= scale({{2{pilot_sum_q[17]}}, pilot_sum_q}, 3'd5);
+    end
+  end
+
+  // The slot is taken with every TPC symbol and at the field end, so it holds
+  // from the first symbol of a field until the first symbol of the next. The
+  // TPC unit reads it for symbols still in the weighting pipeline as well.
+  always_ff @(posedge gclk) begin
+    if ((dpch_handoff && in_field) || field_done) begin
+      tpc_slot <= slot_index;
     end
   end
 

@@ -113,6 +113,7 @@ module rake #(
   logic [N-1:0][11:0]    psym_q;
   logic [N-1:0]          tpc_end;
   logic [N-1:0]          tpc_end_gap;
+  logic [N-1:0][3:0]     tpc_slot;
   logic [N-1:0]          running;
   logic [N-1:0]          dgnt;
   logic [N-1:0]          pgnt;
@@ -378,6 +379,7 @@ module rake #(
       .psym_q         (psym_q[f]),
       .tpc_end        (tpc_end[f]),
       .tpc_end_gap    (tpc_end_gap[f]),
+      .tpc_slot       (tpc_slot[f]),
       .running        (running[f]),
       .gate_en        (finger_gate_en[f])
     );
@@ -568,6 +570,7 @@ module rake #(
     .assigned    (assigned),
     .tpc_end     (tpc_end),
     .tpc_end_gap (tpc_end_gap),
+    .tpc_slot    (tpc_slot),
     .finger_cell (finger_cell),
     .tpc_valid_w (tpc_valid_w),
     .tpc_finger  (tpc_finger),

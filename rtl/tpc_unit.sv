@@ -12,6 +12,7 @@ module tpc_unit #(
   input  logic [NUM_FINGERS-1:0]             assigned,
   input  logic [NUM_FINGERS-1:0]             tpc_end,
   input  logic [NUM_FINGERS-1:0]             tpc_end_gap,
+  input  logic [NUM_FINGERS-1:0][3:0]        tpc_slot,
   input  logic [NUM_FINGERS-1:0][2:0]        finger_cell,
   input  logic                               tpc_valid_w,
   input  logic [3:0]                         tpc_finger,
@@ -48,6 +49,12 @@ module tpc_unit #(
   logic [NUM_FINGERS-1:0]              symbol_hit;
   logic [NUM_FINGERS-1:0]              last_hit;
   logic [NUM_FINGERS-1:0]              eligible;
+  logic [NUM_FINGERS-1:0]              slot_new;
+  logic [NUM_FINGERS-1:0]              opener;
+  logic [NUM_FINGERS-1:0]              symbol_take;
+  logic [3:0]                          round_slot;
+  logic                                slot_known;
+  logic [3:0]                          opener_slot;
   logic [NUM_FINGERS-1:0][2:0]         finger_set;
   logic                                round_open;
   logic                                round_update;
@@ -105,15 +112,54 @@ module tpc_unit #(
 
   assign alive       = running_last & assigned;
   assign member_live = member & assigned;
-  assign opening     = !round_open && |(tpc_end & alive);
-  assign joining     = opening ? alive : member_live & {NUM_FINGERS{round_open}};
-  assign field_end   = tpc_end & joining;
+
+  // Slot key
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_slot
+    assign slot_new[f] = !slot_known || tpc_slot[f] != round_slot;
+  end
+
+  assign opener  = tpc_end & alive & slot_new;
+  assign opening = !round_open && |opener;
+
+  // The lowest finger index opens, as in the service order
+  always_comb begin
+    opener_slot = '0;
+    for (int f = NUM_FINGERS - 1; f >= 0; f--) begin
+      if (opener[f]) begin
+        opener_slot = tpc_slot[f];
+      end
+    end
+  end
+
+  // The key resets to zero, with a flag for no round yet. A reset held low
+  // from power-up gives a simulator no falling edge while this branch is
+  // gated off, so a nonzero reset value would never load there.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_slot <= '0;
+      slot_known <= 1'b0;
+    end else if (opening) begin
+      round_slot <= opener_slot;
+      slot_known <= 1'b1;
+    end
+  end
+
+  assign joining   = opening ? alive : member_live & {NUM_FINGERS{round_open}};
+  assign field_end = tpc_end & joining;
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_symbol
     assign symbol_hit[f] = tpc_valid_w && tpc_finger == 4'(f);
   end
 
-  assign last_hit = symbol_hit & joining & {NUM_FINGERS{tpc_last}};
+  // A symbol counts only with the slot of the round that its field end will
+  // meet. The finger's slot is held from the first symbol of a field to the
+  // first of the next, so symbols still in the weighting pipeline carry it.
+  assign eligible    = round_open ? member_live & ~slot_new : alive & slot_new;
+  assign symbol_take = symbol_hit & eligible;
+
+  // The last symbol always follows its field end, so a stale one that meets
+  // the round before its member has ended is not taken as delivered.
+  assign last_hit = symbol_hit & joining & ended & {NUM_FINGERS{tpc_last}};
   assign finished = ~member_live | (ended & (gap | delivered));
   assign closing  = round_open && &finished;
   assign command  = |(member_live & ended & ~gap);
@@ -146,10 +192,9 @@ module tpc_unit #(
   // Set sums
   // -----------------------------------------------------------------------------
   // Symbols that arrive before the round opens belong to it, so running
-  // fingers add while no round is open. The sums are cleared when a round
-  // closes and when no finger is left running.
-  assign eligible   = round_open ? member_live : alive;
-  assign symbol_add = |(symbol_hit & eligible);
+  // fingers of a new slot add while no round is open. The sums are cleared
+  // when a round closes and when no finger is left running.
+  assign symbol_add = |symbol_take;
 
   always_comb begin
     symbol_set = '0;
