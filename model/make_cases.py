@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 import argparse
 import pathlib
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -140,8 +141,8 @@ def workload(num_fingers):
         4: Cell(64,   470, 0, 2, 2, 8, 12, (Path(0, 0.50 - 0.05j), Path(14, 0.05 - 0.30j))),
         5: Cell(80,    67, 1, 3, 2, 8, 12, (Path(0, -0.10 - 0.45j), Path(18, 0.30 + 0.15j))),
     }
-    fingers = [Finger(2 * bank + path, bank, path) for bank in range(6) for path in range(2)]
-    fingers = fingers[:count]
+    # Fingers fill the six cells path by path, so that fewer than twelve still cover every cell
+    fingers = [Finger(number, number % 6, number // 6) for number in range(count)]
     length = 6700
     scenario = Scenario("workload", cells, link, length, sigma=1024, seed=1001, t_ref=1, depth=128,
                         scale=(4, 8, 1), threshold=32, fingers=fingers, banks=0x3F)
@@ -497,9 +498,18 @@ def summary(scenario, result):
             f"  lost {receiver.sb_lost}  tpc [{commands}]")
 
 
+def rtl_fingers():
+    """The default of NUM_FINGERS in the top module."""
+    text = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "rake.sv").read_text()
+    found = re.search(r"parameter\s+int\s+NUM_FINGERS\s*=\s*(\d+)", text)
+    if not found:
+        raise SystemExit("NUM_FINGERS default not found in rtl/rake.sv")
+    return int(found.group(1))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the bench run cases.")
-    parser.add_argument("--fingers", type=int, default=12, help="NUM_FINGERS of the RTL")
+    parser.add_argument("--fingers", type=int, default=rtl_fingers(), help="NUM_FINGERS of the RTL")
     parser.add_argument("--out", type=pathlib.Path, default=CASE_ROOT)
     parser.add_argument("--only", nargs="*", default=None)
     arguments = parser.parse_args(argv)

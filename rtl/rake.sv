@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module rake #(
-  parameter int NUM_FINGERS = 12
+  parameter int NUM_FINGERS = 8
 ) (
   input  logic           core_clk,
   input  logic           hclk,

@@ -87,8 +87,8 @@ module rake_tb;
 
   logic         core_clk      = 1'b0;
   logic         hclk          = 1'b0;
-  logic         core_rst_n    = 1'b0;
-  logic         hresetn       = 1'b0;
+  logic         core_rst_n    = 1'b1;
+  logic         hresetn       = 1'b1;
   logic [7:0]   rx_i          = 8'h00;
   logic [7:0]   rx_q          = 8'h00;
   logic         rx_valid      = 1'b0;
@@ -1119,10 +1119,13 @@ module rake_tb;
     if (which == RESET_BOTH) core_rst_n <= 1'b1;
   endtask
 
+  // Both resets start high and fall at 1 ns, so that asynchronous resets see an
+  // edge in every register, gated or not, as they would in silicon.
   task automatic power_on_reset();
+    #1;
     core_rst_n <= 1'b0;
     hresetn    <= 1'b0;
-    #10;
+    #9;
     monitor_core = 1'b1;
     #(2.0 * RESET_LENGTH);
     core_rst_n <= 1'b1;
