@@ -64,7 +64,17 @@ a down command. Both are low while ``core_rst_n`` is low.
 The slave takes word accesses (``ahb_hsize`` = 2) on word addresses. Every access
 is passed to the core domain and waits there for its acknowledge, so an OKAY
 access takes several wait states. An ERROR takes the usual two cycles
-(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
+(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). A wrong size, or
+a core domain that the bridge sees in reset, is answered at once. An unmapped
+address, a byte offset other than zero, and a write to an assigned finger's
+registers are decided in the core domain, so their ERROR follows the usual wait
+states. SEQ is served as NONSEQ, and BUSY as IDLE. While ``hresetn`` is low,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is low, and no transfer is taken.
+
+The bridge sees the core domain go down within three hclk cycles of
+``core_rst_n`` falling, and up again within about 62 ns of its release.
+Configuration writes take effect at the core_clk edge that raises the
+acknowledge. Field values outside their stated ranges are stored as written.
 
 2 Registers
 ===========
@@ -127,4 +137,6 @@ Soft-bit FIFO full                                  the symbol is lost, sent lat
                                                     in its position, SB_LOST and STATUS.sb_overflow
 Bank activated                                      512-cycle clear, no contribution meanwhile
 STATUS write and a new flag in one cycle            the new flag is set
+Write to a read-only register or STATUS bit 2       ignored, OKAY
+DROP_COUNT and SB_LOST                              saturate at 65,535, cleared only by ``core_rst_n``
 ==================================================  ==========================================================

@@ -365,3 +365,27 @@ behind a gate, against the requirement of 90%.
 Standard-cell power is budgeted at 10% of full load when idle (configured, no
 finger assigned) against the required 15%, so that four fingers on one cell at
 SF128 stay below the required 40%.
+
+12 Limits and special cases
+===========================
+
+The following rules complete the sections above.
+
+* Samples must be at least two cycles apart.
+* A change of ``DPCH.t_ref`` takes effect when hc next reaches 512 x T_ref, and a
+  change of ``DESKEW.depth`` when the reference count next reaches 2 D.
+* At SF4 the deskew window of 512 symbols limits D to about 2,048 chips less the
+  path spread, although the register accepts 2,560.
+* An SF/2 flag in an SF4 frame is ignored, and the symbols stay at SF4.
+* The pattern sequence restarts at entry 0 whenever ``CTRL.run`` or
+  ``CTRL.cm_enable`` is low.
+* A frame that a finger could not number hands off no DPCH symbols, but still ends
+  its TPC field as a gap, so a round never waits for it.
+* If a finished symbol is still waiting when the next one finishes, the new one
+  replaces it. Within the stated load this never happens.
+* Clearing ``CTRL.run`` still produces the symbols that the read timeline has
+  already ended, drains the FIFO and the owed zeros, and then sweeps the active
+  banks. r is held at 1,023 while stopped.
+* Activating a bank during its sweep restarts the sweep, and deactivating it does
+  not stop it. Gap symbols are still read and cleared, and they update r.
+* The slot of the last TPC round is cleared only by ``core_rst_n``.
