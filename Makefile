@@ -12,6 +12,7 @@ JOBS       ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/own_checks.mk
 
 # ------------------------------------------------------------------------------
 # Model and cases

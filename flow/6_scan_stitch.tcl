@@ -223,7 +223,7 @@ foreach chain $order {
         # shifted bit is held for half a period against the other tree.
         set name scan_lockup_${index}_$lockups
         set latch [odb::dbInst_create $block $lockup_master $name]
-        set tie   [odb::dbInst_create $block $tie_master ${name}_tie]
+        set tie   [odb::dbInst_create $block $tie_master ${name}_tiehi]
         set tie_net [odb::dbNet_create $block ${name}_tie]
         [$tie findITerm [lindex $tie_high 1]] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
