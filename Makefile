@@ -13,6 +13,7 @@ all: place
 
 include flow/flow.mk
 include scripts/own_checks.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Model and cases

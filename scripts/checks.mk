@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# checks.mk  Power-ratio and clock-gating checks of the placed design
+# ------------------------------------------------------------------------------
+# Included by the top Makefile after flow/flow.mk, whose FLOW_OUT and
+# PYTHON_EXE it uses.
+
+POWER_OUT      ?= build/power
+POWER_DB       ?= $(FLOW_OUT)/7_dpl.odb
+POWER_SPEF     ?=
+POWER_THREADS  ?= 4
+GATING_NETLIST ?= $(FLOW_OUT)/7_dpl.v
+
+POWER_ARGS = --db $(POWER_DB) --out $(POWER_OUT) --threads $(POWER_THREADS) \
+             $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+.PHONY: power power-case gating gating-case
+
+# ------------------------------------------------------------------------------
+# Power ratios
+# ------------------------------------------------------------------------------
+# The routed design runs the same check with its own database and parasitics,
+# for example make power POWER_DB=build/flow/final.odb POWER_SPEF=...
+power: $(POWER_DB)
+	$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGS)
+
+# The check must fail on a dump that it cannot read, and on an idle run that
+# is given the activity of the workload. Every line of the case's expected.txt
+# must appear in the two logs.
+power-case: $(POWER_DB)
+	@mkdir -p $(POWER_OUT)/cases
+	@$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGS) --vcd idle=tests/cases/power/garbled.vcd \
+	  > $(POWER_OUT)/cases/garbled.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "power check gave status $$status on the garbled dump, expected 1"; exit 1; fi
+	@$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGS) --activity-from idle=workload \
+	  > $(POWER_OUT)/cases/borrowed.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "power check gave status $$status on borrowed activity, expected 1"; exit 1; fi
+	@cat $(POWER_OUT)/cases/garbled.log $(POWER_OUT)/cases/borrowed.log | grep -xF -f tests/cases/power/expected.txt \
+	  | sort -u | diff - <(sort -u tests/cases/power/expected.txt)
+	@echo "power check fails on both bad inputs as expected"
+
+# ------------------------------------------------------------------------------
+# Clock gating share
+# ------------------------------------------------------------------------------
+gating: $(GATING_NETLIST)
+	$(PYTHON_EXE) scripts/gating_share.py $(GATING_NETLIST)
+
+gating-case:
+	@mkdir -p $(POWER_OUT)/cases
+	@for case in ungated truncated; do \
+	  $(PYTHON_EXE) scripts/gating_share.py tests/cases/gating/$$case.v > $(POWER_OUT)/cases/$$case.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "gating check gave status $$status on $$case.v, expected 1"; exit 1; fi; \
+	done
+	@cat $(POWER_OUT)/cases/ungated.log $(POWER_OUT)/cases/truncated.log | grep -xF -f tests/cases/gating/expected.txt \
+	  | sort -u | diff - <(sort -u tests/cases/gating/expected.txt)
+	@echo "gating check fails on both bad netlists as expected"
