@@ -12,22 +12,22 @@ Tahr-RAKE interface
 The ports are grouped by interface. Each group has one edge and one budget,
 counted from the mean clock arrival at the registers.
 
-=================  =================================================  ====  ========  ====================
-Group              Ports                                              Edge  Clock     Budget
-=================  =================================================  ====  ========  ====================
-samples            rx_i[7:0], rx_q[7:0], rx_valid, rx_frame (in)      west  core_clk  input 2.9 ns
-pass-through in    pt_in_data[135:0] (in)                             west  core_clk  input 3.3 ns
-pass-through out   pt_out_data[135:0] (out)                           east  core_clk  output 3.3 ns
-soft bits          sb_data[7:0], sb_valid (out), sb_ready (in)        east  core_clk  3.3 ns both ways
-TPC                tpc_valid, tpc_down (out)                          south core_clk  output 4.1 ns
-AHB-Lite           ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0],        north hclk      input 6.3 ns
-                   ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0],
-                   ahb_hready (in)
-AHB-Lite           ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp (out)   north hclk      output 5.0 ns
-clocks, resets     core_clk, hclk, core_rst_n, hresetn (in)           north           resets by max delay
-scan               scan_mode, scan_en, scan_in[7:0] (in),             north tester    10 ns in shift
-                   scan_out[7:0] (out)
-=================  =================================================  ====  ========  ====================
+================  ================================================  =====  ========  ===================
+Group             Ports                                             Edge   Clock     Budget
+================  ================================================  =====  ========  ===================
+samples           rx_i[7:0], rx_q[7:0], rx_valid, rx_frame (in)     west   core_clk  input 2.9 ns
+pass-through in   pt_in_data[135:0] (in)                            west   core_clk  input 3.3 ns
+pass-through out  pt_out_data[135:0] (out)                          east   core_clk  output 3.3 ns
+soft bits         sb_data[7:0], sb_valid (out), sb_ready (in)       east   core_clk  3.3 ns both ways
+TPC               tpc_valid, tpc_down (out)                         south  core_clk  output 4.1 ns
+AHB-Lite          ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0],       north  hclk      input 6.3 ns
+                  ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0],
+                  ahb_hready (in)
+AHB-Lite          ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp (out)  north  hclk      output 5.0 ns
+clocks, resets    core_clk, hclk, core_rst_n, hresetn (in)          north            resets by max delay
+scan              scan_mode, scan_en, scan_in[7:0] (in),            north  tester    10 ns in shift
+                  scan_out[7:0] (out)
+================  ================================================  =====  ========  ===================
 
 1.1 Samples
 -----------
@@ -82,9 +82,9 @@ acknowledge. Field values outside their stated ranges are stored as written.
 The registers are listed below. Reset values are zero unless stated. A write to a
 read-only register is ignored with OKAY, and reserved bits read as zero.
 
-=========  ============  ====  ===========================================================
+=========  ============  ====  =========================================================
 Address    Name          Type  Fields
-=========  ============  ====  ===========================================================
+=========  ============  ====  =========================================================
 0x000      ID            RO    [31:16] 0x5241, [15:8] NUM_FINGERS, [7:0] 0x01
 0x004      CTRL          RW    [0] run, [1] cm_enable
 0x008      STATUS        W1C   [0] late, [1] sb_overflow; [2] sweep_busy (RO)
@@ -106,7 +106,7 @@ Address    Name          Type  Fields
 0x104+16f  F_XSEED f     RW    [17:0] x register seed
 0x108+16f  F_CODE f      RW    [8:0] OVSF index, [14:12] cell
 0x10C+16f  F_TN f        RW    [7:0] T_n (0 to 149)
-=========  ============  ====  ===========================================================
+=========  ============  ====  =========================================================
 
 Finger registers exist for f = 0 to NUM_FINGERS - 1. Every other address is
 unmapped.
@@ -117,26 +117,26 @@ unmapped.
 Where requests can meet on one address or resource, the outcome is fixed as
 follows.
 
-==================================================  ==========================================================
-Case                                                Outcome
-==================================================  ==========================================================
-Access with hsize other than word                   ERROR, no effect
-Access to an unmapped address                       ERROR, no effect
-Access while the core domain is in reset            ERROR, no effect
-Write to the F_* registers of an assigned finger    ERROR, no effect; unassign the finger first
-``hresetn`` during an access                        the access ends; a write may or may not take effect
-Access in the first cycle after ``hresetn``         served normally
-Weighting unit and combiner on one bank             the combiner's read and clear win; no weighting
-                                                    read-modify-write overlaps them
-Two fingers of one cell on one symbol               both are added, in order of completion time, then
-                                                    finger index, with saturation after each
-Two symbols of one bank, any addresses              one read-modify-write every three cycles
-Contribution outside the deskew window              dropped, DROP_COUNT and STATUS.late
-Finger unassigned with a symbol pending             the symbol is retired without a bank write
-Soft-bit FIFO full                                  the symbol is lost, sent later as two zero soft bits
-                                                    in its position, SB_LOST and STATUS.sb_overflow
-Bank activated                                      512-cycle clear, no contribution meanwhile
-STATUS write and a new flag in one cycle            the new flag is set
-Write to a read-only register or STATUS bit 2       ignored, OKAY
-DROP_COUNT and SB_LOST                              saturate at 65,535, cleared only by ``core_rst_n``
-==================================================  ==========================================================
+================================================  ====================================================
+Case                                              Outcome
+================================================  ====================================================
+Access with hsize other than word                 ERROR, no effect
+Access to an unmapped address                     ERROR, no effect
+Access while the core domain is in reset          ERROR, no effect
+Write to the F_* registers of an assigned finger  ERROR, no effect; unassign the finger first
+``hresetn`` during an access                      the access ends; a write may or may not take effect
+Access in the first cycle after ``hresetn``       served normally
+Weighting unit and combiner on one bank           the combiner's read and clear win; no weighting
+                                                  read-modify-write overlaps them
+Two fingers of one cell on one symbol             both are added, in order of completion time, then
+                                                  finger index, with saturation after each
+Two symbols of one bank, any addresses            one read-modify-write every three cycles
+Contribution outside the deskew window            dropped, DROP_COUNT and STATUS.late
+Finger unassigned with a symbol pending           the symbol is retired without a bank write
+Soft-bit FIFO full                                the symbol is lost, sent later as two zero soft bits
+                                                  in its position, SB_LOST and STATUS.sb_overflow
+Bank activated                                    512-cycle clear, no contribution meanwhile
+STATUS write and a new flag in one cycle          the new flag is set
+Write to a read-only register or STATUS bit 2     ignored, OKAY
+DROP_COUNT and SB_LOST                            saturate at 65,535, cleared only by ``core_rst_n``
+================================================  ====================================================

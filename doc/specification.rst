@@ -45,14 +45,14 @@ throughout.
 
 The clocks and resets are listed in the following table.
 
-=============  =========  ===========================================================
-Name           Period     Use
-=============  =========  ===========================================================
-core_clk       8.138 ns   every functional register except the AHB-Lite slave
-hclk           12.5 ns    AHB-Lite slave, asynchronous to core_clk
-core_rst_n     low        core domain, asserted asynchronously, released by reset_sync
-hresetn        low        hclk domain, asserted asynchronously, released by reset_sync
-=============  =========  ===========================================================
+==========  ========  ============================================================
+Name        Period    Use
+==========  ========  ============================================================
+core_clk    8.138 ns  every functional register except the AHB-Lite slave
+hclk        12.5 ns   AHB-Lite slave, asynchronous to core_clk
+core_rst_n  low       core domain, asserted asynchronously, released by reset_sync
+hresetn     low       hclk domain, asserted asynchronously, released by reset_sync
+==========  ========  ============================================================
 
 Each reset must be held low for at least 64 ns, which covers five hclk cycles and
 seven core_clk cycles. That is long enough for the other domain's two-flop
@@ -188,18 +188,18 @@ completion time, then by finger index.
 The estimator serves pilot symbols one at a time in order of completion time, then
 finger index. For a pilot p of finger f with estimate h_f:
 
-=========================  =====================================================
-Quantity                   Definition
-=========================  =====================================================
-raw estimate r             (p_I + p_Q) + j (p_Q - p_I), 13 bits
-error e                    r - h_f
-new estimate h_f           h_f + rnd(e, K) per component, K = ``SCALE.est_k``
-signal s                   rnd(h_I^2 + h_Q^2, 8) of the new estimate
-interference v             rnd(e_I^2 + e_Q^2, 8)
-cell signal S_c            S_c + rnd(s - S_c, 4), 20 bits unsigned
-cell interference I_c      I_c + rnd(v - I_c, 4), 20 bits unsigned
-cell reliable              S_c > 0 and 16 x S_c >= T x I_c, T = ``SIR_THRESH``
-=========================  =====================================================
+=====================  ===================================================
+Quantity               Definition
+=====================  ===================================================
+raw estimate r         (p_I + p_Q) + j (p_Q - p_I), 13 bits
+error e                r - h_f
+new estimate h_f       h_f + rnd(e, K) per component, K = ``SCALE.est_k``
+signal s               rnd(h_I^2 + h_Q^2, 8) of the new estimate
+interference v         rnd(e_I^2 + e_Q^2, 8)
+cell signal S_c        S_c + rnd(s - S_c, 4), 20 bits unsigned
+cell interference I_c  I_c + rnd(v - I_c, 4), 20 bits unsigned
+cell reliable          S_c > 0 and 16 x S_c >= T x I_c, T = ``SIR_THRESH``
+=====================  ===================================================
 
 h_f is cleared when the finger is assigned. S_c and I_c are cleared only by
 ``core_rst_n``.

@@ -19,20 +19,20 @@ ideal. Clock tree, routing and sign-off were not run.
 
 The figures of the run are listed below.
 
-==================================  ===========================  ====================
-Item                                Result                       Target
-==================================  ===========================  ====================
-cells after synthesis               50,732                       about 32,000
-cells after placement               66,709                       64,000 ceiling
-cell area after synthesis           759,000 um2                  576,000 um2 (plan)
-utilization, floorplan / placed     52.0% / 62%                  52% at the floorplan
-die                                 1,970.88 x 1,232.28 um       1.6:1
-flip-flops behind a clock gate      7,148 of 7,266 (98.4%)       90%, target 98%
-scan chains                         8 of 908 or 909, 8 lockups   8, within 5%
-setup, slow, func (ideal clocks)    -0.784 ns, TNS -1.526 ns     within -0.41 ns
-hold, fast, func                    +0.051 ns                    >= 0
-trial global route                  28.8% usage, no overflow     no overflow
-==================================  ===========================  ====================
+================================  ==========================  ====================
+Item                              Result                      Target
+================================  ==========================  ====================
+cells after synthesis             50,732                      about 32,000
+cells after placement             66,709                      64,000 ceiling
+cell area after synthesis         759,000 um2                 576,000 um2 (plan)
+utilization, floorplan / placed   52.0% / 62%                 52% at the floorplan
+die                               1,970.88 x 1,232.28 um      1.6:1
+flip-flops behind a clock gate    7,148 of 7,266 (98.4%)      90%, target 98%
+scan chains                       8 of 908 or 909, 8 lockups  8, within 5%
+setup, slow, func (ideal clocks)  -0.784 ns, TNS -1.526 ns    within -0.41 ns
+hold, fast, func                  +0.051 ns                   >= 0
+trial global route                28.8% usage, no overflow    no overflow
+================================  ==========================  ====================
 
 3 Diagnosis
 ===========
