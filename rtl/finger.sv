@@ -430,9 +430,18 @@ module finger #(
   logic [17:0] pilot_sum_i;
   logic [17:0] pilot_sum_q;
 
+  // Input isolation
+  // The sample bus toggles every 16 cycles in every finger. Holding it at zero
+  // outside the finger's own chip cycle keeps an idle finger's adders still.
+  logic [7:0] chip_i;
+  logic [7:0] chip_q;
+
+  assign chip_i = smp_i & {8{chip_cycle}};
+  assign chip_q = smp_q & {8{chip_cycle}};
+
   assign code_product     = code_i ^ code_q;
-  assign bracket_i = {smp_i[7], smp_i} + ({smp_q[7], smp_q} ^ {9{code_product}}) + {8'd0, code_product};
-  assign bracket_q = {smp_q[7], smp_q} + ({smp_i[7], smp_i} ^ {9{!code_product}}) + {8'd0, !code_product};
+  assign bracket_i = {chip_i[7], chip_i} + ({chip_q[7], chip_q} ^ {9{code_product}}) + {8'd0, code_product};
+  assign bracket_q = {chip_q[7], chip_q} + ({chip_i[7], chip_i} ^ {9{!code_product}}) + {8'd0, !code_product};
 
   assign dpch_negate = code_i ^ ovsf_negate;
 
