@@ -389,3 +389,59 @@ The following rules complete the sections above.
 * Activating a bank during its sweep restarts the sweep, and deactivating it does
   not stop it. Gap symbols are still read and cleared, and they update r.
 * The slot of the last TPC round is cleared only by ``core_rst_n``.
+
+13 Floorplan and clocking
+=========================
+
+13.1 Outline
+------------
+
+The outline is derived from the synthesized design at 8 fingers (run R02). The
+standard cells take 604,420 um2 and the six SRAMs 478,319 um2, so 52% starting
+utilization needs a core of 2,082,000 um2. At 1.6:1 this gives the sizes below.
+
+==============  ==============================  =========================
+Item            Size                            Rule
+==============  ==============================  =========================
+die             1,845.12 x 1,152.90 um          1.6:1, wide east-west
+core            7.68 to 1,837.44 um in x,       52% with macros counted
+                7.56 to 1,145.34 um in y
+SRAM block      547.2 to 1,797.12 um in x,      two rows of three,
+                313.74 to 836.28 um in y        40 um from the east edge
+channel         505.08 to 644.94 um in y        139.86 um between the rows
+finger region   7.68 to 547.2 um in x           at least 510 um wide
+==============  ==============================  =========================
+
+The north row is placed R0 with its pins facing down and the south row MX with
+its pins facing up, so every SRAM pin faces the channel. The read-data registers
+sit along the pin edges, the combiner in the channel, the weighting unit and the
+bank write logic at the channel's west mouth, and the fingers in the west region.
+The pass-through stages sit in the south band at the west and east pins.
+
+13.2 Power grid
+---------------
+
+The grid has Metal1 followpins, Metal5 straps across each SRAM's Metal4 supply
+pins, and vertical TopMetal1 straps 4 um wide at a 75.6 um pitch, which are also
+the block's supply pins. TopMetal2 carries nothing of the block.
+
+13.3 Clocks
+-----------
+
+The clock pins sit on the north edge above the boundary between the finger region
+and the SRAM block, with the root and the branch gates below them. Clock buffers
+cannot stand on the SRAMs, so branches to the east run along the bands and the
+channel. The insertion budget of 2.7 ns is shared out as follows.
+
+==================  ========
+Stage               Budget
+==================  ========
+port and root       0.30 ns
+branch gate         0.35 ns
+trunk branch        0.90 ns
+bank gate           0.35 ns
+leaf buffers        0.50 ns
+margin              0.30 ns
+==================  ========
+
+No gate drives more than eight sinks, which is the kit's fanout limit.
