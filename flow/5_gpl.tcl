@@ -1,14 +1,133 @@
 # ------------------------------------------------------------------------------
-# 5_gpl.tcl  Global placement
+# 5_gpl.tcl  Global placement and shared ties
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
 open_stage 4_pdn
 read_sdc $func_sdc
 free_scan_pins
 
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
+
+# ------------------------------------------------------------------------------
+# Pass-through stages at their pins
+# ------------------------------------------------------------------------------
+# Stage one stands beside the west pins and stage two beside the east pins,
+# each flip-flop level with its own pin, four columns deep. They are held
+# during global placement and legalized with the rest.
+set core       [$block getCoreArea]
+set core_left  [$core xMin]
+set core_right [$core xMax]
+set held {}
+foreach {pattern side} {pt_in_data* west pt_out_data* east} {
+  set stage {}
+  foreach term [$block getBTerms] {
+    if {![string match $pattern [$term getName]]} continue
+    foreach iterm [[$term getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match u_pass_through/stage_* [plain_name $inst]]} {
+        set box [$term getBBox]
+        lappend stage [list [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+      }
+    }
+  }
+  set column 0
+  foreach pair [lsort -integer -index 0 $stage] {
+    lassign $pair y inst
+    set width [[$inst getMaster] getWidth]
+    if {$side eq "west"} {
+      set x [expr {$core_left + $column * ($width + [um 1.0])}]
+    } else {
+      set x [expr {$core_right - ($column + 1) * ($width + [um 1.0])}]
+    }
+    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set column [expr {($column + 1) % 4}]
+  }
+}
+puts "Pass-through: [llength $held] stage flip-flops held at their pins"
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
 # Outside the SRAM block the cells fill about 42% of the rows. Placement may
 # pack them to 60% locally, which leaves room for the repair buffers.
 global_placement -density 0.60 -timing_driven -routability_driven
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Shared ties
+# ------------------------------------------------------------------------------
+# Scan replacement gave every tied pin its own tie cell. Neighbouring pins now
+# share one, up to the kit's fanout limit of eight, within rows of four cell
+# heights and 40 um, and the tie moves to the middle of its loads.
+proc share_ties {master_name port_name} {
+  set block [ord::get_db_block]
+  set band  [um 15.12]
+  set reach [um 40.0]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set net [[$inst findITerm $port_name] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap term [$net getITerms] {expr {[$term getInst] eq $inst ? [continue] : $term}}]
+    if {![llength $loads]} continue
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    lappend ties [list [expr {$y / $band}] $x $inst $net $loads]
+  }
+  set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
+
+  set before [llength $ties]
+  set after 0
+  set keeper ""
+  foreach tie $ties {
+    lassign $tie row x inst net loads
+    if {$keeper ne "" && $row == $keeper_row && $x - $keeper_x <= $reach
+        && $fanout + [llength $loads] <= 8} {
+      foreach term $loads {
+        $term disconnect
+        $term connect $keeper_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr fanout [llength $loads]
+      continue
+    }
+    set keeper $inst
+    set keeper_row $row
+    set keeper_x $x
+    set keeper_net $net
+    set fanout [llength $loads]
+    incr after
+  }
+
+  # Each tie to the middle of its loads
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set net [[$inst findITerm $port_name] getNet]
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+  }
+  puts "Ties: $before $master_name cells shared as $after"
+}
+share_ties [lindex $tie_high 0] [lindex $tie_high 1]
+share_ties [lindex $tie_low 0] [lindex $tie_low 1]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -25,6 +25,11 @@ estimate_parasitics -placement
 # the worst there. The SRAMs' hold times take hundreds of delay buffers on their
 # inputs, so setup is repaired once more behind them.
 repair_timing -setup -repair_tns 100
+if {[remove_rebuffer_chains]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -repair_tns 100
 detailed_placement

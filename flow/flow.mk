@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk  Make rules of the implementation flow through placement
+# flow.mk  Make rules of the implementation flow, synthesis to GDS
 # ------------------------------------------------------------------------------
 # Each stage reads the checkpoint of the one before it and writes its own into
 # FLOW_OUT. A stage reruns only when the hashes of its inputs change: the
@@ -37,7 +37,7 @@ define run_stage
 	@$(1) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan scan-replace pdn gpl scan-stitch place ci-flow \
+.PHONY: FORCE synth floorplan scan-replace pdn gpl scan-stitch place cts grt drt final gds ci-flow \
         ci-flow-checks check-floorplan check-floorplan-case check-constraints-case flow-image
 .DELETE_ON_ERROR:
 FORCE:
@@ -80,6 +80,31 @@ $(FLOW_OUT)/7_dpl.inputs: $(FLOW_OUT)/6_scan_stitch.odb flow/7_dpl.tcl $(FLOW_KI
 $(FLOW_OUT)/7_dpl.odb: $(FLOW_OUT)/7_dpl.inputs
 	$(call run_stage,$(OPENROAD) flow/7_dpl.tcl)
 
+$(FLOW_OUT)/8_cts.inputs: $(FLOW_OUT)/7_dpl.odb flow/8_cts.tcl $(FLOW_KIT) $(FUNC_SDC) FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/8_cts.odb: $(FLOW_OUT)/8_cts.inputs
+	$(call run_stage,$(OPENROAD) flow/8_cts.tcl)
+
+$(FLOW_OUT)/9_grt.inputs: $(FLOW_OUT)/8_cts.odb flow/9_grt.tcl $(FLOW_KIT) $(FUNC_SDC) FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/9_grt.odb: $(FLOW_OUT)/9_grt.inputs
+	$(call run_stage,$(OPENROAD) flow/9_grt.tcl)
+
+$(FLOW_OUT)/10_drt.inputs: $(FLOW_OUT)/9_grt.odb flow/10_drt.tcl $(FLOW_KIT) FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/10_drt.odb: $(FLOW_OUT)/10_drt.inputs
+	$(call run_stage,$(OPENROAD) flow/10_drt.tcl)
+
+$(FLOW_OUT)/11_final.inputs: $(FLOW_OUT)/10_drt.odb flow/11_final.tcl $(FLOW_KIT) FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/11_final.inputs
+	@echo "11_final: running"
+	@$(OPENROAD) flow/11_final.tcl > $(FLOW_OUT)/11_final.log 2>&1 || { tail -40 $(FLOW_OUT)/11_final.log; exit 1; }
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/stream_gds.py
+	@echo "final.gds: streaming"
+	@$(PYTHON_EXE) flow/stream_gds.py $(FLOW_OUT)/final.def $@ rake > $(FLOW_OUT)/final.gds.log 2>&1 || { tail -20 $(FLOW_OUT)/final.gds.log; exit 1; }
+
 synth:        $(FLOW_OUT)/1_synth.v
 floorplan:    $(FLOW_OUT)/2_floorplan.odb
 scan-replace: $(FLOW_OUT)/3_scan_replace.odb
@@ -87,6 +112,11 @@ pdn:          $(FLOW_OUT)/4_pdn.odb
 gpl:          $(FLOW_OUT)/5_gpl.odb
 scan-stitch:  $(FLOW_OUT)/6_scan_stitch.odb
 place:        $(FLOW_OUT)/7_dpl.odb
+cts:          $(FLOW_OUT)/8_cts.odb
+grt:          $(FLOW_OUT)/9_grt.odb
+drt:          $(FLOW_OUT)/10_drt.odb
+final:        $(FLOW_OUT)/final.odb
+gds:          $(FLOW_OUT)/final.gds
 
 # ------------------------------------------------------------------------------
 # Checks

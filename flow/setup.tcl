@@ -76,3 +76,45 @@ proc save_stage {name} {
   set ::layout_stage $name
   uplevel #0 [list source $::flow_dir/write_layout.tcl]
 }
+
+# repair_timing can string dozens of rebuffer cells along one path and then
+# fail on it. Chains of three or more, each driving only the next, are taken
+# out before the next repair. remove_buffers strips every buffer of the design,
+# the clock tree too, when its list is empty, so it is called only with names.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  array set next {}
+  array set fed {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set load [[lindex $loads 0] getInst]
+    if {[string match rebuffer* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      set next($inst) $load
+      set fed($load) 1
+    }
+  }
+  set names {}
+  foreach start [array names next] {
+    if {[info exists fed($start)]} continue
+    set chain [list $start]
+    set inst $start
+    while {[info exists next($inst)]} {
+      set inst $next($inst)
+      lappend chain $inst
+    }
+    if {[llength $chain] >= 3} {
+      lappend names {*}[lmap inst $chain {$inst getName}]
+    }
+  }
+  puts "Rebuffer chains: [llength $names] cells removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

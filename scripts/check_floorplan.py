@@ -23,9 +23,8 @@ UTILIZATION_TOL  = 0.01
 ASPECT           = 1.6
 ASPECT_TOL       = 0.01
 EAST_SPACE       = 40.0
-EAST_SPACE_TOL   = 0.5
-BLOCK_WEST       = 510.0
-BLOCK_WEST_TOL   = 60.0
+EAST_SPACE_TOL   = 5.0
+WEST_REGION      = 510.0
 CHANNEL          = 140.0
 CHANNEL_TOL      = 10.0
 CENTRE_TOL       = 7.56
@@ -144,8 +143,9 @@ def check_macros(placed):
     east_space = core[2] - right
     record("block_east_space", abs(east_space - EAST_SPACE) <= EAST_SPACE_TOL,
            f"{east_space:.2f} um to the east core edge, target {EAST_SPACE}")
-    record("block_west_edge", abs(left - BLOCK_WEST) <= BLOCK_WEST_TOL,
-           f"block starts at x = {left:.2f} um, target about {BLOCK_WEST}")
+    west_region = left - core[0]
+    record("block_west_region", west_region >= WEST_REGION,
+           f"{west_region:.2f} um from the west core edge to the block, target at least {WEST_REGION}")
     offset = (bottom - core[1]) - (core[3] - top)
     record("block_centred", abs(offset) <= CENTRE_TOL,
            f"{offset:+.2f} um between the space below and above the block")

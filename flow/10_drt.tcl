@@ -1,0 +1,17 @@
+# ------------------------------------------------------------------------------
+# 10_drt.tcl  Detailed route
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+open_stage 9_grt
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# The guides of the global route are kept in the database.
+detailed_route \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer TopMetal1 \
+  -output_drc $flow_out/10_drt.drc.rpt \
+  -verbose 1
+
+check_antennas -report_file $flow_out/10_drt.antenna.rpt
+save_stage 10_drt

@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# 9_grt.tcl  Global route, antenna repair and repair on routed estimates
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/setup.tcl
+open_stage 8_cts
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_scan_pins
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+# ------------------------------------------------------------------------------
+# Diodes at the SRAM pins
+# ------------------------------------------------------------------------------
+# The SRAM abstract has no antenna values, so a net into or out of a macro can
+# break the rule in the GDS while the router's check passes. Every SRAM input
+# gets a diode beside its pin, and every cell that an SRAM output drives gets
+# one beside it.
+set block        [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set places {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$term isInputSignal]} {
+      set box [$term getBBox]
+      lappend places $net [$box xMin] [$box yMin]
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock]} continue
+      lappend places $net {*}[$cell getLocation]
+    }
+  }
+}
+set diodes 0
+foreach {net x y} $places {
+  set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "Diodes: $diodes at the SRAM nets"
+global_connect
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Metal2 carries the cells' pin access and most of the short nets, so it is
+# kept the least full, which more than halves the detailed routing time.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.10
+global_route -verbose -congestion_report_file $flow_out/9_grt.congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $flow_out/9_grt.antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Timing on routed estimates
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin 0.04
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+set report [open $flow_out/9_grt.timing.rpt w]
+puts $report [format "setup slow  worst %.3f ns  total %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+puts $report [format "hold  fast  worst %.3f ns  total %.3f ns" \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+close $report
+tee -append -file $flow_out/9_grt.timing.rpt -quiet {report_checks -path_delay max -corner slow \
+  -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3}
+tee -append -file $flow_out/9_grt.timing.rpt -quiet {report_checks -path_delay min -corner fast \
+  -group_path_count 5 -format full_clock_expanded -digits 3}
+tee -append -file $flow_out/9_grt.timing.rpt -quiet {report_check_types -max_slew -max_capacitance \
+  -max_fanout -violators}
+tee -append -file $flow_out/9_grt.timing.rpt -quiet {report_design_area}
+puts [exec head -2 $flow_out/9_grt.timing.rpt]
+save_stage 9_grt
