@@ -204,28 +204,20 @@ def window(num_fingers):
 
 
 def schedule(num_fingers):
-    # Eight fingers cover every half-chip phase of an SF4 symbol. Strong paths
-    # saturate bank words, and fingers on an absent code add small values of
-    # either sign between them, so the saturation order shows in the output.
-    link = Downlink(4, tpc_first=80, tpc_length=2, data_seed=505, tpc_bits={0: (1, 0)})
-    cells = {
-        0: Cell(208, 48, 0, 1, 0, 8, 12, (Path(0, 0.95 + 0.10j), Path(9, 0.20 - 0.85j))),
-        1: Cell(224, 50, 0, 3, 0, 8, 12,
-                (Path(0, 0.70 + 0.45j), Path(9, -0.55 + 0.45j), Path(20, 0.30 + 0.30j))),
-    }
-    fingers = [
-        Finger(0, 0, 0),
-        Finger(1, 0, 1),
-        Finger(2, 0, offset=48 + 4, code_number=1000),
-        Finger(3, 0, offset=48 + 5, code_number=1001),
-        Finger(4, 1, 0),
-        Finger(5, 1, 1),
-        Finger(6, 1, 2),
-        Finger(7, 1, offset=50 + 5, code_number=1002),
-    ]
-    scenario = Scenario("schedule", cells, link, 3000, sigma=1024, seed=1005, t_ref=0, depth=64,
-                        scale=(1, 9, 1), threshold=32, fingers=fingers, banks=0x03)
-    scenario.finals = final_reads(2500, [0, 1])
+    # Seven fingers share one strong path, so their symbols queue for bank 0
+    # into the next sample, where the combiner reads. Finger 1 despreads an
+    # absent code one sample later and lands on the same words, so the grant
+    # order shows once a word has saturated. The deskew depth lets symbols
+    # 256 and up reach the bank before the first read, as they must again
+    # after CTRL.run is cleared and set.
+    link = Downlink(4, tpc_first=100, tpc_length=2, data_seed=505, tpc_bits={5: (1,)})
+    cells = {0: Cell(208, 48, 0, 1, 5, 8, 12, (Path(0, 0.90 + 0.20j),))}
+    shared = [number for number in range(num_fingers) if number != 1][:7]
+    fingers = [Finger(number, 0, 0) for number in shared]
+    fingers.append(Finger(1, 0, offset=48 + 1, code_number=1000))
+    scenario = Scenario("schedule", cells, link, 4800, sigma=1024, seed=1005, t_ref=0, depth=1152,
+                        scale=(1, 9, 1), threshold=16, fingers=fingers, banks=0x01)
+    scenario.finals = final_reads(4600, [0])
     return scenario
 
 
@@ -393,23 +385,25 @@ def backpressure(num_fingers):
 
 
 def tpc(num_fingers):
-    # Cells 1 and 2 are weak, so set 1 is unreliable, and no cell has a pilot
+    # Cells 1 and 2 are weak, so set 3 is unreliable, and no cell has a pilot
     # at the slot 0 round. Finger 5 is assigned after its frame start and never
     # runs in this run. Finger 6 starts running after the slot 0 round opens,
     # so it joins from slot 1, and finger 4 leaves the slot 1 round before its
     # field ends.
     link = Downlink(128, tpc_first=0, tpc_length=1, data_seed=1010,
-                    tpc_bits={0: (0, 1, 1), 1: (1, 0, 1), 2: (1, 1, 0)})
+                    tpc_bits={5: (0, 1, 1), 3: (1, 0, 1), 4: (1, 1, 0)})
     cells = {
-        0: Cell(368, 48, 0, 3, 0, 8, 12,
+        0: Cell(368, 48, 0, 3, 5, 8, 12,
                 (Path(0, 0.60 + 0.20j), Path(210, 0.30 - 0.25j), Path(320, -0.25 + 0.30j))),
-        1: Cell(384, 90, 0, 4, 0, 8, 12, (Path(0, 0.14 - 0.10j),)),
-        2: Cell(400, 131, 0, 5, 1, 8, 12, (Path(0, 0.10 + 0.14j),)),
-        3: Cell(416, 172, 0, 6, 2, 8, 12, (Path(0, -0.50 + 0.30j),)),
+        1: Cell(384, 90, 0, 4, 5, 8, 12, (Path(0, 0.14 - 0.10j),)),
+        2: Cell(400, 131, 0, 5, 3, 8, 12, (Path(0, 0.10 + 0.14j),)),
+        3: Cell(416, 172, 0, 6, 4, 8, 12, (Path(0, -0.50 + 0.30j),)),
     }
     fingers = [Finger(0, 0, 0), Finger(1, 1, 0), Finger(2, 2, 0), Finger(3, 3, 0), Finger(4, 0, 1),
                Finger(5, 0, 0), Finger(6, 0, 2)]
-    scenario = Scenario("tpc", cells, link, 11100, sigma=7680, seed=1028, t_ref=0, depth=200,
+    # The reference frame starts half a frame away, so every finger numbers
+    # its first frame from the second half, and no soft bit is read.
+    scenario = Scenario("tpc", cells, link, 11100, sigma=7680, seed=1028, t_ref=75, depth=200,
                         scale=(3, 7, 1), threshold=48, fingers=fingers, banks=0x0F)
     scenario.assigned = [0, 1, 2, 3, 4, 6]
     scenario.timed = [

@@ -217,6 +217,13 @@ module rake_tb;
   int           hold_flush     [0:MAX_HOLDS-1];
   bit           overflow_cleared = 1'b0;
   bit           late_cleared     = 1'b0;
+  int           commands_due     = 0;
+
+  // replay after CTRL.run is cleared and set again
+  bit           replay          = 1'b0;
+  logic [15:0]  carried_drops   = 16'h0;
+  logic [15:0]  carried_lost    = 16'h0;
+  logic [1:0]   carried_status  = 2'b00;
 
   // AHB master
   bit           bus_locked      = 1'b0;
@@ -521,7 +528,7 @@ module rake_tb;
     int          sample;
     int          latency;
     int          bound;
-    if (!compare_outputs) return;
+    if (!compare_outputs || replay) return;
     if (commands_seen >= num_commands) begin
       fail($sformatf("TPC command %0d (%s) beyond the %0d expected", commands_seen, command_name(down), num_commands));
       commands_seen++;
@@ -560,9 +567,9 @@ module rake_tb;
           end
         end
         6: begin
-          if (soft_seen < num_soft_bits || commands_seen < num_commands) begin
+          if (soft_seen < num_soft_bits || commands_seen < commands_due) begin
             fail($sformatf("end at sample %0d: %0d of %0d soft bits and %0d of %0d TPC commands seen",
-                           sample, soft_seen, num_soft_bits, commands_seen, num_commands));
+                           sample, soft_seen, num_soft_bits, commands_seen, commands_due));
             case_failed = 1'b1;
           end
         end
@@ -663,12 +670,12 @@ module rake_tb;
 
     // end of the case
     if (play_active && dispatch_enable && compare_outputs && !case_done) begin
-      if (soft_seen >= num_soft_bits && commands_seen >= num_commands && next_event >= events_to_issue
+      if (soft_seen >= num_soft_bits && commands_seen >= commands_due && next_event >= events_to_issue
           && queue_head == queue_tail && !event_busy)
         case_done = 1'b1;
       else if (current_sample > end_index) begin
         fail($sformatf("no end by sample %0d: %0d of %0d soft bits and %0d of %0d TPC commands seen",
-                       end_index, soft_seen, num_soft_bits, commands_seen, num_commands));
+                       end_index, soft_seen, num_soft_bits, commands_seen, commands_due));
         case_failed = 1'b1;
       end
     end
@@ -933,6 +940,7 @@ module rake_tb;
     if (kind == 1 && address == REG_STATUS) begin
       if (data[1] && hold_count > 0) overflow_cleared = 1'b1;
       if (data[0]) late_cleared = 1'b1;
+      if (replay) carried_status &= ~data[1:0];
     end
 
     case (kind)
@@ -942,6 +950,16 @@ module rake_tb;
            fail($sformatf("%s: %s, expected ERROR", prefix, response_name(response)));
       default: begin
         mask = kind == 7 ? {16'hffff, event_words[n][15:0]} : 32'hffff_ffff;
+
+        // A replay adds to the counters and sticky flags of the first play,
+        // and the cell levels carry on from it.
+        if (replay) begin
+          if (address == REG_DROP_COUNT) data = saturated_sum(data, carried_drops);
+          if (address == REG_SB_LOST)    data = saturated_sum(data, carried_lost);
+          if (address == REG_STATUS)     data[1:0] |= carried_status;
+          if (address >= REG_SIR_S && address < REG_FINGER) mask = 32'h0;
+        end
+
         if (response != RESP_OKAY)
           fail($sformatf("%s: %s, expected OKAY", prefix, response_name(response)));
         else if ((read_data & mask) != (data & mask))
@@ -949,6 +967,11 @@ module rake_tb;
       end
     endcase
   endtask
+
+  function automatic logic [31:0] saturated_sum(input logic [31:0] count, input logic [15:0] carried);
+    if (count + 32'(carried) > 32'h0000_ffff) return 32'h0000_ffff;
+    return count + 32'(carried);
+  endfunction
 
   // runs events by file index from the queue or the preamble, pipelined
   task automatic run_events(input int base, input int list [8], input int count, input bit foreign);
@@ -1001,6 +1024,7 @@ module rake_tb;
     hold_end         = 0;
     overflow_cleared = 1'b0;
     late_cleared     = 1'b0;
+    commands_due     = replay ? 0 : num_commands;
     next_event       = 0;
     case_done        = 1'b0;
     case_failed      = 1'b0;
@@ -1069,13 +1093,23 @@ module rake_tb;
     read_okay(REG_DROP_COUNT, drops);
     read_okay(REG_STATUS, status);
     bus_release();
+
+    // a replay is judged on what it adds
+    if (replay) begin
+      lost  -= 32'(carried_lost);
+      drops -= 32'(carried_drops);
+    end
     if (hold_count == 0 && lost != 0) fail($sformatf("SB_LOST is %0d without backpressure", lost));
     if (lost < substitutions)
       fail($sformatf("SB_LOST is %0d but %0d symbols came out as lost zeros", lost, substitutions));
-    if (status[1] && lost == 0) fail("STATUS.sb_overflow set with SB_LOST zero");
-    if (!status[1] && lost != 0 && !overflow_cleared) fail($sformatf("SB_LOST is %0d with STATUS.sb_overflow clear", lost));
-    if (status[0] && drops == 0) fail("STATUS.late set with DROP_COUNT zero");
-    if (!status[0] && drops != 0 && !late_cleared) fail($sformatf("DROP_COUNT is %0d with STATUS.late clear", drops));
+    if (!carried_status[1]) begin
+      if (status[1] && lost == 0) fail("STATUS.sb_overflow set with SB_LOST zero");
+      if (!status[1] && lost != 0 && !overflow_cleared) fail($sformatf("SB_LOST is %0d with STATUS.sb_overflow clear", lost));
+    end
+    if (!carried_status[0]) begin
+      if (status[0] && drops == 0) fail("STATUS.late set with DROP_COUNT zero");
+      if (!status[0] && drops != 0 && !late_cleared) fail($sformatf("DROP_COUNT is %0d with STATUS.late clear", drops));
+    end
   endtask
 
   task automatic report_symbol_cycles();
@@ -1096,6 +1130,49 @@ module rake_tb;
     $display("FIGURE symbol_cycles %0d", $rtoi(mean + 0.5));
     if (case_sf_log >= 0 && !case_has_holds && mean != real'(128 << case_sf_log))
       fail($sformatf("mean of %0.3f cycles per symbol, expected %0d at SF%0d", mean, 128 << case_sf_log, 4 << case_sf_log));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Restart
+  // ---------------------------------------------------------------------------
+
+  // CTRL.run is cleared and set again, and the case is played once more. The
+  // soft bits must come out exactly as before. The TPC commands are not
+  // compared, because the slot of the last round and the cell levels remain.
+  task automatic restart_case();
+    logic [31:0] status;
+    logic [31:0] read_data;
+
+    // stop with samples still flowing
+    compare_outputs = 1'b0;
+    free_run        = 1'b1;
+    play_active     = 1'b1;
+    bus_acquire();
+    write_okay(REG_CTRL, 32'h0);
+    write_okay(REG_ASSIGN, 32'h0);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_okay(REG_STATUS, status);
+      if (!status[2]) break;
+      if (attempt == 199) fail("STATUS.sweep_busy still set 200 reads after CTRL.run was cleared");
+    end
+    read_okay(REG_DROP_COUNT, read_data);
+    carried_drops = read_data[15:0];
+    read_okay(REG_SB_LOST, read_data);
+    carried_lost = read_data[15:0];
+    read_okay(REG_STATUS, status);
+    carried_status = status[1:0];
+    bus_release();
+
+    // the stream drains before the monitors restart
+    repeat (SAMPLE_CYCLES * 8) @(posedge core_clk);
+    while (sb_valid) @(posedge core_clk);
+    stop_play();
+    $display("CTRL.run cleared and set again at %0.0f ns, DROP_COUNT %0d, SB_LOST %0d",
+             $realtime, carried_drops, carried_lost);
+
+    replay = 1'b1;
+    run_case();
+    end_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1527,6 +1604,7 @@ module rake_tb;
       end_checks();
       if (test_name == "workload") report_symbol_cycles();
       if (test_name == "config") register_checks();
+      if (test_name == "schedule") restart_case();
     end
     finish_run();
   end
