@@ -10,12 +10,15 @@ Each run of the flow that decided something is listed below, with its commit,
 the last stage it reached and its figures. Setup is at the slow corner in
 ``func``, hold at the fast corner. Clocks are ideal before the clock tree.
 
-=====  =========  =========  =======  ==========  ==========  ===========  ===========  =========  ========  =================
-Run    Commit     Fingers    Stage    WNS (ns)    TNS (ns)    Hold (ns)    Overflow     DRC        Cells     Cell area (um2)
-=====  =========  =========  =======  ==========  ==========  ===========  ===========  =========  ========  =================
-R01    7adc4ef    12         7_dpl    -0.784      -1.526      +0.051       0 (trial)    not run    66,709    1,000,798
-R02    c8e6113    8          7_dpl    +0.003      0.000       +0.051       0 (trial)    not run    51,946    778,109
-=====  =========  =========  =======  ==========  ==========  ===========  ===========  =========  ========  =================
+=====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
+Run    Commit     Fingers    Stage    WNS (ns)    TNS (ns)     Hold (ns)    Overflow     DRC        Cells          Cell area (um2)
+=====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
+R01    7adc4ef    12         7_dpl    -0.784      -1.526       +0.051       0 (trial)    not run    66,709         1,000,798
+R02    c8e6113    8          7_dpl    +0.003      0.000        +0.051       0 (trial)    not run    51,946         778,109
+R03    f441658    8          7_dpl    +0.003      0.000        +0.050       0 (trial)    not run    52,377         782,377
+R04    b470c63    8          7_dpl    0.000       0.000        +0.048       0 (trial)    not run    49,190         758,274
+R05    b470c63    8          8_cts    -1.018      -1217.141    +0.037       0 (grt)      not run    not counted    not counted
+=====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
 full-size placement".
