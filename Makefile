@@ -44,8 +44,10 @@ ci: model-test test ci-flow early
 # ------------------------------------------------------------------------------
 # Rebuilds whatever the flow lacks, through GDS and the hand-off views, runs
 # signoff in full and then every check of the project's own on the routed
-# design, and fails if any of them fails.
-SIGNOFF_OUT = build/signoff/rake
+# design, and fails if any of them fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_OUT  = build/signoff/rake
+SIGNOFF_ARGS ?=
 ROUTED_CHECKS = own-checks own-checks-cases gating gating-case power power-case
 ROUTED_SETTINGS = CELL_NETLIST=$(FLOW_OUT)/7_dpl.v GATING_NETLIST=$(FLOW_OUT)/final.v \
                   POWER_DB=$(FLOW_OUT)/final.odb POWER_SPEF=$(FLOW_OUT)/views/rake_typ.spef \
@@ -54,6 +56,6 @@ ROUTED_SETTINGS = CELL_NETLIST=$(FLOW_OUT)/7_dpl.v GATING_NETLIST=$(FLOW_OUT)/fi
 signoff: gds views
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory $(ROUTED_CHECKS) $(ROUTED_SETTINGS) || status=1; \
 	exit $$status

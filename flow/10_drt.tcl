@@ -10,6 +10,7 @@ read_tree_constraints
 # are those of set_routing_layers (Metal2 to TopMetal1).
 detailed_route \
   -output_drc $flow_out/10_drt.drc.rpt \
+  -drc_report_iter_step 4 \
   -verbose 1
 
 check_antennas -report_file $flow_out/10_drt.antenna.rpt

@@ -66,10 +66,12 @@ initialize_floorplan -site $site_name \
 # Tracks
 # ------------------------------------------------------------------------------
 # The cells' pins lie on a 0.48 x 0.42 um grid, which the LEF pitches miss.
+# TopMetal1 keeps the LEF pitch of 3.28 um: at 2.28 um neighbouring tracks
+# break its 1.64 um spacing, and global route counted 44% too much room on it.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
 set_layers
 
@@ -133,6 +135,19 @@ foreach box $keepouts {
   lassign $box x1 y1 x2 y2
   odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
 }
+
+# East routing strip
+# The strip between the block and the east core edge is the only way past the
+# block on Metal2 and Metal4. R08 placed tree buffers and FIFO cells in it and
+# overflowed global route at its south end, so beside both SRAM rows it holds
+# no cells. The channel's mouth stays open for the soft-bit FIFO.
+set strip_boxes [list \
+  [list [expr {$block_right + $side_keepout}] [expr {$block_bottom - $outer_keepout}] $core_right $channel_bottom] \
+  [list [expr {$block_right + $side_keepout}] $channel_top $core_right [expr {$block_top + $outer_keepout}]]]
+foreach box $strip_boxes {
+  lassign $box x1 y1 x2 y2
+  odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]
+}
 cut_rows
 
 # ------------------------------------------------------------------------------
@@ -150,7 +165,7 @@ set_io_pin_constraint -region left:[expr {$block_bottom}]-[expr {$block_top}] \
   -pin_names [get_ports {rx_i[*] rx_q[*] rx_valid rx_frame}]
 set_io_pin_constraint -region left:[expr {$core_bottom + 20}]-[expr {$south_band_top}] \
   -pin_names [get_ports {pt_in_data[*]}]
-set_io_pin_constraint -region right:[expr {$core_bottom + 20}]-[expr {$south_band_top}] \
+set_io_pin_constraint -region right:[expr {$core_bottom + 20}]-[expr {$south_band_top - 40}] \
   -pin_names [get_ports {pt_out_data[*]}]
 set_io_pin_constraint -region right:[expr {$channel_bottom}]-[expr {$channel_top}] \
   -pin_names [get_ports {sb_data[*] sb_valid sb_ready}]

@@ -50,13 +50,13 @@ check_placement
 # Global route
 # ------------------------------------------------------------------------------
 # Metal2 carries the cells' pin access and most of the short nets, so it is
-# kept the least full, which more than halves the detailed routing time. With
-# 0.50, 0.35 and 0.10 the branch gates of R08 left 19 overflows at the east end
-# of the south SRAM row, where stage two of the pass-through, the soft-bit
-# FIFO and their clock branches meet.
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
+# kept the least full. R08's lower adjustments (0.45, 0.30 and 0.05) left
+# detailed routing at 1,542 violations after twelve iterations, most of them
+# Metal4 shorts, where R07 with 0.50, 0.35 and 0.10 converged in 56 minutes.
+# The overflow that had lowered them is now kept off by the east strip.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.10
 global_route -verbose -congestion_report_file $flow_out/9_grt.congestion.rpt
 
 # ------------------------------------------------------------------------------
