@@ -14,8 +14,9 @@ read_db $::env(POWER_DB)
 # ------------------------------------------------------------------------------
 # Netlist listing
 # ------------------------------------------------------------------------------
-# One line for each port and for each signal pin of every instance, so that
-# the activity of the simulation can be matched to the database by name.
+# One line for each port, each instance and each signal pin, so that the
+# activity of the simulation can be matched to the database by name. Fill
+# cells have no signal pin, so only their instance line names them.
 if {$::env(POWER_MODE) eq "netlist"} {
   set block [ord::get_db_block]
   set listing [open $::env(POWER_NETLIST) w]
@@ -27,6 +28,7 @@ if {$::env(POWER_MODE) eq "netlist"} {
   }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    puts $listing "cell\t[$inst getName]\t$master"
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {

@@ -452,6 +452,8 @@ def list_netlist(db, out, threads):
                     netlist.driver[name] = ("port", name, None)
                 else:
                     netlist.loads.setdefault(name, []).append(("port", name))
+            elif fields[0] == "cell" and len(fields) == 3:
+                netlist.instances.setdefault(unescape(fields[1]), (fields[2], {}))
             elif fields[0] == "pin" and len(fields) == 6:
                 instance, master, pin, direction, net = unescape(fields[1]), fields[2], fields[3], fields[4], fields[5]
                 netlist.instances.setdefault(instance, (master, {}))[1][pin] = (direction, unescape(net))
