@@ -69,7 +69,8 @@ a core domain that the bridge sees in reset, is answered at once. An unmapped
 address, a byte offset other than zero, and a write to an assigned finger's
 registers are decided in the core domain, so their ERROR follows the usual wait
 states. SEQ is served as NONSEQ, and BUSY as IDLE. While ``hresetn`` is low,
-``ahb_hreadyout`` is high and ``ahb_hresp`` is low, and no transfer is taken.
+``ahb_hreadyout`` is high and ``ahb_hresp`` is low from the first hclk edge on,
+and no transfer is taken.
 
 The bridge sees the core domain go down within three hclk cycles of
 ``core_rst_n`` falling, and up again within about 62 ns of its release.

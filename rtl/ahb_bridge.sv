@@ -50,6 +50,7 @@ module ahb_bridge (
   logic         window_reject;
   logic         late_start;
   logic         late_reject;
+  logic         late_wait;
   logic         start;
   logic         reject;
   logic [11:0]  addr_phase;
@@ -173,12 +174,15 @@ module ahb_bridge (
     end
   end
 
-  // The window flags have no reset and may power up set, so the synchronized
-  // reset masks the late reject at the response output. A reject taken in the
-  // window reaches late_reject no earlier than the edge that releases hrst_n.
+  // The window flags have no reset and may power up set. The first hclk edge
+  // in reset clears window_start, because the master drives IDLE, but the late
+  // flags take its old value there, so the synchronized reset masks them at
+  // the outputs. A transfer taken in the window reaches them no earlier than
+  // the edge that releases hrst_n.
+  assign late_wait     = late_start & hrst_n;
   assign req           = state[2];
   assign ahb_hresp     = state[1] | data_reject | (late_reject & hrst_n);
-  assign ahb_hreadyout = state[0] & ~data_start & ~window_start & ~late_start;
+  assign ahb_hreadyout = state[0] & ~data_start & ~window_start & ~late_wait;
 
   // -----------------------------------------------------------------------------
   // Holding registers
