@@ -364,20 +364,21 @@ Gating is in two levels. Branch gates stand beside the clock root, and every
 register bank below a branch has its own gate on its load enable. The root clocks
 only the branch gates, the synchronizers of the core reset and of the
 configuration request, ``core_alive``, the sample strobe and the gate of the
-sample register, and the stage one groups of the pass-through with their change
-flag. The design target is 98% of flip-flops behind a gate, against the
-requirement of 90%.
+sample register, and the change flag of the pass-through. The design target is
+98% of flip-flops behind a gate, against the requirement of 90%.
 
 The branch gates and the cycles in which each one is open are listed in the
 following table. Each enable is a register or a short OR of registers, because
 a branch gate's clock arrives more than 1 ns ahead of the clock at the registers
-it feeds.
+it feeds. Pass-through stage one is the exception, described below the table.
 
 ======================  ==============================  ==============================  ==================================================
 Branch                  Gate                            Registers                       Open in cycles with
 ======================  ==============================  ==============================  ==================================================
-finger track            ``g_finger[f].u_gate_track``    phase, chip strobe, sample      the finger assigned, and one cycle more that
-                                                        skip, finger gate enable        returns the phase to idle
+finger track            ``g_finger[f].u_gate_track``    phase, chip strobe, sample      the finger assigned and not yet seeking, a sample,
+                                                        skip, finger gate enable        a chip strobe, a finger gate enable or a pending
+                                                                                        request while assigned, and one cycle more that
+                                                                                        returns the phase to idle
 finger work             ``g_finger[f].u_gate``          codes, despreaders, hand-off    a chip cycle, a pending hand-off or the first
                                                                                         cycle after assignment
 configuration           ``u_gate_config``               ``cfg_regs``, finger            a request not yet acknowledged or an acknowledge
@@ -399,6 +400,7 @@ TPC                     ``u_gate_tpc_unit``             the whole unit          
                                                                                         an open round
 deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write         a bank read, write, clear or sweep issued or in
                                                         and read data registers         flight
+pass-through stage one  ``u_gate_pass_one``             stage one                       any stage one group loading in this cycle
 pass-through stage two  ``u_gate_pass_through``         stage two                       the cycle after any stage one group loaded
 ======================  ==============================  ==============================  ==================================================
 
@@ -409,11 +411,19 @@ estimator and the combiner keep copies of ``CTRL.run``, ``ASSIGN``,
 write. Their branches open in that cycle on one register that every write sets,
 rather than on wide compares. The track branch stays open for one cycle after a
 finger is unassigned, so the finger is in the idle phase when it is assigned
-again. Stage one of the pass-through stays on the root because its group loads
-are known only from the input pins within the cycle. A stage two group can
+again. In the seek and track phases the track registers change only with a
+sample, the chip strobe, the finger gate enable or a request still waiting for
+its grant, so the track branch stops between samples while the finger is
+assigned.
+
+A stage one group of the pass-through loads only when its input differs from
+its contents. These loads are known only from the input pins within the cycle,
+so the stage one enable is the OR of the eight group compares and no register.
+It must be kept that shallow, because the input delay and the early clock at
+the gate leave it less time than a group gate's enable. A stage two group can
 differ from its stage one group only in the cycle after stage one loaded, so one
-change flag opens stage two and the outputs still follow the inputs exactly two
-cycles later.
+change flag opens stage two. A quiet bus clocks nothing below either gate, and
+the outputs still follow the inputs exactly two cycles later.
 
 Standard-cell power is budgeted at 10% of full load when idle (configured, no
 finger assigned) against the required 15%, so that four fingers on one cell at
@@ -486,9 +496,11 @@ and the SRAM block. A root buffer below the ``core_clk`` pin drives three buffer
 beside it: the trunk, which carries every sink that hangs on the root, and one
 buffer each for the finger and unit branch gates. The branch gates stand beside
 these buffers, and each drives a buffer of its own, from which its branch is
-buffered out to the unit. Clock buffers cannot stand on the SRAMs, so branches to
-the east run along the bands and the channel, with a repeater every 400 um on the
-long wire to the first buffer of a branch.
+buffered out to the unit. The pass-through stage one gate is one of the unit branch
+gates, so the long branch to the west pins runs only in cycles in which the bus
+changes. Clock buffers cannot stand on the SRAMs, so branches to the east run along
+the bands and the channel, with a repeater every 400 um on the long wire to the
+first buffer of a branch.
 
 Every bank gate drives its flip-flops directly. A gate whose register bank is
 wider than eight flip-flops, or whose sinks would load it with more than about

@@ -253,9 +253,11 @@ module finger #(
     end
   end
 
-  // The track branch runs while the finger is assigned and for the cycle that
-  // returns the phase to idle, after which these registers hold still.
-  assign track_gate_en = assigned | (phase != PHASE_IDLE);
+  // Once seeking, these registers change only with a sample, the chip strobe
+  // or a hand-off request, so the branch stops between samples. It also runs
+  // for the cycle that returns the phase to idle, after which they hold still.
+  assign track_gate_en = assigned ? ((phase < PHASE_SEEK) | smp_valid | chip_cycle | gate_en | dreq | preq)
+                                  : (phase != PHASE_IDLE);
 
   // ---------------------------------------------------------------------------
   // Gold code

@@ -4,11 +4,13 @@
 
 module pass_through (
   input  logic           clk,
-  input  logic           gclk,
+  input  logic           stage_one_gclk,
+  input  logic           stage_two_gclk,
   input  logic           rst_n,
   input  logic [135:0]   pt_in_data,
   output logic [135:0]   pt_out_data,
-  output logic           gate_en
+  output logic           stage_one_gate_en,
+  output logic           stage_two_gate_en
 );
 
   localparam int GROUPS      = 8;
@@ -19,6 +21,7 @@ module pass_through (
   logic [GROUPS-1:0][GROUP_WIDTH-1:0] bus_in;
   logic [GROUPS-1:0]                  load_one;
   logic [GROUPS-1:0]                  load_two;
+  logic                               load_any;
   logic                               changed;
 
   assign bus_in = pt_in_data;
@@ -33,7 +36,7 @@ module pass_through (
     assign load_one[g] = |(bus_in[g] ^ stage_one[g]);
     assign load_two[g] = |(stage_one[g] ^ stage_two[g]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_one_gclk or negedge rst_n) begin
       if (!rst_n) begin
         stage_one[g] <= '0;
       end else if (load_one[g]) begin
@@ -41,7 +44,7 @@ module pass_through (
       end
     end
 
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge stage_two_gclk or negedge rst_n) begin
       if (!rst_n) begin
         stage_two[g] <= '0;
       end else if (load_two[g]) begin
@@ -53,20 +56,24 @@ module pass_through (
   assign pt_out_data = stage_two;
 
   // -----------------------------------------------------------------------------
-  // Stage two branch enable
+  // Branch enables
   // -----------------------------------------------------------------------------
+  // Stage one opens in any cycle in which one of its groups loads. Its gate
+  // stands beside the clock root and sees its clock early, so the enable is
+  // only the OR of the group compares.
+  assign load_any          = |load_one;
+  assign stage_one_gate_en = load_any;
+
   // A stage two group differs from its stage one group only in the cycle after
   // stage one loaded it, so one register of that load opens the east branch.
-  // Stage one stays on the root, because its loads are known only from the
-  // input pins within the cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       changed <= 1'b0;
     end else begin
-      changed <= |load_one;
+      changed <= load_any;
     end
   end
 
-  assign gate_en = changed;
+  assign stage_two_gate_en = changed;
 
 endmodule

@@ -164,6 +164,8 @@ module rake #(
   logic [N-1:0]          track_gclk;
   logic [5:0]            bank_gate_en;
   logic [5:0]            bank_gclk;
+  logic                  pass_one_gate_en;
+  logic                  pass_one_gclk;
   logic                  pass_gate_en;
   logic                  pass_gclk;
 
@@ -229,6 +231,13 @@ module rake #(
     .enable  (config_gate_en),
     .scan_en (scan_en),
     .gclk    (config_gclk)
+  );
+
+  clock_gate u_gate_pass_one (
+    .clk     (core_clk),
+    .enable  (pass_one_gate_en),
+    .scan_en (scan_en),
+    .gclk    (pass_one_gclk)
   );
 
   clock_gate u_gate_pass_through (
@@ -634,12 +643,14 @@ module rake #(
   // Pass-through bus
   // -----------------------------------------------------------------------------
   pass_through u_pass_through (
-    .clk         (core_clk),
-    .gclk        (pass_gclk),
-    .rst_n       (rst_n),
-    .pt_in_data  (pt_in_data),
-    .pt_out_data (pt_out_data),
-    .gate_en     (pass_gate_en)
+    .clk               (core_clk),
+    .stage_one_gclk    (pass_one_gclk),
+    .stage_two_gclk    (pass_gclk),
+    .rst_n             (rst_n),
+    .pt_in_data        (pt_in_data),
+    .pt_out_data       (pt_out_data),
+    .stage_one_gate_en (pass_one_gate_en),
+    .stage_two_gate_en (pass_gate_en)
   );
 
   // -----------------------------------------------------------------------------
