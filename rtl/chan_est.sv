@@ -106,13 +106,15 @@ module chan_est #(
   logic [18:0]                         interference_new;
 
   logic                                written_valid;
-  logic [2:0]                          written_cell;
   logic [7:0]                          thresh_seen;
   logic                                thresh_change;
   logic [CELLS-1:0]                    stale;
-  logic [CELLS-1:0]                    stale_first;
+  logic [CELLS-1:0]                    stale_next;
+  logic [CELLS-1:0]                    stale_next_first;
   logic                                stale_load;
   logic [CELLS-1:0]                    check_pick;
+  logic [CELLS-1:0]                    check_pick_next;
+  logic                                check_load;
   logic                                check_go;
   logic [16:0]                         check_signal;
   logic [18:0]                         check_interference;
@@ -385,18 +387,14 @@ module chan_est #(
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (level_valid) begin
-      written_cell <= level_cell;
-    end
-  end
-
   // -----------------------------------------------------------------------------
   // Reliable flags
   // -----------------------------------------------------------------------------
   // A written cell is checked in the next cycle. A change of the threshold
   // marks every cell stale, and stale cells are checked one per cycle in
-  // cycles without a written cell.
+  // cycles without a written cell. The cell to check is registered from the
+  // next written cell and the next stale set, so the margin adder starts at a
+  // register.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       thresh_seen <= '0;
@@ -406,19 +404,40 @@ module chan_est #(
   end
 
   assign thresh_change = sir_thresh != thresh_seen;
-  assign stale_first   = stale & ~(stale - 6'd1);
   assign check_go      = written_valid || |stale;
   assign stale_load    = thresh_change || (|stale && pilot_busy);
 
-  for (genvar c = 0; c < CELLS; c++) begin : g_check
-    assign check_pick[c] = written_valid ? written_cell == 3'(c) : stale_first[c];
+  always_comb begin
+    if (!stale_load) begin
+      stale_next = stale;
+    end else if (thresh_change) begin
+      stale_next = '1;
+    end else begin
+      stale_next = stale & ~check_pick;
+    end
   end
+
+  assign stale_next_first = stale_next & ~(stale_next - 6'd1);
+
+  for (genvar c = 0; c < CELLS; c++) begin : g_check
+    assign check_pick_next[c] = level_valid ? level_cell == 3'(c) : stale_next_first[c];
+  end
+
+  assign check_load = level_valid || written_valid || stale_load;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stale <= '0;
     end else if (stale_load) begin
-      stale <= thresh_change ? '1 : stale & ~check_pick;
+      stale <= stale_next;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_pick <= '0;
+    end else if (check_load) begin
+      check_pick <= check_pick_next;
     end
   end
 

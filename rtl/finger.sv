@@ -107,16 +107,40 @@ module finger #(
   // Configuration registers
   // ---------------------------------------------------------------------------
   logic [17:0] offset;
+  logic [6:0]  start_upper;
   logic [17:0] xseed;
   logic [2:0]  code_cell;
   logic [8:0]  code_index;
   logic [7:0]  tn;
 
+  // Scrambling frame start as a half-chip count, O mod 76,800. Since 76,800
+  // is 75 x 1,024, only the upper eight bits of O need the fold. The folded
+  // bits are registered from the write data together with O, which keeps the
+  // fold out of the start compare.
+  logic [7:0] wdata_upper;
+  logic [8:0] wdata_fold;
+
+  assign wdata_upper = cfg_wdata[17:10];
+
+  always_comb begin
+    if (signed'(wdata_upper) >= 8'sd75) begin
+      wdata_fold = -9'sd75;
+    end else if (!wdata_upper[7]) begin
+      wdata_fold = 9'd0;
+    end else if (signed'(wdata_upper) >= -8'sd75) begin
+      wdata_fold = 9'sd75;
+    end else begin
+      wdata_fold = 9'sd150;
+    end
+  end
+
   always_ff @(posedge config_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      offset <= 18'd0;
+      offset      <= 18'd0;
+      start_upper <= 7'd0;
     end else if (cfg_we[0]) begin
-      offset <= cfg_wdata[17:0];
+      offset      <= cfg_wdata[17:0];
+      start_upper <= 7'({wdata_upper[7], wdata_upper} + wdata_fold);
     end
   end
 
@@ -152,29 +176,9 @@ module finger #(
   assign cfg_tn     = tn;
   assign cell_id    = code_cell;
 
-  // Scrambling frame start as a half-chip count, O mod 76,800. Since 76,800
-  // is 75 x 1,024, only the upper eight bits of O need the fold.
-  logic [7:0]  offset_upper;
-  logic [8:0]  offset_fold;
-  logic [6:0]  start_upper;
   logic [16:0] start_hc;
 
-  assign offset_upper = offset[17:10];
-
-  always_comb begin
-    if (signed'(offset_upper) >= 8'sd75) begin
-      offset_fold = -9'sd75;
-    end else if (!offset_upper[7]) begin
-      offset_fold = 9'd0;
-    end else if (signed'(offset_upper) >= -8'sd75) begin
-      offset_fold = 9'sd75;
-    end else begin
-      offset_fold = 9'sd150;
-    end
-  end
-
-  assign start_upper = 7'({offset_upper[7], offset_upper} + offset_fold);
-  assign start_hc    = {start_upper, offset[9:0]};
+  assign start_hc = {start_upper, offset[9:0]};
 
   // OVSF mask: rev_m of the code index at the configured SF
   logic [3:0]  config_log;
@@ -305,28 +309,40 @@ module finger #(
 
   logic [15:0] frame_chip_next;
   logic        frame_start_next;
+  logic        frame_start_step;
   logic        position_clear;
   logic        config_end;
   logic        slot_end;
+  logic        symbol_restart;
+  logic [8:0]  symbol_chip_step;
   logic [8:0]  symbol_chip_next;
   logic [9:0]  slot_symbol_next;
   logic [3:0]  slot_index_next;
   logic [15:0] flags_select;
   logic [9:0]  number_select;
   logic        sf2_now;
-  logic [3:0]  symbol_log_now;
+  logic [3:0]  plain_log;
+  logic        halved;
+  logic [8:0]  plain_mask;
+  logic [8:0]  halved_mask;
   logic [8:0]  symbol_mask_now;
   logic [3:0]  symbol_log_frame;
   logic [8:0]  symbol_mask_frame;
   logic        slot_gap;
 
   assign frame_chip_next  = code_restart ? 16'd0 : frame_chip + 16'd1;
-  assign frame_start_next = frame_chip_next == {tn, 8'd0};
-  assign position_clear   = preload | frame_start_next;
   assign config_end       = symbol_chip == config_mask;
   assign slot_end         = config_end & (slot_symbol == slot_symbols_last);
 
-  assign symbol_chip_next = (position_clear || config_end) ? 9'd0 : symbol_chip + 9'd1;
+  // The frame start is compared on the current count, one below T_n x 256,
+  // to keep the increment out of the compare.
+  assign frame_start_step = pilot_last & (frame_chip[15:8] == tn - 8'd1);
+  assign frame_start_next = code_restart ? (tn == 8'd0) : frame_start_step;
+  assign position_clear   = preload | frame_start_next;
+
+  assign symbol_restart   = position_clear | config_end;
+  assign symbol_chip_step = symbol_chip + 9'd1;
+  assign symbol_chip_next = symbol_restart ? 9'd0 : symbol_chip_step;
 
   always_comb begin
     if (position_clear || slot_end) begin
@@ -352,9 +368,15 @@ module finger #(
   assign flags_select  = ref_first_half ? ref_last_cm : ref_next_cm;
   assign number_select = ref_first_half ? ref_last_num : ref_next_num;
 
+  // Both symbol lengths are decoded from the SF alone, and the SF/2 flag of
+  // the reference only selects between them, because that flag arrives late.
+  // SF/2 halves the symbol only from SF8 upward.
+  assign plain_log         = symbol_log(sf_log, 1'b0);
+  assign halved            = sf_log != 3'd0;
+  assign plain_mask        = 9'((10'd1 << plain_log) - 10'd1);
+  assign halved_mask       = plain_mask >> halved;
   assign sf2_now           = frame_start ? flags_select[15] : frame_flags[15];
-  assign symbol_log_now    = symbol_log(sf_log, sf2_now);
-  assign symbol_mask_now   = 9'((10'd1 << symbol_log_now) - 10'd1);
+  assign symbol_mask_now   = sf2_now ? halved_mask : plain_mask;
   assign symbol_log_frame  = symbol_log(sf_log, frame_flags[15]);
   assign symbol_mask_frame = 9'((10'd1 << symbol_log_frame) - 10'd1);
   assign slot_gap          = frame_flags[slot_index];
@@ -366,8 +388,8 @@ module finger #(
       symbol_chip <= symbol_chip_next;
       slot_symbol <= slot_symbol_next;
       slot_index  <= slot_index_next;
-      dpch_first  <= (symbol_chip_next & symbol_mask_now) == 9'd0;
-      ovsf_negate <= ^(symbol_chip_next & symbol_mask_now & code_reversed);
+      dpch_first  <= symbol_restart | ((symbol_chip_step & symbol_mask_now) == 9'd0);
+      ovsf_negate <= !symbol_restart & (^(symbol_chip_step & symbol_mask_now & code_reversed));
     end
   end
 
@@ -428,6 +450,8 @@ module finger #(
   logic [8:0]  bracket_i;
   logic [8:0]  bracket_q;
   logic        dpch_negate;
+  logic [18:0] plain_bias;
+  logic [18:0] halved_bias;
   logic [18:0] dpch_bias;
   logic [18:0] dpch_base_i;
   logic [18:0] dpch_base_q;
@@ -455,7 +479,9 @@ module finger #(
 
   // Round half up: the symbol starts at 2^(m-4), since the sum is scaled by
   // 8 before the shift by m.
-  assign dpch_bias = (symbol_log_now >= 4'd4) ? 19'd1 << (symbol_log_now - 4'd4) : 19'd0;
+  assign plain_bias  = (plain_log >= 4'd4) ? 19'd1 << (plain_log - 4'd4) : 19'd0;
+  assign halved_bias = plain_bias >> halved;
+  assign dpch_bias   = sf2_now ? halved_bias : plain_bias;
 
   assign dpch_base_i = dpch_first ? dpch_bias : dpch_acc_i;
   assign dpch_base_q = dpch_first ? dpch_bias : dpch_acc_q;

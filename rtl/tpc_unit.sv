@@ -75,9 +75,10 @@ module tpc_unit #(
   logic [SETS-1:0]                     sum_load;
   logic                                sum_clear;
   logic                                symbol_add;
-  logic [2:0]                          symbol_set;
-  logic [SUM_WIDTH-1:0]                sum_pick;
-  logic [SUM_WIDTH-1:0]                sum_next;
+  logic [SETS-1:0][NUM_FINGERS-1:0]    set_fingers;
+  logic [SETS-1:0]                     set_hit;
+  logic [SUM_WIDTH-1:0]                set_pick;
+  logic [SUM_WIDTH-1:0]                set_next;
 
   // -----------------------------------------------------------------------------
   // Set of each cell and finger
@@ -192,34 +193,34 @@ module tpc_unit #(
   // -----------------------------------------------------------------------------
   // Symbols that arrive before the round opens belong to it, so running
   // fingers of a new slot add while no round is open. The sums are cleared
-  // when a round closes and when no finger is left running.
+  // when a round closes and when no finger is left running. The set of the
+  // symbol is selected one-hot from the finger hit, because the finger number
+  // arrives late from the weighting unit.
   assign symbol_add = |symbol_take;
 
   always_comb begin
-    symbol_set = '0;
-    for (int f = 0; f < NUM_FINGERS; f++) begin
-      symbol_set = symbol_set | (finger_set[f] & {3{symbol_hit[f]}});
-    end
-  end
-
-  always_comb begin
-    sum_pick = '0;
+    set_pick = '0;
     for (int s = 0; s < SETS; s++) begin
-      sum_pick = sum_pick | (set_sum[s] & {SUM_WIDTH{symbol_set == 3'(s)}});
+      set_pick = set_pick | (set_sum[s] & {SUM_WIDTH{set_hit[s]}});
     end
   end
 
   assign sum_clear = closing || !(|running_last);
-  assign sum_next  = sum_pick + SUM_WIDTH'($signed(tpc_sum));
+  assign set_next  = set_pick + SUM_WIDTH'($signed(tpc_sum));
 
   for (genvar s = 0; s < SETS; s++) begin : g_set
-    assign sum_load[s] = sum_clear || (symbol_add && symbol_set == 3'(s));
+    for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+      assign set_fingers[s][f] = finger_set[f] == 3'(s);
+    end
+
+    assign set_hit[s]  = |(symbol_hit & set_fingers[s]);
+    assign sum_load[s] = sum_clear || (symbol_add && set_hit[s]);
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         set_sum[s] <= '0;
       end else if (sum_load[s]) begin
-        set_sum[s] <= sum_clear ? '0 : sum_next;
+        set_sum[s] <= sum_clear ? '0 : set_next;
       end
     end
 
