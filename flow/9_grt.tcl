@@ -73,6 +73,14 @@ check_antennas -report_file $flow_out/9_grt.antenna.rpt
 # and is judged on extracted parasitics after detailed routing.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.04
+
+# The tree stage's last setup repair can leave chains of drive-1 buffers on
+# long enables (R10: 29 in series, 3 ns, from pt_in_data to a stage-one group
+# gate). They are taken out, and repair_design buffers those wires again for
+# the slew limit. Setup repair by sizing on these estimates ran for over ten
+# minutes without finishing its first pass (R10), so it is left out.
+remove_rebuffer_chains
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -37,16 +37,26 @@ proc open_stage {name} {
   set_estimates
   set_layers
   set_dont_use $::dont_use_cells
+  set_max_transition $::repair_max_slew [current_design]
 }
+
+# R09's slow-corner extraction gave 1.23 times the placement estimate's wire
+# capacitance over a sample of 1,258 nets, and 1.33 times on nets above 50 fF,
+# so the signal figures of the kit's fit are raised by 25%. Its longest nets
+# came out with slews of up to 3 ns against Liberty's 2.5 ns, so repair keeps
+# every slew under 1 ns.
+set repair_max_slew 1.0
+set signal_cap_scale 1.25
 
 proc set_estimates {} {
   # Layer fit of the kit's LibreLane configuration, ohm and pF per um
+  set k $::signal_cap_scale
   set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1.0e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-  set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-  set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-  set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
-  set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
+  set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance [expr {$k * 1.69121e-04}]
+  set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance [expr {$k * 1.82832e-04}]
+  set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance [expr {$k * 1.66454e-04}]
+  set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance [expr {$k * 8.57431e-05}]
+  set_wire_rc -signal -resistance 2.07259e-03 -capacitance [expr {$k * 1.73072e-04}]
   set_wire_rc -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
 }
 
