@@ -85,12 +85,46 @@ proc build_clock_root {gates} {
     $term connect $trunk_net
   }
 
+  # Gates at their loads
+  # Stage one of the pass-through takes its gate enable from the west input
+  # pins within the cycle, which is 1.5 mm from the root and left R10 2 ns
+  # short at global route. Its gate stands at its loads instead, fed by a
+  # buffer of its own beside the root and the repeaters of that wire.
+  set nets   {}
+  set remote [lmap gate $gates {expr {[string match u_gate_pass_one/* [plain_name $gate]] ? $gate : [continue]}}]
+  foreach gate $remote {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap term [$gate_net getITerms] {expr {[$term getInst] eq $gate ? [continue] : $term}}]
+    set sum_x 0
+    set sum_y 0
+    foreach term $sinks {
+      lassign [[$term getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {round($sum_x / double([llength $sinks]))}]
+    set y [expr {round($sum_y / double([llength $sinks]))}]
+    set name [string map {/ _ . _ [ _ ] _} [plain_name $gate]]
+    lassign [add_clock_buffer ${name}_feed_buffer sg13g2_buf_16 $root_net [expr {$x0 - 40 * $dbu}] $y0] feed feed_net
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $feed_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lassign [add_clock_buffer ${name}_buffer sg13g2_buf_16 $gate_net [expr {$x + 6 * $dbu}] $y] buffer buffer_net
+    foreach term $sinks {
+      $term disconnect
+      $term connect $buffer_net
+    }
+    lappend nets $buffer_net
+  }
+
   # Finger gates first, then the units, eight to a group buffer at most
-  set fingers [lmap gate $gates {expr {[string match *g_finger* [plain_name $gate]] ? $gate : [continue]}}]
-  set units   [lmap gate $gates {expr {[string match *g_finger* [plain_name $gate]] ? [continue] : $gate}}]
+  set local   [lmap gate $gates {expr {[lsearch -exact $remote $gate] >= 0 ? [continue] : $gate}}]
+  set fingers [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? $gate : [continue]}}]
+  set units   [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? [continue] : $gate}}]
   set ordered [concat $fingers $units]
   set groups  [expr {([llength $ordered] + 7) / 8}]
-  set nets    [list $trunk_net]
+  lappend nets $trunk_net
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $ordered [expr {$group * 8}] [expr {$group * 8 + 7}]]
     set x1 [expr {$x0 + round((($group - ($groups - 1) / 2.0) * 60 - 20) * $dbu)}]
@@ -115,7 +149,7 @@ proc build_clock_root {gates} {
       incr index
     }
   }
-  puts "Clock root: [llength $fingers] finger and [llength $units] unit gates beside the root, $groups group buffers"
+  puts "Clock root: [llength $fingers] finger and [llength $units] unit gates beside the root, $groups group buffers, [llength $remote] at their loads"
   return $nets
 }
 
@@ -125,11 +159,11 @@ proc build_clock_root {gates} {
 # A bank gate drives its flip-flops directly, with no buffer below it. Each
 # group of sinks is split in half along its longer side until it has at most
 # eight sinks and an estimated load (3 fF a pin, 0.15 fF per um of span) of at
-# most 30 fF, which keeps the gate's output slew under 150 ps at the typical
-# corner. Each group after the first gets a clone of the gate, and every gate
-# moves to the middle of its group.
+# most 22 fF. At 30 fF, 130 clock pins of R09 had slews of up to 197 ps at the
+# typical corner against the limit of 150 ps. Each group after the first gets a
+# clone of the gate, and every gate moves to the middle of its group.
 set gate_sink_limit 8
-set gate_load_limit 30.0
+set gate_load_limit 22.0
 
 proc sink_load {sinks} {
   set dbu [[ord::get_db_block] getDefUnits]
