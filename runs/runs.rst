@@ -22,6 +22,8 @@ R06    628fb84    8          8_cts    -0.004      -0.005       -0.109       not 
 R07    20fe0bd    8          10_drt   -2.785      not taken    -0.026       0 (grt)      5 shorts   not counted    not counted
 R08    19687ba    8          9_grt    -0.614      -84.496      +0.040       0 (grt)      not run    48,928         755,105
 R09    04daa8e    8          signoff  -2.018      -145.7       +0.028       0 (grt)      0          49,088         848,488
+R10    43704f8    8          signoff  -0.894      -15.9        -0.115       0 (grt)      0          50,064         886,111
+R11    f7d9f03    8          signoff  -0.913      -10.1        +0.043       0 (grt)      0          50,064         896,192
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
