@@ -91,3 +91,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 128
+
+# Outline fixed at RTL freeze: 52% starting utilization at 1.6:1 gives a die of
+# 1,843.68 x 1,152.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 2125579
