@@ -19,16 +19,19 @@ proc um {value} { return [expr {round($value * $::dbu)}] }
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core holds the synthesised cells and the SRAMs at 52% utilization. The
-# die is 1.6 times as wide as it is tall, and the core keeps a margin of two
-# rows and sixteen sites on every side.
-set utilization $floorplan_utilization
-set aspect      $floorplan_aspect
+# The outline was fixed at RTL freeze (19687ba), where the synthesised cells
+# and the SRAMs filled 52% of the core. From then on an RTL change moves the
+# utilization and not the die. The core keeps a margin of two rows and sixteen
+# sites on every side.
 set site        [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width  [expr {[$site getWidth]  / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 set margin_x    [expr {16 * $site_width}]
 set margin_y    [expr {2 * $row_height}]
+set core_width  [expr {3809 * $site_width}]
+set core_height [expr {301 * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -43,20 +46,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Die height h solves (aspect * h - 2 mx) (h - 2 my) = core area.
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_width  [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-puts [format "Floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

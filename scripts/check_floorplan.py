@@ -22,6 +22,7 @@ UTILIZATION      = 0.52
 UTILIZATION_TOL  = 0.01
 ASPECT           = 1.6
 ASPECT_TOL       = 0.01
+FROZEN_DIE       = (1843.68, 1152.90)
 EAST_SPACE       = 40.0
 EAST_SPACE_TOL   = 5.0
 WEST_REGION      = 510.0
@@ -92,6 +93,10 @@ def check_outline(start, placed):
     aspect = width / height
     record("outline_aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOL,
            f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1, target {ASPECT}:1 east-west")
+
+    frozen = all(abs(got - want) < 0.005 for got, want in zip((width, height), FROZEN_DIE))
+    record("outline_frozen", frozen,
+           f"die {width:.2f} x {height:.2f} um, fixed at RTL freeze as {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
     utilization = start["utilization"]
     record("start_utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOL,
