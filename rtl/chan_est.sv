@@ -88,7 +88,17 @@ module chan_est #(
   logic signed [12:0]                  fresh_q;
   logic [18:0]                         power_interference;
   logic [2:0]                          power_cell;
-  logic [16:0]                         fresh_power;
+  logic [34:0]                         fresh_square_i;
+  logic [34:0]                         fresh_square_q;
+
+  logic                                square_valid;
+  logic [22:0]                         square_low_i;
+  logic [22:0]                         square_low_q;
+  logic [11:0]                         square_high_i;
+  logic [11:0]                         square_high_q;
+  logic [18:0]                         square_interference;
+  logic [2:0]                          square_cell;
+  logic [26:0]                         square_total;
 
   logic                                level_valid;
   logic [16:0]                         level_signal;
@@ -149,6 +159,36 @@ module chan_est #(
       total = total + ((27'(second_mag >> (b + 1)) & {27{second_mag[b]}}) << (2 * b + 2));
     end
     return total[26:8];
+  endfunction
+
+  // -----------------------------------------------------------------------------
+  // Square
+  // -----------------------------------------------------------------------------
+  // Returns x^2 as {high, low}, with x^2 = high * 4,096 + low. The cross
+  // products of bits 5 to 11 form the high part, which is zero below bit 12,
+  // so each part is a tree of seven rows. For every 13-bit x the low part
+  // stays below 2^23 and the high part below 2^24.
+  function automatic logic [34:0] square(
+    input logic signed [12:0] value
+  );
+    logic [11:0] mag;
+    logic [24:0] low;
+    logic [24:0] high;
+
+    mag = 12'(value ^ {13{value[12]}});
+
+    low  = 25'({mag, 1'b1}) & {25{value[12]}};
+    high = '0;
+    for (int b = 0; b < 12; b++) begin
+      low = low + (25'(mag[b]) << (2 * b));
+    end
+    for (int b = 0; b < 5; b++) begin
+      low = low + ((25'(mag >> (b + 1)) & {25{mag[b]}}) << (2 * b + 2));
+    end
+    for (int b = 5; b < 12; b++) begin
+      high = high + ((25'(mag >> (b + 1)) & {25{mag[b]}}) << (2 * b + 2));
+    end
+    return {high[23:12], low[22:0]};
   endfunction
 
   // -----------------------------------------------------------------------------
@@ -252,11 +292,13 @@ module chan_est #(
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      power_valid <= 1'b0;
-      level_valid <= 1'b0;
+      power_valid  <= 1'b0;
+      square_valid <= 1'b0;
+      level_valid  <= 1'b0;
     end else begin
-      power_valid <= error_valid;
-      level_valid <= power_valid;
+      power_valid  <= error_valid;
+      square_valid <= power_valid;
+      level_valid  <= square_valid;
     end
   end
 
@@ -333,13 +375,34 @@ module chan_est #(
   // -----------------------------------------------------------------------------
   // Signal
   // -----------------------------------------------------------------------------
-  assign fresh_power = 17'(power_sum(14'(fresh_i), 14'(fresh_q)));
+  // The squares are registered as partial sums before they are added, because
+  // one tree for both did not fit the cycle. The interference and cell follow one
+  // cycle behind the estimate.
+  assign fresh_square_i = square(fresh_i);
+  assign fresh_square_q = square(fresh_q);
 
   always_ff @(posedge gclk) begin
     if (power_valid) begin
-      level_signal       <= fresh_power;
-      level_interference <= power_interference;
-      level_cell         <= power_cell;
+      square_low_i        <= fresh_square_i[22:0];
+      square_low_q        <= fresh_square_q[22:0];
+      square_high_i       <= fresh_square_i[34:23];
+      square_high_q       <= fresh_square_q[34:23];
+      square_interference <= power_interference;
+      square_cell         <= power_cell;
+    end
+  end
+
+  assign square_total = 27'(square_low_i)
+                      + 27'(square_low_q)
+                      + (27'(square_high_i) << 12)
+                      + (27'(square_high_q) << 12)
+                      + 27'(POWER_OFFSET);
+
+  always_ff @(posedge gclk) begin
+    if (square_valid) begin
+      level_signal       <= square_total[24:8];
+      level_interference <= square_interference;
+      level_cell         <= square_cell;
     end
   end
 
@@ -476,6 +539,7 @@ module chan_est #(
                   || pilot_valid
                   || error_valid
                   || power_valid
+                  || square_valid
                   || level_valid
                   || written_valid
                   || |clear_pending
