@@ -134,3 +134,44 @@ extracted design. Its port delays are given against the register whose clock
 arrival lies nearest the mean of its clock, which the repository's SDC chooses
 when it is read. The written file names that register, so it can be read with
 the netlist alone.
+
+7 Power
+=======
+
+Power is measured by ``signoff`` at the typical corner (1.20 V, 25 C) on the
+final netlist with typical extracted parasitics. The activity comes from a
+zero-delay simulation of that netlist, so glitch power is not included. Each of
+the three workloads is the bench run of its name, counted over its sustained
+window from soft-bit pair P/4 to the last pair (the bench prints the window as
+``power_start_ns`` and ``power_end_ns``). ``make power-runs`` measures the three
+runs and ``make power`` forms the ratios from their standard-cell power, which
+excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
+estimates.
+
+The figures of the R11 database are given in the following table, in mW. The
+last two columns are the earlier estimate from RTL activity, kept for
+comparison.
+
+========  ===============  =====  ==========  =====  ============  =====
+Workload  Window, us       Total  Std. cells  Ratio  RTL estimate  Ratio
+========  ===============  =====  ==========  =====  ============  =====
+workload  294.2 to 860.8   5.04   5.01        100%   9.93          100%
+idle      154.6 to 301.5   1.33   1.32        26.4%  1.37          13.8%
+partial   254.6 to 821.2   2.37   2.37        47.3%  3.96          39.9%
+========  ===============  =====  ==========  =====  ============  =====
+
+The RTL estimate mapped simulated activity onto 6% of the netlist's pins and
+left the rest to the timing tool's propagation, which counts every input change
+at a cell's output. That doubled the full-load figure, almost all of it in the
+datapath, while the clock network agreed within 3%. With the gate-level activity
+and the estimate's own libraries, parasitics and constraints, the full load
+comes to 5.09 mW, so the activity accounts for the whole difference.
+
+Both ratios miss the specification's limits (15% and 40%). At partial load the
+TPC unit draws 0.81 mW, as much as at full load, because its branch gate is
+open in every cycle while any finger runs. In idle the combiner draws 0.24 mW,
+because it reads and clears the banks at every reference symbol while
+``CTRL.run`` is set, with no finger assigned. The rest of the idle power is in
+parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
+tree and the bus interface, the configuration registers, the reference timer
+and the input register.

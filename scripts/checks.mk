@@ -8,21 +8,49 @@ POWER_OUT      ?= build/power
 POWER_DB       ?= $(FLOW_OUT)/7_dpl.odb
 POWER_SPEF     ?=
 POWER_THREADS  ?= 4
+POWER_MEASURED ?=
 GATING_NETLIST ?= $(FLOW_OUT)/7_dpl.v
 
 POWER_ARGS = --db $(POWER_DB) --out $(POWER_OUT) --threads $(POWER_THREADS) \
-             $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+             $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(if $(POWER_MEASURED),--measured $(POWER_MEASURED))
 
-.PHONY: power power-case gating gating-case
+.PHONY: power power-case power-runs gating gating-case
 
 # ------------------------------------------------------------------------------
 # Power ratios
 # ------------------------------------------------------------------------------
-# The routed design runs the same check with its own database and parasitics,
-# for example make power POWER_DB=build/flow/final.odb POWER_SPEF=...
+# The placed design is estimated from the RTL's activity. The routed design
+# takes the sign-off tool's power of each workload (make power-runs), for
+# example make power POWER_DB=build/flow/final.odb POWER_MEASURED=build/signoff/power_
 power: $(POWER_DB)
 	$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGS)
 
+power-runs:
+	@status=0; \
+	for run in workload idle partial; do \
+	  $(SIGNOFF) run $(CONFIG) --only power -j $(JOBS) -D power_run=$$run --out build/signoff/power_$$run || status=1; \
+	done; \
+	exit $$status
+
+ifneq ($(POWER_MEASURED),)
+# The check must fail on a report that it cannot read, and on an idle run that
+# is given the workload's report.
+power-case: $(POWER_DB)
+	@mkdir -p $(POWER_OUT)/cases
+	@$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGS) --report idle=tests/cases/power/truncated \
+	  > $(POWER_OUT)/cases/truncated.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "power check gave status $$status on the truncated report, expected 1"; exit 1; fi
+	@$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGS) --report idle=$(POWER_MEASURED)workload \
+	  > $(POWER_OUT)/cases/borrowed.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "power check gave status $$status on a borrowed report, expected 1"; exit 1; fi
+	@test -s tests/cases/power/measured_expected.txt
+	@cat $(POWER_OUT)/cases/truncated.log $(POWER_OUT)/cases/borrowed.log \
+	  | grep -xF -f tests/cases/power/measured_expected.txt \
+	  | sort -u | diff - <(sort -u tests/cases/power/measured_expected.txt)
+	@echo "power check fails on both bad reports as expected"
+else
 # The check must fail on a dump that it cannot read, and on an idle run that
 # is given the activity of the workload. Every line of the case's expected.txt
 # must appear in the two logs.
@@ -39,6 +67,7 @@ power-case: $(POWER_DB)
 	@cat $(POWER_OUT)/cases/garbled.log $(POWER_OUT)/cases/borrowed.log | grep -xF -f tests/cases/power/expected.txt \
 	  | sort -u | diff - <(sort -u tests/cases/power/expected.txt)
 	@echo "power check fails on both bad inputs as expected"
+endif
 
 # ------------------------------------------------------------------------------
 # Clock gating share

@@ -109,6 +109,14 @@ def digest(paths, extra=""):
     return hasher.hexdigest()
 
 
+def digest_file(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
 def design_sources():
     path = os.path.join(ROOT, "design.json")
     try:
@@ -981,6 +989,148 @@ def pairs_of(text, flag):
 
 
 # ------------------------------------------------------------------------------
+# Measured power of the routed design
+# ------------------------------------------------------------------------------
+# The routed design takes its power from the sign-off tool's run of each
+# workload, whose activity comes from the final netlist over the same window.
+# An estimate from the RTL's activity leaves most nets to the tool's
+# propagation, which counts every input change at the output and so overstates
+# datapath power several times over at full load.
+MEASURED_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+                    "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "workload_ns")
+
+
+def measured_run(folder, run, db, db_digest):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    check = report.get("checks", {}).get("power") if isinstance(report, dict) else None
+    if not isinstance(check, dict):
+        raise CheckError(f"{path} holds no power check")
+    if check.get("status") != "pass":
+        raise CheckError(f"{path}: the power check ended {check.get('status')}, not pass")
+
+    total = [item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"]
+    match = re.fullmatch(r"[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)", total[0]) if total else None
+    if not match:
+        raise CheckError(f"{path}: the power check names no run")
+    if match.group(1) != f"test={run}":
+        raise CheckError(f"{path} measures the run {match.group(1)}, not test={run}")
+
+    window = None
+    for note in check.get("notes", []):
+        found = re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", note)
+        if found:
+            window = (float(found.group(1)), float(found.group(2)))
+    if window is None:
+        raise CheckError(f"{path}: the power check gives no window, so it counted the whole run")
+
+    figures = {}
+    for name in MEASURED_FIGURES:
+        entry = check.get("figures", {}).get(name)
+        if not isinstance(entry, dict) or not isinstance(entry.get("value"), (int, float)):
+            raise CheckError(f"{path}: no figure {name}")
+        figures[name] = float(entry["value"])
+
+    # The database must be the one that is judged here.
+    recorded = {key: value for key, value in report.get("inputs", {}).items() if key.endswith(".odb")}
+    if db_digest not in recorded.values():
+        raise CheckError(f"{path} was measured on another database than {db}")
+
+    instances = os.path.join(folder, "power", "instances.tsv")
+    powers = {}
+    try:
+        with open(instances) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if header[:1] != ["instance"] or "total_w" not in header:
+                raise CheckError(f"{instances}: header not understood")
+            column = header.index("total_w")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\n").split("\t")
+                try:
+                    powers[fields[0]] = float(fields[column])
+                except (IndexError, ValueError):
+                    raise CheckError(f"{instances} line {number}: not understood")
+    except OSError as error:
+        raise CheckError(f"cannot read {instances}: {error}")
+    return dict(figures=figures, window=window, mode=match.group(2), corner=match.group(3), instances=powers,
+                path=path)
+
+
+def measured_check(options):
+    failures = []
+    if not os.path.isfile(options.db):
+        raise CheckError(f"database {options.db} is missing")
+    os.makedirs(options.out, exist_ok=True)
+    prefix = options.measured or "build/signoff/power_"
+    folders = {run: f"{prefix}{run}" for run in RUNS}
+    folders.update(pairs_of(options.report, "--report"))
+    db_digest = digest_file(options.db)
+    measured = {run: measured_run(folders[run], run, options.db, db_digest) for run in RUNS}
+
+    print(f"database      {options.db}")
+    print(f"power         the sign-off tool's, from the final netlist's activity, mode "
+          f"{measured['workload']['mode']}, corner {measured['workload']['corner']}")
+    print()
+
+    # --------------------------------------------------------------------------
+    # Figures
+    # --------------------------------------------------------------------------
+    print("Power over each run's sustained window, mW")
+    print(f"{'run':10s} {'window, us':>21s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'clock':>9s} "
+          f"{'sequent.':>9s} {'combin.':>9s} {'SRAM':>9s} {'total':>9s} {'cells':>9s}")
+    standard = {}
+    for run in RUNS:
+        figures = measured[run]["figures"]
+        start, end = measured[run]["window"]
+        standard[run] = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
+        window = f"{start / 1e3:9.3f} - {end / 1e3:9.3f}"
+        values = [figures[name] for name in MEASURED_FIGURES[1:8]] + [figures["power_mw"], standard[run]]
+        print(f"{run:10s} {window:>21s} " + " ".join(f"{value:9.3f}" for value in values))
+    print()
+
+    print("Power by unit, mW (cells that the flow added count with the unit they drive)")
+    netlist = list_netlist(os.path.abspath(options.db), options.out, options.threads)
+    scopes = {instance.split("/")[0] for instance in netlist.instances if "/" in instance}
+    unit_of = unit_of_instances(netlist, scopes)
+    unit_power = {run: {} for run in RUNS}
+    for run in RUNS:
+        for instance, power in measured[run]["instances"].items():
+            unit = unit_of.get(instance)
+            if unit is None:
+                raise CheckError(f"instance {instance} of {measured[run]['path']} is not in the database listing")
+            unit_power[run][unit] = unit_power[run].get(unit, 0.0) + power
+    print(f"{'unit':24s} " + " ".join(f"{run:>9s}" for run in RUNS))
+    for unit in sorted(unit_power["workload"], key=lambda name: -unit_power["workload"][name]):
+        print(f"{unit:24s} " + " ".join(milliwatts(unit_power[run].get(unit, 0.0)) for run in RUNS))
+    print()
+
+    # --------------------------------------------------------------------------
+    # Ratios
+    # --------------------------------------------------------------------------
+    full = standard["workload"]
+    if full <= 0.0:
+        failures.append("full-load standard-cell power is zero")
+        full = float("nan")
+    idle = 100.0 * standard["idle"] / full
+    partial = 100.0 * standard["partial"] / full
+    for name, value, limit in (("idle_ratio", idle, IDLE_LIMIT), ("partial_ratio", partial, PARTIAL_LIMIT)):
+        status = "PASS" if value <= limit else "FAIL"
+        print(f"{status} {name} {value:.1f} % of full load, required at most {limit:.0f} %")
+        if status == "FAIL":
+            failures.append(f"{name} above {limit:.0f} %")
+    if idle > IDLE_BUDGET:
+        print(f"note: idle is above its design budget of {IDLE_BUDGET:.0f} %")
+    else:
+        print(f"idle within its design budget of {IDLE_BUDGET:.0f} %")
+    print("PASS power_ratio" if not failures else f"FAIL power_ratio: {'; '.join(failures)}")
+    return 0 if not failures else 1
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 def milliwatts(value):
@@ -1140,6 +1290,8 @@ def check(options):
         print("note: no synthesis record beside the database, so its match with the RTL is unchecked")
     print("note: every figure is an estimate, because the activity is the RTL simulation's mapped by name "
           "and the SRAM rests on the kit's typical model")
+    print("note: propagated activity overstates datapath power, so the ratios are optimistic; the routed "
+          "design is judged with --measured")
     if not options.propagated:
         print("note: the clock tree is not built, so clock nets are estimated wires without buffers")
     print()
@@ -1183,10 +1335,16 @@ def main():
                         help="take a run's activity from this dump, over its whole length")
     parser.add_argument("--activity-from", action="append", metavar="RUN=OTHER",
                         help="give a run the activity of another run, to see the check fail")
+    parser.add_argument("--measured", metavar="PREFIX",
+                        help="take each run's power from the sign-off run in PREFIX followed by the run's name")
+    parser.add_argument("--report", action="append", metavar="RUN=FOLDER",
+                        help="take a run's power from this sign-off folder instead")
     options = parser.parse_args()
     os.chdir(ROOT)
     options.propagated = options.propagated or bool(options.spef)
     try:
+        if options.measured or options.report:
+            return measured_check(options)
         return check(options)
     except CheckError as error:
         print(f"ERROR {error}")

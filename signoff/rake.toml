@@ -5,6 +5,9 @@ include = "signoff/rake.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/final.odb"
@@ -39,8 +42,13 @@ reason = "scan flip-flops, chains and lockup latches are inserted by the flow af
 # ------------------------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------------------------
+# The window is the bench's sustained one, from soft-bit pair P/4 to the last
+# pair. The idle and partial runs are measured with -D power_run=idle and
+# -D power_run=partial, each into its own output folder.
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
+from_ns  = "power_start_ns"
+to_ns    = "power_end_ns"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -207,6 +207,7 @@ module rake_tb;
   int           soft_seen       = 0;
   logic [7:0]   soft_first      = 8'h00;
   int           pair_cycle [0:MAX_SOFT_BITS/2-1];
+  realtime      pair_time  [0:MAX_SOFT_BITS/2-1];
   int           substitutions   = 0;
   bit           stall_pending   = 1'b0;
   logic [7:0]   stall_data      = 8'h00;
@@ -508,6 +509,7 @@ module rake_tb;
     pair = soft_seen / 2;
     soft_seen++;
     if (pair < MAX_SOFT_BITS / 2) pair_cycle[pair] = core_cycle - 1;
+    if (pair < MAX_SOFT_BITS / 2) pair_time[pair] = $realtime;
     if (!compare_outputs) return;
     if (soft_seen > num_soft_bits) begin
       fail($sformatf("soft-bit pair %0d (%02h %02h) beyond the %0d expected soft bits",
@@ -1133,6 +1135,18 @@ module rake_tb;
       fail($sformatf("mean of %0.3f cycles per symbol, expected %0d at SF%0d", mean, 128 << case_sf_log, 4 << case_sf_log));
   endtask
 
+  // Power is taken over the sustained window, from pair P/4 to the last pair.
+  task automatic report_power_window();
+    int pairs;
+    pairs = soft_seen / 2;
+    if (pairs < 8 || pairs > MAX_SOFT_BITS / 2) begin
+      fail($sformatf("%0d soft-bit pairs, no power window", pairs));
+      return;
+    end
+    $display("FIGURE power_start_ns %0.3f", pair_time[pairs / 4]);
+    $display("FIGURE power_end_ns %0.3f", pair_time[pairs - 1]);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Restart
   // ---------------------------------------------------------------------------
@@ -1604,6 +1618,7 @@ module rake_tb;
       run_case();
       end_checks();
       if (test_name == "workload") report_symbol_cycles();
+      if (quiet) report_power_window();
       if (test_name == "config") register_checks();
       if (test_name == "schedule") restart_case();
     end

@@ -42,8 +42,8 @@ parasitics.
 | Clock insertion delay | <= 2.7 ns | core_clk 0.855 to 2.645 ns, hclk 0.487 to 0.804 ns (slow SPEF) | insertion script |
 | Clock port skew and slew | 0.5 ns, 150 ps | 0.902 ns (slow), 153 ps on 4 pins (typical) | R11 signoff `clocks` |
 | Clock gating | >= 90% of flip-flops | 99.60% | gating script on the final netlist |
-| Idle power | <= 15% of full load | 13.8% (1.369 of 9.933 mW, typical SPEF) | power script |
-| Partial-load power | <= 40% of full load | 39.9% (3.961 mW) | power script |
+| Idle power | <= 15% of full load | 26.4% (1.32 of 5.01 mW, typical corner) | R11 signoff `power` of each workload, power script |
+| Partial-load power | <= 40% of full load | 47.3% (2.37 mW) | R11 signoff `power` of each workload, power script |
 | Cells, as placed | about 32,000 | 50,064 | cell-count script |
 | Static IR drop | <= 3% per rail | 0.055% (VDD), 0.040% (VSS), ideal supplies at the TopMetal1 pins | R11 signoff `ir` |
 | DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations | R11 signoff `drc`, `lvs`, `antenna` |
@@ -72,7 +72,7 @@ routing, antennas, DRC, LVS, IR drop, placement, the grid, macros,
 equivalence, the RTL match, structure, crossings, parasitics, corners,
 constraints, exceptions, the SDC, the bench, gate-level simulation, coverage
 and mutants passed. Scan shift, the four-state check, utilization, clock
-insertion, gating share and both power ratios pass on the routed design.
+insertion and gating share pass on the routed design.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -84,8 +84,9 @@ Open, each listed in `signoff/pending` with its figure:
 - electrical: one fanout buffer drives 321 fF against 300 fF;
 - the cell count, 56% above the plan's 32,000, from an estimator, a weighting
   unit and fingers that are larger than their estimates, and the clock tree;
-- the power ratios pass narrowly (partial 39.9%) and rest on RTL activity
-  mapped onto the netlist, so they are estimates;
+- the power ratios: idle 26.4% against 15% and partial load 47.3% against 40%,
+  from the combiner running with no finger assigned, the TPC unit's branch gate
+  open while any finger runs, and the parts that run at any load;
 - unit placement guidance: fences broke the placer, so the estimator, the TPC
   unit and the combiner FIFO are not where the floorplan puts them;
 - mutant survivors, which change no port or register value (reasons in the R08
@@ -113,7 +114,7 @@ at `$PDK_ROOT`. `build/` holds every result and may be a link to a cache folder.
 | `make bench` | the testbench through `signoff` |
 | `make place`, `make gds` | the flow through detailed placement, or through the GDS, in `build/flow` |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/flow/views` |
-| `make power`, `make gating` | power ratios and gating share |
+| `make power-runs`, `make power`, `make gating` | `signoff` power of the three workloads, the power ratios from it, and gating share |
 | `make xcheck`, `make scan-shift`, `make cell-count`, `make utilization`, `make clock-insertion` | the project's own checks |
 | `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
