@@ -15,7 +15,7 @@ handset modem. It is one flat hardened level, ``rake``, on IHP SG13G2, closed at
 and for hold also at the fast corner.
 
 Antenna samples enter at two per chip and feed ``NUM_FINGERS`` fingers (default
-12, allowed 8 to 16). Each finger descrambles the samples of its own path and
+8, allowed 8 to 16). Each finger descrambles the samples of its own path and
 despreads the common pilot (CPICH, SF256) and the dedicated channel (DPCH, SF4 to
 SF512). A shared estimator filters each finger's pilot symbols into a channel
 estimate and tracks the signal and interference of each cell. A shared weighting
@@ -29,7 +29,53 @@ west to east through two register stages.
 Every format and rounding below is exact, and the Python model in ``model/`` is
 bit-exact with the RTL at the ports.
 
-1.1 Number formats
+1.1 Planned size
+----------------
+
+The plan estimated about 32,000 placed cells with twelve fingers. The first
+placement of the full design gave far more, so ``NUM_FINGERS`` is set to 8, the
+lowest value allowed, and the planned size is corrected to about 50,000 placed
+cells with six SRAMs. The following table gives the placed standard cells of
+each unit in run R11 (detailed placement, fill, taps and antenna diodes left
+out) beside the plan's estimate. Cells that synthesis or the flow named anew,
+such as logic, buffers and the clock tree, are counted with the unit of the
+cells that they drive (``make unit-cells``).
+
+=====================  ===========  =============
+Unit                   Placed, R11  Plan estimate
+=====================  ===========  =============
+input and reference          1,229          1,300
+finger (each of 8)           2,648          1,500
+estimator                    8,389          2,500
+weighting                    6,190          2,500
+banks (six wrappers)         3,178            400
+combiner                     4,225          2,000
+TPC                          1,906          1,000
+configuration                2,118          3,000
+pass-through                 1,244            900
+clock gates                    191
+reset synchronizers             14
+not assigned                   200
+total                       50,064  about 32,000
+=====================  ===========  =============
+
+The estimator, the weighting unit and the fingers exceed their estimates most.
+The following area recovery is left for work after release 1.0, and the
+released design keeps its function and size.
+
+* The estimator's four squarers (signal and interference, I and Q) could share
+  one squarer over several cycles, since pilot symbols arrive at most once
+  every 256 chips for each finger.
+* The weighting unit's four products could be formed by two multipliers over
+  two cycles, because the bank schedule allows one grant in three cycles for
+  each bank.
+* Each bank wrapper holds its own saturating adders for the read-modify-write.
+  The weighting unit issues at most one contribution per cycle, so the six
+  banks could share one pair of adders.
+* The fingers are the largest share (21,180 cells for eight). Their breakdown
+  by register bank has not been made yet.
+
+1.2 Number formats
 ------------------
 
 All values are two's complement unless stated. Two operations are used

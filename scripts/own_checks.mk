@@ -13,7 +13,7 @@ SCAN_CHAINS  ?= $(FLOW_OUT)/6_scan_stitch.chains.json
 CELL_STAT    ?= $(FLOW_OUT)/1_synth.stat.txt
 CELL_NETLIST ?= $(FLOW_OUT)/7_dpl.v
 
-.PHONY: own-checks own-checks-cases xcheck xcheck-case scan-shift scan-shift-case cell-count cell-count-case \
+.PHONY: own-checks own-checks-cases xcheck xcheck-case scan-shift scan-shift-case cell-count cell-count-case unit-cells \
         utilization utilization-case clock-insertion clock-insertion-case
 
 own-checks: xcheck scan-shift cell-count utilization clock-insertion
@@ -70,6 +70,13 @@ scan-shift-case:
 # ------------------------------------------------------------------------------
 cell-count:
 	$(PYTHON_EXE) scripts/cell_count.py $(CELL_STAT) $(CELL_NETLIST)
+
+# Placed cells of each unit against the plan, for the specification's table
+UNIT_DB     ?= $(FLOW_OUT)/7_dpl.odb
+UNIT_SCOPES ?= $(FLOW_OUT)/1_synth.scopes.json
+
+unit-cells: $(UNIT_DB)
+	$(PYTHON_EXE) scripts/unit_cells.py $(UNIT_DB) $(UNIT_SCOPES) $(CHECKS_OUT)/units
 
 # A statistics report with a cell name cut off must not parse.
 cell-count-case:
