@@ -307,8 +307,10 @@ cycles. The weighting unit grants nothing to the bank until the sweep ends, and 
 combiner reads it as zero meanwhile.
 
 The worst load is sixteen fingers on one cell at SF4: 16 x 3 + 4 = 52 bank cycles
-in every 128. A finger's symbol therefore waits at most 3 x (NUM_FINGERS - 1) + 4
-cycles for its grant.
+in every 128. Each grant is decided in the cycle before it is given, so a symbol
+is granted at the earliest in the cycle after its request rises, and it waits at
+most 3 x (NUM_FINGERS - 1) + 5 cycles for its grant. A symbol that ends on the
+sample at which the read timeline ends a symbol is not held off by the combiner.
 
 6.4 Unassigned fingers
 ----------------------
@@ -387,7 +389,9 @@ slot, no command is sent.
 
 Without contention, the command is registered at most 12 cycles after the last TPC
 chip of the latest cell is at the sample input, the combiner's two bank cycles
-included. Under full contention the bound grows by 3 x (NUM_FINGERS - 1) cycles.
+included. The path takes 10 cycles: input register, despread, hand-off, grant
+decision, grant, two multiply stages, set accumulate, vote and output register.
+Under full contention the bound grows by 3 x (NUM_FINGERS - 1) cycles.
 
 10 Configuration and resets
 ===========================

@@ -121,12 +121,14 @@ module combiner (
   // Read slot
   // -----------------------------------------------------------------------------
   // The slot runs on a fixed offset from rd_sym_end in cycle P: read at edge
-  // P + 7, clear at P + 8, sum in cycle P + 8. The weighting unit holds its
-  // bank grants off on the same offset. The soft bits enter the FIFO at P + 10.
+  // P + 8, clear at P + 9, sum in cycle P + 9. The weighting unit holds its
+  // bank grants off on the same offset. The soft bits enter the FIFO at P + 11.
+  // A DPCH symbol that ends on the sample of rd_sym_end is granted in P + 1,
+  // and the slot sits late enough that its read-modify-write is done by P + 7.
   logic       slot_start;
   logic [9:0] slot_num;
   logic       slot_gap;
-  logic [3:0] slot_delay;
+  logic [4:0] slot_delay;
   logic       read_stage;
   logic       clear_stage;
   logic       sum_stage;
@@ -158,9 +160,9 @@ module combiner (
       cmb_clear   <= '0;
       sum_stage   <= 1'b0;
     end else if (slot_start || (|slot_delay) || read_stage || clear_stage || sum_stage) begin
-      slot_delay  <= {slot_delay[2:0], slot_start};
-      read_stage  <= slot_delay[3];
-      cmb_read    <= {6{slot_delay[3]}} & active_delayed & ~sweep_write;
+      slot_delay  <= {slot_delay[3:0], slot_start};
+      read_stage  <= slot_delay[4];
+      cmb_read    <= {6{slot_delay[4]}} & active_delayed & ~sweep_write;
       clear_stage <= read_stage;
       cmb_clear   <= cmb_read;
       sum_stage   <= clear_stage;

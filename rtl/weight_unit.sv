@@ -37,18 +37,26 @@ module weight_unit #(
   // Bank schedule
   // -----------------------------------------------------------------------------
   // A grant in cycle g reads its bank at edge g + 4 and writes it at g + 6.
-  // The combiner reads every bank at edge P + 7 and clears at P + 8 after
+  // The combiner reads every bank at edge P + 8 and clears at P + 9 after
   // rd_sym_end in cycle P, so grants that need a bank are held off in cycles
-  // P + 1 to P + 4. A bank granted in either of the two cycles before is busy.
+  // P + 2 to P + 5. A bank granted in either of the two cycles before is busy.
+  // Each grant is decided in the cycle before, so the decision looks at the
+  // hold-off and the busy banks of the next cycle.
   logic [3:0]             slot_pipe;
-  logic                   slot_block;
-  logic [5:0]             bank_busy;
+  logic                   slot_block_next;
+  logic [5:0]             ready_seen;
+  logic [5:0]             bank_busy_next;
   logic [NUM_FINGERS-1:0] request;
-  logic [NUM_FINGERS-1:0] eligible;
-  logic [NUM_FINGERS-1:0] grant;
-  logic                   granted;
+  logic [NUM_FINGERS-1:0] contender;
+  logic [NUM_FINGERS-1:0] eligible_next;
+  logic [NUM_FINGERS-1:0] grant_next;
+  logic                   grant_any_next;
   logic                   waiting;
 
+  logic [NUM_FINGERS-1:0] grant_hold;
+  logic                   grant_any;
+  logic [NUM_FINGERS-1:0] grant;
+  logic [5:0]             grant_bank;
   logic                   op_valid;
   logic [5:0]             op_bank;
   logic                   prod_valid;
@@ -62,40 +70,69 @@ module weight_unit #(
     end
   end
 
-  assign slot_block = |slot_pipe;
-  assign bank_busy  = ({6{op_valid}} & op_bank) | ({6{prod_valid}} & prod_bank);
+  // A grant writes its bank only if the bank was also ready when the grant
+  // was decided, because only then was the bank checked against the schedule.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= '0;
+    end else if (ready_seen != bank_ready) begin
+      ready_seen <= bank_ready;
+    end
+  end
+
+  assign slot_block_next = |slot_pipe;
+  assign bank_busy_next  = grant_bank | ({6{op_valid}} & op_bank);
 
   // -----------------------------------------------------------------------------
   // Arbitration
   // -----------------------------------------------------------------------------
   // A symbol whose bank is inactive, being swept or stopped takes no bank
   // cycle, so it is granted at once and only its TPC copy goes on.
+  logic [NUM_FINGERS-1:0][5:0] cell_select;
   logic [NUM_FINGERS-1:0][5:0] finger_bank;
+  logic [NUM_FINGERS-1:0][5:0] grant_finger_bank;
 
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_eligible
-    logic [5:0] cell_select;
-
-    assign cell_select    = 6'(7'd1 << finger_cell[f]);
-    assign finger_bank[f] = cell_select & bank_ready;
-    assign eligible[f]    = !(|finger_bank[f]) || (!slot_block && !(|(finger_bank[f] & bank_busy)));
+    assign cell_select[f]       = 6'(7'd1 << finger_cell[f]);
+    assign finger_bank[f]       = cell_select[f] & bank_ready;
+    assign grant_finger_bank[f] = finger_bank[f] & ready_seen;
+    assign eligible_next[f]     = !(|finger_bank[f])
+                                  || (!slot_block_next && !(|(finger_bank[f] & bank_busy_next)));
   end
 
-  assign request = dreq & assigned;
+  // The finger granted in this cycle still requests until the next, so it is
+  // kept out of the arbiter. A symbol that it hands off in this cycle then
+  // enters the queue in the cycle its request rises, with its true age.
+  assign request   = dreq & assigned;
+  assign contender = request & ~grant_hold;
 
   age_arbiter #(
     .WIDTH (NUM_FINGERS)
   ) u_arbiter (
     .clk      (gclk),
     .rst_n    (rst_n),
-    .request  (request),
-    .eligible (eligible),
-    .take     (granted),
-    .grant    (grant),
-    .any      (granted),
+    .request  (contender),
+    .eligible (eligible_next),
+    .take     (grant_any_next),
+    .grant    (grant_next),
+    .any      (grant_any_next),
     .waiting  (waiting)
   );
 
-  assign dgnt = grant;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_hold <= '0;
+      grant_any  <= 1'b0;
+    end else if (grant_any_next || grant_any) begin
+      grant_hold <= grant_next;
+      grant_any  <= grant_any_next;
+    end
+  end
+
+  // A finger unassigned since the decision has dropped its request, so its
+  // grant is withdrawn here.
+  assign grant = grant_hold & request;
+  assign dgnt  = grant;
 
   // -----------------------------------------------------------------------------
   // Operand capture with isolation
@@ -105,7 +142,6 @@ module weight_unit #(
   logic [12:0] select_h_i;
   logic [12:0] select_h_q;
   logic [9:0]  select_num;
-  logic [5:0]  select_bank;
   logic        select_tpc;
   logic        select_tpc_last;
   logic [3:0]  select_finger;
@@ -116,7 +152,7 @@ module weight_unit #(
     select_h_i      = '0;
     select_h_q      = '0;
     select_num      = '0;
-    select_bank     = '0;
+    grant_bank      = '0;
     select_tpc      = 1'b0;
     select_tpc_last = 1'b0;
     select_finger   = '0;
@@ -126,7 +162,7 @@ module weight_unit #(
       select_h_i      = select_h_i      | ({13{grant[f]}} & est_i[f]);
       select_h_q      = select_h_q      | ({13{grant[f]}} & est_q[f]);
       select_num      = select_num      | ({10{grant[f]}} & dsym_num[f]);
-      select_bank     = select_bank     | ({6{grant[f]}} & finger_bank[f]);
+      grant_bank      = grant_bank      | ({6{grant_hold[f]}} & grant_finger_bank[f]);
       select_tpc      = select_tpc      | (grant[f] & dsym_tpc[f]);
       select_tpc_last = select_tpc_last | (grant[f] & dsym_tpc_last[f]);
       select_finger   = select_finger   | ({4{grant[f]}} & 4'(f));
@@ -145,24 +181,24 @@ module weight_unit #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-    end else if (granted || op_valid) begin
-      op_valid <= granted;
+    end else if (grant_any || op_valid) begin
+      op_valid <= |grant;
     end
   end
 
   // Loaded once more after the last grant, so the multiplier inputs rest at zero
   always_ff @(posedge gclk) begin
-    if (granted || op_valid) begin
+    if (grant_any || op_valid) begin
       op_y_i  <= select_y_i;
       op_y_q  <= select_y_q;
       op_h_i  <= select_h_i;
       op_h_q  <= select_h_q;
-      op_bank <= select_bank;
+      op_bank <= grant_bank;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (granted) begin
+    if (grant_any) begin
       op_num      <= select_num;
       op_tpc      <= select_tpc;
       op_tpc_last <= select_tpc_last;
@@ -350,16 +386,17 @@ module weight_unit #(
   // Branch enable
   // -----------------------------------------------------------------------------
   // The pipeline stages are covered one cycle ahead by pipe_busy. A request
-  // is granted in the cycle it rises, and the arbiter queue and the slot pipe
-  // also load in the cycle they are seen, so their registers join the enable
-  // directly.
+  // is arbitrated in the cycle it rises, and the arbiter queue and the slot
+  // pipe also load in the cycle they are seen, so their registers join the
+  // enable directly. The bank ready copy follows bank_ready only while the
+  // branch runs, which covers every cycle that decides a grant.
   logic pipe_busy;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_busy <= 1'b0;
     end else begin
-      pipe_busy <= granted || op_valid || prod_valid || z_valid;
+      pipe_busy <= grant_any_next || grant_any || op_valid || prod_valid || z_valid;
     end
   end
 
