@@ -39,7 +39,7 @@ define run_stage
 endef
 
 .PHONY: FORCE synth floorplan scan-replace pdn gpl scan-stitch place cts grt drt eco final gds ci-flow \
-        ci-flow-checks check-floorplan check-floorplan-case check-constraints-case flow-image
+        ci-flow-checks check-floorplan check-floorplan-case check-constraints-case flow-image unit-image
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -109,10 +109,10 @@ $(ECO_CORNERS:%=$(FLOW_OUT)/10_drt_%.spef): $(FLOW_OUT)/10_drt_%.spef: $(FLOW_OU
 	  EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(FLOW_OUT)/10_eco.inputs: $(FLOW_OUT)/10_drt.odb $(ECO_CORNERS:%=$(FLOW_OUT)/10_drt_%.spef) flow/10_eco.tcl \
-    $(TREE_KIT) $(FUNC_SDC) FORCE
+    $(TREE_KIT) $(FUNC_SDC) $(EXTRACT_RULES) FORCE
 	$(call record_inputs)
 $(FLOW_OUT)/10_eco.odb: $(FLOW_OUT)/10_eco.inputs
-	$(call run_stage,$(OPENROAD) flow/10_eco.tcl)
+	$(call run_stage,EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) flow/10_eco.tcl)
 
 $(FLOW_OUT)/11_final.inputs: $(FLOW_OUT)/10_eco.odb flow/11_final.tcl $(TREE_KIT) FORCE
 	$(call record_inputs)
@@ -187,3 +187,8 @@ check-constraints-case: $(FLOW_OUT)/6_scan_stitch.odb
 
 flow-image: $(FLOW_OUT)/7_dpl.odb
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_OUT)/7_dpl.def $(FLOW_OUT)/7_dpl.png
+
+# Placed cells coloured by unit, from the table of scripts/unit_cells.py
+unit-image: $(FLOW_OUT)/7_dpl.odb
+	$(PYTHON_EXE) scripts/unit_cells.py $(FLOW_OUT)/7_dpl.odb $(FLOW_OUT)/1_synth.scopes.json $(FLOW_OUT)/units
+	$(PYTHON_EXE) flow/unit_image.py $(FLOW_OUT)/7_dpl.def $(FLOW_OUT)/units/units.tsv $(FLOW_OUT)/7_dpl.units.png 1200

@@ -6,6 +6,9 @@
 
 Usage: unit_cells.py PLACED_ODB SCOPES_JSON OUT_FOLDER
 
+OUT_FOLDER/units.tsv receives the unit of every counted instance, which
+flow/unit_image.py colours.
+
 A cell belongs to the RTL instance that starts its name. A cell that mapping
 or the flow named anew (logic, buffers, repeaters, clock tree) belongs to the
 unit of the cells it drives, as in the power script's unit table. Fill, tap and
@@ -55,12 +58,13 @@ def main():
     tops = {name.split("/")[0] for name in scopes}
     units = unit_of_instances(netlist, tops)
     counts = {}
-    for instance, (master, _) in netlist.instances.items():
-        if PHYSICAL.match(master) or MACRO.match(master):
-            continue
-        unit = re.sub(r"^(g_finger)\[\d+\]\.u_finger$", r"\1", units[instance])
-        unit = re.sub(r"^u_bank_\d$", "u_bank", unit)
-        counts[unit] = counts.get(unit, 0) + 1
+    with open(os.path.join(out, "units.tsv"), "w") as table:
+        for instance, (master, _) in netlist.instances.items():
+            if PHYSICAL.match(master) or MACRO.match(master):
+                continue
+            unit = re.sub(r"^u_bank_\d$", "u_bank", units[instance])
+            counts[unit] = counts.get(unit, 0) + 1
+            table.write(f"{instance}\t{unit}\n")
 
     fingers = len([name for name in scopes if re.fullmatch(r"g_finger\[\d+\]\.u_finger", name)])
     if not fingers:
