@@ -10,10 +10,10 @@ Tahr-RAKE integration notes
 ======================
 
 ``rake`` is one flat hardened level with its own supply pins. It is delivered as
-GDS, an abstract LEF, Liberty timing models at the slow and fast corners, the final
-netlist, SPEF and the functional SDC (the scan shift constraints are
-``constraints/shift.sdc``). All of them are rebuilt by ``make views`` from the
-repository and the installed IHP SG13G2 PDK.
+GDS, an abstract LEF, Liberty timing models at the slow, typical and fast
+corners, a timing and a physical netlist, SPEF at each corner and the SDC of
+the functional and the scan shift modes. All of them are rebuilt by
+``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The pins sit on the edges given in the interface specification (samples and
 pass-through in on the west edge, pass-through out and soft bits on the east, AHB,
@@ -67,32 +67,57 @@ streamed it.
 
 The views are listed in the following table.
 
-==============  ===============================================================
-File            Content
-==============  ===============================================================
-rake.gds        layout, the GDS stream of the final database
-rake.lef        abstract with signal pins, supply straps and obstructions
-rake.v          netlist without fill cells and supply pins
-rake_slow.lib   timing model at the slow corner, library ``rake_slow``
-rake_fast.lib   timing model at the fast corner, library ``rake_fast``
-rake_slow.spef  extracted parasitics at the slow corner
-rake_fast.spef  extracted parasitics at the fast corner
-rake_typ.spef   extracted parasitics at the typical corner, for power
-rake.sdc        functional mode, written by OpenSTA after routing
-==============  ===============================================================
+=================  ===========================================================
+File               Content
+=================  ===========================================================
+rake.gds           layout, the GDS stream of the final database
+rake.lef           abstract with signal pins, supply straps and obstructions
+rake.v             timing netlist, without fill cells and supply pins
+rake_physical.v    physical netlist, every instance with its supply pins
+rake_slow.lib      timing model at the slow corner, library ``rake_slow``
+rake_typ.lib       timing model at the typical corner, library ``rake_typ``
+rake_fast.lib      timing model at the fast corner, library ``rake_fast``
+rake_slow.spef     extracted parasitics at the slow corner
+rake_typ.spef      extracted parasitics at the typical corner
+rake_fast.spef     extracted parasitics at the fast corner
+rake_func.sdc      functional mode, written by OpenSTA after routing
+rake_shift.sdc     scan shift mode, written by OpenSTA after routing
+=================  ===========================================================
 
-6.1 Abstract and netlist
-------------------------
+The abstract, the three models and the two SDC files are also kept in the
+repository under ``views/``. ``make views-commit`` copies them there from the
+build, and sign-off compares the kept copies with the built ones, so they must
+be renewed after every full run. The netlists, the SPEF and the GDS are build
+outputs only. Every text view opens with a comment line that names the script
+that wrote it, and none holds a date, so a rebuild compares byte for byte.
+
+6.1 Abstract and netlists
+-------------------------
 
 Every layer that the block uses, Metal1 to TopMetal1, is obstructed over the
 whole outline, so the top crosses the block only on TopMetal2. The signal pins
 lie on Metal2 at the north and south edges and on Metal3 at the west and east
 edges. VDD and VSS are the TopMetal1 straps, which run the full height of the
-block.
+block. ``make lef-check`` reads the abstract and fails if a shape lies on
+TopMetal2, if a pin has no shape, if one of Metal1 to TopMetal1 has no
+obstruction, or if the pins and the ports of ``rake.v`` differ.
+``make lef-check-case`` shows it failing on a copy with a TopMetal2
+obstruction and a clock pin without its shape.
 
-The netlist holds every cell except the fill cells. The antenna diodes remain in
-it, because they are devices that LVS at the top must find. Outputs that are
-held at zero are driven by tie cells.
+The two netlists hold the following physical cells. The flow places no tap or
+decap cells.
+
+=====================  =========  ==========  ===============
+Cells                  Count      rake.v      rake_physical.v
+=====================  =========  ==========  ===============
+fill (sg13g2_fill_*)   73,296     left out    contained
+antenna diodes         1,215      contained   contained
+supply pins            VDD, VSS   left out    contained
+=====================  =========  ==========  ===============
+
+The antenna diodes stay in the timing netlist because the SPEF names their
+pins. The physical netlist is meant for LVS at the top. The counts are those of
+R11's final database.
 
 6.2 Timing models and parasitics
 --------------------------------
@@ -103,14 +128,18 @@ The corners of the models and parasitics are given in the following table.
 Corner  Standard cells  SRAMs            Capacitance scale
 ======  ==============  ===============  =================
 slow    1.08 V, 125 C   1.08 V, 125 C    1.12
+typ     1.20 V, 25 C    1.20 V, 25 C     1.00
 fast    1.32 V, -40 C   1.32 V, -55 C    0.88
 ======  ==============  ===============  =================
 
 Each model is written in an OpenROAD session of its own in which only that
 corner's libraries and SPEF are loaded. With both corners loaded, the fast model
 would carry the slow clock-to-output and hide hold misses at the top. The
-functional SDC is read without its driving cells, so every arc starts at the
-block's pin and the top adds its own driver once. The models contain the clock
+functional SDC is read without its driving cells and output loads, so every
+arc starts at the block's pin and the top adds its own driver and load once.
+An output load set after the SPEF stays in OpenSTA's delays even after
+``write_timing_model`` sets it aside, so a model written with the SDC's 10 fF
+would count that load twice (about 50 ps at the slow corner). The models contain the clock
 insertion delay of each clock (its minimum and maximum clock tree path) and the
 setup, hold and clock-to-output arcs through the tree. The OCV derate, the port
 budgets and the output load of the SDC are not part of the models. The top
@@ -175,3 +204,64 @@ because it reads and clears the banks at every reference symbol while
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
 tree and the bus interface, the configuration registers, the reference timer
 and the input register.
+``rake_func.sdc`` and ``rake_shift.sdc`` are the two modes as OpenSTA holds
+them on the routed and extracted design, each written in a session of its own.
+Their port delays are numbers against the register whose clock arrival lies
+nearest the mean of its clock, which the repository's SDC chooses when it is
+read. The written files name that register and source no other file, so they
+can be read with the netlist alone. ``make view-sdc-check`` reads each of them
+in a fresh OpenSTA session on ``rake.v`` with the slow libraries and fails on
+any message of the read. ``make view-sdc-check-case`` shows it failing on a copy
+that names a missing register and on the repository's own ``func.sdc``, which
+sources the sign-off script.
+
+8 Timing model check
+====================
+
+``make liberty-check`` compares every arc of each model with the flat timing of
+the routed block at the same corner. The flat figures are taken by OpenSTA on
+``final.odb`` with that corner's libraries and SPEF and the functional SDC, read
+as the model script reads it. The derates, the clock uncertainty and the port
+delays are removed, as ``write_timing_model`` removes them, and each input is
+timed from its own clock at zero delay. A setup or hold value is the data delay
+less the clock latency at the register plus the register's check, taken as the
+worst over all registers. A clock-to-output value is the latest arrival at the
+port after the clock edge, with no load and with the SDC's 10 fF, and the model
+is read at its pin capacitance plus that load. The clock tree values are the
+earliest and latest clock arrival at the registers. An arc on one side that has
+no counterpart on the other fails.
+
+The tolerance is 10 ps. Both sides come from the same timer, database,
+parasitics and constraints, so they differ only by rounding, by interpolation
+between the load points of an output table and by the rounded pin
+capacitance. 10 ps is 0.12% of the ``core_clk`` period and a fifth of the hold
+uncertainty. An error of the kind the check is meant to find, such as a model
+written at another corner or a load counted twice, is tens to hundreds of
+picoseconds.
+
+The results on R11's final database are given in the following table. The
+models were written by the current scripts from that database.
+
+======  ===========  ================  ============  =================  =================  ===========
+Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
+======  ===========  ================  ============  =================  =================  ===========
+slow    810          724               8             +0.01 ps           -0.99 ps           pass
+typ     810          724               8             +0.01 ps           -0.88 ps           pass
+fast    810          724               8             +0.01 ps           -0.96 ps           pass
+======  ===========  ================  ============  =================  =================  ===========
+
+The models that R11 itself wrote, before output loads were left out of the
+model script, fail the check on 716 of the 724 clock-to-output values at the
+slow corner, by up to +51.5 ps (``sb_data[3]``), and at the fast corner by up to
++20.9 ps (``scan_out[4]``), because they carried the SDC's load. The typical
+model read against the slow flat timing fails by up to 1.29 ns. ``make liberty-check-case`` shows the check
+failing on a copy of the slow model whose ``rx_frame`` setup is 50 ps late, on
+that arc alone.
+
+The models hold one clock-to-output delay for each clock edge, the latest, so
+the top times hold at the outputs with it. In the flat design the earliest
+arrival at an output lies up to 300 ps before the latest at the fast corner,
+451 ps at the typical and 716 ps at the slow corner (``ahb_hresp`` at each).
+Hold at the top on such outputs is therefore optimistic by up to that amount
+when it is timed with the models, and it is checked with the netlist and the
+SPEF instead.

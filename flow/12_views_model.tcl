@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
+source $flow_dir/view_banner.tcl
 
 set flow_out  $::env(FLOW_OUT)
 set views_out $flow_out/views
@@ -23,18 +24,24 @@ read_db $flow_out/final.odb
 read_spef -corner $corner $views_out/rake_$corner.spef
 
 # ------------------------------------------------------------------------------
-# Constraints without port drivers
+# Constraints without port drivers and loads
 # ------------------------------------------------------------------------------
 # write_timing_model counts a port's driving cell into every arc, the clock
 # port's too, so the top would see it twice. OpenSTA can neither remove a
 # driving cell nor override one with set_input_transition, so func.sdc is read
-# with set_driving_cell disabled.
-rename set_driving_cell func_set_driving_cell
-proc set_driving_cell {args} {}
+# with set_driving_cell disabled. set_load is disabled as well, because the
+# model keeps the delay of a load that is set after the SPEF even once it sets
+# the load aside, and its output tables would then count the top's load twice.
+foreach command {set_driving_cell set_load} {
+  rename $command func_$command
+  proc $command {args} {}
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-rename set_driving_cell {}
-rename func_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename func_$command $command
+}
 
 # ------------------------------------------------------------------------------
 # Annotation
@@ -58,3 +65,4 @@ if {[llength $unannotated]} {
 # ------------------------------------------------------------------------------
 write_timing_model -scene $corner -library_name rake_$corner -cell_name rake \
   $views_out/rake_$corner.lib
+write_banner $views_out/rake_$corner.lib "/* " " */"

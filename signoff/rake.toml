@@ -40,6 +40,33 @@ stage  = "layout"
 reason = "scan flip-flops, chains and lockup latches are inserted by the flow after global placement"
 
 # ------------------------------------------------------------------------------
+# Hand-off views, committed from the last full run
+# ------------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/rake.lef"
+built     = "build/flow/views/rake.lef"
+
+[[rebuilt]]
+committed = "views/rake_func.sdc"
+built     = "build/flow/views/rake_func.sdc"
+
+[[rebuilt]]
+committed = "views/rake_shift.sdc"
+built     = "build/flow/views/rake_shift.sdc"
+
+[[rebuilt]]
+committed = "views/rake_slow.lib"
+built     = "build/flow/views/rake_slow.lib"
+
+[[rebuilt]]
+committed = "views/rake_fast.lib"
+built     = "build/flow/views/rake_fast.lib"
+
+[[rebuilt]]
+committed = "views/rake_typ.lib"
+built     = "build/flow/views/rake_typ.lib"
+
+# ------------------------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------------------------
 # The window is the bench's sustained one, from soft-bit pair P/4 to the last
