@@ -120,7 +120,9 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/11_final.inputs
 	@echo "11_final: running"
 	@$(OPENROAD) flow/11_final.tcl > $(FLOW_OUT)/11_final.log 2>&1 || { tail -40 $(FLOW_OUT)/11_final.log; exit 1; }
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/stream_gds.py
+$(FLOW_OUT)/final.gds.inputs: $(FLOW_OUT)/final.odb flow/stream_gds.py FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.inputs
 	@echo "final.gds: streaming"
 	@$(PYTHON_EXE) flow/stream_gds.py $(FLOW_OUT)/final.def $@ rake > $(FLOW_OUT)/final.gds.log 2>&1 || { tail -20 $(FLOW_OUT)/final.gds.log; exit 1; }
 
