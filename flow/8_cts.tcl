@@ -99,7 +99,7 @@ estimate_parasitics -placement
 set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock == 1"] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival ne "INF"} {
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
     lappend arrivals $arrival
   }
 }
@@ -120,5 +120,6 @@ tee -append -file $flow_out/8_cts.timing.rpt -quiet {report_checks -path_delay m
 tee -append -file $flow_out/8_cts.timing.rpt -quiet {report_check_types -max_slew -max_capacitance \
   -max_fanout -violators}
 tee -append -file $flow_out/8_cts.timing.rpt -quiet {report_design_area}
+report_gate_enables $flow_out/8_cts.timing.rpt
 puts [exec head -3 $flow_out/8_cts.timing.rpt]
 save_stage 8_cts

@@ -57,15 +57,46 @@ proc branch_gates {} {
   return $gates
 }
 
+# Registers with a path from a data input or to a data output of core_clk,
+# as a dictionary of instances. Clocks, resets and scan ports are left out.
+proc port_registers {} {
+  set inputs  [get_ports {rx_i[*] rx_q[*] rx_valid rx_frame pt_in_data[*] sb_ready}]
+  set outputs [get_ports {pt_out_data[*] sb_data[*] sb_valid tpc_valid tpc_down}]
+  set found   {}
+  foreach {side ports point} [list -from $inputs endpoint -to $outputs startpoint] {
+    set paths [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set pin [get_property $path $point]
+      if {[string first / [get_full_name $pin]] < 0} continue
+      dict set found [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $found
+}
+
+proc gate_of_port_registers {inst port_registers} {
+  if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+    return 0
+  }
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[dict exists $port_registers [$term getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------------------
 # Root and branch gates
 # ------------------------------------------------------------------------------
 # The root buffer sits below the core_clk pin and drives the buffers beside
-# it: the trunk, which takes every load that the port had, and one buffer for
-# each group of up to eight branch gates, finger gates first. Each branch gate stands beside
-# its buffer and drives a buffer of its own, so that the weak gate sees one
-# short load and the branch trunk starts from a strong driver. Returns the
-# nets that the tree builder is to buffer.
+# it: the trunk, which takes the loads of the port other than the branch gates
+# and the port registers, and one buffer for each group of up to eight branch
+# gates, finger gates first. Each branch gate stands beside its buffer and
+# drives a buffer of its own, so that the weak gate sees one short load and
+# the branch trunk starts from a strong driver. Returns the nets that the tree
+# builder is to buffer.
 proc build_clock_root {gates} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
@@ -79,18 +110,52 @@ proc build_clock_root {gates} {
   set loads    [lmap term [$port_net getITerms] {set term}]
   lassign [add_clock_buffer clock_root  sg13g2_buf_16 $port_net $x0 $y0] root root_net
   lassign [add_clock_buffer clock_trunk sg13g2_buf_16 $root_net [expr {$x0 + 20 * $dbu}] $y0] trunk trunk_net
+
+  # Port registers
+  # Registers on port paths that hang from the root skip the branch gate and
+  # its trunk, and came 0.9 ns before the mean arrival (R11), against the
+  # port skew limit of 0.5 ns. They get branches of their own from the root,
+  # in which each gate level that they skip is stood in for by a drive 1
+  # buffer and a drive 16 buffer, and one pair more stands in for the depth
+  # of the branch trees.
+  set port_registers [port_registers]
+  set port_gates     {}
+  set port_flops     {}
   foreach term $loads {
-    if {[lsearch -exact $gates [$term getInst]] >= 0} continue
+    set inst [$term getInst]
+    if {[lsearch -exact $gates $inst] >= 0} continue
     $term disconnect
-    $term connect $trunk_net
+    if {[gate_of_port_registers $inst $port_registers]} {
+      lappend port_gates $term
+    } elseif {[dict exists $port_registers $inst] && [[$inst getMaster] getName] ne $::clock_gate_cell} {
+      lappend port_flops $term
+    } else {
+      $term connect $trunk_net
+    }
   }
+  set nets {}
+  foreach {name terms stages offset} [list clock_port_gates $port_gates 2 60 clock_port_flops $port_flops 3 80] {
+    if {![llength $terms]} continue
+    set x [expr {$x0 - $offset * $dbu}]
+    lassign [add_clock_buffer ${name}_group sg13g2_buf_16 $root_net $x $y0] stage net
+    for {set level 1} {$level <= $stages} {incr level} {
+      set y [expr {$y0 - $level * 2 * $row}]
+      lassign [add_clock_buffer ${name}_stand_in$level sg13g2_buf_1 $net $x $y] stage net
+      set suffix [expr {$level == $stages ? "_buffer" : "_level$level"}]
+      lassign [add_clock_buffer ${name}$suffix sg13g2_buf_16 $net [expr {$x + 6 * $dbu}] $y] stage net
+    }
+    foreach term $terms {
+      $term connect $net
+    }
+    lappend nets $net
+  }
+  puts "Port paths: [dict size $port_registers] cells, [llength $port_flops] registers and [llength $port_gates] gates moved from the root to port branches"
 
   # Gates at their loads
   # Stage one of the pass-through takes its gate enable from the west input
   # pins within the cycle, which is 1.5 mm from the root and left R10 2 ns
   # short at global route. Its gate stands at its loads instead, fed by a
   # buffer of its own beside the root and the repeaters of that wire.
-  set nets   {}
   set remote [lmap gate $gates {expr {[string match u_gate_pass_one/* [plain_name $gate]] ? $gate : [continue]}}]
   foreach gate $remote {
     set gate_net [[$gate findITerm GCLK] getNet]
@@ -304,4 +369,29 @@ proc upsize_long_clock_buffers {span_um} {
     }
   }
   puts "Clock buffers given drive 16: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Gate enable report
+# ------------------------------------------------------------------------------
+# The branch gates stand beside the root and see their clock about 0.9 ns
+# before the registers, so their enables lose that time. Setup checks that end
+# at a clock gate's enable are reported as a class of their own.
+proc report_gate_enables {file} {
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::clock_gate_cell"] -filter "name == GATE"]
+  set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set failing 0
+  foreach path $paths {
+    if {[get_property $path slack] < 0} {
+      incr failing
+    }
+  }
+  set report [open $file a]
+  puts $report "\nGate enables: [llength $pins] enable pins, $failing failing setup at slow"
+  foreach path [lrange $paths 0 9] {
+    puts $report [format "  %8.3f ns  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $report
 }
