@@ -15,47 +15,295 @@ corners, a timing and a physical netlist, SPEF at each corner and the SDC of
 the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
-The pins sit on the edges given in the interface specification (samples and
-pass-through in on the west edge, pass-through out and soft bits on the east, AHB,
-clocks, resets and scan on the north, TPC on the south). The clock pins lie above
-the boundary between the finger region and the SRAM block.
+The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
+from a run names it, and run R11 was built from commit f7d9f03.
+
+1.1 Pin map
+-----------
+
+The port groups are those of the interface specification, section 1 (Ports).
+The signal pins lie on Metal3 at the west and east edges and on Metal2 at the
+north and south edges. Spans are pin centres, measured from the south-west
+corner of the outline. The tables of this section were printed by
+``scripts/pin_map.py`` from the abstract of run R11 (``views/rake.lef``), and
+``scripts/pin_map.py build/flow/views/rake.lef`` prints them for a newer run.
+
+The west edge carries the following groups, with spans in y.
+
+===============  ======  =======  ======  ================
+Group            Inputs  Outputs  Layer   Span, um
+===============  ======  =======  ======  ================
+pass-through in  136     0        Metal3  192.78 to 306.18
+samples          18      0        Metal3  569.10 to 583.38
+===============  ======  =======  ======  ================
+
+The east edge carries the following groups, with spans in y.
+
+================  ======  =======  ======  ================
+Group             Inputs  Outputs  Layer   Span, um
+================  ======  =======  ======  ================
+pass-through out  0       136      Metal3  152.46 to 265.86
+soft bits         1       9        Metal3  572.46 to 580.02
+================  ======  =======  ======  ================
+
+The north edge carries the following groups, with spans in x.
+
+==============  ======  =======  ======  =================
+Group           Inputs  Outputs  Layer   Span, um
+==============  ======  =======  ======  =================
+scan            10      8        Metal2  509.28 to 525.60
+clocks, resets  4       0        Metal2  602.40 to 605.28
+AHB-Lite        52      34       Metal2  891.36 to 1345.44
+==============  ======  =======  ======  =================
+
+The south edge carries the following group, with its span in x.
+
+=====  ======  =======  ======  ================
+Group  Inputs  Outputs  Layer   Span, um
+=====  ======  =======  ======  ================
+TPC    0       2        Metal2  644.64 to 645.60
+=====  ======  =======  ======  ================
+
+The clock pins lie above the boundary between the finger region and the SRAM
+block. Both pass-through groups lie in the south band, below the SRAM block.
 
 2 Layers and supplies
 =====================
 
-Signals use Metal1 to Metal5 and TopMetal1. TopMetal2 is left to the chip, and the
-top joins the block's vertical TopMetal1 straps, which are the block's VDD and VSS
-pins, with its own TopMetal2 grid. The static IR-drop limit of 3% per rail is
-shared between the levels, because their drops add. The block's own share is given
-in the README with the run that measured it.
+The block uses Metal1 to TopMetal1, and its signals are routed on Metal2 to
+TopMetal1. The abstract obstructs all six layers over the whole outline.
+TopMetal2 belongs to the chip. The block has no shape on it, so the top can route
+and strap TopMetal2 anywhere over the block.
+
+VDD and VSS are vertical TopMetal1 straps over the full height of the block, and
+these straps are the block's supply pins. They are given in the following table,
+printed by ``scripts/pin_map.py`` from the abstract of run R11. First and last
+are the left edges of the outer straps.
+
+===  =========  ======  =========  =========  =========  ========
+Net  Layer      Straps  Width, um  Pitch, um  First, um  Last, um
+===  =========  ======  =========  =========  =========  ========
+VDD  TopMetal1  24      4.00       75.60      77.04      1815.84
+VSS  TopMetal1  24      4.00       75.60      69.04      1807.84
+===  =========  ======  =========  =========  =========  ========
+
+The top must connect its TopMetal2 grid to every strap, through TopVia2 where
+its stripes cross them. The power that the block draws in the three workloads is
+given in section 7.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The block's share is its own drop, and the top keeps the rest.
+The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
+supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
+strap over its full length, so the drop along the straps is not part of the
+block's figure, and the top must count it with its own. The split for run R11
+is given in the following table, in percent of the 1.20 V supply.
+
+====  =============  ====================  ================
+Rail  Limit          Block, R11 ``ir``     Left to the top
+====  =============  ====================  ================
+VDD   3% (36.0 mV)   0.055% (0.659 mV)     2.945% (35.3 mV)
+VSS   3% (36.0 mV)   0.040% (0.479 mV)     2.960% (35.5 mV)
+====  =============  ====================  ================
 
 3 Clocks and resets
 ===================
 
-``core_clk`` (122.88 MHz) and ``hclk`` (80 MHz) are asynchronous. The neighbours'
-budgets assume a clock insertion delay of at most 2.7 ns inside the block. Port
-budgets count from the mean clock arrival at the block's registers, so the top
-must align its own registers to that arrival.
+``core_clk`` (122.88 MHz, 8.138 ns) and ``hclk`` (80 MHz, 12.5 ns) are
+asynchronous, so the top needs no phase relation between them. Every port is
+timed against one of them, and no crossing lies at the block's boundary.
 
-``core_rst_n`` and ``hresetn`` are asserted asynchronously and released inside the
-block through synchronizers. Each must be held low for at least 64 ns. Either may
-be asserted alone; the interface specification gives the outcome.
+3.1 Clock insertion delay
+-------------------------
+
+The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
+the block. The following table gives the clock arrival at the block's register
+and SRAM clock pins in run R11. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R11's final database with the SPEF of each
+corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
+5% late derate of the functional constraints. The budget reference is the mean
+clock arrival at the registers from which the port budgets count, as the
+``clocks`` check of ``signoff`` gives it for R11 (the figures
+``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
+
+========  =======  ===========  ========  ===========  ================
+Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
+========  =======  ===========  ========  ===========  ================
+core_clk  slow     0.855        1.821     2.645        1.707
+core_clk  typical  0.550        1.174     1.768        1.097
+core_clk  fast     0.381        0.800     1.246        0.746
+hclk      slow     0.487        0.704     0.804        0.661
+hclk      typical  0.304        0.442     0.504        0.414
+hclk      fast     0.203        0.294     0.333        0.274
+========  =======  ===========  ========  ===========  ================
+
+The early arrival, which sets hold at the top, was not measured. With the early
+derate of 0.95 against the late one of 1.05, it is about 10% below the late
+figures. The Liberty models of section 6 carry each clock's insertion delay, so a
+top timed with them takes the arrivals from the models and not from this table.
+
+3.2 Port budgets
+----------------
+
+Every port budget counts from the budget reference of its clock (section 3.1),
+not from the clock pin. An input budget is the delay outside the block, from
+that edge to the arrival at the pin. An output budget is the delay outside from
+the pin to the capturing register, setup included. A top register clocked at
+the budget reference therefore has the whole budget for its own clock-to-output
+or input path and the wire.
+
+The functional constraints (``constraints/func.sdc``) set the maximum delays in
+the following table. Every minimum delay is zero.
+
+================  ========================================  ========  =========  ==========
+Group             Ports                                     Clock     Input, ns  Output, ns
+================  ========================================  ========  =========  ==========
+samples           ``rx_i``, ``rx_q``, ``rx_valid``,         core_clk  2.900
+                  ``rx_frame``
+pass-through in   ``pt_in_data``                            core_clk  3.300
+pass-through out  ``pt_out_data``                           core_clk             3.300
+soft bits         ``sb_ready`` (in), ``sb_data``,           core_clk  3.300      3.300
+                  ``sb_valid`` (out)
+TPC               ``tpc_valid``, ``tpc_down``               core_clk             4.100
+AHB-Lite          ``ahb_*``                                 hclk      6.300      5.000
+scan              ``scan_in``, ``scan_en``, ``scan_mode``   core_clk  2.035      2.035
+                  (in), ``scan_out`` (out)
+core reset        ``core_rst_n``                            core_clk  2.035
+bus reset         ``hresetn``                               hclk      3.125
+================  ========================================  ========  =========  ==========
+
+Each reset pin also has a maximum delay of 8.0 ns to every register, counted
+without clock latency, and no hold check, because it asserts at any time and is
+released through a synchronizer. The scan ports are idle in this mode and get a
+quarter of the core_clk period.
+
+The budgets hold in the environment given in the following table.
+
+=======================  ================================================
+Setting                  Value
+=======================  ================================================
+driving cell             ``sg13g2_buf_4`` (pin X) on every input
+load                     10 fF on every output
+fanout limit             8
+setup uncertainty        0.245 ns on core_clk, 0.375 ns on hclk
+hold uncertainty         0.050 ns
+OCV derate               0.95 early and 1.05 late, on cells and nets
+=======================  ================================================
+
+In the shift mode (``constraints/shift.sdc``) both clocks run at 40 ns from one
+tester clock. Every port has a quarter of that period, 10.0 ns, as input and as
+output delay against its own clock, with a setup uncertainty of 1.2 ns. The
+resets are held high and ``scan_en`` and ``scan_mode`` are high.
+
+Every port path of run R11 met its budget at all three corners. The least slack
+of each kind is given in the following table, read from R11's sign-off timing
+(the ``slack`` check of ``signoff`` and the path tables that it writes for each
+mode and corner). The shift rows cover every path of that mode.
+
+=====  ============  =======  =========  ==============================================
+Mode   Check         Corner   Slack, ns  Path
+=====  ============  =======  =========  ==============================================
+func   input setup   slow     +0.137     ``pt_in_data[31]`` to ``u_gate_pass_one``
+func   output setup  slow     +1.980     ``u_tpc_unit/tpc_down`` to ``tpc_down``
+func   input hold    fast     +0.054     ``ahb_hwdata[0]`` to ``u_ahb_bridge/hwdata_held[0]``
+func   output hold   fast     +0.127     ``g_finger[3].u_finger/y_state[10]`` to ``scan_out[1]``
+shift  setup         slow     +0.763     ``u_ahb_bridge/haddr_held[6]`` to a clock gate
+shift  hold          fast     +0.043     ``u_bank_1/rmw_value[16]`` to its SRAM input
+=====  ============  =======  =========  ==============================================
+
+3.3 The hclk crossing
+---------------------
+
+The AHB-Lite slave runs on ``hclk`` and every configuration and status register
+on ``core_clk``. The slave passes each access to the core domain over a
+four-phase request and acknowledge, and holds address, data and direction
+stable while the request is open. The request, the acknowledge and the core
+domain's out-of-reset flag each pass a two-flop synchronizer. Every path between
+the clocks is bounded at 8.0 ns without clock latency and has no hold check.
+An OKAY access therefore takes several wait states. The interface specification
+gives the response timing in section 1.5 (AHB-Lite) and the outcome of every
+access in section 3 (Access outcomes).
+
+3.4 Resets
+----------
+
+``core_rst_n`` and ``hresetn`` are active low, asserted asynchronously and
+released through a two-flop reset synchronizer in their own clock. Each must be
+held low for at least 64 ns, a length counted in running clocks (five hclk and
+seven core_clk cycles). Either reset may be asserted alone, in any cycle and
+during traffic. The specification gives their effect in section 2
+(Clocks, resets and modes) and section 10 (Configuration and resets), and the
+interface specification gives the ports' behaviour in section 1.
+
+The following table sums up what each reset does alone.
+
+==============  ======================================  ============================================
+Reset           Clears                                  Seen at the ports
+==============  ======================================  ============================================
+``core_rst_n``  every core register, configuration      samples ignored, ``sb_valid`` and
+                included, and the deskew banks in 512   ``tpc_valid`` low, AHB accesses answered with
+                cycles after release                    ERROR from within three hclk cycles of the
+                                                        fall until about 62 ns after the release
+``hresetn``     the AHB-Lite slave only                 the access in progress ends, a write may or
+                                                        may not take effect, ``ahb_hreadyout`` high
+                                                        and ``ahb_hresp`` low, no transfer taken
+==============  ======================================  ============================================
+
+After ``core_rst_n`` rises, the core domain is released at the second rising
+edge of core_clk and takes its first new values at the third. An access in the
+first hclk cycle after ``hresetn`` rises is served normally. In the shift mode
+the tester holds both resets high, and ``scan_mode`` bypasses the reset
+synchronizers.
 
 4 Test
 ======
 
-In the ``shift`` mode both clocks come from one tester clock at 40 ns,
-``scan_mode`` and ``scan_en`` are high, and the block's flip-flops form eight
-chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. A chain that passes from one
-clock tree to the other does so through a lockup latch. In ``func`` both scan
-controls must be held low.
+In the ``shift`` mode both clocks come from one tester clock at 40 ns (25 MHz),
+``scan_mode`` and ``scan_en`` are high, and every flip-flop of the block lies on
+one of eight chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. A
+chain that passes from one clock tree to the other does so through a lockup latch
+(``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
+synchronizer's first stage. In ``func`` both scan controls must be held low.
+
+The chains of run R11 are given in the following table, from the chains file of
+its scan stitching stage (``6_scan_stitch.chains.json``). The flow reported
+``Scan: 5722 flip-flops in chains of 715, 715, 715, 716, 715, 715, 715, 716, 6
+lockup latches``, and the project's scan shift check flushed every chain of the
+stitched netlist without a mismatch in 812 cycles of 40 ns.
+
+=====  ==========  ==========  ==============  ==========================
+Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
+=====  ==========  ==========  ==============  ==========================
+0      715         0           0               core_clk
+1      715         0           0               core_clk
+2      715         0           0               core_clk
+3      716         2           2               core_clk, hclk, core_clk
+4      715         40          2               core_clk, hclk, core_clk
+5      715         41          2               core_clk, hclk, core_clk
+6      715         0           0               core_clk
+7      716         0           0               core_clk
+=====  ==========  ==========  ==============  ==========================
+
+The shift timing of run R11 is in the table of section 3.2.
 
 5 The pass-through bus
 ======================
 
-The 136-bit bus of the HSDPA equalizer enters on the west edge and leaves on the
-east edge two ``core_clk`` cycles later. Its two register stages belong to the
-block and are timed with it. They are reset by ``core_rst_n``.
+The 136-bit bus of the HSDPA equalizer enters at ``pt_in_data`` on the west edge
+and leaves at ``pt_out_data`` on the east edge exactly two ``core_clk`` cycles
+later, bit for bit. It has no valid bit. Its two register stages belong to the
+block and are timed with it. They are reset by ``core_rst_n``, and after the
+release the outputs stay zero until the input differs.
+
+The equalizer has 3.3 ns after the core_clk budget reference to drive the west
+pins, and the HARQ controller has 3.3 ns from the east pins to its register,
+setup included. Each stage is gated in eight groups of 17 bits, and a group loads
+only when its input differs from its contents. The stage one clock enable is
+formed from the input pins within the cycle, so the input path to it has the
+least slack of any port (section 3.2). A quiet bus clocks neither stage.
+
+The three power workloads of section 7 keep the bus quiet, so their figures
+contain no pass-through activity. The power of a busy bus has not been measured.
 
 6 Hand-off views
 ================
@@ -265,3 +513,56 @@ arrival at an output lies up to 300 ps before the latest at the fast corner,
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.
+
+9 Registers
+===========
+
+The block decodes ``ahb_haddr[11:0]``, so it takes a 4 KB window of the bus,
+selected by ``ahb_hsel``. The register map and reset values are given in the
+interface specification, section 2 (Registers), and the outcome of every access,
+including accesses during a reset, in section 3 (Access outcomes).
+
+10 Known limitations
+====================
+
+The design is not signed off. The sign-off run of R11 ended with SIGNOFF FAIL.
+Its ``gatesim`` check passed all 22 runs but failed on a pending row that no
+longer applied, and ``slack``, ``clocks`` and ``electrical`` were open. Every
+miss stands in ``signoff/pending`` with its figure, and those rows are given in
+the following table.
+
+=====================  ===============================================  =============================================
+Pending row            Figure, R11                                      Effect at the top
+=====================  ===============================================  =============================================
+``rake:slack``         setup -0.913 ns in ``func`` at the slow corner,  the block does not reach 122.88 MHz at the
+                       41 endpoints, TNS -10.1 ns                       slow corner, while port paths, shift and
+                                                                        hold are met
+``rake:clocks``        core_clk port skew 0.902 ns against 0.5 ns at    port registers on the trunk, led by
+                       the slow corner (19 of 319 port registers),      ``u_pass_through/changed``, are clocked up to
+                       clock slew 153 ps against 150 ps at the          0.9 ns before the budget reference
+                       typical corner (4 of 5,728 pins)
+``rake:electrical``    one pin over the capacitance limit at the slow   none at the ports
+                       corner, 321 fF against 300 fF
+``idle_ratio``         idle power 26.4% of full load against 15%        the idle power of section 7 is above the
+                                                                        specification's limit
+``partial_ratio``      partial-load power 47.3% of full load against    the partial-load power of section 7 is above
+                       40%                                              the specification's limit
+=====================  ===============================================  =============================================
+
+The following were not run or not measured:
+
+* the stricter antenna deck over the SRAM pins (the flow places a diode at every
+  SRAM input and at every cell that an SRAM output drives),
+* DRC density, which ``signoff`` notes as not checked, and the inside of the
+  SRAM macros, which DRC and LVS take as black boxes from the PDK,
+* the early clock arrival (section 3.1),
+* the power of a busy pass-through bus (section 5),
+* scan capture, since no mode of the constraints times ``scan_mode`` high with
+  ``scan_en`` low.
+
+The following items are open without a pending row. Fences broke the placer, so
+the estimator, the TPC unit and the combiner FIFO are not where the floorplan
+puts them. Four of the 30 drawn mutants survive in R11, within the bar of the
+``mutants`` check. No bench run checks the outputs after a ``core_rst_n`` in
+mid-traffic against the model, because the case format has no reset event, and
+the stimulus never holds the sample value -128.

@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
-# clock_insertion.tcl  Clock insertion delay and skew at the slow corner
+# clock_insertion.tcl  Clock insertion delay and skew at one corner
 # ------------------------------------------------------------------------------
 # Run with INSERTION_DB and FUNC_SDC set, and INSERTION_SPEF for a routed
-# database. Exit status 0 when both clocks are within the limit, 1 when one is
-# late, and 2 when the check cannot run.
+# database. INSERTION_CORNER is slow (the default), typ or fast, and the SPEF
+# must be of that corner. Exit status 0 when both clocks are within the limit,
+# 1 when one is late, and 2 when the check cannot run.
 
 set limit  2.7
 set clocks {core_clk hclk}
@@ -29,13 +30,22 @@ foreach path [list $database $sdc {*}$spef] {
 }
 
 # ------------------------------------------------------------------------------
-# Slow corner and database
+# Corner and database
 # ------------------------------------------------------------------------------
+set conditions [dict create slow "1.08 V, 125 C" typ "1.20 V, 25 C" fast "1.32 V, -40 C"]
+set corner slow
+if {[info exists ::env(INSERTION_CORNER)] && $::env(INSERTION_CORNER) ne ""} {
+  set corner $::env(INSERTION_CORNER)
+}
+if {![dict exists $conditions $corner]} {
+  give_up "no corner $corner, only [join [dict keys $conditions] {, }]"
+}
+
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 if {[catch {source $flow_dir/kit.tcl} message]} {
   give_up "cannot read $flow_dir/kit.tcl: $message"
 }
-foreach lib [dict get $corner_libs slow] {
+foreach lib [dict get $corner_libs $corner] {
   if {[catch {read_liberty $lib} message]} {
     give_up "cannot read $lib: $message"
   }
@@ -59,7 +69,8 @@ if {[ord::get_db_block] eq "NULL"} {
 # Parasitics
 # ------------------------------------------------------------------------------
 # The wire estimate is taken from the set_estimates procedure of setup.tcl
-# alone, because the rest of that file loads the fast corner as well.
+# and the plain settings that it reads, because the rest of that file loads
+# the fast corner as well.
 if {$spef ne ""} {
   if {[catch {read_spef $spef} message]} {
     give_up "cannot read $spef: $message"
@@ -71,8 +82,11 @@ if {$spef ne ""} {
   while {[gets $setup line] >= 0} {
     append command $line "\n"
     if {![info complete $command]} continue
-    if {[string match "proc set_estimates *" [string trimleft $command]]} {
+    set trimmed [string trimleft $command]
+    if {[string match "proc set_estimates *" $trimmed]} {
       eval $command
+    } elseif {[regexp {^set [A-Za-z_]+ [^\[\]$;]+$} [string trim $trimmed]]} {
+      namespace eval :: $command
     }
     set command ""
   }
@@ -80,7 +94,9 @@ if {$spef ne ""} {
   if {[info procs set_estimates] eq ""} {
     give_up "no set_estimates procedure in $flow_dir/setup.tcl"
   }
-  set_estimates
+  if {[catch {set_estimates} message]} {
+    give_up "cannot set the wire estimate: $message"
+  }
   if {[catch {estimate_parasitics -placement} message]} {
     give_up "cannot estimate parasitics: $message"
   }
@@ -217,7 +233,7 @@ proc arrivals {network} {
   return [list $found $levels]
 }
 
-puts "Clock arrivals at register and SRAM clock pins, slow corner (1.08 V, 125 C),"
+puts "Clock arrivals at register and SRAM clock pins, $corner corner ([dict get $conditions $corner]),"
 puts "late rise, with the late derates of $sdc included."
 puts "Parasitics $parasitics."
 puts ""

@@ -128,9 +128,11 @@ utilization-case:
 # ------------------------------------------------------------------------------
 # The routed database is checked with its extracted SPEF, for example
 # make clock-insertion INSERTION_SPEF=... , and without one the placement
-# estimate is used.
+# estimate is used. INSERTION_CORNER=typ or fast times it at another corner,
+# with that corner's SPEF.
 INSERTION_DB        ?= $(FLOW_OUT)/final.odb
 INSERTION_SPEF      ?=
+INSERTION_CORNER    ?= slow
 INSERTION_PLACED_DB ?= $(FLOW_OUT)/7_dpl.odb
 INSERTION_TREE_DB   ?= $(FLOW_OUT)/8_cts.odb
 INSERTION_CASE_OUT   = $(CHECKS_OUT)/insertion_case
@@ -138,24 +140,33 @@ INSERTION_CASE_OUT   = $(CHECKS_OUT)/insertion_case
 clock-insertion:
 	@mkdir -p $(CHECKS_OUT)
 	@INSERTION_DB=$(INSERTION_DB) INSERTION_SPEF=$(INSERTION_SPEF) FUNC_SDC=$(FUNC_SDC) \
-	  $(OPENROAD) scripts/clock_insertion.tcl | tee $(CHECKS_OUT)/clock_insertion.log; exit $${PIPESTATUS[0]}
+	  INSERTION_CORNER=$(INSERTION_CORNER) $(OPENROAD) scripts/clock_insertion.tcl \
+	  | tee $(CHECKS_OUT)/clock_insertion_$(INSERTION_CORNER).log; exit $${PIPESTATUS[0]}
 
-# The placed database has no tree, and a database cut short cannot be read,
-# so both give status 2. The tree database with core_clk made 3 ns late at its
-# source must fail with status 1.
+# The placed database has no tree, a database cut short cannot be read, and
+# a corner without libraries cannot be timed, so these give status 2. The tree
+# database with core_clk made 3 ns late at its source must fail with status 1.
+# INSERTION_SPEF is cleared, because make passes a command-line setting on to
+# the cases, whose databases must take the placement estimate.
 clock-insertion-case:
 	@mkdir -p $(INSERTION_CASE_OUT)
 	@head -c 2000000 $(INSERTION_TREE_DB) > $(INSERTION_CASE_OUT)/cut.odb
 	@for case in placed:$(INSERTION_PLACED_DB):$(FUNC_SDC):2 cut:$(INSERTION_CASE_OUT)/cut.odb:$(FUNC_SDC):2 \
 	             late:$(INSERTION_TREE_DB):tests/cases/insertion/late_clock.sdc:1; do \
 	  IFS=: read name database sdc expected <<< "$$case"; \
-	  INSERTION_DB=$$database FUNC_SDC=$$sdc $(OPENROAD) scripts/clock_insertion.tcl \
+	  INSERTION_DB=$$database FUNC_SDC=$$sdc INSERTION_SPEF= INSERTION_CORNER=slow $(OPENROAD) scripts/clock_insertion.tcl \
 	    > $(INSERTION_CASE_OUT)/$$name.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne $$expected ]; then tail -20 $(INSERTION_CASE_OUT)/$$name.log; \
 	    echo "clock insertion check gave status $$status on the $$name case, expected $$expected"; exit 1; fi; \
 	done
+	@INSERTION_DB=$(INSERTION_TREE_DB) FUNC_SDC=$(FUNC_SDC) INSERTION_SPEF= INSERTION_CORNER=nominal \
+	  $(OPENROAD) scripts/clock_insertion.tcl > $(INSERTION_CASE_OUT)/corner.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 2 ]; then tail -20 $(INSERTION_CASE_OUT)/corner.log; \
+	    echo "clock insertion check gave status $$status on the corner case, expected 2"; exit 1; fi
 	@grep -q '^INSERTION CANNOT RUN: no clock tree: ' $(INSERTION_CASE_OUT)/placed.log
 	@grep -qE '^INSERTION CANNOT RUN: cannot read .*/cut\.odb' $(INSERTION_CASE_OUT)/cut.log
+	@grep -q '^INSERTION CANNOT RUN: no corner nominal' $(INSERTION_CASE_OUT)/corner.log
 	@grep -E '^INSERTION FAIL: latest arrival core_clk ([3-9]|[1-9][0-9])\.[0-9]+ ns' $(INSERTION_CASE_OUT)/late.log
-	@echo "clock insertion check fails on all three bad inputs as expected"
+	@echo "clock insertion check fails on all four bad inputs as expected"
