@@ -7,7 +7,7 @@ SIGNOFF    ?= signoff
 CONFIG     := signoff/rake.toml
 JOBS       ?= 8
 
-.PHONY: all cases model-test bench test early ci signoff views clean-signoff
+.PHONY: all cases model-test formal bench test early ci signoff views clean-signoff
 
 all: place
 
@@ -25,6 +25,12 @@ cases:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# The mutant proof must pass with legal sample spacing and fail without it
+formal:
+	@mkdir -p build/formal
+	cd tests/formal && sby -f --prefix ../../build/formal/sample_register sample_register.sby legal
+	cd tests/formal && ! sby -f --prefix ../../build/formal/sample_register sample_register.sby back_to_back
 
 # ------------------------------------------------------------------------------
 # Bench and CI checks

@@ -43,7 +43,8 @@
       "+test=config",
       "+test=compressed",
       "+test=backpressure",
-      "+test=tpc"
+      "+test=tpc",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/specification.rst",

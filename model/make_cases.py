@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from model import rake_model as rm
-from model.codes import x_seed
+from model.codes import gold_chips, ovsf_chips, x_seed
 from model.rake_model import Hold, Read, Write
 from model.signal import Cell, Downlink, Path, antenna_samples, frame_symbols
 
@@ -18,6 +18,9 @@ CASE_ROOT   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_FILES  = ("samples.hex", "events.hex", "softbits.hex", "tpc.hex")
 BUS_SPACING = 4
 UNUSED_SET  = 7
+PIN_VALUE   = -128
+RESET_CYCLE = 2
+CHECK_START = 40
 
 
 # ------------------------------------------------------------------------------
@@ -54,6 +57,25 @@ class Scenario:
     timed: list = field(default_factory=list)
     finals: list = field(default_factory=list)
     assigned: list = None
+    pinned: list = field(default_factory=list)
+    reset: "Restart" = None
+
+
+@dataclass
+class Pin:
+    first: int
+    count: int
+    components: str
+
+
+@dataclass
+class Restart:
+    index: int
+    length: int
+    seed: int
+    checks: list
+    timed: list = field(default_factory=list)
+    finals: list = field(default_factory=list)
 
 
 def finger_registers(cell, finger):
@@ -415,8 +437,80 @@ def tpc(num_fingers):
     return scenario
 
 
+def symbol_start(scenario, finger, number):
+    """First sample of DPCH symbol `number` of a finger, counted from its frame start."""
+    cell = scenario.cells[finger.bank]
+    spreading = scenario.link.spreading_factor
+    return cell.offset(finger.path) + 2 * (256 * cell.t_n + spreading * number)
+
+
+def saturating_symbol(scenario, finger, component, sign, low):
+    """First symbol from sample `low` on that reaches the 12-bit limit with both inputs at -128."""
+    cell = scenario.cells[finger.bank]
+    spreading = scenario.link.spreading_factor
+    a, b = gold_chips(cell.seed)
+    spread = ovsf_chips(spreading, cell.ovsf)
+
+    # d_I = -128 (a + b) and d_Q = -128 (a - b) on every chip
+    term = -(a + b) if component == "i" else b - a
+    first = 256 * cell.t_n
+    number = 0
+    while first + spreading * (number + 1) <= len(a):
+        chips = slice(first + spreading * number, first + spreading * (number + 1))
+        total = -PIN_VALUE * int((term[chips] * spread).sum())
+        if symbol_start(scenario, finger, number) >= low and total == sign * 256 * spreading:
+            return number
+        number += 1
+    raise rm.AmbiguousCase(f"no symbol of finger {finger.number} saturates {component} at {sign}")
+
+
+def core_reset(num_fingers):
+    # core_rst_n falls with fingers tracking, sums in the banks, ten symbols in
+    # the output FIFO, 14 symbols lost earlier and the slot 0 TPC round open.
+    # Before that, the inputs are held at -128 over whole symbols.
+    link = Downlink(4, tpc_first=230, tpc_length=2, data_seed=1111, tpc_bits={1: (1,), 2: (0,)})
+    cells = {
+        0: Cell(432, 400, 0, 1, 1, 8, 12, (Path(0, 0.55 + 0.20j), Path(11, -0.30 + 0.25j))),
+        1: Cell(448, 700, 0, 2, 2, 8, 12, (Path(0, -0.35 + 0.45j), Path(7, 0.25 + 0.20j))),
+    }
+    fingers = [Finger(0, 0, 0), Finger(1, 0, 1), Finger(2, 1, 0), Finger(3, 1, 1)]
+    scenario = Scenario("core_reset", cells, link, 2400, sigma=1024, seed=1011, t_ref=1, depth=128,
+                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x03)
+
+    # -128 on I alone and on Q alone, then on both over the first symbol of
+    # any finger that reaches +2047 or -2047 in each component
+    first = fingers[0]
+    scenario.pinned = [
+        Pin(symbol_start(scenario, first, 40), 8 * 4, "i"),
+        Pin(symbol_start(scenario, first, 50), 8 * 4, "q"),
+    ]
+    for component in "iq":
+        for sign in (1, -1):
+            starts = [symbol_start(scenario, finger, saturating_symbol(scenario, finger, component, sign, 560))
+                      for finger in fingers]
+            scenario.pinned.append(Pin(min(starts), 8, "iq"))
+
+    scenario.timed = [
+        Hold(1299, 240),
+        Read(1640, rm.SB_LOST),
+        Read(1644, rm.STATUS),
+        Read(1648, rm.SIR_S),
+        Hold(2299, 400),
+    ]
+
+    # After the release every register reads its reset value, the case is
+    # configured again and plays on from a new start of the sample count
+    checks = [Read(0, address) for address in (
+        rm.ID, rm.CTRL, rm.STATUS, rm.ASSIGN, rm.BANK_ACTIVE, rm.DPCH, rm.SLOTFMT, rm.SCALE,
+        rm.SIR_THRESH, rm.RLS_MAP, rm.SB_LOST, rm.DROP_COUNT, rm.SIR_S, rm.SIR_I,
+        rm.SIR_S + 4, rm.SIR_I + 4, rm.F_OFFSET, rm.F_CODE + 3 * rm.FINGER_STEP)]
+    scenario.reset = Restart(2380, 3000, 1012, checks)
+    scenario.reset.finals = final_reads(2700, [0, 1])
+    return scenario
+
+
 RUNS = (workload, idle, partial, handover, window, schedule, resets, config, compressed,
-        backpressure, tpc)
+        backpressure, tpc, core_reset)
 
 
 # ------------------------------------------------------------------------------
@@ -430,21 +524,136 @@ def check_bus_spacing(requests):
             raise rm.AmbiguousCase(f"bus accesses at {first} and {second} are too close")
 
 
-def build(scenario, num_fingers):
+def scenario_samples(scenario, length, seed):
     transmitted = list(scenario.cells.values()) + scenario.other_cells
     transmitted = [cell for cell in transmitted if cell.paths]
-    samples_i, samples_q = antenna_samples(transmitted, scenario.link, scenario.length,
-                                           scenario.sigma, scenario.seed)
+    return antenna_samples(transmitted, scenario.link, length, scenario.sigma, seed)
+
+
+def refuse_races(name, problems):
+    if problems:
+        lines = "\n".join(f"  {time:6d}  {message}" for time, message in problems[:40])
+        raise rm.AmbiguousCase(f"{name}: {len(problems)} timing races\n{lines}")
+
+
+def build(scenario, num_fingers):
+    if scenario.reset is not None:
+        return build_with_reset(scenario, num_fingers)
+    samples_i, samples_q = scenario_samples(scenario, scenario.length, scenario.seed)
     requests = configuration(scenario, num_fingers) + scenario.timed + scenario.finals
     requests = [request for request in requests if not _beyond_fingers(request, num_fingers)]
     check_bus_spacing(requests)
     result = rm.simulate(samples_i, samples_q, requests, num_fingers, scenario.length - 120)
-    if result.problems:
-        lines = "\n".join(f"  {time:6d}  {message}" for time, message in result.problems[:40])
-        raise rm.AmbiguousCase(f"{scenario.name}: {len(result.problems)} timing races\n{lines}")
+    refuse_races(scenario.name, result.problems)
     result.samples_i = samples_i[:result.samples]
     result.samples_q = samples_q[:result.samples]
     return result
+
+
+def pin_samples(samples_i, samples_q, pins):
+    for pin in pins:
+        if "i" in pin.components:
+            samples_i[pin.first:pin.first + pin.count] = PIN_VALUE
+        if "q" in pin.components:
+            samples_q[pin.first:pin.first + pin.count] = PIN_VALUE
+
+
+def build_with_reset(scenario, num_fingers):
+    """A run cut by core_rst_n at sample R, then configured and played again.
+
+    core_rst_n is asserted RESET_CYCLE cycles after sample R and released
+    within that sample period, so sample R + 1 is the first that the core takes.
+    Every core register is then at reset, and the half-chip count starts again
+    with sample R + 1 at hc = 1. The second part is therefore a run of its own
+    whose sample 0 is sample R, configured by timed writes that all land
+    before anything they govern begins.
+    """
+    restart = scenario.reset
+    cut = restart.index
+    samples_i, samples_q = scenario_samples(scenario, cut, scenario.seed)
+    pin_samples(samples_i, samples_q, scenario.pinned)
+
+    # Up to the reset
+    requests = configuration(scenario, num_fingers) + scenario.timed
+    requests = [request for request in requests if not _beyond_fingers(request, num_fingers)]
+    check_bus_spacing(requests)
+    before = rm.simulate(samples_i, samples_q, requests, num_fingers, cut, cut=True)
+    refuse_races(scenario.name, before.problems)
+    check_mid_traffic(scenario.name, before)
+
+    # Register reads at reset values, then the configuration again
+    checks = []
+    index = CHECK_START - BUS_SPACING
+    bus = rm.Bus(num_fingers)
+    for read in restart.checks:
+        index += BUS_SPACING
+        ok, value = bus.read(read)
+        if not ok or value is None:
+            value = rm.ID_VALUE | (num_fingers << 8) if read.address == rm.ID else 0
+        checks.append(rm.Event(index, rm.READ, read.address, value, 0xFFFF))
+    writes = configuration(scenario, num_fingers)
+    last_write, placed = timed_writes(index, [Write(0, write.address, write.data) for write in writes])
+    check_bus_spacing([Read(event.index, event.address) for event in checks] + placed
+                      + restart.timed + restart.finals)
+    after_i, after_q = scenario_samples(scenario, restart.length, restart.seed)
+    after = rm.simulate(after_i, after_q, writes + restart.timed + restart.finals, num_fingers,
+                        restart.length - 120)
+    refuse_races(scenario.name, after.problems)
+    check_settled(scenario, after, last_write)
+
+    # The configuration is applied at the start in the model and timed in the file
+    issued = iter(write.index for write in placed)
+    for event in after.events:
+        if event.index == 0:
+            event.index = next(issued)
+        event.index += cut
+
+    soft = before.soft_bits
+    commands = before.tpc
+    marker = rm.Event(cut, rm.CORE_RESET, 0, (len(commands) << 16) | len(soft), RESET_CYCLE)
+    for event in checks:
+        event.index += cut
+    result = rm.Result(before.events + [marker] + checks + after.events, soft + after.soft_bits,
+                       commands + [(time + cut, down, check, latest + cut, *rest)
+                                   for time, down, check, latest, *rest in after.tpc],
+                       cut + after.samples)
+    result.samples_i = np.concatenate([samples_i, after_i[:after.samples]])
+    result.samples_q = np.concatenate([samples_q, after_q[:after.samples]])
+    result.notes = {"before": before, "after": after, "receiver": after.notes["receiver"],
+                    "settings": after.notes["settings"], "outputs": after.notes["outputs"]}
+    return result
+
+
+def check_mid_traffic(name, before):
+    """The reset must meet tracking fingers, bank sums, a part-full FIFO and an open round."""
+    receiver = before.notes["receiver"]
+    count = before.samples
+    missing = []
+    if not any(output.running_start < count <= output.stop for output in before.notes["outputs"]):
+        missing.append("no finger tracking")
+    if not receiver.words.any():
+        missing.append("no bank sum")
+    if not 0 < receiver.fifo_stored < rm.FIFO_SYMBOLS:
+        missing.append(f"{receiver.fifo_stored} symbols in the FIFO")
+    if receiver.round is None:
+        missing.append("no TPC round open")
+    if missing:
+        raise rm.AmbiguousCase(f"{name}: the core reset meets " + ", ".join(missing))
+
+
+def check_settled(scenario, after, last_write):
+    """Every timed configuration write lands before what it governs begins."""
+    landed = last_write + rm.WRITE_AFTER + rm.SWEEP_SAMPLES + 2
+    settings = after.notes["settings"]
+    starts = [output.first_sample for output in after.notes["outputs"]]
+    limits = {
+        "a finger's first sample": min(starts),
+        "the reference frame start": 512 * settings.t_ref,
+        "the deskew reload": 2 * settings.depth,
+    }
+    for what, time in limits.items():
+        if landed >= time:
+            raise rm.AmbiguousCase(f"{scenario.name}: configuration lands at {landed}, after {what} at {time}")
 
 
 def _beyond_fingers(request, num_fingers):

@@ -54,6 +54,7 @@ READ_ERROR   = 4
 HOLD_READY   = 5
 END          = 6
 READ_MASKED  = 7
+CORE_RESET   = 8
 
 # ------------------------------------------------------------------------------
 # Timing of the model
@@ -76,6 +77,7 @@ READ_AFTER        = 4
 OUTPUT_GAP        = 7
 END_DEADLINE      = 48
 FIFO_SYMBOLS      = 16
+RESET_MARGIN      = 4
 SATURATE_COUNT    = 0xFFFF
 
 
@@ -572,9 +574,11 @@ class Receiver:
             self.push(time, 4, -1, ("read", number))
         for index, what, target, value in controls:
             self.push(effective_time(index), 0, -1, (what, index, target, value))
+        # A hold that outlasts the run, as one cut by a core reset, never releases
         for hold in holds:
             self.push(hold.index, 6, -1, ("hold", hold))
-            self.push(hold.index + hold.samples, 6, -1, ("release", hold))
+            if hold.index + hold.samples < count:
+                self.push(hold.index + hold.samples, 6, -1, ("release", hold))
 
     def push(self, time, order, finger, payload):
         heapq.heappush(self.queue, (time, order, finger, self.sequence, payload))
@@ -890,7 +894,7 @@ class Receiver:
 # ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
-def simulate(samples_i, samples_q, requests, num_fingers, end):
+def simulate(samples_i, samples_q, requests, num_fingers, end, cut=False):
     count = len(samples_i)
     if count > FRAME_HALF_CHIPS:
         raise AmbiguousCase("run crosses a reference frame")
@@ -982,6 +986,9 @@ def simulate(samples_i, samples_q, requests, num_fingers, end):
         if mask != 0xFFFF:
             event.kind = READ_MASKED
 
+    if cut:
+        return cut_result(bus, settings, outputs, receiver, problems, count)
+
     # Outputs up to the end of the run
     soft_times = [time for time, _ in receiver.emitted]
     tpc_times = [command[0] for command in receiver.commands]
@@ -1012,5 +1019,28 @@ def simulate(samples_i, samples_q, requests, num_fingers, end):
         "receiver": receiver,
         "outputs": outputs,
         "last": last,
+    }
+    return result
+
+
+def cut_result(bus, settings, outputs, receiver, problems, count):
+    """Outputs of a run that a core reset ends after sample count - 1."""
+    low = count - RESET_MARGIN
+    for time, _ in receiver.emitted:
+        if time >= low:
+            problems.append((time, "soft bits produced as the core reset is asserted"))
+    for command in receiver.commands:
+        if command[0] >= low:
+            problems.append((command[0], "TPC command as the core reset is asserted"))
+    for event in bus.events:
+        if event.index > count - 16:
+            problems.append((event.index, f"bus event at {event.index} too close to the core reset"))
+    result = Result(bus.events, [soft for _, soft in receiver.emitted], list(receiver.commands), count,
+                    sorted(problems))
+    result.notes = {
+        "settings": settings,
+        "receiver": receiver,
+        "outputs": outputs,
+        "last": count,
     }
     return result

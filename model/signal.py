@@ -149,6 +149,6 @@ def antenna_samples(cells, link, count, sigma, seed):
             gain_q = int(round(path.gain.imag * (1 << GAIN_SHIFT)))
             total_i += gain_i * chip_i - gain_q * chip_q
             total_q += gain_i * chip_q + gain_q * chip_i
-    # Symmetric saturation keeps -128 out, since i + q of two -128 samples
-    # would not fit the 9-bit descrambled chip.
+    # Symmetric saturation keeps -128 out of the antenna model. Cases that
+    # need the code set it over whole symbols afterwards.
     return sat(rnd(total_i, GAIN_SHIFT), 8), sat(rnd(total_q, GAIN_SHIFT), 8)

@@ -14,13 +14,11 @@ module rake_tb;
   localparam int  MAX_EVENTS      = 4096;
   localparam int  MAX_SOFT_BITS   = 1 << 16;
   localparam int  MAX_COMMANDS    = 4096;
-  localparam int  MAX_HOLDS       = 64;
   localparam int  MAX_ERRORS      = 20;
   localparam int  QUEUE_SIZE      = 256;
   localparam int  SAMPLE_CYCLES   = 16;
   localparam int  TPC_BOUND       = 12;
   localparam int  CORE_RELEASE    = 2;
-  localparam int  FIFO_SYMBOLS    = 16;
   localparam int  AHB_TIMEOUT     = 200;
   localparam int  EVENT_SLOT      = 0;
   localparam int  MAIN_SLOT       = 16;
@@ -208,18 +206,18 @@ module rake_tb;
   logic [7:0]   soft_first      = 8'h00;
   int           pair_cycle [0:MAX_SOFT_BITS/2-1];
   realtime      pair_time  [0:MAX_SOFT_BITS/2-1];
-  int           substitutions   = 0;
   bit           stall_pending   = 1'b0;
   logic [7:0]   stall_data      = 8'h00;
   int           commands_seen   = 0;
   bit           tpc_previous    = 1'b0;
   int           hold_count      = 0;
-  int           hold_safe_pair [0:MAX_HOLDS-1];
-  int           hold_end_cycle [0:MAX_HOLDS-1];
-  int           hold_flush     [0:MAX_HOLDS-1];
   bit           overflow_cleared = 1'b0;
   bit           late_cleared     = 1'b0;
   int           commands_due     = 0;
+
+  // core reset in mid-traffic
+  int           reset_event      = -1;
+  bit           reset_busy       = 1'b0;
 
   // replay after CTRL.run is cleared and set again
   bit           replay          = 1'b0;
@@ -459,7 +457,7 @@ module rake_tb;
       kind = int'(event_words[n][63:60]);
       if (int'(event_words[n][95:64]) < last_index) fail($sformatf("events.hex line %0d: sample index goes back", n + 1));
       last_index = int'(event_words[n][95:64]);
-      if (kind < 1 || kind > 7) fail($sformatf("events.hex line %0d: unknown kind %0d", n + 1, kind));
+      if (kind < 1 || kind > 8) fail($sformatf("events.hex line %0d: unknown kind %0d", n + 1, kind));
       if ((kind <= 4 || kind == 7) && event_words[n][49:48] != 2'b00)
         fail($sformatf("events.hex line %0d: address not word aligned", n + 1));
       if (kind != 6) events_to_issue = n + 1;
@@ -491,13 +489,6 @@ module rake_tb;
   // Core domain: monitors and drivers
   // ---------------------------------------------------------------------------
 
-  function automatic bit loss_allowed(input int pair, input int cycle);
-    for (int h = 0; h < hold_count; h++)
-      if (pair >= hold_safe_pair[h] && cycle >= hold_end_cycle[h] && cycle <= hold_end_cycle[h] + hold_flush[h])
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   task automatic accept_soft_bit(input logic [7:0] value);
     int          pair;
     logic [15:0] expected;
@@ -518,10 +509,6 @@ module rake_tb;
     end
     expected = {soft_words[2 * pair][7:0], soft_words[2 * pair + 1][7:0]};
     if ({soft_first, value} == expected) return;
-    if ({soft_first, value} == 16'h0000 && loss_allowed(pair, core_cycle - 1)) begin
-      substitutions++;
-      return;
-    end
     fail($sformatf("soft-bit pair %0d (soft bits %0d, %0d): got I %02h Q %02h, expected I %02h Q %02h",
                    pair, 2 * pair, 2 * pair + 1, soft_first, value, expected[15:8], expected[7:0]));
   endtask
@@ -562,12 +549,11 @@ module rake_tb;
       case (event_kind(n))
         5: begin
           hold_end = core_cycle + SAMPLE_CYCLES * int'(event_words[n][15:0]);
-          if (hold_count < MAX_HOLDS) begin
-            hold_safe_pair[hold_count] = soft_seen / 2 + FIFO_SYMBOLS;
-            hold_end_cycle[hold_count] = hold_end;
-            hold_flush[hold_count]     = 4 * (FIFO_SYMBOLS + 2 + int'(event_words[n][15:0]) / 8) + 256;
-            hold_count++;
-          end
+          hold_count++;
+        end
+        8: begin
+          reset_busy  = 1'b1;
+          reset_event = n;
         end
         6: begin
           if (soft_seen < num_soft_bits || commands_seen < commands_due) begin
@@ -674,7 +660,7 @@ module rake_tb;
     // end of the case
     if (play_active && dispatch_enable && compare_outputs && !case_done) begin
       if (soft_seen >= num_soft_bits && commands_seen >= commands_due && next_event >= events_to_issue
-          && queue_head == queue_tail && !event_busy)
+          && queue_head == queue_tail && !event_busy && !reset_busy)
         case_done = 1'b1;
       else if (current_sample > end_index) begin
         fail($sformatf("no end by sample %0d: %0d of %0d soft bits and %0d of %0d TPC commands seen",
@@ -1022,7 +1008,6 @@ module rake_tb;
   task automatic clear_monitors();
     soft_seen        = 0;
     commands_seen    = 0;
-    substitutions    = 0;
     hold_count       = 0;
     hold_end         = 0;
     overflow_cleared = 1'b0;
@@ -1082,8 +1067,8 @@ module rake_tb;
     wait (case_done || case_failed);
     stop_play();
     if (case_failed) finish_run();
-    $display("case %s complete at %0.0f ns: %0d soft bits, %0d TPC commands, %0d lost symbols accepted",
-             test_name, $realtime, soft_seen, commands_seen, substitutions);
+    $display("case %s complete at %0.0f ns: %0d soft bits, %0d TPC commands",
+             test_name, $realtime, soft_seen, commands_seen);
   endtask
 
   // status counters agree with what the monitors saw
@@ -1103,8 +1088,6 @@ module rake_tb;
       drops -= 32'(carried_drops);
     end
     if (hold_count == 0 && lost != 0) fail($sformatf("SB_LOST is %0d without backpressure", lost));
-    if (lost < substitutions)
-      fail($sformatf("SB_LOST is %0d but %0d symbols came out as lost zeros", lost, substitutions));
     if (!carried_status[1]) begin
       if (status[1] && lost == 0) fail("STATUS.sb_overflow set with SB_LOST zero");
       if (!status[1] && lost != 0 && !overflow_cleared) fail($sformatf("SB_LOST is %0d with STATUS.sb_overflow clear", lost));
@@ -1191,6 +1174,60 @@ module rake_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  // core_rst_n falls the given number of cycles after a sample strobe and
+  // rises 64 ns later, so the core is out of reset before the next sample. The
+  // outputs before it must be complete, and the FIFO contents are lost. A write
+  // is issued in the first hclk cycle after the release.
+  task automatic core_reset_in_case(input int n);
+    int          pairs;
+    int          commands;
+    int          response;
+    logic [31:0] read_data;
+    logic [31:0] sentinel;
+    real         fall;
+
+    pairs    = int'(event_words[n][31:16]);
+    commands = int'(event_words[n][47:32]);
+    bus_acquire();
+    repeat (int'(event_words[n][15:0])) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    if (soft_seen != 2 * pairs || commands_seen != commands)
+      fail($sformatf("core reset at sample %0d: %0d soft bits and %0d TPC commands seen, expected %0d and %0d",
+                     current_sample, soft_seen, commands_seen, 2 * pairs, commands));
+
+    fall = $realtime;
+    core_rst_n <= 1'b0;
+    #(RESET_LENGTH);
+    core_rst_n <= 1'b1;
+    if ((core_cycle - play_start) % SAMPLE_CYCLES > SAMPLE_CYCLES - 4)
+      fail("core reset released too close to the next sample");
+
+    sentinel = 32'h0000_0345;
+    access(1'b1, REG_DESKEW, sentinel, 1'b1, response, read_data);
+    wait_core_ready();
+    case (response)
+      RESP_OKAY:  read_expect(REG_DESKEW, sentinel, 32'hffff_ffff, "write in the first cycle after core reset, OKAY");
+      RESP_ERROR: read_expect(REG_DESKEW, DESKEW_RESET, 32'hffff_ffff, "write in the first cycle after core reset, ERROR");
+      default:    fail($sformatf("write in the first cycle after core reset: %s", response_name(response)));
+    endcase
+    $display("core reset at %0.0f ns for %0.1f ns after %0d soft bits; first write after it %s",
+             fall, RESET_LENGTH, soft_seen, response_name(response));
+    bus_release();
+  endtask
+
+  initial begin : core_reset_thread
+    forever begin
+      wait (reset_event >= 0);
+      core_reset_in_case(reset_event);
+      reset_event = -1;
+      reset_busy  = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 
@@ -1270,12 +1307,18 @@ module rake_tb;
 
   // hresetn alone, while the case runs and is checked: reads and writes of an
   // unchanged value are cut in every hclk cycle, and the stream must carry on.
+  // Then writes of a new value are cut in every cycle, to a pattern entry that
+  // compressed mode, which is off, never reads.
   task automatic hreset_during_case();
     logic [31:0] scale;
     logic [31:0] deskew;
     logic [31:0] read_data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [11:0] entry;
     int          response;
     int          steps;
+    int          landed;
 
     wait (soft_seen >= 4 || current_sample >= num_samples / 2);
     while (!case_gap()) @(posedge core_clk);
@@ -1301,6 +1344,31 @@ module rake_tb;
         bus_release();
       end
     end
+
+    entry  = REG_CM_PATTERN + 12'h01c;
+    landed = 0;
+    bus_acquire();
+    read_okay(entry, previous);
+    bus_release();
+    for (int step = 0; step < steps; step++) begin
+      while (!case_gap()) @(posedge core_clk);
+      bus_acquire();
+      read_okay(REG_DESKEW, deskew);
+      value = previous ^ 32'h0001_7fff;
+      cut_transfer(RESET_HCLK, 1'b1, entry, value, HRESET_OFFSET + HCLK_PERIOD * step, response, read_data);
+      access(1'b0, REG_DESKEW, 32'h0, 1'b1, response, read_data);
+      if (response != RESP_OKAY || read_data != deskew)
+        fail($sformatf("first access after hresetn (new value cut at step %0d): %s data 0x%08h, expected OKAY 0x%08h",
+                       step, response_name(response), read_data, deskew));
+      read_okay(entry, read_data);
+      if (read_data != previous && read_data != value)
+        fail($sformatf("CM_PATTERN 7 after a write cut by hresetn at step %0d: 0x%08h, expected 0x%08h or 0x%08h",
+                       step, read_data, previous, value));
+      if (read_data == value) landed++;
+      previous = read_data;
+      bus_release();
+    end
+    $display("hresetn cut %0d writes of a new value, %0d took effect", steps, landed);
   endtask
 
   // hresetn alone cuts writes of changing values in every hclk cycle

@@ -130,3 +130,38 @@ def test_scrambling_codes_differ_by_shift():
     second_a, _ = codes.gold_chips(codes.x_seed(16))
     agreement = int(np.sum(first_a * second_a))
     assert abs(agreement) < 38400 // 10
+
+
+# ------------------------------------------------------------------------------
+# Pilot range
+# ------------------------------------------------------------------------------
+def window_weights(x_signs, y_bits, start):
+    """Ones of x xor y over the pilot window from chip start, for every x phase."""
+    window = 1 - 2 * y_bits[start:start + 256].astype(float)
+    padded = np.zeros(codes.PERIOD)
+    padded[:256] = window
+    spectrum = np.fft.rfft(x_signs) * np.conj(np.fft.rfft(padded))
+    correlation = np.rint(np.fft.irfft(spectrum, codes.PERIOD)).astype(np.int64)
+    return (256 - correlation) // 2
+
+
+def test_pilot_never_reaches_the_upper_limit():
+    # A pilot chip adds i a + q b, at most 254 plus one for each of a and b at
+    # -1 (the sample at -128), and the sum starts from the rounding bias of 16.
+    # The I pilot reaches +2047 only when that sum reaches 65,536, that is when
+    # a and b are -1 on 496 of the 512 code chips of one window. This checks
+    # every x seed (every phase of x, and the zero state) and every window.
+    x_bits = codes.x_sequence()[:codes.PERIOD]
+    y_bits = np.concatenate([codes.y_sequence()[:codes.PERIOD]] * 2)
+    x_signs = 1 - 2 * x_bits.astype(float)
+    phases = np.arange(codes.PERIOD)
+    worst = 0
+    for window in range(codes.FRAME_CHIPS // 256):
+        start = 256 * window
+        ones_i = window_weights(x_signs, y_bits, start)
+        ones_q = window_weights(x_signs, y_bits, start + codes.Q_OFFSET)
+        total = ones_i[(phases + start) % codes.PERIOD] + ones_q[(phases + start + codes.Q_OFFSET) % codes.PERIOD]
+        zero_seed = int(y_bits[start:start + 256].sum() + y_bits[start + codes.Q_OFFSET:][:256].sum())
+        worst = max(worst, int(total.max()), zero_seed)
+    assert 16 + 254 * 256 + worst < 65536
+    assert worst < 496

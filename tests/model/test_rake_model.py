@@ -265,10 +265,40 @@ def test_tpc_case_has_a_late_joiner():
     assert [latest for _, _, _, latest, *_ in result.tpc][1] == slot_one_end
 
 
+def test_core_reset_case():
+    scenario = make_cases.core_reset(8)
+    result = make_cases.build(scenario, 8)
+    before = result.notes["before"]
+    values = [value for output in before.notes["outputs"] for *_, value in output.symbols]
+    for component in (0, 1):
+        assert {2047, -2047} <= {value[component] for value in values}
+    marker, = [event for event in result.events if event.kind == rm.CORE_RESET]
+    assert marker.index == scenario.reset.index
+    assert marker.data == len(before.soft_bits)
+    assert before.notes["receiver"].sb_lost == 14
+    samples = np.concatenate([result.samples_i, result.samples_q])
+    assert -128 in samples and samples.min() == -128
+
+
+def test_core_reset_refused_without_traffic():
+    scenario = make_cases.core_reset(8)
+    scenario.reset.index = 380
+    scenario.timed = []
+    with pytest.raises(rm.AmbiguousCase, match="the core reset meets"):
+        make_cases.build(scenario, 8)
+
+
+def test_restart_refused_when_configuration_lands_late():
+    scenario = make_cases.core_reset(8)
+    scenario.reset.checks = scenario.reset.checks * 3
+    with pytest.raises(rm.AmbiguousCase, match="configuration lands"):
+        make_cases.build(scenario, 8)
+
+
 def test_cases_rebuild_exactly(tmp_path):
     if not (CASES / "partial").exists():
         pytest.skip("cases not generated")
-    make_cases.main(["--out", str(tmp_path), "--only", "partial", "tpc"])
-    for name in ("partial", "tpc"):
+    make_cases.main(["--out", str(tmp_path), "--only", "partial", "tpc", "core_reset"])
+    for name in ("partial", "tpc", "core_reset"):
         for file_name in make_cases.CASE_FILES:
             assert (tmp_path / name / file_name).read_bytes() == (CASES / name / file_name).read_bytes()

@@ -65,7 +65,7 @@ report, a review or a failing test, and its commit message names it.
 ## Closed and open
 
 Closed: the specification, the interface, the review table (DR-01 to DR-18), the
-bit-exact model and its eleven cases, the RTL of every unit, the testbench,
+bit-exact model and its twelve cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, and the flow from synthesis to GDS and the
 hand-off views, run end to end by R09, R10 and R11. In R11's sign-off,
 routing, antennas, DRC, LVS, IR drop, placement, the grid, macros,
@@ -89,9 +89,13 @@ Open, each listed in `signoff/pending` with its figure:
   open while any finger runs, and the parts that run at any load;
 - unit placement guidance: fences broke the placer, so the estimator, the TPC
   unit and the combiner FIFO are not where the floorplan puts them;
-- mutant survivors, which change no port or register value (reasons in the R08
-  record); a checked `core_rst_n` in mid-traffic against the model (the case
-  format has no reset event); the stimulus never holds -128;
+- the bench run `core_reset`: after `core_rst_n` the reference DPCH count starts
+  at zero instead of following the half-chip count, so fingers whose DPCH frame
+  starts ahead of the first reference frame wait a frame and their cell is
+  missing from the soft bits (200 pairs differ);
+- the four mutant survivors of R11, which are shown to change no output in the
+  bench cases document, section 4, and which the draw cannot prove on the full
+  design;
 - not run: the stricter antenna deck over the SRAM pins (the flow places a diode
   at every SRAM input and at every cell an SRAM output drives), and DRC density
   (`signoff` notes that it was not checked).
