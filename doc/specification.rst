@@ -446,8 +446,9 @@ weighting               ``u_gate_weight_unit``          the whole unit          
 combiner                ``u_gate_combiner``             the whole unit                  ``rd_sym_end``, the read slot and the FIFO
                                                                                         announced in the cycle before, the cycle after a
                                                                                         configuration write, the stop count, a sweep
-TPC                     ``u_gate_tpc_unit``             the whole unit                  a running finger in this cycle or the one before,
-                                                                                        an open round
+TPC                     ``u_gate_tpc_unit``             the whole unit                  a TPC field end, a weighted TPC symbol, a change
+                                                                                        of a running flag, an unassigned round member,
+                                                                                        the cycle after any of these, ``tpc_valid``
 deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write         a bank read, write, clear or sweep issued or in
                                                         and read data registers         flight
 pass-through stage one  ``u_gate_pass_one``             stage one                       any stage one group loading in this cycle

@@ -259,18 +259,25 @@ module tpc_unit #(
   // -----------------------------------------------------------------------------
   // Branch clock enable
   // -----------------------------------------------------------------------------
-  // running_last loads in the cycle that running changes, so the running
-  // flags join the enable directly.
-  logic round_busy;
+  // The unit changes state only with a TPC field end, a weighted TPC symbol, a
+  // running flag that differs from running_last, or a round member that has
+  // been unassigned. Each is acted on in the cycle it is seen, so these terms
+  // join the enable directly. The round close and the clear of the sums come
+  // one cycle later under work_seen, and tpc_valid opens the branch once more
+  // to drop the command.
+  logic work;
+  logic work_seen;
+
+  assign work = (|tpc_end) || tpc_valid_w || (|(running ^ running_last)) || (|(member & ~assigned));
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      round_busy <= 1'b0;
+      work_seen <= 1'b0;
     end else begin
-      round_busy <= |running || |running_last || round_open;
+      work_seen <= work;
     end
   end
 
-  assign gate_en = round_busy || |running || |running_last;
+  assign gate_en = work || work_seen || tpc_valid;
 
 endmodule
