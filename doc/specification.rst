@@ -133,7 +133,8 @@ nothing else is done to them.
 
 ``ref_timer`` counts half-chips hc from 0 to 76,799. A sample with ``rx_frame``
 sets hc to 0, every other sample adds one, and the count wraps at 76,800 without
-``rx_frame``. The reference frame number counts frame starts modulo 256.
+``rx_frame``. ``core_rst_n`` clears hc, which then follows the samples until the
+next ``rx_frame``. The reference frame number counts frame starts modulo 256.
 
 The reference DPCH timeline starts its frame at hc = 512 x T_ref (``DPCH.t_ref``,
 0 to 149, units of 256 chips). Its slot is 2,560 chips, and its symbols are SF_eff
@@ -147,7 +148,9 @@ frame start will carry.
 Numbering starts when ``CTRL.run`` is set. The first reference DPCH frame start
 after that carries symbol number 0. Before it, next_num is 0 and last_num is not
 valid, and a finger whose DPCH frame start would load the invalid last_num waits
-for its next frame start. Clearing ``CTRL.run`` stops both timelines and the
+for its next frame start. Until that first frame start the reference timeline's
+position is taken from hc and the T_ref written at the time, so a T_ref written
+after the reset counts from the current hc. Clearing ``CTRL.run`` stops both timelines and the
 soft-bit stream, and setting it again restarts the numbering.
 
 The read timeline is the reference DPCH timeline delayed by the deskew depth D

@@ -57,6 +57,8 @@ module ref_timer (
   logic        frame_start;
   logic [16:0] ref_pos_next;
   logic [16:0] ref_phase;
+  logic [17:0] hc_phase_sum;
+  logic [16:0] hc_ref_pos;
   logic        first_half_next;
   logic        last_valid_next;
   logic [9:0]  frame_symbols;
@@ -71,14 +73,21 @@ module ref_timer (
   assign frame_start     = ref_start | (ref_pos == LAST_HALF_CHIP);
   assign ref_phase       = FULL_FRAME - {t_ref, 9'd0};
 
-  // The count is set from hc at every hc frame start, so that a finger that
-  // starts just ahead of the first reference frame sees the second half and
-  // loads next_num. With T_ref = 0 the reference frame start takes priority.
+  // Reference count that hc gives, (hc - 512 T_ref) mod 76,800
+  assign hc_phase_sum = {1'b0, hc_next} + {1'b0, ref_phase};
+  assign hc_ref_pos   = (hc_phase_sum >= {1'b0, FULL_FRAME}) ? 17'(hc_phase_sum - {1'b0, FULL_FRAME})
+                                                              : hc_phase_sum[16:0];
+
+  // The count follows hc until the first reference frame start after run is
+  // set, and again at every hc frame start. A core reset restarts hc without
+  // rx_frame, and T_ref is written after it, so a finger that starts just
+  // ahead of the first reference frame must still see the second half and
+  // load next_num. With T_ref = 0 the reference frame start takes priority.
   always_comb begin
     if (frame_start) begin
       ref_pos_next = 17'd0;
-    end else if (hc_next == 17'd0) begin
-      ref_pos_next = ref_phase;
+    end else if (!last_valid || hc_next == 17'd0) begin
+      ref_pos_next = hc_ref_pos;
     end else begin
       ref_pos_next = ref_pos + 17'd1;
     end
