@@ -81,12 +81,16 @@ module chan_est #(
   logic signed [12:0]                  step_q;
   logic signed [12:0]                  update_i;
   logic signed [12:0]                  update_q;
-  logic [18:0]                         error_power;
+  logic [38:0]                         error_square_i;
+  logic [38:0]                         error_square_q;
 
   logic                                power_valid;
   logic signed [12:0]                  fresh_i;
   logic signed [12:0]                  fresh_q;
-  logic [18:0]                         power_interference;
+  logic [24:0]                         power_low_i;
+  logic [24:0]                         power_low_q;
+  logic [13:0]                         power_high_i;
+  logic [13:0]                         power_high_q;
   logic [2:0]                          power_cell;
   logic [34:0]                         fresh_square_i;
   logic [34:0]                         fresh_square_q;
@@ -99,6 +103,7 @@ module chan_est #(
   logic [18:0]                         square_interference;
   logic [2:0]                          square_cell;
   logic [26:0]                         square_total;
+  logic [26:0]                         interference_total;
 
   logic                                level_valid;
   logic [16:0]                         level_signal;
@@ -132,40 +137,12 @@ module chan_est #(
   logic                                check_reliable;
 
   // -----------------------------------------------------------------------------
-  // Sum of two squares
-  // -----------------------------------------------------------------------------
-  // Returns rnd(first^2 + second^2, 8) + 8. Each square is formed from the
-  // one's complement m = x ^ sign, because x^2 = m^2 + sign * (2m + 1) needs no
-  // carry chain in front of the adder tree, and m^2 adds each cross product
-  // once. All rows meet in one tree.
-  function automatic logic [18:0] power_sum(
-    input logic signed [13:0] first,
-    input logic signed [13:0] second
-  );
-    logic [12:0] first_mag;
-    logic [12:0] second_mag;
-    logic [26:0] total;
-
-    first_mag  = 13'(first ^ {14{first[13]}});
-    second_mag = 13'(second ^ {14{second[13]}});
-
-    total = 27'(POWER_OFFSET);
-    total = total + (27'({first_mag, 1'b1}) & {27{first[13]}});
-    total = total + (27'({second_mag, 1'b1}) & {27{second[13]}});
-    for (int b = 0; b < 13; b++) begin
-      total = total + (27'(first_mag[b]) << (2 * b));
-      total = total + ((27'(first_mag >> (b + 1)) & {27{first_mag[b]}}) << (2 * b + 2));
-      total = total + (27'(second_mag[b]) << (2 * b));
-      total = total + ((27'(second_mag >> (b + 1)) & {27{second_mag[b]}}) << (2 * b + 2));
-    end
-    return total[26:8];
-  endfunction
-
-  // -----------------------------------------------------------------------------
   // Square
   // -----------------------------------------------------------------------------
-  // Returns x^2 as {high, low}, with x^2 = high * 4,096 + low. The cross
-  // products of bits 5 to 11 form the high part, which is zero below bit 12,
+  // Returns x^2 as {high, low}, with x^2 = high * 4,096 + low. Each square is
+  // formed from the one's complement m = x ^ sign, because x^2 = m^2 + sign *
+  // (2m + 1) needs no carry chain in front of the adder tree. The cross
+  // products of bits 5 and up form the high part, which is zero below bit 12,
   // so each part is a tree of seven rows. For every 13-bit x the low part
   // stays below 2^23 and the high part below 2^24.
   function automatic logic [34:0] square(
@@ -189,6 +166,31 @@ module chan_est #(
       high = high + ((25'(mag >> (b + 1)) & {25{mag[b]}}) << (2 * b + 2));
     end
     return {high[23:12], low[22:0]};
+  endfunction
+
+  // Same split for a 14-bit error. The low part stays below 2^25 and the high
+  // part below 2^26.
+  function automatic logic [38:0] error_square(
+    input logic signed [13:0] value
+  );
+    logic [12:0] mag;
+    logic [26:0] low;
+    logic [26:0] high;
+
+    mag = 13'(value ^ {14{value[13]}});
+
+    low  = 27'({mag, 1'b1}) & {27{value[13]}};
+    high = '0;
+    for (int b = 0; b < 13; b++) begin
+      low = low + (27'(mag[b]) << (2 * b));
+    end
+    for (int b = 0; b < 5; b++) begin
+      low = low + ((27'(mag >> (b + 1)) & {27{mag[b]}}) << (2 * b + 2));
+    end
+    for (int b = 5; b < 13; b++) begin
+      high = high + ((27'(mag >> (b + 1)) & {27{mag[b]}}) << (2 * b + 2));
+    end
+    return {high[25:12], low[24:0]};
   endfunction
 
   // -----------------------------------------------------------------------------
@@ -286,9 +288,10 @@ module chan_est #(
   assign update_i  = prior_i + step_i;
   assign update_q  = prior_q + step_q;
 
-  // The interference stays below 523,760 and the signal below 130,944 with
-  // 12-bit pilots, hence 19 and 17 bits.
-  assign error_power = power_sum(error_i, error_q);
+  // The interference squares are registered as partial sums like the signal
+  // squares, because the whole sum did not fit the cycle.
+  assign error_square_i = error_square(error_i);
+  assign error_square_q = error_square(error_q);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,10 +307,13 @@ module chan_est #(
 
   always_ff @(posedge gclk) begin
     if (error_valid) begin
-      fresh_i            <= update_i;
-      fresh_q            <= update_q;
-      power_interference <= error_power;
-      power_cell         <= error_cell;
+      fresh_i      <= update_i;
+      fresh_q      <= update_q;
+      power_low_i  <= error_square_i[24:0];
+      power_low_q  <= error_square_q[24:0];
+      power_high_i <= error_square_i[38:25];
+      power_high_q <= error_square_q[38:25];
+      power_cell   <= error_cell;
     end
   end
 
@@ -376,8 +382,8 @@ module chan_est #(
   // Signal
   // -----------------------------------------------------------------------------
   // The squares are registered as partial sums before they are added, because
-  // one tree for both did not fit the cycle. The interference and cell follow one
-  // cycle behind the estimate.
+  // one tree for both did not fit the cycle. The interference is summed in the
+  // same cycle, and the cell follows one cycle behind the estimate.
   assign fresh_square_i = square(fresh_i);
   assign fresh_square_q = square(fresh_q);
 
@@ -387,10 +393,18 @@ module chan_est #(
       square_low_q        <= fresh_square_q[22:0];
       square_high_i       <= fresh_square_i[34:23];
       square_high_q       <= fresh_square_q[34:23];
-      square_interference <= power_interference;
+      square_interference <= interference_total[26:8];
       square_cell         <= power_cell;
     end
   end
+
+  // The interference stays below 523,760 and the signal below 130,944 with
+  // 12-bit pilots, hence 19 and 17 bits.
+  assign interference_total = 27'(power_low_i)
+                            + 27'(power_low_q)
+                            + (27'(power_high_i) << 12)
+                            + (27'(power_high_q) << 12)
+                            + 27'(POWER_OFFSET);
 
   assign square_total = 27'(square_low_i)
                       + 27'(square_low_q)
