@@ -97,19 +97,36 @@ proc antenna_nets {report} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+# Electrical limits first, then setup, then hold, each against the extracted
+# nets. A net that the resizer changes is estimated from its placement: with
+# the routed database as the source, building its tree from the global routes
+# stopped with RSZ-0074 on nets that were not touched (R11 database). The
+# incremental global route then routes what changed. Margins are small, because
+# the extraction is the same as sign-off's.
+set places [snapshot]
+est::set_parasitics_src placement
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.04
+detailed_placement
+check_placement
+timing_line repaired
+
+# ------------------------------------------------------------------------------
 # Antenna diodes
 # ------------------------------------------------------------------------------
-# Timing repair on the extracted parasitics stopped with RSZ-0074 under an
-# incremental global route and crashed inside repair_timing without one (R07),
-# so this stage adds only the diodes that the antenna report of detailed
-# routing asks for, and routes their nets again. A second round follows if the
-# check still finds nets.
-set places [snapshot]
+# The diodes that the antenna report of detailed routing asks for join the
+# same round, and every net whose pins changed or moved is routed again. A
+# second round of diodes follows if the check still finds nets.
 add_report_diodes $flow_out/10_drt.antenna.rpt
 global_connect
 detailed_placement
 check_placement
 unroute_changed $places
+global_route -end_incremental
 
 for {set round 1} {$round <= 2} {incr round} {
   detailed_route \
@@ -124,5 +141,33 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   unroute_changed $places
 }
+
+# ------------------------------------------------------------------------------
+# Result on the new wires
+# ------------------------------------------------------------------------------
+# Extracted as flow/extract.tcl does, so that the figure compares with the
+# sign-off tool's.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+set scale_now 1.0
+foreach corner {slow fast} {
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  adjust_rc -cc_factor [expr {$scale / $scale_now}] -gndc_factor [expr {$scale / $scale_now}]
+  set scale_now $scale
+  write_spef $flow_out/10_eco_$corner.spef
+  read_spef -corner $corner $flow_out/10_eco_$corner.spef
+}
+timing_line routed
+set report [open $flow_out/10_eco.timing.rpt w]
+puts $report [format "setup slow  worst %.3f ns  total %.3f ns" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+puts $report [format "hold  fast  worst %.3f ns  total %.3f ns" \
+  [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+close $report
+tee -append -file $flow_out/10_eco.timing.rpt -quiet {report_checks -path_delay max -corner slow \
+  -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3}
+tee -append -file $flow_out/10_eco.timing.rpt -quiet {report_check_types -max_slew -max_capacitance \
+  -max_fanout -violators}
+report_gate_enables $flow_out/10_eco.timing.rpt
 
 save_stage 10_eco

@@ -24,7 +24,14 @@ R08    19687ba    8          9_grt    -0.614      -84.496      +0.040       0 (g
 R09    04daa8e    8          signoff  -2.018      -145.7       +0.028       0 (grt)      0          49,088         848,488
 R10    43704f8    8          signoff  -0.894      -15.9        -0.115       0 (grt)      0          50,064         886,111
 R11    f7d9f03    8          signoff  -0.913      -10.1        +0.043       0 (grt)      0          50,064         896,192
+C1     09528ec    8          9_grt    -1.352      -274.4       -0.048       0 (grt)      not run    50,064         not counted
+E1     R11 ECO    8          10_eco   +0.024      0.000        +0.041       not run      pending    50,064         not counted
+R12    09528ec    8          9_grt    -1.297      -245.2       +0.024       0 (grt)      running    51,219         not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
-full-size placement".
+full-size placement". C1 and E1 are trials on R11's stage files (the clock tree
+from R11's placement, and the ECO stage on R11's routed database, whose figures
+are on extracted parasitics before rerouting); their records, with the power
+measurement P1, are in "C1, E1 and P1: trials on R11's database". R12's stages
+up to 7_dpl ran at 701c7b4, whose inputs to them equal 09528ec's.

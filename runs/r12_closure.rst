@@ -1,0 +1,72 @@
+.. ----------------------------------------------------------------------------
+.. r12_closure.rst  Run R12, first closure run after R11
+.. ----------------------------------------------------------------------------
+
+==========================================
+R12 First closure run after R11
+==========================================
+
+R12 builds the post-freeze RTL of 701c7b4 (weighting-unit look-ahead grant,
+estimator signal squares over two cycles) with the flow of 09528ec: the frozen
+outline, the port registers on their own clock branches and the gate-enable
+report. Stages 1 to 7 ran at 701c7b4 and stages from 8_cts at 09528ec; the two
+commits give every earlier stage the same inputs. It ran at eight threads from
+an empty build folder. It does not hold the TPC gate (4eeb0b7) or the
+reference-timer fix (e49eaae), which came later.
+
+1 Figures by stage
+==================
+
+The following table gives the figures as the stages wrote them. Setup is at
+the slow corner in ``func``, hold at the fast corner, with the placement
+estimate at 8_cts and the global-route estimate at 9_grt.
+
+===========  ==================================  ===============  ===============
+Stage        Figure                              R11              R12
+===========  ==================================  ===============  ===============
+1_synth      chip area (um2)                     1,081,239        1,090,385
+2_floorplan  utilization                         51.98%           52.42%
+7_dpl        placed cells                        50,064           51,219
+8_cts        setup WNS (ns)                      -0.026           -0.412
+8_cts        hold WNS (ns)                       +0.040           0.000
+8_cts        core_clk insertion, slow (ns)       2.496            2.575
+8_cts        hold buffers                        139              670
+9_grt        setup WNS / TNS (ns)                -1.523 / -280.6  -1.297 / -245.2
+9_grt        hold WNS (ns)                       +0.012           +0.024
+9_grt        overflow                            0                0
+===========  ==================================  ===============  ===============
+
+2 Setup
+=======
+
+The weighting unit's arbitration and operand select no longer appear among
+the failing paths. Every one of the ten worst paths at 8_cts and at 9_grt now
+runs from ``u_chan_est/error_q[13]`` to ``u_chan_est/power_interference``, the
+interference square, which the first estimator change left in one cycle. It
+already lost 0.18 ns at synthesis with that change, and at 9_grt it reads:
+
+.. code-block:: text
+
+   u_chan_est/error_q[13] -> u_chan_est/power_interference[11]   -1.297 slack (VIOLATED)
+   u_chan_est/error_q[13] -> u_chan_est/power_interference[16]   -1.282 slack (VIOLATED)
+
+The placed design coloured by unit (``runs/r12_units.png``) shows the estimator
+in three separate groups, in the north-east corner, in the south band under the
+SRAMs and at the south-east, so its paths also cross the die. The interference
+square is split over two cycles as the signal square was, as the next RTL
+change.
+
+3 Clocks and gate enables
+=========================
+
+The port branches moved 2 registers and 5 bank gates (369 cells on port
+paths) off the root. The gate-enable class had no failing endpoint at 8_cts
+(worst +0.438 ns, ``pt_in_data[102]`` to ``u_gate_pass_one``) and none at 9_grt
+(worst +0.028 ns, same path). Hold repair at 8_cts inserted 670 buffers, against
+139 in R11; the cause is not yet traced.
+
+4 Not yet reached
+=================
+
+Detailed routing, the ECO stage, the final database, the views and sign-off
+were still running when this record was written.
