@@ -202,6 +202,9 @@ def handover(num_fingers):
         2: Cell(160, 40, 3, 7, 1, 8, 12, (Path(0, -0.40 + 0.30j), Path(30, 0.25 + 0.20j))),
     }
     fingers = [Finger(2 * bank + path, bank, path) for bank in range(3) for path in range(2)]
+    # Fingers 6 and 7 double the paths of cell 2, so each waits a bank cycle
+    # behind the finger that finishes on its sample
+    fingers += [Finger(6 + path, 2, path) for path in range(2)]
     scenario = Scenario("handover", cells, link, 7700, sigma=1280, seed=1003, t_ref=3, depth=80,
                         scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x07,
                         cm_enable=True, cm_table=(1 << 16,), cm_config=0x00)
