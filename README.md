@@ -11,25 +11,30 @@ neighbour's 136-bit pass-through bus through two register stages.
 
 ![Routed layout, run R11: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r11_routed.png)
 
-The design is **not signed off**. Run R11 built the RTL and flow of f7d9f03
-through detailed routing, the antenna ECO, fill, the GDS and the hand-off views
-(its stages up to detailed placement are R10's, whose inputs are unchanged),
-and `make signoff` then ran `signoff run signoff/rake.toml` in full, in both
-modes (`func`, `shift`) at the slow, typical and fast corners, and the
-project's own checks on the routed design. The verdict was SIGNOFF FAIL with
-24 checks passed, among them routing, antenna, DRC, LVS, IR drop, equivalence,
-the RTL match, crossings, the bench, coverage and mutants. `slack`, `clocks`
-and `electrical` were open under `signoff/pending`, and `gatesim` passed all
-22 runs but failed on its pending row, which listed R09's miss and has since
-been removed. Every remaining miss is listed under "Open" and in
-`signoff/pending` with its figure. The first full pass, R09 at 04daa8e, and
-R10 at 43704f8 are recorded in `runs/`.
+The design is **not signed off**. The last complete sign-off is run R11
+(commit f7d9f03): `make signoff` built the flow through the GDS and the
+hand-off views and ran `signoff run signoff/rake.toml` in full, in both modes
+(`func`, `shift`) at the slow, typical and fast corners, with the project's own
+checks on the routed design. Its verdict was SIGNOFF FAIL with 24 checks
+passed; `slack`, `clocks` and `electrical` were open. Since R11 the RTL has had
+five post-freeze changes, each with its report line and proof in its commit
+(weighting-unit look-ahead grant, estimator squares over two cycles, TPC branch
+gate, reference timer after `core_rst_n`, and the combiner slot one cycle
+later), and the flow takes the frozen outline, puts the port registers on
+their own clock branches, and repairs timing and limits on extracted
+parasitics after routing. Run R12 builds commit 09528ec (RTL of 701c7b4, before
+the TPC gate and the reference-timer fix) and was in progress when this was
+written: its figures so far are in `runs/r12_closure.rst`. Run R13 takes the
+RTL of b3970c4 (with the estimator's interference square split, the TPC gate
+and the reference-timer fix) to global route, to judge it there. The power ratios are
+now taken from `signoff`'s own power of each workload, and both miss on R11.
+Every miss is listed under "Open" and in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from R11 (f7d9f03). Sign-off figures are `signoff`'s own, the
-others come from the project's scripts on the routed database with extracted
-parasitics.
+Figures come from R11 (f7d9f03) unless the row names another source. Sign-off
+figures are `signoff`'s own, the others come from the project's scripts on the
+routed database with extracted parasitics.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -38,21 +43,21 @@ parasitics.
 | Fabric clock | 12.5 ns | met; hclk port skew within 0.5 ns | R11 signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
-| Outline | 1.6:1, 52% start | 1,843.68 x 1,152.90 um die, 51.98% at the floorplan, 66.08% routed | utilization script |
+| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 51.98% at the floorplan, 66.08% routed (R11); 52.42% at the floorplan (R12) | utilization script, floorplan log |
 | Clock insertion delay | <= 2.7 ns | core_clk 0.855 to 2.645 ns, hclk 0.487 to 0.804 ns (slow SPEF) | insertion script |
 | Clock port skew and slew | 0.5 ns, 150 ps | 0.902 ns (slow), 153 ps on 4 pins (typical) | R11 signoff `clocks` |
 | Clock gating | >= 90% of flip-flops | 99.60% | gating script on the final netlist |
-| Idle power | <= 15% of full load | 26.4% (1.32 of 5.01 mW, typical corner) | R11 signoff `power` of each workload, power script |
-| Partial-load power | <= 40% of full load | 47.3% (2.37 mW) | R11 signoff `power` of each workload, power script |
-| Cells, as placed | about 32,000 | 50,064 | cell-count script |
+| Idle power | <= 15% of full load | 26.4% (1.32 of 5.01 mW, typical corner) | R11, `signoff` power of each workload (P1), power script |
+| Partial-load power | <= 40% of full load | 47.3% (2.37 mW) | R11, `signoff` power of each workload (P1), power script |
+| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 50,064 (plan of the requirements: about 32,000, a miss) | cell-count and unit-cell scripts |
 | Static IR drop | <= 3% per rail | 0.055% (VDD), 0.040% (VSS), ideal supplies at the TopMetal1 pins | R11 signoff `ir` |
 | DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations | R11 signoff `drc`, `lvs`, `antenna` |
 | Electrical | Liberty and SDC limits | 1 pin at 321 fF against 300 fF | R11 signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
-| Bench on RTL | every run passes | 15 of 15 | R11 signoff `bench` |
+| Bench on RTL | every run passes | 12 of 12 runs on b3970c4 (R11: 11 of 11) | `signoff run --only design,bench` |
 | Gate-level simulation | every run passes | 22 of 22 on the synthesized and final netlists | R11 signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | R11 signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | R11 signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (R11); see Open for the current RTL | R11 signoff `mutants` |
 | Scan | eight chains within 5% | flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
@@ -72,33 +77,49 @@ routing, antennas, DRC, LVS, IR drop, placement, the grid, macros,
 equivalence, the RTL match, structure, crossings, parasitics, corners,
 constraints, exceptions, the SDC, the bench, gate-level simulation, coverage
 and mutants passed. Scan shift, the four-state check, utilization, clock
-insertion and gating share pass on the routed design.
+insertion and gating share pass on the routed design. The hand-off views
+(LEF, Liberty at three corners, `func` and `shift` SDC) are committed under
+`views/` from R11, with checks of the abstract, the SDCs and the timing model
+against flat timing (within 1 ps at every corner). The twelve bench runs pass
+on e49eaae, among them `core_reset`, which asserts `core_rst_n` in mid-traffic
+and drives the samples at -128.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- setup: -0.913 ns in `func` at the slow corner (41 endpoints), led by the
-  weighting unit's operand select and the estimator's squares;
-- clocks: core_clk port skew 0.902 ns against 0.5 ns (the pass-through change
-  flag and other port registers on the trunk arrive 0.9 ns before the mean),
-  and 4 clock pins of pass-through stage one at 153 ps against 150 ps;
-- electrical: one fanout buffer drives 321 fF against 300 fF;
-- the cell count, 56% above the plan's 32,000, from an estimator, a weighting
-  unit and fingers that are larger than their estimates, and the clock tree;
-- the power ratios: idle 26.4% against 15% and partial load 47.3% against 40%,
-  from the combiner running with no finger assigned, the TPC unit's branch gate
-  open while any finger runs, and the parts that run at any load;
-- unit placement guidance: fences broke the placer, so the estimator, the TPC
-  unit and the combiner FIFO are not where the floorplan puts them;
-- the bench run `core_reset`: after `core_rst_n` the reference DPCH count starts
-  at zero instead of following the half-chip count, so fingers whose DPCH frame
-  starts ahead of the first reference frame wait a frame and their cell is
-  missing from the soft bits (200 pairs differ);
-- the four mutant survivors of R11, which are shown to change no output in the
-  bench cases document, section 4, and which the draw cannot prove on the full
-  design;
+- setup: -0.913 ns in `func` at the slow corner on R11 (41 endpoints). The
+  weighting unit's path is gone in R12 (-1.297 ns at global route, against
+  -1.523 ns in R11), and R12's worst paths are now the estimator's
+  interference square (`error_q` to `power_interference`), whose split over
+  two cycles is the next RTL change. The new ECO stage repaired R11's routed
+  database from -1.098 to +0.024 ns on extracted parasitics before rerouting
+  (trial E1);
+- clocks: core_clk port skew 0.902 ns on R11 against 0.5 ns. With the port
+  branches, R11's placement gives the port registers -0.335 to +0.502 ns of
+  the mean at global route (trial C1); the clock slew of four stage-one pins
+  (153 ps against 150 ps) is not fixed;
+- electrical: one fanout buffer drives 321 fF against 300 fF on R11; the ECO
+  stage repairs limits on extracted parasitics;
+- the power ratios: idle 26.4% against 15% and partial load 47.3% against 40%
+  (R11, `signoff` power). The TPC branch gate fix is estimated to bring partial
+  load to about 37%; idle is held up by the clock root and trunk buffers and the
+  hclk tree (about 0.6 mW at any load), which is clock-tree work still to do;
+- the cell count: the plan's 32,000 is missed; the corrected planned size and
+  each unit's count are in the specification, section 1.1;
+- unit placement guidance: the weighting unit and the estimator are not where
+  the floorplan puts them (`runs/r11_units.png`);
+- mutants: 24 of 30 caught on e49eaae against 26 (listed in
+  `signoff/pending`). The handover case has since caught the look-ahead
+  grant's survivor; the TPC set sum's bit 23 and a timing-only change of the
+  grant of a symbol on an inactive bank survive, beside three that are shown
+  equivalent in the bench cases document, section 4, which the draw cannot
+  prove on the full design;
+- hold at the top from the timing model: the model keeps the latest
+  clock-to-output per edge, so the earliest can be up to 716 ps earlier at slow
+  (integration notes, section 8);
 - not run: the stricter antenna deck over the SRAM pins (the flow places a diode
-  at every SRAM input and at every cell an SRAM output drives), and DRC density
-  (`signoff` notes that it was not checked).
+  at every SRAM input and at every cell an SRAM output drives), DRC density
+  (`signoff` notes that it was not checked), and a release run from a clean
+  checkout.
 
 The level is flat, so its sign-off timing is already flat timing.
 
@@ -106,8 +127,8 @@ The level is flat, so its sign-off timing is already flat timing.
 
 The project needs the installed `signoff` command, which is its sign-off (only
 SIGNOFF PASS is signed off), and OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 PDK
-at `$PDK_ROOT`. `build/` holds every result and may be a link to a cache folder.
+Icarus Verilog, KLayout, SymbiYosys (`make formal`), Python 3 with NumPy and
+pytest, and the IHP SG13G2 PDK at `$PDK_ROOT`. `build/` holds every result and may be a link to a cache folder.
 
 ## Use
 
@@ -117,9 +138,12 @@ at `$PDK_ROOT`. `build/` holds every result and may be a link to a cache folder.
 | `make cases` | rebuilds `tests/cases/` from the model |
 | `make bench` | the testbench through `signoff` |
 | `make place`, `make gds` | the flow through detailed placement, or through the GDS, in `build/flow` |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/flow/views` |
+| `make views`, `make views-commit` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/flow/views`, and their text views copied to `views/` |
+| `make view-checks` | the abstract, SDC and timing-model checks of the views |
 | `make power-runs`, `make power`, `make gating` | `signoff` power of the three workloads, the power ratios from it, and gating share |
 | `make xcheck`, `make scan-shift`, `make cell-count`, `make utilization`, `make clock-insertion` | the project's own checks |
+| `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
+| `make formal` | the formal check of the sample register (a mutant's equivalence) |
 | `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The documents are in `doc/`: the specification, the interface, the integration
