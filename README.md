@@ -107,10 +107,11 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them (`runs/r11_units.png`);
-- mutants: 24 of 30 caught on e49eaae against 26 (listed in
-  `signoff/pending`). The handover case has since caught the look-ahead
-  grant's survivor; the TPC set sum's bit 23 and a timing-only change of the
-  grant of a symbol on an inactive bank survive, beside three that are shown
+- mutants: 24 of 30 caught on 98ade6c against 26 (listed in
+  `signoff/pending`). The handover case catches the look-ahead grant's
+  mutant; the TPC set sum's bit 23, a timing-only change of the grant of a
+  symbol on an inactive bank and an estimator gate-enable term survive, beside
+  three that are shown
   equivalent in the bench cases document, section 4, which the draw cannot
   prove on the full design;
 - hold at the top from the timing model: the model keeps the latest
