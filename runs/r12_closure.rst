@@ -65,8 +65,50 @@ paths) off the root. The gate-enable class had no failing endpoint at 8_cts
 (worst +0.028 ns, same path). Hold repair at 8_cts inserted 670 buffers, against
 139 in R11; the cause is not yet traced.
 
-4 Not yet reached
-=================
+4 Detailed routing and the ECO stage
+====================================
 
-Detailed routing, the ECO stage, the final database, the views and sign-off
-were still running when this record was written.
+Detailed routing went from 16,460 violations in its first iteration to 0 (R11:
+16,948 to 0), with 16 nets over the antenna ratio for the ECO stage. On the
+routed database's own extraction, setup at the slow corner read -0.063 ns
+(TNS -0.109 ns) and hold at the fast corner -0.013 ns, against -1.297 ns and
++0.024 ns on the global-route estimate. The global-route estimate is therefore
+about 1.2 ns pessimistic on the estimator's paths, and the placement estimate
+at 8_cts (-0.412 ns) about 0.35 ns. The estimate settings are not yet
+changed for this.
+
+The ECO stage repaired 9 slew violations (8 resized cells, 2 buffers) and 12
+hold endpoints (10 buffers), but its setup repair ended at -0.143 ns (5
+endpoints, ``u_chan_est/power_interference[11]``) from -0.063 ns: the repair
+of limits and setup on nets estimated from their placement made the
+interference paths worse than extraction had them. The stage's figure after
+rerouting, and sign-off, follow below when they are run.
+
+5 R13 at global route
+=====================
+
+R13 builds the RTL of b3970c4 (interference square split, TPC gate, reference
+timer fix) with the same flow to global route at four threads, to judge the
+split there. Utilization at the floorplan is 52.44%. The following table
+compares it with R12.
+
+=========================  ===============  ===============
+Figure                     R12              R13
+=========================  ===============  ===============
+8_cts setup WNS (ns)       -0.412           +0.292
+8_cts hold WNS (ns)        0.000            +0.040
+8_cts insertion, slow      2.575 ns         2.833 ns
+8_cts hold buffers         670              777
+9_grt setup WNS / TNS      -1.297 / -245.2  -0.806 / -229.4
+9_grt hold WNS (ns)        +0.024           -0.009
+=========================  ===============  ===============
+
+The estimator is no longer among the worst paths. R13's worst paths at 9_grt
+are the combiner's six-way sum and saturation (``sum_mask[5]`` to
+``result[6]``, -0.806 ns), the reference timer (``hc[1]`` to
+``ref_num_valid``, -0.678 ns, the path that the reference-timer fix lengthened
+at synthesis) and a finger's despreader (``code_i`` to ``dsym_i[10]``,
+-0.675 ns), all on the pessimistic global-route estimate. One gate enable
+fails there (``pt_in_data[39]`` to ``u_gate_pass_one``, -0.011 ns). The
+insertion of 2.833 ns at 8_cts, on the placement estimate, is over the limit
+of 2.7 ns and has to be checked on the routed design.
