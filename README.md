@@ -24,9 +24,11 @@ later), and the flow takes the frozen outline, puts the port registers on
 their own clock branches, and repairs timing and limits on extracted
 parasitics after routing. Run R12 builds commit 09528ec (RTL of 701c7b4, before
 the TPC gate and the reference-timer fix) and was in progress when this was
-written: its figures so far are in `runs/r12_closure.rst`. Run R13 takes the
+written: its figures so far are in `runs/r12_closure.rst`. Run R13 took the
 RTL of b3970c4 (with the estimator's interference square split, the TPC gate
-and the reference-timer fix) to global route, to judge it there. The power ratios are
+and the reference-timer fix) to global route: setup +0.292 ns after the tree
+(R12 -0.412 ns) and -0.806 ns on the global-route estimate (R12 -1.297 ns),
+which R12's routed database showed to be about 1.2 ns pessimistic. The power ratios are
 now taken from `signoff`'s own power of each workload, and both miss on R11.
 Every miss is listed under "Open" and in `signoff/pending` with its figure.
 
