@@ -513,27 +513,46 @@ The following rules complete the sections above.
 13.1 Outline
 ------------
 
-The outline is derived from the synthesized design at 8 fingers (run R02). The
-standard cells take 604,420 um2 and the six SRAMs 478,319 um2, so 52% starting
-utilization needs a core of 2,082,000 um2. At 1.6:1 this gives the sizes below.
+The outline was derived from the synthesized design at 8 fingers and fixed at
+RTL freeze (19687ba), where the standard cells took 602,969 um2 and the six
+SRAMs 478,319 um2, so that 52% starting utilization gave the core below. From
+the freeze on, the floorplan takes these figures as fixed, and an RTL change
+moves the utilization instead (R12: 52.42%).
 
 ==============  ==============================  =========================
 Item            Size                            Rule
 ==============  ==============================  =========================
-die             1,845.12 x 1,152.90 um          1.6:1, wide east-west
-core            7.68 to 1,837.44 um in x,       52% with macros counted
-                7.56 to 1,145.34 um in y
-SRAM block      547.2 to 1,797.12 um in x,      two rows of three,
+die             1,843.68 x 1,152.90 um          1.6:1, wide east-west
+core            7.68 to 1,836.00 um in x,       52% at freeze, with
+                7.56 to 1,145.34 um in y        macros counted
+SRAM block      545.76 to 1,795.68 um in x,     two rows of three,
                 313.74 to 836.28 um in y        40 um from the east edge
 channel         505.08 to 644.94 um in y        139.86 um between the rows
-finger region   7.68 to 547.2 um in x           at least 510 um wide
+finger region   7.68 to 545.76 um in x          at least 510 um wide
 ==============  ==============================  =========================
 
 The north row is placed R0 with its pins facing down and the south row MX with
 its pins facing up, so every SRAM pin faces the channel. The read-data registers
-sit along the pin edges, the combiner in the channel, the weighting unit and the
-bank write logic at the channel's west mouth, and the fingers in the west region.
-The pass-through stages sit in the south band at the west and east pins.
+sit along the pin edges and the pass-through stages in the south band at the west
+and east pins. The plan puts the combiner in the channel, the weighting unit and
+the bank write logic at the channel's west mouth and the fingers in the west
+region.
+
+13.1.1 Placement as built
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The placer is not fenced, because fences broke it, and the units settle as
+follows in R12 (``runs/r12_units.png``). The fingers fill the west region and
+the west half of the north band, and the bank wrappers and the combiner fill
+the channel, as planned. The weighting unit sits in the south band under the
+SRAM block, not at the channel's west mouth, and the estimator is split into
+three groups, in the north-east corner, in the south band west of the
+weighting unit and at the south-east. The configuration registers, the bus
+interface and the reference timer sit in the north band, and the TPC unit in
+the north band's east half, not in the south band. The estimator's split
+lengthened its interference-square paths in R12, which the RTL change of
+b3970c4 shortened instead; guiding the estimator into one group is left for a
+later run.
 
 13.2 Power grid
 ---------------
@@ -550,15 +569,20 @@ and the SRAM block. A root buffer below the ``core_clk`` pin drives three buffer
 beside it: the trunk, which carries every sink that hangs on the root, and one
 buffer each for the finger and unit branch gates. The branch gates stand beside
 these buffers, and each drives a buffer of its own, from which its branch is
-buffered out to the unit. The pass-through stage one gate is one of the unit branch
-gates, so the long branch to the west pins runs only in cycles in which the bus
-changes. Clock buffers cannot stand on the SRAMs, so branches to the east run along
+buffered out to the unit. The gate of pass-through stage one stands at its
+loads by the west pins instead, fed by a buffer of its own beside the root,
+because its enable comes from the west input pins within the cycle. The
+registers on port paths that no branch gate covers (the change flag of the
+pass-through, the sample valid register and the sample bank gate with its
+clones) hang on two port branches from the root, with stand-in stages of the
+depth of a gated branch, so that they are clocked near the mean arrival on
+which the port budgets count. Clock buffers cannot stand on the SRAMs, so branches to the east run along
 the bands and the channel, with a repeater every 400 um on the long wire to the
 first buffer of a branch.
 
 Every bank gate drives its flip-flops directly. A gate whose register bank is
 wider than eight flip-flops, or whose sinks would load it with more than about
-30 fF, is cloned, and each copy sits at the middle of its own sinks. This keeps
+22 fF, is cloned, and each copy sits at the middle of its own sinks. This keeps
 the gate's output slew under 150 ps at the typical corner and removes the leaf
 buffers below the bank gates. No gate or buffer drives more than eight sinks,
 which is the kit's fanout limit. The insertion budget of 2.7 ns is shared out as
