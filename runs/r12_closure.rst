@@ -81,8 +81,24 @@ The ECO stage repaired 9 slew violations (8 resized cells, 2 buffers) and 12
 hold endpoints (10 buffers), but its setup repair ended at -0.143 ns (5
 endpoints, ``u_chan_est/power_interference[11]``) from -0.063 ns: the repair
 of limits and setup on nets estimated from their placement made the
-interference paths worse than extraction had them. The stage's figure after
-rerouting, and sign-off, follow below when they are run.
+interference paths worse than extraction had them. It then added 17 antenna
+diodes on 16 nets and 2 more on 2 nets in a second round, routed 218 and then 4
+nets again, and ended with 0 routing violations and 0 antenna nets. On its own
+extraction after rerouting, the stage's figures are:
+
+.. code-block:: text
+
+   routed: setup slow -0.066 ns (-0.118), hold fast 0.029 ns (0.000)
+   u_chan_est/error_i[13] -> u_chan_est/power_interference[11]   -0.066
+   u_chan_est/error_i[13] -> u_chan_est/power_interference[16]   -0.052
+   Gate enables: 2118 enable pins, 0 failing setup at slow (worst +0.164 ns,
+   pt_in_data[40] -> u_gate_pass_one)
+
+So the stage held setup where routing left it (-0.063 to -0.066 ns) and
+repaired hold and the limits, but did not close the two interference
+endpoints: its estimate of the nets it changes reads worse than their
+extraction, so it stopped on paths that were in fact nearly met. Sign-off
+follows below when it has run.
 
 5 R13 at global route
 =====================

@@ -26,7 +26,7 @@ R10    43704f8    8          signoff  -0.894      -15.9        -0.115       0 (g
 R11    f7d9f03    8          signoff  -0.913      -10.1        +0.043       0 (grt)      0          50,064         896,192
 C1     09528ec    8          9_grt    -1.352      -274.4       -0.048       0 (grt)      not run    50,064         not counted
 E1     R11 ECO    8          10_eco   +0.024      0.000        +0.041       not run      pending    50,064         not counted
-R12    09528ec    8          9_grt    -1.297      -245.2       +0.024       0 (grt)      running    51,219         not counted
+R12    09528ec    8          10_eco   -0.066      -0.118       +0.029       0 (grt)      0          51,219         not counted
 R13    b3970c4    8          9_grt    -0.806      -229.4       -0.009       0 (grt)      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
