@@ -142,11 +142,15 @@ for {set round 1} {$round <= 2} {incr round} {
   unroute_changed $places
 }
 
+save_stage 10_eco
+
 # ------------------------------------------------------------------------------
 # Result on the new wires
 # ------------------------------------------------------------------------------
 # Extracted as flow/extract.tcl does, so that the figure compares with the
-# sign-off tool's.
+# sign-off tool's. The stage is saved first: extraction reorders the wires in
+# the database, and a DEF written after it lost the min-area patches of
+# thousands of nets (R12: 9,567 min-area markers in sign-off's routing check).
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 set scale_now 1.0
@@ -169,5 +173,3 @@ tee -append -file $flow_out/10_eco.timing.rpt -quiet {report_checks -path_delay 
 tee -append -file $flow_out/10_eco.timing.rpt -quiet {report_check_types -max_slew -max_capacitance \
   -max_fanout -violators}
 report_gate_enables $flow_out/10_eco.timing.rpt
-
-save_stage 10_eco
