@@ -97,10 +97,54 @@ extraction after rerouting, the stage's figures are:
 So the stage held setup where routing left it (-0.063 to -0.066 ns) and
 repaired hold and the limits, but did not close the two interference
 endpoints: its estimate of the nets it changes reads worse than their
-extraction, so it stopped on paths that were in fact nearly met. Sign-off
-follows below when it has run.
+extraction, so it stopped on paths that were in fact nearly met.
 
-5 R13 at global route
+5 Sign-off
+==========
+
+``make signoff`` ran on R12 after ``make views-commit`` had renewed the
+committed views from R12's, with ``signoff run signoff/rake.toml`` in full
+and then the project's own checks. The following table gives the timing
+figures of sign-off, on its own extraction of the final database.
+
+=====  ======================  ==============  =============
+Mode   Corner                  Setup (ns)      Hold (ns)
+=====  ======================  ==============  =============
+func   slow (1.08 V, 125 C)    +0.166          +0.226
+func   typical                 +1.990          +0.123
+func   fast                    +2.935          +0.056
+shift  slow                    +1.710          +0.226
+shift  fast                    +5.711          +0.056
+=====  ======================  ==============  =============
+
+Setup, hold and every other ``slack`` item, ``electrical`` and the core_clk
+and hclk port skew at every corner passed; the three fail only on the stale
+rows of R11's pending list that R12's checkout still carried (``nothing fails
+under the pending row rake:slack: remove the row``). ``clocks`` failed on one
+pin, ``u_combiner/overflow`` at 166 ps against 150 ps at the typical corner.
+The ECO stage's own figure (-0.066 ns) was 0.23 ns below sign-off's, where it
+should be within about 25 ps; on R11's database the same timing session read
+-1.098 ns where sign-off read -0.913 ns. The cause of the difference between
+the flow's timing session and sign-off's is not yet found.
+
+``routing`` failed with 9,567 min-area markers (8,579 on Metal2, 749 on
+Metal3, 239 on Metal4) and 7 Metal2 spacing markers. Sign-off writes the
+routes to DEF and checks them after reading them back. The ECO stage had
+extracted parasitics in the same session before saving its database, and
+OpenRCX reorders the wires: a DEF of R12's 10_drt database written after
+extraction is half the size of one written before, and net ``_00108_``
+loses the Metal2 RECT patch at (284.160, 195.300) um, the first marker's
+place. The stage now saves first (8f7204d). R12b repeats R12's ECO stage
+with that order, from R12's routed database, and runs the routing check on
+its final database (below).
+
+``mutants`` failed (R12's RTL has the look-ahead grant's survivors without
+the handover case). ``rebuilt``, design, size, structure, placement, grid,
+antenna, equiv, macros, bench (11 runs of R12's checkout), crossings,
+parasitics, corners, coverage, constrained, exceptions, sdc, power, lvs, ir,
+gatesim and rtl passed.
+
+6 R13 at global route
 =====================
 
 R13 builds the RTL of b3970c4 (interference square split, TPC gate, reference

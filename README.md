@@ -11,50 +11,45 @@ neighbour's 136-bit pass-through bus through two register stages.
 
 ![Routed layout, run R11: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r11_routed.png)
 
-The design is **not signed off**. The last complete sign-off is run R11
-(commit f7d9f03): `make signoff` built the flow through the GDS and the
-hand-off views and ran `signoff run signoff/rake.toml` in full, in both modes
-(`func`, `shift`) at the slow, typical and fast corners, with the project's own
-checks on the routed design. Its verdict was SIGNOFF FAIL with 24 checks
-passed; `slack`, `clocks` and `electrical` were open. Since R11 the RTL has had
-five post-freeze changes, each with its report line and proof in its commit
-(weighting-unit look-ahead grant, estimator squares over two cycles, TPC branch
-gate, reference timer after `core_rst_n`, and the combiner slot one cycle
-later), and the flow takes the frozen outline, puts the port registers on
-their own clock branches, and repairs timing and limits on extracted
-parasitics after routing. Run R12 builds commit 09528ec (RTL of 701c7b4, before
-the TPC gate and the reference-timer fix) and was in progress when this was
-written: its figures so far are in `runs/r12_closure.rst`. Run R13 took the
-RTL of b3970c4 (with the estimator's interference square split, the TPC gate
-and the reference-timer fix) to global route: setup +0.292 ns after the tree
-(R12 -0.412 ns) and -0.806 ns on the global-route estimate (R12 -1.297 ns),
-which R12's routed database showed to be about 1.2 ns pessimistic. The power ratios are
-now taken from `signoff`'s own power of each workload, and both miss on R11.
-Every miss is listed under "Open" and in `signoff/pending` with its figure.
+The design is **not signed off**. The last sign-off run is R12: the RTL of
+701c7b4 (weighting-unit look-ahead grant, estimator signal squares over two
+cycles) with the flow of 09528ec and the ECO stage of 7a3af45, built from an
+empty folder by `make drt`, `make eco`, `make gds views`, `make views-commit`
+and `make signoff`. In its sign-off setup and hold were met in both modes at
+every corner (setup +0.166 ns in `func` at the slow corner, hold +0.056 ns at
+the fast corner), and so were port skew and the electrical limits. It failed
+on one clock pin's slew (166 ps), on the routing check (9,567 min-area markers
+after the DEF round trip, caused by the ECO stage's extraction before saving,
+fixed in 8f7204d and repeated as R12b), on mutants, and on R11's stale pending
+rows. The runs are recorded in `runs/`. The RTL on main has three more
+post-freeze changes than R12 (the estimator's interference square split, the
+TPC gate and the reference-timer fix), which R13 took to global route. The
+power ratios are now taken from `signoff`'s own power of each workload, and
+both miss on R11. Every miss is listed under "Open" and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from R11 (f7d9f03) unless the row names another source. Sign-off
+Figures come from R12 where the row names it, else from R11 (f7d9f03). Sign-off
 figures are `signoff`'s own, the others come from the project's scripts on the
 routed database with extracted parasitics.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | -0.913 ns in `func` (41 endpoints, TNS -10.1 ns); +0.763 ns in `shift` | R11 signoff `slack` |
-| Hold | >= 0 | +0.043 ns (fast corner, both modes) | R11 signoff `slack` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.166 ns in `func`, +1.710 ns in `shift` (R12); R11: -0.913 ns | R12 signoff `slack` |
+| Hold | >= 0 | +0.056 ns (fast corner, both modes, R12) | R12 signoff `slack` |
 | Fabric clock | 12.5 ns | met; hclk port skew within 0.5 ns | R11 signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
 | Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 51.98% at the floorplan, 66.08% routed (R11); 52.42% at the floorplan (R12) | utilization script, floorplan log |
 | Clock insertion delay | <= 2.7 ns | core_clk 0.855 to 2.645 ns, hclk 0.487 to 0.804 ns (slow SPEF) | insertion script |
-| Clock port skew and slew | 0.5 ns, 150 ps | 0.902 ns (slow), 153 ps on 4 pins (typical) | R11 signoff `clocks` |
+| Clock port skew and slew | 0.5 ns, 150 ps | port skew met at every corner; 166 ps on 1 pin (typical) (R12) | R12 signoff `clocks` |
 | Clock gating | >= 90% of flip-flops | 99.60% | gating script on the final netlist |
 | Idle power | <= 15% of full load | 26.4% (1.32 of 5.01 mW, typical corner) | R11, `signoff` power of each workload (P1), power script |
 | Partial-load power | <= 40% of full load | 47.3% (2.37 mW) | R11, `signoff` power of each workload (P1), power script |
 | Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 50,064 (plan of the requirements: about 32,000, a miss) | cell-count and unit-cell scripts |
 | Static IR drop | <= 3% per rail | 0.055% (VDD), 0.040% (VSS), ideal supplies at the TopMetal1 pins | R11 signoff `ir` |
-| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations | R11 signoff `drc`, `lvs`, `antenna` |
-| Electrical | Liberty and SDC limits | 1 pin at 321 fF against 300 fF | R11 signoff `electrical` |
+| DRC, LVS, antennas | clean | R11: 0 DRC markers (862 rules); R12: LVS clean, 0 antenna violations, routing check 9,567 min-area markers (cause fixed, R12b) | R11 `drc`; R12 `lvs`, `antenna`, `routing` |
+| Electrical | Liberty and SDC limits | met (R12) | R12 signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
 | Bench on RTL | every run passes | 12 of 12 runs on b3970c4 (R11: 11 of 11) | `signoff run --only design,bench` |
 | Gate-level simulation | every run passes | 22 of 22 on the synthesized and final netlists | R11 signoff `gatesim` |
@@ -88,19 +83,14 @@ and drives the samples at -128.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- setup: -0.913 ns in `func` at the slow corner on R11 (41 endpoints). The
-  weighting unit's path is gone in R12 (-1.297 ns at global route, against
-  -1.523 ns in R11), and R12's worst paths are now the estimator's
-  interference square (`error_q` to `power_interference`), whose split over
-  two cycles is the next RTL change. The new ECO stage repaired R11's routed
-  database from -1.098 to +0.024 ns on extracted parasitics before rerouting
-  (trial E1);
-- clocks: core_clk port skew 0.902 ns on R11 against 0.5 ns. With the port
-  branches, R11's placement gives the port registers -0.335 to +0.502 ns of
-  the mean at global route (trial C1); the clock slew of four stage-one pins
-  (153 ps against 150 ps) is not fixed;
-- electrical: one fanout buffer drives 321 fF against 300 fF on R11; the ECO
-  stage repairs limits on extracted parasitics;
+- routing: 9,567 min-area markers in R12's sign-off, from the ECO stage's
+  extraction before saving; fixed in 8f7204d, checked by R12b;
+- clocks: one pin (`u_combiner/overflow`) at 166 ps against 150 ps at the
+  typical corner in R12; port skew is met;
+- the flow's own timing session reads up to 0.23 ns below sign-off's (R12's
+  ECO stage -0.066 ns against +0.166 ns), so the ECO stage cannot yet end
+  within 25 ps of sign-off; the global-route estimate is about 1.2 ns
+  pessimistic on R12's worst paths;
 - the power ratios: idle 26.4% against 15% and partial load 47.3% against 40%
   (R11, `signoff` power). The TPC branch gate fix is estimated to bring partial
   load to about 37%; idle is held up by the clock root and trunk buffers and the
