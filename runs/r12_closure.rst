@@ -134,9 +134,24 @@ extracted parasitics in the same session before saving its database, and
 OpenRCX reorders the wires: a DEF of R12's 10_drt database written after
 extraction is half the size of one written before, and net ``_00108_``
 loses the Metal2 RECT patch at (284.160, 195.300) um, the first marker's
-place. The stage now saves first (8f7204d). R12b repeats R12's ECO stage
-with that order, from R12's routed database, and runs the routing check on
-its final database (below).
+place. The stage now saves first (8f7204d).
+
+The KLayout DRC of sign-off failed on the same patches, in the GDS streamed
+from the same DEF: 44,783 M2.d, 5,857 M3.d and 2,530 M4.d minimum-area
+markers and 4 M2.b spacing markers. R12b reran the ECO stage with the new
+order from R12's routed database (the same figures: -0.063 ns before,
+-0.066 ns routed, hold +0.029 ns), then the final database and the GDS, and
+sign-off's routing check passed on it (``PASS routing 6 of 6 items``). Its
+DRC was not run for lack of time.
+
+Further sign-off figures of R12: port skew 0.425 ns (limit 0.5 ns), mean
+core_clk arrival 1.768 ns, power of the sustained workload 5.508 mW (clock
+3.586 mW), static IR drop 0.038%, die 2,125,578.7 um2 (the goal passed).
+The project's own checks passed on R12's routed design: scan shift over eight
+chains of 729 flip-flops (825 cycles, 0 mismatches), the cell count, starting
+utilization 52.42%, clock insertion (latest arrival 2.533 ns at the slow
+corner, 167 ps of margin) and gating share 99.61%; each of their cases failed
+as it should.
 
 ``mutants`` failed (R12's RTL has the look-ahead grant's survivors without
 the handover case). ``rebuilt``, design, size, structure, placement, grid,
@@ -172,3 +187,12 @@ at synthesis) and a finger's despreader (``code_i`` to ``dsym_i[10]``,
 fails there (``pt_in_data[39]`` to ``u_gate_pass_one``, -0.011 ns). The
 insertion of 2.833 ns at 8_cts, on the placement estimate, is over the limit
 of 2.7 ns and has to be checked on the routed design.
+
+7 Stricter antenna deck
+=======================
+
+The stricter copy of the kit's antenna deck, which counts no diode that only a
+higher metal joins (the sed edit of the deck given in the sign-off tool's
+closing notes, generated at run time), ran on R11's GDS in 28 minutes at one
+thread. Its report holds no marker. It was not run on R12's GDS, nor on a
+release GDS.

@@ -27,6 +27,7 @@ R11    f7d9f03    8          signoff  -0.913      -10.1        +0.043       0 (g
 C1     09528ec    8          9_grt    -1.352      -274.4       -0.048       0 (grt)      not run    50,064         not counted
 E1     R11 ECO    8          10_eco   +0.024      0.000        +0.041       not run      pending    50,064         not counted
 R12    09528ec    8          signoff  +0.166      0.000        +0.056       0 (grt)      9,574 rt   51,219         not counted
+R12b   8f7204d    8          routing  -0.066      -0.118       +0.029       0 (grt)      0 rt       51,219         not counted
 R13    b3970c4    8          9_grt    -0.806      -229.4       -0.009       0 (grt)      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
@@ -36,5 +37,6 @@ from R11's placement, and the ECO stage on R11's routed database, whose figures
 are on extracted parasitics before rerouting); their records, with the power
 measurement P1, are in "C1, E1 and P1: trials on R11's database". R12's stages
 up to 7_dpl ran at 701c7b4, whose inputs to them equal 09528ec's. R13 ran at
-four threads to judge the RTL of b3970c4 at global route. R12's DRC column
-counts the markers of sign-off's routing check (rt).
+four threads to judge the RTL of b3970c4 at global route. R12's and R12b's DRC
+column counts the markers of sign-off's routing check (rt); R12b repeats R12's
+ECO stage with the fixed order and its figures are the stage's own.

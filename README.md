@@ -41,21 +41,21 @@ routed database with extracted parasitics.
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
 | Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 51.98% at the floorplan, 66.08% routed (R11); 52.42% at the floorplan (R12) | utilization script, floorplan log |
-| Clock insertion delay | <= 2.7 ns | core_clk 0.855 to 2.645 ns, hclk 0.487 to 0.804 ns (slow SPEF) | insertion script |
+| Clock insertion delay | <= 2.7 ns | core_clk latest 2.533 ns, hclk 0.702 ns (R12, slow SPEF); R11: 2.645 ns | insertion script |
 | Clock port skew and slew | 0.5 ns, 150 ps | port skew met at every corner; 166 ps on 1 pin (typical) (R12) | R12 signoff `clocks` |
-| Clock gating | >= 90% of flip-flops | 99.60% | gating script on the final netlist |
+| Clock gating | >= 90% of flip-flops | 99.61% (R12) | gating script on the final netlist |
 | Idle power | <= 15% of full load | 26.4% (1.32 of 5.01 mW, typical corner) | R11, `signoff` power of each workload (P1), power script |
 | Partial-load power | <= 40% of full load | 47.3% (2.37 mW) | R11, `signoff` power of each workload (P1), power script |
 | Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 50,064 (plan of the requirements: about 32,000, a miss) | cell-count and unit-cell scripts |
-| Static IR drop | <= 3% per rail | 0.055% (VDD), 0.040% (VSS), ideal supplies at the TopMetal1 pins | R11 signoff `ir` |
-| DRC, LVS, antennas | clean | R11: 0 DRC markers (862 rules); R12: LVS clean, 0 antenna violations, routing check 9,567 min-area markers (cause fixed, R12b) | R11 `drc`; R12 `lvs`, `antenna`, `routing` |
+| Static IR drop | <= 3% per rail | 0.038% (R12), ideal supplies at the TopMetal1 pins | R12 signoff `ir` |
+| DRC, LVS, antennas | clean | R11: 0 DRC markers (862 rules), stricter antenna deck 0 markers; R12: LVS clean, 0 antenna violations, routing check and DRC failed on min-area patches (cause fixed, R12b routing check passed) | R11 `drc`; R12 `lvs`, `antenna`, `routing`, `drc` |
 | Electrical | Liberty and SDC limits | met (R12) | R12 signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
 | Bench on RTL | every run passes | 12 of 12 runs on b3970c4 (R11: 11 of 11) | `signoff run --only design,bench` |
 | Gate-level simulation | every run passes | 22 of 22 on the synthesized and final netlists | R11 signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | R11 signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (R11); see Open for the current RTL | R11 signoff `mutants` |
-| Scan | eight chains within 5% | flushed without a mismatch | scan-shift script |
+| Scan | eight chains within 5% | eight chains of 729, flushed without a mismatch (R12) | scan-shift script |
 
 ## RTL freeze
 
@@ -83,8 +83,10 @@ and drives the samples at -128.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- routing: 9,567 min-area markers in R12's sign-off, from the ECO stage's
-  extraction before saving; fixed in 8f7204d, checked by R12b;
+- routing and DRC: 9,567 min-area markers in R12's routing check (and the
+  same patches in its KLayout DRC), from the ECO stage's extraction before
+  saving; fixed in 8f7204d, after which R12b's routing check passed; the DRC
+  of R12b's GDS was not run;
 - clocks: one pin (`u_combiner/overflow`) at 166 ps against 150 ps at the
   typical corner in R12; port skew is met;
 - the flow's own timing session reads up to 0.23 ns below sign-off's (R12's
@@ -109,10 +111,9 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - hold at the top from the timing model: the model keeps the latest
   clock-to-output per edge, so the earliest can be up to 716 ps earlier at slow
   (integration notes, section 8);
-- not run: the stricter antenna deck over the SRAM pins (the flow places a diode
-  at every SRAM input and at every cell an SRAM output drives), DRC density
-  (`signoff` notes that it was not checked), and a release run from a clean
-  checkout.
+- not run: DRC density (`signoff` notes that it was not checked), the
+  stricter antenna deck over the SRAM pins on any GDS newer than R11's (on
+  R11's GDS it found no marker), and a release run from a clean checkout.
 
 The level is flat, so its sign-off timing is already flat timing.
 
