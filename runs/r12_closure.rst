@@ -196,3 +196,11 @@ higher metal joins (the sed edit of the deck given in the sign-off tool's
 closing notes, generated at run time), ran on R11's GDS in 28 minutes at one
 thread. Its report holds no marker. It was not run on R12's GDS, nor on a
 release GDS.
+
+8 Power ratios
+==============
+
+The project's power script on R12's routed design, from ``signoff``'s power of
+each workload over the bench's sustained window, gave idle 29.9% and partial
+load 49.2% of full load (workload 5.508 mW, idle 1.638 mW, partial 2.697 mW),
+against 15% and 40%. R12's RTL predates the TPC gate of 4eeb0b7.

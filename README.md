@@ -44,8 +44,8 @@ routed database with extracted parasitics.
 | Clock insertion delay | <= 2.7 ns | core_clk latest 2.533 ns, hclk 0.702 ns (R12, slow SPEF); R11: 2.645 ns | insertion script |
 | Clock port skew and slew | 0.5 ns, 150 ps | port skew met at every corner; 166 ps on 1 pin (typical) (R12) | R12 signoff `clocks` |
 | Clock gating | >= 90% of flip-flops | 99.61% (R12) | gating script on the final netlist |
-| Idle power | <= 15% of full load | 26.4% (1.32 of 5.01 mW, typical corner) | R11, `signoff` power of each workload (P1), power script |
-| Partial-load power | <= 40% of full load | 47.3% (2.37 mW) | R11, `signoff` power of each workload (P1), power script |
+| Idle power | <= 15% of full load | 29.9% (R12, `signoff` power 1.638 of 5.508 mW); R11 26.4% | `signoff` power of each workload, power script |
+| Partial-load power | <= 40% of full load | 49.2% (R12, 2.697 mW, before the TPC gate); R11 47.3% | `signoff` power of each workload, power script |
 | Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 50,064 (plan of the requirements: about 32,000, a miss) | cell-count and unit-cell scripts |
 | Static IR drop | <= 3% per rail | 0.038% (R12), ideal supplies at the TopMetal1 pins | R12 signoff `ir` |
 | DRC, LVS, antennas | clean | R11: 0 DRC markers (862 rules), stricter antenna deck 0 markers; R12: LVS clean, 0 antenna violations, routing check and DRC failed on min-area patches (cause fixed, R12b routing check passed) | R11 `drc`; R12 `lvs`, `antenna`, `routing`, `drc` |
@@ -93,8 +93,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   ECO stage -0.066 ns against +0.166 ns), so the ECO stage cannot yet end
   within 25 ps of sign-off; the global-route estimate is about 1.2 ns
   pessimistic on R12's worst paths;
-- the power ratios: idle 26.4% against 15% and partial load 47.3% against 40%
-  (R11, `signoff` power). The TPC branch gate fix is estimated to bring partial
+- the power ratios: idle 29.9% against 15% and partial load 49.2% against 40%
+  (R12, `signoff` power; R11 26.4% and 47.3%). The TPC branch gate fix is estimated to bring partial
   load to about 37%; idle is held up by the clock root and trunk buffers and the
   hclk tree (about 0.6 mW at any load), which is clock-tree work still to do;
 - the cell count: the plan's 32,000 is missed; the corrected planned size and
