@@ -18,8 +18,10 @@ class CheckError(Exception):
 
 
 def kit_liberty():
+    # The cell views that sign-off and the flow read (flow/kit.tcl).
     root = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    return [os.path.join(root, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib")
+    return [os.path.join(platform, "sg13g2_stdcell_typ_1p20V_25C.lib"),
             os.path.join(root, "sg13g2_sram", "lib", "RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib")]
 
 
