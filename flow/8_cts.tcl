@@ -14,6 +14,7 @@ source $flow_dir/clock_tree.tcl
 set block   [ord::get_db_block]
 set gates   [branch_gates]
 clone_bank_gates $gates
+set gates   [split_branch_gates $gates 500]
 set trees   [build_clock_root $gates]
 lappend trees [[$block findBTerm hclk] getNet]
 detailed_placement
@@ -57,6 +58,7 @@ clock_tree_synthesis \
   -apply_ndr none
 add_clock_repeaters 400
 upsize_long_clock_buffers 250
+split_clock_fanout 8
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED

@@ -133,11 +133,17 @@ proc build_clock_root {gates} {
       $term connect $trunk_net
     }
   }
+  # Both port branches share one buffer at the root, whose fanout limit of
+  # eight the group buffers of the split branch gates need.
   set nets {}
+  if {[llength $port_gates] || [llength $port_flops]} {
+    lassign [add_clock_buffer clock_port_group sg13g2_buf_16 $root_net [expr {$x0 - 70 * $dbu}] $y0] \
+      port_group port_group_net
+  }
   foreach {name terms stages offset} [list clock_port_gates $port_gates 2 60 clock_port_flops $port_flops 3 80] {
     if {![llength $terms]} continue
     set x [expr {$x0 - $offset * $dbu}]
-    lassign [add_clock_buffer ${name}_group sg13g2_buf_16 $root_net $x $y0] stage net
+    set net $port_group_net
     for {set level 1} {$level <= $stages} {incr level} {
       set y [expr {$y0 - $level * 2 * $row}]
       lassign [add_clock_buffer ${name}_stand_in$level sg13g2_buf_1 $net $x $y] stage net
@@ -215,6 +221,10 @@ proc build_clock_root {gates} {
     }
   }
   puts "Clock root: [llength $fingers] finger and [llength $units] unit gates beside the root, $groups group buffers, [llength $remote] at their loads"
+  set root_loads [llength [lmap term [$root_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+  if {$root_loads > 8} {
+    error "clock root drives $root_loads buffers, over the fanout limit of 8"
+  }
   return $nets
 }
 
@@ -304,6 +314,116 @@ proc clone_bank_gates {branch} {
 }
 
 # ------------------------------------------------------------------------------
+# Branch gates over two far groups
+# ------------------------------------------------------------------------------
+# The combiner's and the estimator's registers lie in two groups each, one
+# south of the SRAMs and one in the north half, up to 1.1 mm apart (R13 at
+# 7_dpl). The tree builder then put one H-tree over both, and a leaf buffer in
+# the south drove a leaf cluster 700 um away in the north: 2.833 ns of
+# insertion at the slow corner (u_combiner/sb_lost, R13 at 8_cts, against the
+# limit of 2.7 ns) and a slew of 166 ps at u_combiner/overflow (R12 sign-off,
+# typical corner, against 150 ps). A branch gate's sinks are split in two
+# (two means, Manhattan distance) while the two groups' centres lie more than
+# the given distance apart, and each part is split again in the same way; each
+# group after the first gets a clone of the gate, with the same clock, enable
+# and test enable, so that each group gets a tree of its own from beside the
+# root. The finger gates are left whole: their registers lie in two groups
+# too, but none came late, and five groups of eight gates are all that the
+# root's fanout limit allows. Returns the branch gates with their clones.
+# Two means over sinks {term x y}, Manhattan distance, started from the two
+# ends of the longer side. Returns {group0 group1 distance} with the distance
+# between the two centres in database units.
+proc two_means {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted  [lsort -integer -index $axis $sinks]
+  set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+  set groups  [list $sinks {}]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {{} {}}
+    foreach sink $sinks {
+      lassign $sink term x y
+      set near [lmap centre $centres {
+        expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+      set side [expr {[lindex $near 0] <= [lindex $near 1] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $sink]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return [list $sinks {} 0]
+    }
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}] \
+           [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]}]
+  }
+  lassign $centres c0 c1
+  return [list {*}$groups [expr {abs([lindex $c0 0] - [lindex $c1 0]) + abs([lindex $c0 1] - [lindex $c1 1])}]]
+}
+
+# Splits sinks in two while the two groups' centres lie more than the given
+# distance apart, and again within each part.
+proc far_groups {sinks distance} {
+  if {[llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  lassign [two_means $sinks] first second apart
+  if {![llength $second] || $apart <= $distance} {
+    return [list $sinks]
+  }
+  return [concat [far_groups $first $distance] [far_groups $second $distance]]
+}
+
+proc split_branch_gates {gates distance_um} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set master [[ord::get_db] findMaster $::clock_gate_cell]
+  set result {}
+  foreach gate $gates {
+    lappend result $gate
+    if {[string match u_gate_pass_one/* [plain_name $gate]] || [string match *g_finger* [plain_name $gate]]} continue
+    set net   [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term getInst] eq $gate} continue
+      lappend sinks [list $term {*}[[$term getInst] getLocation]]
+    }
+    set groups [far_groups $sinks [expr {$distance_um * $dbu}]]
+    if {[llength $groups] < 2} continue
+    set parts {}
+    set number 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      lappend parts [format "%d at (%.0f, %.0f)" [llength $group] \
+        [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+      if {$number > 0} {
+        set name  [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_part$number
+        set clone [odb::dbInst_create $block $master $name]
+        foreach pin {CLK GATE SCE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block ${name}_gclk]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $clone_net
+        }
+        lassign [$gate getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        lappend result $clone
+      }
+      incr number
+    }
+    puts "Branch gate [plain_name $gate] split into [llength $groups] parts (sinks at um): [join $parts {, }]"
+  }
+  return $result
+}
+
+# ------------------------------------------------------------------------------
 # Repeaters on the long wires from the flow's own buffers
 # ------------------------------------------------------------------------------
 # The tree builder puts the first buffer of each branch at the middle of the
@@ -369,6 +489,47 @@ proc upsize_long_clock_buffers {span_um} {
     }
   }
   puts "Clock buffers given drive 16: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+# Over a compact group of sinks the tree builder places no buffer on the inner
+# levels of its H-tree, so that its first buffer drives the 16 or 32 buffers of
+# the last level (R14 trial on R13's placement), against the kit's fanout limit
+# of eight. Such a buffer's loads are split into groups of up to eight by place,
+# each behind a drive 8 buffer of its own at the group's middle.
+proc split_clock_fanout {limit} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net   [[$inst findITerm X] getNet]
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] <= $limit} continue
+    set sinks [lmap term $loads {list $term {*}[[$term getInst] getLocation]}]
+    set saved [list $::gate_sink_limit $::gate_load_limit]
+    set ::gate_sink_limit $limit
+    set ::gate_load_limit 1e9
+    set parts [split_sinks $sinks]
+    lassign $saved ::gate_sink_limit ::gate_load_limit
+    set number 0
+    foreach part $parts {
+      set xs [lmap sink $part {lindex $sink 1}]
+      set ys [lmap sink $part {lindex $sink 2}]
+      set x  [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      lassign [add_clock_buffer [$inst getName]_split$number sg13g2_buf_8 $net $x $y] buffer buffer_net
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $buffer_net
+      }
+      incr number
+      incr count
+    }
+  }
+  puts "Clock buffers added under fanout limit: $count"
 }
 
 # ------------------------------------------------------------------------------
