@@ -122,7 +122,9 @@ The level is flat, so its sign-off timing is already flat timing.
 The project needs the installed `signoff` command, which is its sign-off (only
 SIGNOFF PASS is signed off), and OpenROAD, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, SymbiYosys (`make formal`), Python 3 with NumPy and
-pytest, and the IHP SG13G2 PDK at `$PDK_ROOT`. `build/` holds every result and may be a link to a cache folder.
+pytest, the IHP SG13G2 PDK at `$PDK_ROOT`, and the OpenROAD flow's IHP SG13G2
+platform at `$FLOW_HOME` (default `/opt/orfs/flow`), whose copy of the cell
+Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with. `build/` holds every result and may be a link to a cache folder.
 
 ## Use
 
