@@ -193,20 +193,23 @@ def partial(num_fingers):
 
 
 def handover(num_fingers):
-    # Cells of different T_n, and one path of cell 0 ahead of the reference
+    # Cells of different T_n, and one path of cell 0 ahead of the reference.
+    # Cell 2 is alone in set 5 and is the only cell reliable at the slot 0
+    # round, so that command follows a set sum whose TPC symbols are weighted
+    # in the cycle after those of finger 1.
     link = Downlink(16, tpc_first=20, tpc_length=1, data_seed=303, sf_half=True,
-                    tpc_bits={0: (0, 1), 1: (1, 0)})
+                    tpc_bits={0: (0, 1), 5: (1, 0)})
     cells = {
         0: Cell(128, 964, 1, 5, 0, 8, 12, (Path(0, 0.50 + 0.25j), Path(100, -0.30 + 0.20j))),
         1: Cell(144, 522, 2, 6, 0, 8, 12, (Path(0, 0.35 - 0.35j), Path(44, 0.20 + 0.15j))),
-        2: Cell(160, 40, 3, 7, 1, 8, 12, (Path(0, -0.40 + 0.30j), Path(30, 0.25 + 0.20j))),
+        2: Cell(160, 40, 3, 7, 5, 8, 12, (Path(0, -0.40 + 0.30j), Path(30, 0.25 + 0.20j))),
     }
     fingers = [Finger(2 * bank + path, bank, path) for bank in range(3) for path in range(2)]
     # Fingers 6 and 7 double the paths of cell 2, so each waits a bank cycle
     # behind the finger that finishes on its sample
     fingers += [Finger(6 + path, 2, path) for path in range(2)]
     scenario = Scenario("handover", cells, link, 7700, sigma=1280, seed=1003, t_ref=3, depth=80,
-                        scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x07,
+                        scale=(3, 7, 1), threshold=24, fingers=fingers, banks=0x07,
                         cm_enable=True, cm_table=(1 << 16,), cm_config=0x00)
     scenario.finals = final_reads(6600, range(3))
     return scenario
