@@ -101,13 +101,12 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them (`runs/r11_units.png`);
-- mutants: 24 of 30 caught on 98ade6c against 26 (listed in
-  `signoff/pending`). The handover case catches the look-ahead grant's
-  mutant; the TPC set sum's bit 23, a timing-only change of the grant of a
-  symbol on an inactive bank and an estimator gate-enable term survive, beside
-  three that are shown
-  equivalent in the bench cases document, section 4, which the draw cannot
-  prove on the full design;
+- mutants: 25 of 30 caught against 26 (listed in `signoff/pending`). The
+  handover case catches the look-ahead grant's mutant and, since e50476b, the
+  TPC set sum's bit 23. A grant of a symbol on an inactive bank held off by the
+  combiner's slot and an estimator gate-enable term survive, because they move
+  only cycles that the specification bounds or leaves open; three more are
+  shown equivalent. All are described in the bench cases document, section 4;
 - hold at the top from the timing model: the model keeps the latest
   clock-to-output per edge, so the earliest can be up to 716 ps earlier at slow
   (integration notes, section 8);
