@@ -2,11 +2,16 @@
 # 10_eco.tcl  Timing repair on extracted parasitics and incremental route
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
-open_stage 10_drt
+# The stage runs twice: from the routed database, and once more from its own
+# result, because rerouting can move a net over a limit again (R14: an SRAM
+# data pin at 0.631 ns against 0.595 ns after the first round).
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+open_stage $eco_from
 source $flow_dir/clock_tree.tcl
 read_tree_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_out/10_drt_$corner.spef
+  read_spef -corner $corner $flow_out/${eco_from}_$corner.spef
 }
 
 proc timing_line {label} {
@@ -97,6 +102,116 @@ proc antenna_nets {report} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM inputs near their slew limit
+# ------------------------------------------------------------------------------
+# The SRAM inputs have the tightest slew limit of the design (0.595 ns at the
+# slow corner), and the resizer below estimates every net from its placement,
+# which read lower than extraction on R14's A_DIN[6] (0.631 ns at sign-off).
+# An input above 85% of the limit on the extraction gets a drive 4 buffer
+# beside its pin.
+proc buffer_sram_inputs {limit} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      set pin [get_pins [plain_name $inst]/[[$term getMTerm] getName]]
+      if {[get_property $pin slew_max] <= $limit} continue
+      set name  sram_input_buffer_$count
+      set cell  [odb::dbInst_create $block $master $name]
+      set local [odb::dbNet_create $block ${name}_out]
+      $term disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $local
+      $term connect $local
+      set box [$term getBBox]
+      $cell setLocation [$box xMin] [expr {[$box yMin] - [[$cell getMaster] getHeight]}]
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "SRAM input buffers: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Port registers early on the clock
+# ------------------------------------------------------------------------------
+# Sign-off holds the registers on core_clk's port paths within 0.5 ns of their
+# mean clock arrival. The tree stage counts the data ports only, so a scan
+# chain that ends on a register of the trunk drives scan_out from 1.1 ns
+# before the mean (R14: u_cfg_regs/core_alive). Such a register gets delay
+# cells in front of its clock pin until it is within the given window below
+# the mean, on the extracted clock nets.
+proc port_register_pins {} {
+  set skip    {core_clk hclk core_rst_n hresetn scan_en scan_mode}
+  set inputs  [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {$name in $skip || [string match scan_in* $name] ? [continue] : $port}}]
+  set found [dict create]
+  foreach {side ports point clock} [list -from $inputs endpoint endpoint_clock \
+                                         -to [all_outputs] startpoint startpoint_clock] {
+    set paths [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set pin [get_property $path $point]
+      if {[string first / [get_full_name $pin]] < 0} continue
+      if {[get_full_name [get_property $path $clock]] ne "core_clk"} continue
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+      if {[llength $clock_pin] == 1} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc delay_early_port_registers {window} {
+  set block   [ord::get_db_block]
+  set pins    [port_register_pins]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean    [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  puts [format "Port registers: %d clock pins, mean arrival %.3f ns at slow" [llength $pins] $mean]
+  set delay  [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set buffer [[ord::get_db] findMaster sg13g2_buf_2]
+  set count  0
+  foreach pin $pins arrival $arrivals {
+    if {$arrival >= $mean - $window} continue
+    set name  [get_full_name $pin]
+    set split [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set term  [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set start $arrival
+
+    # A buffer drives the clock pin, and delay cells go in ahead of it.
+    set stage 0
+    foreach master [concat [list $buffer] [lrepeat 8 $delay]] {
+      set net  [$term getNet]
+      set cell [odb::dbInst_create $block $master clock_port_delay_${count}_$stage]
+      set out  [odb::dbNet_create $block clock_port_delay_${count}_${stage}_out]
+      $out setSigType CLOCK
+      $term disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $out
+      $term connect $out
+      $cell setLocation {*}[$inst getLocation]
+      $cell setPlacementStatus PLACED
+      set term [$cell findITerm A]
+      incr stage
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival >= $mean - $window / 2} break
+    }
+    puts [format "  %s: %.3f to %.3f ns with %d cells" $name $start $arrival $stage]
+    incr count
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 # Electrical limits first, then setup, then hold, each against the extracted
@@ -106,6 +221,8 @@ proc antenna_nets {report} {
 # incremental global route then routes what changed. Margins are small, because
 # the extraction is the same as sign-off's.
 set places [snapshot]
+buffer_sram_inputs [expr {0.85 * 0.5952}]
+delay_early_port_registers 0.3
 est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
@@ -121,7 +238,7 @@ timing_line repaired
 # The diodes that the antenna report of detailed routing asks for join the
 # same round, and every net whose pins changed or moved is routed again. A
 # second round of diodes follows if the check still finds nets.
-add_report_diodes $flow_out/10_drt.antenna.rpt
+add_report_diodes $flow_out/$eco_from.antenna.rpt
 global_connect
 detailed_placement
 check_placement
@@ -130,9 +247,9 @@ global_route -end_incremental
 
 for {set round 1} {$round <= 2} {incr round} {
   detailed_route \
-    -output_drc $flow_out/10_eco.drc.rpt \
+    -output_drc $flow_out/$eco_to.drc.rpt \
     -verbose 1
-  set report $flow_out/10_eco.antenna.rpt
+  set report $flow_out/$eco_to.antenna.rpt
   check_antennas -report_file $report
   if {[antenna_nets $report] == 0 || $round == 2} break
   set places [snapshot]
@@ -142,7 +259,7 @@ for {set round 1} {$round <= 2} {incr round} {
   unroute_changed $places
 }
 
-save_stage 10_eco
+save_stage $eco_to
 
 # ------------------------------------------------------------------------------
 # Result on the new wires
@@ -158,18 +275,18 @@ foreach corner {slow fast} {
   set scale [dict get {slow 1.12 fast 0.88} $corner]
   adjust_rc -cc_factor [expr {$scale / $scale_now}] -gndc_factor [expr {$scale / $scale_now}]
   set scale_now $scale
-  write_spef $flow_out/10_eco_$corner.spef
-  read_spef -corner $corner $flow_out/10_eco_$corner.spef
+  write_spef $flow_out/${eco_to}_$corner.spef
+  read_spef -corner $corner $flow_out/${eco_to}_$corner.spef
 }
 timing_line routed
-set report [open $flow_out/10_eco.timing.rpt w]
+set report [open $flow_out/$eco_to.timing.rpt w]
 puts $report [format "setup slow  worst %.3f ns  total %.3f ns" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 puts $report [format "hold  fast  worst %.3f ns  total %.3f ns" \
   [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
 close $report
-tee -append -file $flow_out/10_eco.timing.rpt -quiet {report_checks -path_delay max -corner slow \
+tee -append -file $flow_out/$eco_to.timing.rpt -quiet {report_checks -path_delay max -corner slow \
   -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3}
-tee -append -file $flow_out/10_eco.timing.rpt -quiet {report_check_types -max_slew -max_capacitance \
+tee -append -file $flow_out/$eco_to.timing.rpt -quiet {report_check_types -max_slew -max_capacitance \
   -max_fanout -violators}
-report_gate_enables $flow_out/10_eco.timing.rpt
+report_gate_enables $flow_out/$eco_to.timing.rpt

@@ -112,9 +112,15 @@ $(FLOW_OUT)/10_eco.inputs: $(FLOW_OUT)/10_drt.odb $(ECO_CORNERS:%=$(FLOW_OUT)/10
     $(TREE_KIT) $(FUNC_SDC) $(EXTRACT_RULES) FORCE
 	$(call record_inputs)
 $(FLOW_OUT)/10_eco.odb: $(FLOW_OUT)/10_eco.inputs
-	$(call run_stage,EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) flow/10_eco.tcl)
+	$(call run_stage,ECO_FROM=10_drt ECO_TO=10_eco EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) flow/10_eco.tcl)
 
-$(FLOW_OUT)/11_final.inputs: $(FLOW_OUT)/10_eco.odb flow/11_final.tcl $(TREE_KIT) FORCE
+# A second round from the first round's result and its extraction
+$(FLOW_OUT)/10_eco2.inputs: $(FLOW_OUT)/10_eco.odb flow/10_eco.tcl $(TREE_KIT) $(FUNC_SDC) $(EXTRACT_RULES) FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/10_eco2.odb: $(FLOW_OUT)/10_eco2.inputs
+	$(call run_stage,ECO_FROM=10_eco ECO_TO=10_eco2 EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) flow/10_eco.tcl)
+
+$(FLOW_OUT)/11_final.inputs: $(FLOW_OUT)/10_eco2.odb flow/11_final.tcl $(TREE_KIT) FORCE
 	$(call record_inputs)
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/11_final.inputs
 	@echo "11_final: running"
@@ -136,7 +142,7 @@ place:        $(FLOW_OUT)/7_dpl.odb
 cts:          $(FLOW_OUT)/8_cts.odb
 grt:          $(FLOW_OUT)/9_grt.odb
 drt:          $(FLOW_OUT)/10_drt.odb
-eco:          $(FLOW_OUT)/10_eco.odb
+eco:          $(FLOW_OUT)/10_eco2.odb
 final:        $(FLOW_OUT)/final.odb
 gds:          $(FLOW_OUT)/final.gds
 
