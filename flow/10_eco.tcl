@@ -183,9 +183,8 @@ proc delay_early_port_registers {window} {
   foreach pin $pins arrival $arrivals {
     if {$arrival >= $mean - $window} continue
     set name  [get_full_name $pin]
-    set split [string last / $name]
-    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    set term  [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set term  [sta::sta_to_db_pin $pin]
     set start $arrival
 
     # A buffer drives the clock pin, and delay cells go in ahead of it.
