@@ -142,7 +142,8 @@ proc buffer_sram_inputs {limit} {
 # Port registers early on the clock
 # ------------------------------------------------------------------------------
 # Sign-off holds the registers on core_clk's port paths within 0.5 ns of their
-# mean clock arrival. The tree stage counts the data ports only, so a scan
+# mean clock arrival (clock gates are not counted). The tree stage counts the
+# data ports only, so a scan
 # chain that ends on a register of the trunk drives scan_out from 1.1 ns
 # before the mean (R14: u_cfg_regs/core_alive). Such a register gets delay
 # cells in front of its clock pin until it is within the given window below
@@ -162,6 +163,7 @@ proc port_register_pins {} {
       if {[string first / [get_full_name $pin]] < 0} continue
       if {[get_full_name [get_property $path $clock]] ne "core_clk"} continue
       set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] eq $::clock_gate_cell} continue
       set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
       if {[llength $clock_pin] == 1} {
         dict set found [get_full_name $clock_pin] $clock_pin
