@@ -77,6 +77,12 @@ The bridge sees the core domain go down within three hclk cycles of
 Configuration writes take effect at the core_clk edge that raises the
 acknowledge. Field values outside their stated ranges are stored as written.
 
+With the bridge idle, the request of an access opens at the hclk edge after
+the one that takes its address phase. It passes a two-flop synchronizer, so
+the acknowledge rises, and a write takes effect, at the third core_clk edge
+after that hclk edge. An hclk edge within the synchronizer's setup or hold
+window of a core_clk edge can move this one core_clk edge later.
+
 2 Registers
 ===========
 
@@ -111,6 +117,28 @@ Address    Name          Type  Fields
 
 Finger registers exist for f = 0 to NUM_FINGERS - 1. Every other address is
 unmapped.
+
+2.1 Threshold changes
+---------------------
+
+A write to ``SIR_THRESH`` does not change the cell reliable flags at once. The
+estimator checks every cell against the new threshold again, one cell per
+cycle in order of cell number. The following table gives the core_clk edge at
+which cell c takes its new flag, counted from the edge at which the write
+takes effect.
+
+=============================================  ===============
+Estimator in the cycle after the write         Cell c checked
+=============================================  ===============
+idle                                           edge c + 3
+handling a pilot                               edge c + 2
+=============================================  ===============
+
+A pilot that updates a cell level during these checks takes that cycle, and
+the checks of the remaining cells follow one cycle later. A pilot that is
+checked in the meantime already uses the new threshold. A TPC round that
+opens at the edge where a cell is checked reads that cell's old flag, so the
+flags that a round reads can follow the write by up to eight core_clk edges.
 
 3 Access outcomes
 =================

@@ -379,7 +379,11 @@ lie within half a slot of each other at the antenna, so that each finger of a
 round ends exactly one field of the round's slot while the round is open. A finger leaves the round
 when it is unassigned. The round reads the cell reliable flags when it opens, so a
 pilot that completed one chip or more before is counted, one on the same chip or
-later is not, and one in between may be counted or not.
+later is not, and one in between may be counted or not. The round opens at the
+third core_clk edge after the edge at which the input register takes the sample
+of the opening finger's last TPC chip, and a flag that changes at that edge is
+read with its old value. The delay of the flags after a ``SIR_THRESH`` write is
+given in the interface specification.
 
 For each set, the round adds I + Q of every weighted TPC symbol of its fingers
 in a 25-bit sum, which cannot overflow. It
