@@ -434,10 +434,18 @@ def tpc(num_fingers):
     scenario = Scenario("tpc", cells, link, 11100, sigma=7680, seed=1028, t_ref=75, depth=200,
                         scale=(3, 7, 1), threshold=48, fingers=fingers, banks=0x0F)
     scenario.assigned = [0, 1, 2, 3, 4, 6]
+    # SIR_THRESH drops to 2 between rounds, so the weak cells count at slot 1.
+    # It rises to 100 two cycles before the sample of the slot 2 opening, so
+    # cells 0 to 2 are checked again before the round opens and cell 3 at the
+    # opening edge, where the round still reads its old flag.
     scenario.timed = [
         Write(2000, rm.ASSIGN, 0b1111111),
         Read(2004, rm.ASSIGN),
+        Write(2480, rm.SIR_THRESH, 2, cycle=20),
+        Read(2500, rm.SIR_THRESH),
         Write(5520, rm.ASSIGN, 0b1101111),
+        Write(10540, rm.SIR_THRESH, 100, cycle=30),
+        Read(10560, rm.SIR_THRESH),
     ]
     scenario.finals = final_reads(10000, range(4))
     return scenario

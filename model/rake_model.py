@@ -55,6 +55,7 @@ HOLD_READY   = 5
 END          = 6
 READ_MASKED  = 7
 CORE_RESET   = 8
+TIMED_WRITE  = 9
 
 # ------------------------------------------------------------------------------
 # Timing of the model
@@ -79,6 +80,17 @@ END_DEADLINE      = 48
 FIFO_SYMBOLS      = 16
 RESET_MARGIN      = 4
 SATURATE_COUNT    = 0xFFFF
+
+# Cycle-exact timing, in core cycles from the edge that drives a sample. The
+# bench needs about eight cycles to place a timed write behind the sample that
+# dispatches it.
+SAMPLE_CYCLES     = 16
+ROUND_OPEN_CYCLES = 4
+RECHECK_FIRST     = 3
+TIMED_EARLIEST    = 8
+TIMED_LATEST      = 47
+RECHECK_BEFORE    = 4
+RECHECK_AFTER     = 2
 
 
 class AmbiguousCase(Exception):
@@ -107,6 +119,7 @@ class Write:
     index: int
     address: int
     data: int
+    cycle: int = None
 
 
 @dataclass
@@ -298,6 +311,8 @@ class Bus:
         index = request.index
         ok = True
         finger = finger_register(address, self.num_fingers)
+        if request.cycle is not None:
+            self.timed_threshold(request, data & GLOBAL_MASKS[SIR_THRESH])
         if address % 4:
             ok = False
         elif finger is not None:
@@ -307,9 +322,10 @@ class Bus:
             else:
                 self.fingers[number][register] = data & FINGER_MASKS[register]
         elif address in GLOBAL_MASKS:
-            if index > 0 and (data & GLOBAL_MASKS[address]) != self.values[address]:
+            value = data & GLOBAL_MASKS[address]
+            if index > 0 and value != self.values[address] and request.cycle is None:
                 raise AmbiguousCase(f"write {address:#05x} at {index}: settings change only at index 0")
-            self.values[address] = data & GLOBAL_MASKS[address]
+            self.values[address] = value
         elif address == ASSIGN:
             self.assign(index, data & ((1 << self.num_fingers) - 1))
         elif address == BANK_ACTIVE:
@@ -325,7 +341,18 @@ class Bus:
             pass
         else:
             ok = False
-        self.events.append(Event(index, WRITE if ok else WRITE_ERROR, address, data))
+        if request.cycle is not None:
+            self.events.append(Event(index, TIMED_WRITE, address, data, request.cycle))
+        else:
+            self.events.append(Event(index, WRITE if ok else WRITE_ERROR, address, data))
+
+    def timed_threshold(self, request, value):
+        if request.address != SIR_THRESH or request.index == 0:
+            raise AmbiguousCase(f"timed write {request.address:#05x} at {request.index}: only SIR_THRESH in mid-run")
+        if not TIMED_EARLIEST <= request.cycle <= TIMED_LATEST:
+            raise AmbiguousCase(f"timed write at {request.index}: cycle {request.cycle} out of range")
+        landing = SAMPLE_CYCLES * request.index + request.cycle
+        self.controls.append((request.index, "threshold", value, landing))
 
     def assign(self, index, new):
         old = self.values[ASSIGN]
@@ -516,6 +543,9 @@ class Receiver:
         self.signal = [0] * CELLS
         self.interference = [0] * CELLS
         self.flag_history = [[(-2, False)] for _ in range(CELLS)]
+        self.threshold = settings.threshold
+        self.rechecks = [[] for _ in range(CELLS)]
+        self.threshold_cycles = [landing for _, what, _, landing in controls if what == "threshold"]
 
         self.words = np.zeros((CELLS, 512, 2), dtype=np.int64)
         self.bank_changes = []
@@ -573,7 +603,8 @@ class Receiver:
         for number, time in enumerate(self.reads):
             self.push(time, 4, -1, ("read", number))
         for index, what, target, value in controls:
-            self.push(effective_time(index), 0, -1, (what, index, target, value))
+            time = value // SAMPLE_CYCLES if what == "threshold" else effective_time(index)
+            self.push(time, 0, -1, (what, index, target, value))
         # A hold that outlasts the run, as one cut by a core reset, never releases
         for hold in holds:
             self.push(hold.index, 6, -1, ("hold", hold))
@@ -639,6 +670,11 @@ class Receiver:
             if index - WRITE_BEFORE <= flag_time <= index + WRITE_AFTER:
                 self.problem(flag_time, f"status flag set as STATUS is written at {index}")
 
+    def on_threshold(self, time, index, value, landing):
+        self.threshold = value
+        for cell in range(CELLS):
+            self.rechecks[cell].append((landing + RECHECK_FIRST + cell, self.reliable(cell)))
+
     def set_flag(self, time, bit):
         self.status |= bit
         self.flag_times.append(time)
@@ -662,15 +698,30 @@ class Receiver:
         self.signal[cell] += rnd(signal - self.signal[cell], 4)
         self.interference[cell] += rnd(interference - self.interference[cell], 4)
         self.flag_history[cell].append((time, self.reliable(cell)))
+        for landing in self.threshold_cycles:
+            low = landing - SAMPLE_CYCLES * RECHECK_BEFORE
+            high = landing + RECHECK_FIRST + CELLS + SAMPLE_CYCLES * RECHECK_AFTER
+            if low <= SAMPLE_CYCLES * time <= high:
+                self.problem(time, f"pilot of finger {finger} as SIR_THRESH changes at cycle {landing}")
 
     def reliable(self, cell):
         signal = self.signal[cell]
-        return signal > 0 and 16 * signal >= self.settings.threshold * self.interference[cell]
+        return signal > 0 and 16 * signal >= self.threshold * self.interference[cell]
 
     def flag_at(self, cell, time):
         history = self.flag_history[cell]
         position = bisect.bisect_right(history, (time, True)) - 1
         return history[position][1]
+
+    def flag_at_opening(self, cell, time):
+        # A recheck after the last pilot counts when its edge comes before the opening edge
+        history = self.flag_history[cell]
+        pilot_time, flag = history[bisect.bisect_right(history, (time - 1, True)) - 1]
+        opening = SAMPLE_CYCLES * time + ROUND_OPEN_CYCLES
+        for cycle, value in self.rechecks[cell]:
+            if SAMPLE_CYCLES * pilot_time < cycle < opening:
+                flag = value
+        return flag
 
     # --------------------------------------------------------------------------
     # Weighting and banks
@@ -822,7 +873,7 @@ class Receiver:
         if self.last_close is not None and time - self.last_close <= TPC_CLOSE_MARGIN:
             self.problem(time, "TPC field ends as the previous round closes")
         members = self.running(time)
-        reliable = {cell: self.flag_at(cell, time - 1) for cell in range(CELLS)}
+        reliable = {cell: self.flag_at_opening(cell, time) for cell in range(CELLS)}
         self.round = Round(time, slot, members, reliable)
         self.round.ended[finger] = (time, key, gap)
         self.last_slot = slot
@@ -831,7 +882,7 @@ class Receiver:
             for other in range(CELLS):
                 if rls[other] != rls[cell]:
                     continue
-                if self.flag_at(other, time - 2) != reliable[other]:
+                if self.flag_at(other, time - 2) != self.flag_at(other, time - 1):
                     self.problem(time, f"cell {other} reliability changes as a round opens")
 
     def close_round(self, time):

@@ -22,6 +22,7 @@ module rake_tb;
   localparam int  AHB_TIMEOUT     = 200;
   localparam int  EVENT_SLOT      = 0;
   localparam int  MAIN_SLOT       = 16;
+  localparam int  TIMED_SLOT      = 30;
   localparam int  SLOTS           = 32;
   localparam real HCLK_PERIOD     = 12.5;
   localparam real CORE_START      = 0.7;
@@ -215,6 +216,16 @@ module rake_tb;
   bit           late_cleared     = 1'b0;
   int           commands_due     = 0;
 
+  // timed writes
+  bit           timed_pending    = 1'b0;
+  int           timed_event      = -1;
+  int           timed_cycle      = 0;
+  real          core_rise        = 0.0;
+  real          core_rise_before = 0.0;
+  real          hclk_rise        = 0.0;
+  real          hclk_stretch     = 0.0;
+  real          hclk_stretch_from = 0.0;
+
   // core reset in mid-traffic
   int           reset_event      = -1;
   bit           reset_busy       = 1'b0;
@@ -387,7 +398,9 @@ module rake_tb;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     #(CORE_START);
     forever begin
-      core_clk = 1'b1;
+      core_rise_before = core_rise;
+      core_rise        = $realtime;
+      core_clk         = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
@@ -397,10 +410,18 @@ module rake_tb;
   initial begin : fabric_clock
     #(HCLK_START);
     forever begin
-      hclk = 1'b1;
+      hclk_rise = $realtime;
+      hclk      = 1'b1;
       #(HCLK_PERIOD / 2.0);
       hclk = 1'b0;
-      #(HCLK_PERIOD / 2.0);
+
+      // A longer low phase only ever adds slack, so a timed write may stretch one
+      if (hclk_stretch > 0.0 && $realtime > hclk_stretch_from) begin
+        #(HCLK_PERIOD / 2.0 + hclk_stretch);
+        hclk_stretch = 0.0;
+      end else begin
+        #(HCLK_PERIOD / 2.0);
+      end
     end
   end
 
@@ -457,8 +478,9 @@ module rake_tb;
       kind = int'(event_words[n][63:60]);
       if (int'(event_words[n][95:64]) < last_index) fail($sformatf("events.hex line %0d: sample index goes back", n + 1));
       last_index = int'(event_words[n][95:64]);
-      if (kind < 1 || kind > 8) fail($sformatf("events.hex line %0d: unknown kind %0d", n + 1, kind));
-      if ((kind <= 4 || kind == 7) && event_words[n][49:48] != 2'b00)
+      if (kind < 1 || kind > 9) fail($sformatf("events.hex line %0d: unknown kind %0d", n + 1, kind));
+      if (kind == 9 && last_index == 0) fail($sformatf("events.hex line %0d: timed write at sample 0", n + 1));
+      if ((kind <= 4 || kind == 7 || kind == 9) && event_words[n][49:48] != 2'b00)
         fail($sformatf("events.hex line %0d: address not word aligned", n + 1));
       if (kind != 6) events_to_issue = n + 1;
       if (kind == 6 && end_index < 0) end_index = last_index;
@@ -554,6 +576,12 @@ module rake_tb;
         8: begin
           reset_busy  = 1'b1;
           reset_event = n;
+        end
+        9: begin
+          if (timed_pending) fail($sformatf("event %0d at sample %0d: timed write while another is pending", n + 1, sample));
+          timed_event   = n;
+          timed_cycle   = core_cycle + int'(event_words[n][15:0]);
+          timed_pending = 1'b1;
         end
         6: begin
           if (soft_seen < num_soft_bits || commands_seen < commands_due) begin
@@ -660,7 +688,7 @@ module rake_tb;
     // end of the case
     if (play_active && dispatch_enable && compare_outputs && !case_done) begin
       if (soft_seen >= num_soft_bits && commands_seen >= commands_due && next_event >= events_to_issue
-          && queue_head == queue_tail && !event_busy && !reset_busy)
+          && queue_head == queue_tail && !event_busy && !reset_busy && !timed_pending)
         case_done = 1'b1;
       else if (current_sample > end_index) begin
         fail($sformatf("no end by sample %0d: %0d of %0d soft bits and %0d of %0d TPC commands seen",
@@ -933,7 +961,7 @@ module rake_tb;
     end
 
     case (kind)
-      1: if (response != RESP_OKAY)
+      1, 9: if (response != RESP_OKAY)
            fail($sformatf("%s data 0x%08h: %s, expected OKAY", prefix, data, response_name(response)));
       2, 4: if (response != RESP_ERROR)
            fail($sformatf("%s: %s, expected ERROR", prefix, response_name(response)));
@@ -998,6 +1026,60 @@ module rake_tb;
       run_events(EVENT_SLOT, list, count, !quiet && (random_word() % 4 == 0));
       bus_release();
       event_busy = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Timed writes
+  // ---------------------------------------------------------------------------
+
+  // The request opens at the hclk edge after the one that takes the address,
+  // and the write takes effect at the third core_clk edge after it. One hclk
+  // low phase is stretched so that the request edge falls half a core_clk
+  // period before the edge two ahead of the target, well clear of any edge the
+  // synchronizer could miss.
+  task automatic timed_write(input int n, input int target);
+    real period;
+    real landing;
+    real request;
+    real start;
+    real stretch;
+    string prefix;
+
+    prefix = $sformatf("event %0d at sample %0d, timed write 0x%03h", n + 1, event_index(n), event_words[n][59:48]);
+    bus_acquire();
+    period  = core_rise - core_rise_before;
+    landing = core_rise + real'(target - core_cycle) * period;
+    request = landing - 2.5 * period;
+
+    // the address goes out after the hclk edge two cycles before the request
+    while (hclk_rise + 4.0 * HCLK_PERIOD <= request) @(posedge hclk);
+    start   = hclk_rise + HCLK_PERIOD;
+    stretch = request - start - 2.0 * HCLK_PERIOD;
+    if (stretch < 0.0) begin
+      fail($sformatf("%s: bus free too late for core cycle %0d", prefix, target - play_start));
+      bus_release();
+      return;
+    end
+    hclk_stretch_from = start + HCLK_PERIOD / 4.0;
+    hclk_stretch      = stretch;
+
+    set_transfer(TIMED_SLOT, 1'b1, event_words[n][59:48], event_words[n][47:16], 3'd2);
+    xfer_event[TIMED_SLOT] = n;
+    bus_run(TIMED_SLOT, 1, 1'b0);
+    if (xfer_begin[TIMED_SLOT] - DRIVE_DELAY - start > 0.01 || start - xfer_begin[TIMED_SLOT] + DRIVE_DELAY > 0.01)
+      fail($sformatf("%s: address phase at %0.3f ns, planned after %0.3f ns", prefix, xfer_begin[TIMED_SLOT], start));
+    if (hclk_stretch != 0.0 || core_rise - core_rise_before - period > 0.01 || period - core_rise + core_rise_before > 0.01)
+      fail($sformatf("%s: clocks moved while it was placed", prefix));
+    check_event(TIMED_SLOT);
+    bus_release();
+  endtask
+
+  initial begin : timed_thread
+    forever begin
+      wait (timed_pending);
+      timed_write(timed_event, timed_cycle);
+      timed_pending = 1'b0;
     end
   end
 

@@ -98,7 +98,7 @@ def test_estimator_arithmetic():
     assert receiver.signal[0] == 4
     assert receiver.interference[0] == 6
     assert receiver.reliable(0)
-    receiver.settings = settings(est_k=1, threshold=11)
+    receiver.threshold = 11
     assert not receiver.reliable(0)
 
 
@@ -197,6 +197,33 @@ def test_member_ending_another_slot_is_refused():
     assert [message for _, message in receiver.problems] == ["finger 1 ends slot 1 in the round of slot 0"]
 
 
+@pytest.mark.parametrize("shift, down", [(-1, False), (0, True), (1, True)])
+def test_threshold_recheck_at_the_opening_edge_reads_the_old_flag(shift, down):
+    # Cell 1 says down and is reliable at threshold 16, not at 64. The round
+    # opens with the field end at sample 100, and cell 1 is checked again
+    # `shift` cycles after its opening edge.
+    first = finger(0, 0, [(45, (40, 10))], [symbol(100, 0, (-50, -50), tpc=True)], [(100, 0, False)])
+    second = finger(1, 1, [(47, (30, 20))], [symbol(110, 0, (60, 60), tpc=True)], [(110, 0, False)])
+    opening = rm.SAMPLE_CYCLES * 100 + rm.ROUND_OPEN_CYCLES
+    landing = opening - rm.RECHECK_FIRST - 1 + shift
+    controls = [(0, "bank", bank, True) for bank in (0, 1)]
+    controls += [(0, "assign", output.epoch.finger, output.epoch) for output in (first, second)]
+    controls.append((landing // rm.SAMPLE_CYCLES, "threshold", 64, landing))
+    receiver = rm.Receiver(settings(threshold=16, tpc_first=0), [first, second], controls, [], 2000)
+    receiver.run({})
+    assert receiver.problems == []
+    (_, command, *_), = receiver.commands
+    assert command == down
+
+
+def test_pilot_during_threshold_recheck_is_refused():
+    first = finger(0, 0, [(45, (40, 10)), (101, (40, 10))], [], [])
+    controls = [(0, "bank", 0, True), (0, "assign", 0, first.epoch), (6, "threshold", 64, 1610)]
+    receiver = rm.Receiver(settings(threshold=16), [first], controls, [], 2000)
+    receiver.run({})
+    assert any("SIR_THRESH changes" in message for _, message in receiver.problems)
+
+
 def test_gap_round_sends_nothing():
     first = finger(0, 0, [(45, (40, 10))], [], [(100, 0, True)])
     receiver = receive(settings(tpc_first=0), [first])
@@ -245,6 +272,13 @@ def test_assignment_at_frame_start_is_refused():
 def test_settings_change_after_start_is_refused():
     samples = np.zeros(1200, dtype=np.int64)
     requests = [rm.Write(0, rm.CTRL, 1), rm.Write(300, rm.SCALE, 5)]
+    with pytest.raises(rm.AmbiguousCase):
+        rm.simulate(samples, samples, requests, 12, 1000)
+
+
+def test_timed_write_only_for_the_threshold():
+    samples = np.zeros(1200, dtype=np.int64)
+    requests = [rm.Write(0, rm.CTRL, 1), rm.Write(300, rm.SCALE, 5, cycle=20)]
     with pytest.raises(rm.AmbiguousCase):
         rm.simulate(samples, samples, requests, 12, 1000)
 
