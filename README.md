@@ -51,10 +51,10 @@ routed database with extracted parasitics.
 | DRC, LVS, antennas | clean | R11: 0 DRC markers (862 rules), stricter antenna deck 0 markers; R12: LVS clean, 0 antenna violations, routing check and DRC failed on min-area patches (cause fixed, R12b routing check passed) | R11 `drc`; R12 `lvs`, `antenna`, `routing`, `drc` |
 | Electrical | Liberty and SDC limits | met (R12) | R12 signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
-| Bench on RTL | every run passes | 12 of 12 runs on b3970c4 (R11: 11 of 11) | `signoff run --only design,bench` |
+| Bench on RTL | every run passes | 12 of 12 runs on 30ec331 (R11: 11 of 11) | `signoff run --only design,bench` |
 | Gate-level simulation | every run passes | 22 of 22 on the synthesized and final netlists | R11 signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | R11 signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 (R11); see Open for the current RTL | R11 signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 on the current RTL (30ec331); survivors in the bench cases document, section 4 | `signoff run --only mutants` |
 | Scan | eight chains within 5% | eight chains of 729, flushed without a mismatch (R12) | scan-shift script |
 
 ## RTL freeze
@@ -101,12 +101,6 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them (`runs/r11_units.png`);
-- mutants: 25 of 30 caught against 26 (listed in `signoff/pending`). The
-  handover case catches the look-ahead grant's mutant and, since e50476b, the
-  TPC set sum's bit 23. A grant of a symbol on an inactive bank held off by the
-  combiner's slot and an estimator gate-enable term survive, because they move
-  only cycles that the specification bounds or leaves open; three more are
-  shown equivalent. All are described in the bench cases document, section 4;
 - hold at the top from the timing model: the model keeps the latest
   clock-to-output per edge, so the earliest can be up to 716 ps earlier at slow
   (integration notes, section 8);
