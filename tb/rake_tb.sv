@@ -1036,8 +1036,8 @@ module rake_tb;
   // The request opens at the hclk edge after the one that takes the address,
   // and the write takes effect at the third core_clk edge after it. One hclk
   // low phase is stretched so that the request edge falls half a core_clk
-  // period before the edge two ahead of the target, well clear of any edge the
-  // synchronizer could miss.
+  // period before the edge two cycles before the target, well clear of any
+  // edge the synchronizer could miss.
   task automatic timed_write(input int n, input int target);
     real period;
     real landing;
