@@ -221,11 +221,13 @@ proc delay_early_port_registers {window} {
 # stopped with RSZ-0074 on nets that were not touched (R11 database). The
 # incremental global route then routes what changed. Margins are small, because
 # the extraction is the same as sign-off's.
+# The buffers and delay cells come after the incremental global route has
+# started, or their nets are never routed (R14b's first try).
 set places [snapshot]
-buffer_sram_inputs [expr {0.85 * 0.5952}]
-delay_early_port_registers 0.3
 est::set_parasitics_src placement
 global_route -start_incremental
+buffer_sram_inputs [expr {0.85 * 0.5952}]
+delay_early_port_registers 0.3
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.04
