@@ -29,6 +29,7 @@ E1     R11 ECO    8          10_eco   +0.024      0.000        +0.041       not 
 R12    09528ec    8          signoff  +0.166      0.000        +0.056       0 (grt)      9,574 rt   51,219         not counted
 R12b   8f7204d    8          routing  -0.066      -0.118       +0.029       0 (grt)      0 rt       51,219         not counted
 R13    b3970c4    8          9_grt    -0.806      -229.4       -0.009       0 (grt)      not run    not counted    not counted
+R14    5d31faf    8          signoff  +0.165      0.000        +0.043       0 (grt)      0          55,483         892,215
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
