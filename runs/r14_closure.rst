@@ -141,3 +141,37 @@ scan chain 5, whose ``scan_out[5]`` makes it a port register in ``func``; the
 tree stage counts the data ports only, so it stayed on the trunk. Both are
 fixed in the ECO stage (R14b). The project's own checks were stopped after
 sign-off to free the machine for R14b.
+
+5 R14b, the ECO stage in two rounds
+===================================
+
+R14b reran the ECO stage from R14's routed database and its extraction (the
+stage files up to 10_drt copied from R14's build folder, with the same
+recorded inputs) with the fixes of ef67f05 to 4003c4f. Each round first
+buffers SRAM inputs above 85% of their slew limit on the extraction and
+delays port registers more than 0.3 ns before the mean clock arrival, then
+repairs as before. A second round starts from the first round's routed
+database and its own extraction. The first try of R14b created the new cells
+before the incremental global route had started, and two nets of the delay
+chain had no wires, which the views' extraction caught. The stage figures
+are the following.
+
+.. code-block:: text
+
+   10_eco   before: setup slow -0.152 ns (-0.229), hold fast 0.004 ns (0.000)
+            SRAM input buffers: 5
+            Port registers: 311 clock pins, mean arrival 1.800 ns at slow
+              u_tpc_unit/tpc_valid$_DFF_PN0_/CLK: 1.349 to 2.042 ns with 2 cells
+              u_tpc_unit/tpc_down$_DFF_PN0_/CLK: 1.349 to 2.028 ns with 2 cells
+              u_cfg_regs/core_alive$_DFF_PN0_/CLK: 0.616 to 1.900 ns with 3 cells
+            routed: setup slow 0.136 ns (0.000), hold fast 0.025 ns (0.000)
+   10_eco2  before: setup slow 0.136 ns (0.000), hold fast 0.025 ns (0.000)
+            SRAM input buffers: 0
+            routed: setup slow 0.137 ns (0.000), hold fast 0.041 ns (0.000)
+
+The flow's port-register count (311 clock pins, clock gates left out) and mean
+(1.800 ns) are close to sign-off's (319 registers, 1.716 ns in R14), so the
+two TPC outputs, 0.45 ns early by the flow's mean and 0.37 ns by sign-off's,
+were delayed as well.
+
+R14B_SIGNOFF
