@@ -174,4 +174,39 @@ The flow's port-register count (311 clock pins, clock gates left out) and mean
 two TPC outputs, 0.45 ns early by the flow's mean and 0.37 ns by sign-off's,
 were delayed as well.
 
-R14B_SIGNOFF
+``make signoff SIGNOFF_ARGS=--record`` on R14b's checkout (11058ea, whose
+views ``make views-commit`` had renewed) ended with **SIGNOFF PASS**: 29
+checks passed, and lock, frozen, levels, faults and record were not
+applicable. The worktree had no lock folder beside it; ``signoff lock`` in the
+main checkout passed the same day. The following table gives the timing
+figures of sign-off.
+
+=====  ======================  ==============  =============
+Mode   Corner                  Setup (ns)      Hold (ns)
+=====  ======================  ==============  =============
+func   slow (1.08 V, 125 C)    +0.137          +0.172
+func   typical                 +1.950          +0.095
+func   fast                    +2.900          +0.043
+shift  slow                    +1.300          +0.172
+shift  typical                 +4.050          +0.095
+shift  fast                    +5.590          +0.043
+=====  ======================  ==============  =============
+
+Setup at the slow corner equals the ECO stage's figure (+0.137 ns) and hold
+at the fast corner is 2 ps above it (+0.041 ns). The core_clk port skew is
+0.441 ns (limit 0.5 ns, mean arrival 1.716 ns at the slow corner) and the
+worst clock pin slew 144 ps at the typical corner (limit 150 ps). Every SRAM
+pin and every other pin met its slew limit. Further figures: 55,503 placed
+cells, utilization 65.9%, DRC 0 markers over 862 rules, LVS clean, static IR
+drop 0.048%, power of the sustained workload 4.530 mW (clock 2.653 mW),
+mutants 26 of 30 and 20 of 20 in control logic (the timed ``SIR_THRESH`` write
+of the ``tpc`` run catches the estimator's gate-enable mutant), coverage
+99.8% of lines and 98.4% of branches, gate-level simulation 24 of 24.
+
+The stricter copy of the kit's antenna deck (the sed edit of the deck given in
+the sign-off tool's closing notes, generated at run time) ran on R14b's GDS in
+25 minutes at one thread and wrote no marker.
+
+Not done: R14b is not a build from an empty folder, because its stages up to
+10_drt are R14's. The release run of a clean checkout with an empty build
+folder has not been made.

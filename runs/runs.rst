@@ -30,6 +30,7 @@ R12    09528ec    8          signoff  +0.166      0.000        +0.056       0 (g
 R12b   8f7204d    8          routing  -0.066      -0.118       +0.029       0 (grt)      0 rt       51,219         not counted
 R13    b3970c4    8          9_grt    -0.806      -229.4       -0.009       0 (grt)      not run    not counted    not counted
 R14    5d31faf    8          signoff  +0.165      0.000        +0.043       0 (grt)      0          55,483         892,215
+R14b   11058ea    8          signoff  +0.137      0.000        +0.043       0 (grt)      0          55,503         892,509
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -40,4 +41,7 @@ measurement P1, are in "C1, E1 and P1: trials on R11's database". R12's stages
 up to 7_dpl ran at 701c7b4, whose inputs to them equal 09528ec's. R13 ran at
 four threads to judge the RTL of b3970c4 at global route. R12's and R12b's DRC
 column counts the markers of sign-off's routing check (rt); R12b repeats R12's
-ECO stage with the fixed order and its figures are the stage's own.
+ECO stage with the fixed order and its figures are the stage's own. R14 and
+R14b are recorded in "R14 Closure run on the sign-off timing views"; R14b
+reran the two-round ECO stage and everything after it from R14's routed
+database, and its sign-off passed.

@@ -2,16 +2,16 @@ name,figure,value
 rake,bench_power_end_ns,860838
 rake,bench_power_start_ns,294173
 rake,bench_symbol_cycles,128
-rake,cell_area_um2,904671
+rake,cell_area_um2,892509
 rake,core_area_um2,2.08023e+06
 rake,die_area_um2,2.12558e+06
-rake,excepted_endpoints,4408
+rake,excepted_endpoints,4424
 rake,exceptions,31
-rake,hold_slack_ns,0.055899
+rake,hold_slack_ns,0.043023
 rake,max_delays_ns,8
 rake,period_ns,8.138
-rake,power_mw,5.50772
-rake,setup_slack_ns,0.166194
-rake,synth_cells,40782
-rake,timed_endpoints,30415
-rake,wire_length_um,3.31069e+06
+rake,power_mw,4.52981
+rake,setup_slack_ns,0.136734
+rake,synth_cells,40583
+rake,timed_endpoints,30715
+rake,wire_length_um,3.30163e+06
