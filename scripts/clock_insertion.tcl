@@ -32,6 +32,13 @@ foreach path [list $database $sdc {*}$spef] {
 # ------------------------------------------------------------------------------
 # Corner and database
 # ------------------------------------------------------------------------------
+# The kit file is read first, because it walks its corners with a variable of
+# the same name.
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+if {[catch {source $flow_dir/kit.tcl} message]} {
+  give_up "cannot read $flow_dir/kit.tcl: $message"
+}
+
 set conditions [dict create slow "1.08 V, 125 C" typ "1.20 V, 25 C" fast "1.32 V, -40 C"]
 set corner slow
 if {[info exists ::env(INSERTION_CORNER)] && $::env(INSERTION_CORNER) ne ""} {
@@ -39,11 +46,6 @@ if {[info exists ::env(INSERTION_CORNER)] && $::env(INSERTION_CORNER) ne ""} {
 }
 if {![dict exists $conditions $corner]} {
   give_up "no corner $corner, only [join [dict keys $conditions] {, }]"
-}
-
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-if {[catch {source $flow_dir/kit.tcl} message]} {
-  give_up "cannot read $flow_dir/kit.tcl: $message"
 }
 foreach lib [dict get $corner_libs $corner] {
   if {[catch {read_liberty $lib} message]} {
