@@ -16,7 +16,8 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it, and run R11 was built from commit f7d9f03.
+from a run names it. Run R11 was built from commit f7d9f03, and run R14b,
+whose views are committed and which passed sign-off, from commit 11058ea.
 
 1.1 Pin map
 -----------
@@ -118,23 +119,23 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R11. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R11's final database with the SPEF of each
+and SRAM clock pins in run R14b. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R14b's final database with the SPEF of each
 corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
 5% late derate of the functional constraints. The budget reference is the mean
 clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R11 (the figures
+``clocks`` check of ``signoff`` gives it for R14b (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  ================
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
 ========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.855        1.821     2.645        1.707
-core_clk  typical  0.550        1.174     1.768        1.097
-core_clk  fast     0.381        0.800     1.246        0.746
-hclk      slow     0.487        0.704     0.804        0.661
-hclk      typical  0.304        0.442     0.504        0.414
-hclk      fast     0.203        0.294     0.333        0.274
+core_clk  slow     0.614        1.802     2.640        1.716
+core_clk  typical  0.390        1.154     1.735        1.099
+core_clk  fast     0.265        0.781     1.203        0.744
+hclk      slow     0.495        0.704     0.803        0.670
+hclk      typical  0.308        0.440     0.500        0.419
+hclk      fast     0.205        0.292     0.328        0.278
 ========  =======  ===========  ========  ===========  ================
 
 The early arrival, which sets hold at the top, was not measured. With the early
@@ -425,17 +426,22 @@ runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates.
 
-The figures of the R11 database are given in the following table, in mW. The
-last two columns are the earlier estimate from RTL activity, kept for
-comparison.
+The figures of the R14b database are given in the following table, in mW,
+with those of R11 beside them. The ratios are taken from the standard cells.
 
-========  ===============  =====  ==========  =====  ============  =====
-Workload  Window, us       Total  Std. cells  Ratio  RTL estimate  Ratio
-========  ===============  =====  ==========  =====  ============  =====
-workload  294.2 to 860.8   5.04   5.01        100%   9.93          100%
-idle      154.6 to 301.5   1.33   1.32        26.4%  1.37          13.8%
-partial   254.6 to 821.2   2.37   2.37        47.3%  3.96          39.9%
-========  ===============  =====  ==========  =====  ============  =====
+========  ===============  =====  ==========  =====  ==========  =====
+Workload  Window, us       Total  Std. cells  Ratio  R11 cells   Ratio
+========  ===============  =====  ==========  =====  ==========  =====
+workload  294.2 to 860.8   4.53   4.50        100%   5.01        100%
+idle      154.6 to 301.5   1.67   1.66        37.0%  1.32        26.4%
+partial   254.6 to 821.3   1.94   1.94        43.0%  2.37        47.3%
+========  ===============  =====  ==========  =====  ==========  =====
+
+In R14b the clock network draws 2.65 mW of the full load, 1.43 mW in idle
+and 1.41 mW at partial load. The TPC branch gate brought partial load down
+from R11's share, and the split branch gates of R14 added gates and buffers
+at the root, which run at any load. The earlier estimate from RTL activity
+(R11: 9.93, 1.37 and 3.96 mW) is explained below.
 
 The RTL estimate mapped simulated activity onto 6% of the netlist's pins and
 left the rest to the timing tool's propagation, which counts every input change
@@ -444,9 +450,10 @@ datapath, while the clock network agreed within 3%. With the gate-level activity
 and the estimate's own libraries, parasitics and constraints, the full load
 comes to 5.09 mW, so the activity accounts for the whole difference.
 
-Both ratios miss the specification's limits (15% and 40%). At partial load the
-TPC unit draws 0.81 mW, as much as at full load, because its branch gate is
-open in every cycle while any finger runs. In idle the combiner draws 0.24 mW,
+Both ratios miss the specification's limits (15% and 40%). In R11, at partial
+load the TPC unit drew 0.81 mW, as much as at full load, because its branch gate was
+open in every cycle while any finger ran, which the TPC gate has since changed.
+In idle the combiner draws 0.24 mW,
 because it reads and clears the banks at every reference symbol while
 ``CTRL.run`` is set, with no finger assigned. The rest of the idle power is in
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
@@ -525,34 +532,23 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The design is not signed off. The sign-off run of R11 ended with SIGNOFF FAIL.
-Its ``gatesim`` check passed all 22 runs but failed on a pending row that no
-longer applied, and ``slack``, ``clocks`` and ``electrical`` were open. Every
-miss stands in ``signoff/pending`` with its figure, and those rows are given in
-the following table.
+Run R14b (commit 11058ea) passed ``signoff`` in full with SIGNOFF PASS, and
+the project's own checks passed on it. R14b reran the ECO stage and what
+follows from the routed database of R14, so the release run from an empty
+build folder is still to be made. The misses that stand in ``signoff/pending``
+are given in the following table.
 
 =====================  ===============================================  =============================================
-Pending row            Figure, R11                                      Effect at the top
+Pending row            Figure, R14b                                     Effect at the top
 =====================  ===============================================  =============================================
-``rake:slack``         setup -0.913 ns in ``func`` at the slow corner,  the block does not reach 122.88 MHz at the
-                       41 endpoints, TNS -10.1 ns                       slow corner, while port paths, shift and
-                                                                        hold are met
-``rake:clocks``        core_clk port skew 0.902 ns against 0.5 ns at    port registers on the trunk, led by
-                       the slow corner (19 of 319 port registers),      ``u_pass_through/changed``, are clocked up to
-                       clock slew 153 ps against 150 ps at the          0.9 ns before the budget reference
-                       typical corner (4 of 5,728 pins)
-``rake:electrical``    one pin over the capacitance limit at the slow   none at the ports
-                       corner, 321 fF against 300 fF
-``idle_ratio``         idle power 26.4% of full load against 15%        the idle power of section 7 is above the
+``idle_ratio``         idle power 37.0% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
-``partial_ratio``      partial-load power 47.3% of full load against    the partial-load power of section 7 is above
+``partial_ratio``      partial-load power 43.0% of full load against  the partial-load power of section 7 is above
                        40%                                              the specification's limit
 =====================  ===============================================  =============================================
 
 The following were not run or not measured:
 
-* the stricter antenna deck over the SRAM pins (the flow places a diode at every
-  SRAM input and at every cell that an SRAM output drives),
 * DRC density, which ``signoff`` notes as not checked, and the inside of the
   SRAM macros, which DRC and LVS take as black boxes from the PDK,
 * the early clock arrival (section 3.1),
@@ -560,9 +556,8 @@ The following were not run or not measured:
 * scan capture, since no mode of the constraints times ``scan_mode`` high with
   ``scan_en`` low.
 
-The following items are open without a pending row. Fences broke the placer, so
-the estimator, the TPC unit and the combiner FIFO are not where the floorplan
-puts them. Four of the 30 drawn mutants survive in R11, within the bar of the
-``mutants`` check. No bench run checks the outputs after a ``core_rst_n`` in
-mid-traffic against the model, because the case format has no reset event, and
-the stimulus never holds the sample value -128.
+The figures of sections 1 to 6, 8 and 9 come from R11 and name it. Fences broke
+the placer, so the estimator, the TPC unit and the combiner FIFO are not where
+the floorplan puts them. Four of the 30 drawn mutants survive in R14b, within
+the bar of the ``mutants`` check; three are shown equivalent and one moves
+only the cycle of ``tpc_valid`` under contention, within the specified bound.

@@ -9,53 +9,50 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout, run R11: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r11_routed.png)
+![Routed layout, run R14: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r14_routed.png)
 
-The design is **not signed off**. The last sign-off run is R12: the RTL of
-701c7b4 (weighting-unit look-ahead grant, estimator signal squares over two
-cycles) with the flow of 09528ec and the ECO stage of 7a3af45, built from an
-empty folder by `make drt`, `make eco`, `make gds views`, `make views-commit`
-and `make signoff`. In its sign-off setup and hold were met in both modes at
-every corner (setup +0.166 ns in `func` at the slow corner, hold +0.056 ns at
-the fast corner), and so were port skew and the electrical limits. It failed
-on one clock pin's slew (166 ps), on the routing check (9,567 min-area markers
-after the DEF round trip, caused by the ECO stage's extraction before saving,
-fixed in 8f7204d and repeated as R12b), on mutants, and on R11's stale pending
-rows. The runs are recorded in `runs/`. The RTL on main has three more
-post-freeze changes than R12 (the estimator's interference square split, the
-TPC gate and the reference-timer fix), which R13 took to global route. The
-power ratios are now taken from `signoff`'s own power of each workload, and
-both miss on R11. Every miss is listed under "Open" and in `signoff/pending`.
+`signoff` gave **SIGNOFF PASS** on run R14b (commit 11058ea): setup and hold
+met in both modes at every corner (setup +0.137 ns in `func` at the slow
+corner, hold +0.043 ns at the fast corner), clocks, electrical limits, DRC,
+LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and
+mutants (26 of 30) all passed, and `runs/signoff.csv` was recorded from it.
+R14b reran the ECO stage and everything after it from the routed database of
+R14, which was built from an empty folder in a clean checkout, so the sign-off
+was not yet a build from an empty folder, and the release run has not been
+made. The design is therefore not released. The power ratios, the project's
+own targets for idle and partial load, miss and stand in `signoff/pending`.
+The runs are recorded in `runs/`, R14 and R14b in "R14 Closure run on the
+sign-off timing views".
 
 ## Targets and results
 
-Figures come from R12 where the row names it, else from R11 (f7d9f03). Sign-off
-figures are `signoff`'s own, the others come from the project's scripts on the
-routed database with extracted parasitics.
+Figures come from R14b (11058ea) unless the row names another run. Sign-off
+figures are `signoff`'s own, the others come from the project's scripts on
+R14b's routed database with its extracted parasitics.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.166 ns in `func`, +1.710 ns in `shift` (R12); R11: -0.913 ns | R12 signoff `slack` |
-| Hold | >= 0 | +0.056 ns (fast corner, both modes, R12) | R12 signoff `slack` |
-| Fabric clock | 12.5 ns | met; hclk port skew within 0.5 ns | R11 signoff `slack`, `clocks` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.137 ns in `func`, +1.300 ns in `shift` | signoff `slack` |
+| Hold | >= 0 | +0.043 ns (fast corner, both modes) | signoff `slack` |
+| Fabric clock | 12.5 ns | met; hclk port skew within 0.5 ns | signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
-| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 51.98% at the floorplan, 66.08% routed (R11); 52.42% at the floorplan (R12) | utilization script, floorplan log |
-| Clock insertion delay | <= 2.7 ns | core_clk latest 2.533 ns, hclk 0.702 ns (R12, slow SPEF); R11: 2.645 ns | insertion script |
-| Clock port skew and slew | 0.5 ns, 150 ps | port skew met at every corner; 166 ps on 1 pin (typical) (R12) | R12 signoff `clocks` |
-| Clock gating | >= 90% of flip-flops | 99.61% (R12) | gating script on the final netlist |
-| Idle power | <= 15% of full load | 29.9% (R12, `signoff` power 1.638 of 5.508 mW); R11 26.4% | `signoff` power of each workload, power script |
-| Partial-load power | <= 40% of full load | 49.2% (R12, 2.697 mW, before the TPC gate); R11 47.3% | `signoff` power of each workload, power script |
-| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 50,064 (plan of the requirements: about 32,000, a miss) | cell-count and unit-cell scripts |
-| Static IR drop | <= 3% per rail | 0.038% (R12), ideal supplies at the TopMetal1 pins | R12 signoff `ir` |
-| DRC, LVS, antennas | clean | R11: 0 DRC markers (862 rules), stricter antenna deck 0 markers; R12: LVS clean, 0 antenna violations, routing check and DRC failed on min-area patches (cause fixed, R12b routing check passed) | R11 `drc`; R12 `lvs`, `antenna`, `routing`, `drc` |
-| Electrical | Liberty and SDC limits | met (R12) | R12 signoff `electrical` |
+| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 52.44% at the floorplan, 65.90% routed | utilization script, signoff `placement` |
+| Clock insertion delay | <= 2.7 ns | core_clk latest 2.640 ns at slow, 1.735 ns typical, 1.203 ns fast; hclk 0.803 ns at slow | insertion script with each corner's SPEF |
+| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.441 ns; slew 144 ps at the typical corner | signoff `clocks` |
+| Clock gating | >= 90% of flip-flops | 99.61% | gating script on the final netlist |
+| Idle power | <= 15% of full load | 37.0% (`signoff` power of the standard cells, 1.664 of 4.500 mW); R12 29.9% | `signoff` power of each workload, power script |
+| Partial-load power | <= 40% of full load | 43.0% (1.937 mW); R12 49.2%, before the TPC gate | `signoff` power of each workload, power script |
+| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 49,941 at detailed placement, 55,503 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
+| Static IR drop | <= 3% per rail | 0.048%, ideal supplies at the TopMetal1 pins | signoff `ir` |
+| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations; stricter antenna deck over the SRAM pins 0 markers | signoff `drc`, `lvs`, `antenna`; stricter deck |
+| Electrical | Liberty and SDC limits | met | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
-| Bench on RTL | every run passes | 12 of 12 runs on 30ec331 (R11: 11 of 11) | `signoff run --only design,bench` |
-| Gate-level simulation | every run passes | 22 of 22 on the synthesized and final netlists | R11 signoff `gatesim` |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | R11 signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 on the current RTL (30ec331); survivors in the bench cases document, section 4 | `signoff run --only mutants` |
-| Scan | eight chains within 5% | eight chains of 729, flushed without a mismatch (R12) | scan-shift script |
+| Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
+| Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20; survivors in the bench cases document, section 4 | signoff `mutants` |
+| Scan | eight chains within 5% | eight chains of 735, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
 
@@ -67,46 +64,50 @@ report, a review or a failing test, and its commit message names it.
 ## Closed and open
 
 Closed: the specification, the interface, the review table (DR-01 to DR-18), the
-bit-exact model and its twelve cases, the RTL of every unit, the testbench,
-constraints for `func` and `shift`, and the flow from synthesis to GDS and the
-hand-off views, run end to end by R09, R10 and R11. In R11's sign-off,
-routing, antennas, DRC, LVS, IR drop, placement, the grid, macros,
-equivalence, the RTL match, structure, crossings, parasitics, corners,
-constraints, exceptions, the SDC, the bench, gate-level simulation, coverage
-and mutants passed. Scan shift, the four-state check, utilization, clock
-insertion and gating share pass on the routed design. The hand-off views
-(LEF, Liberty at three corners, `func` and `shift` SDC) are committed under
-`views/` from R11, with checks of the abstract, the SDCs and the timing model
-against flat timing (within 1 ps at every corner). The twelve bench runs pass
-on e49eaae, among them `core_reset`, which asserts `core_rst_n` in mid-traffic
-and drives the samples at -128.
+bit-exact model and its cases, the RTL of every unit, the testbench,
+constraints for `func` and `shift`, the flow from synthesis to GDS with its
+two-round ECO stage, and the hand-off views. R14b passed `signoff` in full
+(SIGNOFF PASS, 29 checks), and scan shift, the four-state check, the cell
+count, utilization, clock insertion and gating share pass on it. The flow now
+times with the cell Liberty that `signoff` reads, and its ECO stage ended
+within 2 ps of sign-off's setup and hold. The hand-off views (LEF, Liberty at
+three corners, `func` and `shift` SDC) are committed under `views/` from
+R14b, with checks of the abstract, the SDCs and the timing model against flat
+timing. The stricter antenna deck over the SRAM pins found no marker on
+R14b's GDS.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- routing and DRC: 9,567 min-area markers in R12's routing check (and the
-  same patches in its KLayout DRC), from the ECO stage's extraction before
-  saving; fixed in 8f7204d, after which R12b's routing check passed; the DRC
-  of R12b's GDS was not run;
-- clocks: one pin (`u_combiner/overflow`) at 166 ps against 150 ps at the
-  typical corner in R12; port skew is met;
-- the flow's own timing session reads up to 0.23 ns below sign-off's (R12's
-  ECO stage -0.066 ns against +0.166 ns), so the ECO stage cannot yet end
-  within 25 ps of sign-off; the global-route estimate is about 1.2 ns
-  pessimistic on R12's worst paths;
-- the power ratios: idle 29.9% against 15% and partial load 49.2% against 40%
-  (R12, `signoff` power; R11 26.4% and 47.3%). The TPC branch gate fix is estimated to bring partial
-  load to about 37%; idle is held up by the clock root and trunk buffers and the
-  hclk tree (about 0.6 mW at any load), which is clock-tree work still to do;
+- the release: R14b reused R14's stages up to detailed routing, so no
+  sign-off has yet come from one build from an empty folder, and the release
+  run of issue 10 (`make signoff`, then `signoff run --release`, from a clean
+  checkout) has not been made;
+- the power ratios: idle 37.0% against 15% and partial load 43.0%
+  against 40% (R14b, `signoff` power of each workload). Partial load came down
+  from 49.2% with the TPC gate. The clock network draws 1.43 mW in idle: the
+  root, trunk and port branches, the group buffers and the clock pins of the
+  branch and bank gates run at any load, and the split branch gates of R14
+  added to them; the combiner also runs in idle. This is clock-tree and gating
+  work still to do;
 - the cell count: the plan's 32,000 is missed; the corrected planned size and
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
-  the floorplan puts them (`runs/r11_units.png`);
+  the floorplan puts them (`runs/r14_units.png`);
 - hold at the top from the timing model: the model keeps the latest
   clock-to-output per edge, so the earliest can be up to 716 ps earlier at slow
-  (integration notes, section 8);
-- not run: DRC density (`signoff` notes that it was not checked), the
-  stricter antenna deck over the SRAM pins on any GDS newer than R11's (on
-  R11's GDS it found no marker), and a release run from a clean checkout.
+  (integration notes, section 8, measured on R11);
+- the tree stage counts only the data ports as port paths, so a scan chain
+  that ends on a trunk register is caught only by the ECO stage's delay cells
+  (R14: `u_cfg_regs/core_alive`);
+- the global-route estimate stays pessimistic (R14: -0.812 ns against
+  -0.152 ns extracted) and was not recalibrated;
+- tests: mutant 29 (a timing-only change of the grant of a contended symbol on
+  an inactive bank) survives, the bench plays no mid-run write of `SCALE`,
+  `SLOTFMT` or `RLS_MAP`, and the generator refuses TPC symbols on inactive
+  banks (bench cases document, section 4.2);
+- not run: DRC density (`signoff` notes that it was not checked), and the
+  integration notes' figures other than sections 7 and 10 still come from
+  R11.
 
 The level is flat, so its sign-off timing is already flat timing.
 
