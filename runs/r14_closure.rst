@@ -207,6 +207,29 @@ The stricter copy of the kit's antenna deck (the sed edit of the deck given in
 the sign-off tool's closing notes, generated at run time) ran on R14b's GDS in
 25 minutes at one thread and wrote no marker.
 
+The project's own checks then ran on R14b. Scan shift (eight chains of 735,
+no mismatch), the four-state check, the cell count (49,941 at detailed
+placement), utilization (52.44% at the floorplan), gating share (99.61%) and
+each check's bad case passed. The insertion check reported 1.797 ns as the
+slow corner, but had timed the typical libraries with the slow SPEF: the kit
+file's new loop over its corners had overwritten the check's corner variable.
+Fixed in 818fb96 and run again on R14b's final database, it gives 2.640 ns at
+the slow corner (60 ps of margin, latest at ``u_chan_est/u_arbiter/older``),
+1.735 ns at the typical and 1.203 ns at the fast corner. ``signoff``'s power of
+each workload gave the following figures for the standard cells.
+
+========  ===========  ==========  ======  =======
+Workload  Total (mW)   Clock (mW)  Ratio   Limit
+========  ===========  ==========  ======  =======
+workload  4.500        2.653       100%
+idle      1.664        1.433       37.0%   15%
+partial   1.937        1.409       43.0%   40%
+========  ===========  ==========  ======  =======
+
+Both ratios miss. Partial load fell from 49.2% (R12) with the TPC gate. The
+idle figure is almost all clock network, and the split branch gates added
+gates and root buffers that run at any load.
+
 Not done: R14b is not a build from an empty folder, because its stages up to
 10_drt are R14's. The release run of a clean checkout with an empty build
 folder has not been made.
