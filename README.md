@@ -68,7 +68,10 @@ bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
 two-round ECO stage, and the hand-off views. R14b passed `signoff` in full
 (SIGNOFF PASS, 29 checks), and scan shift, the four-state check, the cell
-count, utilization, clock insertion and gating share pass on it. The flow now
+count, utilization, clock insertion, gating share and the checks of the views
+(the timing models within 1.05 ps of flat timing at every corner) pass on it.
+Its `make signoff` ended with status 1 only because the power check fails on
+both ratios. The flow now
 times with the cell Liberty that `signoff` reads, and its ECO stage ended
 within 2 ps of sign-off's setup and hold. The hand-off views (LEF, Liberty at
 three corners, `func` and `shift` SDC) are committed under `views/` from
@@ -94,8 +97,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them (`runs/r14_units.png`);
 - hold at the top from the timing model: the model keeps the latest
-  clock-to-output per edge, so the earliest can be up to 716 ps earlier at slow
-  (integration notes, section 8, measured on R11);
+  clock-to-output per edge, so the earliest can be up to 707 ps earlier at slow
+  (R14b's model check; integration notes, section 8);
 - the tree stage counts only the data ports as port paths, so a scan chain
   that ends on a trunk register is caught only by the ECO stage's delay cells
   (R14: `u_cfg_regs/core_alive`);
