@@ -140,6 +140,46 @@ checked in the meantime already uses the new threshold. A TPC round that
 opens at the edge where a cell is checked reads that cell's old flag, so the
 flags that a round reads can follow the write by up to eight core_clk edges.
 
+2.2 Changes of SCALE, SLOTFMT and RLS_MAP
+-----------------------------------------
+
+``SCALE``, ``SLOTFMT`` and ``RLS_MAP`` can be written while fingers are
+running. Each field applies to whole items of the data flow, so that no
+symbol, slot or TPC command mixes an old and a new value. The following table
+gives the item of each field and the items that take the new value. The edge
+is the core_clk edge at which the write takes effect (section 1.5), and a
+sample is taken at the edge at which ``rx_valid`` is sampled high.
+
+======================  ==========================  ================================================
+Field                   Item                        New value for every item
+======================  ==========================  ================================================
+``SCALE.weight_shift``  contribution of a DPCH      whose last chip is taken at or after the edge
+                        symbol
+``SCALE.est_k``         pilot symbol                whose last chip is taken at or after the edge
+``SCALE.comb_shift``    combined symbol             that the read timeline ends at a sample taken at
+                                                    or after the edge
+``SLOTFMT``             DPCH slot of a finger       whose first chip is taken after the edge
+``RLS_MAP``             TPC round                   that opens after the edge
+======================  ==========================  ================================================
+
+Every earlier item keeps the old value, with one exception. A symbol or pilot
+can wait for its grant in the weighting unit or the estimator, so one whose
+last chip was taken fewer than 64 cycles before the edge may use either value
+of ``weight_shift`` or ``est_k``. A combined symbol whose sample was taken
+fewer than 16 cycles before the edge may likewise use either value of
+``comb_shift``.
+
+A slot keeps the format that it began with. Every finger therefore ends
+exactly one TPC field in every slot, even when the write lands between the
+positions of the old and the new field, and the fingers of one round may use
+different formats when the write lands between their slot starts.
+
+A round takes ``RLS_MAP`` together with the reliable flags when it opens
+(specification, section 9). Every TPC symbol of the round counts in the set
+that this map gives its cell, including the symbols weighted before the round
+opened, and the vote uses the same map. A write that takes effect at the
+opening edge or later applies from the next round on.
+
 3 Access outcomes
 =================
 
@@ -167,5 +207,7 @@ Soft-bit FIFO full                                the symbol is lost, sent later
 Bank activated                                    512-cycle clear, no contribution meanwhile
 STATUS write and a new flag in one cycle          the new flag is set
 Write to a read-only register or STATUS bit 2     ignored, OKAY
+SCALE, SLOTFMT or RLS_MAP written in mid-run      each symbol, slot or round takes the old or the
+                                                  new value whole, as section 2.2 gives
 DROP_COUNT and SB_LOST                            saturate at 65,535, cleared only by ``core_rst_n``
 ================================================  ====================================================

@@ -495,6 +495,8 @@ The following rules complete the sections above.
 * Samples must be at least two cycles apart.
 * A change of ``DPCH.t_ref`` takes effect when hc next reaches 512 x T_ref, and a
   change of ``DESKEW.depth`` when the reference count next reaches 2 D.
+* A change of ``SCALE``, ``SLOTFMT`` or ``RLS_MAP`` applies to whole symbols,
+  slots and rounds, as the interface specification gives.
 * At SF4 the deskew window of 512 symbols limits D to about 2,048 chips less the
   path spread, although the register accepts 2,560.
 * An SF/2 flag in an SF4 frame is ignored, and the symbols stay at SF4.

@@ -85,12 +85,28 @@ SATURATE_COUNT    = 0xFFFF
 # bench needs about eight cycles to place a timed write behind the sample that
 # dispatches it.
 SAMPLE_CYCLES     = 16
+TAKE_CYCLES       = 1
 ROUND_OPEN_CYCLES = 4
 RECHECK_FIRST     = 3
 TIMED_EARLIEST    = 8
 TIMED_LATEST      = 47
 RECHECK_BEFORE    = 4
 RECHECK_AFTER     = 2
+
+# Open windows of the mid-run settings, in cycles before the edge at which a
+# write takes effect. An item taken inside one may use either value. The slot
+# window lies on both sides, to keep clear of the exact slot start.
+WEIGHT_WINDOW     = 64
+PILOT_WINDOW      = 64
+READ_WINDOW       = 16
+SLOT_WINDOW       = 16
+
+TIMED_REGISTERS = {
+    SIR_THRESH: "threshold",
+    SCALE:      "scale",
+    SLOTFMT:    "slot_format",
+    RLS_MAP:    "link_sets",
+}
 
 
 class AmbiguousCase(Exception):
@@ -264,9 +280,10 @@ class Settings:
     def per_slot(self):
         return 2560 // self.sf_effective
 
-    def tpc_range(self):
+    def tpc_range(self, slot_format=None):
+        first, length = (self.tpc_first, self.tpc_length) if slot_format is None else slot_format
         scale = 2 if self.sf_half else 1
-        return scale * self.tpc_first, scale * (self.tpc_first + self.tpc_length)
+        return scale * first, scale * (first + length)
 
     def in_gap(self, slot):
         return slot < 15 and bool((self.gap_mask >> slot) & 1)
@@ -274,6 +291,29 @@ class Settings:
 
 def effective_time(index):
     return -1 if index == 0 else index + 1
+
+
+def taken_edge(time):
+    """Core edge at which the input register takes sample `time`."""
+    return SAMPLE_CYCLES * time + TAKE_CYCLES
+
+
+def scale_fields(value):
+    return {"weight_shift": value & 0xF, "comb_shift": (value >> 8) & 0xF, "est_k": (value >> 16) & 7}
+
+
+def slot_format_fields(value):
+    return value & 0x3FF, (value >> 16) & 0xF
+
+
+def link_set_fields(value):
+    return tuple((value >> (3 * cell)) & 7 for cell in range(CELLS))
+
+
+def timed_changes(controls, what, initial, convert):
+    """Value before the first mid-run write, then (landing cycle, value) in order."""
+    changes = sorted((landing, convert(value)) for _, kind, value, landing in controls if kind == what)
+    return [(None, initial)] + changes
 
 
 # ------------------------------------------------------------------------------
@@ -312,7 +352,7 @@ class Bus:
         ok = True
         finger = finger_register(address, self.num_fingers)
         if request.cycle is not None:
-            self.timed_threshold(request, data & GLOBAL_MASKS[SIR_THRESH])
+            self.timed(request, data & GLOBAL_MASKS.get(address, 0))
         if address % 4:
             ok = False
         elif finger is not None:
@@ -346,13 +386,15 @@ class Bus:
         else:
             self.events.append(Event(index, WRITE if ok else WRITE_ERROR, address, data))
 
-    def timed_threshold(self, request, value):
-        if request.address != SIR_THRESH or request.index == 0:
-            raise AmbiguousCase(f"timed write {request.address:#05x} at {request.index}: only SIR_THRESH in mid-run")
+    def timed(self, request, value):
+        what = TIMED_REGISTERS.get(request.address)
+        if what is None or request.index == 0:
+            raise AmbiguousCase(f"timed write {request.address:#05x} at {request.index}: "
+                                "no mid-run rule for this register")
         if not TIMED_EARLIEST <= request.cycle <= TIMED_LATEST:
             raise AmbiguousCase(f"timed write at {request.index}: cycle {request.cycle} out of range")
         landing = SAMPLE_CYCLES * request.index + request.cycle
-        self.controls.append((request.index, "threshold", value, landing))
+        self.controls.append((request.index, what, value, landing))
 
     def assign(self, index, new):
         old = self.values[ASSIGN]
@@ -401,7 +443,7 @@ class FingerOutput:
     fields: list
 
 
-def despread_finger(epoch, settings, samples_i, samples_q, problems):
+def despread_finger(epoch, settings, samples_i, samples_q, problems, formats=None):
     config = epoch.config
     count = len(samples_i)
     start = config.offset % FRAME_HALF_CHIPS
@@ -463,15 +505,34 @@ def despread_finger(epoch, settings, samples_i, samples_q, problems):
     if code >= sf:
         raise AmbiguousCase(f"finger {epoch.finger} has OVSF code {config.code} beyond SF{sf}")
     spread = ovsf_chips(sf, code)
-    tpc_low, tpc_high = settings.tpc_range()
     per_slot = settings.per_slot
-    if tpc_high > per_slot:
-        raise AmbiguousCase("TPC field beyond the end of the slot")
+    if formats is None:
+        formats = [(None, (settings.tpc_first, settings.tpc_length))]
+
+    # Each slot keeps the format in force when its first chip is taken
+    ranges = {}
+
+    def field_range(slot):
+        if slot not in ranges:
+            begins = taken_edge(completion(dpch_chip + 2560 * slot))
+            slot_format = formats[0][1]
+            for landing, value in formats[1:]:
+                if abs(landing - begins) < SLOT_WINDOW and value != slot_format:
+                    problems.append((begins // SAMPLE_CYCLES,
+                                     f"finger {epoch.finger} begins slot {slot} as SLOTFMT changes"))
+                if landing < begins:
+                    slot_format = value
+            ranges[slot] = settings.tpc_range(slot_format)
+            if ranges[slot][1] > per_slot:
+                raise AmbiguousCase("TPC field beyond the end of the slot")
+        return ranges[slot]
+
     number = 0
     while dpch_chip + sf * (number + 1) - 1 < len(chips):
         first = dpch_chip + sf * number
         time = completion(first + sf - 1)
         slot, position = divmod(number, per_slot)
+        tpc_low, tpc_high = field_range(slot)
         tpc = tpc_low <= position < tpc_high
         gap = settings.in_gap(slot)
         if tpc and position == tpc_high - 1:
@@ -518,6 +579,7 @@ class Round:
     slot: int
     members: dict
     reliable: dict
+    rls: tuple
     ended: dict = field(default_factory=dict)
 
 
@@ -546,6 +608,10 @@ class Receiver:
         self.threshold = settings.threshold
         self.rechecks = [[] for _ in range(CELLS)]
         self.threshold_cycles = [landing for _, what, _, landing in controls if what == "threshold"]
+        initial_scale = {"weight_shift": settings.weight_shift, "comb_shift": settings.comb_shift,
+                         "est_k": settings.est_k}
+        self.scale = timed_changes(controls, "scale", initial_scale, scale_fields)
+        self.link_sets = timed_changes(controls, "link_sets", settings.rls, link_set_fields)
 
         self.words = np.zeros((CELLS, 512, 2), dtype=np.int64)
         self.bank_changes = []
@@ -602,7 +668,10 @@ class Receiver:
                 self.push(time, 1, finger, ("field", output, slot, gap))
         for number, time in enumerate(self.reads):
             self.push(time, 4, -1, ("read", number))
+        # SCALE, SLOTFMT and RLS_MAP are looked up by edge where they are used
         for index, what, target, value in controls:
+            if what in ("scale", "slot_format", "link_sets"):
+                continue
             time = value // SAMPLE_CYCLES if what == "threshold" else effective_time(index)
             self.push(time, 0, -1, (what, index, target, value))
         # A hold that outlasts the run, as one cut by a core reset, never releases
@@ -680,18 +749,39 @@ class Receiver:
         self.flag_times.append(time)
 
     # --------------------------------------------------------------------------
+    # Mid-run settings
+    # --------------------------------------------------------------------------
+    def scaled(self, name, edge, window, time, what):
+        # New for an item taken at or after the write's edge, old from `window` cycles before it
+        value = self.scale[0][1][name]
+        for landing, fields in self.scale[1:]:
+            if landing <= edge:
+                value = fields[name]
+            elif landing < edge + window and fields[name] != value:
+                self.problem(time, f"{what} as SCALE.{name} changes at cycle {landing}")
+        return value
+
+    def link_sets_at(self, opening):
+        # A write that takes effect at the opening edge applies from the next round
+        sets = self.link_sets[0][1]
+        for landing, value in self.link_sets[1:]:
+            if landing < opening:
+                sets = value
+        return sets
+
+    # --------------------------------------------------------------------------
     # Estimator
     # --------------------------------------------------------------------------
     def on_pilot(self, time, output, pilot):
-        settings = self.settings
         finger = output.epoch.finger
         cell = output.epoch.config.cell
         p_i, p_q = pilot
         raw = (p_i + p_q, p_q - p_i)
         h_i, h_q = self.h[finger]
         error = (raw[0] - h_i, raw[1] - h_q)
-        h_i += rnd(error[0], settings.est_k)
-        h_q += rnd(error[1], settings.est_k)
+        est_k = self.scaled("est_k", taken_edge(time), PILOT_WINDOW, time, f"pilot of finger {finger}")
+        h_i += rnd(error[0], est_k)
+        h_q += rnd(error[1], est_k)
         self.h[finger] = (h_i, h_q)
         signal = rnd(h_i * h_i + h_q * h_q, 8)
         interference = rnd(error[0] * error[0] + error[1] * error[1], 8)
@@ -727,12 +817,12 @@ class Receiver:
     # Weighting and banks
     # --------------------------------------------------------------------------
     def on_symbol(self, time, output, number, slot, tpc, value):
-        settings = self.settings
         finger = output.epoch.finger
         bank = output.epoch.config.cell
         y_i, y_q = value
         h_i, h_q = self.h[finger]
-        shift = settings.weight_shift
+        shift = self.scaled("weight_shift", taken_edge(time), WEIGHT_WINDOW, time,
+                            f"symbol of finger {finger}")
         z_i = sat(rnd(y_i * h_i + y_q * h_q, shift), 16)
         z_q = sat(rnd(y_q * h_i - y_i * h_q, shift), 16)
         accepted = self.contribute(time, finger, bank, number, z_i, z_q)
@@ -793,7 +883,8 @@ class Receiver:
         if settings.in_gap(number // settings.per_slot):
             soft = (0, 0)
         else:
-            shift = settings.comb_shift
+            shift = self.scaled("comb_shift", taken_edge(time), READ_WINDOW, time,
+                                f"read of symbol {number}")
             soft = (sat(rnd(total_i, shift), 8), sat(rnd(total_q, shift), 8))
         self.produce(time, soft)
 
@@ -874,10 +965,10 @@ class Receiver:
             self.problem(time, "TPC field ends as the previous round closes")
         members = self.running(time)
         reliable = {cell: self.flag_at_opening(cell, time) for cell in range(CELLS)}
-        self.round = Round(time, slot, members, reliable)
+        rls = self.link_sets_at(SAMPLE_CYCLES * time + ROUND_OPEN_CYCLES)
+        self.round = Round(time, slot, members, reliable, rls)
         self.round.ended[finger] = (time, key, gap)
         self.last_slot = slot
-        rls = self.settings.rls
         for cell in {member.epoch.config.cell for member in members.values()}:
             for other in range(CELLS):
                 if rls[other] != rls[cell]:
@@ -894,7 +985,7 @@ class Receiver:
         self.last_close = time
         if not current.members:
             return
-        rls = self.settings.rls
+        rls = current.rls
         sums = {}
         latest = None
         for finger, output in current.members.items():
@@ -994,9 +1085,11 @@ def simulate(samples_i, samples_q, requests, num_fingers, end, cut=False):
                 banks.add(bank)
         return banks
 
+    formats = timed_changes(bus.controls, "slot_format", (settings.tpc_first, settings.tpc_length),
+                            slot_format_fields)
     outputs = []
     for epoch in bus.epochs:
-        output = despread_finger(epoch, settings, samples_i, samples_q, problems)
+        output = despread_finger(epoch, settings, samples_i, samples_q, problems, formats)
         trim_to_assignment(output, problems, inactive_banks)
         outputs.append(output)
 

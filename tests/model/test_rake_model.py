@@ -132,6 +132,99 @@ def test_pilot_on_the_same_chip_is_not_used():
 
 
 # ------------------------------------------------------------------------------
+# Mid-run settings
+# ------------------------------------------------------------------------------
+def receive_timed(chosen, outputs, what, value, landing, banks=(0,)):
+    controls = [(0, "bank", bank, True) for bank in banks]
+    controls += [(0, "assign", output.epoch.finger, output.epoch) for output in outputs]
+    controls.append((landing // rm.SAMPLE_CYCLES, what, value, landing))
+    receiver = rm.Receiver(chosen, outputs, controls, [], 2000)
+    receiver.run({})
+    return receiver
+
+
+@pytest.mark.parametrize("offset, contribution, raced", [
+    (0, (125, 75), False),
+    (1, (500, 300), True),
+    (rm.WEIGHT_WINDOW - 1, (500, 300), True),
+    (rm.WEIGHT_WINDOW, (500, 300), False),
+])
+def test_weight_shift_changes_from_the_symbol_taken_at_the_write(offset, contribution, raced):
+    # h = (50, -30) and y = (10, 0) give z = (500, 300) at W = 0
+    outputs = [finger(0, 0, [(45, (40, 10))], [symbol(70, 0, (10, 0))])]
+    landing = rm.taken_edge(70) + offset
+    receiver = receive_timed(settings(), outputs, "scale", make_cases.scale_word(2, 8, 0), landing)
+    assert receiver.contributions[(0, 0)] == [contribution]
+    assert any("SCALE.weight_shift" in message for _, message in receiver.problems) == raced
+
+
+@pytest.mark.parametrize("offset, soft, raced", [
+    (0, (125, 75), False),
+    (rm.READ_WINDOW - 1, (2, 1), True),
+    (rm.READ_WINDOW, (2, 1), False),
+])
+def test_comb_shift_changes_from_the_read_at_the_write(offset, soft, raced):
+    outputs = [finger(0, 0, [(45, (40, 10))], [symbol(70, 0, (10, 0))])]
+    read = rm.Receiver(settings(), outputs, [], [], 2000).reads[0]
+    landing = rm.taken_edge(read) + offset
+    receiver = receive_timed(settings(), outputs, "scale", make_cases.scale_word(0, 2, 0), landing)
+    assert receiver.emitted[0][1] == soft
+    assert any("SCALE.comb_shift" in message for _, message in receiver.problems) == raced
+
+
+@pytest.mark.parametrize("offset, estimate, raced", [
+    (0, (25, -15), False),
+    (rm.PILOT_WINDOW - 1, (50, -30), True),
+    (rm.PILOT_WINDOW, (50, -30), False),
+])
+def test_est_k_changes_from_the_pilot_taken_at_the_write(offset, estimate, raced):
+    outputs = [finger(0, 0, [(45, (40, 10))])]
+    landing = rm.taken_edge(45) + offset
+    receiver = receive_timed(settings(), outputs, "scale", make_cases.scale_word(0, 8, 1), landing)
+    assert receiver.h[0] == estimate
+    assert any("SCALE.est_k" in message for _, message in receiver.problems) == raced
+
+
+@pytest.mark.parametrize("shift, down", [(-1, False), (0, True), (1, True)])
+def test_round_takes_the_link_sets_when_it_opens(shift, down):
+    # Cell 1 alone says down. In one set with cell 0 the sum is negative, so
+    # the map written `shift` cycles after the opening edge must not count.
+    first = finger(0, 0, [(45, (40, 10))], [symbol(100, 0, (-70, -70), tpc=True)], [(100, 0, False)])
+    second = finger(1, 1, [(47, (30, 20))], [symbol(110, 0, (60, 60), tpc=True)], [(110, 0, False)])
+    landing = rm.SAMPLE_CYCLES * 100 + rm.ROUND_OPEN_CYCLES + shift
+    merged = make_cases.link_set_word((0, 0, 2, 3, 4, 5))
+    receiver = receive_timed(settings(threshold=16, tpc_first=0), [first, second], "link_sets", merged,
+                             landing, banks=(0, 1))
+    assert receiver.problems == []
+    (_, command, _, _, sums, _), = receiver.commands
+    assert command == down
+    assert len(sums) == (2 if down else 1)
+
+
+@pytest.mark.parametrize("offset, raced", [(-rm.SLOT_WINDOW, False), (1 - rm.SLOT_WINDOW, True),
+                                           (rm.SLOT_WINDOW - 1, True)])
+def test_slot_keeps_the_format_it_began_with(offset, raced):
+    # SF16, T_n 1: slot 0 begins at sample 560 and slot 1 at 5,680. The write
+    # lands in slot 0 after its field at symbol 100 would have passed, and
+    # near the start of slot 1, which takes symbol 10.
+    link = Downlink(16, tpc_first=100, tpc_length=1, data_seed=5)
+    cell = Cell(48, 48, 1, 3, 0, 8, 12, (Path(0, 1.0),))
+    samples_i, samples_q = antenna_samples([cell], link, 6100, 0, 1)
+    config = rm.FingerConfig(offset=48, seed=cell.seed, code=3, cell=0, t_n=1)
+    landing = rm.taken_edge(5680) + offset
+    formats = [(None, (100, 1)), (landing, (10, 1))]
+    problems = []
+    output = rm.despread_finger(rm.Epoch(0, 0, config, 0), settings(sf_log=2, tpc_first=100), samples_i,
+                                samples_q, problems, formats)
+    ends = [(time, slot) for time, slot, _ in output.fields]
+    taken = 5680 + 32 * 11 - 2 if offset < 0 else None
+    assert ends[0] == (560 + 32 * 101 - 2, 0)
+    assert ends[1:] == ([(taken, 1)] if taken else ends[1:])
+    assert [number for _, number, _, tpc, _ in output.symbols if tpc] == [100, 170][:len(ends)]
+    assert bool(problems) == raced
+
+
+# ------------------------------------------------------------------------------
 # Soft-bit FIFO
 # ------------------------------------------------------------------------------
 def test_full_fifo_loses_symbols_in_place():
@@ -276,10 +369,10 @@ def test_settings_change_after_start_is_refused():
         rm.simulate(samples, samples, requests, 12, 1000)
 
 
-def test_timed_write_only_for_the_threshold():
+def test_timed_write_only_for_registers_with_a_mid_run_rule():
     samples = np.zeros(1200, dtype=np.int64)
-    requests = [rm.Write(0, rm.CTRL, 1), rm.Write(300, rm.SCALE, 5, cycle=20)]
-    with pytest.raises(rm.AmbiguousCase):
+    requests = [rm.Write(0, rm.CTRL, 1), rm.Write(300, rm.DESKEW, 5, cycle=20)]
+    with pytest.raises(rm.AmbiguousCase, match="no mid-run rule"):
         rm.simulate(samples, samples, requests, 12, 1000)
 
 
