@@ -89,6 +89,18 @@ def finger_registers(cell, finger):
     }
 
 
+def scale_word(weight, combine, estimate):
+    return (estimate << 16) | (combine << 8) | weight
+
+
+def slot_format_word(first, length):
+    return (length << 16) | first
+
+
+def link_set_word(sets):
+    return sum(number << (3 * cell) for cell, number in enumerate(sets))
+
+
 def timed_writes(index, writes):
     for write in writes:
         index += BUS_SPACING
@@ -105,19 +117,15 @@ def finger_writes(index, number, registers):
 def configuration(scenario, num_fingers):
     link = scenario.link
     sf_log = link.spreading_factor.bit_length() - 3
-    rls_map = 0
-    for bank in range(rm.CELLS):
-        cell = scenario.cells.get(bank)
-        rls_map |= (cell.rls if cell else UNUSED_SET) << (3 * bank)
-    weight, combine, estimate = scenario.scale
+    sets = [scenario.cells[bank].rls if bank in scenario.cells else UNUSED_SET for bank in range(rm.CELLS)]
     writes = [
         Write(0, rm.BANK_ACTIVE, scenario.banks),
         Write(0, rm.DPCH,        (scenario.t_ref << 8) | sf_log),
         Write(0, rm.DESKEW,      scenario.depth),
-        Write(0, rm.SLOTFMT,     (link.tpc_length << 16) | link.tpc_first),
-        Write(0, rm.SCALE,       (estimate << 16) | (combine << 8) | weight),
+        Write(0, rm.SLOTFMT,     slot_format_word(link.tpc_first, link.tpc_length)),
+        Write(0, rm.SCALE,       scale_word(*scenario.scale)),
         Write(0, rm.SIR_THRESH,  scenario.threshold),
-        Write(0, rm.RLS_MAP,     rls_map),
+        Write(0, rm.RLS_MAP,     link_set_word(sets)),
     ]
     for entry, value in enumerate(scenario.cm_table):
         writes.append(Write(0, rm.CM_PATTERN + 4 * entry, value))
@@ -211,6 +219,25 @@ def handover(num_fingers):
     scenario = Scenario("handover", cells, link, 7700, sigma=1280, seed=1003, t_ref=3, depth=80,
                         scale=(3, 7, 1), threshold=24, fingers=fingers, banks=0x07,
                         cm_enable=True, cm_table=(1 << 16,), cm_config=0x00)
+
+    # Settings rewritten between the two rounds. The first SLOTFMT write moves
+    # the field behind every finger's position in slot 0, which must not give
+    # slot 0 a second field, and the second one gives slot 1 a field of five
+    # symbols ending 32 samples later. Cell 2 then joins set 0, whose sum turns
+    # the slot 1 command up. The SCALE writes land where no symbol, pilot or
+    # read is inside the open window of a changed field.
+    scenario.timed = [
+        Write(2340, rm.SLOTFMT, slot_format_word(30, 1), cycle=20),
+        Read(2360, rm.SLOTFMT),
+        Write(3002, rm.SCALE, scale_word(2, 7, 2), cycle=40),
+        Read(3020, rm.SCALE),
+        Write(4000, rm.SCALE, scale_word(2, 9, 2), cycle=20),
+        Read(4020, rm.SCALE),
+        Write(5000, rm.RLS_MAP, link_set_word((0, 0, 0, UNUSED_SET, UNUSED_SET, UNUSED_SET)), cycle=20),
+        Read(5020, rm.RLS_MAP),
+        Write(5500, rm.SLOTFMT, slot_format_word(20, 5), cycle=20),
+        Read(5520, rm.SLOTFMT),
+    ]
     scenario.finals = final_reads(6600, range(3))
     return scenario
 

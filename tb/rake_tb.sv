@@ -444,6 +444,11 @@ module rake_tb;
     else $fclose(handle);
   endtask
 
+  // Registers whose mid-run writes take effect by a rule of the interface specification
+  function automatic bit timed_register(input logic [11:0] address);
+    return address == REG_SIR_THRESH || address == REG_SCALE || address == REG_SLOTFMT || address == REG_RLS_MAP;
+  endfunction
+
   task automatic load_case();
     string folder;
     int    last_index;
@@ -480,6 +485,8 @@ module rake_tb;
       last_index = int'(event_words[n][95:64]);
       if (kind < 1 || kind > 9) fail($sformatf("events.hex line %0d: unknown kind %0d", n + 1, kind));
       if (kind == 9 && last_index == 0) fail($sformatf("events.hex line %0d: timed write at sample 0", n + 1));
+      if (kind == 9 && !timed_register(event_words[n][59:48]))
+        fail($sformatf("events.hex line %0d: timed write to 0x%03h, which has no mid-run rule", n + 1, event_words[n][59:48]));
       if ((kind <= 4 || kind == 7 || kind == 9) && event_words[n][49:48] != 2'b00)
         fail($sformatf("events.hex line %0d: address not word aligned", n + 1));
       if (kind != 6) events_to_issue = n + 1;
