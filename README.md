@@ -48,7 +48,7 @@ R14b's routed database with its extracted parasitics.
 | DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations; stricter antenna deck over the SRAM pins 0 markers | signoff `drc`, `lvs`, `antenna`; stricter deck |
 | Electrical | Liberty and SDC limits | met | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
-| Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
+| Bench on RTL | every run passes | 16 of 16 items (12 runs); 15 of 16 since the mid-run writes of the `tpc` run, which fails on two design faults | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20; survivors in the bench cases document, section 4 | signoff `mutants` |
@@ -104,10 +104,17 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   (R14: `u_cfg_regs/core_alive`);
 - the global-route estimate stays pessimistic (R14: -0.812 ns against
   -0.152 ns extracted) and was not recalibrated;
+- design faults found by the mid-run writes of the `tpc` run: an `RLS_MAP`
+  write inside a TPC round splits its command between the old and the new
+  map, and a `SLOTFMT` write inside a round moves the field of slots already
+  in progress (interface specification, section 2.2). The `tpc` run fails on
+  both, and the bench, mutant and gate-level checks cannot pass until the RTL
+  follows the rule (bench cases document, section 4.3);
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
-  an inactive bank) survives, the bench plays no mid-run write of `SCALE`,
-  `SLOTFMT` or `RLS_MAP`, and the generator refuses TPC symbols on inactive
-  banks (bench cases document, section 4.2);
+  an inactive bank) survives, and the generator refuses TPC symbols on
+  inactive banks (bench cases document, section 4.2). Mid-run writes of
+  `DPCH`, `DESKEW` and the compressed-mode registers are not played
+  (section 4.3);
 - not run: DRC density (`signoff` notes that it was not checked), and the
   integration notes' figures other than sections 7 and 10 still come from
   R11.
