@@ -221,11 +221,11 @@ def handover(num_fingers):
                         cm_enable=True, cm_table=(1 << 16,), cm_config=0x00)
 
     # Settings rewritten between the two rounds. The first SLOTFMT write moves
-    # the field behind every finger's position in slot 0, which must not give
-    # slot 0 a second field, and the second one gives slot 1 a field of five
-    # symbols ending 32 samples later. Cell 2 then joins set 0, whose sum turns
-    # the slot 1 command up. The SCALE writes land where no symbol, pilot or
-    # read is inside the open window of a changed field.
+    # the field to a symbol that no finger has reached yet in slot 0, which
+    # must not give slot 0 a second field, and the second one gives slot 1 a
+    # field of five symbols ending 32 samples later. Cell 2 then joins set 0,
+    # whose sum turns the slot 1 command up. The SCALE writes land where no
+    # symbol, pilot or read is inside the open window of a changed field.
     scenario.timed = [
         Write(2340, rm.SLOTFMT, slot_format_word(30, 1), cycle=20),
         Read(2360, rm.SLOTFMT),
