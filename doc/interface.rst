@@ -144,11 +144,11 @@ flags that a round reads can follow the write by up to eight core_clk edges.
 -----------------------------------------
 
 ``SCALE``, ``SLOTFMT`` and ``RLS_MAP`` can be written while fingers are
-running. Each field applies to whole items of the data flow, so that no
-symbol, slot or TPC command mixes an old and a new value. The following table
-gives the item of each field and the items that take the new value. The edge
-is the core_clk edge at which the write takes effect (section 1.5), and a
-sample is taken at the edge at which ``rx_valid`` is sampled high.
+running. Each field applies to whole items of the data flow, and every item
+takes either the old or the new value. The following table gives the item of
+each field and the items that take the new value. The edge is the core_clk
+edge at which the write takes effect (section 1.5), and a sample is taken at
+the edge at which ``rx_valid`` is sampled high.
 
 ======================  ==========================  ================================================
 Field                   Item                        New value for every item
