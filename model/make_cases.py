@@ -446,7 +446,7 @@ def tpc(num_fingers):
     # so it joins from slot 1, and finger 4 leaves the slot 1 round before its
     # field ends.
     link = Downlink(128, tpc_first=0, tpc_length=1, data_seed=1010,
-                    tpc_bits={5: (0, 1, 1, 1, 0), 3: (1, 0, 1, 1, 0), 4: (1, 1, 0, 0, 1)})
+                    tpc_bits={5: (0, 1, 1, 1, 0, 1), 3: (1, 0, 1, 1, 0, 0), 4: (1, 1, 0, 0, 1, 1)})
     cells = {
         0: Cell(368, 48, 0, 3, 5, 8, 12,
                 (Path(0, 0.60 + 0.20j), Path(210, 0.30 - 0.25j), Path(320, -0.25 + 0.30j))),
@@ -458,7 +458,7 @@ def tpc(num_fingers):
                Finger(5, 0, 0), Finger(6, 0, 2)]
     # The reference frame starts half a frame away, so every finger numbers
     # its first frame from the second half, and no soft bit is read.
-    scenario = Scenario("tpc", cells, link, 21300, sigma=7680, seed=1028, t_ref=75, depth=200,
+    scenario = Scenario("tpc", cells, link, 26600, sigma=7680, seed=1028, t_ref=75, depth=200,
                         scale=(3, 7, 1), threshold=48, fingers=fingers, banks=0x0F)
     scenario.assigned = [0, 1, 2, 3, 4, 6]
     # SIR_THRESH drops to 2 between rounds, so the weak cells count at slot 1.
@@ -489,6 +489,19 @@ def tpc(num_fingers):
         Read(15870, rm.RLS_MAP),
         Write(20850, rm.SLOTFMT, slot_format_word(0, 2), cycle=20),
         Read(20870, rm.SLOTFMT),
+    ]
+
+    # Slot 5 has a one-symbol field again, and every cell is reliable at a
+    # threshold of 2. The weak cell 2 sends down in one set with cell 0, which
+    # sends up, so that set says up and so does the command, although cell 2
+    # alone would say down.
+    scenario.timed += [
+        Write(22000, rm.SIR_THRESH, 2, cycle=20),
+        Read(22020, rm.SIR_THRESH),
+        Write(22100, rm.SLOTFMT, slot_format_word(0, 1), cycle=20),
+        Read(22120, rm.SLOTFMT),
+        Write(22200, rm.RLS_MAP, link_set_word((5, 3, 5, 4, UNUSED_SET, UNUSED_SET)), cycle=20),
+        Read(22220, rm.RLS_MAP),
     ]
     return scenario
 
