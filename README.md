@@ -22,7 +22,9 @@ was not yet a build from an empty folder, and the release run has not been
 made. The design is therefore not released. The power ratios, the project's
 own targets for idle and partial load, miss and stand in `signoff/pending`.
 The runs are recorded in `runs/`, R14 and R14b in "R14 Closure run on the
-sign-off timing views".
+sign-off timing views". The RTL has changed since R14b (a51e380, TPC rounds
+and finger slots under mid-run `RLS_MAP` and `SLOTFMT` writes), and that
+change has been through the bench, coverage, mutants and synthesis only.
 
 ## Targets and results
 
@@ -48,10 +50,10 @@ R14b's routed database with its extracted parasitics.
 | DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations; stricter antenna deck over the SRAM pins 0 markers | signoff `drc`, `lvs`, `antenna`; stricter deck |
 | Electrical | Liberty and SDC limits | met | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
-| Bench on RTL | every run passes | 16 of 16 items (12 runs); 15 of 16 since the mid-run writes of the `tpc` run, which fails on two design faults | signoff `bench` |
+| Bench on RTL | every run passes | 16 of 16 items (12 runs), on the RTL of a51e380 with the mid-run writes of `handover` and `tpc` | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20; survivors in the bench cases document, section 4 | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.6% branches on the RTL of a51e380 | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 on the RTL of a51e380; survivors in the bench cases document, section 4 | signoff `mutants` |
 | Scan | eight chains within 5% | eight chains of 735, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
@@ -83,7 +85,7 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 
 - the release: R14b reused R14's stages up to detailed routing, so no
   sign-off has yet come from one build from an empty folder, and the release
-  run of issue 10 (`make signoff`, then `signoff run --release`, from a clean
+  run (`make signoff`, then `signoff run --release`, from a clean
   checkout) has not been made;
 - the power ratios: idle 37.0% against 15% and partial load 43.0%
   against 40% (R14b, `signoff` power of each workload). Partial load came down
@@ -104,15 +106,17 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   (R14: `u_cfg_regs/core_alive`);
 - the global-route estimate stays pessimistic (R14: -0.812 ns against
   -0.152 ns extracted) and was not recalibrated;
-- design faults found by the mid-run writes of the `tpc` run: an `RLS_MAP`
-  write inside a TPC round splits its command between the old and the new
-  map, and a `SLOTFMT` write inside a round moves the field of slots already
-  in progress (interface specification, section 2.2). The `tpc` run fails on
-  both, and the bench, mutant and gate-level checks cannot pass until the RTL
-  follows the rule (bench cases document, section 4.3);
+- the RTL change of a51e380 is not yet through the flow. A TPC round now
+  keeps the `RLS_MAP` of its opening and sums its symbols by cell, and each
+  slot of a finger keeps the `SLOTFMT` of its first chip (interface
+  specification, section 2.2; bench cases document, section 4.3). Synthesis
+  grows from 40,589 to 42,175 cells, most of them in the TPC unit's set
+  sums. R14b's figures, its sign-off and the committed views are of the
+  RTL before this change, and the gate-level runs have not been made on it;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
-  inactive banks (bench cases document, section 4.2). Mid-run writes of
+  inactive banks (bench cases document, section 4.2). No run has a finger on
+  cell 4 as the lowest cell of a reliable set (section 4.4). Mid-run writes of
   `DPCH`, `DESKEW` and the compressed-mode registers are not played
   (section 4.3);
 - not run: DRC density (`signoff` notes that it was not checked), and the
