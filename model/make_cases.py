@@ -446,7 +446,8 @@ def tpc(num_fingers):
     # so it joins from slot 1, and finger 4 leaves the slot 1 round before its
     # field ends.
     link = Downlink(128, tpc_first=0, tpc_length=1, data_seed=1010,
-                    tpc_bits={5: (0, 1, 1, 1, 0, 1), 3: (1, 0, 1, 1, 0, 0), 4: (1, 1, 0, 0, 1, 1)})
+                    tpc_bits={5: (0, 1, 1, 1, 0, 1), 3: (1, 0, 1, 1, 0, 0), 4: (1, 1, 0, 0, 1, 1)},
+                    field_changes=((5, 0, 2),))
     cells = {
         0: Cell(368, 48, 0, 3, 5, 8, 12,
                 (Path(0, 0.60 + 0.20j), Path(210, 0.30 - 0.25j), Path(320, -0.25 + 0.30j))),
@@ -491,15 +492,14 @@ def tpc(num_fingers):
         Read(20870, rm.SLOTFMT),
     ]
 
-    # Slot 5 has a one-symbol field again, and every cell is reliable at a
-    # threshold of 2. The weak cell 2 sends down in one set with cell 0, which
-    # sends up, so that set says up and so does the command, although cell 2
-    # alone would say down.
+    # Slot 5 takes the two-symbol field written inside the slot 4 round, and
+    # the cells send it from then on. Cells 0 and 2 share set 5 with cell 1
+    # in set 3 between them. Cell 2 is sent down against the up of cell 0,
+    # which stands for a weak link read wrong, so only the set sum keeps the
+    # command up.
     scenario.timed += [
         Write(22000, rm.SIR_THRESH, 2, cycle=20),
         Read(22020, rm.SIR_THRESH),
-        Write(22100, rm.SLOTFMT, slot_format_word(0, 1), cycle=20),
-        Read(22120, rm.SLOTFMT),
         Write(22200, rm.RLS_MAP, link_set_word((5, 3, 5, 4, UNUSED_SET, UNUSED_SET)), cycle=20),
         Read(22220, rm.RLS_MAP),
     ]

@@ -51,14 +51,19 @@ class Downlink:
     sf_half: bool = False
     gap_mask: int = 0
     tpc_bits: dict = field(default_factory=dict)
+    field_changes: tuple = ()
 
     @property
     def sf_effective(self):
         return self.spreading_factor // 2 if self.sf_half else self.spreading_factor
 
-    def tpc_symbols(self):
+    def tpc_symbols(self, slot=0):
+        first, length = self.tpc_first, self.tpc_length
+        for start, new_first, new_length in self.field_changes:
+            if slot >= start:
+                first, length = new_first, new_length
         scale = 2 if self.sf_half else 1
-        return range(scale * self.tpc_first, scale * (self.tpc_first + self.tpc_length))
+        return range(scale * first, scale * (first + length))
 
 
 # ------------------------------------------------------------------------------
@@ -93,8 +98,8 @@ def frame_symbols(link, cell, count):
     symbol_i, symbol_q = qpsk(link.data_seed, count)
     per_slot = SLOT_CHIPS // link.sf_effective
     bits = link.tpc_bits.get(cell.rls, ())
-    for index in link.tpc_symbols():
-        for slot, bit in enumerate(bits):
+    for slot, bit in enumerate(bits):
+        for index in link.tpc_symbols(slot):
             number = slot * per_slot + index
             if number < count:
                 symbol_i[number] = 1 - 2 * bit

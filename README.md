@@ -115,10 +115,10 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   RTL before this change, and the gate-level runs have not been made on it;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
-  inactive banks (bench cases document, section 4.2). No run has a finger on
-  cell 4 as the lowest cell of a reliable set (section 4.4). Mid-run writes of
-  `DPCH`, `DESKEW` and the compressed-mode registers are not played
-  (section 4.3);
+  inactive banks (bench cases document, section 4.2). No run has a set
+  holding cell 4 or 5 that decides a TPC command (section 4.4). Mid-run
+  writes of `DPCH`, `DESKEW` and the compressed-mode registers are not
+  played (section 4.3);
 - not run: DRC density (`signoff` notes that it was not checked), and the
   integration notes' figures other than sections 7 and 10 still come from
   R11.
