@@ -16,8 +16,11 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. Run R11 was built from commit f7d9f03, and run R14b,
-whose views are committed and which passed sign-off, from commit 11058ea.
+from a run names it. The figures are those of run R14b (commit 11058ea), whose
+views are committed and which passed sign-off, unless the text names run R11
+(commit f7d9f03). R14b reran the ECO stage and every later stage on the routed
+database of R14, so its stages from synthesis to detailed routing, which
+stitched the scan chains of section 4, are those of R14.
 
 1.1 Pin map
 -----------
@@ -26,7 +29,7 @@ The port groups are those of the interface specification, section 1 (Ports).
 The signal pins lie on Metal3 at the west and east edges and on Metal2 at the
 north and south edges. Spans are pin centres, measured from the south-west
 corner of the outline. The tables of this section were printed by
-``scripts/pin_map.py`` from the abstract of run R11 (``views/rake.lef``), and
+``scripts/pin_map.py`` from the abstract of run R14b (``views/rake.lef``), and
 ``scripts/pin_map.py build/flow/views/rake.lef`` prints them for a newer run.
 
 The west edge carries the following groups, with spans in y.
@@ -78,7 +81,7 @@ and strap TopMetal2 anywhere over the block.
 
 VDD and VSS are vertical TopMetal1 straps over the full height of the block, and
 these straps are the block's supply pins. They are given in the following table,
-printed by ``scripts/pin_map.py`` from the abstract of run R11. First and last
+printed by ``scripts/pin_map.py`` from the abstract of run R14b. First and last
 are the left edges of the outer straps.
 
 ===  =========  ======  =========  =========  =========  ========
@@ -97,14 +100,14 @@ their drops add. The block's share is its own drop, and the top keeps the rest.
 The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
 supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
 strap over its full length, so the drop along the straps is not part of the
-block's figure, and the top must count it with its own. The split for run R11
+block's figure, and the top must count it with its own. The split for run R14b
 is given in the following table, in percent of the 1.20 V supply.
 
 ====  =============  ====================  ================
-Rail  Limit          Block, R11 ``ir``     Left to the top
+Rail  Limit          Block, R14b ``ir``    Left to the top
 ====  =============  ====================  ================
-VDD   3% (36.0 mV)   0.055% (0.659 mV)     2.945% (35.3 mV)
-VSS   3% (36.0 mV)   0.040% (0.479 mV)     2.960% (35.5 mV)
+VDD   3% (36.0 mV)   0.048% (0.580 mV)     2.952% (35.4 mV)
+VSS   3% (36.0 mV)   0.039% (0.463 mV)     2.961% (35.5 mV)
 ====  =============  ====================  ================
 
 3 Clocks and resets
@@ -196,21 +199,28 @@ tester clock. Every port has a quarter of that period, 10.0 ns, as input and as
 output delay against its own clock, with a setup uncertainty of 1.2 ns. The
 resets are held high and ``scan_en`` and ``scan_mode`` are high.
 
-Every port path of run R11 met its budget at all three corners. The least slack
-of each kind is given in the following table, read from R11's sign-off timing
-(the ``slack`` check of ``signoff`` and the path tables that it writes for each
-mode and corner). The shift rows cover every path of that mode.
+Every port path of run R14b met its budget at all three corners. The least
+slack of each kind is given in the following table, read from R14b's sign-off
+timing (the ``slack`` check of ``signoff`` and the path tables that it writes
+for each mode and corner). Those tables keep the worst path of each endpoint,
+so the input setup row was also taken from a report of every input path in
+OpenROAD on R14b's final database with sign-off's slow parasitics, which gave
+the same path. The shift rows cover every path of that mode.
 
-=====  ============  =======  =========  ==============================================
+=====  ============  =======  =========  =========================================================
 Mode   Check         Corner   Slack, ns  Path
-=====  ============  =======  =========  ==============================================
-func   input setup   slow     +0.137     ``pt_in_data[31]`` to ``u_gate_pass_one``
-func   output setup  slow     +1.980     ``u_tpc_unit/tpc_down`` to ``tpc_down``
-func   input hold    fast     +0.054     ``ahb_hwdata[0]`` to ``u_ahb_bridge/hwdata_held[0]``
-func   output hold   fast     +0.127     ``g_finger[3].u_finger/y_state[10]`` to ``scan_out[1]``
-shift  setup         slow     +0.763     ``u_ahb_bridge/haddr_held[6]`` to a clock gate
-shift  hold          fast     +0.043     ``u_bank_1/rmw_value[16]`` to its SRAM input
-=====  ============  =======  =========  ==============================================
+=====  ============  =======  =========  =========================================================
+func   input setup   slow     +0.253     ``pt_in_data[78]`` to ``u_gate_pass_one``
+func   output setup  slow     +2.270     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
+func   input hold    fast     +0.043     ``scan_in[3]`` to ``g_finger[7].u_finger/y_state[1]``
+func   output hold   fast     +0.132     ``g_finger[1].u_finger/y_state[2]`` to ``scan_out[2]``
+shift  setup         slow     +1.300     ``u_ahb_bridge/haddr_held[3]`` to ``u_cfg_regs/rdata[6]``
+shift  hold          fast     +0.043     ``scan_in[3]`` to ``g_finger[7].u_finger/y_state[1]``
+=====  ============  =======  =========  =========================================================
+
+The least input hold slack lies on the scan data pin of a flip-flop, which the
+functional mode still times for hold although ``scan_en`` is low. The shift
+setup row is a crossing bounded at 8.0 ns (section 3.3), not a port path.
 
 3.3 The hclk crossing
 ---------------------
@@ -266,26 +276,26 @@ chain that passes from one clock tree to the other does so through a lockup latc
 (``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
 synchronizer's first stage. In ``func`` both scan controls must be held low.
 
-The chains of run R11 are given in the following table, from the chains file of
+The chains of run R14b are given in the following table, from the chains file of
 its scan stitching stage (``6_scan_stitch.chains.json``). The flow reported
-``Scan: 5722 flip-flops in chains of 715, 715, 715, 716, 715, 715, 715, 716, 6
+``Scan: 5880 flip-flops in chains of 735, 735, 735, 735, 735, 735, 735, 735, 6
 lockup latches``, and the project's scan shift check flushed every chain of the
-stitched netlist without a mismatch in 812 cycles of 40 ns.
+stitched netlist without a mismatch in 831 cycles of 40 ns.
 
 =====  ==========  ==========  ==============  ==========================
 Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 =====  ==========  ==========  ==============  ==========================
-0      715         0           0               core_clk
-1      715         0           0               core_clk
-2      715         0           0               core_clk
-3      716         2           2               core_clk, hclk, core_clk
-4      715         40          2               core_clk, hclk, core_clk
-5      715         41          2               core_clk, hclk, core_clk
-6      715         0           0               core_clk
-7      716         0           0               core_clk
+0      735         0           0               core_clk
+1      735         0           0               core_clk
+2      735         0           0               core_clk
+3      735         2           2               core_clk, hclk, core_clk
+4      735         32          2               core_clk, hclk, core_clk
+5      735         49          2               core_clk, hclk, core_clk
+6      735         0           0               core_clk
+7      735         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
-The shift timing of run R11 is in the table of section 3.2.
+The shift timing of run R14b is in the table of section 3.2.
 
 5 The pass-through bus
 ======================
@@ -359,14 +369,14 @@ decap cells.
 =====================  =========  ==========  ===============
 Cells                  Count      rake.v      rake_physical.v
 =====================  =========  ==========  ===============
-fill (sg13g2_fill_*)   73,296     left out    contained
-antenna diodes         1,215      contained   contained
+fill (sg13g2_fill_*)   74,153     left out    contained
+antenna diodes         1,210      contained   contained
 supply pins            VDD, VSS   left out    contained
 =====================  =========  ==========  ===============
 
 The antenna diodes stay in the timing netlist because the SPEF names their
 pins. The physical netlist is meant for LVS at the top. The counts are those of
-R11's final database.
+R14b's final database and views.
 
 6.2 Timing models and parasitics
 --------------------------------
@@ -388,9 +398,10 @@ functional SDC is read without its driving cells and output loads, so every
 arc starts at the block's pin and the top adds its own driver and load once.
 An output load set after the SPEF stays in OpenSTA's delays even after
 ``write_timing_model`` sets it aside, so a model written with the SDC's 10 fF
-would count that load twice (about 50 ps at the slow corner). The models contain the clock
-insertion delay of each clock (its minimum and maximum clock tree path) and the
-setup, hold and clock-to-output arcs through the tree. The OCV derate, the port
+would count that load twice (up to 51.5 ps at the slow corner in R11's models,
+section 8). The models contain the clock insertion delay of each clock (its
+minimum and maximum clock tree path) and the setup, hold and clock-to-output
+arcs through the tree. The OCV derate, the port
 budgets and the output load of the SDC are not part of the models. The top
 applies its own.
 
@@ -407,11 +418,16 @@ nominal. Sign-off applies the same scale.
 6.3 Constraints
 ---------------
 
-``rake.sdc`` is the functional mode as OpenSTA holds it on the routed and
-extracted design. Its port delays are given against the register whose clock
-arrival lies nearest the mean of its clock, which the repository's SDC chooses
-when it is read. The written file names that register, so it can be read with
-the netlist alone.
+``rake_func.sdc`` and ``rake_shift.sdc`` are the two modes as OpenSTA holds
+them on the routed and extracted design, each written in a session of its own.
+Their port delays are numbers against the register whose clock arrival lies
+nearest the mean of its clock, which the repository's SDC chooses when it is
+read. The written files name that register and source no other file, so they
+can be read with the netlist alone. ``make view-sdc-check`` reads each of them
+in a fresh OpenSTA session on ``rake.v`` with the slow libraries and fails on
+any message of the read. ``make view-sdc-check-case`` shows it failing on a copy
+that names a missing register and on the repository's own ``func.sdc``, which
+sources the sign-off script.
 
 7 Power
 =======
@@ -453,22 +469,12 @@ comes to 5.09 mW, so the activity accounts for the whole difference.
 Both ratios miss the specification's limits (15% and 40%). In R11, at partial
 load the TPC unit drew 0.81 mW, as much as at full load, because its branch gate was
 open in every cycle while any finger ran, which the TPC gate has since changed.
-In idle the combiner draws 0.24 mW,
+In R11's idle run the combiner drew 0.24 mW,
 because it reads and clears the banks at every reference symbol while
-``CTRL.run`` is set, with no finger assigned. The rest of the idle power is in
+``CTRL.run`` is set, with no finger assigned, and R14b keeps that behaviour. The rest of the idle power is in
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
 tree and the bus interface, the configuration registers, the reference timer
 and the input register.
-``rake_func.sdc`` and ``rake_shift.sdc`` are the two modes as OpenSTA holds
-them on the routed and extracted design, each written in a session of its own.
-Their port delays are numbers against the register whose clock arrival lies
-nearest the mean of its clock, which the repository's SDC chooses when it is
-read. The written files name that register and source no other file, so they
-can be read with the netlist alone. ``make view-sdc-check`` reads each of them
-in a fresh OpenSTA session on ``rake.v`` with the slow libraries and fails on
-any message of the read. ``make view-sdc-check-case`` shows it failing on a copy
-that names a missing register and on the repository's own ``func.sdc``, which
-sources the sign-off script.
 
 8 Timing model check
 ====================
@@ -494,29 +500,29 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results on R11's final database are given in the following table. The
-models were written by the current scripts from that database.
+The results for the models that R14b wrote, which are the committed ones, on
+R14b's final database are given in the following table.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             +0.01 ps           -0.99 ps           pass
-typ     810          724               8             +0.01 ps           -0.88 ps           pass
-fast    810          724               8             +0.01 ps           -0.96 ps           pass
+slow    810          724               8             +0.01 ps           -0.98 ps           pass
+typ     810          724               8             -0.01 ps           -1.01 ps           pass
+fast    810          724               8             +0.01 ps           -1.05 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
-The models that R11 itself wrote, before output loads were left out of the
-model script, fail the check on 716 of the 724 clock-to-output values at the
-slow corner, by up to +51.5 ps (``sb_data[3]``), and at the fast corner by up to
-+20.9 ps (``scan_out[4]``), because they carried the SDC's load. The typical
-model read against the slow flat timing fails by up to 1.29 ns. ``make liberty-check-case`` shows the check
-failing on a copy of the slow model whose ``rx_frame`` setup is 50 ps late, on
-that arc alone.
+``make liberty-check-case`` shows the check failing on a copy of R14b's slow
+model whose ``rx_frame`` setup is 50 ps late, on that arc alone. The models
+that R11 wrote, before output loads were left out of the model script, failed
+the check on 716 of the 724 clock-to-output values at the slow corner, by up to
++51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
+(``scan_out[4]``), because they carried the SDC's load. In R11, the typical
+model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In the flat design the earliest
-arrival at an output lies up to 300 ps before the latest at the fast corner,
-451 ps at the typical and 716 ps at the slow corner (``ahb_hresp`` at each).
+the top times hold at the outputs with it. In R14b's flat design the earliest
+arrival at an output lies up to 273 ps before the latest at the fast corner,
+431 ps at the typical and 707 ps at the slow corner (``ahb_hreadyout`` at each).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.
@@ -543,8 +549,8 @@ Pending row            Figure, R14b                                     Effect a
 =====================  ===============================================  =============================================
 ``idle_ratio``         idle power 37.0% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
-``partial_ratio``      partial-load power 43.0% of full load against  the partial-load power of section 7 is above
-                       40%                                              the specification's limit
+``partial_ratio``      partial-load power 43.0% of full load            the partial-load power of section 7 is above
+                       against 40%                                      the specification's limit
 =====================  ===============================================  =============================================
 
 The following were not run or not measured:
@@ -556,8 +562,11 @@ The following were not run or not measured:
 * scan capture, since no mode of the constraints times ``scan_mode`` high with
   ``scan_en`` low.
 
-The figures of sections 1 to 6, 8 and 9 come from R11 and name it. Fences broke
-the placer, so the estimator, the TPC unit and the combiner FIFO are not where
-the floorplan puts them. Four of the 30 drawn mutants survive in R14b, within
-the bar of the ``mutants`` check; three are shown equivalent and one moves
-only the cycle of ``tpc_valid`` under contention, within the specified bound.
+The figures that still name R11 are the comparisons of section 7 and the
+faults of R11's own models (sections 6.2 and 8), which R14b does not repeat.
+Fences broke the placer, so the units are placed by the placer alone, and in
+R14 the weighting unit and the estimator are not where the floorplan puts them.
+Four of the 30 drawn mutants survive in R14b, within the bar of the
+``mutants`` check. Three are shown equivalent, and one (mutant 29, in the
+weighting unit's grant) moves only the cycle of ``tpc_valid`` under
+contention, within the specified bound.

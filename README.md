@@ -83,7 +83,7 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 
 - the release: R14b reused R14's stages up to detailed routing, so no
   sign-off has yet come from one build from an empty folder, and the release
-  run of issue 10 (`make signoff`, then `signoff run --release`, from a clean
+  run (`make signoff`, then `signoff run --release`, from a clean
   checkout) has not been made;
 - the power ratios: idle 37.0% against 15% and partial load 43.0%
   against 40% (R14b, `signoff` power of each workload). Partial load came down
