@@ -45,3 +45,6 @@ ECO stage with the fixed order and its figures are the stage's own. R14 and
 R14b are recorded in "R14 Closure run on the sign-off timing views"; R14b
 reran the two-round ECO stage and everything after it from R14's routed
 database, and its sign-off passed.
+P2 split the power of R14b's three workloads by what draws it and estimated
+the changes that would lower the ratios, without a flow run; its record is
+"P2 Idle and partial-load power of R14b".
