@@ -59,6 +59,7 @@ clock_tree_synthesis \
 add_clock_repeaters 400
 upsize_long_clock_buffers 250
 split_clock_fanout 8
+pad_port_branches
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
@@ -72,6 +73,15 @@ detailed_placement
 # With the tree in place the clocks are propagated and the port budgets count
 # from the mean arrival at the registers, so the SDC is read again.
 read_tree_constraints
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Buffer sizes above the clock gates
+# ------------------------------------------------------------------------------
+# Clock nets get wire estimates only once the clocks are propagated, so the
+# buffers are sized here and not with the tree.
+size_clock_buffers core_clk $clock_drive_tight
+size_clock_buffers hclk $clock_drive_loose
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

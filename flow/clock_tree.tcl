@@ -57,11 +57,15 @@ proc branch_gates {} {
   return $gates
 }
 
-# Registers with a path from a data input or to a data output of core_clk,
-# as a dictionary of instances. Clocks, resets and scan ports are left out.
+# Registers with a path from an input or to an output, as a dictionary of
+# instances. Clocks, resets and the scan controls are left out, but scan_in
+# and scan_out count, because sign-off times them in the functional mode: a
+# scan chain that ended on a trunk register put it 1.1 ns before the mean
+# (R14, u_cfg_regs/core_alive on scan_out[5]).
 proc port_registers {} {
-  set inputs  [get_ports {rx_i[*] rx_q[*] rx_valid rx_frame pt_in_data[*] sb_ready}]
-  set outputs [get_ports {pt_out_data[*] sb_data[*] sb_valid tpc_valid tpc_down}]
+  set skip    {core_clk hclk core_rst_n hresetn scan_en scan_mode}
+  set inputs  [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+  set outputs [all_outputs]
   set found   {}
   foreach {side ports point} [list -from $inputs endpoint -to $outputs startpoint] {
     set paths [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
@@ -116,8 +120,10 @@ proc build_clock_root {gates} {
   # its trunk, and came 0.9 ns before the mean arrival (R11), against the
   # port skew limit of 0.5 ns. They get branches of their own from the root,
   # in which each gate level that they skip is stood in for by a drive 1
-  # buffer and a drive 16 buffer, and one pair more stands in for the depth
-  # of the branch trees.
+  # buffer and a level buffer. The level buffers are made at drive 16 and come
+  # down to drive 2 with the other sizes above the gates, and the depth of
+  # the branch trees is stood in for by the buffers that bring every sink of
+  # a port branch to one depth once its tree is built.
   set port_registers [port_registers]
   set port_gates     {}
   set port_flops     {}
@@ -140,7 +146,7 @@ proc build_clock_root {gates} {
     lassign [add_clock_buffer clock_port_group sg13g2_buf_16 $root_net [expr {$x0 - 70 * $dbu}] $y0] \
       port_group port_group_net
   }
-  foreach {name terms stages offset} [list clock_port_gates $port_gates 2 60 clock_port_flops $port_flops 3 80] {
+  foreach {name terms stages offset} [list clock_port_gates $port_gates 2 60 clock_port_flops $port_flops 2 80] {
     if {![llength $terms]} continue
     set x [expr {$x0 - $offset * $dbu}]
     set net $port_group_net
@@ -430,6 +436,28 @@ proc split_branch_gates {gates distance_um} {
 # branch's sinks and joins it to the driver by one unbuffered wire, up to
 # 1.4 mm long. A buffer every 400 um along that wire takes about 0.3 ns off
 # the far branches.
+#
+# The buffers between the clock port and the first gates are treated alike,
+# load by load. The port registers lie far apart, and the tree builder gave
+# the three registers of the port-flop branch two leaves, one of which drove
+# u_pass_through/changed over 840 um with a slew of 247 ps at the typical
+# corner (C2 at 8_cts).
+proc free_clock_buffers {port} {
+  set found {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend found $inst
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  return $found
+}
+
 proc add_clock_repeaters {step_um} {
   set block  [ord::get_db_block]
   set step   [expr {$step_um * [$block getDefUnits]}]
@@ -437,25 +465,80 @@ proc add_clock_repeaters {step_um} {
   set drivers [lmap inst [$block getInsts] {
     set name [$inst getName]
     expr {$name eq "clock_trunk" || [string match *_buffer $name] ? $inst : [continue]}}]
-  foreach driver $drivers {
-    set net   [[$driver findITerm X] getNet]
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $loads] != 1} continue
-    set load [lindex $loads 0]
-    lassign [$driver getLocation] x0 y0
-    lassign [[$load getInst] getLocation] x1 y1
-    set pieces [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $step)}]
-    if {$pieces < 1} continue
-    $load disconnect
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-      set share [expr {double($piece) / ($pieces + 1)}]
-      lassign [add_clock_buffer [$driver getName]_repeater$piece sg13g2_buf_16 $net \
-        [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]] repeater net
-      incr count
+  foreach inst [free_clock_buffers core_clk] {
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
     }
-    $load connect $net
+  }
+  foreach driver $drivers {
+    set source [[$driver findITerm X] getNet]
+    set loads  [lmap term [$source getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    lassign [$driver getLocation] x0 y0
+    set index 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x1 y1
+      set pieces [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $step)}]
+      if {$pieces < 1} continue
+      $load disconnect
+      set net $source
+      for {set piece 1} {$piece <= $pieces} {incr piece} {
+        set share  [expr {double($piece) / ($pieces + 1)}]
+        set suffix [expr {[llength $loads] > 1 ? "_${index}_$piece" : $piece}]
+        lassign [add_clock_buffer [$driver getName]_repeater$suffix sg13g2_buf_16 $net \
+          [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]] repeater net
+        incr count
+      }
+      $load connect $net
+      incr index
+    }
   }
   puts "Clock repeaters: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Port branches at one depth
+# ------------------------------------------------------------------------------
+# A port branch clocks a few registers far apart, and its tree and repeaters
+# left them at two to four buffers below the branch buffer: 0.53 ns apart at
+# the slow corner, u_rx_front/smp_valid 0.22 ns before the mean and
+# u_pass_through/changed 0.51 ns after it at global route (C2). Each sink
+# with fewer buffers above it than the deepest gets buffers beside it until
+# all are at one depth.
+proc pad_port_branches {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach start [$block getInsts] {
+    if {![string match clock_port_*_buffer [$start getName]]} continue
+    set sinks {}
+    set queue [list [list [[$start findITerm X] getNet] 1]]
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net depth
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        } else {
+          lappend sinks [list $term $depth]
+        }
+      }
+    }
+    set deepest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    foreach sink $sinks {
+      lassign $sink term depth
+      if {$depth == $deepest} continue
+      lassign [[$term getInst] getLocation] x y
+      set net [$term getNet]
+      $term disconnect
+      for {} {$depth < $deepest} {incr depth} {
+        lassign [add_clock_buffer clock_port_pad_${count}_$depth sg13g2_buf_16 $net $x $y] pad net
+      }
+      $term connect $net
+      incr count
+    }
+  }
+  puts "Port branch sinks brought to one depth: $count"
 }
 
 # ------------------------------------------------------------------------------
@@ -530,6 +613,89 @@ proc split_clock_fanout {limit} {
     }
   }
   puts "Clock buffers added under fanout limit: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Buffer sizes above the clock gates
+# ------------------------------------------------------------------------------
+# Every buffer between a clock port and the first clock gates or registers
+# toggles at any load, and the drive 16 buffers of R14b drew 0.78 mW of its
+# 1.66 mW in idle (P2 record, section 2). Each one is given the smallest drive that carries its load
+# within the limit per unit of drive, and is never made larger. The buffers
+# are sized from the sinks up, so that each driver sees its loads as sized.
+#
+# The load is the timer's pin capacitance and the net's half perimeter at the
+# clock wire capacitance of set_estimates. The timer's own figure lacks the
+# wire on many clock nets in this session (3 fF on a 357 um wire of the R14
+# database, against 51 fF once the database is read again).
+#
+# On core_clk a buffer with a clock gate below it (the root, the group
+# buffers, the pass-through feed and the port-gate branch) sets the clock of
+# every register behind that gate and takes the tight limit. Smaller group
+# buffers pushed the latest register over 2.7 ns (P2 record, section 3). The
+# feed at drive 4 put the 136 stage-one registers 0.2 ns later, which moved
+# the mean arrival of the port registers by 0.1 ns, and the port-gate branch
+# at drive 4 put the sample registers 0.11 ns later, which every finger path
+# from them lost (C2). The port-flop branch, the trunk and all of hclk take
+# the loose limit, since the latest hclk register is at 1.1 ns. Drive 1
+# stand-ins stay as they are.
+set clock_drive_tight 8.0
+set clock_drive_loose 16.0
+set clock_drives {2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8 16 sg13g2_buf_16}
+set clock_wire_cap 0.145
+
+proc clock_net_load {net driver} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                 / double([[ord::get_db_block] getDefUnits])}]
+  set pins [[get_nets -of_objects [get_pins [plain_name $driver]/X]] pin_capacitance [sta::cmd_scene] max]
+  return [expr {$pins * 1e15 + $span * $::clock_wire_cap}]
+}
+
+proc size_clock_buffers {port gate_limit} {
+  set order  [free_clock_buffers $port]
+  set gated  [dict create]
+  set swaps  [dict create]
+  set before 0
+  set after  0
+  foreach inst [lreverse $order] {
+    set below 0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      set sink [$term getInst]
+      if {[[$sink getMaster] getName] eq $::clock_gate_cell || [dict exists $gated $sink]} {
+        set below 1
+      }
+    }
+    if {$below} {
+      dict set gated $inst 1
+    }
+    set limit [expr {$below ? $gate_limit : $::clock_drive_loose}]
+
+    set load [clock_net_load [[$inst findITerm X] getNet] $inst]
+    regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive
+    set before [expr {$before + $drive}]
+    foreach {size master} $::clock_drives {
+      if {$size >= $drive || $load <= $limit * $size} break
+    }
+    if {$size < $drive} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      dict lappend swaps "$drive to $size" [format "%s %.0f fF" [plain_name $inst] $load]
+      set drive $size
+    }
+    set after [expr {$after + $drive}]
+  }
+  puts "Clock buffers above the gates of $port: [llength $order], total drive $before to $after"
+  dict for {change names} $swaps {
+    puts "  $change: [join $names {, }]"
+  }
 }
 
 # ------------------------------------------------------------------------------
