@@ -31,6 +31,7 @@ R12b   8f7204d    8          routing  -0.066      -0.118       +0.029       0 (g
 R13    b3970c4    8          9_grt    -0.806      -229.4       -0.009       0 (grt)      not run    not counted    not counted
 R14    5d31faf    8          signoff  +0.165      0.000        +0.043       0 (grt)      0          55,483         892,215
 R14b   11058ea    8          signoff  +0.137      0.000        +0.043       0 (grt)      0          55,503         892,509
+C2     415bc0c    8          9_grt    -0.698      -193.4       +0.031       0 (grt)      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -47,4 +48,6 @@ reran the two-round ECO stage and everything after it from R14's routed
 database, and its sign-off passed.
 P2 split the power of R14b's three workloads by what draws it and estimated
 the changes that would lower the ratios, without a flow run; its record is
-"P2 Idle and partial-load power of R14b".
+"P2 Idle and partial-load power of R14b". C2 put P2's set A into the tree
+stage and ran it through global route on R14's stage files up to 7_dpl; its
+record is "C2 Smaller clock buffers above the branch gates".
