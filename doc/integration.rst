@@ -16,11 +16,14 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The figures are those of run R14b (commit 11058ea), whose
-views are committed and which passed sign-off, unless the text names run R11
-(commit f7d9f03). R14b reran the ECO stage and every later stage on the routed
-database of R14, so its stages from synthesis to detailed routing, which
-stitched the scan chains of section 4, are those of R14.
+from a run names it. The figures are those of run R15, release 1.0 (commit
+bf3f756), whose views are committed, unless the text names an earlier run.
+R15 was built from an empty build folder in a clean checkout and passed
+sign-off. Its stages up to detailed placement, the scan stitching of section 4
+among them, gave the same results as R14 and R14b. Detailed routing did not
+repeat R14's wires, so the routed database, the ECO stage and the views differ
+slightly from those of R14b (commit 11058ea). Earlier figures that remain name
+R14b or R11 (commit f7d9f03).
 
 1.1 Pin map
 -----------
@@ -29,8 +32,9 @@ The port groups are those of the interface specification, section 1 (Ports).
 The signal pins lie on Metal3 at the west and east edges and on Metal2 at the
 north and south edges. Spans are pin centres, measured from the south-west
 corner of the outline. The tables of this section were printed by
-``scripts/pin_map.py`` from the abstract of run R14b (``views/rake.lef``), and
-``scripts/pin_map.py build/flow/views/rake.lef`` prints them for a newer run.
+``scripts/pin_map.py build/flow/views/rake.lef`` from the abstract of run R15,
+and the same command prints them for a newer run. R15's abstract is equal to
+R14b's.
 
 The west edge carries the following groups, with spans in y.
 
@@ -81,7 +85,7 @@ and strap TopMetal2 anywhere over the block.
 
 VDD and VSS are vertical TopMetal1 straps over the full height of the block, and
 these straps are the block's supply pins. They are given in the following table,
-printed by ``scripts/pin_map.py`` from the abstract of run R14b. First and last
+printed by ``scripts/pin_map.py`` from the abstract of run R15. First and last
 are the left edges of the outer straps.
 
 ===  =========  ======  =========  =========  =========  ========
@@ -100,14 +104,14 @@ their drops add. The block's share is its own drop, and the top keeps the rest.
 The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
 supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
 strap over its full length, so the drop along the straps is not part of the
-block's figure, and the top must count it with its own. The split for run R14b
+block's figure, and the top must count it with its own. The split for run R15
 is given in the following table, in percent of the 1.20 V supply.
 
 ====  =============  ====================  ================
-Rail  Limit          Block, R14b ``ir``    Left to the top
+Rail  Limit          Block, R15 ``ir``     Left to the top
 ====  =============  ====================  ================
-VDD   3% (36.0 mV)   0.048% (0.580 mV)     2.952% (35.4 mV)
-VSS   3% (36.0 mV)   0.039% (0.463 mV)     2.961% (35.5 mV)
+VDD   3% (36.0 mV)   0.048% (0.578 mV)     2.952% (35.4 mV)
+VSS   3% (36.0 mV)   0.038% (0.460 mV)     2.962% (35.5 mV)
 ====  =============  ====================  ================
 
 3 Clocks and resets
@@ -122,23 +126,23 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R14b. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R14b's final database with the SPEF of each
+and SRAM clock pins in run R15. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R15's final database with the SPEF of each
 corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
 5% late derate of the functional constraints. The budget reference is the mean
 clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R14b (the figures
+``clocks`` check of ``signoff`` gives it for R15 (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  ================
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
 ========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.614        1.802     2.640        1.716
-core_clk  typical  0.390        1.154     1.735        1.099
-core_clk  fast     0.265        0.781     1.203        0.744
-hclk      slow     0.495        0.704     0.803        0.670
-hclk      typical  0.308        0.440     0.500        0.419
-hclk      fast     0.205        0.292     0.328        0.278
+core_clk  slow     0.615        1.803     2.646        1.718
+core_clk  typical  0.390        1.155     1.738        1.100
+core_clk  fast     0.265        0.781     1.205        0.744
+hclk      slow     0.497        0.707     0.807        0.672
+hclk      typical  0.309        0.442     0.503        0.420
+hclk      fast     0.205        0.292     0.330        0.278
 ========  =======  ===========  ========  ===========  ================
 
 The early arrival, which sets hold at the top, was not measured. With the early
@@ -199,27 +203,29 @@ tester clock. Every port has a quarter of that period, 10.0 ns, as input and as
 output delay against its own clock, with a setup uncertainty of 1.2 ns. The
 resets are held high and ``scan_en`` and ``scan_mode`` are high.
 
-Every port path of run R14b met its budget at all three corners. The least
-slack of each kind is given in the following table, read from R14b's sign-off
+Every port path of run R15 met its budget at all three corners. The least
+slack of each kind is given in the following table, read from R15's sign-off
 timing (the ``slack`` check of ``signoff`` and the path tables that it writes
 for each mode and corner). Those tables keep the worst path of each endpoint,
-so the input setup row was also taken from a report of every input path in
-OpenROAD on R14b's final database with sign-off's slow parasitics, which gave
-the same path. The shift rows cover every path of that mode.
+so the input setup row was also taken from a report of the paths from every
+input in OpenROAD on R15's final database with sign-off's slow parasitics and
+the functional constraints, which gave the same path and slack. The shift rows
+cover every path of that mode.
 
 =====  ============  =======  =========  =========================================================
 Mode   Check         Corner   Slack, ns  Path
 =====  ============  =======  =========  =========================================================
-func   input setup   slow     +0.253     ``pt_in_data[78]`` to ``u_gate_pass_one``
-func   output setup  slow     +2.270     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
-func   input hold    fast     +0.043     ``scan_in[3]`` to ``g_finger[7].u_finger/y_state[1]``
-func   output hold   fast     +0.132     ``g_finger[1].u_finger/y_state[2]`` to ``scan_out[2]``
-shift  setup         slow     +1.300     ``u_ahb_bridge/haddr_held[3]`` to ``u_cfg_regs/rdata[6]``
-shift  hold          fast     +0.043     ``scan_in[3]`` to ``g_finger[7].u_finger/y_state[1]``
+func   input setup   slow     +0.276     ``pt_in_data[97]`` to ``u_gate_pass_one``
+func   output setup  slow     +2.262     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
+func   input hold    fast     +0.042     ``ahb_hwdata[18]`` to ``u_ahb_bridge/hwdata_held[18]``
+func   output hold   fast     +0.126     ``g_finger[1].u_finger/y_state[2]`` to ``scan_out[2]``
+shift  setup         slow     +1.302     ``u_ahb_bridge/haddr_held[3]`` to ``u_cfg_regs/rdata[6]``
+shift  hold          fast     +0.042     ``ahb_hwdata[18]`` to ``u_ahb_bridge/hwdata_held[18]``
 =====  ============  =======  =========  =========================================================
 
-The least input hold slack lies on the scan data pin of a flip-flop, which the
-functional mode still times for hold although ``scan_en`` is low. The shift
+The least input hold slack lies on the data pin of an AHB-Lite write data
+register, and the least hold slack of the shift mode is the same path. In
+R14b both rows were a scan data pin (``scan_in[3]``, +0.043 ns). The shift
 setup row is a crossing bounded at 8.0 ns (section 3.3), not a port path.
 
 3.3 The hclk crossing
@@ -276,8 +282,9 @@ chain that passes from one clock tree to the other does so through a lockup latc
 (``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
 synchronizer's first stage. In ``func`` both scan controls must be held low.
 
-The chains of run R14b are given in the following table, from the chains file of
-its scan stitching stage (``6_scan_stitch.chains.json``). The flow reported
+The chains of run R15 are given in the following table, from the chains file of
+its scan stitching stage (``6_scan_stitch.chains.json``), which is equal to
+R14b's. The flow reported
 ``Scan: 5880 flip-flops in chains of 735, 735, 735, 735, 735, 735, 735, 735, 6
 lockup latches``, and the project's scan shift check flushed every chain of the
 stitched netlist without a mismatch in 831 cycles of 40 ns.
@@ -295,7 +302,7 @@ Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 7      735         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
-The shift timing of run R14b is in the table of section 3.2.
+The shift timing of run R15 is in the table of section 3.2.
 
 5 The pass-through bus
 ======================
@@ -369,14 +376,14 @@ decap cells.
 =====================  =========  ==========  ===============
 Cells                  Count      rake.v      rake_physical.v
 =====================  =========  ==========  ===============
-fill (sg13g2_fill_*)   74,153     left out    contained
-antenna diodes         1,210      contained   contained
+fill (sg13g2_fill_*)   74,148     left out    contained
+antenna diodes         1,208      contained   contained
 supply pins            VDD, VSS   left out    contained
 =====================  =========  ==========  ===============
 
 The antenna diodes stay in the timing netlist because the SPEF names their
 pins. The physical netlist is meant for LVS at the top. The counts are those of
-R14b's final database and views.
+R15's views (``rake.v`` and ``rake_physical.v``).
 
 6.2 Timing models and parasitics
 --------------------------------
@@ -442,8 +449,10 @@ runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates.
 
-The figures of the R14b database are given in the following table, in mW,
+The figures of the R15 database are given in the following table, in mW,
 with those of R11 beside them. The ratios are taken from the standard cells.
+R15's figures were read from its three sign-off power runs and from the table
+that ``make power`` printed during its ``make signoff``.
 
 ========  ===============  =====  ==========  =====  ==========  =====
 Workload  Window, us       Total  Std. cells  Ratio  R11 cells   Ratio
@@ -453,8 +462,11 @@ idle      154.6 to 301.5   1.67   1.66        37.0%  1.32        26.4%
 partial   254.6 to 821.3   1.94   1.94        43.0%  2.37        47.3%
 ========  ===============  =====  ==========  =====  ==========  =====
 
-In R14b the clock network draws 2.65 mW of the full load, 1.43 mW in idle
-and 1.41 mW at partial load. The TPC branch gate brought partial load down
+In R15 the clock network draws 2.65 mW of the full load, 1.43 mW in idle
+and 1.41 mW at partial load. The SRAMs draw 0.030 mW at full load and
+0.002 mW in each of the other two runs, an estimate from the kit's typical
+model. The figures of R14b are the same at the precision of the table and of
+this paragraph. The TPC branch gate brought partial load down
 from R11's share, and the split branch gates of R14 added gates and buffers
 at the root, which run at any load. The earlier estimate from RTL activity
 (R11: 9.93, 1.37 and 3.96 mW) is explained below.
@@ -467,11 +479,11 @@ and the estimate's own libraries, parasitics and constraints, the full load
 comes to 5.09 mW, so the activity accounts for the whole difference.
 
 Both ratios miss the specification's limits (15% and 40%). In R11, at partial
-load the TPC unit drew 0.81 mW, as much as at full load, because its branch gate was
-open in every cycle while any finger ran, which the TPC gate has since changed.
-In R11's idle run the combiner drew 0.24 mW,
-because it reads and clears the banks at every reference symbol while
-``CTRL.run`` is set, with no finger assigned, and R14b keeps that behaviour. The rest of the idle power is in
+load the TPC unit drew 0.81 mW, as much as at full load, because its branch
+gate was open in every cycle while any finger ran, which the TPC gate has since
+changed. In R11's idle run the combiner drew 0.24 mW, because it reads and
+clears the banks at every reference symbol while ``CTRL.run`` is set, with no
+finger assigned, and R15 keeps that behaviour. The rest of the idle power is in
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
 tree and the bus interface, the configuration registers, the reference timer
 and the input register.
@@ -500,18 +512,18 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results for the models that R14b wrote, which are the committed ones, on
-R14b's final database are given in the following table.
+The results for the models that R15 wrote, which are the committed ones, on
+R15's final database are given in the following table.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             +0.01 ps           -0.98 ps           pass
-typ     810          724               8             -0.01 ps           -1.01 ps           pass
-fast    810          724               8             +0.01 ps           -1.05 ps           pass
+slow    810          724               8             +0.01 ps           -1.15 ps           pass
+typ     810          724               8             +0.01 ps           -1.08 ps           pass
+fast    810          724               8             +0.01 ps           -1.06 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
-``make liberty-check-case`` shows the check failing on a copy of R14b's slow
+``make liberty-check-case`` shows the check failing on a copy of R15's slow
 model whose ``rx_frame`` setup is 50 ps late, on that arc alone. The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
@@ -520,9 +532,9 @@ the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In R14b's flat design the earliest
-arrival at an output lies up to 273 ps before the latest at the fast corner,
-431 ps at the typical and 707 ps at the slow corner (``ahb_hreadyout`` at each).
+the top times hold at the outputs with it. In R15's flat design the earliest
+arrival at an output lies up to 277 ps before the latest at the fast corner,
+436 ps at the typical and 713 ps at the slow corner (``ahb_hreadyout`` at each).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.
@@ -538,14 +550,16 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-Run R14b (commit 11058ea) passed ``signoff`` in full with SIGNOFF PASS, and
-the project's own checks passed on it. R14b reran the ECO stage and what
-follows from the routed database of R14, so the release run from an empty
-build folder is still to be made. The misses that stand in ``signoff/pending``
-are given in the following table.
+Release 1.0 is run R15 (commit bf3f756). The release run from an empty build
+folder has been made. Its ``make signoff`` ended the ``signoff`` run with
+SIGNOFF PASS (30 checks), and ``signoff run --release`` then passed with 31
+checks. The project's own checks passed on R15, except the power ratio check
+on the two pending rows, on which ``make signoff`` ended with an error. The
+design is therefore not signed off, and release 1.0 names these misses. The
+misses that stand in ``signoff/pending`` are given in the following table.
 
 =====================  ===============================================  =============================================
-Pending row            Figure, R14b                                     Effect at the top
+Pending row            Figure, R15                                      Effect at the top
 =====================  ===============================================  =============================================
 ``idle_ratio``         idle power 37.0% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
@@ -557,16 +571,31 @@ The following were not run or not measured:
 
 * DRC density, which ``signoff`` notes as not checked, and the inside of the
   SRAM macros, which DRC and LVS take as black boxes from the PDK,
+* the kit's extra DRC rules in the release run, which ``signoff`` leaves out
+  for a release of over 10,000 cells (the ``make signoff`` run checked all
+  862 rules without a marker),
 * the early clock arrival (section 3.1),
 * the power of a busy pass-through bus (section 5),
 * scan capture, since no mode of the constraints times ``scan_mode`` high with
   ``scan_en`` low.
 
 The figures that still name R11 are the comparisons of section 7 and the
-faults of R11's own models (sections 6.2 and 8), which R14b does not repeat.
+faults of R11's own models (sections 6.2 and 8), which R15 does not repeat.
 Fences broke the placer, so the units are placed by the placer alone, and in
-R14 the weighting unit and the estimator are not where the floorplan puts them.
-Four of the 30 drawn mutants survive in R14b, within the bar of the
-``mutants`` check. Three are shown equivalent, and one (mutant 29, in the
-weighting unit's grant) moves only the cycle of ``tpc_valid`` under
-contention, within the specified bound.
+R15, as in R14, the weighting unit and the estimator are not where the
+floorplan puts them. Four of the 30 drawn mutants survive in R15, the same four
+as in R14b, within the bar of the ``mutants`` check. Three are shown
+equivalent, and one (mutant 29, in the weighting unit's grant) moves only the
+cycle of ``tpc_valid`` under contention, within the specified bound.
+
+In release 1.0, a write of ``RLS_MAP`` or ``SLOTFMT`` while a TPC round is
+open can give a wrong or a missing TPC command for that slot. The fault was
+found by bench cases written after the release run. The host should write
+these registers between TPC rounds.
+
+The stricter copy of the PDK's antenna deck, which counts a driver that only
+a higher metal joins as no protection, was run on R15's GDS outside
+``signoff``. It marks one input of the clock-gate clone ``_67434__clone9``
+in the weighting unit's branch, at a cumulative ratio of 200.07 against 200
+with no diode. A ratio up to 220 is accepted for this deck, so the net was
+left as it is. ``signoff``'s own antenna check passed.

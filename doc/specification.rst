@@ -36,27 +36,27 @@ The plan estimated about 32,000 placed cells with twelve fingers. The first
 placement of the full design gave far more, so ``NUM_FINGERS`` is set to 8, the
 lowest value allowed, and the planned size is corrected to about 50,000 placed
 cells with six SRAMs. The following table gives the placed standard cells of
-each unit in run R11 (detailed placement, fill, taps and antenna diodes left
-out) beside the plan's estimate. Cells that synthesis or the flow named anew,
-such as logic, buffers and the clock tree, are counted with the unit of the
-cells that they drive (``make unit-cells``).
+each unit in R15, the run of release 1.0, at detailed placement (fill, taps
+and antenna diodes left out), beside the plan's estimate. Cells that
+synthesis or the flow named anew, such as logic, buffers and the clock tree,
+are counted with the unit of the cells that they drive (``make unit-cells``).
 
 =====================  ===========  =============
-Unit                   Placed, R11  Plan estimate
+Unit                   Placed, R15  Plan estimate
 =====================  ===========  =============
-input and reference          1,229          1,300
-finger (each of 8)           2,648          1,500
-estimator                    8,389          2,500
-weighting                    6,190          2,500
-banks (six wrappers)         3,178            400
-combiner                     4,225          2,000
-TPC                          1,906          1,000
-configuration                2,118          3,000
-pass-through                 1,244            900
-clock gates                    191
-reset synchronizers             14
-not assigned                   200
-total                       50,064  about 32,000
+input and reference          1,309          1,300
+finger (mean of 8)           2,683          1,500
+estimator                    7,790          2,500
+weighting                    6,152          2,500
+banks (six wrappers)         3,048            400
+combiner                     4,457          2,000
+TPC                          2,001          1,000
+configuration                2,082          3,000
+pass-through                 1,129            900
+clock gates                    291
+reset synchronizers             13
+not assigned                   204
+total                       49,941  about 32,000
 =====================  ===========  =============
 
 The estimator, the weighting unit and the fingers exceed their estimates most.
@@ -72,7 +72,7 @@ released design keeps its function and size.
 * Each bank wrapper holds its own saturating adders for the read-modify-write.
   The weighting unit issues at most one contribution per cycle, so the six
   banks could share one pair of adders.
-* The fingers are the largest share (21,180 cells for eight). Their breakdown
+* The fingers are the largest share (21,465 cells for eight in R15). Their breakdown
   by register bank has not been made yet.
 
 1.2 Number formats
@@ -546,16 +546,18 @@ region.
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The placer is not fenced, because fences broke it, and the units settle as
-follows in R12 (``runs/r12_units.png``). The fingers fill the west region and
-the west half of the north band, and the bank wrappers and the combiner fill
-the channel, as planned. The weighting unit sits in the south band under the
-SRAM block, not at the channel's west mouth, and the estimator is split into
-three groups, in the north-east corner, in the south band west of the
-weighting unit and at the south-east. The configuration registers, the bus
-interface and the reference timer sit in the north band, and the TPC unit in
-the north band's east half, not in the south band. The estimator's split
-lengthened its interference-square paths in R12, which the RTL change of
-b3970c4 shortened instead; guiding the estimator into one group is left for a
+follows in R15, the run of release 1.0, whose placement is equal to R14's
+(``runs/r14_units.png``). The fingers fill the west region and the west half
+of the north band, and the bank wrappers and the combiner fill the channel,
+as planned. Part of the combiner also sits in the south-east corner. The
+weighting unit sits in the south band under the SRAM block and in a strip of
+the north band, not at the channel's west mouth. The estimator is split into
+four groups, in the north-east corner, at the channel's west mouth, and in
+the south band on either side of the weighting unit. The configuration
+registers, the input and reference logic and the TPC unit sit in the north
+band, the TPC unit in its east half, not in the south band. The pass-through
+stages sit at the west and east pins of the south band. Guiding the
+estimator and the weighting unit into their planned places is left for a
 later run.
 
 13.2 Power grid

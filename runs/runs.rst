@@ -31,6 +31,7 @@ R12b   8f7204d    8          routing  -0.066      -0.118       +0.029       0 (g
 R13    b3970c4    8          9_grt    -0.806      -229.4       -0.009       0 (grt)      not run    not counted    not counted
 R14    5d31faf    8          signoff  +0.165      0.000        +0.043       0 (grt)      0          55,483         892,215
 R14b   11058ea    8          signoff  +0.137      0.000        +0.043       0 (grt)      0          55,503         892,509
+R15    bf3f756    8          signoff  +0.084      0.000        +0.042       0 (grt)      0          55,505         892,552
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -45,6 +46,9 @@ ECO stage with the fixed order and its figures are the stage's own. R14 and
 R14b are recorded in "R14 Closure run on the sign-off timing views"; R14b
 reran the two-round ECO stage and everything after it from R14's routed
 database, and its sign-off passed.
+R15 is release 1.0, built from an empty build folder in a clean checkout by
+one ``make signoff`` and passed by ``signoff run --release``; its record is
+"R15 Release run from an empty build folder".
 P2 split the power of R14b's three workloads by what draws it and estimated
 the changes that would lower the ratios, without a flow run; its record is
 "P2 Idle and partial-load power of R14b".

@@ -1,0 +1,65 @@
+# Change log
+
+## 1.0
+
+First release of the `rake` level to chip integration. `signoff` passes it,
+but the design is not signed off, because the project's power check fails on
+both ratios (see the known misses).
+
+Design
+- Eight fingers (`NUM_FINGERS` = 8) with a shared estimator, a shared weighting
+  unit, six 512x32 deskew banks, the six-cell combiner, the TPC vote and the
+  136-bit pass-through bus, as the specification describes. The RTL is the
+  frozen RTL of commit 19687ba with its post-freeze changes, each with its
+  reason in its commit message: the AHB response masked by the synchronized
+  reset, shallower logic in the finger, estimator and TPC set select, the
+  weighting grant decided a cycle ahead, the estimator's signal and
+  interference squares over two cycles, branch gates for pass-through stage
+  one, finger tracking and the TPC unit, and the reference timer following
+  the reference DPCH count until the first reference frame.
+- Outline 1,843.68 x 1,152.90 um, fixed at the RTL freeze; pins on Metal2 and
+  Metal3, supplies on TopMetal1, nothing on TopMetal2.
+- Modes `func` and `shift`; eight scan chains of 735 flip-flops.
+
+Hand-off views
+- Committed under `views/`, each compared by sign-off with the one that
+  `make views` builds: LEF abstract, Liberty models at the slow, typical and
+  fast corners (each written in a session with that corner alone), and
+  self-contained `func` and `shift` SDC. The gate-level netlists (with and
+  without physical cells), GDS and SPEF per corner are built by `make views`
+  and not committed, since the project commits no netlist, layout or
+  parasitics.
+- Integration notes in the integration document.
+
+Sign-off
+- Run R15 built the release from an empty build folder in a clean checkout
+  with one `make signoff`, which ended `signoff` with SIGNOFF PASS (30
+  checks) and recorded `runs/signoff.csv`. `signoff run --release` then
+  passed on the same commit (bf3f756) with 31 checks. Setup +0.084 ns in
+  `func` at the slow corner, hold +0.042 ns at the fast corner, port skew
+  0.443 ns, clock slew 146 ps, clock insertion 2.646 ns at slow, DRC 0, LVS
+  clean, IR drop 0.048%, mutants 26 of 30.
+- The release commit adds this entry, the run's record and the renewed
+  documents to bf3f756's design, views and recorded figures, and is tagged
+  `v1.0`. It changes no file that the flow reads, and `signoff run
+  --release` was run again on it.
+
+Known misses
+- Idle power 37.0% of full load against 15%, and partial-load power
+  43.0% against 40%, by `signoff` power of each workload. The clock
+  network runs at any load.
+- The plan's 32,000 cells: the corrected planned size is about 50,000 placed
+  cells (specification, section 1.1).
+- The timing model keeps the latest clock-to-output of each edge, so hold at
+  the top from the model is optimistic by up to 713 ps at the slow corner.
+- A write of `RLS_MAP` or `SLOTFMT` while a TPC round is open can give a
+  wrong or a missing TPC command for that slot, so the host must write them
+  between TPC rounds. The release's bench plays no mid-run write of `SCALE`,
+  `SLOTFMT` or `RLS_MAP`.
+- The tree stage counts only the data ports as port paths. The ECO stage
+  delays the register that ends scan chain 5.
+- Mutant 29 survives (timing only).
+- DRC density is not checked, and the release leaves out the kit's extra
+  DRC rules, as `signoff` does over 10,000 cells.
+- The stricter antenna deck over the SRAM pins marks one input of a clock
+  gate at a ratio of 200.07 against 200, within the allowance of 220.
