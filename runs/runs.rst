@@ -33,6 +33,7 @@ R14    5d31faf    8          signoff  +0.165      0.000        +0.043       0 (g
 R14b   11058ea    8          signoff  +0.137      0.000        +0.043       0 (grt)      0          55,503         892,509
 R15    bf3f756    8          signoff  +0.084      0.000        +0.042       0 (grt)      0          55,505         892,552
 C2     415bc0c    8          9_grt    -0.698      -193.4       +0.031       0 (grt)      not run    not counted    not counted
+R16    1b57e41    8          9_grt    -1.343      -202.8       +0.035       0 (grt)      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -55,3 +56,5 @@ the changes that would lower the ratios, without a flow run; its record is
 "P2 Idle and partial-load power of R14b". C2 put P2's set A into the tree
 stage and ran it through global route on R14's stage files up to 7_dpl; its
 record is "C2 Smaller clock buffers above the branch gates".
+R16 ran the round map RTL of a51e380 with the C2 tree to global route; its
+record is "R16 Round map RTL and the C2 tree at global route".
