@@ -25,6 +25,7 @@ module tpc_unit #(
 );
 
   localparam int CELLS = 6;
+  localparam int SETS  = 8;
 
   // Sixteen fingers with sixteen TPC symbols each (tpc_len 8 in an SF/2
   // frame) at the 17-bit limit of 65,534 reach 16,776,704, so 25 bits never
@@ -53,6 +54,7 @@ module tpc_unit #(
   logic [3:0]                          round_slot;
   logic                                slot_known;
   logic [3:0]                          opener_slot;
+  logic [NUM_FINGERS-1:0][2:0]         finger_set;
   logic                                round_open;
   logic                                round_update;
   logic                                opening;
@@ -62,35 +64,36 @@ module tpc_unit #(
 
   logic [CELLS-1:0][2:0]               cell_set;
   logic [CELLS-1:0]                    held_reliable;
-  logic [CELLS-1:0][CELLS-1:0]         same_set;
   logic [CELLS-1:0][NUM_FINGERS-1:0]   cell_fingers;
   logic [CELLS-1:0]                    cell_member;
-  logic [CELLS-1:0]                    leader;
-  logic [CELLS-1:0]                    group_member;
-  logic [CELLS-1:0]                    group_reliable;
-  logic [CELLS-1:0]                    group_down;
-  logic [CELLS-1:0][SUM_WIDTH-1:0]     group_sum;
+  logic [SETS-1:0][CELLS-1:0]         set_cells;
+  logic [SETS-1:0]                     set_member;
+  logic [SETS-1:0]                     set_reliable;
+  logic [SETS-1:0]                     set_down;
 
-  logic [CELLS-1:0][SUM_WIDTH-1:0]     cell_sum;
-  logic [CELLS-1:0]                    sum_load;
+  logic [SETS-1:0][SUM_WIDTH-1:0]      set_sum;
+  logic [SETS-1:0]                     sum_load;
   logic                                sum_clear;
   logic                                symbol_add;
-  logic [CELLS-1:0]                    cell_hit;
-  logic [SUM_WIDTH-1:0]                cell_pick;
-  logic [SUM_WIDTH-1:0]                cell_next;
+  logic [SETS-1:0][NUM_FINGERS-1:0]    set_fingers;
+  logic [SETS-1:0]                     set_hit;
+  logic [SUM_WIDTH-1:0]                set_pick;
+  logic [SUM_WIDTH-1:0]                set_next;
 
   // -----------------------------------------------------------------------------
-  // Cells of each finger
+  // Set of each cell and finger
   // -----------------------------------------------------------------------------
   for (genvar c = 0; c < CELLS; c++) begin : g_cell_set
     assign cell_set[c] = rls_map[3*c +: 3];
+  end
 
-    for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
-      assign cell_fingers[c][f] = finger_cell[f] == 3'(c);
+  always_comb begin
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      finger_set[f] = '0;
+      for (int c = 0; c < CELLS; c++) begin
+        finger_set[f] = finger_set[f] | (cell_set[c] & {3{finger_cell[f] == 3'(c)}});
+      end
     end
-
-    assign cell_hit[c]    = |(symbol_hit & cell_fingers[c]);
-    assign cell_member[c] = |(member_live & cell_fingers[c]);
   end
 
   // -----------------------------------------------------------------------------
@@ -179,93 +182,69 @@ module tpc_unit #(
     end
   end
 
-  // The round takes the reliable flags and the radio link sets when it opens.
-  // Each pair of cells c < d is held as one bit, set when both are in one set.
   always_ff @(posedge gclk) begin
     if (opening) begin
       held_reliable <= reliable;
     end
   end
 
-  for (genvar c = 0; c < CELLS; c++) begin : g_pair
-    for (genvar d = c + 1; d < CELLS; d++) begin : g_higher
-      always_ff @(posedge gclk) begin
-        if (opening) begin
-          same_set[c][d] <= cell_set[c] == cell_set[d];
-        end
-      end
-    end
-  end
-
   // -----------------------------------------------------------------------------
-  // Cell sums
+  // Set sums
   // -----------------------------------------------------------------------------
   // Symbols that arrive before the round opens belong to it, so running
-  // fingers of a new slot add while no round is open. The sums are kept by
-  // cell, because the sets are known only when the round opens, and are
-  // cleared when a round closes and when no finger is left running. The cell
-  // of the symbol is selected one-hot from the finger hit, because the finger
-  // number arrives late from the weighting unit.
+  // fingers of a new slot add while no round is open. The sums are cleared
+  // when a round closes and when no finger is left running. The set of the
+  // symbol is selected one-hot from the finger hit, because the finger number
+  // arrives late from the weighting unit.
   assign symbol_add = |symbol_take;
 
   always_comb begin
-    cell_pick = '0;
-    for (int c = 0; c < CELLS; c++) begin
-      cell_pick = cell_pick | (cell_sum[c] & {SUM_WIDTH{cell_hit[c]}});
+    set_pick = '0;
+    for (int s = 0; s < SETS; s++) begin
+      set_pick = set_pick | (set_sum[s] & {SUM_WIDTH{set_hit[s]}});
     end
   end
 
   assign sum_clear = closing || !(|running_last);
-  assign cell_next = cell_pick + SUM_WIDTH'($signed(tpc_sum));
+  assign set_next  = set_pick + SUM_WIDTH'($signed(tpc_sum));
 
-  for (genvar c = 0; c < CELLS; c++) begin : g_sum
-    assign sum_load[c] = sum_clear || (symbol_add && cell_hit[c]);
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+      assign set_fingers[s][f] = finger_set[f] == 3'(s);
+    end
+
+    assign set_hit[s]  = |(symbol_hit & set_fingers[s]);
+    assign sum_load[s] = sum_clear || (symbol_add && set_hit[s]);
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        cell_sum[c] <= '0;
-      end else if (sum_load[c]) begin
-        cell_sum[c] <= sum_clear ? '0 : cell_next;
+        set_sum[s] <= '0;
+      end else if (sum_load[s]) begin
+        set_sum[s] <= sum_clear ? '0 : set_next;
       end
     end
+
+    for (genvar c = 0; c < CELLS; c++) begin : g_cell
+      assign set_cells[s][c] = cell_set[c] == 3'(s);
+    end
+
+    assign set_down[s]     = !set_sum[s][SUM_WIDTH-1] && |set_sum[s];
+    assign set_member[s]   = |(cell_member & set_cells[s]);
+    assign set_reliable[s] = |(held_reliable & set_cells[s]);
   end
 
   // -----------------------------------------------------------------------------
   // Vote
   // -----------------------------------------------------------------------------
-  // Each set is voted once, at its lowest cell, with the sum of that cell and
-  // of the higher cells held in the same set.
-  for (genvar c = 0; c < CELLS; c++) begin : g_group
-    logic [CELLS-1:0] lower;
-    logic [CELLS-1:0] joined;
-
-    for (genvar d = 0; d < CELLS; d++) begin : g_cell
-      if (d < c) begin : g_lower
-        assign lower[d]  = same_set[d][c];
-        assign joined[d] = 1'b0;
-      end else if (d == c) begin : g_self
-        assign lower[d]  = 1'b0;
-        assign joined[d] = 1'b1;
-      end else begin : g_higher
-        assign lower[d]  = 1'b0;
-        assign joined[d] = same_set[c][d];
-      end
+  for (genvar c = 0; c < CELLS; c++) begin : g_cell_member
+    for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_finger
+      assign cell_fingers[c][f] = finger_cell[f] == 3'(c);
     end
 
-    always_comb begin
-      group_sum[c] = cell_sum[c];
-      for (int d = c + 1; d < CELLS; d++) begin
-        group_sum[c] = group_sum[c] + (cell_sum[d] & {SUM_WIDTH{joined[d]}});
-      end
-    end
-
-    assign leader[c]         = !(|lower);
-    assign group_member[c]   = |(cell_member & joined);
-    assign group_reliable[c] = |(held_reliable & joined);
-    assign group_down[c]     = !group_sum[c][SUM_WIDTH-1] && |group_sum[c];
+    assign cell_member[c] = |(member_live & cell_fingers[c]);
   end
 
-  assign vote_down = |(leader & group_down & group_member & group_reliable);
+  assign vote_down = |(set_down & set_member & set_reliable);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

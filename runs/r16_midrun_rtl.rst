@@ -52,7 +52,18 @@ registers from the sample register (``g_finger[6].u_finger/dsym_i[9]`` at
 there. The vote must be pipelined before the change is routed, within the
 12-cycle TPC bound.
 
-3 Not run
+3 Outcome
+=========
+
+The CI floorplan check of the fixed RTL failed as well: the TPC unit's
+growth brings utilization at the floorplan to 53.5%, outside 51 to 53%, on
+the outline that was fixed at the RTL freeze. Main therefore went back to the
+RTL of release 1.0, with the failing ``tpc`` run listed in the pending file,
+and keeps a51e380 in its history. A smaller form must keep the map of each
+round without a sum for each cell, and pipeline the vote within the 12-cycle
+bound.
+
+4 Not run
 =========
 
 Detailed routing, the ECO stage, sign-off and the power runs were not run on

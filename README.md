@@ -58,26 +58,29 @@ project's scripts on R15's routed database with its extracted parasitics.
 
 Main has moved on from the release commit (9954b3b, tagged `v1.0`). The
 changes below have not been through a full flow run, so the figures above,
-the committed views and `runs/signoff.csv` stay those of release 1.0, and a
-`make signoff` of main would find the views changed until a full run renews
-them.
+the committed views and `runs/signoff.csv` stay those of release 1.0.
 
 - Mid-run writes: the interface specification now states when a write of
   `SCALE`, `SLOTFMT` or `RLS_MAP` takes effect (section 2.2), and the
-  `handover` and `tpc` runs play such writes. On the release's RTL the `tpc`
-  run failed with two errors (a round voted with the map at its close, and a
-  slot in progress took a new field), and the RTL of a51e380 fixes both: a
-  TPC round keeps the map it opened with, and every finger slot keeps its
-  format. The bench passes 16 of 16, coverage and mutants pass (26 of 30),
-  and synthesis gives 42,175 cells against 40,583.
+  `handover` and `tpc` runs play such writes. The `tpc` run fails on the RTL
+  of release 1.0 with four errors: a round sums each symbol in the set of the
+  map at its arrival but votes with the map at its close, and a slot in
+  progress takes a new field. The run stays in and is listed in
+  `signoff/pending`, and so are coverage and mutants, which `signoff` runs
+  only when every bench run passes, so CI checks neither until the fault is
+  fixed.
+- The fix of a51e380 (a round keeps the map it opened with, and every finger
+  slot keeps its format) passed the bench, coverage and mutants (26 of 30),
+  but adds 2,164 cells to the TPC unit, which brings utilization at the
+  floorplan to 53.5% against 52% and fails the CI floorplan check, and its
+  vote is the worst path at global route (-1.343 ns, R16). Main therefore
+  keeps the release RTL, and the fix stays in the history until a smaller,
+  pipelined form is found ("R16 Round map RTL and the C2 tree at global
+  route").
 - Clock tree: the tree stage sizes the buffers above the branch gates from
   their loads and counts the scan ports as port paths ("C2 Smaller clock
   buffers above the branch gates"), which is estimated to bring partial load
-  to about 38% and idle to about 31%.
-- R16 ran both to global route. The new TPC vote is the worst path
-  (-1.343 ns, `u_tpc_unit/same_set[29]` to `tpc_down`), so the vote must be
-  pipelined before the next full run ("R16 Round map RTL and the C2 tree at
-  global route").
+  to about 38% and idle to about 31%. It has been run to global route only.
 
 ## RTL freeze
 
