@@ -385,23 +385,23 @@ of the opening finger's last TPC chip, and a flag that changes at that edge is
 read with its old value. The delay of the flags after a ``SIR_THRESH`` write is
 given in the interface specification. The round takes ``RLS_MAP`` at the same
 edge as the flags, and each DPCH slot of a finger takes ``SLOTFMT`` when its
-first chip is taken (interface specification, section 2.2).
+first chip is taken (interface specification, section 2.2). Release 1.0 does
+not meet this rule for writes made while a round is open.
 
-The round adds I + Q of every weighted TPC symbol of its fingers into a 25-bit
-sum for each cell, and the sum of a set is that of its cells under the round's
-map. Neither can overflow. The round ends when each of its fingers has ended its
-TPC field and all those symbols are weighted. A set says down when its sum is
-above zero. A set is reliable when any of its cells is reliable. The command is
-down when any reliable set with a finger in the round says down, and up
-otherwise. It is registered at ``tpc_valid`` (one cycle) and ``tpc_down``. When
-every finger of the round had its field in a gap slot, no command is sent.
+For each set of the round's map, the round adds I + Q of every weighted TPC
+symbol of its fingers in a 25-bit sum, which cannot overflow. It
+ends when each of its fingers has ended its TPC field and all those symbols are
+weighted. A set says down when its sum is above zero. A set is reliable when any
+of its cells is reliable. The command is down when any reliable set with a finger
+in the round says down, and up otherwise. It is registered at ``tpc_valid`` (one
+cycle) and ``tpc_down``. When every finger of the round had its field in a gap
+slot, no command is sent.
 
 Without contention, the command is registered at most 12 cycles after the last TPC
 chip of the latest cell is at the sample input, the combiner's two bank cycles
 included. The path takes 10 cycles: input register, despread, hand-off, grant
-decision, grant, two multiply stages, cell accumulate, set sums and vote, and
-output register. Under full contention the bound grows by 3 x (NUM_FINGERS - 1)
-cycles.
+decision, grant, two multiply stages, set accumulate, vote and output register.
+Under full contention the bound grows by 3 x (NUM_FINGERS - 1) cycles.
 
 10 Configuration and resets
 ===========================
@@ -442,8 +442,7 @@ finger track            ``g_finger[f].u_gate_track``    phase, chip strobe, samp
 finger work             ``g_finger[f].u_gate``          codes, despreaders, hand-off    a chip cycle, a pending hand-off or the first
                                                                                         cycle after assignment
 configuration           ``u_gate_config``               ``cfg_regs``, finger            a request not yet acknowledged or an acknowledge
-                                                        configuration registers         not yet dropped, the cycle after a write, the
-                                                                                        second cycle after a ``SLOTFMT`` write, a
+                                                        configuration registers         not yet dropped, the cycle after a write, a
                                                                                         dropped contribution, a lost symbol
 reference timing        ``u_gate_ref_timer``            reference counters, read        a sample, the read step after it, ``rd_sym_end``
                                                         timeline
