@@ -140,8 +140,14 @@ The release commit adds to bf3f756 this record, the change log, the renewed
 documents and the new wording of the two pending rows. It changes no file
 that the flow reads. Because ``signoff`` reads the pending list,
 ``signoff run signoff/rake.toml --release`` ran again on the release commit
-with the same build folder and its own output folder, and its result is
-added here after the run. The gate-level netlists are built by
+with the same build folder and its own output folder. It ended with
+**SIGNOFF PASS** in 31 minutes: 31 checks passed, and frozen, levels and
+faults were not applicable.
+
+.. code-block:: text
+
+   release run from 9954b3b
+   SIGNOFF PASS rake: 31 passed; not applicable: frozen, levels, faults The gate-level netlists are built by
 ``make views`` and not committed, since the project commits no netlist.
 
 6 Not run

@@ -14,7 +14,8 @@ neighbour's 136-bit pass-through bus through two register stages.
 Release 1.0 is cut from run R15, which built it from an empty build folder
 in a clean checkout with one `make signoff`. `signoff` gave **SIGNOFF PASS**
 (30 checks), and **SIGNOFF PASS** again with `signoff run --release` (31
-checks) on commit bf3f756, whose views the run itself committed. Setup and
+checks) on commit bf3f756, whose views the run itself committed, and on
+the release commit 9954b3b (tagged `v1.0`). Setup and
 hold are met in both modes at every corner (setup +0.084 ns in `func` at the
 slow corner, hold +0.042 ns at the fast corner), and `runs/signoff.csv` was
 recorded from that run. The design is nevertheless **not signed off**: the
