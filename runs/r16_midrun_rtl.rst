@@ -63,6 +63,15 @@ and keeps a51e380 in its history. A smaller form must keep the map of each
 round without a sum for each cell, and pipeline the vote within the 12-cycle
 bound.
 
+A pipelined form of the vote on top of a51e380 was tried at synthesis only
+(local branch, commit bb5909a, not in main). Registering the set sums over
+two edges after the cell sums, with a correction for the symbols taken at
+those edges, brings ``tpc_down`` from 4.54 ns and 30 levels to 2.50 ns and 20
+levels on the synthesized netlist without wires, keeps the worst TPC latency
+at 10 cycles, and passes the bench and mutants (26 of 30). It adds 590
+flip-flops and brings synthesis to 44,361 cells, so it widens the
+utilization miss and was not taken.
+
 4 Not run
 =========
 
