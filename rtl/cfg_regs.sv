@@ -36,8 +36,8 @@ module cfg_regs #(
   output logic [2:0]                        sf_log,
   output logic [7:0]                        t_ref,
   output logic [11:0]                       deskew,
-  output logic [9:0]                        tpc_first,
-  output logic [3:0]                        tpc_len,
+  output logic [9:0]                        finger_tpc_first,
+  output logic [3:0]                        finger_tpc_len,
   output logic [3:0]                        weight_shift,
   output logic [3:0]                        comb_shift,
   output logic [2:0]                        est_k,
@@ -98,6 +98,11 @@ module cfg_regs #(
   logic                    late;
   logic                    sb_overflow;
   logic [15:0]             drop_count;
+  logic [9:0]              tpc_first;
+  logic [3:0]              tpc_len;
+  logic                    format_written;
+  logic                    format_step;
+  logic                    branch_hold;
 
   // -----------------------------------------------------------------------------
   // Request handshake
@@ -284,6 +289,31 @@ module cfg_regs #(
     end
   end
 
+  // Slot format of the fingers
+  // A finger takes the format of a slot two edges after the edge that takes
+  // the sample of its first chip. This copy follows SLOTFMT two edges late, so
+  // that the finger sees the value of that sample's edge. The held address is
+  // still the write's in the cycle after it.
+  assign format_written = written & global_page & (word == WORD_SLOTFMT);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      format_step <= 1'b0;
+    end else begin
+      format_step <= format_written;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_tpc_first <= '0;
+      finger_tpc_len   <= 4'd1;
+    end else if (format_step) begin
+      finger_tpc_first <= tpc_first;
+      finger_tpc_len   <= tpc_len;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       weight_shift <= '0;
@@ -388,6 +418,16 @@ module cfg_regs #(
     end
   end
 
-  assign gate_en = (req_sync ^ ack) | written | drop | overflow;
+  // branch_hold is written with one more cycle after SLOTFMT for the copy
+  // above. It is a register of its own to keep the enable one OR deep.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_hold <= 1'b0;
+    end else begin
+      branch_hold <= write | format_written;
+    end
+  end
+
+  assign gate_en = (req_sync ^ ack) | branch_hold | drop | overflow;
 
 endmodule

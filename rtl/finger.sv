@@ -306,6 +306,7 @@ module finger #(
   logic        frame_numbered;
   logic [9:0]  symbol_number;
   logic        running_flag;
+  logic        slot_begin;
 
   logic [15:0] frame_chip_next;
   logic        frame_start_next;
@@ -388,6 +389,7 @@ module finger #(
       symbol_chip <= symbol_chip_next;
       slot_symbol <= slot_symbol_next;
       slot_index  <= slot_index_next;
+      slot_begin  <= position_clear | slot_end;
       dpch_first  <= symbol_restart | ((symbol_chip_step & symbol_mask_now) == 9'd0);
       ovsf_negate <= !symbol_restart & (^(symbol_chip_step & symbol_mask_now & code_reversed));
     end
@@ -419,6 +421,8 @@ module finger #(
   // Symbol boundaries and TPC field
   // ---------------------------------------------------------------------------
   logic        pilot_first;
+  logic [9:0]  slot_tpc_first;
+  logic [3:0]  slot_tpc_len;
   logic [10:0] field_offset;
   logic        in_field;
   logic        field_last;
@@ -428,11 +432,22 @@ module finger #(
   assign pilot_last  = frame_chip[7:0] == 8'hff;
   assign dpch_last   = dpch_started & ((symbol_chip & symbol_mask_frame) == symbol_mask_frame);
 
+  // Each slot keeps the field of its first chip. The format input follows
+  // SLOTFMT two edges late, so a write lands on the slot only when it takes
+  // effect before the edge that takes that chip's sample. No field decision
+  // falls on a first chip.
+  always_ff @(posedge gclk) begin
+    if (chip_go && slot_begin) begin
+      slot_tpc_first <= tpc_first;
+      slot_tpc_len   <= tpc_len;
+    end
+  end
+
   // The field is counted in symbols of the configured SF, so an SF/2 frame
   // covers the same chips with twice the symbols.
-  assign field_offset = {1'b0, slot_symbol} - {1'b0, tpc_first};
-  assign in_field     = (field_offset[10:4] == 7'd0) & (field_offset[3:0] < tpc_len);
-  assign field_last   = in_field & (field_offset[3:0] == tpc_len - 4'd1) & config_end;
+  assign field_offset = {1'b0, slot_symbol} - {1'b0, slot_tpc_first};
+  assign in_field     = (field_offset[10:4] == 7'd0) & (field_offset[3:0] < slot_tpc_len);
+  assign field_last   = in_field & (field_offset[3:0] == slot_tpc_len - 4'd1) & config_end;
   assign field_done   = chip_go & running_flag & field_last;
 
   // ---------------------------------------------------------------------------

@@ -62,6 +62,9 @@ module tpc_unit #(
   logic                                command;
   logic                                vote_down;
 
+  logic [17:0]                         round_map;
+  logic [17:0]                         map_now;
+  logic                                map_held;
   logic [CELLS-1:0][2:0]               cell_set;
   logic [CELLS-1:0]                    held_reliable;
   logic [CELLS-1:0][NUM_FINGERS-1:0]   cell_fingers;
@@ -83,8 +86,30 @@ module tpc_unit #(
   // -----------------------------------------------------------------------------
   // Set of each cell and finger
   // -----------------------------------------------------------------------------
+  // A round takes RLS_MAP with its first symbol, or at its opening when no
+  // symbol came before, and holds it to the close. Symbols weighted before the
+  // opening then sit in the set that the vote reads, without a sum per cell.
+  // The copy loads at every open branch edge while nothing is held, and the
+  // map is passed straight through until then, because the branch can be
+  // closed when RLS_MAP is written.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_held <= 1'b0;
+    end else if (sum_clear || symbol_add || opening) begin
+      map_held <= !sum_clear;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!map_held) begin
+      round_map <= rls_map;
+    end
+  end
+
+  assign map_now = map_held ? round_map : rls_map;
+
   for (genvar c = 0; c < CELLS; c++) begin : g_cell_set
-    assign cell_set[c] = rls_map[3*c +: 3];
+    assign cell_set[c] = map_now[3*c +: 3];
   end
 
   always_comb begin
