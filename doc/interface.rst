@@ -159,26 +159,31 @@ Field                   Item                        New value for every item
 ``SCALE.comb_shift``    combined symbol             that the read timeline ends at a sample taken at
                                                     or after the edge
 ``SLOTFMT``             DPCH slot of a finger       whose first chip is taken after the edge
-``RLS_MAP``             TPC round                   that opens after the edge
+``RLS_MAP``             TPC round                   whose slot has its first TPC chip taken at or
+                                                    after the edge
 ======================  ==========================  ================================================
 
-Every earlier item keeps the old value, with one exception. A symbol or pilot
+Every earlier item keeps the old value, with two exceptions. A symbol or pilot
 can wait for its grant in the weighting unit or the estimator, so one whose
 last chip was taken fewer than 64 cycles before the edge may use either value
 of ``weight_shift`` or ``est_k``. A combined symbol whose sample was taken
 fewer than 16 cycles before the edge may likewise use either value of
-``comb_shift``.
+``comb_shift``. A round whose slot had its first TPC chip taken before the edge
+may use either map when it opens after the edge.
 
 A slot keeps the format that it began with. Every finger therefore ends
 exactly one TPC field in every slot, even when the write lands between the
 positions of the old and the new field, and the fingers of one round may use
 different formats when the write lands between their slot starts.
 
-A round takes ``RLS_MAP`` together with the reliable flags when it opens
-(specification, section 9). Every TPC symbol of the round counts in the set
-that this map gives its cell, including the symbols weighted before the round
-opened, and the vote uses the same map. A write that takes effect at the
-opening edge or later applies from the next round on.
+A round takes ``RLS_MAP`` when it adds its first weighted TPC symbol, or when
+it opens if no symbol came before (specification, section 9). Every TPC symbol
+of the round counts in the set that this map gives its cell, including the
+symbols weighted before the round opened, and the vote uses the same map. A
+write that takes effect at or before the edge that takes the first TPC chip of
+the round's slot at any running finger therefore applies to the round, and one
+that takes effect at the opening edge or later applies from the next round
+on.
 
 3 Access outcomes
 =================

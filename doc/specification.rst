@@ -383,10 +383,14 @@ later is not, and one in between may be counted or not. The round opens at the
 third core_clk edge after the edge at which the input register takes the sample
 of the opening finger's last TPC chip, and a flag that changes at that edge is
 read with its old value. The delay of the flags after a ``SIR_THRESH`` write is
-given in the interface specification. The round takes ``RLS_MAP`` at the same
-edge as the flags, and each DPCH slot of a finger takes ``SLOTFMT`` when its
-first chip is taken (interface specification, section 2.2). Release 1.0 does
-not meet this rule for writes made while a round is open.
+given in the interface specification. The round takes ``RLS_MAP`` at the edge
+that adds its first weighted TPC symbol, or at its opening edge when no symbol
+came before, and holds it to the close, so every symbol of the round and the
+vote use one map. Each DPCH slot of a finger takes ``SLOTFMT`` when its first
+chip is taken (interface specification, section 2.2). Release 1.0 summed each
+symbol by the map at its arrival and decided the field from the current
+``SLOTFMT``, so it did not meet this rule for writes made while a round was
+open.
 
 For each set of the round's map, the round adds I + Q of every weighted TPC
 symbol of its fingers in a 25-bit sum, which cannot overflow. It
