@@ -653,6 +653,14 @@ class Receiver:
 
         self.handoffs = sorted((time, output.epoch.finger)
                                for output in outputs for time, *_ in output.symbols)
+
+        # First TPC symbol of each slot at any finger
+        self.first_tpc_symbol = {}
+        for output in outputs:
+            for time, _, slot, tpc, _ in output.symbols:
+                if tpc and time < self.first_tpc_symbol.get(slot, count):
+                    self.first_tpc_symbol[slot] = time
+
         # Order within one sample: writes, TPC field ends, DPCH symbols, pilots,
         # combiner reads, sb_ready, register probes. A round thus reads the cell
         # flags, and a symbol its estimate, before the pilots of the same sample.
@@ -761,13 +769,22 @@ class Receiver:
                 self.problem(time, f"{what} as SCALE.{name} changes at cycle {landing}")
         return value
 
-    def link_sets_at(self, opening):
-        # A write that takes effect at the opening edge applies from the next round
+    def link_sets_at(self, first, opening, time):
+        # New before the edge of the first TPC chip, old from the opening edge
         sets = self.link_sets[0][1]
         for landing, value in self.link_sets[1:]:
-            if landing < opening:
+            if landing < first:
                 sets = value
+            elif landing < opening and value != sets:
+                self.problem(time, f"round opens as RLS_MAP changes at cycle {landing}")
         return sets
+
+    def first_tpc_edge(self, slot, opening):
+        # A symbol ends 2 SF - 2 samples after its first chip
+        end = self.first_tpc_symbol.get(slot)
+        if end is None:
+            return opening
+        return min(opening, taken_edge(end - 2 * (self.settings.sf_effective - 1)))
 
     # --------------------------------------------------------------------------
     # Estimator
@@ -965,7 +982,10 @@ class Receiver:
             self.problem(time, "TPC field ends as the previous round closes")
         members = self.running(time)
         reliable = {cell: self.flag_at_opening(cell, time) for cell in range(CELLS)}
-        rls = self.link_sets_at(SAMPLE_CYCLES * time + ROUND_OPEN_CYCLES)
+
+        # The unit holds RLS_MAP from the first TPC symbol, so a write just before opening may go either way
+        opening = SAMPLE_CYCLES * time + ROUND_OPEN_CYCLES
+        rls = self.link_sets_at(self.first_tpc_edge(slot, opening), opening, time)
         self.round = Round(time, slot, members, reliable, rls)
         self.round.ended[finger] = (time, key, gap)
         self.last_slot = slot

@@ -185,20 +185,40 @@ def test_est_k_changes_from_the_pilot_taken_at_the_write(offset, estimate, raced
     assert any("SCALE.est_k" in message for _, message in receiver.problems) == raced
 
 
-@pytest.mark.parametrize("shift, down", [(-1, False), (0, True), (1, True)])
-def test_round_takes_the_link_sets_when_it_opens(shift, down):
-    # Cell 1 alone says down. In one set with cell 0 the sum is negative, so
-    # the map written `shift` cycles after the opening edge must not count.
+def merged_link_sets(landing, chosen):
+    # Cell 1 alone says down. In one set with cell 0 the sum is negative.
     first = finger(0, 0, [(45, (40, 10))], [symbol(100, 0, (-70, -70), tpc=True)], [(100, 0, False)])
     second = finger(1, 1, [(47, (30, 20))], [symbol(110, 0, (60, 60), tpc=True)], [(110, 0, False)])
-    landing = rm.SAMPLE_CYCLES * 100 + rm.ROUND_OPEN_CYCLES + shift
     merged = make_cases.link_set_word((0, 0, 2, 3, 4, 5))
-    receiver = receive_timed(settings(threshold=16, tpc_first=0), [first, second], "link_sets", merged,
-                             landing, banks=(0, 1))
-    assert receiver.problems == []
+    return receive_timed(chosen, [first, second], "link_sets", merged, landing, banks=(0, 1))
+
+
+@pytest.mark.parametrize("shift, down, raced", [
+    (-40 * rm.SAMPLE_CYCLES, False, False),
+    (-1, True, True),
+    (0, True, False),
+    (1, True, False),
+])
+def test_round_takes_the_link_sets_when_it_opens(shift, down, raced):
+    # The round opens at sample 100, and its first TPC chip is at sample 94.
+    # The merged map counts only when written before that chip.
+    landing = rm.SAMPLE_CYCLES * 100 + rm.ROUND_OPEN_CYCLES + shift
+    receiver = merged_link_sets(landing, settings(threshold=16, tpc_first=0))
+    assert bool(receiver.problems) == raced
     (_, command, _, _, sums, _), = receiver.commands
     assert command == down
     assert len(sums) == (2 if down else 1)
+
+
+@pytest.mark.parametrize("offset, down, raced", [(-1, False, False), (0, True, True)])
+def test_link_sets_written_from_the_first_tpc_chip_are_refused(offset, down, raced):
+    # At SF8 the TPC symbol that ends at sample 100 begins at sample 86
+    landing = rm.taken_edge(86) + offset
+    receiver = merged_link_sets(landing, settings(sf_log=1, threshold=16, tpc_first=0))
+    refusal = [(100, f"round opens as RLS_MAP changes at cycle {landing}")]
+    assert receiver.problems == (refusal if raced else [])
+    (_, command, *_), = receiver.commands
+    assert command == down
 
 
 @pytest.mark.parametrize("offset, raced", [(-rm.SLOT_WINDOW, False), (1 - rm.SLOT_WINDOW, True),
