@@ -380,6 +380,47 @@ proc far_groups {sinks distance} {
   return [concat [far_groups $first $distance] [far_groups $second $distance]]
 }
 
+proc group_centre {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+               [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+# Parts of fewer than eight sinks join the nearest larger part. A single
+# estimator register 400 um from its neighbours got a gate of its own in R17,
+# and the 41 gates then needed a sixth group buffer, one more than the root's
+# fanout limit of eight leaves room for.
+proc merge_small_groups {groups minimum} {
+  set large {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] >= $minimum} {
+      lappend large $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {![llength $large]} {
+    return [list [concat {*}$groups]]
+  }
+  foreach group $small {
+    lassign [group_centre $group] x y
+    set best 0
+    set best_distance 0
+    for {set index 0} {$index < [llength $large]} {incr index} {
+      lassign [group_centre [lindex $large $index]] centre_x centre_y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$index == 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lset large $best [concat [lindex $large $best] $group]
+  }
+  return $large
+}
+
 proc split_branch_gates {gates distance_um} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
@@ -394,7 +435,7 @@ proc split_branch_gates {gates distance_um} {
       if {[$term getInst] eq $gate} continue
       lappend sinks [list $term {*}[[$term getInst] getLocation]]
     }
-    set groups [far_groups $sinks [expr {$distance_um * $dbu}]]
+    set groups [merge_small_groups [far_groups $sinks [expr {$distance_um * $dbu}]] 8]
     if {[llength $groups] < 2} continue
     set parts {}
     set number 0
