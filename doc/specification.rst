@@ -580,11 +580,15 @@ the block's supply pins. TopMetal2 carries nothing of the block.
 -----------
 
 The clock pins sit on the north edge above the boundary between the finger region
-and the SRAM block. A root buffer below the ``core_clk`` pin drives three buffers
-beside it: the trunk, which carries every sink that hangs on the root, and one
-buffer each for the finger and unit branch gates. The branch gates stand beside
-these buffers, and each drives a buffer of its own, from which its branch is
-buffered out to the unit. The gate of pass-through stage one stands at its
+and the SRAM block. A root buffer below the ``core_clk`` pin drives at most eight
+buffers beside it: the trunk, which carries every sink that hangs on the root,
+the port-branch buffer, the feed of the pass-through stage-one gate and five
+group buffers, each for up to eight branch gates, finger gates first. The branch
+gates stand beside these buffers, and each drives a buffer of its own, from
+which its branch is buffered out to the unit. A unit's branch gate whose
+registers lie in groups more than 500 um apart is copied once for each group,
+and a group of fewer than eight registers joins the nearest larger one, so that
+the gates fit on the five group buffers. The gate of pass-through stage one stands at its
 loads by the west pins instead, fed by a buffer of its own beside the root,
 because its enable comes from the west input pins within the cycle. The
 registers on port paths that no branch gate covers (the change flag of the
