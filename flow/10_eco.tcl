@@ -139,6 +139,107 @@ proc buffer_sram_inputs {limit} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM outputs near their load limit
+# ------------------------------------------------------------------------------
+# An SRAM output may drive 64 fF (the macro's Liberty), and the resizer below
+# sees only the placement estimate. In R17, A_DOUT[14] of u_bank_3 drove its
+# read register 211 um away with 64.04 fF on the extraction. An output above
+# the given load gets a drive 4 buffer beside its pin.
+proc buffer_sram_outputs {limit_pf} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set scene  [sta::find_scene slow]
+  set count  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_output_buffer_*]]
+  set added  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin  [get_pins [plain_name $inst]/[[$term getMTerm] getName]]
+      set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e12}]
+      if {$load <= $limit_pf} continue
+      set name  sram_output_buffer_$count
+      set cell  [odb::dbInst_create $block $master $name]
+      set local [odb::dbNet_create $block ${name}_in]
+      $term disconnect
+      $term connect $local
+      [$cell findITerm A] connect $local
+      [$cell findITerm X] connect $net
+      set box [$term getBBox]
+      $cell setLocation [$box xMin] [expr {[$box yMin] - [[$cell getMaster] getHeight]}]
+      $cell setPlacementStatus PLACED
+      puts [format "  %s: %.1f fF" [get_full_name $pin] [expr {$load * 1000}]]
+      incr count
+      incr added
+    }
+  }
+  puts "SRAM output buffers: $added"
+}
+
+# ------------------------------------------------------------------------------
+# Bank gates over the clock slew limit
+# ------------------------------------------------------------------------------
+# A bank gate clone stands at the middle of its sinks only until it is
+# legalized, and where the cells are packed it can land far from them. In R17,
+# _67161__clone3 stood 40 to 75 um east of its four pass-through stage-one
+# registers at the west pins and gave them 153 ps at the typical corner,
+# against 150 ps. A gate whose registers see more than the given slew at the
+# slow corner on the extraction gets one more clone for the half of its sinks
+# farthest from it. Gates that drive clock buffers belong to the tree and are
+# left alone.
+proc split_slow_bank_gates {limit_ns} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_gate_cell]
+  set count  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] *_slew_clone*]]
+  set added  0
+  foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $master} continue
+    lassign [$gate getLocation] gate_x gate_y
+    set sinks {}
+    set worst 0.0
+    set tree  0
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$term getInst]
+      if {$inst eq $gate} continue
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set tree 1
+        break
+      }
+      set pin [get_pins [plain_name $inst]/[[$term getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$inst getLocation] x y
+      lappend sinks [list $term $x $y [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    }
+    if {$tree || $worst <= $limit_ns || [llength $sinks] < 2} continue
+
+    set far   [lrange [lsort -integer -decreasing -index 3 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+    set name  [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_slew_clone$count
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block ${name}_gclk]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $far {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $clone_net
+    }
+    set xs [lmap sink $far {lindex $sink 1}]
+    set ys [lmap sink $far {lindex $sink 2}]
+    $clone setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $clone setPlacementStatus PLACED
+    puts [format "  %s: %.3f ns at slow, %d of %d sinks to %s" [plain_name $gate] $worst \
+      [llength $far] [llength $sinks] $name]
+    incr count
+    incr added
+  }
+  puts "Bank gates split for clock slew: $added"
+}
+
+# ------------------------------------------------------------------------------
 # Port registers early on the clock
 # ------------------------------------------------------------------------------
 # Sign-off holds the registers on core_clk's port paths within 0.5 ns of their
@@ -227,6 +328,8 @@ set places [snapshot]
 est::set_parasitics_src placement
 global_route -start_incremental
 buffer_sram_inputs [expr {0.85 * 0.5952}]
+buffer_sram_outputs [expr {0.9 * 0.064}]
+split_slow_bank_gates 0.225
 delay_early_port_registers 0.3
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
