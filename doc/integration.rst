@@ -16,14 +16,13 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The figures are those of run R15, release 1.0 (commit
-bf3f756), whose views are committed, unless the text names an earlier run.
-R15 was built from an empty build folder in a clean checkout and passed
-sign-off. Its stages up to detailed placement, the scan stitching of section 4
-among them, gave the same results as R14 and R14b. Detailed routing did not
-repeat R14's wires, so the routed database, the ECO stage and the views differ
-slightly from those of R14b (commit 11058ea). Earlier figures that remain name
-R14b or R11 (commit f7d9f03).
+from a run names it. The committed views are those of run R17c (commit
+114474c), which passed sign-off, and sections 3.1, 4, 7 and 8 give its
+figures. R17c's stages up to detailed routing are those of R17, which was
+built from an empty build folder in a clean checkout. The other sections give
+the figures of run R15, release 1.0 (commit bf3f756), or of an earlier run,
+as their text names. R17c's abstract is equal to R15's, so the pin map and
+the supply straps of sections 1.1 and 2 hold for both.
 
 1.1 Pin map
 -----------
@@ -126,24 +125,29 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R15. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R15's final database with the SPEF of each
+and SRAM clock pins in run R17c. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R17c's final database with the SPEF of each
 corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
 5% late derate of the functional constraints. The budget reference is the mean
 clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R15 (the figures
+``clocks`` check of ``signoff`` gives it for R17c (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  ================
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
 ========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.615        1.803     2.646        1.718
-core_clk  typical  0.390        1.155     1.738        1.100
-core_clk  fast     0.265        0.781     1.205        0.744
-hclk      slow     0.497        0.707     0.807        0.672
-hclk      typical  0.309        0.442     0.503        0.420
-hclk      fast     0.205        0.292     0.330        0.278
+core_clk  slow     0.930        1.707     2.141        1.626
+core_clk  typical  0.568        1.089     1.351        1.037
+core_clk  fast     0.361        0.733     0.907        0.698
+hclk      slow     0.435        0.668     0.778        0.635
+hclk      typical  0.265        0.411     0.480        0.391
+hclk      fast     0.171        0.265     0.306        0.251
 ========  =======  ===========  ========  ===========  ================
+
+The latest ``core_clk`` arrival of R17c at slow, 2.141 ns, leaves 0.559 ns of
+the budget. R15's was 2.646 ns. The tree stage estimated 2.531 ns for the
+sized buffers on R14's placement (C2 record) and 2.156 ns on R17's, so most of
+the difference comes with R17's placement, whose cause was not traced.
 
 The early arrival, which sets hold at the top, was not measured. With the early
 derate of 0.95 against the late one of 1.05, it is about 10% below the late
@@ -282,27 +286,29 @@ chain that passes from one clock tree to the other does so through a lockup latc
 (``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
 synchronizer's first stage. In ``func`` both scan controls must be held low.
 
-The chains of run R15 are given in the following table, from the chains file of
-its scan stitching stage (``6_scan_stitch.chains.json``), which is equal to
-R14b's. The flow reported
-``Scan: 5880 flip-flops in chains of 735, 735, 735, 735, 735, 735, 735, 735, 6
-lockup latches``, and the project's scan shift check flushed every chain of the
-stitched netlist without a mismatch in 831 cycles of 40 ns.
+The chains of run R17c are given in the following table, from the chains file
+of its scan stitching stage (``6_scan_stitch.chains.json``, R17's). The flow
+reported ``Scan: 6035 flip-flops in chains of 754, 754, 755, 754, 754, 755,
+754, 755, 6 lockup latches``, and the project's scan shift check flushed
+every chain of the stitched netlist without a mismatch in 851 cycles of
+40 ns.
 
 =====  ==========  ==========  ==============  ==========================
 Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 =====  ==========  ==========  ==============  ==========================
-0      735         0           0               core_clk
-1      735         0           0               core_clk
-2      735         0           0               core_clk
-3      735         2           2               core_clk, hclk, core_clk
-4      735         32          2               core_clk, hclk, core_clk
-5      735         49          2               core_clk, hclk, core_clk
-6      735         0           0               core_clk
-7      735         0           0               core_clk
+0      754         0           0               core_clk
+1      754         0           0               core_clk
+2      755         0           0               core_clk
+3      754         2           2               core_clk, hclk, core_clk
+4      754         16          2               core_clk, hclk, core_clk
+5      755         65          2               core_clk, hclk, core_clk
+6      754         0           0               core_clk
+7      755         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
-The shift timing of run R15 is in the table of section 3.2.
+In R17c the shift mode has a setup slack of +1.601 ns at the slow corner and
+a hold slack of +0.035 ns at the fast corner (``signoff``). The shift timing
+of run R15 is in the table of section 3.2.
 
 5 The pass-through bus
 ======================
@@ -449,27 +455,27 @@ runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates.
 
-The figures of the R15 database are given in the following table, in mW,
-with those of R11 beside them. The ratios are taken from the standard cells.
-R15's figures were read from its three sign-off power runs and from the table
-that ``make power`` printed during its ``make signoff``.
+The figures of the R17c database are given in the following table, in mW,
+with those of R15 beside them. The ratios are taken from the standard cells.
+R17c's figures were read from its three sign-off power runs and from the
+table that ``make power`` printed during its ``make signoff``.
 
 ========  ===============  =====  ==========  =====  ==========  =====
-Workload  Window, us       Total  Std. cells  Ratio  R11 cells   Ratio
+Workload  Window, us       Total  Std. cells  Ratio  R15 cells   Ratio
 ========  ===============  =====  ==========  =====  ==========  =====
-workload  294.2 to 860.8   4.53   4.50        100%   5.01        100%
-idle      154.6 to 301.5   1.67   1.66        37.0%  1.32        26.4%
-partial   254.6 to 821.3   1.94   1.94        43.0%  2.37        47.3%
+workload  294.2 to 860.8   4.10   4.08        100%   4.50        100%
+idle      154.6 to 301.5   1.26   1.25        30.7%  1.66        37.0%
+partial   254.6 to 821.3   1.56   1.56        38.2%  1.94        43.0%
 ========  ===============  =====  ==========  =====  ==========  =====
 
-In R15 the clock network draws 2.65 mW of the full load, 1.43 mW in idle
-and 1.41 mW at partial load. The SRAMs draw 0.030 mW at full load and
-0.002 mW in each of the other two runs, an estimate from the kit's typical
-model. The figures of R14b are the same at the precision of the table and of
-this paragraph. The TPC branch gate brought partial load down
-from R11's share, and the split branch gates of R14 added gates and buffers
-at the root, which run at any load. The earlier estimate from RTL activity
-(R11: 9.93, 1.37 and 3.96 mW) is explained below.
+In R17c the clock network draws 2.23 mW of the full load, 1.03 mW in idle
+and 1.04 mW at partial load, against R15's 2.65, 1.43 and 1.41 mW. The
+clock buffers above the branch gates, now sized from their loads, account for
+most of the difference. The SRAMs draw 0.029 mW at full load and 0.002 mW in
+each of the other two runs, an estimate from the kit's typical model. In R11
+the figures were 5.01 mW at full load, 26.4% in idle and 47.3% at partial
+load. The earlier estimate from RTL activity (R11: 9.93, 1.37 and 3.96 mW)
+is explained below.
 
 The RTL estimate mapped simulated activity onto 6% of the netlist's pins and
 left the rest to the timing tool's propagation, which counts every input change
@@ -478,12 +484,13 @@ datapath, while the clock network agreed within 3%. With the gate-level activity
 and the estimate's own libraries, parasitics and constraints, the full load
 comes to 5.09 mW, so the activity accounts for the whole difference.
 
-Both ratios miss the specification's limits (15% and 40%). In R11, at partial
+Partial load meets its limit of 40% since R17. Idle misses the limit of 15%.
+In R11, at partial
 load the TPC unit drew 0.81 mW, as much as at full load, because its branch
 gate was open in every cycle while any finger ran, which the TPC gate has since
 changed. In R11's idle run the combiner drew 0.24 mW, because it reads and
 clears the banks at every reference symbol while ``CTRL.run`` is set, with no
-finger assigned, and R15 keeps that behaviour. The rest of the idle power is in
+finger assigned, and R17c keeps that behaviour. The rest of the idle power is in
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
 tree and the bus interface, the configuration registers, the reference timer
 and the input register.
@@ -550,52 +557,55 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-Release 1.0 is run R15 (commit bf3f756). The release run from an empty build
-folder has been made. Its ``make signoff`` ended the ``signoff`` run with
-SIGNOFF PASS (30 checks), and ``signoff run --release`` then passed with 31
-checks. The project's own checks passed on R15, except the power ratio check
-on the two pending rows, on which ``make signoff`` ended with an error. The
-design is therefore not signed off, and release 1.0 names these misses. The
-misses that stand in ``signoff/pending`` are given in the following table.
+The committed views come from run R17c (commit 114474c), whose ``make
+signoff`` ended the ``signoff`` run with SIGNOFF PASS (30 checks). The
+project's own checks passed on R17c, except the power ratio check on the
+idle ratio, on which ``make signoff`` ended with an error. The design is
+therefore not signed off. Release 1.0 is run R15 (commit bf3f756), which
+missed both power ratios. The miss that stands in ``signoff/pending`` is
+given in the following table.
 
 =====================  ===============================================  =============================================
-Pending row            Figure, R15                                      Effect at the top
+Pending row            Figure, R17c                                     Effect at the top
 =====================  ===============================================  =============================================
-``idle_ratio``         idle power 37.0% of full load against 15%        the idle power of section 7 is above the
+``idle_ratio``         idle power 30.7% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
-``partial_ratio``      partial-load power 43.0% of full load            the partial-load power of section 7 is above
-                       against 40%                                      the specification's limit
 =====================  ===============================================  =============================================
 
 The following were not run or not measured:
 
 * DRC density, which ``signoff`` notes as not checked, and the inside of the
   SRAM macros, which DRC and LVS take as black boxes from the PDK,
-* the kit's extra DRC rules in the release run, which ``signoff`` leaves out
-  for a release of over 10,000 cells (the ``make signoff`` run checked all
-  862 rules without a marker),
+* the kit's extra DRC rules in release 1.0's release run, which ``signoff``
+  leaves out for a release of over 10,000 cells (the ``make signoff`` runs of
+  R15 and R17c checked all 862 rules without a marker),
 * the early clock arrival (section 3.1),
 * the power of a busy pass-through bus (section 5),
 * scan capture, since no mode of the constraints times ``scan_mode`` high with
   ``scan_en`` low.
 
 The figures that still name R11 are the comparisons of section 7 and the
-faults of R11's own models (sections 6.2 and 8), which R15 does not repeat.
-Fences broke the placer, so the units are placed by the placer alone, and in
-R15, as in R14, the weighting unit and the estimator are not where the
-floorplan puts them. Four of the 30 drawn mutants survive in R15, the same four
-as in R14b, within the bar of the ``mutants`` check. Three are shown
+faults of R11's own models (sections 6.2 and 8), which later runs do not
+repeat. Fences broke the placer, so the units are placed by the placer alone,
+and in R17c, as in R15, the weighting unit and the estimator are not where the
+floorplan puts them. Four of the 30 drawn mutants survive in R17c, the same
+four as in R15, within the bar of the ``mutants`` check. Three are shown
 equivalent, and one (mutant 29, in the weighting unit's grant) moves only the
 cycle of ``tpc_valid`` under contention, within the specified bound.
 
 In release 1.0, a write of ``RLS_MAP`` or ``SLOTFMT`` while a TPC round is
 open can give a wrong or a missing TPC command for that slot. The fault was
-found by bench cases written after the release run. The host should write
-these registers between TPC rounds.
+found by bench cases written after the release run and is fixed in R17c,
+where each round holds its map and each slot its format (interface
+specification, section 2.2). A finger unassigned between its first TPC symbol
+of a slot and the opening of that slot's round still counts in its set's sum,
+which the specification's round membership does not intend. This was found by
+reading the RTL and has not been simulated, so the host should unassign
+fingers between TPC rounds.
 
 The stricter copy of the PDK's antenna deck, which counts a driver that only
-a higher metal joins as no protection, was run on R15's GDS outside
-``signoff``. It marks one input of the clock-gate clone ``_67434__clone9``
-in the weighting unit's branch, at a cumulative ratio of 200.07 against 200
-with no diode. A ratio up to 220 is accepted for this deck, so the net was
-left as it is. ``signoff``'s own antenna check passed.
+a higher metal joins as no protection, was run on R17c's GDS outside
+``signoff`` and wrote no marker. On R15's GDS it marked one input of the
+clock-gate clone ``_67434__clone9``, at a cumulative ratio of 200.07 against
+200 with no diode, which the accepted ratio of 220 for this deck let stand.
+``signoff``'s own antenna check passed on both.

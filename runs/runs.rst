@@ -34,6 +34,8 @@ R14b   11058ea    8          signoff  +0.137      0.000        +0.043       0 (g
 R15    bf3f756    8          signoff  +0.084      0.000        +0.042       0 (grt)      0          55,505         892,552
 C2     415bc0c    8          9_grt    -0.698      -193.4       +0.031       0 (grt)      not run    not counted    not counted
 R16    1b57e41    8          9_grt    -1.343      -202.8       +0.035       0 (grt)      not run    not counted    not counted
+R17    5838009    8          signoff  +0.186      0.000        +0.040       0 (grt)      0          55,152         896,865
+R17c   114474c    8          signoff  +0.168      0.000        +0.035       0 (grt)      0          55,156         896,969
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -58,3 +60,8 @@ stage and ran it through global route on R14's stage files up to 7_dpl; its
 record is "C2 Smaller clock buffers above the branch gates".
 R16 ran the round map RTL of a51e380 with the C2 tree to global route; its
 record is "R16 Round map RTL and the C2 tree at global route".
+R17 built main, with the round map RTL and the C2 tree, from an empty build
+folder in a clean checkout; its sign-off failed on one SRAM output load and
+four clock pins. R17c reran the fixed ECO stage and everything after it on a
+copy of R17's build folder and passed sign-off. Both are recorded in "R17
+Round map RTL and the C2 tree from an empty build".

@@ -1,5 +1,37 @@
 # Change log
 
+## Unreleased (main after 1.0)
+
+Design
+- TPC unit: a round takes `RLS_MAP` with its first weighted TPC symbol, or at
+  its opening when none came before, and holds it to the close. Every DPCH
+  slot of a finger keeps the TPC field of its first chip. A write of
+  `RLS_MAP` or `SLOTFMT` while a round is open no longer gives a wrong or a
+  missing command (the fault of 1.0 that the `tpc` run found). The interface
+  specification, section 2.2, gives the window in which a map write may
+  apply to either round.
+
+Flow
+- Tree stage: clock buffers above the branch gates sized from their loads,
+  scan ports counted as port paths, and a small part of a split branch gate
+  merged into the nearest larger one.
+- ECO stage: SRAM outputs near their load limit get a buffer, and a bank gate
+  whose registers see too much clock slew gets a clone, both judged on the
+  extraction.
+
+Sign-off
+- Run R17c (commit 114474c) passed `signoff` with 30 checks and recorded
+  `runs/signoff.csv`: setup +0.168 ns in `func` at the slow corner, hold
+  +0.035 ns at the fast corner, port skew 0.413 ns, clock slew 132 ps, clock
+  insertion 2.141 ns at slow, DRC 0, LVS clean, power 4.104 mW. R17c reran
+  the ECO stage and the later stages on a copy of R17's build folder, which
+  started empty.
+- Partial-load power is 38.2% of full load (limit 40%).
+
+Known misses
+- Idle power is 30.7% of full load against 15%, after three attempts.
+- The other open items are listed in the README.
+
 ## 1.0
 
 First release of the `rake` level to chip integration. `signoff` passes it,

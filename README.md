@@ -9,79 +9,55 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout, run R15 (release 1.0): cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r15_routed.png)
+![Routed layout, run R17c: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r17_routed.png)
 
-Release 1.0 is cut from run R15, which built it from an empty build folder
-in a clean checkout with one `make signoff`. `signoff` gave **SIGNOFF PASS**
-(30 checks), and **SIGNOFF PASS** again with `signoff run --release` (31
-checks) on commit bf3f756, whose views the run itself committed, and on
-the release commit 9954b3b (tagged `v1.0`). Setup and
-hold are met in both modes at every corner (setup +0.084 ns in `func` at the
-slow corner, hold +0.042 ns at the fast corner), and `runs/signoff.csv` was
-recorded from that run. The design is nevertheless **not signed off**: the
-project's own power check fails on both ratios (idle 37.0% against 15%,
-partial load 43.0% against 40%), which stand in `signoff/pending`, so release
-1.0 names them as misses. The run is recorded in `runs/` as "R15 Release run
-from an empty build folder", and the change log names what release 1.0 holds
-and misses.
+Main holds run R17c (commit 114474c). `signoff` gave **SIGNOFF PASS** (30
+checks) on it with `make signoff SIGNOFF_ARGS=--record`, and
+`runs/signoff.csv` was recorded from that run. Setup and hold are met in
+both modes at every corner (setup +0.168 ns in `func` at the slow corner,
+hold +0.035 ns at the fast corner). R17 built main from an empty build folder
+in a clean checkout; its sign-off failed on one SRAM output load and four
+clock pins, the ECO stage was fixed, and R17c reran that stage and everything
+after it on a copy of R17's build folder. The design is nevertheless **not
+signed off**: the project's power check fails on the idle ratio (30.7%
+against 15%), which stands in `signoff/pending` after three attempts, while
+partial load now meets its limit (38.2% against 40%). The runs are
+recorded in `runs/` as "R17 Round map RTL and the C2 tree from an empty
+build".
+
+Release 1.0 (tag `v1.0`, commit 9954b3b) was cut from run R15 and is the last
+release. It has the TPC round map fault and both power ratios as known
+misses, which the change log lists.
 
 ## Targets and results
 
-Figures come from R15 (release 1.0, commit bf3f756) unless the row names
-another run. Sign-off figures are `signoff`'s own, the others come from the
-project's scripts on R15's routed database with its extracted parasitics.
+Figures come from R17c (commit 114474c) unless the row names another run.
+Sign-off figures are `signoff`'s own, the others come from the project's
+scripts on R17c's routed database with its extracted parasitics.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.084 ns in `func`, +1.302 ns in `shift` | signoff `slack` |
-| Hold | >= 0 | +0.042 ns (fast corner, both modes) | signoff `slack` |
-| Fabric clock | 12.5 ns | met; hclk port skew 0.199 ns | signoff `slack`, `clocks` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.168 ns in `func`, +1.601 ns in `shift` | signoff `slack` |
+| Hold | >= 0 | +0.035 ns (fast corner, both modes) | signoff `slack` |
+| Fabric clock | 12.5 ns | met; hclk port skew 0.220 ns | signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
-| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 52.44% at the floorplan, 65.90% routed | utilization script, signoff `placement` |
-| Clock insertion delay | <= 2.7 ns | core_clk latest 2.646 ns at slow, 1.738 ns typical, 1.205 ns fast; hclk 0.807 ns at slow | insertion script with each corner's SPEF |
-| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.443 ns; slew 146 ps at the typical corner | signoff `clocks` |
-| Clock gating | >= 90% of flip-flops | 99.61% | gating script on the final netlist |
-| Idle power | <= 15% of full load | 37.0% (`signoff` power of the standard cells, 1.663 of 4.500 mW) | `signoff` power of each workload, power script |
-| Partial-load power | <= 40% of full load | 43.0% (1.936 mW) | `signoff` power of each workload, power script |
-| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 49,941 at detailed placement, 55,505 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
-| Static IR drop | <= 3% per rail | 0.048%, ideal supplies at the TopMetal1 pins | signoff `ir` |
-| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations; stricter antenna deck over the SRAM pins: one gate at a ratio of 200.07 against 200 | signoff `drc`, `lvs`, `antenna`; stricter deck |
+| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 52.77% at the floorplan, 66.11% routed | utilization script, signoff `placement` |
+| Clock insertion delay | <= 2.7 ns | core_clk latest 2.141 ns at slow, 1.351 ns typical, 0.907 ns fast; hclk 0.778 ns at slow | insertion script with each corner's SPEF |
+| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.413 ns; slew 132 ps at the typical corner | signoff `clocks` |
+| Clock gating | >= 90% of flip-flops | 99.62% | gating script on the final netlist |
+| Idle power | <= 15% of full load | 30.7% (`signoff` power of the standard cells, 1.253 of 4.075 mW; R15 37.0%), a miss | `signoff` power of each workload, power script |
+| Partial-load power | <= 40% of full load | 38.2% (1.558 mW; R15 43.0%) | `signoff` power of each workload, power script |
+| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 49,945 at detailed placement, 55,156 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
+| Static IR drop | <= 3% per rail | 0.026%, ideal supplies at the TopMetal1 pins | signoff `ir` |
+| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations; stricter antenna deck over the SRAM pins: no marker | signoff `drc`, `lvs`, `antenna`; stricter deck |
 | Electrical | Liberty and SDC limits | met | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
 | Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.4% branches | signoff `coverage` |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20; survivors in the bench cases document, section 4 | signoff `mutants` |
-| Scan | eight chains within 5% | eight chains of 735, flushed without a mismatch | scan-shift script |
-
-## After release 1.0
-
-Main has moved on from the release commit (9954b3b, tagged `v1.0`). The
-changes below have not been through a full flow run, so the figures above,
-the committed views and `runs/signoff.csv` stay those of release 1.0.
-
-- Mid-run writes: the interface specification now states when a write of
-  `SCALE`, `SLOTFMT` or `RLS_MAP` takes effect (section 2.2), and the
-  `handover` and `tpc` runs play such writes. The `tpc` run fails on the RTL
-  of release 1.0 with four errors: a round sums each symbol in the set of the
-  map at its arrival but votes with the map at its close, and a slot in
-  progress takes a new field. The run stays in and is listed in
-  `signoff/pending`, and so are coverage and mutants, which `signoff` runs
-  only when every bench run passes, so CI checks neither until the fault is
-  fixed.
-- The fix of a51e380 (a round keeps the map it opened with, and every finger
-  slot keeps its format) passed the bench, coverage and mutants (26 of 30),
-  but adds 2,164 cells to the TPC unit, which brings utilization at the
-  floorplan to 53.5% against 52% and fails the CI floorplan check, and its
-  vote is the worst path at global route (-1.343 ns, R16). Main therefore
-  keeps the release RTL, and the fix stays in the history until a smaller,
-  pipelined form is found ("R16 Round map RTL and the C2 tree at global
-  route").
-- Clock tree: the tree stage sizes the buffers above the branch gates from
-  their loads and counts the scan ports as port paths ("C2 Smaller clock
-  buffers above the branch gates"), which is estimated to bring partial load
-  to about 38% and idle to about 31%. It has been run to global route only.
+| Scan | eight chains within 5% | eight chains of 754 or 755, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
 
@@ -95,46 +71,46 @@ report, a review or a failing test, and its commit message names it.
 Closed: the specification, the interface, the review table (DR-01 to DR-18), the
 bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
-two-round ECO stage, the hand-off views, and release 1.0 with its listed
-misses. R15 passed `signoff` in full and at the release bars, and scan shift, the four-state
-check, the cell count, utilization, clock insertion at every corner, gating
-share and the checks of the views (the abstract, both SDCs, and the timing models within 1.15 ps of flat timing at every corner) pass on it. Its `make signoff`
-ended with status 1 only because the power check fails on both ratios. The
-hand-off views (LEF, Liberty at three corners, `func` and `shift` SDC) are
-committed under `views/` from R15.
+two-round ECO stage, and the hand-off views. R17c passed `signoff` in full,
+and scan shift, the four-state check, the cell count, utilization, clock
+insertion at every corner, gating share, partial-load power and the checks of
+the views (the abstract, both SDCs, and the timing models against flat timing
+at every corner) pass on it. Its `make signoff` ended with status 1 only because the power check fails on the idle ratio. The hand-off views (LEF,
+Liberty at three corners, `func` and `shift` SDC) are committed under `views/`
+from R17c.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- the power ratios: idle 37.0% against 15% and partial load 43.0% against
-  40% (R15, `signoff` power of each workload). The clock network above the
-  branch gates draws 0.78 mW at any load, the idle case runs the read
-  timeline at the full symbol rate over six active banks, and the hclk tree
-  draws 0.23 mW ("P2 Idle and partial-load power of R14b"). Smaller buffers
-  above the branch gates are estimated to bring partial load to about 38%;
-  idle needs changes to the RTL as well;
+- the idle power ratio: 30.7% against 15% (R17c, `signoff` power of each workload). Three attempts have missed it: R12
+  (29.9%), R14 (37.0%, with the TPC branch gate and split branch gates) and
+  R17 (clock buffers above the branch gates sized from their loads). The clock
+  network above the branch gates, the idle case's read timeline at the full
+  symbol rate over six active banks and the hclk tree draw most of it ("P2
+  Idle and partial-load power of R14b"); the changes that remain need RTL
+  gating and a new clock root, and are estimated at 15.2% at best;
 - the cell count: the plan's 32,000 is missed; the corrected planned size and
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
-  the floorplan puts them (`runs/r14_units.png`, equal to R15's placement);
+  the floorplan puts them, and the estimator spreads over five regions in R17
+  (`runs/r17_units.png`);
 - hold at the top from the timing model: the model keeps the latest
-  clock-to-output per edge, so the earliest can be up to about 0.7 ns earlier
-  at slow (integration notes, section 8);
-- the tree stage counts only the data ports as port paths, so a scan chain
-  that ends on a trunk register is caught only by the ECO stage's delay cells
-  (`u_cfg_regs/core_alive` in R14 and R15);
-- a write of `RLS_MAP` or `SLOTFMT` while a TPC round is open can give a wrong
-  or a missing TPC command for that slot in release 1.0, so the host must write
-  them between TPC rounds. The release's bench plays no mid-run write of
-  `SCALE`, `SLOTFMT` or `RLS_MAP`, and cases written after the release run
-  found this;
-- the global-route estimate stays pessimistic (R14: -0.812 ns against
-  -0.152 ns extracted) and was not recalibrated;
+  clock-to-output per edge, so the earliest can be earlier by several hundred
+  ps (integration notes, section 8, from R15);
+- the TPC branch clocks `tpc_valid` and `tpc_down` about 0.46 ns before the
+  mean arrival of the port registers, and the ECO stage delays each by two
+  cells (R17c port skew 0.413 ns at slow, at `tpc_down`);
+- a finger unassigned between its first TPC symbol of a slot and the opening
+  of that slot's round: the TPC unit keeps the symbols that it has added
+  although the finger is not a member of the round, and neither the model nor
+  the bench covers the case (bench cases document, section 4.3). This was
+  found by reading the RTL and has not been simulated;
+- the global-route estimate stays pessimistic (R17: -0.790 ns at global route
+  against +0.184 ns extracted after detailed routing) and was not
+  recalibrated;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
   inactive banks (bench cases document, section 4.2);
-- not run: DRC density (`signoff` notes that it was not checked), and the
-  kit's extra DRC rules at the release, which `signoff` leaves out over
-  10,000 cells.
+- not run: DRC density (`signoff` notes that it was not checked).
 
 The level is flat, so its sign-off timing is already flat timing.
 
