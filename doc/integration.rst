@@ -519,19 +519,20 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results for the models that R15 wrote, which are the committed ones, on
-R15's final database are given in the following table.
+The results for the models that R17c wrote, which are the committed ones, on
+R17c's final database are given in the following table.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             +0.01 ps           -1.15 ps           pass
-typ     810          724               8             +0.01 ps           -1.08 ps           pass
-fast    810          724               8             +0.01 ps           -1.06 ps           pass
+slow    810          724               8             -0.01 ps           -1.08 ps           pass
+typ     810          724               8             +0.01 ps           -0.99 ps           pass
+fast    810          724               8             +0.01 ps           -0.96 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
 ``make liberty-check-case`` shows the check failing on a copy of R15's slow
-model whose ``rx_frame`` setup is 50 ps late, on that arc alone. The models
+model whose ``rx_frame`` setup is 50 ps late, on that arc alone, and it failed
+so again in R17c's ``make signoff``. The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 +51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
@@ -539,9 +540,10 @@ the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In R15's flat design the earliest
-arrival at an output lies up to 277 ps before the latest at the fast corner,
-436 ps at the typical and 713 ps at the slow corner (``ahb_hreadyout`` at each).
+the top times hold at the outputs with it. In R17c's flat design the earliest
+arrival at an output lies up to 237 ps before the latest at the fast corner,
+362 ps at the typical and 584 ps at the slow corner (``ahb_hreadyout`` at
+each; R15: 277, 436 and 713 ps).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.

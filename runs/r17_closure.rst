@@ -235,7 +235,12 @@ typical  1.351 ns            0.480 ns
 fast     0.907 ns            0.306 ns
 =======  ==================  ==============
 
-VIEW_CHECKS
+The LEF and SDC checks of the views and the timing-model check passed, each
+with its bad case failing as it should. The timing models lie within 1.08 ps
+of flat timing at every corner. The latest clock-to-output less the earliest
+in the flat design is at most 584 ps at slow, 362 ps at typical and 237 ps at
+fast (``ahb_hreadyout``). The make ended with status 1 only because the power
+check failed on the idle ratio.
 
 The stricter copy of the kit's antenna deck (the closing notes' edit) wrote no
 marker on R17's GDS (22 minutes) or on R17c's GDS (28 minutes).

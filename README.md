@@ -75,27 +75,32 @@ two-round ECO stage, and the hand-off views. R17c passed `signoff` in full,
 and scan shift, the four-state check, the cell count, utilization, clock
 insertion at every corner, gating share, partial-load power and the checks of
 the views (the abstract, both SDCs, and the timing models against flat timing
-at every corner) pass on it. Its `make signoff` ended with status 1 only because the power check fails on the idle ratio. The hand-off views (LEF,
+at every corner) pass on it. Its `make signoff` ended with status 1 only
+because the power check fails on the idle ratio. The hand-off views (LEF,
 Liberty at three corners, `func` and `shift` SDC) are committed under `views/`
 from R17c.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- the idle power ratio: 30.7% against 15% (R17c, `signoff` power of each workload). Three attempts have missed it: R12
-  (29.9%), R14 (37.0%, with the TPC branch gate and split branch gates) and
-  R17 (clock buffers above the branch gates sized from their loads). The clock
+- the idle power ratio: 30.7% against 15% (R17c, `signoff` power of each
+  workload). Three attempts have missed it: R12 (29.9%, the best figure), R14
+  (37.0%, with the TPC branch gate and split branch gates) and R17 (clock
+  buffers above the branch gates sized from their loads). The clock
   network above the branch gates, the idle case's read timeline at the full
   symbol rate over six active banks and the hclk tree draw most of it ("P2
   Idle and partial-load power of R14b"); the changes that remain need RTL
   gating and a new clock root, and are estimated at 15.2% at best;
+- one `make signoff` from an empty build folder at R17c's commit: R17c reused
+  R17's stages up to detailed routing, so the run that closes the level from
+  an empty build folder has not been made yet;
 - the cell count: the plan's 32,000 is missed; the corrected planned size and
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them, and the estimator spreads over five regions in R17
   (`runs/r17_units.png`);
 - hold at the top from the timing model: the model keeps the latest
-  clock-to-output per edge, so the earliest can be earlier by several hundred
-  ps (integration notes, section 8, from R15);
+  clock-to-output per edge, so the earliest can be up to 237 ps earlier at
+  the fast corner and 584 ps at slow (integration notes, section 8);
 - the TPC branch clocks `tpc_valid` and `tpc_down` about 0.46 ns before the
   mean arrival of the port registers, and the ECO stage delays each by two
   cells (R17c port skew 0.413 ns at slow, at `tpc_down`);
