@@ -2,9 +2,9 @@
 .. r17_closure.rst  Runs R17 and R17c, round map RTL and the C2 tree
 .. ----------------------------------------------------------------------------
 
-==================================================
+=====================================================
 R17 Round map RTL and the C2 tree from an empty build
-==================================================
+=====================================================
 
 R17 is the third attempt at the power ratios, with the TPC round map fault
 fixed on the way. It built main from an empty build folder in a clean clone,
@@ -63,17 +63,17 @@ ran on the merged commit 5838009.
 The following table gives the figures of each stage of R17, and of R17c's
 two ECO rounds.
 
-===========  ==================  ============  ==========================================
-Stage        Setup slow (TNS)    Hold fast     Note
-===========  ==================  ============  ==========================================
-8_cts        +0.388 (0.000)      +0.040        insertion 0.853 to 2.156 ns at slow
-9_grt        -0.790 (-201.920)   +0.039        no overflow (Metal3 56.9%, Metal2 49.0%)
-10_drt       extracted below     extracted     0 routing violations
-10_eco       +0.184 before       +0.017        R17: routed +0.186, hold +0.036
-10_eco2      +0.186 before       +0.036        R17: routed +0.186, hold +0.040
-R17c 10_eco  +0.184 before       +0.017        routed +0.168, hold +0.036
-R17c 10_eco2 +0.168 before       +0.036        routed +0.168, hold +0.039
-===========  ==================  ============  ==========================================
+============  ==================  ============  ==========================================
+Stage         Setup slow (TNS)    Hold fast     Note
+============  ==================  ============  ==========================================
+8_cts         +0.388 (0.000)      +0.040        insertion 0.853 to 2.156 ns at slow
+9_grt         -0.790 (-201.920)   +0.039        no overflow, Metal3 56.9% used
+10_drt        see 10_eco          see 10_eco    0 routing violations
+10_eco        +0.184 before       +0.017        R17: routed +0.186, hold +0.036
+10_eco2       +0.186 before       +0.036        R17: routed +0.186, hold +0.040
+R17c 10_eco   +0.184 before       +0.017        routed +0.168, hold +0.036
+R17c 10_eco2  +0.168 before       +0.036        routed +0.168, hold +0.039
+============  ==================  ============  ==========================================
 
 Setup at global route (-0.790 ns) lay close to R14's (-0.812 ns) and better
 than R16's (-1.343 ns), whose per-cell vote led. Its worst path ran from the
