@@ -383,10 +383,14 @@ later is not, and one in between may be counted or not. The round opens at the
 third core_clk edge after the edge at which the input register takes the sample
 of the opening finger's last TPC chip, and a flag that changes at that edge is
 read with its old value. The delay of the flags after a ``SIR_THRESH`` write is
-given in the interface specification. The round takes ``RLS_MAP`` at the same
-edge as the flags, and each DPCH slot of a finger takes ``SLOTFMT`` when its
-first chip is taken (interface specification, section 2.2). Release 1.0 does
-not meet this rule for writes made while a round is open.
+given in the interface specification. The round takes ``RLS_MAP`` at the edge
+that adds its first weighted TPC symbol, or at its opening edge when no symbol
+came before, and holds it to the close, so every symbol of the round and the
+vote use one map. Each DPCH slot of a finger takes ``SLOTFMT`` when its first
+chip is taken (interface specification, section 2.2). Release 1.0 summed each
+symbol by the map at its arrival and decided the field from the current
+``SLOTFMT``, so it did not meet this rule for writes made while a round was
+open.
 
 For each set of the round's map, the round adds I + Q of every weighted TPC
 symbol of its fingers in a 25-bit sum, which cannot overflow. It
@@ -576,11 +580,15 @@ the block's supply pins. TopMetal2 carries nothing of the block.
 -----------
 
 The clock pins sit on the north edge above the boundary between the finger region
-and the SRAM block. A root buffer below the ``core_clk`` pin drives three buffers
-beside it: the trunk, which carries every sink that hangs on the root, and one
-buffer each for the finger and unit branch gates. The branch gates stand beside
-these buffers, and each drives a buffer of its own, from which its branch is
-buffered out to the unit. The gate of pass-through stage one stands at its
+and the SRAM block. A root buffer below the ``core_clk`` pin drives at most eight
+buffers beside it: the trunk, which carries every sink that hangs on the root,
+the port-branch buffer, the feed of the pass-through stage-one gate and five
+group buffers, each for up to eight branch gates, finger gates first. The branch
+gates stand beside these buffers, and each drives a buffer of its own, from
+which its branch is buffered out to the unit. A unit's branch gate whose
+registers lie in groups more than 500 um apart is copied once for each group,
+and a group of fewer than eight registers joins the nearest larger one, so that
+the gates fit on the five group buffers. The gate of pass-through stage one stands at its
 loads by the west pins instead, fed by a buffer of its own beside the root,
 because its enable comes from the west input pins within the cycle. The
 registers on port paths that no branch gate covers (the change flag of the
