@@ -17,8 +17,8 @@ the functional and the scan shift modes. All of them are rebuilt by
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
 from a run names it. The committed views are those of run R17c (commit
-114474c), which passed sign-off, and sections 3.1, 4, 7 and 8 give its
-figures. R17c's stages up to detailed routing are those of R17, which was
+114474c), which passed sign-off, and the IR-drop split of section 2 and
+sections 3.1, 4, 7, 8 and 10 give its figures. R17c's stages up to detailed routing are those of R17, which was
 built from an empty build folder in a clean checkout. The other sections give
 the figures of run R15, release 1.0 (commit bf3f756), or of an earlier run,
 as their text names. R17c's abstract is equal to R15's, so the pin map and
@@ -103,14 +103,15 @@ their drops add. The block's share is its own drop, and the top keeps the rest.
 The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
 supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
 strap over its full length, so the drop along the straps is not part of the
-block's figure, and the top must count it with its own. The split for run R15
-is given in the following table, in percent of the 1.20 V supply.
+block's figure, and the top must count it with its own. The split for run R17c
+is given in the following table, in percent of the 1.20 V supply. R15's
+block drop was 0.048% on VDD and 0.038% on VSS.
 
 ====  =============  ====================  ================
-Rail  Limit          Block, R15 ``ir``     Left to the top
+Rail  Limit          Block, R17c ``ir``    Left to the top
 ====  =============  ====================  ================
-VDD   3% (36.0 mV)   0.048% (0.578 mV)     2.952% (35.4 mV)
-VSS   3% (36.0 mV)   0.038% (0.460 mV)     2.962% (35.5 mV)
+VDD   3% (36.0 mV)   0.026% (0.310 mV)     2.974% (35.7 mV)
+VSS   3% (36.0 mV)   0.024% (0.284 mV)     2.976% (35.7 mV)
 ====  =============  ====================  ================
 
 3 Clocks and resets
