@@ -204,13 +204,34 @@ R17's figures differ from these by at most 1 uW (workload 4.074 mW, idle
 Against R15, full load fell by 0.43 mW and idle by 0.41 mW, almost all of it
 clock power (2.652 to 2.228 mW at full load, 1.432 to 1.026 mW in idle).
 
+The power script splits each workload by unit, clock buffers included with
+the unit that they clock. The following table gives the eight largest units
+in idle, in mW, which together draw 0.99 of its 1.25 mW.
+
+========================  ========  =====  =======
+Unit                      Workload  Idle   Partial
+========================  ========  =====  =======
+``u_combiner``            0.328     0.248  0.015
+``u_ahb_bridge`` (hclk)   0.142     0.142  0.142
+``u_ref_timer``           0.134     0.133  0.127
+``u_rx_front``            0.125     0.125  0.125
+finger branch gates       0.097     0.092  0.095
+``u_gate_pass_one``       0.083     0.083  0.083
+``u_pass_through``        0.075     0.074  0.074
+``u_cfg_regs``            0.070     0.070  0.070
+========================  ========  =====  =======
+
 Partial load meets its limit, as C2 projected (37.5%). Idle misses at about
 31%, which also equals the projection of set A. This is the third attempt
 at the idle ratio, after R12 (29.9%, the sign-off power of every workload)
 and R14 (37.0%, the TPC branch gate and split branch gates), so the ratio
-stays listed with its best figure and what limits it. The clock network
-above the branch gates, the read timeline at the full symbol rate over six
-active banks and the hclk tree draw most of idle power (P2 record). The
+stays listed with its best figure and what limits it. The combiner, which
+reads and clears six active banks at the full symbol rate with no finger
+assigned, draws a fifth of idle power, and the bus bridge on hclk, the
+reference timer, the input register and the pass-through stage-one gate and
+registers run at the same power under every load. With the clock network
+above the branch gates, these make up most of idle power (P2 record for
+R14b). The
 changes of sets B to F of P2 need RTL gating above the finger groups, a
 coarse hclk gate, a read timeline that skips empty banks and a new clock
 root, and are estimated to reach 15.2% at best, within 11.7% to 19.9%.
