@@ -206,7 +206,7 @@ clock power (2.652 to 2.228 mW at full load, 1.432 to 1.026 mW in idle).
 
 The power script splits each workload by unit, clock buffers included with
 the unit that they clock. The following table gives the eight largest units
-in idle, in mW, which together draw 0.99 of its 1.25 mW.
+in idle, in mW, which together draw 0.97 of its 1.25 mW.
 
 ========================  ========  =====  =======
 Unit                      Workload  Idle   Partial
