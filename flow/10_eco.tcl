@@ -215,17 +215,7 @@ proc split_slow_bank_gates {limit_ns} {
 
     set far   [lrange [lsort -integer -decreasing -index 3 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
     set name  [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_slew_clone$count
-    set clone [odb::dbInst_create $block $master $name]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block ${name}_gclk]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach sink $far {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $clone_net
-    }
+    set clone [clone_clock_gate $gate $name $far]
     set xs [lmap sink $far {lindex $sink 1}]
     set ys [lmap sink $far {lindex $sink 2}]
     $clone setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \

@@ -47,6 +47,24 @@ proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
+# A copy of a clock gate with the same clock, enable and test enable, which
+# takes over the given sinks ({term ...} lists). Returns the copy, unplaced.
+proc clone_clock_gate {gate name sinks} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set clone_net [odb::dbNet_create $block ${name}_gclk]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $clone_net
+  }
+  return $clone
+}
+
 proc branch_gates {} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -295,17 +313,7 @@ proc clone_bank_gates {branch} {
         set target $gate
       } else {
         set name   [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_clone$number
-        set target [odb::dbInst_create $block $master $name]
-        foreach pin {CLK GATE SCE} {
-          [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set clone_net [odb::dbNet_create $block ${name}_gclk]
-        $clone_net setSigType CLOCK
-        [$target findITerm GCLK] connect $clone_net
-        foreach sink $group {
-          [lindex $sink 0] disconnect
-          [lindex $sink 0] connect $clone_net
-        }
+        set target [clone_clock_gate $gate $name $group]
         incr clones
       }
       set xs [lmap sink $group {lindex $sink 1}]
@@ -424,7 +432,6 @@ proc merge_small_groups {groups minimum} {
 proc split_branch_gates {gates distance_um} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
-  set master [[ord::get_db] findMaster $::clock_gate_cell]
   set result {}
   foreach gate $gates {
     lappend result $gate
@@ -447,17 +454,7 @@ proc split_branch_gates {gates distance_um} {
         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
       if {$number > 0} {
         set name  [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_part$number
-        set clone [odb::dbInst_create $block $master $name]
-        foreach pin {CLK GATE SCE} {
-          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set clone_net [odb::dbNet_create $block ${name}_gclk]
-        $clone_net setSigType CLOCK
-        [$clone findITerm GCLK] connect $clone_net
-        foreach sink $group {
-          [lindex $sink 0] disconnect
-          [lindex $sink 0] connect $clone_net
-        }
+        set clone [clone_clock_gate $gate $name $group]
         lassign [$gate getLocation] x y
         $clone setLocation $x $y
         $clone setPlacementStatus PLACED
