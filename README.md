@@ -115,11 +115,6 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
   inactive banks (bench cases document, section 4.2);
-- code: the lines that make a copy of a clock gate stand three times in the
-  tree and ECO stages. Branch `gate-clone-proc` moves them into one proc, and
-  its tree stage gave a database byte-identical to R17's on R17's placement.
-  It is kept off main so that main's flow stays the one that R17c ran,
-  because the tree script is an input to every later stage;
 - not run: DRC density (`signoff` notes that it was not checked).
 
 The level is flat, so its sign-off timing is already flat timing.
