@@ -47,6 +47,49 @@ early: $(FLOW_OUT)/6_scan_stitch.odb
 ci: model-test test ci-flow early
 
 # ------------------------------------------------------------------------------
+# Unassignment probe of the TPC unit
+# ------------------------------------------------------------------------------
+# A listed miss, kept out of the bench, test and ci (bench cases document).
+# The run status is non-zero when any case's TPC command, soft bits or reads
+# differ from the model, or a case cannot run. PROBE_CASES picks cases.
+PROBE_OUT    ?= build/unassign
+PROBE_CASES  ?= open kept before
+PROBE_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PROBE_MODELS  = $(PROBE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                $(PROBE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(PROBE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(PROBE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+PROBE_RTL     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PROBE_SOURCES = $(PROBE_MODELS) $(PROBE_RTL) tb/rake_tb.sv tests/unassign/unassign_tb.sv
+
+.PHONY: probe-unassign probe-unassign-cases
+
+probe-unassign-cases:
+	$(PYTHON) -m tests.unassign.make_cases
+
+$(PROBE_OUT)/obj/unassign: $(PROBE_SOURCES)
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 2; }
+	@mkdir -p $(PROBE_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module unassign_tb --Mdir $(PROBE_OUT)/obj -o unassign -j 3 \
+	  $(PROBE_SOURCES) > $(PROBE_OUT)/build.log 2>&1 || { tail -20 $(PROBE_OUT)/build.log; exit 2; }
+
+probe-unassign: $(PROBE_OUT)/obj/unassign
+	@status=0; \
+	for name in $(PROBE_CASES); do \
+	  log=$(PROBE_OUT)/$$name.log; \
+	  timeout 600 $(PROBE_OUT)/obj/unassign +test=unassign/$$name +period_ns=8.138 +verilator+quiet > $$log 2>&1; \
+	  run=$$?; \
+	  grep -E '^UNASSIGN|^ERROR' $$log | sed "s|^|$$name: |"; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$name: $${verdict:-no verdict} (status $$run)"; \
+	  if [ $$run -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # Rebuilds whatever the flow lacks, through GDS and the hand-off views, runs
