@@ -602,9 +602,10 @@ found by bench cases written after the release run and is fixed in R17c,
 where each round holds its map and each slot its format (interface
 specification, section 2.2). A finger unassigned between its first TPC symbol
 of a slot and the opening of that slot's round still counts in its set's sum,
-which the specification's round membership does not intend. This was found by
-reading the RTL and has not been simulated, so the host should unassign
-fingers between TPC rounds.
+which the specification's round membership does not intend. The probe of the
+bench cases document, section 4.4, shows it on the RTL, where such a symbol
+turned an up command down, so the host should unassign fingers between TPC
+rounds.
 
 The stricter copy of the PDK's antenna deck, which counts a driver that only
 a higher metal joins as no protection, was run on R17c's GDS outside
