@@ -32,6 +32,9 @@ module tpc_unit #(
   // overflow.
   localparam int SUM_WIDTH = 25;
 
+  // One finger's field before the opening: 16 symbols of 65,534 at most
+  localparam int EARLY_WIDTH = 21;
+
   // -----------------------------------------------------------------------------
   // Declarations
   // -----------------------------------------------------------------------------
@@ -82,6 +85,21 @@ module tpc_unit #(
   logic [SETS-1:0]                     set_hit;
   logic [SUM_WIDTH-1:0]                set_pick;
   logic [SUM_WIDTH-1:0]                set_next;
+
+  logic [NUM_FINGERS-1:0]              early_taken;
+  logic [NUM_FINGERS-1:0]              early_add;
+  logic [NUM_FINGERS-1:0][EARLY_WIDTH-1:0] early_sum;
+  logic [NUM_FINGERS-1:0][2:0]         early_set;
+  logic [EARLY_WIDTH-1:0]              early_pick;
+  logic [EARLY_WIDTH-1:0]              early_next;
+  logic [NUM_FINGERS-1:0]              drop_want;
+  logic [NUM_FINGERS-1:0]              drop_pick;
+  logic [2:0]                          drop_set;
+  logic [EARLY_WIDTH-1:0]              drop_sum;
+  logic                                drop_go;
+  logic [SETS-1:0]                     drop_hit;
+  logic [SUM_WIDTH-1:0]                drop_base;
+  logic [SUM_WIDTH-1:0]                drop_next;
 
   // -----------------------------------------------------------------------------
   // Set of each cell and finger
@@ -186,7 +204,7 @@ module tpc_unit #(
   // the round before its member has ended is not taken as delivered.
   assign last_hit = symbol_hit & joining & ended & {NUM_FINGERS{tpc_last}};
   assign finished = ~member_live | (ended & (gap | delivered));
-  assign closing  = round_open && &finished;
+  assign closing  = round_open && &finished && !(|drop_want);
   assign command  = |(member_live & ended & ~gap);
 
   assign round_update = opening || round_open;
@@ -239,13 +257,14 @@ module tpc_unit #(
     end
 
     assign set_hit[s]  = |(symbol_hit & set_fingers[s]);
-    assign sum_load[s] = sum_clear || (symbol_add && set_hit[s]);
+    assign drop_hit[s] = drop_go && drop_set == 3'(s);
+    assign sum_load[s] = sum_clear || (symbol_add && set_hit[s]) || drop_hit[s];
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         set_sum[s] <= '0;
       end else if (sum_load[s]) begin
-        set_sum[s] <= sum_clear ? '0 : set_next;
+        set_sum[s] <= sum_clear ? '0 : drop_hit[s] ? drop_next : set_next;
       end
     end
 
@@ -256,6 +275,78 @@ module tpc_unit #(
     assign set_down[s]     = !set_sum[s][SUM_WIDTH-1] && |set_sum[s];
     assign set_member[s]   = |(cell_member & set_cells[s]);
     assign set_reliable[s] = |(held_reliable & set_cells[s]);
+  end
+
+  // -----------------------------------------------------------------------------
+  // Symbols of fingers that leave before the opening
+  // -----------------------------------------------------------------------------
+  // A finger that adds TPC symbols before its round opens and is unassigned
+  // before the opening is not a member, so its symbols are taken back out of
+  // their set. Each such finger keeps its own sum and the set it went to until
+  // the opening, and one finger is taken back per cycle. A drop waits when a
+  // symbol goes to the same set in that cycle, and the round does not close
+  // while one waits.
+  assign early_add = symbol_take & {NUM_FINGERS{!round_open}};
+
+  always_comb begin
+    early_pick = '0;
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      early_pick = early_pick | (early_sum[f] & {EARLY_WIDTH{early_taken[f] && symbol_hit[f]}});
+    end
+  end
+
+  assign early_next = early_pick + EARLY_WIDTH'($signed(tpc_sum));
+  assign drop_want  = early_taken & ~alive;
+
+  // Lowest finger first
+  always_comb begin
+    drop_pick = '0;
+    for (int f = NUM_FINGERS - 1; f >= 0; f--) begin
+      if (drop_want[f]) begin
+        drop_pick    = '0;
+        drop_pick[f] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    drop_set = '0;
+    drop_sum = '0;
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      drop_set = drop_set | (early_set[f] & {3{drop_pick[f]}});
+      drop_sum = drop_sum | (early_sum[f] & {EARLY_WIDTH{drop_pick[f]}});
+    end
+  end
+
+  assign drop_go = |drop_want && !(symbol_add && set_hit[drop_set]);
+
+  always_comb begin
+    drop_base = '0;
+    for (int s = 0; s < SETS; s++) begin
+      drop_base = drop_base | (set_sum[s] & {SUM_WIDTH{drop_set == 3'(s)}});
+    end
+  end
+
+  assign drop_next = drop_base - SUM_WIDTH'($signed(drop_sum));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_taken <= '0;
+    end else if (sum_clear) begin
+      early_taken <= '0;
+    end else begin
+      early_taken <= (early_taken | early_add) & ~(alive & {NUM_FINGERS{opening}})
+                     & ~(drop_pick & {NUM_FINGERS{drop_go}});
+    end
+  end
+
+  for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_early
+    always_ff @(posedge gclk) begin
+      if (early_add[f]) begin
+        early_sum[f] <= early_next;
+        early_set[f] <= finger_set[f];
+      end
+    end
   end
 
   // -----------------------------------------------------------------------------
@@ -293,7 +384,8 @@ module tpc_unit #(
   logic work;
   logic work_seen;
 
-  assign work = (|tpc_end) || tpc_valid_w || (|(running ^ running_last)) || (|(member & ~assigned));
+  assign work = (|tpc_end) || tpc_valid_w || (|(running ^ running_last)) || (|(member & ~assigned))
+                || (|drop_want);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
