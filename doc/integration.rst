@@ -600,12 +600,12 @@ In release 1.0, a write of ``RLS_MAP`` or ``SLOTFMT`` while a TPC round is
 open can give a wrong or a missing TPC command for that slot. The fault was
 found by bench cases written after the release run and is fixed in R17c,
 where each round holds its map and each slot its format (interface
-specification, section 2.2). A finger unassigned between its first TPC symbol
-of a slot and the opening of that slot's round still counts in its set's sum,
-which the specification's round membership does not intend. The probe of the
-bench cases document, section 4.4, shows it on the RTL, where such a symbol
-turned an up command down, so the host should unassign fingers between TPC
-rounds.
+specification, section 2.2). A finger unassigned between its first TPC symbol of a slot and the opening of
+that slot's round kept that symbol in its set's sum up to commit 2a37577, which
+the specification's round membership does not allow. The probe of the bench
+cases document, section 4.4, showed it on the RTL, where such a symbol turned an
+up command down. Commit 6d4640e takes the symbols of such a finger back out of
+the sum, and the probe's three cases pass on it.
 
 The stricter copy of the PDK's antenna deck, which counts a driver that only
 a higher metal joins as no protection, was run on R17c's GDS outside

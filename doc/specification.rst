@@ -377,7 +377,9 @@ slot of the last round, is ignored, so a finger that starts running during a slo
 joins from the next slot on. The DPCH slots of the cells of the active set must
 lie within half a slot of each other at the antenna, so that each finger of a
 round ends exactly one field of the round's slot while the round is open. A finger leaves the round
-when it is unassigned. The round reads the cell reliable flags when it opens, so a
+when it is unassigned, and the symbols that it has added stay in the sum. A
+finger unassigned before the round opens is not one of its fingers, so the TPC
+symbols that it added before the opening are taken out of its set's sum. The round reads the cell reliable flags when it opens, so a
 pilot that completed one chip or more before is counted, one on the same chip or
 later is not, and one in between may be counted or not. The round opens at the
 third core_clk edge after the edge at which the input register takes the sample

@@ -10,6 +10,10 @@ Design
   missing command (the fault of 1.0 that the `tpc` run found). The interface
   specification, section 2.2, gives the window in which a map write may
   apply to either round.
+- TPC unit: a finger unassigned after adding TPC symbols of a slot and before
+  that slot's round opens is not a member, and its symbols are taken back out
+  of its set's sum. In 1.0 they stayed and could turn the command (found by
+  the unassignment probe, `make probe-unassign`).
 
 Flow
 - Tree stage: clock buffers above the branch gates sized from their loads,

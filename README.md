@@ -104,12 +104,6 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - the TPC branch clocks `tpc_valid` and `tpc_down` about 0.46 ns before the
   mean arrival of the port registers, and the ECO stage delays each by two
   cells (R17c port skew 0.413 ns at slow, at `tpc_down`);
-- a finger unassigned between its first TPC symbol of a slot and the opening
-  of that slot's round: the TPC unit keeps the symbols that it has added
-  although the finger is not a member of the round. `make probe-unassign`
-  plays the case outside the bench, and the RTL gives down where the
-  specification and the model give up (bench cases document, section 4.4).
-  The probe stands in `signoff/pending`;
 - the global-route estimate stays pessimistic (R17: -0.790 ns at global route
   against +0.184 ns extracted after detailed routing) and was not
   recalibrated;
@@ -143,7 +137,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make xcheck`, `make scan-shift`, `make cell-count`, `make utilization`, `make clock-insertion` | the project's own checks |
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal check of the sample register (a mutant's equivalence) |
-| `make probe-unassign` | the TPC unassignment probe, a listed miss outside the bench (`PROBE_CASES` picks cases) |
+| `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
 | `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 The documents are in `doc/`: the specification, the interface, the integration
