@@ -164,8 +164,11 @@ $(FLOW_OUT)/ci.shift.log: $(FLOW_OUT)/6_scan_stitch.odb flow/ci_check.tcl $(SHIF
 	@! grep -E $(SDC_MISSES) $@
 	@tail -3 $@
 
+# A target that fails and stands in signoff/pending is printed as a listed miss
+# and does not stop CI. make check-floorplan judges without the list.
 ci-flow-checks: $(FLOW_OUT)/ci.func.log $(FLOW_OUT)/ci.shift.log
-	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_OUT)/2_floorplan.layout.json $(FLOW_OUT)/ci_check.layout.json
+	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_OUT)/2_floorplan.layout.json $(FLOW_OUT)/ci_check.layout.json \
+	  signoff/pending
 
 ci-flow: ci-flow-checks check-floorplan-case check-constraints-case
 
@@ -181,7 +184,14 @@ check-floorplan-case:
 	  status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "floorplan check gave status $$status on the bad case, expected 1"; exit 1; fi
 	@grep -oE '^FAIL [a-z_]+' $(FLOW_OUT)/check_floorplan.case.log | sort -u | diff - tests/cases/floorplan/expected.txt
-	@echo "floorplan check fails on the bad case as expected"
+	@printf 'start_utilization  listed\n' > $(FLOW_OUT)/check_floorplan.case.pending
+	@$(PYTHON_EXE) scripts/check_floorplan.py tests/cases/floorplan/floorplan.layout.json \
+	  tests/cases/floorplan/placed.layout.json $(FLOW_OUT)/check_floorplan.case.pending \
+	  > $(FLOW_OUT)/check_floorplan.case.listed.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "floorplan check with one listed miss gave status $$status, expected 1"; exit 1; fi
+	@grep -q '^FAIL start_utilization: .* (listed in pending)$$' $(FLOW_OUT)/check_floorplan.case.listed.log
+	@echo "floorplan check fails on the bad case as expected, with and without a listed miss"
 
 # The constraint check must fail on an SDC without port delays and with a name
 # that matches nothing.

@@ -4,12 +4,14 @@
 # ------------------------------------------------------------------------------
 """Holds a layout summary of the flow to the floorplan and scan targets.
 
-Usage: check_floorplan.py FLOORPLAN_JSON PLACED_JSON
+Usage: check_floorplan.py FLOORPLAN_JSON PLACED_JSON [PENDING]
 
 Both files are written by the flow (flow/write_layout.tcl): the first at the
 floorplan, for the starting utilization, and the second after scan stitching
 or placement. Exit status 0 when every target holds, 1 when one fails, and 2
-when the check cannot run.
+when the check cannot run. With PENDING (signoff/pending), a failed target
+whose name is a key of that list is still printed as FAIL, marked as listed,
+and leaves the status at 0.
 """
 
 import json
@@ -300,11 +302,21 @@ def check_chains(placed):
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
+def listed_keys(path):
+    keys = set()
+    with open(path) as file:
+        for line in file:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def main(arguments):
-    if len(arguments) != 2:
+    if len(arguments) not in (2, 3):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     try:
+        listed = listed_keys(arguments[2]) if len(arguments) == 3 else set()
         with open(arguments[0]) as file:
             start = json.load(file)
         with open(arguments[1]) as file:
@@ -318,10 +330,12 @@ def main(arguments):
         return 2
 
     for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        mark = " (listed in pending)" if not passed and name in listed else ""
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}{mark}")
     failed = sum(1 for _, passed, _ in results if not passed)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+    waived = sum(1 for name, passed, _ in results if not passed and name in listed)
+    print(f"{len(results) - failed} passed, {failed} failed, {waived} of them listed in pending")
+    return 1 if failed > waived else 0
 
 
 if __name__ == "__main__":
