@@ -446,7 +446,7 @@ def tpc(num_fingers):
     # so it joins from slot 1, and finger 4 leaves the slot 1 round before its
     # field ends.
     link = Downlink(128, tpc_first=0, tpc_length=1, data_seed=1010,
-                    tpc_bits={5: (0, 1, 1, 1, 0, 1), 3: (1, 0, 1, 1, 0, 0), 4: (1, 1, 0, 0, 1, 1)},
+                    tpc_bits={5: (0, 1, 1, 1, 0, 1, 1), 3: (1, 0, 1, 1, 0, 0, 1), 4: (1, 1, 0, 0, 1, 1, 0)},
                     field_changes=((5, 0, 2),))
     cells = {
         0: Cell(368, 48, 0, 3, 5, 8, 12,
@@ -459,7 +459,7 @@ def tpc(num_fingers):
                Finger(5, 0, 0), Finger(6, 0, 2)]
     # The reference frame starts half a frame away, so every finger numbers
     # its first frame from the second half, and no soft bit is read.
-    scenario = Scenario("tpc", cells, link, 26600, sigma=7680, seed=1028, t_ref=75, depth=200,
+    scenario = Scenario("tpc", cells, link, 31720, sigma=7680, seed=1028, t_ref=75, depth=200,
                         scale=(3, 7, 1), threshold=48, fingers=fingers, banks=0x0F)
     scenario.assigned = [0, 1, 2, 3, 4, 6]
     # SIR_THRESH drops to 2 between rounds, so the weak cells count at slot 1.
@@ -502,6 +502,18 @@ def tpc(num_fingers):
         Read(22020, rm.SIR_THRESH),
         Write(22200, rm.RLS_MAP, link_set_word((5, 3, 5, 4, UNUSED_SET, UNUSED_SET)), cycle=20),
         Read(22220, rm.RLS_MAP),
+    ]
+
+    # Slot 6 puts cell 3 into set 3 with the weak cell 1, and finger 3, the
+    # only finger of cell 3, is unassigned after its first TPC symbol of the
+    # slot (+3,311, down) and before the round opens. It is then no member,
+    # so set 3 holds cell 1 alone (-749) and the command is up. Kept in the
+    # set sum, that symbol would turn the command down.
+    scenario.timed += [
+        Write(27000, rm.RLS_MAP, link_set_word((5, 3, 5, 3, UNUSED_SET, UNUSED_SET)), cycle=20),
+        Read(27020, rm.RLS_MAP),
+        Write(31200, rm.ASSIGN, 0b1100111),
+        Read(31204, rm.ASSIGN),
     ]
     return scenario
 

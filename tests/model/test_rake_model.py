@@ -412,6 +412,22 @@ def test_tpc_case_has_a_late_joiner():
     assert [latest for _, _, _, latest, *_ in result.tpc][1] == slot_one_end
 
 
+def test_tpc_case_leaves_out_a_finger_unassigned_before_its_round():
+    # The slot 6 round must change its command if the symbol of finger 3 is kept
+    result = make_cases.build(make_cases.tpc(8), 8)
+    receiver = result.notes["receiver"]
+    leaver, = [output for output in result.notes["outputs"] if output.epoch.finger == 3]
+    record = receiver.fields[(leaver.epoch.number, 6)]
+    opened = min(time for output in result.notes["outputs"] for time, slot, _ in output.fields if slot == 6)
+    assert record.first < leaver.stop < opened
+    assert not record.counted
+    _, down, _, _, sums, reliable = result.tpc[6]
+    _, sets = receiver.link_sets[-1]
+    assert sets[3] == sets[1] == 3 and reliable[1]
+    assert not down
+    assert sums[3] < 0 < sums[3] + record.total
+
+
 def test_core_reset_case():
     scenario = make_cases.core_reset(8)
     result = make_cases.build(scenario, 8)
