@@ -49,8 +49,10 @@ ci: model-test test ci-flow early
 # ------------------------------------------------------------------------------
 # Unassignment probe of the TPC unit
 # ------------------------------------------------------------------------------
-# A listed miss, kept out of the bench, test and ci (bench cases document).
-# The run status is non-zero when any case's TPC command, soft bits or reads
+# A traced rerun of the three unassignment cases that prints the TPC unit's
+# set sums, kept out of the bench, test and ci. The tpc run of the bench plays
+# the open case's scenario in its slot 6 round (bench cases document). The
+# run status is non-zero when any case's TPC command, soft bits or reads
 # differ from the model, or a case cannot run. PROBE_CASES picks cases.
 PROBE_OUT    ?= build/unassign
 PROBE_CASES  ?= open kept before
