@@ -96,6 +96,10 @@ module tpc_unit #(
   logic [NUM_FINGERS-1:0]              drop_pick;
   logic [2:0]                          drop_set;
   logic [EARLY_WIDTH-1:0]              drop_sum;
+  logic                                drop_take;
+  logic                                drop_active;
+  logic [SETS-1:0]                     drop_set_hot;
+  logic [EARLY_WIDTH-1:0]              drop_value;
   logic                                drop_go;
   logic [SETS-1:0]                     drop_hit;
   logic [SUM_WIDTH-1:0]                drop_base;
@@ -204,7 +208,7 @@ module tpc_unit #(
   // the round before its member has ended is not taken as delivered.
   assign last_hit = symbol_hit & joining & ended & {NUM_FINGERS{tpc_last}};
   assign finished = ~member_live | (ended & (gap | delivered));
-  assign closing  = round_open && &finished && !(|drop_want);
+  assign closing  = round_open && &finished && !(|drop_want) && !drop_active;
   assign command  = |(member_live & ended & ~gap);
 
   assign round_update = opening || round_open;
@@ -257,7 +261,7 @@ module tpc_unit #(
     end
 
     assign set_hit[s]  = |(symbol_hit & set_fingers[s]);
-    assign drop_hit[s] = drop_go && drop_set == 3'(s);
+    assign drop_hit[s] = drop_go && drop_set_hot[s];
     assign sum_load[s] = sum_clear || (symbol_add && set_hit[s]) || drop_hit[s];
 
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -283,9 +287,10 @@ module tpc_unit #(
   // A finger that adds TPC symbols before its round opens and is unassigned
   // before the opening is not a member, so its symbols are taken back out of
   // their set. Each such finger keeps its own sum and the set it went to until
-  // the opening, and one finger is taken back per cycle. A drop waits when a
-  // symbol goes to the same set in that cycle, and the round does not close
-  // while one waits.
+  // the opening. One finger at a time is copied to the drop register, and the
+  // subtraction follows in a later cycle without a weighted symbol, so neither
+  // step shares a cycle with the unassignment or a symbol. The round does not
+  // close while a drop waits.
   assign early_add = symbol_take & {NUM_FINGERS{!round_open}};
 
   always_comb begin
@@ -297,6 +302,7 @@ module tpc_unit #(
 
   assign early_next = early_pick + EARLY_WIDTH'($signed(tpc_sum));
   assign drop_want  = early_taken & ~alive;
+  assign drop_take  = |drop_want && !drop_active;
 
   // Lowest finger first
   always_comb begin
@@ -318,16 +324,35 @@ module tpc_unit #(
     end
   end
 
-  assign drop_go = |drop_want && !(symbol_add && set_hit[drop_set]);
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_active <= 1'b0;
+    end else if (sum_clear || drop_go) begin
+      drop_active <= 1'b0;
+    end else if (drop_take) begin
+      drop_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (drop_take) begin
+      for (int s = 0; s < SETS; s++) begin
+        drop_set_hot[s] <= drop_set == 3'(s);
+      end
+      drop_value <= drop_sum;
+    end
+  end
+
+  assign drop_go = drop_active && !tpc_valid_w;
 
   always_comb begin
     drop_base = '0;
     for (int s = 0; s < SETS; s++) begin
-      drop_base = drop_base | (set_sum[s] & {SUM_WIDTH{drop_set == 3'(s)}});
+      drop_base = drop_base | (set_sum[s] & {SUM_WIDTH{drop_set_hot[s]}});
     end
   end
 
-  assign drop_next = drop_base - SUM_WIDTH'($signed(drop_sum));
+  assign drop_next = drop_base - SUM_WIDTH'($signed(drop_value));
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,7 +361,7 @@ module tpc_unit #(
       early_taken <= '0;
     end else begin
       early_taken <= (early_taken | early_add) & ~(alive & {NUM_FINGERS{opening}})
-                     & ~(drop_pick & {NUM_FINGERS{drop_go}});
+                     & ~(drop_pick & {NUM_FINGERS{drop_take}});
     end
   end
 
@@ -385,7 +410,7 @@ module tpc_unit #(
   logic work_seen;
 
   assign work = (|tpc_end) || tpc_valid_w || (|(running ^ running_last)) || (|(member & ~assigned))
-                || (|drop_want);
+                || (|drop_want) || drop_active;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
