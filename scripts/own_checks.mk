@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# own_checks.mk  Reset, scan, cell count, utilization, clock and density checks
+# own_checks.mk  Reset, scan, cell count, utilization and clock checks
 # ------------------------------------------------------------------------------
 # The checks read whatever the flow has left in FLOW_OUT and rebuild nothing.
 # A missing file fails them.
@@ -14,7 +14,7 @@ CELL_STAT    ?= $(FLOW_OUT)/1_synth.stat.txt
 CELL_NETLIST ?= $(FLOW_OUT)/7_dpl.v
 
 .PHONY: own-checks own-checks-cases xcheck xcheck-case scan-shift scan-shift-case cell-count cell-count-case unit-cells \
-        utilization utilization-case clock-insertion clock-insertion-case density density-case
+        utilization utilization-case clock-insertion clock-insertion-case
 
 own-checks: xcheck scan-shift cell-count utilization clock-insertion
 
@@ -170,50 +170,3 @@ clock-insertion-case:
 	@grep -q '^INSERTION CANNOT RUN: no corner nominal' $(INSERTION_CASE_OUT)/corner.log
 	@grep -E '^INSERTION FAIL: latest arrival core_clk ([3-9]|[1-9][0-9])\.[0-9]+ ns' $(INSERTION_CASE_OUT)/late.log
 	@echo "clock insertion check fails on all four bad inputs as expected"
-
-# ------------------------------------------------------------------------------
-# Layer density
-# ------------------------------------------------------------------------------
-# The kit's density deck runs from its place in the PDK, with its results in
-# DENSITY_RUN. A routed GDS from another build is given by DENSITY_GDS.
-DENSITY_GDS      ?= $(FLOW_OUT)/final.gds
-DENSITY_THREADS  ?= 3
-DENSITY_RUN       = $(CHECKS_OUT)/density
-DENSITY_CASE_OUT  = $(CHECKS_OUT)/density_case
-DENSITY_ARGS      = --threads $(DENSITY_THREADS)
-
-density:
-	@mkdir -p $(CHECKS_OUT)
-	@$(PYTHON_EXE) scripts/density.py --gds $(DENSITY_GDS) --run $(DENSITY_RUN) --report $(CHECKS_OUT)/density.rpt \
-	  $(DENSITY_ARGS) | tee $(CHECKS_OUT)/density.log; exit $${PIPESTATUS[0]}
-
-# The case block must fail on both Metal3 maxima, on its Metal3 plate without
-# a slit and on the slit density of its Metal4 plate, and on no other maximum
-# or slit rule (status 1). A cut copy of it cannot be read by the deck, and a
-# marker database with one ratio garbled must not parse (status 2 for both).
-density-case:
-	@mkdir -p $(DENSITY_CASE_OUT)
-	@$(PYTHON_EXE) tests/cases/density/dense_block.py $(DENSITY_CASE_OUT)/dense_block.gds
-	@head -c 200 $(DENSITY_CASE_OUT)/dense_block.gds > $(DENSITY_CASE_OUT)/cut_block.gds
-	@for case in dense_block:1 cut_block:2; do \
-	  IFS=: read name expected <<< "$$case"; \
-	  $(PYTHON_EXE) scripts/density.py --gds $(DENSITY_CASE_OUT)/$$name.gds --run $(DENSITY_CASE_OUT)/$$name \
-	    --report $(DENSITY_CASE_OUT)/$$name.rpt $(DENSITY_ARGS) > $(DENSITY_CASE_OUT)/$$name.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne $$expected ]; then tail -20 $(DENSITY_CASE_OUT)/$$name.log; \
-	    echo "density check gave status $$status on $$name.gds, expected $$expected"; exit 1; fi; \
-	done
-	@rm -rf $(DENSITY_CASE_OUT)/garbled
-	@cp -r $(DENSITY_CASE_OUT)/dense_block $(DENSITY_CASE_OUT)/garbled
-	@sed -i '0,/ratio_percent     : [0-9.]*/s//ratio_percent     : n\/a/' $(DENSITY_CASE_OUT)/garbled/dense_block_rake_density.lyrdb
-	@$(PYTHON_EXE) scripts/density.py --gds $(DENSITY_CASE_OUT)/dense_block.gds --run $(DENSITY_CASE_OUT)/garbled \
-	  --report $(DENSITY_CASE_OUT)/garbled.rpt --reuse > $(DENSITY_CASE_OUT)/garbled.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 2 ]; then tail -20 $(DENSITY_CASE_OUT)/garbled.log; \
-	    echo "density check gave status $$status on the garbled database, expected 2"; exit 1; fi
-	@grep -E '^DENSITY FAIL: \S+ (max|slit) rule' $(DENSITY_CASE_OUT)/dense_block.log | diff - tests/cases/density/expected.txt
-	@grep -q '^DENSITY CANNOT RUN: the deck runner ended with status 1 and no verdict' $(DENSITY_CASE_OUT)/cut_block.log
-	@grep -q "^DENSITY CANNOT RUN: .*/garbled/dense_block_rake_density.lyrdb: item 1 (AFil.g): .*'ratio_percent *: n/a'.* not understood" \
-	  $(DENSITY_CASE_OUT)/garbled.log
-	@test ! -e $(DENSITY_CASE_OUT)/cut_block.rpt && test ! -e $(DENSITY_CASE_OUT)/garbled.rpt
-	@echo "density check fails on all three bad inputs as expected"

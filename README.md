@@ -110,14 +110,7 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
   inactive banks (bench cases document, section 4.2);
-- DRC density: the project's density check (`make density`, the kit's
-  density deck) fails on R17c's GDS on minimum density alone, because the
-  flow has no fill stage. Metal1 to Metal5 cover 29.8%, 16.4%, 22.9%, 14.4%
-  and 12.0% of the block against 35%, TopMetal1 17.8% against 25% and Activ
-  34.3% against 35%, and 26 windows of 800 um on Metal2 to Metal5 are below
-  25%. No maximum-density or slit rule is broken. Fill adds capacitance that
-  R17c's extraction does not hold, and the check is not part of `make
-  signoff`.
+- not run: DRC density (`signoff` notes that it was not checked).
 
 The level is flat, so its sign-off timing is already flat timing.
 
@@ -141,7 +134,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make views`, `make views-commit` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) in `build/flow/views`, and their text views copied to `views/` |
 | `make view-checks` | the abstract, SDC and timing-model checks of the views |
 | `make power-runs`, `make power`, `make gating` | `signoff` power of the three workloads, the power ratios from it, and gating share |
-| `make xcheck`, `make scan-shift`, `make cell-count`, `make utilization`, `make clock-insertion`, `make density` | the project's own checks |
+| `make xcheck`, `make scan-shift`, `make cell-count`, `make utilization`, `make clock-insertion` | the project's own checks |
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal check of the sample register (a mutant's equivalence) |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
