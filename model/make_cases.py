@@ -504,13 +504,14 @@ def tpc(num_fingers):
         Read(22220, rm.RLS_MAP),
     ]
 
-    # Slot 6 puts cell 3 into set 3 with the weak cell 1, and finger 3, the
+    # Slot 6 puts cell 3 and the weak cell 1 into set 1, and finger 3, the
     # only finger of cell 3, is unassigned after its first TPC symbol of the
     # slot (+3,311, down) and before the round opens. It is then no member,
-    # so set 3 holds cell 1 alone (-749) and the command is up. Kept in the
-    # set sum, that symbol would turn the command down.
+    # so set 1 holds cell 1 alone (-749) and the command is up. Kept in the
+    # set sum, that symbol would turn the command down. Set 1 differs from
+    # set 3 in one bit, so a drop applied to the wrong one of the two shows.
     scenario.timed += [
-        Write(27000, rm.RLS_MAP, link_set_word((5, 3, 5, 3, UNUSED_SET, UNUSED_SET)), cycle=20),
+        Write(27000, rm.RLS_MAP, link_set_word((5, 1, 5, 1, UNUSED_SET, UNUSED_SET)), cycle=20),
         Read(27020, rm.RLS_MAP),
         Write(31200, rm.ASSIGN, 0b1100111),
         Read(31204, rm.ASSIGN),

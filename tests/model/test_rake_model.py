@@ -423,9 +423,9 @@ def test_tpc_case_leaves_out_a_finger_unassigned_before_its_round():
     assert not record.counted
     _, down, _, _, sums, reliable = result.tpc[6]
     _, sets = receiver.link_sets[-1]
-    assert sets[3] == sets[1] == 3 and reliable[1]
+    assert sets[3] == sets[1] == 1 and reliable[1]
     assert not down
-    assert sums[3] < 0 < sums[3] + record.total
+    assert sums[1] < 0 < sums[1] + record.total
 
 
 def test_core_reset_case():
