@@ -36,6 +36,9 @@ C2     415bc0c    8          9_grt    -0.698      -193.4       +0.031       0 (g
 R16    1b57e41    8          9_grt    -1.343      -202.8       +0.035       0 (grt)      not run    not counted    not counted
 R17    5838009    8          signoff  +0.186      0.000        +0.040       0 (grt)      0          55,152         896,865
 R17c   114474c    8          signoff  +0.168      0.000        +0.035       0 (grt)      0          55,156         896,969
+R18    2a37577    8          9_grt    +0.388      0.000        +0.040       not run      not run    not counted    not counted
+R19    cba831a    8          9_grt    -0.095      -0.398       +0.038       not run      not run    not counted    not counted
+R20    180a30d    8          signoff  +0.031      0.000        +0.035       0 (grt)      0          57,859         942,862
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -65,3 +68,8 @@ folder in a clean checkout; its sign-off failed on one SRAM output load and
 four clock pins. R17c reran the fixed ECO stage and everything after it on a
 copy of R17's build folder and passed sign-off. Both are recorded in "R17
 Round map RTL and the C2 tree from an empty build".
+R18, R19 and R20 are recorded in "R18 to R20 TPC unassignment fix and the
+closing run". R18 and R19 were stopped during global routing, so their
+figures are those of the tree stage. R20 was built from an empty build folder
+at f450ecc, and its sign-off ran on 180a30d, which adds the views and changes
+only tests and documents. Its hold is the sign-off figure at the fast corner.
