@@ -16,13 +16,13 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The committed views are those of run R17c (commit
-114474c), which passed sign-off, and the IR-drop split of section 2 and
-sections 3.1, 4, 7, 8 and 10 give its figures. R17c's stages up to detailed routing are those of R17, which was
-built from an empty build folder in a clean checkout. The other sections give
-the figures of run R15, release 1.0 (commit bf3f756), or of an earlier run,
-as their text names. R17c's abstract is equal to R15's, so the pin map and
-the supply straps of sections 1.1 and 2 hold for both.
+from a run names it. The committed views are those of run R20 (commit c57be08),
+which was built from an empty build folder in a clean checkout, and sections
+3.1, 8 and 10 give its figures. Sections 2, 4 and 7 give the figures of run
+R17c, and the other sections those of run R15, release 1.0 (commit bf3f756), or of
+an earlier run, as their text names. R20's abstract is equal to R15's, so the
+pin map and the supply straps of sections 1.1 and 2 hold for every one of
+them.
 
 1.1 Pin map
 -----------
@@ -126,29 +126,32 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R17c. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R17c's final database with the SPEF of each
+and SRAM clock pins in run R20. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R20's final database with the SPEF of each
 corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
 5% late derate of the functional constraints. The budget reference is the mean
 clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R17c (the figures
+``clocks`` check of ``signoff`` gives it for R20 (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  ================
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
 ========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.930        1.707     2.141        1.626
-core_clk  typical  0.568        1.089     1.351        1.037
-core_clk  fast     0.361        0.733     0.907        0.698
-hclk      slow     0.435        0.668     0.778        0.635
-hclk      typical  0.265        0.411     0.480        0.391
-hclk      fast     0.171        0.265     0.306        0.251
+core_clk  slow     0.950        1.766     2.352        1.682
+core_clk  typical  0.578        1.130     1.555        1.076
+core_clk  fast     0.366        0.763     1.085        0.727
+hclk      slow     0.524        0.735     0.835        0.697
+hclk      typical  0.320        0.451     0.512        0.428
+hclk      fast     0.201        0.287     0.325        0.272
 ========  =======  ===========  ========  ===========  ================
 
-The latest ``core_clk`` arrival of R17c at slow, 2.141 ns, leaves 0.559 ns of
-the budget. R15's was 2.646 ns. The tree stage estimated 2.531 ns for the
-sized buffers on R14's placement (C2 record) and 2.156 ns on R17's, so most of
-the difference comes with R17's placement, whose cause was not traced.
+The latest ``core_clk`` arrival of R20 at slow, 2.352 ns, at the combiner's
+``sweep_addr`` registers, leaves 0.348 ns of the budget (R17c 2.141 ns, R15
+2.646 ns). The latest arrival depends on whether the tree stage's far-group
+rule splits a branch gate's registers at its 500 um threshold. In R15 two
+splits fell 30 to 40 um below it, and the unsplit parts took long trees, while
+in R17 they fell just above it. The trace is in the record "R18 to R20 TPC
+unassignment fix and the closing run", section 7.
 
 The early arrival, which sets hold at the top, was not measured. With the early
 derate of 0.95 against the late one of 1.05, it is about 10% below the late
@@ -520,20 +523,20 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results for the models that R17c wrote, which are the committed ones, on
-R17c's final database are given in the following table.
+The results for the models that R20 wrote, which are the committed ones, on
+R20's final database are given in the following table.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             -0.01 ps           -1.08 ps           pass
-typ     810          724               8             +0.01 ps           -0.99 ps           pass
-fast    810          724               8             +0.01 ps           -0.96 ps           pass
+slow    810          724               8             +0.01 ps           -1.03 ps           pass
+typ     810          724               8             +0.01 ps           -1.08 ps           pass
+fast    810          724               8             +0.00 ps           -1.17 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
 ``make liberty-check-case`` shows the check failing on a copy of R15's slow
 model whose ``rx_frame`` setup is 50 ps late, on that arc alone, and it failed
-so again in R17c's ``make signoff``. The models
+so again in R20's ``make signoff``. The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 +51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
@@ -541,10 +544,10 @@ the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In R17c's flat design the earliest
-arrival at an output lies up to 237 ps before the latest at the fast corner,
-362 ps at the typical and 584 ps at the slow corner (``ahb_hreadyout`` at
-each; R15: 277, 436 and 713 ps).
+the top times hold at the outputs with it. In R20's flat design the earliest
+arrival at an output lies up to 268.5 ps before the latest at the fast corner,
+410.8 ps at the typical and 666.3 ps at the slow corner (``ahb_hresp`` at
+each; R17c: 237, 362 and 584 ps at ``ahb_hreadyout``).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.
@@ -560,25 +563,35 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views come from run R17c (commit 114474c), whose ``make
-signoff`` ended the ``signoff`` run with SIGNOFF PASS (30 checks). The
-project's own checks passed on R17c, except the power ratio check on the
-idle ratio, on which ``make signoff`` ended with an error. The design is
-therefore not signed off. Release 1.0 is run R15 (commit bf3f756), which
-missed both power ratios. The miss that stands in ``signoff/pending`` is
+The committed views come from run R20 (commit c57be08), built from an empty
+build folder in a clean checkout. Its first ``signoff`` run passed every check
+but ``mutants``, which a change of the bench then caught (section 4.2 of the
+bench cases document), and ``signoff`` was run again on the same database.
+The project's own checks passed on R20, except the power ratio check on the
+idle ratio and the utilization check on the starting utilization. The design
+is therefore not signed off. Release 1.0 is run R15 (commit bf3f756), which
+missed both power ratios. The misses that stand in ``signoff/pending`` are
 given in the following table.
 
 =====================  ===============================================  =============================================
-Pending row            Figure, R17c                                     Effect at the top
+Pending row            Figure, R20                                      Effect at the top
 =====================  ===============================================  =============================================
-``idle_ratio``         idle power 30.7% of full load against 15%        the idle power of section 7 is above the
+``idle_ratio``         idle power 31.7% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
+``start_utilization``  53.93% at the floorplan against 52% within 1%    none; the outline is the one fixed at RTL
+                                                                        freeze
 =====================  ===============================================  =============================================
 
 The following were not run or not measured:
 
-* DRC density, which ``signoff`` notes as not checked, and the inside of the
-  SRAM macros, which DRC and LVS take as black boxes from the PDK,
+* DRC density, which ``signoff`` checks only with ``[decks] density``, and
+  the inside of the SRAM macros, which DRC and LVS take as black boxes from
+  the PDK. The block carries no metal fill, and its abstract blocks every
+  layer that it uses, so the top cannot fill inside it. A run of the kit's
+  density deck on R17c's GDS gave Metal1 to Metal5 at 29.8%, 16.4%, 22.9%,
+  14.4% and 12.0% against a minimum of 35%, and a trial fill stage left 10
+  windows of 800 um on Metal2 and Metal3 below 25% (record "R18 to R20 TPC
+  unassignment fix and the closing run", section 6),
 * the kit's extra DRC rules in release 1.0's release run, which ``signoff``
   leaves out for a release of over 10,000 cells (the ``make signoff`` runs of
   R15 and R17c checked all 862 rules without a marker),
@@ -590,9 +603,10 @@ The following were not run or not measured:
 The figures that still name R11 are the comparisons of section 7 and the
 faults of R11's own models (sections 6.2 and 8), which later runs do not
 repeat. Fences broke the placer, so the units are placed by the placer alone,
-and in R17c, as in R15, the weighting unit and the estimator are not where the
-floorplan puts them. Four of the 30 drawn mutants survive in R17c, the same
-four as in R15, within the bar of the ``mutants`` check. Three are shown
+and in R20, as in R15, the weighting unit and the estimator are not where the
+floorplan puts them. Four of the 30 drawn mutants survive on R20's RTL with
+the bench of 4ac2d49, the same four as in R15, within the bar of the
+``mutants`` check. Three are shown
 equivalent, and one (mutant 29, in the weighting unit's grant) moves only the
 cycle of ``tpc_valid`` under contention, within the specified bound.
 
@@ -604,8 +618,11 @@ specification, section 2.2). A finger unassigned between its first TPC symbol of
 that slot's round kept that symbol in its set's sum up to commit 2a37577, which
 the specification's round membership does not allow. The probe of the bench
 cases document, section 4.4, showed it on the RTL, where such a symbol turned an
-up command down. Commit 6d4640e takes the symbols of such a finger back out of
-the sum, and the probe's three cases pass on it.
+up command down. Commits 6d4640e and 0d79b1e take the symbols of such a finger
+back out of the sum, the probe's three cases pass on them, and the ``tpc`` run
+plays the case. A finger unassigned after its round has opened keeps the
+symbols that it has added, as the specification, section 9, states. The model
+refuses that case, so the bench does not play it.
 
 The stricter copy of the PDK's antenna deck, which counts a driver that only
 a higher metal joins as no protection, was run on R17c's GDS outside

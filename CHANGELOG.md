@@ -12,28 +12,38 @@ Design
   apply to either round.
 - TPC unit: a finger unassigned after adding TPC symbols of a slot and before
   that slot's round opens is not a member, and its symbols are taken back out
-  of its set's sum. In 1.0 they stayed and could turn the command (found by
-  the unassignment probe, `make probe-unassign`).
+  of its set's sum through a drop register. In 1.0 they stayed and could turn
+  the command (found by the unassignment probe, `make probe-unassign`). The
+  fix adds 230 flip-flops, and utilization at the floorplan rises to 53.93%.
 
 Flow
 - Tree stage: clock buffers above the branch gates sized from their loads,
   scan ports counted as port paths, and a small part of a split branch gate
-  merged into the nearest larger one.
+  merged into the nearest larger one. The clock gate copies are made by one
+  proc.
 - ECO stage: SRAM outputs near their load limit get a buffer, and a bank gate
   whose registers see too much clock slew gets a clone, both judged on the
   extraction.
 
+Tests
+- The `tpc` run plays a slot 6 round with a finger unassigned before the
+  round opens, from set 1.
+- CI's floorplan check prints a failed target that stands in
+  `signoff/pending` as a listed miss.
+
 Sign-off
-- Run R17c (commit 114474c) passed `signoff` with 30 checks and recorded
-  `runs/signoff.csv`: setup +0.168 ns in `func` at the slow corner, hold
-  +0.035 ns at the fast corner, port skew 0.413 ns, clock slew 132 ps, clock
-  insertion 2.141 ns at slow, DRC 0, LVS clean, power 4.104 mW. R17c reran
-  the ECO stage and the later stages on a copy of R17's build folder, which
-  started empty.
-- Partial-load power is 38.2% of full load (limit 40%).
+- Run R20 was built by one `make signoff` from an empty build folder:
+  setup +0.031 ns in `func` at the slow corner, hold +0.035 ns at the fast
+  corner, port skew 0.443 ns, clock slew 132 ps, clock insertion 2.352 ns at
+  slow, DRC 0, LVS clean, power 4.233 mW. Its first `signoff` run failed on
+  `mutants` alone (25 of 30), the bench was changed to catch the survivor,
+  and `signoff` was run again with `--record` (R18 to R20 record).
+- Partial-load power is 38.9% of full load (limit 40%).
 
 Known misses
-- Idle power is 30.7% of full load against 15%, after three attempts.
+- Idle power is 31.7% of full load against 15%, after three attempts.
+- Utilization at the floorplan is 53.93% against 52% within 1%.
+- The block carries no metal fill.
 - The other open items are listed in the README.
 
 ## 1.0

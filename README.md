@@ -9,55 +9,59 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout, run R17c: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r17_routed.png)
+![Routed layout, run R20: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r20_routed.png)
 
-Main holds run R17c (commit 114474c). `signoff` gave **SIGNOFF PASS** (30
-checks) on it with `make signoff SIGNOFF_ARGS=--record`, and
-`runs/signoff.csv` was recorded from that run. Setup and hold are met in
-both modes at every corner (setup +0.168 ns in `func` at the slow corner,
-hold +0.035 ns at the fast corner). R17 built main from an empty build folder
-in a clean checkout; its sign-off failed on one SRAM output load and four
-clock pins, the ECO stage was fixed, and R17c reran that stage and everything
-after it on a copy of R17's build folder. The design is nevertheless **not
-signed off**: the project's power check fails on the idle ratio (30.7%
-against 15%), which stands in `signoff/pending` after three attempts, while
-partial load now meets its limit (38.2% against 40%). The runs are
-recorded in `runs/` as "R17 Round map RTL and the C2 tree from an empty
-build".
+Main holds run R20, built by one `make signoff` from an empty build folder in
+a clean clone of main (flow at f450ecc, sign-off on 180a30d, which adds the
+views and changes only tests and documents). R20 meets timing in both modes
+at every corner (setup +0.031 ns in `func` at the slow corner, hold
++0.035 ns at the fast corner), and its clocks, electrical limits, DRC, LVS,
+antennas, IR drop, bench, coverage and gate-level runs pass. The first
+`signoff` run of that make ended **SIGNOFF FAIL** on `mutants` alone (25 of
+30 against 85%): the new drop logic of the TPC unit left mutant 9 of the draw
+alive, and the `tpc` run was changed to catch it (4ac2d49). `signoff` was then
+run again with `--record` on the same build folder; its verdict is given in
+the record "R18 to R20 TPC unassignment fix and the closing run", section 4.
+
+The design is **not signed off**. The project's checks fail on two listed
+misses: the idle power ratio (31.7% against 15%, three attempts) and the
+starting utilization (53.93% against 52% within 1%), which the TPC fix of
+this run raised in the outline fixed at RTL freeze. Partial load meets its
+limit (38.9% against 40%).
 
 Release 1.0 (tag `v1.0`, commit 9954b3b) was cut from run R15 and is the last
-release. It has the TPC round map fault and both power ratios as known
-misses, which the change log lists.
+release. It has the TPC round map fault, the TPC unassignment fault and both
+power ratios as known misses, which the change log lists.
 
 ## Targets and results
 
-Figures come from R17c (commit 114474c) unless the row names another run.
-Sign-off figures are `signoff`'s own, the others come from the project's
-scripts on R17c's routed database with its extracted parasitics.
+Figures come from R20 unless the row names another run. Sign-off figures are
+`signoff`'s own, the others come from the project's scripts on R20's routed
+database with its extracted parasitics, in the same `make signoff`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.168 ns in `func`, +1.601 ns in `shift` | signoff `slack` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.031 ns in `func`, +1.039 ns in `shift` | signoff `slack` |
 | Hold | >= 0 | +0.035 ns (fast corner, both modes) | signoff `slack` |
-| Fabric clock | 12.5 ns | met; hclk port skew 0.220 ns | signoff `slack`, `clocks` |
+| Fabric clock | 12.5 ns | met; hclk port skew 0.197 ns | signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
-| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2); 52.77% at the floorplan, 66.11% routed | utilization script, signoff `placement` |
-| Clock insertion delay | <= 2.7 ns | core_clk latest 2.141 ns at slow, 1.351 ns typical, 0.907 ns fast; hclk 0.778 ns at slow | insertion script with each corner's SPEF |
-| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.413 ns; slew 132 ps at the typical corner | signoff `clocks` |
-| Clock gating | >= 90% of flip-flops | 99.62% | gating script on the final netlist |
-| Idle power | <= 15% of full load | 30.7% (`signoff` power of the standard cells, 1.253 of 4.075 mW; R15 37.0%), a miss | `signoff` power of each workload, power script |
-| Partial-load power | <= 40% of full load | 38.2% (1.558 mW; R15 43.0%) | `signoff` power of each workload, power script |
-| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 49,945 at detailed placement, 55,156 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
-| Static IR drop | <= 3% per rail | 0.026%, ideal supplies at the TopMetal1 pins | signoff `ir` |
-| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean, 0 antenna violations; stricter antenna deck over the SRAM pins: no marker | signoff `drc`, `lvs`, `antenna`; stricter deck |
-| Electrical | Liberty and SDC limits | met | signoff `electrical` |
+| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2), as fixed at freeze; 53.93% at the floorplan (a listed miss of the 51% to 53% window), 68.32% routed | utilization script, signoff `placement` |
+| Clock insertion delay | <= 2.7 ns | core_clk latest 2.352 ns at slow; hclk 0.835 ns at slow | insertion script with the slow SPEF |
+| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.443 ns; slew 132 ps at the typical corner | signoff `clocks` |
+| Clock gating | >= 90% of flip-flops | 99.63% | gating script on the final netlist |
+| Idle power | <= 15% of full load | 31.7% (`signoff` power of the standard cells, 1.331 of 4.204 mW; best 29.9%, R12), a miss | `signoff` power of each workload, power script |
+| Partial-load power | <= 40% of full load | 38.9% (1.636 mW) | `signoff` power of each workload, power script |
+| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 52,021 at detailed placement, 57,859 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
+| Static IR drop | <= 3% per rail | 0.033%, ideal supplies at the TopMetal1 pins | signoff `ir` |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna violations | signoff `drc`, `lvs`, `antenna` |
+| Electrical | Liberty and SDC limits | met (worst SRAM output load 35.6 fF of 64 fF) | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
 | Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20; survivors in the bench cases document, section 4 | signoff `mutants` |
-| Scan | eight chains within 5% | eight chains of 754 or 755, flushed without a mismatch | scan-shift script |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 in the first run (a miss), 26 of 30 with 4ac2d49 (`signoff --only design,bench,mutants` on main); 20 of 20 | signoff `mutants` |
+| Scan | eight chains within 5% | eight chains of 783 or 784, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
 
@@ -71,46 +75,62 @@ report, a review or a failing test, and its commit message names it.
 Closed: the specification, the interface, the review table (DR-01 to DR-18), the
 bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
-two-round ECO stage, and the hand-off views. R17c passed `signoff` in full,
-and scan shift, the four-state check, the cell count, utilization, clock
-insertion at every corner, gating share, partial-load power and the checks of
-the views (the abstract, both SDCs, and the timing models against flat timing
-at every corner) pass on it. Its `make signoff` ended with status 1 only
-because the power check fails on the idle ratio. The hand-off views (LEF,
-Liberty at three corners, `func` and `shift` SDC) are committed under `views/`
-from R17c.
+two-round ECO stage, and the hand-off views. In R20 every `signoff` check
+but `mutants` passed in the first run, and scan shift, the four-state check,
+the cell count, clock insertion, gating share, partial-load power and the
+checks of the views pass. Its `make signoff` ended with status 1 because of
+`mutants`, the idle ratio and the starting utilization. The hand-off views
+(LEF, Liberty at three corners, `func` and `shift` SDC) are committed under
+`views/` from R20 (c57be08); the abstract is unchanged since R15.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- the idle power ratio: 30.7% against 15% (R17c, `signoff` power of each
+- the idle power ratio: 31.7% against 15% (R20, `signoff` power of each
   workload). Three attempts have missed it: R12 (29.9%, the best figure), R14
-  (37.0%, with the TPC branch gate and split branch gates) and R17 (clock
-  buffers above the branch gates sized from their loads). The clock
+  (37.0%, with the TPC branch gate and split branch gates) and R17 (30.7%,
+  clock buffers above the branch gates sized from their loads). The clock
   network above the branch gates, the idle case's read timeline at the full
   symbol rate over six active banks and the hclk tree draw most of it ("P2
   Idle and partial-load power of R14b"); the changes that remain need RTL
   gating and a new clock root, and are estimated at 15.2% at best;
-- one `make signoff` from an empty build folder at R17c's commit: R17c reused
-  R17's stages up to detailed routing, so the run that closes the level from
-  an empty build folder has not been made yet;
+- the starting utilization: 53.93% at the floorplan against 52% within 1%.
+  The TPC unit's fix for a finger unassigned before its round opens needs
+  eight per-finger sums (230 flip-flops, 24,118 um2 at synthesis), which the
+  0.23% left in the frozen outline cannot hold. CI's floorplan check prints it
+  as a listed miss;
+- DRC density and fill: the block carries no metal fill. `signoff` runs the
+  kit's density rules only with `[decks] density`, which is off. A run of the
+  kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
+  against 35%, and a trial fill stage (branch `fill-stage`, not in R20) left
+  10 windows of Metal2 and Metal3 below 25%. The abstract blocks every layer
+  that the block uses, so the top cannot fill inside it (R18 to R20 record,
+  section 6);
 - the cell count: the plan's 32,000 is missed; the corrected planned size and
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
-  the floorplan puts them, and the estimator spreads over five regions in R17
-  (`runs/r17_units.png`);
+  the floorplan puts them, the estimator spreads over several regions and the
+  TPC unit over two (`runs/r20_units.png`);
+- clock insertion depends on where the tree stage's far-group rule splits a
+  branch: in R15 two splits fell just below its 500 um threshold and gave
+  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R20 gives
+  2.352 ns against 2.7 ns;
 - hold at the top from the timing model: the model keeps the latest
   clock-to-output per edge, so the earliest can be up to 237 ps earlier at
-  the fast corner and 584 ps at slow (integration notes, section 8);
-- the TPC branch clocks `tpc_valid` and `tpc_down` about 0.46 ns before the
+  the fast corner and 584 ps at slow (integration notes, section 8, R17c);
+- the TPC branch clocks `tpc_valid` and `tpc_down` about 0.36 ns before the
   mean arrival of the port registers, and the ECO stage delays each by two
-  cells (R17c port skew 0.413 ns at slow, at `tpc_down`);
-- the global-route estimate stays pessimistic (R17: -0.790 ns at global route
-  against +0.184 ns extracted after detailed routing) and was not
+  cells;
+- the global-route estimate stays pessimistic (R20: -1.121 ns at global route
+  against +0.032 ns extracted after detailed routing) and was not
   recalibrated;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
-  inactive banks (bench cases document, section 4.2);
-- not run: DRC density (`signoff` notes that it was not checked).
+  inactive banks (bench cases document, section 4.2). A member finger
+  unassigned after its round has opened keeps its symbols in the sum, which
+  the specification now states, but the model refuses that case, so the bench
+  does not play it;
+- the integration notes give R20's views and timing, and in sections 3.1 to 10
+  still give R17c's figures where their text says so.
 
 The level is flat, so its sign-off timing is already flat timing.
 
