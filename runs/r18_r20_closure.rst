@@ -73,7 +73,8 @@ and the subtraction, which waits for a cycle without a weighted symbol.
 =====
 
 R20 is the closing run: ``make signoff`` from an empty build folder in a clean
-clone of main at f450ecc, at eight threads.
+clone of main at f450ecc, at eight threads. The routed layout is in
+``runs/r20_routed.png`` and the placed units in ``runs/r20_units.png``.
 The flow took 1 h 50 min to the views, with the density and fill trials
 running beside it. Synthesis gave 41,849 cells (R18: 40,585), 6,265
 flip-flops (6,035) and 1,121,879 um2 (1,097,761 um2), and utilization at the
@@ -179,7 +180,18 @@ at full load. The idle ratio stays listed after three attempts.
 
 The make ended with status 2 after 1 h 20 min. ``signoff`` was then run again
 with ``--record`` on 180a30d in the same build folder, with its own output
-folder.
+folder, and ended with **SIGNOFF PASS** in 53 minutes: 30 checks passed, and
+frozen, levels, faults and record were not applicable. ``mutants`` caught 26
+of 30 and 20 of 20, with survivors 13, 23, 24 and 29, and every other figure
+equals the first run's. ``runs/signoff.csv`` was recorded from it (b9cc47d),
+and the lines of both runs are in ``runs/excerpts/r20_signoff.txt``.
+
+The level therefore passes ``signoff`` on R20's database, which one make built
+from an empty build folder, but the make itself did not end clean. Its first
+``signoff`` run failed, a test changed between the two runs, and two of the
+project's checks fail on listed misses. CI (``.ci/run`` with an empty HOME on
+a clean clone of 22969d6) passed in 21 minutes, with ``start_utilization``
+printed as a listed miss.
 
 5 Utilization
 =============

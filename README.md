@@ -20,8 +20,10 @@ antennas, IR drop, bench, coverage and gate-level runs pass. The first
 `signoff` run of that make ended **SIGNOFF FAIL** on `mutants` alone (25 of
 30 against 85%): the new drop logic of the TPC unit left mutant 9 of the draw
 alive, and the `tpc` run was changed to catch it (4ac2d49). `signoff` was then
-run again with `--record` on the same build folder; its verdict is given in
-the record "R18 to R20 TPC unassignment fix and the closing run", section 4.
+run again with `--record` on the same build folder and gave **SIGNOFF PASS**
+(30 checks, mutants 26 of 30), from which `runs/signoff.csv` was recorded
+(b9cc47d). The runs are recorded in `runs/` as "R18 to R20 TPC unassignment
+fix and the closing run".
 
 The design is **not signed off**. The project's checks fail on two listed
 misses: the idle power ratio (31.7% against 15%, three attempts) and the
@@ -60,7 +62,7 @@ database with its extracted parasitics, in the same `make signoff`.
 | Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30 in the first run (a miss), 26 of 30 with 4ac2d49 (`signoff --only design,bench,mutants` on main); 20 of 20 | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 in the recorded run (25 of 30 in the first run, before 4ac2d49); survivors in the bench cases document, section 4 | signoff `mutants` |
 | Scan | eight chains within 5% | eight chains of 783 or 784, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
