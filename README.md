@@ -103,8 +103,9 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
-  against 35%, and a trial fill stage (branch `fill-stage`, not in R20) left
-  10 windows of Metal2 and Metal3 below 25%. The abstract blocks every layer
+  against 35%, and a trial fill stage (branch `fill-stage`, not in R20, which
+  still carries the density script that 3fb571b removed) left 10 windows of
+  Metal2 and Metal3 below 25%. The abstract blocks every layer
   that the block uses, so the top cannot fill inside it (R18 to R20 record,
   section 6);
 - the cell count: the plan's 32,000 is missed; the corrected planned size and
