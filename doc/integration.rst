@@ -16,13 +16,12 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The committed views are those of run R20 (commit c57be08),
-which was built from an empty build folder in a clean checkout, and sections
-3.1, 8 and 10 give its figures. Sections 2, 4 and 7 give the figures of run
-R17c, and the other sections those of run R15, release 1.0 (commit bf3f756), or of
-an earlier run, as their text names. R20's abstract is equal to R15's, so the
-pin map and the supply straps of sections 1.1 and 2 hold for every one of
-them.
+from a run names it. The committed views are those of run R21 (commit
+5941f2f), which was built from an empty build folder in a clean checkout, and
+sections 2, 3.1, 4, 7, 8 and 10 give its figures. The other sections give
+those of run R15, release 1.0 (commit bf3f756), or of an earlier run, as their
+text names. R21's abstract is equal to R15's, so the pin map and the supply
+straps of sections 1.1 and 2 hold for every one of them.
 
 1.1 Pin map
 -----------
@@ -103,15 +102,15 @@ their drops add. The block's share is its own drop, and the top keeps the rest.
 The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
 supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
 strap over its full length, so the drop along the straps is not part of the
-block's figure, and the top must count it with its own. The split for run R17c
-is given in the following table, in percent of the 1.20 V supply. R15's
-block drop was 0.048% on VDD and 0.038% on VSS.
+block's figure, and the top must count it with its own. The split for run R21
+is given in the following table, in percent of the 1.20 V supply. R17c's
+block drop was 0.026% on VDD and 0.024% on VSS, and R15's 0.048% and 0.038%.
 
 ====  =============  ====================  ================
-Rail  Limit          Block, R17c ``ir``    Left to the top
+Rail  Limit          Block, R21 ``ir``     Left to the top
 ====  =============  ====================  ================
-VDD   3% (36.0 mV)   0.026% (0.310 mV)     2.974% (35.7 mV)
-VSS   3% (36.0 mV)   0.024% (0.284 mV)     2.976% (35.7 mV)
+VDD   3% (36.0 mV)   0.033% (0.391 mV)     2.967% (35.6 mV)
+VSS   3% (36.0 mV)   0.023% (0.278 mV)     2.977% (35.7 mV)
 ====  =============  ====================  ================
 
 3 Clocks and resets
@@ -126,28 +125,28 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R20. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R20's final database with the SPEF of each
+and SRAM clock pins in run R21. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R21's final database with the SPEF of each
 corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
 5% late derate of the functional constraints. The budget reference is the mean
 clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R20 (the figures
+``clocks`` check of ``signoff`` gives it for R21 (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  ================
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
 ========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.950        1.766     2.352        1.682
-core_clk  typical  0.578        1.130     1.555        1.076
-core_clk  fast     0.366        0.763     1.085        0.727
-hclk      slow     0.524        0.735     0.835        0.697
-hclk      typical  0.320        0.451     0.512        0.428
-hclk      fast     0.201        0.287     0.325        0.272
+core_clk  slow     0.960        1.765     2.358        1.681
+core_clk  typical  0.584        1.129     1.559        1.075
+core_clk  fast     0.369        0.762     1.088        0.726
+hclk      slow     0.531        0.741     0.841        0.703
+hclk      typical  0.324        0.455     0.515        0.431
+hclk      fast     0.204        0.289     0.327        0.274
 ========  =======  ===========  ========  ===========  ================
 
-The latest ``core_clk`` arrival of R20 at slow, 2.352 ns, at the combiner's
-``sweep_addr`` registers, leaves 0.348 ns of the budget (R17c 2.141 ns, R15
-2.646 ns). The latest arrival depends on whether the tree stage's far-group
+The latest ``core_clk`` arrival of R21 at slow, 2.358 ns, at the combiner's
+``sweep_addr`` registers, leaves 0.342 ns of the budget (R20 2.352 ns, R17c
+2.141 ns, R15 2.646 ns). The latest arrival depends on whether the tree stage's far-group
 rule splits a branch gate's registers at its 500 um threshold. In R15 two
 splits fell 30 to 40 um below it, and the unsplit parts took long trees, while
 in R17 they fell just above it. The trace is in the record "R18 to R20 TPC
@@ -290,28 +289,28 @@ chain that passes from one clock tree to the other does so through a lockup latc
 (``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
 synchronizer's first stage. In ``func`` both scan controls must be held low.
 
-The chains of run R17c are given in the following table, from the chains file
-of its scan stitching stage (``6_scan_stitch.chains.json``, R17's). The flow
-reported ``Scan: 6035 flip-flops in chains of 754, 754, 755, 754, 754, 755,
-754, 755, 6 lockup latches``, and the project's scan shift check flushed
-every chain of the stitched netlist without a mismatch in 851 cycles of
-40 ns.
+The chains of run R21 are given in the following table, from the chains file
+of its scan stitching stage (``6_scan_stitch.chains.json``, equal to R20's).
+The flow reported ``Scan: 6265 flip-flops in chains of 783, 783, 783, 783,
+783, 783, 783, 784, 6 lockup latches``, and the project's scan shift check
+flushed every chain of the stitched netlist without a mismatch in 880 cycles
+of 40 ns.
 
 =====  ==========  ==========  ==============  ==========================
 Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 =====  ==========  ==========  ==============  ==========================
-0      754         0           0               core_clk
-1      754         0           0               core_clk
-2      755         0           0               core_clk
-3      754         2           2               core_clk, hclk, core_clk
-4      754         16          2               core_clk, hclk, core_clk
-5      755         65          2               core_clk, hclk, core_clk
-6      754         0           0               core_clk
-7      755         0           0               core_clk
+0      783         0           0               core_clk
+1      783         0           0               core_clk
+2      783         0           0               core_clk
+3      783         3           2               core_clk, hclk, core_clk
+4      783         49          2               core_clk, hclk, core_clk
+5      783         31          2               core_clk, hclk, core_clk
+6      783         0           0               core_clk
+7      784         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
-In R17c the shift mode has a setup slack of +1.601 ns at the slow corner and
-a hold slack of +0.035 ns at the fast corner (``signoff``). The shift timing
+In R21 the shift mode has a setup slack of +1.033 ns at the slow corner and
+a hold slack of +0.036 ns at the fast corner (``signoff``). The shift timing
 of run R15 is in the table of section 3.2.
 
 5 The pass-through bus
@@ -459,23 +458,24 @@ runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates.
 
-The figures of the R17c database are given in the following table, in mW,
+The figures of the R21 database are given in the following table, in mW,
 with those of R15 beside them. The ratios are taken from the standard cells.
-R17c's figures were read from its three sign-off power runs and from the
+R21's figures were read from its three sign-off power runs and from the
 table that ``make power`` printed during its ``make signoff``.
 
 ========  ===============  =====  ==========  =====  ==========  =====
 Workload  Window, us       Total  Std. cells  Ratio  R15 cells   Ratio
 ========  ===============  =====  ==========  =====  ==========  =====
-workload  294.2 to 860.8   4.10   4.08        100%   4.50        100%
-idle      154.6 to 301.5   1.26   1.25        30.7%  1.66        37.0%
-partial   254.6 to 821.3   1.56   1.56        38.2%  1.94        43.0%
+workload  294.2 to 860.8   4.23   4.20        100%   4.50        100%
+idle      154.6 to 301.5   1.33   1.33        31.7%  1.66        37.0%
+partial   254.6 to 821.3   1.64   1.64        38.9%  1.94        43.0%
 ========  ===============  =====  ==========  =====  ==========  =====
 
-In R17c the clock network draws 2.23 mW of the full load, 1.03 mW in idle
-and 1.04 mW at partial load, against R15's 2.65, 1.43 and 1.41 mW. The
-clock buffers above the branch gates, now sized from their loads, account for
-most of the difference. The SRAMs draw 0.029 mW at full load and 0.002 mW in
+In R21 the clock network draws 2.36 mW of the full load, 1.10 mW in idle
+and 1.11 mW at partial load, against R17c's 2.23, 1.03 and 1.04 mW and R15's
+2.65, 1.43 and 1.41 mW. The clock buffers above the branch gates, sized from
+their loads since R17, account for most of the difference to R15. The rise
+from R17c came with the TPC fix of R18 to R20 and was not split further. The SRAMs draw 0.029 mW at full load and 0.002 mW in
 each of the other two runs, an estimate from the kit's typical model. In R11
 the figures were 5.01 mW at full load, 26.4% in idle and 47.3% at partial
 load. The earlier estimate from RTL activity (R11: 9.93, 1.37 and 3.96 mW)
@@ -494,7 +494,7 @@ load the TPC unit drew 0.81 mW, as much as at full load, because its branch
 gate was open in every cycle while any finger ran, which the TPC gate has since
 changed. In R11's idle run the combiner drew 0.24 mW, because it reads and
 clears the banks at every reference symbol while ``CTRL.run`` is set, with no
-finger assigned, and R17c keeps that behaviour. The rest of the idle power is in
+finger assigned, and R21 keeps that behaviour. The rest of the idle power is in
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
 tree and the bus interface, the configuration registers, the reference timer
 and the input register.
@@ -523,20 +523,20 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results for the models that R20 wrote, which are the committed ones, on
-R20's final database are given in the following table.
+The results for the models that R21 wrote, which are the committed ones, on
+R21's final database are given in the following table.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             +0.01 ps           -1.03 ps           pass
-typ     810          724               8             +0.01 ps           -1.08 ps           pass
-fast    810          724               8             +0.00 ps           -1.17 ps           pass
+slow    810          724               8             -0.01 ps           -0.87 ps           pass
+typ     810          724               8             +0.01 ps           -0.97 ps           pass
+fast    810          724               8             -0.01 ps           -1.03 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
 ``make liberty-check-case`` shows the check failing on a copy of R15's slow
 model whose ``rx_frame`` setup is 50 ps late, on that arc alone, and it failed
-so again in R20's ``make signoff``. The models
+so again in R21's ``make signoff``. The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 +51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
@@ -544,10 +544,11 @@ the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In R20's flat design the earliest
-arrival at an output lies up to 268.5 ps before the latest at the fast corner,
-410.8 ps at the typical and 666.3 ps at the slow corner (``ahb_hresp`` at
-each; R17c: 237, 362 and 584 ps at ``ahb_hreadyout``).
+the top times hold at the outputs with it. In R21's flat design the earliest
+arrival at an output lies up to 278.9 ps before the latest at the fast corner,
+428.3 ps at the typical and 697.0 ps at the slow corner (``ahb_hresp`` at
+each; R20: 268.5, 410.8 and 666.3 ps; R17c: 237, 362 and 584 ps at
+``ahb_hreadyout``).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.
@@ -563,18 +564,20 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views come from run R20 (commit c57be08), built from an empty
-build folder in a clean checkout. Its first ``signoff`` run passed every check
-but ``mutants``, which a change of the bench then caught (section 4.2 of the
-bench cases document), and ``signoff`` was run again on the same database.
-The project's own checks passed on R20, except the power ratio check on the
-idle ratio and the utilization check on the starting utilization. The design
+The committed views come from run R21 (commit 5941f2f), built from an empty
+build folder in a clean checkout. Its first ``signoff`` run failed only
+``rebuilt`` among the checks that had run when it was stopped, because the
+committed views were then R20's and the routing of a new build is not
+repeatable. With the views committed from R21's build, ``signoff`` passed on
+the same database. The project's own checks passed on R21, except the power
+ratio check on the idle ratio and the utilization check on the starting
+utilization. The design
 is therefore not signed off. Release 1.0 is run R15 (commit bf3f756), which
 missed both power ratios. The misses that stand in ``signoff/pending`` are
 given in the following table.
 
 =====================  ===============================================  =============================================
-Pending row            Figure, R20                                      Effect at the top
+Pending row            Figure, R21                                      Effect at the top
 =====================  ===============================================  =============================================
 ``idle_ratio``         idle power 31.7% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
@@ -603,8 +606,8 @@ The following were not run or not measured:
 The figures that still name R11 are the comparisons of section 7 and the
 faults of R11's own models (sections 6.2 and 8), which later runs do not
 repeat. Fences broke the placer, so the units are placed by the placer alone,
-and in R20, as in R15, the weighting unit and the estimator are not where the
-floorplan puts them. Four of the 30 drawn mutants survive on R20's RTL with
+and in R21, as in R15, the weighting unit and the estimator are not where the
+floorplan puts them. Four of the 30 drawn mutants survive on R21's RTL with
 the bench of 4ac2d49, the same four as in R15, within the bar of the
 ``mutants`` check. Three are shown
 equivalent, and one (mutant 29, in the weighting unit's grant) moves only the

@@ -39,6 +39,7 @@ R17c   114474c    8          signoff  +0.168      0.000        +0.035       0 (g
 R18    2a37577    8          9_grt    +0.388      0.000        +0.040       not run      not run    not counted    not counted
 R19    cba831a    8          9_grt    -0.095      -0.398       +0.038       not run      not run    not counted    not counted
 R20    180a30d    8          signoff  +0.031      0.000        +0.035       0 (grt)      0          57,859         942,862
+R21    6dcdd17    8          signoff  +0.073      0.000        +0.036       0 (grt)      0          57,856         942,833
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -73,3 +74,8 @@ closing run". R18 and R19 were stopped during global routing, so their
 figures are those of the tree stage. R20 was built from an empty build folder
 at f450ecc, and its sign-off ran on 180a30d, which adds the views and changes
 only tests and documents. Its hold is the sign-off figure at the fast corner.
+R21 is recorded in "R21 Closing run from an empty build folder". It was built
+by ``make signoff`` from an empty build folder at 84a7aee. Its first
+``signoff`` run failed ``rebuilt`` against R20's views, and the make was
+stopped; with the views committed from its build (5941f2f), the same make on
+6dcdd17 passed ``signoff``. Its hold is the sign-off figure at the fast corner.
