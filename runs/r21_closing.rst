@@ -27,8 +27,18 @@ object ids, because freed ids were taken up in another order. The write-out of
 the netlist lists those nets in another order too. The ids set the order in
 which the router takes the nets, so detailed routing differs from R20's (19
 nets with antenna violations before repair, against 22), and so do the
-figures after it. The flow runs at a fixed eight threads, so the cause lies in
-``repair_timing`` itself; it was not traced further.
+figures after it. The tree stage was then run again three times on copies of
+R21's stage files up to ``7_dpl``: once at eight threads, and twice side by
+side at one thread. Each gave R21's netlist and timing (+0.369 ns, hold
++0.040 ns), and each a different order of those ids from R20's, R21's and
+each other's. The order therefore changes from one run to the next whatever
+the thread count, and the thread count is not the cause. Where in
+``repair_timing`` it arises was not traced. Detailed routing, run again at
+eight threads on a copy of R21's stage files up to ``9_grt``, gave a
+database and netlist byte-identical to R21's ``10_drt``, so the router
+repeats exactly on equal input, and the id order is the only source of the
+difference that was found. The global-route and ECO stages also call
+``repair_timing`` and were not tested this way.
 
 ============  ==================  ============  ==========================================
 Stage         Setup slow (TNS)    Hold fast     Note
@@ -167,5 +177,7 @@ For a closing run the order is therefore: ``make views`` from an empty build
 folder, ``make views-commit`` and a commit, then ``make signoff
 SIGNOFF_ARGS=--record`` in the same build folder. A make whose tree stage
 gave the same object ids as the committed views' build would pass
-``rebuilt`` in one pass, which needs the tree stage's ``repair_timing`` to
-repeat exactly; that was not attempted.
+``rebuilt`` in one pass. That needs each stage that calls ``repair_timing``
+to leave its database in one order, for example by writing it out and
+reading it back sorted by name; that was not attempted, and proving it would
+take two builds in a row.

@@ -127,16 +127,18 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - the global-route estimate stays pessimistic (R21: -1.121 ns at global route
   against +0.081 ns extracted after detailed routing) and was not
   recalibrated;
-- the flow does not repeat from one build to the next at a fixed thread
-  count: R21's tree stage gave R20's netlist and timing, but the cells and
-  nets that `repair_timing` made took other database ids, so detailed routing
+- the flow does not repeat from one build to the next, at eight threads or
+  at one: R21's tree stage gave R20's netlist and timing, but the cells and
+  nets that `repair_timing` made took other database ids (three reruns of the
+  stage gave three more orders), so detailed routing
   and every later figure differ (setup +0.073 ns against +0.031 ns), and the
   SDC views name other reference registers. A `make signoff` from an empty
   build folder therefore fails `rebuilt` against views committed from another
   build; the views must be committed from the build that is signed off
   (`make views`, `make views-commit`, commit, then `make signoff`), as in
-  R21 (R21 record, section 4). The cause inside `repair_timing` was not
-  traced;
+  R21 (R21 record, section 4). Detailed routing itself repeated exactly on
+  a copy of R21's global-route database; the cause inside `repair_timing`
+  was not traced;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
   inactive banks (bench cases document, section 4.2). A member finger
