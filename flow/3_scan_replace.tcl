@@ -42,7 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 # Ties that drove only a test enable are now idle.
-foreach tie [lsort -unique $ties] {
+# They are taken in name order: a handle's text follows the memory address of
+# the run, and the order of removal decides which database ids are taken again.
+set tie_names [dict create]
+foreach tie $ties {
+  dict set tie_names [$tie getName] $tie
+}
+foreach name [lsort [dict keys $tie_names]] {
+  set tie [dict get $tie_names $name]
   set net [[$tie findITerm [lindex $tie_low 1]] getNet]
   if {[llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $tie

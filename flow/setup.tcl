@@ -125,6 +125,11 @@ proc remove_rebuffer_chains {} {
       lappend names {*}[lmap inst $chain {$inst getName}]
     }
   }
+  # The chains are found through an array keyed by object handles, whose
+  # order follows the memory addresses of the run. remove_buffers frees the
+  # database ids in the order it is given, and later repair takes them again,
+  # so the names are sorted to leave the same ids in every run.
+  set names [lsort $names]
   puts "Rebuffer chains: [llength $names] cells removed"
   if {[llength $names]} {
     remove_buffers {*}$names
