@@ -16,11 +16,12 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The committed views are those of run R21 (commit
-5941f2f), which was built from an empty build folder in a clean checkout, and
-sections 2, 3.1, 4, 7, 8 and 10 give its figures. The other sections give
+from a run names it. The committed views are those of run R22 (commit
+79c1497), and run R23 rebuilt them byte for byte from an empty build folder
+in a clean checkout and passed ``signoff``; sections 2, 3.1, 4, 7, 8 and 10
+give R23's figures. The other sections give
 those of run R15, release 1.0 (commit bf3f756), or of an earlier run, as their
-text names. R21's abstract is equal to R15's, so the pin map and the supply
+text names. R23's abstract is equal to R15's, so the pin map and the supply
 straps of sections 1.1 and 2 hold for every one of them.
 
 1.1 Pin map
@@ -102,14 +103,15 @@ their drops add. The block's share is its own drop, and the top keeps the rest.
 The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
 supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
 strap over its full length, so the drop along the straps is not part of the
-block's figure, and the top must count it with its own. The split for run R21
-is given in the following table, in percent of the 1.20 V supply. R17c's
+block's figure, and the top must count it with its own. The split for run R23
+is given in the following table, in percent of the 1.20 V supply. R21's
+block drop was 0.033% on VDD and 0.023% on VSS, R17c's
 block drop was 0.026% on VDD and 0.024% on VSS, and R15's 0.048% and 0.038%.
 
 ====  =============  ====================  ================
-Rail  Limit          Block, R21 ``ir``     Left to the top
+Rail  Limit          Block, R23 ``ir``     Left to the top
 ====  =============  ====================  ================
-VDD   3% (36.0 mV)   0.033% (0.391 mV)     2.967% (35.6 mV)
+VDD   3% (36.0 mV)   0.033% (0.392 mV)     2.967% (35.6 mV)
 VSS   3% (36.0 mV)   0.023% (0.278 mV)     2.977% (35.7 mV)
 ====  =============  ====================  ================
 
@@ -125,27 +127,27 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R21. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R21's final database with the SPEF of each
+and SRAM clock pins in run R23. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R23's final database with the SPEF of each
 corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
 5% late derate of the functional constraints. The budget reference is the mean
 clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R21 (the figures
+``clocks`` check of ``signoff`` gives it for R23 (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  ================
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
 ========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.960        1.765     2.358        1.681
-core_clk  typical  0.584        1.129     1.559        1.075
-core_clk  fast     0.369        0.762     1.088        0.726
-hclk      slow     0.531        0.741     0.841        0.703
-hclk      typical  0.324        0.455     0.515        0.431
-hclk      fast     0.204        0.289     0.327        0.274
+core_clk  slow     0.950        1.769     2.355        1.685
+core_clk  typical  0.578        1.132     1.557        1.078
+core_clk  fast     0.366        0.765     1.086        0.728
+hclk      slow     0.538        0.745     0.842        0.707
+hclk      typical  0.328        0.458     0.515        0.434
+hclk      fast     0.206        0.291     0.326        0.276
 ========  =======  ===========  ========  ===========  ================
 
-The latest ``core_clk`` arrival of R21 at slow, 2.358 ns, at the combiner's
-``sweep_addr`` registers, leaves 0.342 ns of the budget (R20 2.352 ns, R17c
+The latest ``core_clk`` arrival of R23 at slow, 2.355 ns, at the combiner's
+``sweep_addr`` registers, leaves 0.345 ns of the budget (R21 2.358 ns, R20 2.352 ns, R17c
 2.141 ns, R15 2.646 ns). The latest arrival depends on whether the tree stage's far-group
 rule splits a branch gate's registers at its 500 um threshold. In R15 two
 splits fell 30 to 40 um below it, and the unsplit parts took long trees, while
@@ -289,7 +291,7 @@ chain that passes from one clock tree to the other does so through a lockup latc
 (``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
 synchronizer's first stage. In ``func`` both scan controls must be held low.
 
-The chains of run R21 are given in the following table, from the chains file
+The chains of run R23 are given in the following table, from the chains file
 of its scan stitching stage (``6_scan_stitch.chains.json``, equal to R20's).
 The flow reported ``Scan: 6265 flip-flops in chains of 783, 783, 783, 783,
 783, 783, 783, 784, 6 lockup latches``, and the project's scan shift check
@@ -309,8 +311,8 @@ Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 7      784         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
-In R21 the shift mode has a setup slack of +1.033 ns at the slow corner and
-a hold slack of +0.036 ns at the fast corner (``signoff``). The shift timing
+In R23 the shift mode has a setup slack of +0.981 ns at the slow corner and
+a hold slack of +0.037 ns at the fast corner (``signoff``). The shift timing
 of run R15 is in the table of section 3.2.
 
 5 The pass-through bus
@@ -458,20 +460,20 @@ runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates.
 
-The figures of the R21 database are given in the following table, in mW,
+The figures of the R23 database are given in the following table, in mW,
 with those of R15 beside them. The ratios are taken from the standard cells.
-R21's figures were read from its three sign-off power runs and from the
+R23's figures were read from its three sign-off power runs and from the
 table that ``make power`` printed during its ``make signoff``.
 
 ========  ===============  =====  ==========  =====  ==========  =====
 Workload  Window, us       Total  Std. cells  Ratio  R15 cells   Ratio
 ========  ===============  =====  ==========  =====  ==========  =====
-workload  294.2 to 860.8   4.23   4.20        100%   4.50        100%
+workload  294.2 to 860.8   4.23   4.21        100%   4.50        100%
 idle      154.6 to 301.5   1.33   1.33        31.7%  1.66        37.0%
 partial   254.6 to 821.3   1.64   1.64        38.9%  1.94        43.0%
 ========  ===============  =====  ==========  =====  ==========  =====
 
-In R21 the clock network draws 2.36 mW of the full load, 1.10 mW in idle
+In R23 the clock network draws 2.36 mW of the full load, 1.10 mW in idle
 and 1.11 mW at partial load, against R17c's 2.23, 1.03 and 1.04 mW and R15's
 2.65, 1.43 and 1.41 mW. The clock buffers above the branch gates, sized from
 their loads since R17, account for most of the difference to R15. The rise
@@ -494,7 +496,7 @@ load the TPC unit drew 0.81 mW, as much as at full load, because its branch
 gate was open in every cycle while any finger ran, which the TPC gate has since
 changed. In R11's idle run the combiner drew 0.24 mW, because it reads and
 clears the banks at every reference symbol while ``CTRL.run`` is set, with no
-finger assigned, and R21 keeps that behaviour. The rest of the idle power is in
+finger assigned, and R23 keeps that behaviour. The rest of the idle power is in
 parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
 tree and the bus interface, the configuration registers, the reference timer
 and the input register.
@@ -523,20 +525,20 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results for the models that R21 wrote, which are the committed ones, on
-R21's final database are given in the following table.
+The results for the models that R23 wrote, which equal the committed ones of
+R22, on R23's final database are given in the following table.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             -0.01 ps           -0.87 ps           pass
-typ     810          724               8             +0.01 ps           -0.97 ps           pass
-fast    810          724               8             -0.01 ps           -1.03 ps           pass
+slow    810          724               8             +0.01 ps           -1.01 ps           pass
+typ     810          724               8             +0.00 ps           -1.12 ps           pass
+fast    810          724               8             -0.01 ps           -1.01 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
 ``make liberty-check-case`` shows the check failing on a copy of R15's slow
 model whose ``rx_frame`` setup is 50 ps late, on that arc alone, and it failed
-so again in R21's ``make signoff``. The models
+so again in R23's ``make signoff``. The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 +51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
@@ -544,10 +546,10 @@ the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In R21's flat design the earliest
-arrival at an output lies up to 278.9 ps before the latest at the fast corner,
-428.3 ps at the typical and 697.0 ps at the slow corner (``ahb_hresp`` at
-each; R20: 268.5, 410.8 and 666.3 ps; R17c: 237, 362 and 584 ps at
+the top times hold at the outputs with it. In R23's flat design the earliest
+arrival at an output lies up to 268.3 ps before the latest at the fast corner,
+410.1 ps at the typical and 665.4 ps at the slow corner (``ahb_hresp`` at
+each; R21: 278.9, 428.3 and 697.0 ps; R20: 268.5, 410.8 and 666.3 ps; R17c: 237, 362 and 584 ps at
 ``ahb_hreadyout``).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
@@ -564,12 +566,10 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views come from run R21 (commit 5941f2f), built from an empty
-build folder in a clean checkout. Its first ``signoff`` run failed only
-``rebuilt`` among the checks that had run when it was stopped, because the
-committed views were then R20's and the routing of a new build is not
-repeatable. With the views committed from R21's build, ``signoff`` passed on
-the same database. The project's own checks passed on R21, except the power
+The committed views come from run R22 (commit 79c1497). Run R23, one ``make
+signoff`` from an empty build folder in a clean checkout of that commit,
+rebuilt them byte for byte and passed ``signoff``, ``rebuilt`` included. The
+project's own checks passed on R23, except the power
 ratio check on the idle ratio and the utilization check on the starting
 utilization. The design
 is therefore not signed off. Release 1.0 is run R15 (commit bf3f756), which
@@ -577,7 +577,7 @@ missed both power ratios. The misses that stand in ``signoff/pending`` are
 given in the following table.
 
 =====================  ===============================================  =============================================
-Pending row            Figure, R21                                      Effect at the top
+Pending row            Figure, R23                                      Effect at the top
 =====================  ===============================================  =============================================
 ``idle_ratio``         idle power 31.7% of full load against 15%        the idle power of section 7 is above the
                                                                         specification's limit
@@ -606,8 +606,8 @@ The following were not run or not measured:
 The figures that still name R11 are the comparisons of section 7 and the
 faults of R11's own models (sections 6.2 and 8), which later runs do not
 repeat. Fences broke the placer, so the units are placed by the placer alone,
-and in R21, as in R15, the weighting unit and the estimator are not where the
-floorplan puts them. Four of the 30 drawn mutants survive on R21's RTL with
+and in R23, as in R15, the weighting unit and the estimator are not where the
+floorplan puts them. Four of the 30 drawn mutants survive on R23's RTL with
 the bench of 4ac2d49, the same four as in R15, within the bar of the
 ``mutants`` check. Three are shown
 equivalent, and one (mutant 29, in the weighting unit's grant) moves only the

@@ -181,3 +181,9 @@ gave the same object ids as the committed views' build would pass
 to leave its database in one order, for example by writing it out and
 reading it back sorted by name; that was not attempted, and proving it would
 take two builds in a row.
+
+Later note: the cause was not inside ``repair_timing`` but in the flow's own
+removal of rebuffer chains, which passed the cells to ``remove_buffers`` in
+the order of their object handles. It was fixed in 5b7391b, and the next
+build from an empty folder repeated the one before it byte for byte (record
+"R22 and R23 Repeatable build and the closing run").

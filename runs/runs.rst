@@ -40,6 +40,8 @@ R18    2a37577    8          9_grt    +0.388      0.000        +0.040       not 
 R19    cba831a    8          9_grt    -0.095      -0.398       +0.038       not run      not run    not counted    not counted
 R20    180a30d    8          signoff  +0.031      0.000        +0.035       0 (grt)      0          57,859         942,862
 R21    6dcdd17    8          signoff  +0.073      0.000        +0.036       0 (grt)      0          57,856         942,833
+R22    5b7391b    8          views    +0.054      0.000        +0.040       0 (grt)      0          57,843         942,726
+R23    79c1497    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -79,3 +81,11 @@ by ``make signoff`` from an empty build folder at 84a7aee. Its first
 ``signoff`` run failed ``rebuilt`` against R20's views, and the make was
 stopped; with the views committed from its build (5941f2f), the same make on
 6dcdd17 passed ``signoff``. Its hold is the sign-off figure at the fast corner.
+R22 and R23 are recorded in "R22 and R23 Repeatable build and the closing
+run". R22 built the flow with the fixed removal order of 5b7391b from an
+empty build folder up to the views, whose figures are the ECO stage's own,
+and its views were committed (79c1497). R23 is one ``make signoff
+SIGNOFF_ARGS=--record`` from an empty build folder in a clean clone of
+79c1497; every stage and view came out byte-identical to R22's, and its
+``signoff`` passed, ``rebuilt`` included. Its hold is the sign-off figure at
+the fast corner.

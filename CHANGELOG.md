@@ -24,6 +24,11 @@ Flow
 - ECO stage: SRAM outputs near their load limit get a buffer, and a bank gate
   whose registers see too much clock slew gets a clone, both judged on the
   extraction.
+- The flow repeats byte for byte from one build to the next. Rebuffer
+  chains and idle scan ties are now removed in name order; the order of
+  object handles, which follows the run's memory addresses, had decided
+  which database ids the following repair took, and with them detailed
+  routing (R22 and R23 record).
 
 Tests
 - The `tpc` run plays a slot 6 round with a finger unassigned before the
@@ -46,6 +51,13 @@ Sign-off
   because detailed routing does not repeat from one build to the next. The
   views were committed from R21's build, and the same make then passed
   `signoff` with `--record` (R21 record).
+- Run R23 was built by one `make signoff SIGNOFF_ARGS=--record` from an
+  empty build folder on main (79c1497), which rebuilt every stage and view
+  of R22, the build of the committed views, byte for byte, and ended
+  `signoff` with SIGNOFF PASS: setup +0.054 ns in `func` at the slow corner,
+  hold +0.037 ns at the fast corner, port skew 0.445 ns, clock slew 135 ps,
+  clock insertion 2.355 ns at slow, DRC 0, LVS clean, power 4.234 mW,
+  mutants 26 of 30 and 20 of 20 (R22 and R23 record).
 - Partial-load power is 38.9% of full load (limit 40%).
 
 Known misses

@@ -9,22 +9,23 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout, run R21: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r21_routed.png)
+![Routed layout, run R23: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r23_routed.png)
 
-Main holds run R21, built by `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder in a clean clone of main at 84a7aee. R21 meets timing in
-both modes at every corner (setup +0.073 ns in `func` at the slow corner, hold
-+0.036 ns at the fast corner), and its clocks, electrical limits, DRC, LVS,
-antennas, IR drop, bench, coverage, gate-level runs and mutants pass. The
-make's first `signoff` run failed `rebuilt`, because the committed views were
-R20's and detailed routing does not repeat from one build to the next (the
-port budgets' reference registers in the SDC views moved). The make was
-stopped there, the views were committed from R21's build (5941f2f), and the
-same make on 6dcdd17, which adds only the views and a document, found every
-stage up to date and gave **SIGNOFF PASS** (30 checks, mutants 26 of 30 and
-20 of 20), from which `runs/signoff.csv` was recorded. The run is recorded in
-`runs/` as "R21 Closing run from an empty build folder"; R20 and the TPC fix
-before it in "R18 to R20 TPC unassignment fix and the closing run".
+Main holds run R23, built by one `make signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=8` from an empty build folder in a clean clone of main at
+79c1497. Every stage and view of that build came out byte-identical to those
+of run R22, the build from which the committed views were made (79c1497 adds
+only those views to 5b7391b), so `signoff` passed `rebuilt` and ended with
+**SIGNOFF PASS** (30 checks) in the same make, and `runs/signoff.csv` was
+recorded from it (28f3f14). R23 meets timing in both modes at every corner
+(setup +0.054 ns in `func` at the slow corner, hold +0.037 ns at the fast
+corner), and its clocks, electrical limits, DRC, LVS, antennas, IR drop,
+bench, coverage, gate-level runs and mutants (26 of 30, 20 of 20) pass. The
+flow repeats since 5b7391b, which removes rebuffer chains and idle scan ties
+in name order; before it, the order of object handles decided which database
+ids the following repair took, and detailed routing followed them. The runs
+are recorded in `runs/` as "R22 and R23 Repeatable build and the closing
+run"; R21 and the runs before it have records of their own.
 
 The design is **not signed off**. The project's checks fail on two listed
 misses: the idle power ratio (31.7% against 15%, three attempts) and the
@@ -38,32 +39,32 @@ power ratios as known misses, which the change log lists.
 
 ## Targets and results
 
-Figures come from R21 unless the row names another run. Sign-off figures are
-`signoff`'s own, the others come from the project's scripts on R21's routed
+Figures come from R23 unless the row names another run. Sign-off figures are
+`signoff`'s own, the others come from the project's scripts on R23's routed
 database with its extracted parasitics, in the same `make signoff`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.073 ns in `func`, +1.033 ns in `shift` | signoff `slack` |
-| Hold | >= 0 | +0.036 ns (fast corner, both modes) | signoff `slack` |
-| Fabric clock | 12.5 ns | met; hclk port skew 0.197 ns | signoff `slack`, `clocks` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.054 ns in `func`, +0.981 ns in `shift` | signoff `slack` |
+| Hold | >= 0 | +0.037 ns (fast corner, both modes) | signoff `slack` |
+| Fabric clock | 12.5 ns | met; hclk port skew 0.195 ns | signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
-| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2), as fixed at freeze; 53.93% at the floorplan (a listed miss of the 51% to 53% window), 68.32% routed | utilization script, signoff `placement` |
-| Clock insertion delay | <= 2.7 ns | core_clk latest 2.358 ns at slow; hclk 0.841 ns at slow | insertion script with the slow SPEF |
-| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.443 ns; slew 131 ps at the typical corner | signoff `clocks` |
+| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2), as fixed at freeze; 53.93% at the floorplan (a listed miss of the 51% to 53% window), 68.31% routed | utilization script, signoff `placement` |
+| Clock insertion delay | <= 2.7 ns | core_clk latest 2.355 ns at slow; hclk 0.842 ns at slow | insertion script with the slow SPEF |
+| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.445 ns; slew 135 ps at the typical corner | signoff `clocks` |
 | Clock gating | >= 90% of flip-flops | 99.63% | gating script on the final netlist |
-| Idle power | <= 15% of full load | 31.7% (`signoff` power of the standard cells, 1.332 of 4.204 mW; best 29.9%, R12), a miss | `signoff` power of each workload, power script |
+| Idle power | <= 15% of full load | 31.7% (`signoff` power of the standard cells, 1.332 of 4.205 mW; best 29.9%, R12), a miss | `signoff` power of each workload, power script |
 | Partial-load power | <= 40% of full load | 38.9% (1.637 mW) | `signoff` power of each workload, power script |
-| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 52,021 at detailed placement, 57,856 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
+| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 52,021 at detailed placement, 57,843 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
 | Static IR drop | <= 3% per rail | 0.033%, ideal supplies at the TopMetal1 pins | signoff `ir` |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna violations | signoff `drc`, `lvs`, `antenna` |
-| Electrical | Liberty and SDC limits | met (worst SRAM output load 37.1 fF of 64 fF) | signoff `electrical` |
+| Electrical | Liberty and SDC limits | met (worst SRAM output load 35.6 fF of 64 fF) | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
 | Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (R21; R20's first run had 25 of 30, before 4ac2d49); survivors in the bench cases document, section 4 | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (R23; R20's first run had 25 of 30, before 4ac2d49); survivors in the bench cases document, section 4 | signoff `mutants` |
 | Scan | eight chains within 5% | eight chains of 783 or 784, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
@@ -78,17 +79,20 @@ report, a review or a failing test, and its commit message names it.
 Closed: the specification, the interface, the review table (DR-01 to DR-18), the
 bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
-two-round ECO stage, and the hand-off views. In R21 every `signoff` check
-passed in the recorded run, and scan shift, the four-state check, the cell
-count, clock insertion, gating share, partial-load power and the checks of
-the views pass. Its `make signoff` ended with status 2 because of the idle
-ratio and the starting utilization. The hand-off views (LEF, Liberty at three
-corners, `func` and `shift` SDC) are committed under `views/` from R21
-(5941f2f); the abstract is unchanged since R15.
+two-round ECO stage, and the hand-off views. The flow repeats byte for byte
+from one build to the next at eight threads (R22 and R23), so one `make
+signoff` from an empty build folder on main passes `rebuilt` against the
+committed views. In R23 every `signoff` check passed in the recorded run, and
+scan shift, the four-state check, the cell count, clock insertion, gating
+share, partial-load power and the checks of the views pass. Its `make
+signoff` ended with status 2 because of the idle ratio and the starting
+utilization. The hand-off views (LEF, Liberty at three corners, `func` and
+`shift` SDC) are committed under `views/` from R22 (79c1497), equal to R23's;
+the abstract is unchanged since R15.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- the idle power ratio: 31.7% against 15% (R21, `signoff` power of each
+- the idle power ratio: 31.7% against 15% (R23, `signoff` power of each
   workload). Three attempts have missed it: R12 (29.9%, the best figure), R14
   (37.0%, with the TPC branch gate and split branch gates) and R17 (30.7%,
   clock buffers above the branch gates sized from their loads). The clock
@@ -104,7 +108,7 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
-  against 35%, and a trial fill stage (branch `fill-stage`, not in R20 or R21, which
+  against 35%, and a trial fill stage (branch `fill-stage`, not in R20 to R23, which
   still carries the density script that 3fb571b removed) left 10 windows of
   Metal2 and Metal3 below 25%. The abstract blocks every layer
   that the block uses, so the top cannot fill inside it (R18 to R20 record,
@@ -113,39 +117,31 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them, the estimator spreads over several regions and the
-  TPC unit over two (`runs/r20_units.png`; R21 placed the same);
+  TPC unit over two (`runs/r20_units.png`; R21 to R23 placed the same);
 - clock insertion depends on where the tree stage's far-group rule splits a
   branch: in R15 two splits fell just below its 500 um threshold and gave
-  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R21 gives
-  2.358 ns against 2.7 ns;
+  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R23 gives
+  2.355 ns against 2.7 ns;
 - hold at the top from the timing model: the model keeps the latest
-  clock-to-output per edge, so the earliest can be up to 279 ps earlier at
-  the fast corner and 697 ps at slow (integration notes, section 8, R21);
+  clock-to-output per edge, so the earliest can be up to 268 ps earlier at
+  the fast corner and 665 ps at slow (integration notes, section 8, R23);
 - the TPC branch clocks `tpc_valid` and `tpc_down` about 0.36 ns before the
   mean arrival of the port registers, and the ECO stage delays each by two
   cells;
-- the global-route estimate stays pessimistic (R21: -1.121 ns at global route
-  against +0.081 ns extracted after detailed routing) and was not
-  recalibrated;
-- the flow does not repeat from one build to the next, at eight threads or
-  at one: R21's tree stage gave R20's netlist and timing, but the cells and
-  nets that `repair_timing` made took other database ids (three reruns of the
-  stage gave three more orders), so detailed routing
-  and every later figure differ (setup +0.073 ns against +0.031 ns), and the
-  SDC views name other reference registers. A `make signoff` from an empty
-  build folder therefore fails `rebuilt` against views committed from another
-  build; the views must be committed from the build that is signed off
-  (`make views`, `make views-commit`, commit, then `make signoff`), as in
-  R21 (R21 record, section 4). Detailed routing itself repeated exactly on
-  a copy of R21's global-route database; the cause inside `repair_timing`
-  was not traced;
+- the global-route estimate stays pessimistic (R23: -1.121 ns at global route
+  against -0.020 ns extracted after detailed routing, before the ECO stage)
+  and was not recalibrated;
+- the repeat of the flow was shown at eight threads on this machine only: R22
+  and R23 gave byte-identical stage files and views (the GDS differs in its
+  date fields alone). A build at another thread count was not compared, so
+  `FLOW_THREADS` stays at 8 for a closing run;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
   inactive banks (bench cases document, section 4.2). A member finger
   unassigned after its round has opened keeps its symbols in the sum, which
   the specification now states, but the model refuses that case, so the bench
   does not play it;
-- the integration notes give R21's views and figures in sections 2, 3.1, 4,
+- the integration notes give R23's views and figures in sections 2, 3.1, 4,
   7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
 
 The level is flat, so its sign-off timing is already flat timing.
@@ -174,7 +170,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal check of the sample register (a mutant's equivalence) |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
-| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. At `FLOW_THREADS=8`, the default, a build from an empty folder repeats the build of the committed views (R22 and R23) |
 
 The documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
