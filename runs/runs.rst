@@ -42,6 +42,8 @@ R20    180a30d    8          signoff  +0.031      0.000        +0.035       0 (g
 R21    6dcdd17    8          signoff  +0.073      0.000        +0.036       0 (grt)      0          57,856         942,833
 R22    5b7391b    8          views    +0.054      0.000        +0.040       0 (grt)      0          57,843         942,726
 R23    79c1497    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
+R24a   79c1497    8          7_dpl    -2.814      -264.907     +0.044       not run      not run    46,821         808,863
+R24b   79c1497    8          7_dpl    -1.807      -102.725     +0.045       not run      not run    46,970         809,202
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -89,3 +91,8 @@ SIGNOFF_ARGS=--record`` from an empty build folder in a clean clone of
 79c1497; every stage and view came out byte-identical to R22's, and its
 ``signoff`` passed, ``rebuilt`` included. Its hold is the sign-off figure at
 the fast corner.
+R24a and R24b are trials of an area-recovery ABC mapping at synthesis,
+without an RTL change, recorded in "R24 Area-recovery mapping at synthesis".
+Their ABC scripts were changed in clean clones of 79c1497 only, R24b ran at
+four threads, and both were stopped in the tree stage; their figures are
+those of ``7_dpl`` and no flow file changed.

@@ -104,7 +104,11 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   The TPC unit's fix for a finger unassigned before its round opens needs
   eight per-finger sums (230 flip-flops, 24,118 um2 at synthesis), which the
   0.23% left in the frozen outline cannot hold. CI's floorplan check prints it
-  as a listed miss;
+  as a listed miss. One attempt has been made: trial R24 mapped for area at
+  synthesis (52.33% and 52.72% at the floorplan), failed setup at detailed
+  placement by 1.4 to 2.8 ns in every large unit and was not taken ("R24
+  Area-recovery mapping at synthesis"). The area that remains to recover is
+  in the RTL (specification, section 1.1);
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
