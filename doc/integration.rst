@@ -154,10 +154,25 @@ splits fell 30 to 40 um below it, and the unsplit parts took long trees, while
 in R17 they fell just above it. The trace is in the record "R18 to R20 TPC
 unassignment fix and the closing run", section 7.
 
-The early arrival, which sets hold at the top, was not measured. With the early
-derate of 0.95 against the late one of 1.05, it is about 10% below the late
-figures. The Liberty models of section 6 carry each clock's insertion delay, so a
-top timed with them takes the arrivals from the models and not from this table.
+The early arrival sets hold at the top. The following table gives it for the
+same pins, taken by the same script on R23's final database and SPEF of each
+corner, as early arrivals of the rising edge with the 5% early derate of the
+functional constraints. It is 9% to 10% below the late figures, as the derates
+of 0.95 and 1.05 give.
+
+========  =======  ===========  ========  ===========
+Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns
+========  =======  ===========  ========  ===========
+core_clk  slow     0.859        1.601     2.131
+core_clk  typical  0.523        1.024     1.409
+core_clk  fast     0.331        0.692     0.983
+hclk      slow     0.487        0.674     0.761
+hclk      typical  0.297        0.414     0.466
+hclk      fast     0.186        0.263     0.295
+========  =======  ===========  ========  ===========
+
+The Liberty models of section 6 carry each clock's insertion delay, so a top
+timed with them takes the arrivals from the models and not from these tables.
 
 3.2 Port budgets
 ----------------
@@ -598,7 +613,6 @@ The following were not run or not measured:
 * the kit's extra DRC rules in release 1.0's release run, which ``signoff``
   leaves out for a release of over 10,000 cells (the ``make signoff`` runs of
   R15 and R17c checked all 862 rules without a marker),
-* the early clock arrival (section 3.1),
 * the power of a busy pass-through bus (section 5),
 * scan capture, since no mode of the constraints times ``scan_mode`` high with
   ``scan_en`` low.

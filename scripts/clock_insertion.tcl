@@ -218,14 +218,14 @@ if {$spef ne ""} {
 # Arrivals
 # ------------------------------------------------------------------------------
 # Gives {arrival pin} for each sink and the most buffers on one path. The late
-# arrival of the rising clock edge is taken, which behind an odd number of
-# inverters arrives falling.
-proc arrivals {network} {
+# (max) or early (min) arrival of the rising clock edge is taken, which behind
+# an odd number of inverters arrives falling.
+proc arrivals {network {side max}} {
   set found {}
   set levels 0
   foreach sink [dict get $network sinks] {
     lassign $sink pin stages inverted
-    set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    set arrival [get_property $pin [expr {$inverted ? "arrival_${side}_fall" : "arrival_${side}_rise"}]]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       error "no arrival at [get_full_name $pin]"
     }
@@ -260,6 +260,22 @@ dict for {clock network} $networks {
     set verdict FAIL
   }
   dict set results $clock [dict create arrivals $found latest $latest others [dict get $network others]]
+}
+
+# Early arrivals, which set hold at the top
+puts ""
+puts "Early rise, with the early derates of $sdc included."
+puts [format "%-10s %6s %8s %8s %8s %8s" clock pins "min ns" "mean ns" "max ns" "skew ns"]
+dict for {clock network} $networks {
+  if {[catch {arrivals $network min} measured]} {
+    give_up "cannot time clock $clock early: $measured"
+  }
+  set times    [lmap entry [lindex $measured 0] {lindex $entry 0}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest   [tcl::mathfunc::max {*}$times]
+  set mean     [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  puts [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f" \
+    $clock [llength $times] $earliest $mean $latest [expr {$latest - $earliest}]]
 }
 
 dict for {clock result} $results {
