@@ -35,6 +35,8 @@ Tests
   round opens, from set 1.
 - CI's floorplan check prints a failed target that stands in
   `signoff/pending` as a listed miss.
+- The clock insertion script also gives the early clock arrival at each
+  corner, which sets hold at the top (integration notes, section 3.1).
 
 Sign-off
 - Run R20 was built by one `make signoff` from an empty build folder:
@@ -58,6 +60,10 @@ Sign-off
   hold +0.037 ns at the fast corner, port skew 0.445 ns, clock slew 135 ps,
   clock insertion 2.355 ns at slow, DRC 0, LVS clean, power 4.234 mW,
   mutants 26 of 30 and 20 of 20 (R22 and R23 record).
+- Trial R24 mapped for area at synthesis against the starting-utilization
+  miss (52.33% and 52.72% at the floorplan) and failed setup at detailed
+  placement by 1.4 to 2.8 ns, so the synthesis script is unchanged (R24
+  record).
 - Partial-load power is 38.9% of full load (limit 40%).
 
 Known misses
