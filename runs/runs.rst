@@ -96,3 +96,7 @@ without an RTL change, recorded in "R24 Area-recovery mapping at synthesis".
 Their ABC scripts were changed in clean clones of 79c1497 only, R24b ran at
 four threads, and both were stopped in the tree stage; their figures are
 those of ``7_dpl`` and no flow file changed.
+C3 is a probe on R23's ``9_grt`` and ``10_drt`` files, recorded in "C3
+Global-route estimate against extraction": the global-route estimate timed
+with other capacitance factors, and net by net against the extraction. It
+ran no stage and has no row.

@@ -134,7 +134,10 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   cells;
 - the global-route estimate stays pessimistic (R23: -1.121 ns at global route
   against -0.020 ns extracted after detailed routing, before the ECO stage)
-  and was not recalibrated;
+  and was not recalibrated. Probe C3 found that it doubles the shortest nets
+  and falls a third short on the longest, and that the placement estimate's
+  25% capacitance factor adds to it, so no single factor corrects it ("C3
+  Global-route estimate against extraction");
 - the repeat of the flow was shown at eight threads on this machine only: R22
   and R23 gave byte-identical stage files and views (the GDS differs in its
   date fields alone). A build at another thread count was not compared, so
