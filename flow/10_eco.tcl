@@ -112,7 +112,7 @@ proc antenna_nets {report} {
 proc buffer_sram_inputs {limit} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set count  0
+  set count  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] sram_input_buffer_*]]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach term [$inst getITerms] {
@@ -272,7 +272,7 @@ proc delay_early_port_registers {window} {
   puts [format "Port registers: %d clock pins, mean arrival %.3f ns at slow" [llength $pins] $mean]
   set delay  [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set buffer [[ord::get_db] findMaster sg13g2_buf_2]
-  set count  0
+  set count  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_port_delay_*_0]]
   foreach pin $pins arrival $arrivals {
     if {$arrival >= $mean - $window} continue
     set name  [get_full_name $pin]
