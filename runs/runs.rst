@@ -44,6 +44,9 @@ R22    5b7391b    8          views    +0.054      0.000        +0.040       0 (g
 R23    79c1497    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
 R24a   79c1497    8          7_dpl    -2.814      -264.907     +0.044       not run      not run    46,821         808,863
 R24b   79c1497    8          7_dpl    -1.807      -102.725     +0.045       not run      not run    46,970         809,202
+R25    b740bf8    8          gds      +0.054      0.000        +0.040       0 (grt)      0          57,843         942,726
+R26    b30ead3    8          8_cts    -0.110      -0.245       +0.040       not run      not run    not counted    not counted
+R26b   3e8fc67    8          10_eco   -0.015      -0.015       +0.022       0 (grt)      0          not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -100,3 +103,9 @@ C3 is a probe on R23's ``9_grt`` and ``10_drt`` files, recorded in "C3
 Global-route estimate against extraction": the global-route estimate timed
 with other capacitance factors, and net by net against the extraction. It
 ran no stage and has no row.
+R25 is ``make gds`` at four threads from an empty build folder, recorded in
+"R25 The flow at four threads"; every stage file equals R23's, so its figures
+are R23's. R26 and R26b are trials of an RTL area recovery on branch
+``bank-adder``, recorded in "R26 Area recovery in the RTL". R26's global-route
+stage crashed, so its row gives the tree stage. R26b's row gives the first
+ECO round, after which the second round stopped on a fault of the ECO script.

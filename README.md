@@ -104,11 +104,17 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   The TPC unit's fix for a finger unassigned before its round opens needs
   eight per-finger sums (230 flip-flops, 24,118 um2 at synthesis), which the
   0.23% left in the frozen outline cannot hold. CI's floorplan check prints it
-  as a listed miss. One attempt has been made: trial R24 mapped for area at
-  synthesis (52.33% and 52.72% at the floorplan), failed setup at detailed
+  as a listed miss. Two attempts have been made. Trial R24 mapped for area
+  at synthesis (52.33% and 52.72% at the floorplan), failed setup at detailed
   placement by 1.4 to 2.8 ns in every large unit and was not taken ("R24
-  Area-recovery mapping at synthesis"). The area that remains to recover is
-  in the RTL (specification, section 1.1);
+  Area-recovery mapping at synthesis"). Trial R26 recovered area in the RTL
+  (one adder shared by the six banks and the complex product from three
+  multipliers, branch `bank-adder`): 52.94% at the floorplan, bench and
+  coverage pass, the bank change is proved equivalent by k-induction, and
+  timing at global route is no worse than R23's, but the mutant draw on the
+  changed RTL catches 25 of 30 against the bar of 26, because the shared
+  adder brings an equivalent mutant of its own, so it was not merged ("R26
+  Area recovery in the RTL");
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
@@ -138,10 +144,19 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   and falls a third short on the longest, and that the placement estimate's
   25% capacitance factor adds to it, so no single factor corrects it ("C3
   Global-route estimate against extraction");
-- the repeat of the flow was shown at eight threads on this machine only: R22
-  and R23 gave byte-identical stage files and views (the GDS differs in its
-  date fields alone). A build at another thread count was not compared, so
-  `FLOW_THREADS` stays at 8 for a closing run;
+- OpenROAD crashed (signal 11 in the global router's net removal) when the
+  global-route stage removed 29 rebuffer cells in trial R26; R22 and R23
+  removed 7 there without a crash, so the fault depends on the nets
+  involved and main's flow is exposed to it;
+- the repeat of the flow was shown on this machine only: R22 and R23 at
+  eight threads gave byte-identical stage files and views, and R25 at four
+  threads gave stage files byte-identical to R23's (the GDS and SPEF differ in
+  their date fields alone). Another machine was not tried;
+- the ECO stage's second round numbered its SRAM input buffers and port
+  register delays from 0 again, and stopped on the first name that the
+  first round had taken (trial R26b). R22 and R23 added none of them in the
+  second round. The numbering now continues, and run R28 repeats R23's
+  build with the fixed stage;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
   an inactive bank) survives, and the generator refuses TPC symbols on
   inactive banks (bench cases document, section 4.2). A member finger
@@ -177,7 +192,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal check of the sample register (a mutant's equivalence) |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
-| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. At `FLOW_THREADS=8`, the default, a build from an empty folder repeats the build of the committed views (R22 and R23) |
+| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A build from an empty folder repeats the build of the committed views (R22 and R23 at eight threads, the default, R25 at four) |
 
 The documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
