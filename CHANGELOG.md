@@ -29,6 +29,9 @@ Flow
   object handles, which follows the run's memory addresses, had decided
   which database ids the following repair took, and with them detailed
   routing (R22 and R23 record).
+- ECO stage: the SRAM input buffers and the port register delays of the
+  second round continue the numbering of the first round's. Starting again
+  at 0 stopped the second round on a name that was taken (trial R26b).
 
 Tests
 - The `tpc` run plays a slot 6 round with a finger unassigned before the
@@ -64,6 +67,11 @@ Sign-off
   miss (52.33% and 52.72% at the floorplan) and failed setup at detailed
   placement by 1.4 to 2.8 ns, so the synthesis script is unchanged (R24
   record).
+- Run R25 built the flow at four threads; every stage file equals R23's at
+  eight (R25 record).
+- Trial R26 took two area recoveries into the RTL on branch `bank-adder`
+  (52.94% at the floorplan); its mutant draw catches 25 of 30 against 26,
+  so it is not merged (R26 record).
 - Partial-load power is 38.9% of full load (limit 40%).
 
 Known misses
