@@ -146,6 +146,10 @@ core_clk insertion, tree stage  0.871-2.187     0.809-2.215
 extracted before ECO, setup     -0.020          -0.344
 after ECO round 1, setup        +0.053          -0.015
 after ECO round 1, hold         +0.029          +0.022
+after ECO round 2, setup        +0.054          +0.082
+after ECO round 2, hold         +0.040          +0.029
+cells after the ECO stage       57,843          55,673
+cell area after ECO (um2)       936,009         900,209
 ==============================  ==============  ==============
 
 The weighting branch clock removed the hold problem at the SRAM inputs and
@@ -160,9 +164,12 @@ The SRAM input buffers of each round were numbered from 0, so the second
 round's first buffer took the name of the first round's, and the database
 refused to create it. R22 and R23 buffered no SRAM input in their second
 round, so they never met the fault. The port register delays had the same
-fault. Both now continue the numbering of the cells already there (main,
-see the change log), and R26b's ECO stage was run again with the fixed
-script at four threads: (pending).
+fault. Both now continue the numbering of the cells already there (8b83bef
+on main, 9a92f2e on the branch). R26b's two ECO rounds were then run again
+with the fixed script at four threads: the first round gave its earlier
+figures, and the second added five SRAM input buffers and ended at setup
++0.082 ns at slow and hold +0.029 ns at fast on the extraction, the figures
+of the last two rows above.
 
 6 Formal equivalence
 ====================
@@ -190,13 +197,15 @@ gives a written proof, marked as such.
 =========
 
 The RTL area recovery reaches 52.94% at the floorplan, inside the window,
-and the bench passes, but the mutant draw on the changed RTL misses the bar
-by one mutant, so the change would trade the utilization miss for a
-``signoff`` failure. It was not merged. The branch keeps it, with the fix
+the bench passes, the bank change is proved equivalent, and R26b meets
+setup and hold after the ECO stage with more setup margin than R23. The
+mutant draw on the changed RTL misses the bar by one mutant, so the change
+would trade the utilization miss for a ``signoff`` failure. It was not
+merged. The branch keeps it, with the fix
 from the review, for a later attempt together with a test that can catch
 mutant 29, which needs the specification to fix the cycle of a TPC symbol on
 an inactive bank.
 
-Not run: the views, power and the rest of ``signoff`` on either branch
-commit; R26 stopped at global route and R26b's second ECO round is given in
-section 5.
+Not run: the views, power, the project's checks and the rest of ``signoff``
+on either branch commit. The ECO figures are the stage's own on its
+extraction, not sign-off's.

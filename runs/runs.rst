@@ -46,7 +46,7 @@ R24a   79c1497    8          7_dpl    -2.814      -264.907     +0.044       not 
 R24b   79c1497    8          7_dpl    -1.807      -102.725     +0.045       not run      not run    46,970         809,202
 R25    b740bf8    8          gds      +0.054      0.000        +0.040       0 (grt)      0          57,843         942,726
 R26    b30ead3    8          8_cts    -0.110      -0.245       +0.040       not run      not run    not counted    not counted
-R26b   3e8fc67    8          10_eco   -0.015      -0.015       +0.022       0 (grt)      0          not counted    not counted
+R26b   3e8fc67    8          10_eco2  +0.082      0.000        +0.029       0 (grt)      0          55,673         900,209
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -107,5 +107,6 @@ R25 is ``make gds`` at four threads from an empty build folder, recorded in
 "R25 The flow at four threads"; every stage file equals R23's, so its figures
 are R23's. R26 and R26b are trials of an RTL area recovery on branch
 ``bank-adder``, recorded in "R26 Area recovery in the RTL". R26's global-route
-stage crashed, so its row gives the tree stage. R26b's row gives the first
-ECO round, after which the second round stopped on a fault of the ECO script.
+stage crashed, so its row gives the tree stage. R26b's row gives the ECO
+stage's own figures after its second round, which ran again with the fixed
+numbering of 8b83bef (9a92f2e on the branch) at four threads.

@@ -111,10 +111,11 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   (one adder shared by the six banks and the complex product from three
   multipliers, branch `bank-adder`): 52.94% at the floorplan, bench and
   coverage pass, the bank change is proved equivalent by k-induction, and
-  timing at global route is no worse than R23's, but the mutant draw on the
-  changed RTL catches 25 of 30 against the bar of 26, because the shared
-  adder brings an equivalent mutant of its own, so it was not merged ("R26
-  Area recovery in the RTL");
+  the routed trial R26b meets setup (+0.082 ns) and hold (+0.029 ns) after
+  the ECO stage on its extraction, but the mutant draw on the changed RTL
+  catches 25 of 30 against the bar of 26, because the shared adder brings an
+  equivalent mutant of its own, so it was not merged ("R26 Area recovery in
+  the RTL");
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
