@@ -47,6 +47,7 @@ R24b   79c1497    8          7_dpl    -1.807      -102.725     +0.045       not 
 R25    b740bf8    8          gds      +0.054      0.000        +0.040       0 (grt)      0          57,843         942,726
 R26    b30ead3    8          8_cts    -0.110      -0.245       +0.040       not run      not run    not counted    not counted
 R26b   3e8fc67    8          10_eco2  +0.082      0.000        +0.029       0 (grt)      0          55,673         900,209
+R28    33a0907    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -110,3 +111,7 @@ are R23's. R26 and R26b are trials of an RTL area recovery on branch
 stage crashed, so its row gives the tree stage. R26b's row gives the ECO
 stage's own figures after its second round, which ran again with the fixed
 numbering of 8b83bef (9a92f2e on the branch) at four threads.
+R28 is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+in a clean clone of 33a0907, recorded in "R28 Closing run after the ECO
+numbering fix"; every stage and view equals R23's, and its hold is the
+sign-off figure at the fast corner.

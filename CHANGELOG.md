@@ -69,6 +69,9 @@ Sign-off
   record).
 - Run R25 built the flow at four threads; every stage file equals R23's at
   eight (R25 record).
+- Run R28, one `make signoff SIGNOFF_ARGS=--record` from an empty build
+  folder on main's flow after the ECO numbering fix (33a0907), rebuilt R23
+  byte for byte and ended `signoff` with SIGNOFF PASS (R28 record).
 - Trial R26 took two area recoveries into the RTL on branch `bank-adder`
   (52.94% at the floorplan); its mutant draw catches 25 of 30 against 26,
   so it is not merged (R26 record).

@@ -11,26 +11,26 @@ neighbour's 136-bit pass-through bus through two register stages.
 
 ![Routed layout, run R23: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r23_routed.png)
 
-Main holds run R23, built by one `make signoff SIGNOFF_ARGS=--record
+Main holds run R28, built by one `make signoff SIGNOFF_ARGS=--record
 FLOW_THREADS=8` from an empty build folder in a clean clone of main at
-79c1497. Every stage and view of that build came out byte-identical to those
-of run R22, the build from which the committed views were made (79c1497 adds
-only those views to 5b7391b), so `signoff` passed `rebuilt` and ended with
-**SIGNOFF PASS** (30 checks) in the same make, and `runs/signoff.csv` was
-recorded from it (28f3f14). R23 meets timing in both modes at every corner
-(setup +0.054 ns in `func` at the slow corner, hold +0.037 ns at the fast
-corner), and its clocks, electrical limits, DRC, LVS, antennas, IR drop,
-bench, coverage, gate-level runs and mutants (26 of 30, 20 of 20) pass. The
-flow repeats since 5b7391b, which removes rebuffer chains and idle scan ties
-in name order; before it, the order of object handles decided which database
-ids the following repair took, and detailed routing followed them. The runs
-are recorded in `runs/` as "R22 and R23 Repeatable build and the closing
-run"; R21 and the runs before it have records of their own.
+33a0907, whose flow, RTL, constraints and views are main's (later commits
+change documents and `runs/` alone). Every stage and view of that build came
+out byte-identical to those of runs R22 and R23, the ECO stage's second
+round included, whose numbering of added cells was fixed after R23
+(8b83bef), so `signoff` passed `rebuilt` and ended with **SIGNOFF PASS** (30
+checks) in the same make, and `runs/signoff.csv` was recorded from it. R28
+meets timing in both modes at every corner (setup +0.054 ns in `func` at
+the slow corner, hold +0.037 ns at the fast corner), and its clocks,
+electrical limits, DRC, LVS, antennas, IR drop, bench, coverage, gate-level
+runs and mutants (26 of 30, 20 of 20) pass. Its figures equal R23's, so the
+documents keep R23's name for them. The flow repeats since 5b7391b, at four
+threads as at eight (R25). The runs are recorded in `runs/`, R28 as "R28
+Closing run after the ECO numbering fix".
 
 The design is **not signed off**. The project's checks fail on two listed
 misses: the idle power ratio (31.7% against 15%, three attempts) and the
-starting utilization (53.93% against 52% within 1%), which the TPC fix of
-R18 to R20 raised in the outline fixed at RTL freeze. Partial load meets its
+starting utilization (53.93% against 52% within 1%, two attempts), which the
+TPC fix of R18 to R20 raised in the outline fixed at RTL freeze. Partial load meets its
 limit (38.9% against 40%).
 
 Release 1.0 (tag `v1.0`, commit 9954b3b) was cut from run R15 and is the last
@@ -39,9 +39,10 @@ power ratios as known misses, which the change log lists.
 
 ## Targets and results
 
-Figures come from R23 unless the row names another run. Sign-off figures are
-`signoff`'s own, the others come from the project's scripts on R23's routed
-database with its extracted parasitics, in the same `make signoff`.
+Figures come from R23 unless the row names another run; R28 rebuilt R23
+byte for byte and gave the same figures. Sign-off figures are `signoff`'s
+own, the others come from the project's scripts on R23's routed database
+with its extracted parasitics, in the same `make signoff`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -80,15 +81,15 @@ Closed: the specification, the interface, the review table (DR-01 to DR-18), the
 bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
 two-round ECO stage, and the hand-off views. The flow repeats byte for byte
-from one build to the next at eight threads (R22 and R23), so one `make
-signoff` from an empty build folder on main passes `rebuilt` against the
-committed views. In R23 every `signoff` check passed in the recorded run, and
-scan shift, the four-state check, the cell count, clock insertion, gating
-share, partial-load power and the checks of the views pass. Its `make
-signoff` ended with status 2 because of the idle ratio and the starting
-utilization. The hand-off views (LEF, Liberty at three corners, `func` and
-`shift` SDC) are committed under `views/` from R22 (79c1497), equal to R23's;
-the abstract is unchanged since R15.
+from one build to the next at four and at eight threads (R22, R23, R25 and
+R28), so one `make signoff` from an empty build folder on main passes
+`rebuilt` against the committed views. In R28, as in R23, every `signoff`
+check passed in the recorded run, and scan shift, the four-state check, the
+cell count, clock insertion, gating share, partial-load power and the checks
+of the views pass. Its `make signoff` ended with status 2 because of the
+idle ratio and the starting utilization. The hand-off views (LEF, Liberty at
+three corners, `func` and `shift` SDC) are committed under `views/` from R22
+(79c1497), equal to R23's and R28's; the abstract is unchanged since R15.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
