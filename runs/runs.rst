@@ -48,6 +48,8 @@ R25    b740bf8    8          gds      +0.054      0.000        +0.040       0 (g
 R26    b30ead3    8          8_cts    -0.110      -0.245       +0.040       not run      not run    not counted    not counted
 R26b   3e8fc67    8          10_eco2  +0.082      0.000        +0.029       0 (grt)      0          55,673         900,209
 R28    33a0907    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
+R29    e1f02fb    8          7_dpl    -3.229      -272.799     +0.050       not run      not run    not counted    814,898
+R30    e1f02fb    8          7_dpl    -1.888      -213.1       not run      not run      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -115,3 +117,10 @@ R28 is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
 in a clean clone of 33a0907, recorded in "R28 Closing run after the ECO
 numbering fix"; every stage and view equals R23's, and its hold is the
 sign-off figure at the fast corner.
+R29 and R30 are trials of logic restructuring before the ABC mapping, without
+an RTL change, recorded in "R29 and R30 Logic restructuring before mapping".
+Their ABC scripts were changed in clean clones of e1f02fb only. R29 ran at
+eight threads and was stopped after the timing report of ``7_dpl``; its row
+gives that report. R30 ran at four threads and was stopped in the second
+setup repair of ``7_dpl``; its row gives the end of the first. No flow file
+changed.

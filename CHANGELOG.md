@@ -75,11 +75,15 @@ Sign-off
 - Trial R26 took two area recoveries into the RTL on branch `bank-adder`
   (52.94% at the floorplan); its mutant draw catches 25 of 30 against 26,
   so it is not merged (R26 record).
+- Trials R29 and R30 restructured the logic before the ABC mapping (52.54%
+  and 52.93% at the floorplan) and failed setup at detailed placement, so
+  the synthesis script is unchanged (R29 and R30 record).
 - Partial-load power is 38.9% of full load (limit 40%).
 
 Known misses
 - Idle power is 31.7% of full load against 15%, after three attempts.
-- Utilization at the floorplan is 53.93% against 52% within 1%.
+- Utilization at the floorplan is 53.93% against 52% within 1%, after three
+  attempts.
 - The block carries no metal fill.
 - The other open items are listed in the README.
 

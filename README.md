@@ -29,7 +29,7 @@ Closing run after the ECO numbering fix".
 
 The design is **not signed off**. The project's checks fail on two listed
 misses: the idle power ratio (31.7% against 15%, three attempts) and the
-starting utilization (53.93% against 52% within 1%, two attempts), which the
+starting utilization (53.93% against 52% within 1%, three attempts), which the
 TPC fix of R18 to R20 raised in the outline fixed at RTL freeze. Partial load meets its
 limit (38.9% against 40%).
 
@@ -105,7 +105,7 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   The TPC unit's fix for a finger unassigned before its round opens needs
   eight per-finger sums (230 flip-flops, 24,118 um2 at synthesis), which the
   0.23% left in the frozen outline cannot hold. CI's floorplan check prints it
-  as a listed miss. Two attempts have been made. Trial R24 mapped for area
+  as a listed miss. Three attempts have missed it. Trial R24 mapped for area
   at synthesis (52.33% and 52.72% at the floorplan), failed setup at detailed
   placement by 1.4 to 2.8 ns in every large unit and was not taken ("R24
   Area-recovery mapping at synthesis"). Trial R26 recovered area in the RTL
@@ -116,7 +116,13 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   the ECO stage on its extraction, but the mutant draw on the changed RTL
   catches 25 of 30 against the bar of 26, because the shared adder brings an
   equivalent mutant of its own, so it was not merged ("R26 Area recovery in
-  the RTL");
+  the RTL"). Trials R29 and R30 restructured the logic before the ABC
+  mapping (`dc2` and resubstitution; 52.54% and 52.93% at the floorplan) and
+  failed setup at detailed placement (R29 -3.229 ns at `7_dpl`, R30 816
+  endpoints failing after the first repair, against R23's 2); mapping for
+  area only the logic whose endpoints have slack saved nothing, because two
+  thirds of the logic feeds an endpoint with less than 1.5 ns ("R29 and R30
+  Logic restructuring before mapping");
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
