@@ -18,8 +18,8 @@ the functional and the scan shift modes. All of them are rebuilt by
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
 from a run names it. The committed views are those of run R22 (commit
 79c1497), and run R23 rebuilt them byte for byte from an empty build folder
-in a clean checkout and passed ``signoff``; sections 2, 3.1, 4, 7, 8 and 10
-give R23's figures. The other sections give
+in a clean checkout and passed ``signoff``; sections 2, 3.1, 3.2, 4, 7, 8
+and 10 give R23's figures. The other sections give
 those of run R15, release 1.0 (commit bf3f756), or of an earlier run, as their
 text names. R23's abstract is equal to R15's, so the pin map and the supply
 straps of sections 1.1 and 2 hold for every one of them.
@@ -227,30 +227,36 @@ tester clock. Every port has a quarter of that period, 10.0 ns, as input and as
 output delay against its own clock, with a setup uncertainty of 1.2 ns. The
 resets are held high and ``scan_en`` and ``scan_mode`` are high.
 
-Every port path of run R15 met its budget at all three corners. The least
-slack of each kind is given in the following table, read from R15's sign-off
-timing (the ``slack`` check of ``signoff`` and the path tables that it writes
-for each mode and corner). Those tables keep the worst path of each endpoint,
-so the input setup row was also taken from a report of the paths from every
-input in OpenROAD on R15's final database with sign-off's slow parasitics and
-the functional constraints, which gave the same path and slack. The shift rows
-cover every path of that mode.
+Every port path of run R23 met its budget at all three corners (R28 rebuilt
+the same database). The least slack of each kind is given in the following
+table, read from R23's sign-off timing (the ``slack`` check of ``signoff`` and
+the path tables that it writes for each mode and corner). Those tables keep
+the worst path of each endpoint, so the input rows were also taken from
+reports of the paths from every input in OpenROAD on R23's final database
+with sign-off's parasitics and its constraints of the functional mode (setup
+at the slow corner, hold at the fast one), which gave the same paths and
+slacks. The output rows cover every output, since each is an endpoint of its
+own, and the shift rows cover every path of that mode.
 
 =====  ============  =======  =========  =========================================================
 Mode   Check         Corner   Slack, ns  Path
 =====  ============  =======  =========  =========================================================
-func   input setup   slow     +0.276     ``pt_in_data[97]`` to ``u_gate_pass_one``
-func   output setup  slow     +2.262     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
-func   input hold    fast     +0.042     ``ahb_hwdata[18]`` to ``u_ahb_bridge/hwdata_held[18]``
-func   output hold   fast     +0.126     ``g_finger[1].u_finger/y_state[2]`` to ``scan_out[2]``
-shift  setup         slow     +1.302     ``u_ahb_bridge/haddr_held[3]`` to ``u_cfg_regs/rdata[6]``
-shift  hold          fast     +0.042     ``ahb_hwdata[18]`` to ``u_ahb_bridge/hwdata_held[18]``
+func   input setup   slow     +0.080     ``pt_in_data[90]`` to ``u_gate_pass_one``
+func   output setup  slow     +1.151     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
+func   input hold    fast     +0.037     ``ahb_hwdata[2]`` to ``u_ahb_bridge/hwdata_held[2]``
+func   output hold   fast     +0.135     ``u_ahb_bridge/window_start`` to ``ahb_hreadyout``
+shift  setup         slow     +0.981     ``u_ahb_bridge/haddr_held[4]`` to the enable of ``_69042__clone7``
+shift  hold          fast     +0.037     ``ahb_hwdata[2]`` to ``u_ahb_bridge/hwdata_held[2]``
 =====  ============  =======  =========  =========================================================
 
 The least input hold slack lies on the data pin of an AHB-Lite write data
-register, and the least hold slack of the shift mode is the same path. In
-R14b both rows were a scan data pin (``scan_in[3]``, +0.043 ns). The shift
-setup row is a crossing bounded at 8.0 ns (section 3.3), not a port path.
+register, and the least hold slack of the shift mode is the same path. The
+shift setup row is a crossing from hclk to a core_clk clock gate, bounded at
+8.0 ns (section 3.3), not a port path. In R15 the rows were +0.276, +2.262,
++0.042, +0.126 (``scan_out[2]``), +1.302 and +0.042 ns; the output setup of
+``tpc_valid`` is lower, because the ECO stage now delays the clocks of the
+two TPC port registers by two cells each, towards the mean clock arrival of
+the port registers, which the port skew limit holds them to.
 
 3.3 The hclk crossing
 ---------------------

@@ -171,8 +171,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   unassigned after its round has opened keeps its symbols in the sum, which
   the specification now states, but the model refuses that case, so the bench
   does not play it;
-- the integration notes give R23's views and figures in sections 2, 3.1, 4,
-  7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
+- the integration notes give R23's views and figures in sections 2, 3.1,
+  3.2, 4, 7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
 
 The level is flat, so its sign-off timing is already flat timing.
 
