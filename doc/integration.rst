@@ -593,8 +593,9 @@ rebuilt them byte for byte and passed ``signoff``, ``rebuilt`` included. The
 project's own checks passed on R23, except the power
 ratio check on the idle ratio and the utilization check on the starting
 utilization. The design
-is therefore not signed off. Release 1.0 is run R15 (commit bf3f756), which
-missed both power ratios. The misses that stand in ``signoff/pending`` are
+is therefore not signed off. Release 1.1 is run R28 (commit 33a0907), whose
+stage files and views equal R23's. Release 1.0 is run R15 (commit bf3f756),
+which missed both power ratios. The misses that stand in ``signoff/pending`` are
 given in the following table.
 
 =====================  ===============================================  =============================================

@@ -1,6 +1,14 @@
 # Change log
 
-## Unreleased (main after 1.0)
+## 1.1
+
+Second release of the `rake` level to chip integration, built by run R28
+(commit 33a0907) from an empty build folder in a clean checkout. `signoff`
+passes it, but the design is not signed off, because the project's checks
+fail on the idle power ratio and the starting utilization (see the known
+misses). It replaces release 1.0 and fixes its TPC round map fault and its
+TPC unassignment fault. Later commits up to the release commit change
+documents and `runs/` alone.
 
 Design
 - TPC unit: a round takes `RLS_MAP` with its first weighted TPC symbol, or at
@@ -79,6 +87,12 @@ Sign-off
   and 52.93% at the floorplan) and failed setup at detailed placement, so
   the synthesis script is unchanged (R29 and R30 record).
 - Partial-load power is 38.9% of full load (limit 40%).
+
+Hand-off views
+- The committed views are those of run R22 (79c1497); runs R23 and R28
+  rebuilt them byte for byte from empty build folders, and `signoff`'s
+  `rebuilt` check compares them. The integration notes give R23's figures
+  (equal to R28's) in sections 2, 3.1, 3.2, 4, 7, 8 and 10.
 
 Known misses
 - Idle power is 31.7% of full load against 15%, after three attempts.

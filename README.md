@@ -33,9 +33,13 @@ starting utilization (53.93% against 52% within 1%, three attempts), which the
 TPC fix of R18 to R20 raised in the outline fixed at RTL freeze. Partial load meets its
 limit (38.9% against 40%).
 
-Release 1.0 (tag `v1.0`, commit 9954b3b) was cut from run R15 and is the last
-release. It has the TPC round map fault, the TPC unassignment fault and both
-power ratios as known misses, which the change log lists.
+Release 1.1 (tag `v1.1`) was cut from run R28 and is the last release; its
+release commit adds documents alone to R28's build, and `signoff run
+--release` judged it (R28 record, section on release 1.1). It has the idle
+power ratio and the starting utilization as known misses. Release 1.0 (tag
+`v1.0`, commit 9954b3b, run R15) has the TPC round map fault, the TPC
+unassignment fault and both power ratios as known misses, which the change
+log lists.
 
 ## Targets and results
 
