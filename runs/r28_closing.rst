@@ -57,3 +57,25 @@ with status 2, as R23's did.
 The ECO numbering fix leaves the closing build as it was, and one ``make
 signoff`` from an empty build folder on main's flow ends with SIGNOFF PASS.
 The two listed misses of the project's checks stay as in R23.
+
+4 Release 1.1
+=============
+
+Release 1.1 is R28's build. The release commit (bd4e1f1) adds to main the
+change log section 1.1 and the documents that name the release; from
+33a0907 to it, no file that the flow reads changed, and of the files that
+``signoff`` reads only the reason text of the ``start_utilization`` row in
+``signoff/pending``. ``signoff run signoff/rake.toml --release -j 8`` ran in
+a clean clone of bd4e1f1 with R28's build folder and its own output folder,
+in 24 minutes, and ended with **SIGNOFF PASS**: 31 checks passed, among them
+``record``, which compared the figures with the committed
+``runs/signoff.csv`` (18 of 18), and ``lock`` (2 of 2); frozen, levels and
+faults were not applicable. Mutants gave 26 of 30 and 20 of 20 with
+survivors 13, 23, 24 and 29, mutant 10 proved equivalent. The ``drc`` check
+left out the kit's extra rules, as it does for a release of over 10,000
+cells, and density was not checked. The lines are in
+``runs/excerpts/r28_release.txt``. The tag ``v1.1`` marks bd4e1f1.
+
+Not run for the release: the stricter copy of the kit's antenna deck that
+release 1.0 ran by hand, and the kit's density deck.
+

@@ -172,9 +172,10 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - the `mutants` check passes by one mutant, and its proof that mutant 10
   (finger 5's track branch enable stuck at 1, at its clock gate) changes no
   output does not always finish within the check's limit. It finished in
-  seven of eight runs on the current RTL (R23, R28, CI of 890d1d1, three
-  runs of the check alone or with CI's set of checks, and the second CI run
-  of 47de6ac); in the first CI run of 47de6ac it did not, the mutant counted
+  eight of nine runs on the current RTL (R23, R28, CI of 890d1d1, three
+  runs of the check alone or with CI's set of checks, the second CI run of
+  47de6ac and the release run of 1.1); in the first CI run of 47de6ac it
+  did not, the mutant counted
   as a survivor and the check failed with 25 of 30. The design and the draw
   are unchanged for it, so a CI run or a closing run can fail on it;
 - tests: mutant 29 (a timing-only change of the grant of a contended symbol on
