@@ -314,6 +314,9 @@ in every 128. Each grant is decided in the cycle before it is given, so a symbol
 is granted at the earliest in the cycle after its request rises, and it waits at
 most 3 x (NUM_FINGERS - 1) + 5 cycles for its grant. A symbol that ends on the
 sample at which the read timeline ends a symbol is not held off by the combiner.
+A symbol whose bank is inactive or being cleared takes no bank cycle, so neither
+the combiner's cycles nor the bank schedule hold it off. It is granted in the
+first cycle in which no symbol ahead of it in the order is granted.
 
 6.4 Unassigned fingers
 ----------------------
@@ -399,7 +402,9 @@ symbol of its fingers in a 25-bit sum, which cannot overflow. It
 ends when each of its fingers has ended its TPC field and all those symbols are
 weighted. A set says down when its sum is above zero. A set is reliable when any
 of its cells is reliable. The command is down when any reliable set with a finger
-in the round says down, and up otherwise. It is registered at ``tpc_valid`` (one
+in the round says down, and up otherwise. A TPC symbol whose bank is inactive or
+being cleared adds to its set's sum like any other, and only its bank
+contribution is discarded. The command is registered at ``tpc_valid`` (one
 cycle) and ``tpc_down``. When every finger of the round had its field in a gap
 slot, no command is sent.
 
@@ -408,6 +413,9 @@ chip of the latest cell is at the sample input, the combiner's two bank cycles
 included. The path takes 10 cycles: input register, despread, hand-off, grant
 decision, grant, two multiply stages, set accumulate, vote and output register.
 Under full contention the bound grows by 3 x (NUM_FINGERS - 1) cycles.
+When every symbol handed off on the sample of the latest TPC chip or in the
+three samples before it has a bank that is inactive or being cleared, the bound
+grows instead by one cycle for each of those symbols other than the latest.
 
 10 Configuration and resets
 ===========================
