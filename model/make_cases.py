@@ -696,8 +696,8 @@ def build_with_reset(scenario, num_fingers):
     for event in checks:
         event.index += cut
     result = rm.Result(before.events + [marker] + checks + after.events, soft + after.soft_bits,
-                       commands + [(time + cut, down, check, latest + cut, *rest)
-                                   for time, down, check, latest, *rest in after.tpc],
+                       commands + [(time + cut, down, latency, latest + cut, *rest)
+                                   for time, down, latency, latest, *rest in after.tpc],
                        cut + after.samples)
     result.samples_i = np.concatenate([samples_i, after_i[:after.samples]])
     result.samples_q = np.concatenate([samples_q, after_q[:after.samples]])
@@ -757,8 +757,11 @@ def write_case(folder, result):
     soft = "".join(f"{value & 0xFF:02x}\n" for pair in result.soft_bits for value in pair)
     (folder / "softbits.hex").write_text(soft)
     lines = []
-    for _, down, check, latest, *_ in result.tpc:
-        lines.append(f"{(int(down) << 28) | (int(check) << 24) | latest:08x}\n")
+    for _, down, latency, latest, *_ in result.tpc:
+        if latency.extra > 0xF or latest > 0xFFFFF:
+            raise rm.AmbiguousCase(f"TPC command at sample {latest} does not fit tpc.hex")
+        word = (int(down) << 28) | (latency.kind << 24) | (latency.extra << 20) | latest
+        lines.append(f"{word:08x}\n")
     (folder / "tpc.hex").write_text("".join(lines))
 
 
@@ -777,7 +780,9 @@ def summary(scenario, result):
         total += 2
         agree += int(np.sign(soft_i) == wanted_i[number]) + int(np.sign(soft_q) == wanted_q[number])
     saturated = sum(1 for pair in soft for value in pair if abs(value) == 127)
-    commands = " ".join(("D" if down else "U") + ("*" if check else "") for _, down, check, *_ in result.tpc)
+    marks = {rm.LATENCY_CONTENDED: "", rm.LATENCY_ALONE: "*", rm.LATENCY_BANK_FREE: "+"}
+    commands = " ".join(("D" if down else "U") + marks[latency.kind] + (str(latency.extra) if latency.extra else "")
+                        for _, down, latency, *_ in result.tpc)
     return (f"{scenario.name:13s} samples {result.samples:6d}  soft {len(soft):5d}"
             f"  agree {agree}/{total}  sat {saturated}  drops {receiver.drop_count}"
             f"  lost {receiver.sb_lost}  tpc [{commands}]")

@@ -4,6 +4,7 @@
 import bisect
 import heapq
 from dataclasses import dataclass, field
+from typing import NamedTuple
 
 import numpy as np
 
@@ -149,6 +150,17 @@ class Read:
 class Hold:
     index: int
     samples: int
+
+
+# Latency classes of a TPC command, as carried in tpc.hex
+LATENCY_CONTENDED = 0
+LATENCY_ALONE     = 1
+LATENCY_BANK_FREE = 2
+
+
+class Latency(NamedTuple):
+    kind: int
+    extra: int = 0
 
 
 @dataclass
@@ -635,6 +647,7 @@ class Receiver:
         self.fields = {}
         self.ignored = set()
         self.contributions = {}
+        self.free_handoffs = set()
         self.commands = []
         self.probes = {}
 
@@ -842,12 +855,20 @@ class Receiver:
                             f"symbol of finger {finger}")
         z_i = sat(rnd(y_i * h_i + y_q * h_q, shift), 16)
         z_q = sat(rnd(y_q * h_i - y_i * h_q, shift), 16)
+        free = self.bank_free(bank, time)
+        if free:
+            self.free_handoffs.add((time, finger))
         accepted = self.contribute(time, finger, bank, number, z_i, z_q)
         if tpc:
             record = self.fields.setdefault((output.epoch.number, slot), TpcField(time))
             record.total += z_i + z_q
-            if not accepted:
-                self.problem(time, f"TPC symbol of finger {finger} not taken by its bank")
+            if not accepted and not free:
+                self.problem(time, f"TPC symbol of finger {finger} dropped by its bank")
+
+    def bank_free(self, bank, time):
+        # Inactive or being swept, so the symbol takes no bank cycle
+        sweeping = self.sweep_end[bank] is not None and time < self.sweep_end[bank]
+        return not self.active[bank] or sweeping
 
     def bank_settled(self, bank, low, high):
         return not any(changed == bank and start <= high and low <= end
@@ -863,8 +884,7 @@ class Receiver:
             self.problem(time, "contribution before the start-up sweep is surely over")
         if not self.bank_settled(bank, time - BANK_EARLY, time + BANK_LATE):
             self.problem(time, f"contribution to bank {bank} as it changes")
-        sweeping = self.sweep_end[bank] is not None and time < self.sweep_end[bank]
-        if not self.active[bank] or sweeping:
+        if self.bank_free(bank, time):
             return False
 
         before = (number - self.last_read_at(time - BANK_EARLY)) % 1024
@@ -1029,13 +1049,18 @@ class Receiver:
             if reliable and total > 0:
                 down = True
         ends = [current.ended[finger][0] for finger in current.members]
-        check = time == latest and ends.count(latest) == 1 and not self.contended(latest)
-        self.commands.append((time, down, check, latest, sums, dict(current.reliable)))
+        latency = Latency(LATENCY_CONTENDED)
+        near = self.handoffs_near(latest)
+        if time == latest and len(near) == 1 and ends.count(latest) == 1:
+            latency = Latency(LATENCY_ALONE)
+        elif time == latest and len(near) > 1 and all(handoff in self.free_handoffs for handoff in near):
+            latency = Latency(LATENCY_BANK_FREE, len(near) - 1)
+        self.commands.append((time, down, latency, latest, sums, dict(current.reliable)))
 
-    def contended(self, time):
+    def handoffs_near(self, time):
         low = bisect.bisect_left(self.handoffs, (time - TPC_CONTENTION, -1))
         high = bisect.bisect_right(self.handoffs, (time, MAX_FINGERS))
-        return high - low > 1
+        return self.handoffs[low:high]
 
     # --------------------------------------------------------------------------
     # Register probes

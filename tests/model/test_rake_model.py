@@ -270,9 +270,9 @@ def test_reliable_down_wins(threshold, down):
     second = finger(1, 1, [(47, (30, 20))], [symbol(110, 0, (60, 60), tpc=True)], [(110, 0, False)])
     receiver = receive(settings(threshold=threshold, tpc_first=0), [first, second], banks=(0, 1))
     assert receiver.problems == []
-    (time, command, check, latest, sums, _), = receiver.commands
+    (time, command, latency, latest, sums, _), = receiver.commands
     assert command == down
-    assert (time, check, latest) == (110, True, 110)
+    assert (time, latency, latest) == (110, rm.Latency(rm.LATENCY_ALONE), 110)
     assert sums[0] < 0 < sums[1]
 
 
@@ -335,6 +335,50 @@ def test_pilot_during_threshold_recheck_is_refused():
     receiver = rm.Receiver(settings(threshold=16), [first], controls, [], 2000)
     receiver.run({})
     assert any("SIR_THRESH changes" in message for _, message in receiver.problems)
+
+
+def test_tpc_symbol_on_an_inactive_bank_adds_to_its_set():
+    outputs = [finger(0, 1, [(45, (40, 10))], [symbol(100, 0, (50, 50), tpc=True)], [(100, 0, False)])]
+    receiver = receive(settings(threshold=16, tpc_first=0), outputs)
+    assert receiver.problems == []
+    assert receiver.contributions == {}
+    (_, down, latency, _, sums, _), = receiver.commands
+    assert sums == {1: 5000}
+    assert down
+    assert latency == rm.Latency(rm.LATENCY_ALONE)
+
+
+def test_tpc_symbol_dropped_by_the_window_is_refused():
+    outputs = [finger(0, 0, [(45, (40, 10))], [symbol(100, 600, (50, 50), tpc=True)], [(100, 0, False)])]
+    receiver = receive(settings(threshold=16, tpc_first=0), outputs)
+    assert receiver.drop_count == 1
+    assert receiver.problems == [(100, "TPC symbol of finger 0 dropped by its bank")]
+
+
+def test_tpc_symbol_on_a_bank_that_changes_is_refused():
+    outputs = [finger(0, 1, [(45, (40, 10))], [symbol(100, 0, (50, 50), tpc=True)], [(100, 0, False)])]
+    controls = [(0, "bank", 0, True), (0, "assign", 0, outputs[0].epoch), (98, "bank", 1, True)]
+    receiver = rm.Receiver(settings(threshold=16, tpc_first=0), outputs, controls, [], 2000)
+    receiver.run({})
+    assert (100, "contribution to bank 1 as it changes") in receiver.problems
+
+
+@pytest.mark.parametrize("other_bank, other_time, latency", [
+    (1, 100, rm.Latency(rm.LATENCY_BANK_FREE, 1)),
+    (1, 97, rm.Latency(rm.LATENCY_BANK_FREE, 1)),
+    (1, 96, rm.Latency(rm.LATENCY_ALONE)),
+    (0, 97, rm.Latency(rm.LATENCY_CONTENDED)),
+])
+def test_latency_class_of_a_command(other_bank, other_time, latency):
+    # Finger 1 ends its field at sample 100 on inactive bank 1, and finger 0
+    # ends its own on bank 0 or bank 1 at or before it
+    pilot = [(45, (40, 10))]
+    first = finger(0, other_bank, pilot, [symbol(other_time, 0, (10, 10), tpc=True)], [(other_time, 0, False)])
+    second = finger(1, 1, pilot, [symbol(100, 0, (50, 50), tpc=True)], [(100, 0, False)])
+    receiver = receive(settings(threshold=16, tpc_first=0), [first, second])
+    assert receiver.problems == []
+    (time, _, found, latest, _, _), = receiver.commands
+    assert (time, latest, found) == (100, 100, latency)
 
 
 def test_gap_round_sends_nothing():
