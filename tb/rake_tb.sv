@@ -18,6 +18,8 @@ module rake_tb;
   localparam int  QUEUE_SIZE      = 256;
   localparam int  SAMPLE_CYCLES   = 16;
   localparam int  TPC_BOUND       = 12;
+  localparam int  TPC_ALONE       = 1;
+  localparam int  TPC_BANK_FREE   = 2;
   localparam int  CORE_RELEASE    = 2;
   localparam int  AHB_TIMEOUT     = 200;
   localparam int  EVENT_SLOT      = 0;
@@ -477,6 +479,15 @@ module rake_tb;
     for (int n = 0; n < num_samples; n++)
       if (sample_words[n][19:17] != 3'b000) fail($sformatf("samples.hex line %0d: bits above rx_frame set", n + 1));
     if (num_soft_bits % 2 != 0) fail("softbits.hex holds an odd number of soft bits");
+    for (int n = 0; n < num_commands; n++) begin
+      if (command_words[n][31:29] != 3'b000)
+        fail($sformatf("tpc.hex line %0d: bits above down set", n + 1));
+      if (command_words[n][27:24] > TPC_BANK_FREE)
+        fail($sformatf("tpc.hex line %0d: unknown latency class %0d", n + 1, command_words[n][27:24]));
+      if ((command_words[n][27:24] == TPC_BANK_FREE) != (command_words[n][23:20] != 4'h0))
+        fail($sformatf("tpc.hex line %0d: latency class %0d with %0d extra cycles", n + 1,
+                       command_words[n][27:24], command_words[n][23:20]));
+    end
     last_index = 0;
     for (int n = 0; n < num_events; n++) begin
       int kind;
@@ -554,15 +565,18 @@ module rake_tb;
       return;
     end
     word    = command_words[commands_seen][31:0];
-    sample  = int'(word[23:0]);
+    sample  = int'(word[19:0]);
     latency = (core_cycle - 1) - (play_start + SAMPLE_CYCLES * sample);
     bound   = TPC_BOUND + 3 * (num_fingers - 1);
     if (down != (word[31:28] == 4'h1))
       fail($sformatf("TPC command %0d: got %s, expected %s", commands_seen, command_name(down),
                      command_name(word[31:28] == 4'h1)));
-    if (word[27:24] == 4'h1 && latency > TPC_BOUND)
+    if (word[27:24] == TPC_ALONE && latency > TPC_BOUND)
       fail($sformatf("TPC command %0d: latency %0d cycles from sample %0d, bound %0d without contention",
                      commands_seen, latency, sample, TPC_BOUND));
+    if (word[27:24] == TPC_BANK_FREE && latency > TPC_BOUND + int'(word[23:20]))
+      fail($sformatf("TPC command %0d: latency %0d cycles from sample %0d, bound %0d on inactive banks",
+                     commands_seen, latency, sample, TPC_BOUND + int'(word[23:20])));
     if (latency < 1 || latency > bound)
       fail($sformatf("TPC command %0d: latency %0d cycles from sample %0d, outside 1 to %0d",
                      commands_seen, latency, sample, bound));
