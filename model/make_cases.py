@@ -421,9 +421,16 @@ def compressed(num_fingers):
 
 def backpressure(num_fingers):
     link = Downlink(4, tpc_first=600, tpc_length=1, data_seed=909)
-    cells = {0: Cell(352, 48, 0, 1, 0, 8, 12, (Path(0, 0.55 + 0.20j), Path(10, -0.30 + 0.30j)))}
-    fingers = [Finger(0, 0, 0), Finger(1, 0, 1)]
-    scenario = Scenario("backpressure", cells, link, 2400, sigma=1024, seed=1009, t_ref=0, depth=64,
+    cells = {
+        0: Cell(352, 48, 0, 1, 0, 8, 12, (Path(0, 0.55 + 0.20j), Path(10, -0.30 + 0.30j))),
+        1: Cell(352, 48, 0, 1, 1, 8, 12, ()),
+    }
+    # Bank 1 stays off, and its entry gives fingers 2 and 3 path 0 of cell 0.
+    # Their symbols end on the sample whose rd_sym_end starts a combiner slot,
+    # one sample before the read time of the model, so finger 3 always waits
+    # a cycle behind finger 2 and its grant falls in the slot's hold-off.
+    fingers = [Finger(0, 0, 0), Finger(1, 0, 1), Finger(2, 1, offset=48), Finger(3, 1, offset=48)]
+    scenario = Scenario("backpressure", cells, link, 5000, sigma=1024, seed=1009, t_ref=0, depth=64,
                         scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x01)
     # 15 symbols fit, the second hold loses the symbols beyond 16
     scenario.timed = [
@@ -436,6 +443,14 @@ def backpressure(num_fingers):
         Read(1416, rm.SB_LOST),
     ]
     scenario.finals = final_reads(1800, [0])
+
+    # Fingers 0 and 1 leave one at a time, each clear of its own symbols, so
+    # the slot 0 round has only symbols that take no bank cycle
+    scenario.finals += [
+        Write(2411, rm.ASSIGN, 0b1110),
+        Write(2421, rm.ASSIGN, 0b1100),
+        Read(2425, rm.ASSIGN),
+    ]
     return scenario
 
 

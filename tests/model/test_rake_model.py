@@ -472,6 +472,20 @@ def test_tpc_case_leaves_out_a_finger_unassigned_before_its_round():
     assert sums[1] < 0 < sums[1] + record.total
 
 
+def test_backpressure_case_ends_a_round_on_inactive_banks_at_a_read():
+    # Fingers 2 and 3 end the slot 0 field together, with no other symbol
+    # near it, on the sample whose rd_sym_end starts a combiner slot. That is
+    # one sample before the read time of the model.
+    result = make_cases.build(make_cases.backpressure(8), 8)
+    receiver = result.notes["receiver"]
+    (_, _, latency, latest, sums, _), = result.tpc
+    assert latency == rm.Latency(rm.LATENCY_BANK_FREE, 1)
+    assert latest + 1 in receiver.reads
+    assert receiver.handoffs_near(latest) == [(latest, 2), (latest, 3)]
+    assert set(sums) == {1}
+    assert not receiver.active[1]
+
+
 def test_core_reset_case():
     scenario = make_cases.core_reset(8)
     result = make_cases.build(scenario, 8)
@@ -505,7 +519,7 @@ def test_restart_refused_when_configuration_lands_late():
 def test_cases_rebuild_exactly(tmp_path):
     if not (CASES / "partial").exists():
         pytest.skip("cases not generated")
-    make_cases.main(["--out", str(tmp_path), "--only", "partial", "tpc", "core_reset"])
-    for name in ("partial", "tpc", "core_reset"):
+    make_cases.main(["--out", str(tmp_path), "--only", "partial", "backpressure", "tpc", "core_reset"])
+    for name in ("partial", "backpressure", "tpc", "core_reset"):
         for file_name in make_cases.CASE_FILES:
             assert (tmp_path / name / file_name).read_bytes() == (CASES / name / file_name).read_bytes()
