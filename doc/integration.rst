@@ -632,7 +632,9 @@ floorplan puts them. Four of the 30 drawn mutants survive on R23's RTL with
 the bench of 4ac2d49, the same four as in R15, within the bar of the
 ``mutants`` check. Three are shown
 equivalent, and one (mutant 29, in the weighting unit's grant) moves only the
-cycle of ``tpc_valid`` under contention, within the specified bound.
+cycle of ``tpc_valid`` under contention. Since the specification bounds the
+TPC latency of symbols on inactive banks, the ``backpressure`` run catches it
+(bench cases document, section 4.2).
 
 In release 1.0, a write of ``RLS_MAP`` or ``SLOTFMT`` while a TPC round is
 open can give a wrong or a missing TPC command for that slot. The fault was

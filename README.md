@@ -169,7 +169,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   first round had taken (trial R26b). R22 and R23 added none of them in the
   second round. The numbering now continues, and run R28 repeats R23's
   build with the fixed stage;
-- the `mutants` check passes by one mutant, and its proof that mutant 10
+- the `mutants` check passed by one mutant before mutant 29 was caught (see
+  the tests item below), and its proof that mutant 10
   (finger 5's track branch enable stuck at 1, at its clock gate) changes no
   output does not always finish within the check's limit. It finished in
   eight of nine runs on the current RTL (R23, R28, CI of 890d1d1, three
@@ -177,13 +178,15 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   47de6ac and the release run of 1.1); in the first CI run of 47de6ac it
   did not, the mutant counted
   as a survivor and the check failed with 25 of 30. The design and the draw
-  are unchanged for it, so a CI run or a closing run can fail on it;
-- tests: mutant 29 (a timing-only change of the grant of a contended symbol on
-  an inactive bank) survives, and the generator refuses TPC symbols on
-  inactive banks (bench cases document, section 4.2). A member finger
-  unassigned after its round has opened keeps its symbols in the sum, which
-  the specification now states, but the model refuses that case, so the bench
-  does not play it;
+  are unchanged for it;
+- tests: a member finger unassigned after its round has opened keeps its
+  symbols in the sum, which the specification now states, but the model
+  refuses that case, so the bench does not play it. Mutant 29 (the grant of
+  a waiting symbol on an inactive bank) is caught by the `backpressure` run
+  since the TPC bound for such symbols was specified (bench cases document,
+  section 4.2), and the mutants check then gave 27 of 30. If the proof of
+  mutant 10 does not finish, that would be 26 of 30, above the check's bar
+  of 85%, but no such run was made;
 - the integration notes give R23's views and figures in sections 2, 3.1,
   3.2, 4, 7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
 
