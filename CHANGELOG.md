@@ -1,5 +1,20 @@
 # Change log
 
+## Unreleased (main after 1.1)
+
+Specification
+- A symbol whose bank is inactive or being cleared is never held off by the
+  bank schedule or the combiner, its TPC copy still adds to its set's sum,
+  and the TPC decision bound grows by one cycle per such symbol when every
+  symbol near the latest TPC chip is of that kind. This states the weighting
+  unit's arbitration as built; the RTL is unchanged.
+
+Tests
+- The model takes a TPC symbol whose bank is inactive or being cleared, and
+  gives each TPC command a latency class that the bench checks.
+- The `backpressure` run ends with a TPC round of fingers 2 and 3 on an
+  inactive bank, which catches mutant 29; the mutant check gives 27 of 30.
+
 ## 1.1
 
 Second release of the `rake` level to chip integration, built by run R28

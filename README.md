@@ -187,6 +187,13 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   section 4.2), and the mutants check then gave 27 of 30. If the proof of
   mutant 10 does not finish, that would be 26 of 30, above the check's bar
   of 85%, but no such run was made;
+- the combiner's read of a symbol starts one sample earlier in the design
+  than the read timeline of the specification, section 3.2, and the model
+  place it: a probe build of the bench, made while the TPC bound above was
+  added, saw the combiner's slot for the symbol that ends at sample 4,855
+  start three cycles after sample 4,854 (bench cases document, section
+  4.2). The committed bench passes with it, and whether the specification's
+  formula or the design should change has not been worked out;
 - the integration notes give R23's views and figures in sections 2, 3.1,
   3.2, 4, 7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
 
