@@ -209,3 +209,19 @@ an inactive bank.
 Not run: the views, power, the project's checks and the rest of ``signoff``
 on either branch commit. The ECO figures are the stage's own on its
 extraction, not sign-off's.
+
+8 Mutant draw with the bank-free TPC bound
+==========================================
+
+The specification now fixes the TPC bound for symbols on inactive banks, and
+the ``backpressure`` run catches mutant 29 (f74e266). The branch's RTL and
+``design.json`` (9a92f2e) were checked out over f74e266 in a scratch clone,
+and ``signoff run signoff/rake.toml --only design,bench,coverage,mutants -j
+4`` passed every one of the four checks: bench 16 of 16, and mutants 26 of 30
+and 20 of 20, with survivors 13 (the shared adder's saturation compare), 14
+(``smp_i[3]`` of ``rx_front``), 23 and 24. The bar no longer blocks the
+merge, but the margin is zero: the draw holds mutant 10 (finger 5's track
+enable), whose equivalence proof did not finish in one of nine runs on main,
+and such a run would give 25 of 30. The merge, the views and a closing run
+are left for later.
+

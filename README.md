@@ -120,7 +120,9 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   the ECO stage on its extraction, but the mutant draw on the changed RTL
   catches 25 of 30 against the bar of 26, because the shared adder brings an
   equivalent mutant of its own, so it was not merged ("R26 Area recovery in
-  the RTL"). Trials R29 and R30 restructured the logic before the ABC
+  the RTL"). With the bench that now catches mutant 29, the same draw gives
+  26 of 30 (record section 8), so the recovery can be merged, with no margin
+  on that check; the merge and its closing run are still to be done. Trials R29 and R30 restructured the logic before the ABC
   mapping (`dc2` and resubstitution; 52.54% and 52.93% at the floorplan) and
   failed setup at detailed placement (R29 -3.229 ns at `7_dpl`, R30 816
   endpoints failing after the first repair, against R23's 2); mapping for
