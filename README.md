@@ -13,8 +13,13 @@ neighbour's 136-bit pass-through bus through two register stages.
 
 Main holds run R28, built by one `make signoff SIGNOFF_ARGS=--record
 FLOW_THREADS=8` from an empty build folder in a clean clone of main at
-33a0907, whose flow, RTL, constraints and views are main's (later commits
-change documents and `runs/` alone). Every stage and view of that build came
+33a0907, whose flow, RTL, constraints and views are main's. Later commits
+change documents and `runs/`, and f74e266 also the specification, the model,
+the cases and the bench, so that the bench catches mutant 29 (27 of 30 in
+`signoff run --only design,bench,coverage,mutants` on that commit). Run R31,
+one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an empty build
+folder in a clean clone of f74e266, was still running when this was written;
+its stage files up to `10_eco` are byte-identical to R28's. Every stage and view of that build came
 out byte-identical to those of runs R22 and R23, the ECO stage's second
 round included, whose numbering of added cells was fixed after R23
 (8b83bef), so `signoff` passed `rebuilt` and ended with **SIGNOFF PASS** (30
@@ -69,7 +74,7 @@ with its extracted parasitics, in the same `make signoff`.
 | Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (R23; R20's first run had 25 of 30, before 4ac2d49); survivors in the bench cases document, section 4 | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 20 of 20 with the bench of f74e266 (R23 and R28: 26 of 30, before mutant 29 was caught); survivors in the bench cases document, section 4 | signoff `mutants` |
 | Scan | eight chains within 5% | eight chains of 783 or 784, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
