@@ -50,6 +50,7 @@ R26b   3e8fc67    8          10_eco2  +0.082      0.000        +0.029       0 (g
 R28    33a0907    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
 R29    e1f02fb    8          7_dpl    -3.229      -272.799     +0.050       not run      not run    not counted    814,898
 R30    e1f02fb    8          7_dpl    -1.888      -213.1       not run      not run      not run    not counted    not counted
+R31    f74e266    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -124,3 +125,8 @@ eight threads and was stopped after the timing report of ``7_dpl``; its row
 gives that report. R30 ran at four threads and was stopped in the second
 setup repair of ``7_dpl``; its row gives the end of the first. No flow file
 changed.
+R31 is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+in a clean clone of f74e266, after the bench began to catch mutant 29,
+recorded in "R31 Closing run after the bank-free TPC bound"; every stage
+equals R28's, and its hold is the sign-off figure at the fast corner.
+

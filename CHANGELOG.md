@@ -15,6 +15,11 @@ Tests
 - The `backpressure` run ends with a TPC round of fingers 2 and 3 on an
   inactive bank, which catches mutant 29; the mutant check gives 27 of 30.
 
+Sign-off
+- Run R31, one `make signoff SIGNOFF_ARGS=--record` from an empty build
+  folder on f74e266, rebuilt R28 byte for byte and ended `signoff` with
+  SIGNOFF PASS, mutants 27 of 30 (R31 record).
+
 ## 1.1
 
 Second release of the `rake` level to chip integration, built by run R28

@@ -18,8 +18,10 @@ change documents and `runs/`, and f74e266 also the specification, the model,
 the cases and the bench, so that the bench catches mutant 29 (27 of 30 in
 `signoff run --only design,bench,coverage,mutants` on that commit). Run R31,
 one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an empty build
-folder in a clean clone of f74e266, was still running when this was written;
-its stage files up to `10_eco` are byte-identical to R28's. Every stage and view of that build came
+folder in a clean clone of f74e266, rebuilt every stage file of R28 byte for
+byte and ended `signoff` with **SIGNOFF PASS** (30 checks, mutants 27 of 30),
+and its recorded `runs/signoff.csv` equals the committed one ("R31 Closing
+run after the bank-free TPC bound"). Every stage and view of that build came
 out byte-identical to those of runs R22 and R23, the ECO stage's second
 round included, whose numbering of added cells was fixed after R23
 (8b83bef), so `signoff` passed `rebuilt` and ended with **SIGNOFF PASS** (30
