@@ -44,9 +44,15 @@ count.
 2 The project's checks
 ======================
 
-The project's own checks run after ``signoff`` in the same make. They were
-still running when this record was written, and their results are not given
-here; R28's were as stated in its record, on byte-identical stage files.
+The project's checks ran after ``signoff`` in the same make with R28's
+results: the four-state check and scan shift (eight chains of 783 or 784
+flip-flops, no mismatch) passed, and so did the cell count, clock insertion
+(2.355 ns at slow for core_clk, 0.842 ns for hclk), the gating share
+(99.63%), partial load (38.9%) and the abstract, constraint and timing-model
+checks. Utilization failed at 53.93% at the floorplan and the idle ratio at
+31.7%, both listed in ``signoff/pending``, and every check failed on its bad
+case as it should. The make took 3 h 1 min, against R28's 2 h 30 min, and
+ended with an error status from those two listed misses.
 
 3 Outcome
 =========
