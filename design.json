@@ -11,6 +11,7 @@
     "rtl/chan_est.sv",
     "rtl/weight_unit.sv",
     "rtl/deskew_bank.sv",
+    "rtl/bank_adder.sv",
     "rtl/combiner.sv",
     "rtl/tpc_unit.sv",
     "rtl/cfg_regs.sv",

@@ -7,23 +7,21 @@ module deskew_bank (
   input  logic        rst_n,
   input  logic        acc_valid,
   input  logic [8:0]  acc_addr,
-  input  logic [31:0] acc_value,
+  input  logic [8:0]  rmw_addr,
+  input  logic [31:0] rmw_sum,
   input  logic        cmb_read,
   input  logic        cmb_clear,
   input  logic [8:0]  cmb_addr,
   input  logic        sweep_write,
   input  logic [8:0]  sweep_addr,
   output logic [31:0] rdata,
+  output logic        rmw_write,
   output logic        gate_en
 );
 
   logic        pipe_load;
   logic        read_issued;
   logic        rmw_read;
-  logic        rmw_write;
-  logic [8:0]  rmw_addr;
-  logic [31:0] rmw_value;
-  logic [31:0] rmw_sum;
 
   logic        sram_enable;
   logic        sram_write;
@@ -36,15 +34,9 @@ module deskew_bank (
   // Read-modify-write pipeline
   // -----------------------------------------------------------------------------
   // The read is taken at the edge that ends the acc_valid cycle, its data is
-  // registered at the next edge, and the saturated sum is written at the one
-  // after. The bank schedule keeps every other access off those two edges.
-  always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      rmw_addr  <= acc_addr;
-      rmw_value <= acc_value;
-    end
-  end
-
+  // registered at the next edge, and the saturated sum of the shared adder is
+  // written at the one after. The bank schedule keeps every other access off
+  // those two edges.
   assign pipe_load = acc_valid || cmb_read || rmw_read || rmw_write || read_issued;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,19 +49,6 @@ module deskew_bank (
       rmw_write   <= rmw_read;
       read_issued <= acc_valid || cmb_read;
     end
-  end
-
-  for (genvar c = 0; c < 2; c++) begin : g_component
-    logic signed [15:0] stored;
-    logic signed [15:0] added;
-    logic signed [16:0] total;
-
-    assign stored = rdata[16*c+:16];
-    assign added  = rmw_value[16*c+:16];
-    assign total  = 17'(stored) + 17'(added);
-
-    assign rmw_sum[16*c+:16] = (total > 17'sd32767)  ? 16'sd32767  :
-                               (total < -17'sd32767) ? -16'sd32767 : total[15:0];
   end
 
   // -----------------------------------------------------------------------------

@@ -139,6 +139,9 @@ module rake #(
   logic [5:0]            sweep_write;
   logic [5:0][8:0]       sweep_addr;
   logic [5:0][31:0]      bank_rdata;
+  logic [5:0]            rmw_write;
+  logic [8:0]            rmw_addr;
+  logic [31:0]           rmw_sum;
   logic [5:0]            bank_ready;
   logic [9:0]            last_read;
   logic [15:0]           sb_lost;
@@ -497,18 +500,34 @@ module rake #(
   // -----------------------------------------------------------------------------
   // Deskew banks
   // -----------------------------------------------------------------------------
+  // One adder serves the six banks, because at most one of them writes a
+  // contribution in any cycle.
+  bank_adder u_bank_adder (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .acc_valid  (acc_valid),
+    .acc_addr   (acc_addr),
+    .acc_value  (acc_value),
+    .rmw_write  (rmw_write),
+    .bank_rdata (bank_rdata),
+    .rmw_addr   (rmw_addr),
+    .rmw_sum    (rmw_sum)
+  );
+
   deskew_bank u_bank_0 (
     .clk         (bank_gclk[0]),
     .rst_n       (rst_n),
     .acc_valid   (acc_valid[0]),
     .acc_addr    (acc_addr),
-    .acc_value   (acc_value),
+    .rmw_addr    (rmw_addr),
+    .rmw_sum     (rmw_sum),
     .cmb_read    (cmb_read[0]),
     .cmb_clear   (cmb_clear[0]),
     .cmb_addr    (cmb_addr),
     .sweep_write (sweep_write[0]),
     .sweep_addr  (sweep_addr[0]),
     .rdata       (bank_rdata[0]),
+    .rmw_write   (rmw_write[0]),
     .gate_en     (bank_gate_en[0])
   );
 
@@ -517,13 +536,15 @@ module rake #(
     .rst_n       (rst_n),
     .acc_valid   (acc_valid[1]),
     .acc_addr    (acc_addr),
-    .acc_value   (acc_value),
+    .rmw_addr    (rmw_addr),
+    .rmw_sum     (rmw_sum),
     .cmb_read    (cmb_read[1]),
     .cmb_clear   (cmb_clear[1]),
     .cmb_addr    (cmb_addr),
     .sweep_write (sweep_write[1]),
     .sweep_addr  (sweep_addr[1]),
     .rdata       (bank_rdata[1]),
+    .rmw_write   (rmw_write[1]),
     .gate_en     (bank_gate_en[1])
   );
 
@@ -532,13 +553,15 @@ module rake #(
     .rst_n       (rst_n),
     .acc_valid   (acc_valid[2]),
     .acc_addr    (acc_addr),
-    .acc_value   (acc_value),
+    .rmw_addr    (rmw_addr),
+    .rmw_sum     (rmw_sum),
     .cmb_read    (cmb_read[2]),
     .cmb_clear   (cmb_clear[2]),
     .cmb_addr    (cmb_addr),
     .sweep_write (sweep_write[2]),
     .sweep_addr  (sweep_addr[2]),
     .rdata       (bank_rdata[2]),
+    .rmw_write   (rmw_write[2]),
     .gate_en     (bank_gate_en[2])
   );
 
@@ -547,13 +570,15 @@ module rake #(
     .rst_n       (rst_n),
     .acc_valid   (acc_valid[3]),
     .acc_addr    (acc_addr),
-    .acc_value   (acc_value),
+    .rmw_addr    (rmw_addr),
+    .rmw_sum     (rmw_sum),
     .cmb_read    (cmb_read[3]),
     .cmb_clear   (cmb_clear[3]),
     .cmb_addr    (cmb_addr),
     .sweep_write (sweep_write[3]),
     .sweep_addr  (sweep_addr[3]),
     .rdata       (bank_rdata[3]),
+    .rmw_write   (rmw_write[3]),
     .gate_en     (bank_gate_en[3])
   );
 
@@ -562,13 +587,15 @@ module rake #(
     .rst_n       (rst_n),
     .acc_valid   (acc_valid[4]),
     .acc_addr    (acc_addr),
-    .acc_value   (acc_value),
+    .rmw_addr    (rmw_addr),
+    .rmw_sum     (rmw_sum),
     .cmb_read    (cmb_read[4]),
     .cmb_clear   (cmb_clear[4]),
     .cmb_addr    (cmb_addr),
     .sweep_write (sweep_write[4]),
     .sweep_addr  (sweep_addr[4]),
     .rdata       (bank_rdata[4]),
+    .rmw_write   (rmw_write[4]),
     .gate_en     (bank_gate_en[4])
   );
 
@@ -577,13 +604,15 @@ module rake #(
     .rst_n       (rst_n),
     .acc_valid   (acc_valid[5]),
     .acc_addr    (acc_addr),
-    .acc_value   (acc_value),
+    .rmw_addr    (rmw_addr),
+    .rmw_sum     (rmw_sum),
     .cmb_read    (cmb_read[5]),
     .cmb_clear   (cmb_clear[5]),
     .cmb_addr    (cmb_addr),
     .sweep_write (sweep_write[5]),
     .sweep_addr  (sweep_addr[5]),
     .rdata       (bank_rdata[5]),
+    .rmw_write   (rmw_write[5]),
     .gate_en     (bank_gate_en[5])
   );
 

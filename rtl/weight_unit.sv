@@ -172,7 +172,9 @@ module weight_unit #(
   logic signed [11:0] op_y_i;
   logic signed [11:0] op_y_q;
   logic signed [12:0] op_h_i;
-  logic signed [12:0] op_h_q;
+  logic signed [12:0] op_y_sum;
+  logic signed [13:0] op_h_sum;
+  logic signed [13:0] op_h_diff;
   logic [9:0]         op_num;
   logic               op_tpc;
   logic               op_tpc_last;
@@ -186,14 +188,17 @@ module weight_unit #(
     end
   end
 
-  // Loaded once more after the last grant, so the multiplier inputs rest at zero
+  // Loaded once more after the last grant, so the multiplier inputs rest at
+  // zero. The sums feed the three-multiplier form of the complex product.
   always_ff @(posedge gclk) begin
     if (grant_any || op_valid) begin
-      op_y_i  <= select_y_i;
-      op_y_q  <= select_y_q;
-      op_h_i  <= select_h_i;
-      op_h_q  <= select_h_q;
-      op_bank <= grant_bank;
+      op_y_i    <= select_y_i;
+      op_y_q    <= select_y_q;
+      op_h_i    <= select_h_i;
+      op_y_sum  <= 13'(signed'(select_y_i)) + 13'(signed'(select_y_q));
+      op_h_sum  <= 14'(signed'(select_h_i)) + 14'(signed'(select_h_q));
+      op_h_diff <= 14'(signed'(select_h_q)) - 14'(signed'(select_h_i));
+      op_bank   <= grant_bank;
     end
   end
 
@@ -209,10 +214,9 @@ module weight_unit #(
   // -----------------------------------------------------------------------------
   // Products
   // -----------------------------------------------------------------------------
-  logic signed [24:0] prod_ii;
-  logic signed [24:0] prod_qq;
-  logic signed [24:0] prod_qi;
-  logic signed [24:0] prod_iq;
+  logic signed [25:0] prod_sum;
+  logic signed [25:0] prod_i;
+  logic signed [25:0] prod_q;
   logic [9:0]         prod_num;
   logic               prod_tpc;
   logic               prod_tpc_last;
@@ -228,10 +232,9 @@ module weight_unit #(
 
   always_ff @(posedge gclk) begin
     if (op_valid) begin
-      prod_ii       <= op_y_i * op_h_i;
-      prod_qq       <= op_y_q * op_h_q;
-      prod_qi       <= op_y_q * op_h_i;
-      prod_iq       <= op_y_i * op_h_q;
+      prod_sum      <= op_h_i * op_y_sum;
+      prod_i        <= op_y_i * op_h_sum;
+      prod_q        <= op_y_q * op_h_diff;
       prod_bank     <= op_bank;
       prod_num      <= op_num;
       prod_tpc      <= op_tpc;
@@ -296,12 +299,14 @@ module weight_unit #(
   assign round_bit  = (weight_shift == 4'd0) ? '0 : SUM_WIDTH'(1) << (weight_shift - 4'd1);
   assign upper_mask = ~SUM_WIDTH'((32'd1 << (weight_shift + 5'd15)) - 32'd1);
 
-  // I is ii + qq, Q is qi - iq with the negation finished by the carry in
-  assign first_term[1]  = SUM_WIDTH'(prod_ii);
-  assign second_term[1] = SUM_WIDTH'(prod_qq);
+  // I is y_i h_i + y_q h_q = prod_sum + prod_q, and Q is y_q h_i - y_i h_q =
+  // prod_sum - prod_i, with the negation finished by the carry in. Both hold
+  // exactly in 26 bits, because the true sums fit.
+  assign first_term[1]  = SUM_WIDTH'(prod_sum);
+  assign second_term[1] = SUM_WIDTH'(prod_q);
   assign carry_in[1]    = 1'b0;
-  assign first_term[0]  = SUM_WIDTH'(prod_qi);
-  assign second_term[0] = ~SUM_WIDTH'(prod_iq);
+  assign first_term[0]  = SUM_WIDTH'(prod_sum);
+  assign second_term[0] = ~SUM_WIDTH'(prod_i);
   assign carry_in[0]    = 1'b1;
 
   for (genvar c = 0; c < 2; c++) begin : g_component
