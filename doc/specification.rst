@@ -60,18 +60,23 @@ total                       49,941  about 32,000
 =====================  ===========  =============
 
 The estimator, the weighting unit and the fingers exceed their estimates most.
-The following area recovery is left for work after release 1.0, and the
-released design keeps its function and size.
+After the TPC fix of R18 to R20 the standard cells filled 53.93% of the core at
+the floorplan, so two area recoveries were made after the freeze, each without a
+change of function or timing at the ports.
+
+* The six banks share one saturating adder for their read-modify-writes, with
+  one two-stage pipeline of address and contribution (section 6.2), since the
+  weighting unit starts at most one contribution per cycle.
+* The weighting unit forms its complex product with three multipliers instead
+  of four (section 6.1).
+
+Together they remove 20,566 um2 of the 643,615 um2 of standard cells at
+synthesis, and the utilization at the floorplan falls to 52.94%. The following
+recovery is still open.
 
 * The estimator's four squarers (signal and interference, I and Q) could share
   one squarer over several cycles, since pilot symbols arrive at most once
   every 256 chips for each finger.
-* The weighting unit's four products could be formed by two multipliers over
-  two cycles, because the bank schedule allows one grant in three cycles for
-  each bank.
-* Each bank wrapper holds its own saturating adders for the read-modify-write.
-  The weighting unit issues at most one contribution per cycle, so the six
-  banks could share one pair of adders.
 * The fingers are the largest share (21,465 cells for eight in R15). Their breakdown
   by register bank has not been made yet.
 
@@ -278,6 +283,11 @@ cycle at most, in order of completion time, then finger index, among the symbols
 whose bank can take an operation. Its multiplier inputs are held at zero in cycles
 without a grant.
 
+The unit forms the two sums from three products, h_I (y_I + y_Q), y_I (h_I + h_Q)
+and y_Q (h_Q - h_I). The first plus the third is the I sum and the first less the
+second is the Q sum, exactly, because every true sum stays below 2^25 in
+magnitude and the sums are taken in 26 bits.
+
 6.2 Banks
 ---------
 
@@ -288,6 +298,14 @@ takes at most one read-modify-write every three cycles, whatever the address, so
 read never meets a write of the same bank. Contributions to one address are
 therefore applied in order of completion time, then finger index, and the bank
 saturates after each of them.
+
+The read is taken at the edge that ends the cycle of the contribution, the read
+data is registered at the next edge, and the sum is written at the one after.
+One adder serves all six banks. It holds the address and the contribution in a
+read stage and a write stage of its own, because the weighting unit can start a
+contribution for another bank in the next cycle, and it adds the registered read
+data of the bank that writes. At most one bank writes a contribution in any
+cycle.
 
 Let r be the number of the symbol that the combiner read last, or 1,023 before
 its first read, so that symbols 0 to 511 are accepted then. A contribution for
@@ -464,8 +482,8 @@ channel estimation      ``u_gate_chan_est``             the whole unit          
                                                                                         announced in the cycle before, the cycle after a
                                                                                         configuration write, a pending filter clear or a
                                                                                         stale cell
-weighting               ``u_gate_weight_unit``          the whole unit                  a DPCH request or a queued one, a pipeline step
-                                                                                        announced in the cycle before, ``rd_sym_end``
+weighting               ``u_gate_weight_unit``          the whole unit and the shared   a DPCH request or a queued one, a pipeline step
+                                                        bank adder                      announced in the cycle before, ``rd_sym_end``
                                                                                         and the four cycles after it
 combiner                ``u_gate_combiner``             the whole unit                  ``rd_sym_end``, the read slot and the FIFO
                                                                                         announced in the cycle before, the cycle after a
@@ -474,7 +492,7 @@ TPC                     ``u_gate_tpc_unit``             the whole unit          
                                                                                         of a running flag, an unassigned round member,
                                                                                         the cycle after any of these, ``tpc_valid``
 deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write         a bank read, write, clear or sweep issued or in
-                                                        and read data registers         flight
+                                                        flags and read data registers   flight
 pass-through stage one  ``u_gate_pass_one``             stage one                       any stage one group loading in this cycle
 pass-through stage two  ``u_gate_pass_through``         stage two                       the cycle after any stage one group loaded
 ======================  ==============================  ==============================  ==================================================

@@ -501,9 +501,10 @@ module rake #(
   // Deskew banks
   // -----------------------------------------------------------------------------
   // One adder serves the six banks, because at most one of them writes a
-  // contribution in any cycle.
+  // contribution in any cycle. It runs on the weighting branch, which is open
+  // in the cycle of each contribution and in the one after.
   bank_adder u_bank_adder (
-    .clk        (core_clk),
+    .clk        (weight_unit_gclk),
     .rst_n      (rst_n),
     .acc_valid  (acc_valid),
     .acc_addr   (acc_addr),

@@ -62,7 +62,7 @@ def main():
         for instance, (master, _) in netlist.instances.items():
             if PHYSICAL.match(master) or MACRO.match(master):
                 continue
-            unit = re.sub(r"^u_bank_\d$", "u_bank", units[instance])
+            unit = re.sub(r"^u_bank_(\d|adder)$", "u_bank", units[instance])
             counts[unit] = counts.get(unit, 0) + 1
             table.write(f"{instance}\t{unit}\n")
 
