@@ -26,11 +26,21 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# The mutant proof must pass with legal sample spacing and fail without it
+# The mutant proof must pass with legal sample spacing and fail without it.
+# The bank adder proof must pass with legal grants and end in a counterexample
+# (status 2, not a time-out or an error) without them or with a broken sum.
+BANK_BAD_TASKS := two_grants same_bank broken_sum
+
 formal:
 	@mkdir -p build/formal
 	cd tests/formal && sby -f --prefix ../../build/formal/sample_register sample_register.sby legal
 	cd tests/formal && ! sby -f --prefix ../../build/formal/sample_register sample_register.sby back_to_back
+	cd tests/formal && sby -f --prefix ../../build/formal/bank_rmw bank_rmw.sby legal reach
+	cd tests/formal && for task in $(BANK_BAD_TASKS); do \
+	  sby -f --prefix ../../build/formal/bank_rmw bank_rmw.sby $$task; \
+	  status=$$?; \
+	  test $$status -eq 2 || { echo "bank_rmw $$task: status $$status, expected a counterexample"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Bench and CI checks
