@@ -31,6 +31,12 @@ model-test:
 # (status 2, not a time-out or an error) without them or with a broken sum.
 BANK_BAD_TASKS := two_grants same_bank broken_sum
 
+# Mutant 13 of the draw on the shared bank adder (bit 5 of the Q component's
+# sum stuck at 0 in its compare with +32767) must be equivalent to the design,
+# and the same fault on bit 15 must not be: its log must name unproven pairs.
+COMPARE_MUTANT = script bank_adder_compare_front.ys; \
+  mutate -mode const0 -module mutant -cell mutated_compare_0 -port A -portbit
+
 formal:
 	@mkdir -p build/formal
 	cd tests/formal && sby -f --prefix ../../build/formal/sample_register sample_register.sby legal
@@ -41,6 +47,11 @@ formal:
 	  status=$$?; \
 	  test $$status -eq 2 || { echo "bank_rmw $$task: status $$status, expected a counterexample"; exit 1; }; \
 	done
+	cd tests/formal && yosys -q -l ../../build/formal/bank_adder_compare.log \
+	  -p "$(COMPARE_MUTANT) 5; script bank_adder_compare_back.ys"
+	cd tests/formal && { ! yosys -q -l ../../build/formal/bank_adder_compare_bad.log \
+	  -p "$(COMPARE_MUTANT) 15; script bank_adder_compare_back.ys" >/dev/null 2>&1; } && \
+	  grep -q "unproven .equiv cells in 'equiv_status -assert'" ../../build/formal/bank_adder_compare_bad.log
 
 # ------------------------------------------------------------------------------
 # Bench and CI checks

@@ -230,7 +230,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make power-runs`, `make power`, `make gating` | `signoff` power of the three workloads, the power ratios from it, and gating share |
 | `make xcheck`, `make scan-shift`, `make cell-count`, `make utilization`, `make clock-insertion` | the project's own checks |
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
-| `make formal` | the formal checks: the sample register (a mutant's equivalence) and the shared bank adder against the previous bank wrappers |
+| `make formal` | the formal checks: two mutants' equivalence (the sample register and the bank adder's saturation compare) and the shared bank adder against the previous bank wrappers |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
 | `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A build from an empty folder repeats the build of the committed views (R22 and R23 at eight threads, the default, R25 at four) |
 
