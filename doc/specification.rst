@@ -162,7 +162,7 @@ The read timeline is the reference DPCH timeline delayed by the deskew depth D
 (``DESKEW.depth``, 1 to 2,560 chips). It ends symbol k exactly D chips after the
 reference timeline ends symbol k, and carries that symbol's frame, slot and
 compressed-mode flags with it. The combiner reads symbol k when the read timeline
-ends it (section 6), which is at sample 512 T_ref + 2 SF_eff (k + 1) - 1 + 2 D in
+ends it (section 6), which is at sample 512 T_ref + 2 (SF_eff (k + 1) - 1) + 2 D in
 the first frame. The soft-bit stream begins with the first frame start of the
 read timeline, whose first symbol is number 0, and from then on every symbol of
 the read timeline gives exactly one pair of soft bits.

@@ -427,15 +427,15 @@ def backpressure(num_fingers):
     }
     # Bank 1 stays off, and its entry gives fingers 2 and 3 path 0 of cell 0.
     # Their symbols end on the sample whose rd_sym_end starts a combiner slot,
-    # one sample before the read time of the model, so finger 3 always waits
-    # a cycle behind finger 2 and its grant falls in the slot's hold-off.
+    # so finger 3 always waits a cycle behind finger 2 and its grant falls in
+    # the slot's hold-off.
     fingers = [Finger(0, 0, 0), Finger(1, 0, 1), Finger(2, 1, offset=48), Finger(3, 1, offset=48)]
     scenario = Scenario("backpressure", cells, link, 5000, sigma=1024, seed=1009, t_ref=0, depth=64,
                         scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x01)
     # 15 symbols fit, the second hold loses the symbols beyond 16
     scenario.timed = [
-        Hold(499, 120),
-        Hold(899, 240),
+        Hold(498, 120),
+        Hold(898, 240),
         Read(1400, rm.SB_LOST),
         Read(1404, rm.STATUS),
         Write(1408, rm.STATUS, rm.STATUS_OVERFLOW),
@@ -588,11 +588,11 @@ def core_reset(num_fingers):
             scenario.pinned.append(Pin(min(starts), 8, "iq"))
 
     scenario.timed = [
-        Hold(1299, 240),
+        Hold(1298, 240),
         Read(1640, rm.SB_LOST),
         Read(1644, rm.STATUS),
         Read(1648, rm.SIR_S),
-        Hold(2299, 400),
+        Hold(2298, 400),
     ]
 
     # After the release every register reads its reset value, the case is

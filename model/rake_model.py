@@ -658,7 +658,7 @@ class Receiver:
             sf = settings.sf_effective
             number = 0
             while True:
-                time = frame_start + 2 * sf * (number + 1) - 1 + 2 * settings.depth
+                time = frame_start + 2 * (sf * (number + 1) - 1) + 2 * settings.depth
                 if time >= count:
                     break
                 self.reads.append(time)

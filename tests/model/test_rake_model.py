@@ -80,6 +80,33 @@ def test_window_drops_late_and_far_symbols():
     assert receiver.contributions == {(0, 511): [(320, 0)]}
 
 
+@pytest.mark.parametrize("sf_log, t_ref, depth", [(0, 0, 64), (1, 3, 100), (5, 1, 2560)])
+def test_read_ends_a_symbol_depth_chips_after_the_reference(sf_log, t_ref, depth):
+    # A finger at offset 0 with T_n = T_ref ends each symbol as the reference does
+    chosen = settings(sf_log=sf_log, t_ref=t_ref, depth=depth, tpc_first=0)
+    count = 8000
+    zeros = np.zeros(count, dtype=np.int64)
+    config = rm.FingerConfig(offset=0, seed=1, code=0, cell=0, t_n=t_ref)
+    output = rm.despread_finger(rm.Epoch(0, 0, config, 0), chosen, zeros, zeros, [])
+    ends = [time for time, *_ in output.symbols]
+    reads = rm.Receiver(chosen, [], [], [], count).reads
+    sf = 4 << sf_log
+    assert reads[0] == 512 * t_ref + 2 * (sf - 1) + 2 * depth
+    assert len(reads) >= 3
+    assert reads == [end + 2 * depth for end in ends[:len(reads)]]
+
+
+def test_symbol_ending_on_its_read_sample_is_summed():
+    # The read of symbol 0 at SF4, depth 100, is at sample 206
+    pilot = [(45, (16, 16))]
+    chosen = settings()
+    read = rm.Receiver(chosen, [], [], [], 2000).reads[0]
+    assert read == 206
+    receiver = receive(chosen, [finger(0, 0, pilot, [symbol(read, 0, (10, 0))])])
+    assert receiver.contributions == {(0, 0): [(320, 0)]}
+    assert receiver.emitted[0] == (read, (1, 0))
+
+
 def test_inactive_bank_discards_without_status():
     pilot = [(45, (16, 16))]
     receiver = receive(settings(), [finger(0, 1, pilot, [symbol(60, 3, (10, 0))])])
@@ -248,10 +275,10 @@ def test_slot_keeps_the_format_it_began_with(offset, raced):
 # Soft-bit FIFO
 # ------------------------------------------------------------------------------
 def test_full_fifo_loses_symbols_in_place():
-    # Reads at 207 + 8k, a hold of 160 samples covers 20 of them
+    # Reads at 206 + 8k, a hold of 160 samples covers 20 of them
     symbols = [symbol(60 + 8 * number, number, (number + 1, -number - 1)) for number in range(40)]
     outputs = [finger(0, 0, [(45, (16, 16))], symbols)]
-    receiver = receive(settings(comb_shift=5), outputs, holds=[rm.Hold(211, 160)], count=600)
+    receiver = receive(settings(comb_shift=5), outputs, holds=[rm.Hold(210, 160)], count=600)
     assert receiver.problems == []
     values = [soft for _, soft in receiver.emitted]
     assert values[:17] == [(number + 1, -number - 1) for number in range(17)]
@@ -474,13 +501,12 @@ def test_tpc_case_leaves_out_a_finger_unassigned_before_its_round():
 
 def test_backpressure_case_ends_a_round_on_inactive_banks_at_a_read():
     # Fingers 2 and 3 end the slot 0 field together, with no other symbol
-    # near it, on the sample whose rd_sym_end starts a combiner slot. That is
-    # one sample before the read time of the model.
+    # near it, on the sample whose rd_sym_end starts a combiner slot
     result = make_cases.build(make_cases.backpressure(8), 8)
     receiver = result.notes["receiver"]
     (_, _, latency, latest, sums, _), = result.tpc
     assert latency == rm.Latency(rm.LATENCY_BANK_FREE, 1)
-    assert latest + 1 in receiver.reads
+    assert latest in receiver.reads
     assert receiver.handoffs_near(latest) == [(latest, 2), (latest, 3)]
     assert set(sums) == {1}
     assert not receiver.active[1]
