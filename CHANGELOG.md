@@ -8,12 +8,21 @@ Specification
   and the TPC decision bound grows by one cycle per such symbol when every
   symbol near the latest TPC chip is of that kind. This states the weighting
   unit's arbitration as built; the RTL is unchanged.
+- Section 3.2 places the read of symbol k in the first frame at sample
+  512 T_ref + 2 (SF_eff (k + 1) - 1) + 2 D, one sample earlier than its
+  formula did. The old formula contradicted the section's own rule, which
+  the design follows.
 
 Tests
 - The model takes a TPC symbol whose bank is inactive or being cleared, and
   gives each TPC command a latency class that the bench checks.
 - The `backpressure` run ends with a TPC round of fingers 2 and 3 on an
   inactive bank, which catches mutant 29; the mutant check gives 27 of 30.
+- The model reads each symbol on the sample of the design's `rd_sym_end`, one
+  sample earlier than before, and model tests check the read sample. The
+  rebuilt cases end one sample sooner, and the `sb_ready` holds of the
+  `backpressure` and `core_reset` runs start one sample earlier. No soft bit
+  or TPC command changed.
 
 Sign-off
 - Run R31, one `make signoff SIGNOFF_ARGS=--record` from an empty build

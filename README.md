@@ -196,13 +196,20 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   section 4.2), and the mutants check then gave 27 of 30. If the proof of
   mutant 10 does not finish, that would be 26 of 30, above the check's bar
   of 85%, but no such run was made;
-- the combiner's read of a symbol starts one sample earlier in the design
-  than the read timeline of the specification, section 3.2, and the model
-  place it: a probe build of the bench, made while the TPC bound above was
-  added, saw the combiner's slot for the symbol that ends at sample 4,855
-  start three cycles after sample 4,854 (bench cases document, section
-  4.2). The committed bench passes with it, and whether the specification's
-  formula or the design should change has not been worked out;
+- tests: no run plays a contribution that ends on the sample at which the
+  read timeline ends its symbol, or on the sample after it, so the sample on
+  which the deskew window moves is not checked against the design. The model
+  refuses any contribution whose window changes between six samples before
+  a read and two samples after it, and the specification does not say on
+  which side of the read a symbol falls that waits for its grant. The read
+  sample itself is settled: the formula of the specification, section 3.2,
+  and the model used to place the read one sample after the design's
+  `rd_sym_end`, while the section's own rule (D chips after the reference
+  ends the symbol, as a finger at offset 0 ends it) gives the design's
+  sample. The formula and the model were corrected and the cases rebuilt,
+  with no soft bit or TPC command changed, and `signoff run --only
+  design,bench,coverage,mutants` then passed with bench 16 of 16 and
+  mutants 26 of 30 and 20 of 20 (bench cases document, section 4.2);
 - the integration notes give R23's views and figures in sections 2, 3.1,
   3.2, 4, 7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
 
