@@ -277,19 +277,25 @@ def schedule(num_fingers):
 
 
 def resets(num_fingers):
-    # Bank 1 is taken from one cell and given to another in mid-run
+    # Bank 1 is taken from one cell and given to another in mid-run. Finger 4
+    # takes a cell 0 path exactly D chips behind the reference, so each of its
+    # symbols ends on the sample that reads it, and finger 5 ends every symbol
+    # one sample later, after the read.
     link = Downlink(16, tpc_first=150, tpc_length=1, data_seed=606)
+    edge = 512 * 3 + 2 * 128 - 48
     cells = {
-        0: Cell(240, 48, 0, 4, 0, 8, 12, (Path(0, 0.55 + 0.25j), Path(13, -0.30 + 0.25j))),
+        0: Cell(240, 48, 0, 4, 0, 8, 12, (Path(0, 0.55 + 0.25j), Path(13, -0.30 + 0.25j),
+                                          Path(edge, 0.35 - 0.30j))),
         1: Cell(256, 60, 0, 5, 0, 8, 12, (Path(0, 0.45 - 0.30j), Path(6, 0.25 + 0.25j))),
     }
     newcomer = Cell(272, 1054, 1, 6, 0, 8, 12, (Path(0, 0.40 + 0.35j), Path(21, -0.25 - 0.20j)))
-    fingers = [Finger(0, 0, 0), Finger(1, 1, 0), Finger(2, 1, 1), Finger(3, 0, 1)]
+    fingers = [Finger(0, 0, 0), Finger(1, 1, 0), Finger(2, 1, 1), Finger(3, 0, 1), Finger(4, 0, 2),
+               Finger(5, 0, offset=48 + edge + 1)]
     scenario = Scenario("resets", cells, link, 4600, sigma=1280, seed=1006, t_ref=3, depth=128,
                         scale=(3, 7, 1), threshold=32, fingers=fingers, banks=0x03,
                         other_cells=[newcomer])
     index = 717
-    timed = [Write(index, rm.ASSIGN, 0b1001)]
+    timed = [Write(index, rm.ASSIGN, 0b111001)]
     index, writes = timed_writes(index, [Write(0, rm.BANK_ACTIVE, 0b01), Read(0, rm.BANK_ACTIVE)])
     timed += writes
     for number, path in ((1, 0), (2, 1)):
@@ -299,11 +305,11 @@ def resets(num_fingers):
     index, writes = timed_writes(index, [
         Read(0, rm.F_XSEED + rm.FINGER_STEP),
         Write(0, rm.BANK_ACTIVE, 0b11),
-        Write(0, rm.ASSIGN, 0b1111),
+        Write(0, rm.ASSIGN, 0b111111),
         Read(0, rm.ASSIGN),
     ])
     scenario.timed = timed + writes
-    scenario.finals = final_reads(3900, [0, 1])
+    scenario.finals = final_reads(3910, [0, 1])
     return scenario
 
 

@@ -74,6 +74,8 @@ BANK_LATE         = 6
 HOLD_MARGIN       = 3
 TPC_CLOSE_MARGIN  = 6
 TPC_CONTENTION    = 3
+EDGE_CONTENTION   = 3
+EDGE_QUEUE        = 3
 READ_BEFORE       = 6
 READ_AFTER        = 4
 OUTPUT_GAP        = 7
@@ -879,6 +881,27 @@ class Receiver:
         position = bisect.bisect_right(self.reads, time)
         return 1023 if position == 0 else (position - 1) % 1024
 
+    def read_edge(self, time, finger):
+        # A lone symbol that ends on the sample of a read is granted in the
+        # cycle after rd_sym_end and judged before the read moves, and one
+        # that ends a sample later is always judged after it.
+        if not self.uncontended(time, finger):
+            return None
+        position = bisect.bisect_left(self.reads, time - 1)
+        if position < len(self.reads) and self.reads[position] == time:
+            return self.last_read_at(time - 1)
+        if position < len(self.reads) and self.reads[position] == time - 1:
+            return self.last_read_at(time)
+        return None
+
+    def uncontended(self, time, finger):
+        # No other symbol on the same sample, and few enough in the samples
+        # before that every one of them is granted well before this one.
+        low = bisect.bisect_left(self.handoffs, (time - EDGE_CONTENTION, -1))
+        high = bisect.bisect_right(self.handoffs, (time, MAX_FINGERS))
+        others = [when for when, other in self.handoffs[low:high] if other != finger]
+        return time not in others and len(others) <= EDGE_QUEUE
+
     def contribute(self, time, finger, bank, number, z_i, z_q):
         if time < START_GUARD:
             self.problem(time, "contribution before the start-up sweep is surely over")
@@ -887,8 +910,12 @@ class Receiver:
         if self.bank_free(bank, time):
             return False
 
-        before = (number - self.last_read_at(time - BANK_EARLY)) % 1024
-        after = (number - self.last_read_at(time + BANK_LATE)) % 1024
+        edge = self.read_edge(time, finger)
+        if edge is None:
+            before = (number - self.last_read_at(time - BANK_EARLY)) % 1024
+            after = (number - self.last_read_at(time + BANK_LATE)) % 1024
+        else:
+            before = after = (number - edge) % 1024
         accept = 1 <= before <= 512
         if accept != (1 <= after <= 512):
             self.problem(time, f"symbol {number} of finger {finger} at the edge of the window")

@@ -107,6 +107,60 @@ def test_symbol_ending_on_its_read_sample_is_summed():
     assert receiver.emitted[0] == (read, (1, 0))
 
 
+def test_lone_symbol_on_the_read_sample_is_judged_before_the_read():
+    pilot = [(45, (16, 16))]
+    chosen = settings()
+    read = rm.Receiver(chosen, [], [], [], 2000).reads[0]
+    outputs = [finger(0, 0, pilot, [symbol(read, 0, (10, 0))]),
+               finger(1, 0, pilot, [symbol(read - 3, 1, (10, 0))])]
+    receiver = receive(chosen, outputs)
+    assert receiver.problems == []
+    assert receiver.drop_count == 0
+    assert receiver.emitted[0] == (read, (1, 0))
+
+
+def test_lone_symbol_a_sample_after_the_read_is_judged_after_it():
+    pilot = [(45, (16, 16))]
+    chosen = settings()
+    read = rm.Receiver(chosen, [], [], [], 2000).reads[0]
+    receiver = receive(chosen, [finger(0, 0, pilot, [symbol(read + 1, 0, (10, 0))])])
+    assert receiver.problems == []
+    assert receiver.drop_count == 1
+    assert receiver.status & rm.STATUS_LATE
+    assert receiver.contributions == {}
+
+
+def test_symbol_on_the_read_sample_beside_another_is_refused():
+    pilot = [(45, (16, 16))]
+    chosen = settings()
+    read = rm.Receiver(chosen, [], [], [], 2000).reads[0]
+    outputs = [finger(0, 0, pilot, [symbol(read, 1, (10, 0))]),
+               finger(1, 0, pilot, [symbol(read, 0, (10, 0))])]
+    receiver = receive(chosen, outputs)
+    assert (read, "symbol 0 of finger 1 at the edge of the window") in receiver.problems
+
+
+def test_symbol_on_the_read_sample_behind_a_queue_is_refused():
+    # Four symbols in the three samples before can hold its grant past the hold-off
+    pilot = [(45, (16, 16))]
+    chosen = settings()
+    read = rm.Receiver(chosen, [], [], [], 2000).reads[0]
+    outputs = [finger(number, 0, pilot, [symbol(read - 1 - number % 3, 1, (10, 0))])
+               for number in range(4)]
+    outputs.append(finger(4, 0, pilot, [symbol(read, 0, (10, 0))]))
+    receiver = receive(chosen, outputs)
+    assert (read, "symbol 0 of finger 4 at the edge of the window") in receiver.problems
+
+
+@pytest.mark.parametrize("offset", [-6, -3, -1, 2])
+def test_lone_symbol_inside_the_guard_band_is_refused(offset):
+    pilot = [(45, (16, 16))]
+    chosen = settings()
+    read = rm.Receiver(chosen, [], [], [], 2000).reads[0]
+    receiver = receive(chosen, [finger(0, 0, pilot, [symbol(read + offset, 0, (10, 0))])])
+    assert receiver.problems == [(read + offset, "symbol 0 of finger 0 at the edge of the window")]
+
+
 def test_inactive_bank_discards_without_status():
     pilot = [(45, (16, 16))]
     receiver = receive(settings(), [finger(0, 1, pilot, [symbol(60, 3, (10, 0))])])
