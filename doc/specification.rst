@@ -311,6 +311,11 @@ Let r be the number of the symbol that the combiner read last, or 1,023 before
 its first read, so that symbols 0 to 511 are accepted then. A contribution for
 symbol s is accepted only when (s - r) mod 1,024 lies between 1 and 512. Any other
 contribution is dropped, counted in ``DROP_COUNT`` and flagged in ``STATUS.late``.
+A symbol that ends on the sample at which the read timeline ends symbol k is
+judged against the r before that read when it is granted in the cycle after its
+request rises, as it is without contention, so a contribution for k is then
+summed into the read of k. A symbol that ends on the sample after it is judged
+against r = k.
 A contribution for a bank that is inactive or being cleared is discarded without
 status.
 

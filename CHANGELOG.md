@@ -12,6 +12,10 @@ Specification
   512 T_ref + 2 (SF_eff (k + 1) - 1) + 2 D, one sample earlier than its
   formula did. The old formula contradicted the section's own rule, which
   the design follows.
+- Section 6.2 states the window at the read sample: a symbol that ends on the
+  sample at which the read timeline ends symbol k and is granted in the cycle
+  after its request is summed into the read of k, and one that ends on the
+  sample after it is judged against r = k.
 
 Tests
 - The model takes a TPC symbol whose bank is inactive or being cleared, and
@@ -23,6 +27,12 @@ Tests
   rebuilt cases end one sample sooner, and the `sb_ready` holds of the
   `backpressure` and `core_reset` runs start one sample earlier. No soft bit
   or TPC command changed.
+- The model judges a lone symbol on a read sample, or on the sample after
+  it, as section 6.2 states, and refuses the rest of that band as before.
+  The `resets` run adds fingers 4 and 5 on bank 0, which end every symbol on
+  its read sample and one sample later, so 87 contributions are summed, 87
+  are dropped and `DROP_COUNT` and `STATUS.late` are read. Its final reads
+  move 10 samples later. No other case changed.
 
 Sign-off
 - Run R31, one `make signoff SIGNOFF_ARGS=--record` from an empty build

@@ -196,20 +196,15 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   section 4.2), and the mutants check then gave 27 of 30. If the proof of
   mutant 10 does not finish, that would be 26 of 30, above the check's bar
   of 85%, but no such run was made;
-- tests: no run plays a contribution that ends on the sample at which the
-  read timeline ends its symbol, or on the sample after it, so the sample on
-  which the deskew window moves is not checked against the design. The model
-  refuses any contribution whose window changes between six samples before
-  a read and two samples after it, and the specification does not say on
-  which side of the read a symbol falls that waits for its grant. The read
-  sample itself is settled: the formula of the specification, section 3.2,
-  and the model used to place the read one sample after the design's
-  `rd_sym_end`, while the section's own rule (D chips after the reference
-  ends the symbol, as a finger at offset 0 ends it) gives the design's
-  sample. The formula and the model were corrected and the cases rebuilt,
-  with no soft bit or TPC command changed, and `signoff run --only
-  design,bench,coverage,mutants` then passed with bench 16 of 16 and
-  mutants 26 of 30 and 20 of 20 (bench cases document, section 4.2);
+- tests: the `resets` run plays the edge of the deskew window with two
+  fingers on bank 0, one that ends every symbol on the sample that reads it
+  and one that ends it a sample later. The first is summed into the read and
+  the second is dropped, as the specification now states (section 6.2), and
+  `DROP_COUNT` and `STATUS.late` are read against the model (bench cases
+  document, section 4.7). The model still refuses every other contribution
+  between six samples before a read and two after it, so a symbol whose grant
+  waits across the read is not played, and the specification leaves its side
+  of the read open;
 - the integration notes give R23's views and figures in sections 2, 3.1,
   3.2, 4, 7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
 
