@@ -895,8 +895,9 @@ class Receiver:
         return None
 
     def uncontended(self, time, finger):
-        # No other symbol on the same sample, and few enough in the samples
-        # before that every one of them is granted well before this one.
+        # A grant waits at most 3 x 15 + 5 cycles, less than four samples, so
+        # every older symbol is granted before the last three samples' own,
+        # and three of those take at most nine cycles more.
         low = bisect.bisect_left(self.handoffs, (time - EDGE_CONTENTION, -1))
         high = bisect.bisect_right(self.handoffs, (time, MAX_FINGERS))
         others = [when for when, other in self.handoffs[low:high] if other != finger]
