@@ -280,9 +280,13 @@ proc delay_early_port_registers {window} {
     set term  [sta::sta_to_db_pin $pin]
     set start $arrival
 
-    # A buffer drives the clock pin, and delay cells go in ahead of it.
+    # A buffer drives the clock pin, and delay cells go in ahead of it. A
+    # delay cell adds about 0.6 ns at slow, so one that takes the register
+    # more than half the window past the mean is swapped for a buffer (R33:
+    # tpc_down 0.502 ns after the mean at sign-off, behind one delay cell).
     set stage 0
-    foreach master [concat [list $buffer] [lrepeat 8 $delay]] {
+    while {$stage < 12} {
+      set master [expr {$stage == 0 ? $buffer : $delay}]
       set net  [$term getNet]
       set cell [odb::dbInst_create $block $master clock_port_delay_${count}_$stage]
       set out  [odb::dbNet_create $block clock_port_delay_${count}_${stage}_out]
@@ -296,6 +300,10 @@ proc delay_early_port_registers {window} {
       set term [$cell findITerm A]
       incr stage
       set arrival [get_property $pin arrival_max_rise]
+      if {$master eq $delay && $arrival > $mean + $window / 2} {
+        $cell swapMaster $buffer
+        set arrival [get_property $pin arrival_max_rise]
+      }
       if {$arrival >= $mean - $window / 2} break
     }
     puts [format "  %s: %.3f to %.3f ns with %d cells" $name $start $arrival $stage]
