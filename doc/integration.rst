@@ -16,13 +16,17 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The committed views are those of run R22 (commit
-79c1497), and run R23 rebuilt them byte for byte from an empty build folder
-in a clean checkout and passed ``signoff``; sections 2, 3.1, 3.2, 4, 7, 8
-and 10 give R23's figures. The other sections give
-those of run R15, release 1.0 (commit bf3f756), or of an earlier run, as their
-text names. R23's abstract is equal to R15's, so the pin map and the supply
-straps of sections 1.1 and 2 hold for every one of them.
+from a run names it. The committed views (commit 13a2c65) are those of run
+R32, one ``make views`` from an empty build folder in a clean clone of
+69aff77, the RTL in which the six deskew banks share one saturating adder and
+the weighting unit forms its complex product with three multipliers. Sections
+3.1, 4 and 8 give the figures that the project's own scripts took on R32's
+build. The figures of ``signoff`` in sections 2, 3.1, 3.2, 4, 7 and 10 are
+still those of run R23, on the RTL before 69aff77, because ``signoff`` has not
+yet run on R32's RTL. The other sections give those of run R15, release 1.0
+(commit bf3f756), or of an earlier run, as their text names. R32's abstract
+is equal to R15's, so the pin map and the supply straps of sections 1.1 and 2
+hold for every one of them.
 
 1.1 Pin map
 -----------
@@ -127,48 +131,53 @@ timed against one of them, and no crossing lies at the block's boundary.
 
 The neighbours' budgets assume a clock insertion delay of at most 2.7 ns inside
 the block. The following table gives the clock arrival at the block's register
-and SRAM clock pins in run R23. Minimum, mean and maximum were taken by
-``scripts/clock_insertion.tcl`` on R23's final database with the SPEF of each
-corner (``make clock-insertion INSERTION_CORNER=...``), as late arrivals with the
-5% late derate of the functional constraints. The budget reference is the mean
-clock arrival at the registers from which the port budgets count, as the
-``clocks`` check of ``signoff`` gives it for R23 (the figures
+and SRAM clock pins in run R32. Minimum, mean and maximum were taken by
+``scripts/clock_insertion.tcl`` on R32's final database with the SPEF of each
+corner from R32's views (``make clock-insertion INSERTION_DB=...
+INSERTION_SPEF=... INSERTION_CORNER=...``), as late arrivals with the 5% late
+derate of the functional constraints. The budget reference is the mean clock
+arrival at the registers from which the port budgets count, as the ``clocks``
+check of ``signoff`` gives it for R23 (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
-========  =======  ===========  ========  ===========  ================
-Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., ns
-========  =======  ===========  ========  ===========  ================
-core_clk  slow     0.950        1.769     2.355        1.685
-core_clk  typical  0.578        1.132     1.557        1.078
-core_clk  fast     0.366        0.765     1.086        0.728
-hclk      slow     0.538        0.745     0.842        0.707
-hclk      typical  0.328        0.458     0.515        0.434
-hclk      fast     0.206        0.291     0.326        0.276
-========  =======  ===========  ========  ===========  ================
+========  =======  ===========  ========  ===========  =====================
+Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., R23, ns
+========  =======  ===========  ========  ===========  =====================
+core_clk  slow     0.902        1.794     2.322        1.685
+core_clk  typical  0.548        1.152     1.540        1.078
+core_clk  fast     0.347        0.781     1.084        0.728
+hclk      slow     0.435        0.676     0.768        0.707
+hclk      typical  0.265        0.416     0.473        0.434
+hclk      fast     0.170        0.268     0.304        0.276
+========  =======  ===========  ========  ===========  =====================
 
-The latest ``core_clk`` arrival of R23 at slow, 2.355 ns, at the combiner's
-``sweep_addr`` registers, leaves 0.345 ns of the budget (R21 2.358 ns, R20 2.352 ns, R17c
-2.141 ns, R15 2.646 ns). The latest arrival depends on whether the tree stage's far-group
-rule splits a branch gate's registers at its 500 um threshold. In R15 two
+The latest ``core_clk`` arrival of R32 at slow, 2.322 ns, leaves 0.378 ns of
+the budget (R23 2.355 ns, R21 2.358 ns, R20 2.352 ns, R17c 2.141 ns, R15
+2.646 ns). It lies at the TPC output register ``tpc_down``, whose clock the
+ECO stage delays by two cells (section 3.2). The latest of the other
+registers is 2.299 ns, at the read data registers of bank 5, while in R23 it
+was the combiner's ``sweep_addr`` registers. The latest arrival depends on
+whether the tree stage's far-group rule splits a branch gate's registers at its
+500 um threshold. In R15 two
 splits fell 30 to 40 um below it, and the unsplit parts took long trees, while
 in R17 they fell just above it. The trace is in the record "R18 to R20 TPC
 unassignment fix and the closing run", section 7.
 
 The early arrival sets hold at the top. The following table gives it for the
-same pins, taken by the same script on R23's final database and SPEF of each
-corner, as early arrivals of the rising edge with the 5% early derate of the
-functional constraints. It is 9% to 10% below the late figures, as the derates
-of 0.95 and 1.05 give.
+same pins, taken by the same script in the same runs on R32's final database
+and SPEF of each corner, as early arrivals of the rising edge with the 5% early
+derate of the functional constraints. It is 9% to 10% below the late figures,
+as the derates of 0.95 and 1.05 give.
 
 ========  =======  ===========  ========  ===========
 Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns
 ========  =======  ===========  ========  ===========
-core_clk  slow     0.859        1.601     2.131
-core_clk  typical  0.523        1.024     1.409
-core_clk  fast     0.331        0.692     0.983
-hclk      slow     0.487        0.674     0.761
-hclk      typical  0.297        0.414     0.466
-hclk      fast     0.186        0.263     0.295
+core_clk  slow     0.816        1.623     2.100
+core_clk  typical  0.496        1.043     1.393
+core_clk  fast     0.314        0.707     0.981
+hclk      slow     0.394        0.611     0.695
+hclk      typical  0.240        0.376     0.428
+hclk      fast     0.154        0.242     0.275
 ========  =======  ===========  ========  ===========
 
 The Liberty models of section 6 carry each clock's insertion delay, so a top
@@ -312,24 +321,24 @@ chain that passes from one clock tree to the other does so through a lockup latc
 (``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
 synchronizer's first stage. In ``func`` both scan controls must be held low.
 
-The chains of run R23 are given in the following table, from the chains file
-of its scan stitching stage (``6_scan_stitch.chains.json``, equal to R20's).
-The flow reported ``Scan: 6265 flip-flops in chains of 783, 783, 783, 783,
-783, 783, 783, 784, 6 lockup latches``, and the project's scan shift check
-flushed every chain of the stitched netlist without a mismatch in 880 cycles
-of 40 ns.
+The chains of run R32 are given in the following table, from the chains file
+of its scan stitching stage (``6_scan_stitch.chains.json``). The flow reported
+``Scan: 6108 flip-flops in chains of 763, 764, 763, 764, 763, 764, 763, 764,
+6 lockup latches``, and the project's scan shift check (``make scan-shift``)
+flushed every chain of R32's stitched netlist without a mismatch in 860 cycles
+of 40 ns. R23 had 6,265 flip-flops in chains of 783 and 784.
 
 =====  ==========  ==========  ==============  ==========================
 Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 =====  ==========  ==========  ==============  ==========================
-0      783         0           0               core_clk
-1      783         0           0               core_clk
-2      783         0           0               core_clk
-3      783         3           2               core_clk, hclk, core_clk
-4      783         49          2               core_clk, hclk, core_clk
-5      783         31          2               core_clk, hclk, core_clk
-6      783         0           0               core_clk
-7      784         0           0               core_clk
+0      763         0           0               core_clk
+1      764         0           0               core_clk
+2      763         0           0               core_clk
+3      764         2           2               core_clk, hclk, core_clk
+4      763         67          2               core_clk, hclk, core_clk
+5      764         14          2               core_clk, hclk, core_clk
+6      763         0           0               core_clk
+7      764         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
 In R23 the shift mode has a setup slack of +0.981 ns at the slow corner and
@@ -546,20 +555,25 @@ uncertainty. An error of the kind the check is meant to find, such as a model
 written at another corner or a load counted twice, is tens to hundreds of
 picoseconds.
 
-The results for the models that R23 wrote, which equal the committed ones of
-R22, on R23's final database are given in the following table.
+The results for the models that R32 wrote, which are the committed ones, on
+R32's final database and the SPEF of its views are given in the following
+table. They were taken by ``scripts/model_flat.tcl`` and
+``scripts/check_model.py``, the commands of ``make liberty-check``, run by hand
+with their outputs in another folder, so that R32's build folder was only
+read.
 
 ======  ===========  ================  ============  =================  =================  ===========
 Corner  Check arcs   Clock-to-output   Clock trees   Largest check      Largest output     Result
 ======  ===========  ================  ============  =================  =================  ===========
-slow    810          724               8             +0.01 ps           -1.01 ps           pass
-typ     810          724               8             +0.00 ps           -1.12 ps           pass
-fast    810          724               8             -0.01 ps           -1.01 ps           pass
+slow    810          724               8             +0.01 ps           -0.93 ps           pass
+typ     810          724               8             -0.01 ps           -0.99 ps           pass
+fast    810          724               8             +0.00 ps           -1.02 ps           pass
 ======  ===========  ================  ============  =================  =================  ===========
 
-``make liberty-check-case`` shows the check failing on a copy of R15's slow
-model whose ``rx_frame`` setup is 50 ps late, on that arc alone, and it failed
-so again in R23's ``make signoff``. The models
+``make liberty-check-case`` shows the check failing on a copy of the slow
+model whose ``rx_frame`` setup is 50 ps late, on that arc alone. The case's
+commands, run in the same way on R32's slow model and flat table, failed so
+again (+50.0 ps on that arc, exit status 1). The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 +51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
@@ -567,11 +581,11 @@ the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 model read against the slow flat timing failed by up to 1.29 ns.
 
 The models hold one clock-to-output delay for each clock edge, the latest, so
-the top times hold at the outputs with it. In R23's flat design the earliest
-arrival at an output lies up to 268.3 ps before the latest at the fast corner,
-410.1 ps at the typical and 665.4 ps at the slow corner (``ahb_hresp`` at
-each; R21: 278.9, 428.3 and 697.0 ps; R20: 268.5, 410.8 and 666.3 ps; R17c: 237, 362 and 584 ps at
-``ahb_hreadyout``).
+the top times hold at the outputs with it. In R32's flat design the earliest
+arrival at an output lies up to 246.3 ps before the latest at the fast corner,
+386.4 ps at the typical and 635.3 ps at the slow corner (``ahb_hreadyout`` at
+each, as ``scripts/check_model.py`` notes it; R23: 268.3, 410.1 and 665.4 ps
+at ``ahb_hresp``; R17c: 237, 362 and 584 ps at ``ahb_hreadyout``).
 Hold at the top on such outputs is therefore optimistic by up to that amount
 when it is timed with the models, and it is checked with the netlist and the
 SPEF instead.
