@@ -20,10 +20,11 @@ from a run names it. The committed views (commit 13a2c65) are those of run
 R32, one ``make views`` from an empty build folder in a clean clone of
 69aff77, the RTL in which the six deskew banks share one saturating adder and
 the weighting unit forms its complex product with three multipliers. Sections
-3.1, 4 and 8 give the figures that the project's own scripts took on R32's
-build. The figures of ``signoff`` in sections 2, 3.1, 3.2, 4, 7 and 10 are
-still those of run R23, on the RTL before 69aff77, because ``signoff`` has not
-yet run on R32's RTL. The other sections give those of run R15, release 1.0
+3.1, 3.2, 4 and 8 give the figures that the project's own scripts and
+OpenROAD took on R32's build. The figures of ``signoff`` in sections 2, 3.1,
+3.2, 4, 7 and 10 are still those of run R23, on the RTL before 69aff77,
+because no full ``signoff`` has yet finished on that RTL. The other sections
+give those of run R15, release 1.0
 (commit bf3f756), or of an earlier run, as their text names. R32's abstract
 is equal to R15's, so the pin map and the supply straps of sections 1.1 and 2
 hold for every one of them.
@@ -266,6 +267,30 @@ shift setup row is a crossing from hclk to a core_clk clock gate, bounded at
 ``tpc_valid`` is lower, because the ECO stage now delays the clocks of the
 two TPC port registers by two cells each, towards the mean clock arrival of
 the port registers, which the port skew limit holds them to.
+
+On R32's final database the paths from every input and to every output were
+reported in OpenROAD (``report_checks -from [all_inputs]`` and ``-to
+[all_outputs]``, setup and hold) at each corner, with that corner's libraries
+and the SPEF of R32's views, and with ``constraints/func.sdc`` read at that
+corner. Every port path met its budget. The least slacks are given in the
+following table, in ns. On R31's final database, whose stage files equal
+R23's, the same commands gave the slacks of R31's sign-off path tables, which
+are those of the table above (+0.080, +1.151, +0.037 and +0.135 ns).
+
+======  ===========  ============  ==========  ===========
+Corner  Input setup  Output setup  Input hold  Output hold
+======  ===========  ============  ==========  ===========
+slow    +0.273       +1.186        +0.212      +0.375
+typ     +1.936       +2.249        +0.115      +0.206
+fast    +2.891       +2.834        +0.056      +0.115
+======  ===========  ============  ==========  ===========
+
+At every corner the least input setup slack is from ``pt_in_data[41]`` to the
+enable of ``u_gate_pass_one`` and the least output setup slack is at
+``tpc_valid``. The least input hold slack is at the AHB-Lite write data
+registers (``ahb_hwdata[4]`` at slow and typical, ``ahb_hwdata[5]`` at fast),
+and the least output hold slack is from ``u_ahb_bridge/data_start`` to
+``ahb_hreadyout``.
 
 3.3 The hclk crossing
 ---------------------
