@@ -16,18 +16,17 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The committed views (commit 13a2c65) are those of run
-R32, one ``make views`` from an empty build folder in a clean clone of
-69aff77, the RTL in which the six deskew banks share one saturating adder and
-the weighting unit forms its complex product with three multipliers. Sections
-3.1, 3.2, 4 and 8 give the figures that the project's own scripts and
-OpenROAD took on R32's build. The figures of ``signoff`` in sections 2, 3.1,
-3.2, 4, 7 and 10 are still those of run R23, on the RTL before 69aff77,
-because no full ``signoff`` has yet finished on that RTL. The other sections
-give those of run R15, release 1.0
-(commit bf3f756), or of an earlier run, as their text names. R32's abstract
-is equal to R15's, so the pin map and the supply straps of sections 1.1 and 2
-hold for every one of them.
+from a run names it. The committed views (commit 13a2c65) are those of run R32,
+one ``make views`` from an empty build folder in a clean clone of 69aff77, the
+RTL in which the six deskew banks share one saturating adder and the weighting
+unit forms its complex product with three multipliers. Sections 3.1, 3.2, 4 and
+8 give the figures that the project's own scripts and OpenROAD took on R32's
+build. The figures of ``signoff`` in sections 2, 3.1, 3.2, 4, 7 and 10 are
+those of run R33, one ``make signoff`` from an empty build folder in a clean
+clone of 13a2c65. The other sections give those of run R15, release 1.0 (commit
+bf3f756), or of an earlier run, as their text names. R32's abstract is equal to
+R15's, so the pin map and the supply straps of sections 1.1 and 2 hold for
+every one of them.
 
 1.1 Pin map
 -----------
@@ -108,16 +107,16 @@ their drops add. The block's share is its own drop, and the top keeps the rest.
 The block's drop is measured by the ``ir`` check of ``signoff`` with ideal
 supplies on the TopMetal1 pin shapes (72 for each rail). Those shapes cover each
 strap over its full length, so the drop along the straps is not part of the
-block's figure, and the top must count it with its own. The split for run R23
-is given in the following table, in percent of the 1.20 V supply. R21's
-block drop was 0.033% on VDD and 0.023% on VSS, R17c's
-block drop was 0.026% on VDD and 0.024% on VSS, and R15's 0.048% and 0.038%.
+block's figure, and the top must count it with its own. The split for run R33
+is given in the following table, in percent of the 1.20 V supply. R23's block
+drop was 0.033% on VDD and 0.023% on VSS, R17c's 0.026% and 0.024%, and R15's
+0.048% and 0.038%.
 
 ====  =============  ====================  ================
-Rail  Limit          Block, R23 ``ir``     Left to the top
+Rail  Limit          Block, R33 ``ir``     Left to the top
 ====  =============  ====================  ================
-VDD   3% (36.0 mV)   0.033% (0.392 mV)     2.967% (35.6 mV)
-VSS   3% (36.0 mV)   0.023% (0.278 mV)     2.977% (35.7 mV)
+VDD   3% (36.0 mV)   0.026% (0.308 mV)     2.974% (35.7 mV)
+VSS   3% (36.0 mV)   0.026% (0.312 mV)     2.974% (35.7 mV)
 ====  =============  ====================  ================
 
 3 Clocks and resets
@@ -138,31 +137,30 @@ corner from R32's views (``make clock-insertion INSERTION_DB=...
 INSERTION_SPEF=... INSERTION_CORNER=...``), as late arrivals with the 5% late
 derate of the functional constraints. The budget reference is the mean clock
 arrival at the registers from which the port budgets count, as the ``clocks``
-check of ``signoff`` gives it for R23 (the figures
+check of ``signoff`` gives it for R33 (the figures
 ``clock_arrival_CLOCK_MODE_CORNER_ns``, equal in both modes).
 
 ========  =======  ===========  ========  ===========  =====================
-Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., R23, ns
+Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns  Budget ref., R33, ns
 ========  =======  ===========  ========  ===========  =====================
-core_clk  slow     0.902        1.794     2.322        1.685
-core_clk  typical  0.548        1.152     1.540        1.078
-core_clk  fast     0.347        0.781     1.084        0.728
-hclk      slow     0.435        0.676     0.768        0.707
-hclk      typical  0.265        0.416     0.473        0.434
-hclk      fast     0.170        0.268     0.304        0.276
+core_clk  slow     0.902        1.794     2.322        1.709
+core_clk  typical  0.548        1.152     1.540        1.098
+core_clk  fast     0.347        0.781     1.084        0.744
+hclk      slow     0.435        0.676     0.768        0.641
+hclk      typical  0.265        0.416     0.473        0.394
+hclk      fast     0.170        0.268     0.304        0.254
 ========  =======  ===========  ========  ===========  =====================
 
 The latest ``core_clk`` arrival of R32 at slow, 2.322 ns, leaves 0.378 ns of
 the budget (R23 2.355 ns, R21 2.358 ns, R20 2.352 ns, R17c 2.141 ns, R15
-2.646 ns). It lies at the TPC output register ``tpc_down``, whose clock the
-ECO stage delays by two cells (section 3.2). The latest of the other
-registers is 2.299 ns, at the read data registers of bank 5, while in R23 it
-was the combiner's ``sweep_addr`` registers. The latest arrival depends on
-whether the tree stage's far-group rule splits a branch gate's registers at its
-500 um threshold. In R15 two
-splits fell 30 to 40 um below it, and the unsplit parts took long trees, while
-in R17 they fell just above it. The trace is in the record "R18 to R20 TPC
-unassignment fix and the closing run", section 7.
+2.646 ns). It lies at the TPC output register ``tpc_down``, whose clock the ECO
+stage delays by two cells (section 3.2). The latest of the other registers is
+2.299 ns, at the read data registers of bank 5, while in R23 it was the
+combiner's ``sweep_addr`` registers. The latest arrival depends on whether the
+tree stage's far-group rule splits a branch gate's registers at its 500 um
+threshold. In R15 two splits fell 30 to 40 um below it, and the unsplit parts
+took long trees, while in R17 they fell just above it. The trace is in the
+record "R18 to R20 TPC unassignment fix and the closing run", section 7.
 
 The early arrival sets hold at the top. The following table gives it for the
 same pins, taken by the same script in the same runs on R32's final database
@@ -237,45 +235,45 @@ tester clock. Every port has a quarter of that period, 10.0 ns, as input and as
 output delay against its own clock, with a setup uncertainty of 1.2 ns. The
 resets are held high and ``scan_en`` and ``scan_mode`` are high.
 
-Every port path of run R23 met its budget at all three corners (R28 rebuilt
-the same database). The least slack of each kind is given in the following
-table, read from R23's sign-off timing (the ``slack`` check of ``signoff`` and
-the path tables that it writes for each mode and corner). Those tables keep
-the worst path of each endpoint, so the input rows were also taken from
-reports of the paths from every input in OpenROAD on R23's final database
-with sign-off's parasitics and its constraints of the functional mode (setup
-at the slow corner, hold at the fast one), which gave the same paths and
-slacks. The output rows cover every output, since each is an endpoint of its
-own, and the shift rows cover every path of that mode.
+Every port path of run R33 met its budget at all three corners. The least
+slack of each kind is given in the following table, read from R33's sign-off
+timing (the ``slack`` check of ``signoff`` and the path tables that it writes
+for each mode and corner). Those tables keep the worst path of each endpoint,
+so the input paths were also reported in OpenROAD, as described below. The
+output rows cover every output, since each is an endpoint of its own, and the
+shift rows cover every path of that mode.
 
-=====  ============  =======  =========  =========================================================
+=====  ============  =======  =========  =================================================================
 Mode   Check         Corner   Slack, ns  Path
-=====  ============  =======  =========  =========================================================
-func   input setup   slow     +0.080     ``pt_in_data[90]`` to ``u_gate_pass_one``
-func   output setup  slow     +1.151     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
-func   input hold    fast     +0.037     ``ahb_hwdata[2]`` to ``u_ahb_bridge/hwdata_held[2]``
-func   output hold   fast     +0.135     ``u_ahb_bridge/window_start`` to ``ahb_hreadyout``
-shift  setup         slow     +0.981     ``u_ahb_bridge/haddr_held[4]`` to the enable of ``_69042__clone7``
-shift  hold          fast     +0.037     ``ahb_hwdata[2]`` to ``u_ahb_bridge/hwdata_held[2]``
-=====  ============  =======  =========  =========================================================
+=====  ============  =======  =========  =================================================================
+func   input setup   slow     +0.273     ``pt_in_data[41]`` to ``u_gate_pass_one``
+func   output setup  slow     +1.186     ``u_tpc_unit/tpc_valid`` to ``tpc_valid``
+func   input hold    fast     +0.056     ``ahb_hwdata[5]`` to ``u_ahb_bridge/hwdata_held[5]``
+func   output hold   fast     +0.115     ``u_ahb_bridge/data_start`` to ``ahb_hreadyout``
+shift  setup         slow     +1.082     ``u_ahb_bridge/haddr_held[3]`` to ``u_cfg_regs/rdata[0]``
+shift  hold          fast     +0.035     ``u_bank_adder/write_value[28]`` to ``u_bank_5/u_sram/A_DIN[29]``
+=====  ============  =======  =========  =================================================================
 
 The least input hold slack lies on the data pin of an AHB-Lite write data
-register, and the least hold slack of the shift mode is the same path. The
-shift setup row is a crossing from hclk to a core_clk clock gate, bounded at
-8.0 ns (section 3.3), not a port path. In R15 the rows were +0.276, +2.262,
-+0.042, +0.126 (``scan_out[2]``), +1.302 and +0.042 ns; the output setup of
-``tpc_valid`` is lower, because the ECO stage now delays the clocks of the
-two TPC port registers by two cells each, towards the mean clock arrival of
-the port registers, which the port skew limit holds them to.
+register. The two shift rows are not port paths. The setup row is a crossing
+from hclk to a core_clk register, bounded at 8.0 ns (section 3.3), and the hold
+row runs from the shared bank adder to the data pins of an SRAM. In R23 the
+rows were +0.080, +1.151, +0.037, +0.135, +0.981 and +0.037 ns, and in R15
++0.276, +2.262, +0.042, +0.126 (``scan_out[2]``), +1.302 and +0.042 ns. The
+output setup of ``tpc_valid`` is lower than in R15, because the ECO stage
+delays the clocks of the two TPC port registers by two cells each, towards the
+mean clock arrival of the port registers, which the port skew limit holds
+them to. In R33 the clock of ``tpc_down`` arrives 2 ps beyond that limit
+(section 10).
 
 On R32's final database the paths from every input and to every output were
 reported in OpenROAD (``report_checks -from [all_inputs]`` and ``-to
 [all_outputs]``, setup and hold) at each corner, with that corner's libraries
 and the SPEF of R32's views, and with ``constraints/func.sdc`` read at that
 corner. Every port path met its budget. The least slacks are given in the
-following table, in ns. On R31's final database, whose stage files equal
-R23's, the same commands gave the slacks of R31's sign-off path tables, which
-are those of the table above (+0.080, +1.151, +0.037 and +0.135 ns).
+following table, in ns. Each of them agrees within 0.1 ps with the slack of
+the same path in R33's sign-off path tables, and on R31's final database the
+same commands gave the slacks of R31's sign-off tables.
 
 ======  ===========  ============  ==========  ===========
 Corner  Input setup  Output setup  Input hold  Output hold
@@ -366,9 +364,10 @@ Chain  Flip-flops  hclk flops  Lockup latches  Clocks along the chain
 7      764         0           0               core_clk
 =====  ==========  ==========  ==============  ==========================
 
-In R23 the shift mode has a setup slack of +0.981 ns at the slow corner and
-a hold slack of +0.037 ns at the fast corner (``signoff``). The shift timing
-of run R15 is in the table of section 3.2.
+In R33 the shift mode has a setup slack of +1.082 ns at the slow corner and
+a hold slack of +0.035 ns at the fast corner (``signoff``), against +0.981 and
++0.037 ns in R23. The shift timing of runs R23 and R15 is compared in
+section 3.2.
 
 5 The pass-through bus
 ======================
@@ -515,28 +514,31 @@ runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates.
 
-The figures of the R23 database are given in the following table, in mW,
-with those of R15 beside them. The ratios are taken from the standard cells.
-R23's figures were read from its three sign-off power runs and from the
-table that ``make power`` printed during its ``make signoff``.
+The figures of the R33 database are given in the following table, in mW, with
+those of R15 beside them. The ratios are taken from the standard cells. R33's
+figures were read from its three sign-off power runs and from the table that
+``make power`` printed during its ``make signoff``. R23's standard cells drew
+4.21, 1.33 and 1.64 mW, with ratios of 31.7% and 38.9%.
 
 ========  ===============  =====  ==========  =====  ==========  =====
 Workload  Window, us       Total  Std. cells  Ratio  R15 cells   Ratio
 ========  ===============  =====  ==========  =====  ==========  =====
-workload  294.2 to 860.8   4.23   4.21        100%   4.50        100%
-idle      154.6 to 301.5   1.33   1.33        31.7%  1.66        37.0%
-partial   254.6 to 821.3   1.64   1.64        38.9%  1.94        43.0%
+workload  294.2 to 860.8   4.35   4.32        100%   4.50        100%
+idle      154.6 to 301.5   1.34   1.33        30.9%  1.66        37.0%
+partial   254.6 to 821.3   1.58   1.58        36.6%  1.94        43.0%
 ========  ===============  =====  ==========  =====  ==========  =====
 
-In R23 the clock network draws 2.36 mW of the full load, 1.10 mW in idle
-and 1.11 mW at partial load, against R17c's 2.23, 1.03 and 1.04 mW and R15's
-2.65, 1.43 and 1.41 mW. The clock buffers above the branch gates, sized from
-their loads since R17, account for most of the difference to R15. The rise
-from R17c came with the TPC fix of R18 to R20 and was not split further. The SRAMs draw 0.029 mW at full load and 0.002 mW in
-each of the other two runs, an estimate from the kit's typical model. In R11
-the figures were 5.01 mW at full load, 26.4% in idle and 47.3% at partial
-load. The earlier estimate from RTL activity (R11: 9.93, 1.37 and 3.96 mW)
-is explained below.
+In R33 the clock network draws 2.47 mW of the full load, 1.10 mW in idle and
+1.06 mW at partial load, against R23's 2.36, 1.10 and 1.11 mW, R17c's 2.23,
+1.03 and 1.04 mW and R15's 2.65, 1.43 and 1.41 mW. The clock buffers above the
+branch gates, sized from their loads since R17, account for most of the
+difference to R15. The rise from R17c came with the TPC fix of R18 to R20, and
+the change from R23 with the RTL of 69aff77, and neither was split further. The
+shared bank adder draws 0.22 mW at full load. The SRAMs draw 0.030 mW at full
+load and 0.002 mW in each of the other two runs, an estimate from the kit's
+typical model. In R11 the figures were 5.01 mW at full load, 26.4% in idle and
+47.3% at partial load. The earlier estimate from RTL activity (R11: 9.93, 1.37
+and 3.96 mW) is explained below.
 
 The RTL estimate mapped simulated activity onto 6% of the netlist's pins and
 left the rest to the timing tool's propagation, which counts every input change
@@ -545,16 +547,16 @@ datapath, while the clock network agreed within 3%. With the gate-level activity
 and the estimate's own libraries, parasitics and constraints, the full load
 comes to 5.09 mW, so the activity accounts for the whole difference.
 
-Partial load meets its limit of 40% since R17. Idle misses the limit of 15%.
-In R11, at partial
-load the TPC unit drew 0.81 mW, as much as at full load, because its branch
-gate was open in every cycle while any finger ran, which the TPC gate has since
-changed. In R11's idle run the combiner drew 0.24 mW, because it reads and
-clears the banks at every reference symbol while ``CTRL.run`` is set, with no
-finger assigned, and R23 keeps that behaviour. The rest of the idle power is in
-parts that run whatever the load: the ``core_clk`` root and trunk, the ``hclk``
-tree and the bus interface, the configuration registers, the reference timer
-and the input register.
+Partial load meets its limit of 40% since R17. Idle misses the limit of 15%. In
+R11, at partial load the TPC unit drew 0.81 mW, as much as at full load,
+because its branch gate was open in every cycle while any finger ran, which the
+TPC gate has since changed. In R11's idle run the combiner drew 0.24 mW,
+because it reads and clears the banks at every reference symbol while
+``CTRL.run`` is set, with no finger assigned, and R33 keeps that behaviour
+(0.28 mW in its idle run). The rest of the idle power is in parts that run
+whatever the load: the ``core_clk`` root and trunk, the ``hclk`` tree and the
+bus interface, the configuration registers, the reference timer and the input
+register.
 
 8 Timing model check
 ====================
@@ -598,7 +600,9 @@ fast    810          724               8             +0.00 ps           -1.02 ps
 ``make liberty-check-case`` shows the check failing on a copy of the slow
 model whose ``rx_frame`` setup is 50 ps late, on that arc alone. The case's
 commands, run in the same way on R32's slow model and flat table, failed so
-again (+50.0 ps on that arc, exit status 1). The models
+again (+50.0 ps on that arc, exit status 1). In R33's ``make signoff`` the
+check gave the figures of the table above, and the case failed as expected.
+The models
 that R11 wrote, before output loads were left out of the model script, failed
 the check on 716 of the 724 clock-to-output values at the slow corner, by up to
 +51.5 ps (``sb_data[3]``), and at the fast corner by up to +20.9 ps
@@ -626,25 +630,33 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views come from run R22 (commit 79c1497). Run R23, one ``make
-signoff`` from an empty build folder in a clean checkout of that commit,
-rebuilt them byte for byte and passed ``signoff``, ``rebuilt`` included. The
-project's own checks passed on R23, except the power
-ratio check on the idle ratio and the utilization check on the starting
-utilization. The design
-is therefore not signed off. Release 1.1 is run R28 (commit 33a0907), whose
-stage files and views equal R23's. Release 1.0 is run R15 (commit bf3f756),
-which missed both power ratios. The misses that stand in ``signoff/pending`` are
-given in the following table.
+The committed views come from run R32 (commit 13a2c65, built from 69aff77).
+Run R33, one ``make signoff`` from an empty build folder in a clean clone of
+13a2c65, ended ``signoff`` with SIGNOFF FAIL. Of its checks 29 passed and one
+failed, ``clocks``, on the port skew of ``core_clk`` at the slow corner. The
+clock of the TPC output register ``tpc_down`` arrives at 2.211 ns, 0.502 ns
+after the mean arrival of the 319 port registers (1.709 ns), against a limit
+of 0.5 ns. The ECO stage had added two delay cells in front of that clock pin
+(``10_eco.log``: from 1.557 to 2.243 ns, against a mean of 1.864 ns over 311
+port registers in its own timing). The port slacks of section 3.2 are taken
+with this arrival, so the budgets at the top still hold. This miss is not
+listed in ``signoff/pending`` at this commit. The project's own checks passed
+on R33, except the power ratio check on the idle ratio. The design is
+therefore not signed off. Release 1.1 is run R28 (commit 33a0907), whose stage
+files and views equal R23's. Release 1.0 is run R15 (commit bf3f756), which
+missed both power ratios. The miss that stands in ``signoff/pending`` is given
+in the following table.
 
-=====================  ===============================================  =============================================
-Pending row            Figure, R23                                      Effect at the top
-=====================  ===============================================  =============================================
-``idle_ratio``         idle power 31.7% of full load against 15%        the idle power of section 7 is above the
-                                                                        specification's limit
-``start_utilization``  53.93% at the floorplan against 52% within 1%    none; the outline is the one fixed at RTL
-                                                                        freeze
-=====================  ===============================================  =============================================
+==============  ===============================================  =============================================
+Pending row     Figure, R33                                      Effect at the top
+==============  ===============================================  =============================================
+``idle_ratio``  idle power 30.9% of full load against 15%        the idle power of section 7 is above the
+                                                                 specification's limit
+==============  ===============================================  =============================================
+
+The starting utilization, which R23 missed at 53.93%, is 52.94% on R32's
+floorplan against 52% within 1% (``make utilization``, which R33 passed as
+well), and its row has left ``signoff/pending``.
 
 The following were not run or not measured:
 
@@ -663,17 +675,18 @@ The following were not run or not measured:
 * scan capture, since no mode of the constraints times ``scan_mode`` high with
   ``scan_en`` low.
 
-The figures that still name R11 are the comparisons of section 7 and the
-faults of R11's own models (sections 6.2 and 8), which later runs do not
-repeat. Fences broke the placer, so the units are placed by the placer alone,
-and in R23, as in R15, the weighting unit and the estimator are not where the
-floorplan puts them. Four of the 30 drawn mutants survive on R23's RTL with
-the bench of 4ac2d49, the same four as in R15, within the bar of the
-``mutants`` check. Three are shown
-equivalent, and one (mutant 29, in the weighting unit's grant) moves only the
-cycle of ``tpc_valid`` under contention. Since the specification bounds the
-TPC latency of symbols on inactive banks, the ``backpressure`` run catches it
-(bench cases document, section 4.2).
+The figures that still name R11 are the comparisons of section 7 and the faults
+of R11's own models (sections 6.2 and 8), which later runs do not repeat.
+Fences broke the placer, so the units are placed by the placer alone, and in
+R32, as in R15, the weighting unit and the estimator are not where the
+floorplan puts them (the unit picture that the commands of ``make unit-image``
+drew from R32's detailed placement). In R33 the ``mutants`` check caught 26 of
+the 30 drawn mutants and 20 of 20 control mutants, within its bar, and proved
+mutant 10 equivalent itself. The four survivors (13, 14, 23 and 24) are each
+shown equivalent in the bench cases document, section 4.1. Mutant 29, in the
+weighting unit's grant, moves only the cycle of ``tpc_valid`` under contention,
+and the ``backpressure`` run catches it, because the specification bounds the
+TPC latency of symbols on inactive banks (bench cases document, section 4.2).
 
 In release 1.0, a write of ``RLS_MAP`` or ``SLOTFMT`` while a TPC round is
 open can give a wrong or a missing TPC command for that slot. The fault was
