@@ -51,6 +51,9 @@ R28    33a0907    8          signoff  +0.054      0.000        +0.037       0 (g
 R29    e1f02fb    8          7_dpl    -3.229      -272.799     +0.050       not run      not run    not counted    814,898
 R30    e1f02fb    8          7_dpl    -1.888      -213.1       not run      not run      not run    not counted    not counted
 R31    f74e266    8          signoff  +0.054      0.000        +0.037       0 (grt)      0          57,843         942,726
+R32    69aff77    8          views    +0.082      0.000        +0.029       0 (grt)      0          55,673         900,209
+R33    13a2c65    8          signoff  +0.082      0.000        +0.035       0 (grt)      0          55,673         907,231
+R34    97b3f7c    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -129,4 +132,13 @@ R31 is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
 in a clean clone of f74e266, after the bench began to catch mutant 29,
 recorded in "R31 Closing run after the bank-free TPC bound"; every stage
 equals R28's, and its hold is the sign-off figure at the fast corner.
-
+R32, R33 and R34 are recorded in "R32 to R34 Shared bank adder and the
+closing runs". R32 is ``make views`` from an empty build folder at 69aff77,
+the shared bank adder RTL, whose figures are the ECO stage's own; its views
+were committed (13a2c65). R33 is one ``make signoff SIGNOFF_ARGS=--record``
+from an empty build folder in a clean clone of 13a2c65; every stage equals
+R32's, and ``signoff`` failed the port skew of ``tpc_down``. R34 reran the
+fixed ECO stage (8b71a96) and every later stage on a copy of R33's build
+folder at four threads, and ran ``make signoff SIGNOFF_ARGS=--record`` there
+on 97b3f7c, which adds its views. The hold of R33 and R34 is the sign-off
+figure at the fast corner.

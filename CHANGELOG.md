@@ -2,7 +2,23 @@
 
 ## Unreleased (main after 1.1)
 
+Design
+- Post-freeze area recovery (69aff77): one saturating adder serves the read-
+  modify-writes of the six deskew banks, on the weighting unit's branch
+  clock, and the weighting unit forms its complex product from three
+  multipliers. The soft bits and TPC commands are unchanged, the bank change
+  is proved equivalent by k-induction in `make formal`, and the product has a
+  written proof (bench cases document, section 4.6). The starting
+  utilization falls from 53.93% to 52.94%, inside its window, and the
+  routed cell count from 57,843 to 55,673.
+- The ECO stage swaps a delay cell that takes a port register more than
+  0.15 ns past the mean clock arrival for a buffer (8b71a96). In R33 one
+  such cell left `tpc_down` 0.502 ns after sign-off's mean, against 0.5 ns.
+- The hand-off Liberty models are those of run R34, the SDC views those of
+  R32 (equal in R34). The abstract is unchanged.
+
 Specification
+- Sections 1.1, 6.1, 6.2 and 11 describe the shared bank adder.
 - A symbol whose bank is inactive or being cleared is never held off by the
   bank schedule or the combiner, its TPC copy still adds to its set's sum,
   and the TPC decision bound grows by one cycle per such symbol when every
@@ -21,7 +37,11 @@ Tests
 - The model takes a TPC symbol whose bank is inactive or being cleared, and
   gives each TPC command a latency class that the bench checks.
 - The `backpressure` run ends with a TPC round of fingers 2 and 3 on an
-  inactive bank, which catches mutant 29; the mutant check gives 27 of 30.
+  inactive bank, which catches mutant 29; the mutant check gives 27 of 30 on
+  the RTL before the bank adder, and 26 of 30 on the current RTL, whose draw
+  holds a new equivalent mutant in the adder's saturation compare (mutant
+  13). `make formal` proves that mutant equivalent and fails the same fault
+  on bit 15.
 - The model reads each symbol on the sample of the design's `rd_sym_end`, one
   sample earlier than before, and model tests check the read sample. The
   rebuilt cases end one sample sooner, and the `sb_ready` holds of the
@@ -38,6 +58,13 @@ Sign-off
 - Run R31, one `make signoff SIGNOFF_ARGS=--record` from an empty build
   folder on f74e266, rebuilt R28 byte for byte and ended `signoff` with
   SIGNOFF PASS, mutants 27 of 30 (R31 record).
+- Run R33, one `make signoff SIGNOFF_ARGS=--record` from an empty build
+  folder on 13a2c65 (the shared bank adder), rebuilt R32 byte for byte and
+  failed `signoff` on the port skew of `tpc_down` (0.502 ns). Run R34 reran
+  the fixed ECO stage and what follows on a copy of R33's build folder, and
+  its `make signoff SIGNOFF_ARGS=--record` on 97b3f7c ended with SIGNOFF
+  PASS, mutants 26 of 30; idle ratio 30.9%, partial 36.6% (R32 to R34
+  record).
 
 ## 1.1
 

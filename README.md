@@ -9,36 +9,30 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout, run R23: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r23_routed.png)
+![Routed layout, run R34: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r34_routed.png)
 
-Main holds run R28, built by one `make signoff SIGNOFF_ARGS=--record
-FLOW_THREADS=8` from an empty build folder in a clean clone of main at
-33a0907, whose flow, RTL, constraints and views are main's. Later commits
-change documents and `runs/`, and f74e266 also the specification, the model,
-the cases and the bench, so that the bench catches mutant 29 (27 of 30 in
-`signoff run --only design,bench,coverage,mutants` on that commit). Run R31,
-one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an empty build
-folder in a clean clone of f74e266, rebuilt every stage file of R28 byte for
-byte and ended `signoff` with **SIGNOFF PASS** (30 checks, mutants 27 of 30),
-and its recorded `runs/signoff.csv` equals the committed one ("R31 Closing
-run after the bank-free TPC bound"). Every stage and view of that build came
-out byte-identical to those of runs R22 and R23, the ECO stage's second
-round included, whose numbering of added cells was fixed after R23
-(8b83bef), so `signoff` passed `rebuilt` and ended with **SIGNOFF PASS** (30
-checks) in the same make, and `runs/signoff.csv` was recorded from it. R28
-meets timing in both modes at every corner (setup +0.054 ns in `func` at
-the slow corner, hold +0.037 ns at the fast corner), and its clocks,
-electrical limits, DRC, LVS, antennas, IR drop, bench, coverage, gate-level
-runs and mutants (26 of 30, 20 of 20) pass. Its figures equal R23's, so the
-documents keep R23's name for them. The flow repeats since 5b7391b, at four
-threads as at eight (R25). The runs are recorded in `runs/`, R28 as "R28
-Closing run after the ECO numbering fix".
+Main carries a post-freeze RTL change, the shared bank adder (69aff77: one
+saturating adder for the six bank read-modify-writes and the complex product
+from three multipliers), which brings the starting utilization to 52.94%.
+Run R33, one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an
+empty build folder in a clean clone of 13a2c65, rebuilt the stages of R32,
+whose views were committed, byte for byte, and `signoff` failed one item:
+the port skew of `u_tpc_unit/tpc_down` at 0.502 ns against 0.5 ns at the
+slow corner, because the ECO stage's delay cell in front of that port
+register overshot the mean. The ECO stage now swaps such a cell for a
+buffer (8b71a96). Run R34 reran the ECO stage and every later stage on a
+copy of R33's build folder at four threads, its views were committed
+(97b3f7c), and `make signoff SIGNOFF_ARGS=--record` in the same folder on
+97b3f7c ended `signoff` with **SIGNOFF PASS** (30 checks; mutants 26 of 30 and 20 of 20). R34 meets timing in both modes at every corner (setup +0.087 ns in `func` at the slow corner, hold +0.033 ns at the fast corner), and its clocks (port skew 0.376 ns), electrical limits, DRC, LVS, antennas, IR drop, bench, coverage, gate-level runs and mutants pass; `runs/signoff.csv` was recorded from it. The stages up to
+detailed routing are R33's, which R33 built from an empty folder. A `make
+signoff` from an empty build folder with the fixed ECO stage has not been
+run yet. The runs are recorded in `runs/`, R32 to R34 as "R32 to R34 Shared
+bank adder and the closing runs".
 
-The design is **not signed off**. The project's checks fail on two listed
-misses: the idle power ratio (31.7% against 15%, three attempts) and the
-starting utilization (53.93% against 52% within 1%, three attempts), which the
-TPC fix of R18 to R20 raised in the outline fixed at RTL freeze. Partial load meets its
-limit (38.9% against 40%).
+The design is **not signed off**. The project's checks fail on one listed
+miss, the idle power ratio (30.9% against 15%, three attempts). Partial
+load meets its limit (36.6% against 40%), and the starting utilization
+its window (52.94% against 52% within 1%).
 
 Release 1.1 (tag `v1.1`) was cut from run R28 and is the last release; its
 release commit adds documents alone to R28's build, and `signoff run
@@ -50,34 +44,35 @@ log lists.
 
 ## Targets and results
 
-Figures come from R23 unless the row names another run; R28 rebuilt R23
-byte for byte and gave the same figures. Sign-off figures are `signoff`'s
-own, the others come from the project's scripts on R23's routed database
-with its extracted parasitics, in the same `make signoff`.
+Figures come from R34 unless the row names another run. Sign-off figures
+are `signoff`'s own, the others come from the project's scripts on R34's
+routed database with its extracted parasitics, in the same `make signoff`.
+R23's figures, the build before the shared bank adder, stand in parentheses
+where they help.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.054 ns in `func`, +0.981 ns in `shift` | signoff `slack` |
-| Hold | >= 0 | +0.037 ns (fast corner, both modes) | signoff `slack` |
-| Fabric clock | 12.5 ns | met; hclk port skew 0.195 ns | signoff `slack`, `clocks` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.087 ns in `func`, +1.082 ns in `shift` (R23: +0.054, +0.981) | signoff `slack` |
+| Hold | >= 0 | +0.033 ns (fast corner, both modes; R23: +0.037) | signoff `slack` |
+| Fabric clock | 12.5 ns | met; hclk port skew 0.227 ns | signoff `slack`, `clocks` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` |
-| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2), as fixed at freeze; 53.93% at the floorplan (a listed miss of the 51% to 53% window), 68.31% routed | utilization script, signoff `placement` |
-| Clock insertion delay | <= 2.7 ns | core_clk latest 2.355 ns at slow; hclk 0.842 ns at slow | insertion script with the slow SPEF |
-| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.445 ns; slew 135 ps at the typical corner | signoff `clocks` |
-| Clock gating | >= 90% of flip-flops | 99.63% | gating script on the final netlist |
-| Idle power | <= 15% of full load | 31.7% (`signoff` power of the standard cells, 1.332 of 4.205 mW; best 29.9%, R12), a miss | `signoff` power of each workload, power script |
-| Partial-load power | <= 40% of full load | 38.9% (1.637 mW) | `signoff` power of each workload, power script |
-| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 52,021 at detailed placement, 57,843 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
-| Static IR drop | <= 3% per rail | 0.033%, ideal supplies at the TopMetal1 pins | signoff `ir` |
+| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um die (2,125,579 um2), as fixed at freeze; 52.94% at the floorplan (R23: 53.93%), 66.60% routed | utilization script, signoff `placement` |
+| Clock insertion delay | <= 2.7 ns | core_clk latest 2.306 ns at slow; hclk 0.768 ns at slow | insertion script with the slow SPEF |
+| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.376 ns (R33: 0.502 ns, a miss); slew 134 ps at the typical corner | signoff `clocks` |
+| Clock gating | >= 90% of flip-flops | 99.62% | gating script on the final netlist |
+| Idle power | <= 15% of full load | 30.9% (`signoff` power of the standard cells, 1.334 of 4.319 mW; best 29.9%, R12), a miss | `signoff` power of each workload, power script |
+| Partial-load power | <= 40% of full load | 36.6% (1.579 mW) | `signoff` power of each workload, power script |
+| Cells, as placed | about 50,000 (corrected plan, specification section 1.1) | 49,738 at detailed placement, 55,670 routed (plan of the requirements: about 32,000, a miss) | cell-count script, signoff `placement` |
+| Static IR drop | <= 3% per rail | 0.026%, ideal supplies at the TopMetal1 pins | signoff `ir` |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna violations | signoff `drc`, `lvs`, `antenna` |
-| Electrical | Liberty and SDC limits | met (worst SRAM output load 35.6 fF of 64 fF) | signoff `electrical` |
+| Electrical | Liberty and SDC limits | met | signoff `electrical` |
 | Layers | Metal1 to TopMetal1 | held by the CI floorplan check | CI |
 | Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` |
 | Gate-level simulation | every run passes | 24 of 24 on the synthesized and final netlists | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 20 of 20 with the bench of f74e266 (R23 and R28: 26 of 30, before mutant 29 was caught); survivors in the bench cases document, section 4 | signoff `mutants` |
-| Scan | eight chains within 5% | eight chains of 783 or 784, flushed without a mismatch | scan-shift script |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 and 20 of 20 (survivors 13, 14, 23 and 24, each with a proof in the bench cases document, section 4; no mutant of margin) | signoff `mutants` |
+| Scan | eight chains within 5% | eight chains of 763 or 764, flushed without a mismatch | scan-shift script |
 
 ## RTL freeze
 
@@ -86,56 +81,40 @@ utilization gives for it is 1,843.68 x 1,152.90 um (2,125,579 um2), with a core
 of 1,828.32 x 1,137.78 um. From here on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message names it.
 
+One such change is in: the shared bank adder and the three-multiplier complex
+product (69aff77), for the starting utilization, which three attempts without
+an RTL change had missed. Its reason and proofs are in its commit message and
+in the record "R32 to R34 Shared bank adder and the closing runs".
+
 ## Closed and open
 
 Closed: the specification, the interface, the review table (DR-01 to DR-18), the
 bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
 two-round ECO stage, and the hand-off views. The flow repeats byte for byte
-from one build to the next at four and at eight threads (R22, R23, R25 and
-R28), so one `make signoff` from an empty build folder on main passes
-`rebuilt` against the committed views. In R28, as in R23, every `signoff`
-check passed in the recorded run, and scan shift, the four-state check, the
-cell count, clock insertion, gating share, partial-load power and the checks
-of the views pass. Its `make signoff` ended with status 2 because of the
-idle ratio and the starting utilization. The hand-off views (LEF, Liberty at
-three corners, `func` and `shift` SDC) are committed under `views/` from R22
-(79c1497), equal to R23's and R28's; the abstract is unchanged since R15.
+from one build to the next at four and at eight threads (R22, R23, R25, R28,
+R31, and R33 against R32), so one `make signoff` from an empty build folder
+passed `rebuilt` against the views of the build before it. R34's Liberty
+models have not yet been rebuilt from an empty folder. The starting utilization is
+inside its window since the shared bank adder (52.94%). The hand-off views
+(LEF, Liberty at three corners, `func` and `shift` SDC) are committed under
+`views/`: the Liberty models from R34 (97b3f7c), the SDC views from R32
+(equal in R34), and the abstract, unchanged since R15.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- the idle power ratio: 31.7% against 15% (R23, `signoff` power of each
-  workload). Three attempts have missed it: R12 (29.9%, the best figure), R14
+- the idle power ratio: 30.9% against 15% (R34, `signoff` power of each
+  workload; R23 31.7%). Three attempts have missed it: R12 (29.9%, the best figure), R14
   (37.0%, with the TPC branch gate and split branch gates) and R17 (30.7%,
   clock buffers above the branch gates sized from their loads). The clock
   network above the branch gates, the idle case's read timeline at the full
   symbol rate over six active banks and the hclk tree draw most of it ("P2
   Idle and partial-load power of R14b"); the changes that remain need RTL
   gating and a new clock root, and are estimated at 15.2% at best;
-- the starting utilization: 53.93% at the floorplan against 52% within 1%.
-  The TPC unit's fix for a finger unassigned before its round opens needs
-  eight per-finger sums (230 flip-flops, 24,118 um2 at synthesis), which the
-  0.23% left in the frozen outline cannot hold. CI's floorplan check prints it
-  as a listed miss. Three attempts have missed it. Trial R24 mapped for area
-  at synthesis (52.33% and 52.72% at the floorplan), failed setup at detailed
-  placement by 1.4 to 2.8 ns in every large unit and was not taken ("R24
-  Area-recovery mapping at synthesis"). Trial R26 recovered area in the RTL
-  (one adder shared by the six banks and the complex product from three
-  multipliers, branch `bank-adder`): 52.94% at the floorplan, bench and
-  coverage pass, the bank change is proved equivalent by k-induction, and
-  the routed trial R26b meets setup (+0.082 ns) and hold (+0.029 ns) after
-  the ECO stage on its extraction, but the mutant draw on the changed RTL
-  catches 25 of 30 against the bar of 26, because the shared adder brings an
-  equivalent mutant of its own, so it was not merged ("R26 Area recovery in
-  the RTL"). With the bench that now catches mutant 29, the same draw gives
-  26 of 30 (record section 8), so the recovery can be merged, with no margin
-  on that check; the merge and its closing run are still to be done. Trials R29 and R30 restructured the logic before the ABC
-  mapping (`dc2` and resubstitution; 52.54% and 52.93% at the floorplan) and
-  failed setup at detailed placement (R29 -3.229 ns at `7_dpl`, R30 816
-  endpoints failing after the first repair, against R23's 2); mapping for
-  area only the logic whose endpoints have slack saved nothing, because two
-  thirds of the logic feeds an endpoint with less than 1.5 ns ("R29 and R30
-  Logic restructuring before mapping");
+- a closing `make signoff` from an empty build folder with the fixed ECO
+  stage (8b71a96). R34's stages up to detailed routing are R33's, which R33
+  built from an empty folder, and R34 reran the rest on a copy of that build
+  folder;
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
@@ -151,16 +130,21 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   TPC unit over two (`runs/r20_units.png`; R21 to R23 placed the same);
 - clock insertion depends on where the tree stage's far-group rule splits a
   branch: in R15 two splits fell just below its 500 um threshold and gave
-  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R23 gives
-  2.355 ns against 2.7 ns;
+  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R34 gives
+  2.306 ns against 2.7 ns (R23 2.355 ns);
 - hold at the top from the timing model: the model keeps the latest
-  clock-to-output per edge, so the earliest can be up to 268 ps earlier at
-  the fast corner and 665 ps at slow (integration notes, section 8, R23);
-- the TPC branch clocks `tpc_valid` and `tpc_down` about 0.36 ns before the
+  clock-to-output per edge, so the earliest can be up to 246 ps earlier at
+  the fast corner and 635 ps at slow (integration notes, section 8, R32);
+- the TPC branch clocks `tpc_valid` and `tpc_down` about 0.3 ns before the
   mean arrival of the port registers, and the ECO stage delays each by two
-  cells;
-- the global-route estimate stays pessimistic (R23: -1.121 ns at global route
-  against -0.020 ns extracted after detailed routing, before the ECO stage)
+  cells. In R33 the second cell, a delay cell, took `tpc_down` 0.502 ns past
+  sign-off's mean, and `clocks` failed; the stage now swaps such a cell for
+  a buffer (R34: 1.745 ns and 1.769 ns against the stage's mean of 1.864
+  ns). The stage's mean, over 311 registers, is 0.155 ns above sign-off's,
+  over 319, and the difference was not traced;
+- the global-route estimate stays pessimistic (R32: -0.823 ns at global route
+  against -0.344 ns extracted after detailed routing, before the ECO stage;
+  R23: -1.121 and -0.020 ns)
   and was not recalibrated. Probe C3 found that it doubles the shortest nets
   and falls a third short on the longest, and that the placement estimate's
   25% capacitance factor adds to it, so no single factor corrects it ("C3
@@ -178,24 +162,27 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   first round had taken (trial R26b). R22 and R23 added none of them in the
   second round. The numbering now continues, and run R28 repeats R23's
   build with the fixed stage;
-- the `mutants` check passed by one mutant before mutant 29 was caught (see
-  the tests item below), and its proof that mutant 10
-  (finger 5's track branch enable stuck at 1, at its clock gate) changes no
-  output does not always finish within the check's limit. It finished in
-  eight of nine runs on the current RTL (R23, R28, CI of 890d1d1, three
-  runs of the check alone or with CI's set of checks, the second CI run of
-  47de6ac and the release run of 1.1); in the first CI run of 47de6ac it
-  did not, the mutant counted
-  as a survivor and the check failed with 25 of 30. The design and the draw
-  are unchanged for it;
+- the `mutants` check has no mutant of margin on the current RTL: 26 of 30
+  against a bar of 85%, with survivors 13, 14, 23 and 24, each shown
+  equivalent in the bench cases document, section 4. Its own proof that
+  mutant 10 (finger 5's track branch enable stuck at 1, at its clock gate)
+  changes no output does not always finish within the check's limit: it did
+  not in one of nine runs on the RTL before the bank adder (the first CI
+  run of 47de6ac, 25 of 30). It finished in every run on the current RTL
+  so far (the bench checks of 69aff77, CI of 7e26ffe, R33 and R34). Such a
+  run would fail `mutants`. The design and the draw are unchanged for it;
+- the shared bank adder's proofs: the k-induction of the six banks runs
+  every register on one clock, which matches the gated bank clocks only
+  because every bank register loads with its gate open, as read from the
+  RTL and not proved; the three-multiplier complex product has a written
+  proof, and a machine miter did not finish in 20 minutes (bench cases
+  document, section 4.6);
 - tests: a member finger unassigned after its round has opened keeps its
   symbols in the sum, which the specification now states, but the model
   refuses that case, so the bench does not play it. Mutant 29 (the grant of
   a waiting symbol on an inactive bank) is caught by the `backpressure` run
   since the TPC bound for such symbols was specified (bench cases document,
-  section 4.2), and the mutants check then gave 27 of 30. If the proof of
-  mutant 10 does not finish, that would be 26 of 30, above the check's bar
-  of 85%, but no such run was made;
+  section 4.2);
 - tests: the `resets` run plays the edge of the deskew window with two
   fingers on bank 0, one that ends every symbol on the sample that reads it
   and one that ends it a sample later. The first is summed into the read and
@@ -205,8 +192,12 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   between six samples before a read and two after it, so a symbol whose grant
   waits across the read is not played, and the specification leaves its side
   of the read open;
-- the integration notes give R23's views and figures in sections 2, 3.1,
-  3.2, 4, 7, 8 and 10, and R15's or an earlier run's elsewhere, as their text says.
+- the integration notes give R32's figures from the project's scripts and
+  R33's sign-off figures in sections 2, 3.1, 3.2, 4, 7, 8 and 10, and R15's
+  or an earlier run's elsewhere, as their text says. R34 changed only the
+  ECO stage and what follows it, and its figures, which move the TPC port
+  registers and the power a little, are in the R32 to R34 record, not yet
+  in the notes.
 
 The level is flat, so its sign-off timing is already flat timing.
 
@@ -234,7 +225,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal checks: two mutants' equivalence (the sample register and the bank adder's saturation compare) and the shared bank adder against the previous bank wrappers |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
-| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A build from an empty folder repeats the build of the committed views (R22 and R23 at eight threads, the default, R25 at four) |
+| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A build from an empty folder repeated the build of the committed views up to R33 (R22, R23, R28, R31 and R33 at eight threads, the default, R25 at four); the committed Liberty models come from R34, which reran the ECO stage on R33's build folder |
 
 The documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
