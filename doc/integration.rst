@@ -16,10 +16,12 @@ the functional and the scan shift modes. All of them are rebuilt by
 ``make views`` from the repository and the installed IHP SG13G2 PDK.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
-from a run names it. The committed views (commit 13a2c65) are those of run R32,
-one ``make views`` from an empty build folder in a clean clone of 69aff77, the
-RTL in which the six deskew banks share one saturating adder and the weighting
-unit forms its complex product with three multipliers. Sections 3.1, 3.2, 4 and
+from a run names it. The committed SDC views (commit 13a2c65) are those of run
+R32, one ``make views`` from an empty build folder in a clean clone of 69aff77,
+the RTL in which the six deskew banks share one saturating adder and the
+weighting unit forms its complex product with three multipliers. The committed
+Liberty models (commit 97b3f7c) are those of run R34, which reran the fixed
+ECO stage and every later stage on R33's build folder (section 10). Sections 3.1, 3.2, 4 and
 8 give the figures that the project's own scripts and OpenROAD took on R32's
 build. The figures of ``signoff`` in sections 2, 3.1, 3.2, 4, 7 and 10 are
 those of run R33, one ``make signoff`` from an empty build folder in a clean
@@ -154,7 +156,8 @@ hclk      fast     0.170        0.268     0.304        0.254
 The latest ``core_clk`` arrival of R32 at slow, 2.322 ns, leaves 0.378 ns of
 the budget (R23 2.355 ns, R21 2.358 ns, R20 2.352 ns, R17c 2.141 ns, R15
 2.646 ns). It lies at the TPC output register ``tpc_down``, whose clock the ECO
-stage delays by two cells (section 3.2). The latest of the other registers is
+stage delays by two cells (section 3.2). In R34, with the fixed ECO stage,
+the latest arrival is 2.306 ns, at the read data registers of bank 5. The latest of the other registers is
 2.299 ns, at the read data registers of bank 5, while in R23 it was the
 combiner's ``sweep_addr`` registers. The latest arrival depends on whether the
 tree stage's far-group rule splits a branch gate's registers at its 500 um
@@ -263,8 +266,8 @@ rows were +0.080, +1.151, +0.037, +0.135, +0.981 and +0.037 ns, and in R15
 output setup of ``tpc_valid`` is lower than in R15, because the ECO stage
 delays the clocks of the two TPC port registers by two cells each, towards the
 mean clock arrival of the port registers, which the port skew limit holds
-them to. In R33 the clock of ``tpc_down`` arrives 2 ps beyond that limit
-(section 10).
+them to. In R33 the clock of ``tpc_down`` arrives 2 ps beyond that limit, and
+in R34 it is inside it (section 10).
 
 On R32's final database the paths from every input and to every output were
 reported in OpenROAD (``report_checks -from [all_inputs]`` and ``-to
@@ -630,18 +633,21 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views come from run R32 (commit 13a2c65, built from 69aff77).
-Run R33, one ``make signoff`` from an empty build folder in a clean clone of
-13a2c65, ended ``signoff`` with SIGNOFF FAIL. Of its checks 29 passed and one
-failed, ``clocks``, on the port skew of ``core_clk`` at the slow corner. The
-clock of the TPC output register ``tpc_down`` arrives at 2.211 ns, 0.502 ns
-after the mean arrival of the 319 port registers (1.709 ns), against a limit
-of 0.5 ns. The ECO stage had added two delay cells in front of that clock pin
-(``10_eco.log``: from 1.557 to 2.243 ns, against a mean of 1.864 ns over 311
-port registers in its own timing). The port slacks of section 3.2 are taken
-with this arrival, so the budgets at the top still hold. This miss is not
-listed in ``signoff/pending`` at this commit. The project's own checks passed
-on R33, except the power ratio check on the idle ratio. The design is
+The SDC views come from run R32 (commit 13a2c65, built from 69aff77), and the
+Liberty models from run R34 (commit 97b3f7c). Run R33, one ``make signoff``
+from an empty build folder in a clean clone of 13a2c65, failed ``signoff`` on
+one item, the port skew of ``core_clk`` at the slow corner. The clock of the
+TPC output register ``tpc_down`` arrived at 2.211 ns, 0.502 ns after the mean
+arrival of the 319 port registers (1.709 ns), against a limit of 0.5 ns,
+because the ECO stage's delay cell in front of it overshot (``10_eco.log``:
+from 1.557 to 2.243 ns, against a mean of 1.864 ns over 311 port registers in
+its own timing). The stage now swaps such a cell for a buffer. Run R34 reran
+it and every later stage on a copy of R33's build folder and passed
+``signoff`` (SIGNOFF PASS, port skew 0.376 ns at ``u_combiner/sb_data[6]``,
+setup +0.087 ns, hold +0.033 ns). The other figures of this document are
+R32's and R33's, and R34's differ from them only a little (R32 to R34
+record). The project's own checks passed on R33 and R34, except the power
+ratio check on the idle ratio. The design is
 therefore not signed off. Release 1.1 is run R28 (commit 33a0907), whose stage
 files and views equal R23's. Release 1.0 is run R15 (commit bf3f756), which
 missed both power ratios. The miss that stands in ``signoff/pending`` is given

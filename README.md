@@ -195,9 +195,10 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
 - the integration notes give R32's figures from the project's scripts and
   R33's sign-off figures in sections 2, 3.1, 3.2, 4, 7, 8 and 10, and R15's
   or an earlier run's elsewhere, as their text says. R34 changed only the
-  ECO stage and what follows it, and its figures, which move the TPC port
-  registers and the power a little, are in the R32 to R34 record, not yet
-  in the notes.
+  ECO stage and what follows it. Its figures, which move the TPC port
+  registers and the power a little, are in the R32 to R34 record, and the
+  notes give them only for the port skew, the latest clock arrival and the
+  sign-off verdict (sections 1, 3.1, 3.2 and 10).
 
 The level is flat, so its sign-off timing is already flat timing.
 
