@@ -182,6 +182,7 @@ inputs, and it reran the ECO stage and everything after it. The closing
 ``make signoff`` from an empty build folder on main is the next run.
 
 Not run: the integration notes were brought to R32's and R33's figures and
-not to R34's (the port skew, insertion and power rows differ a little), and
-``.ci/run`` was last run on 7e26ffe, before the ECO fix, which CI's flow
-does not reach.
+not to R34's, except for the port skew, the latest clock arrival and the
+verdict (the insertion and power rows differ a little). ``.ci/run`` passed
+on 7e26ffe (21.5 min) and on 563a4fb (16.5 min), each in a clean clone with
+an empty home folder.
