@@ -644,17 +644,20 @@ from 1.557 to 2.243 ns, against a mean of 1.864 ns over 311 port registers in
 its own timing). The stage now swaps such a cell for a buffer. Run R34 reran
 it and every later stage on a copy of R33's build folder and passed
 ``signoff`` (SIGNOFF PASS, port skew 0.376 ns at ``u_combiner/sb_data[6]``,
-setup +0.087 ns, hold +0.033 ns). The other figures of this document are
-R32's and R33's, and R34's differ from them only a little (R32 to R34
-record). The project's own checks passed on R33 and R34, except the power
-ratio check on the idle ratio. The design is
-therefore not signed off. Release 1.1 is run R28 (commit 33a0907), whose stage
+setup +0.087 ns, hold +0.033 ns). Run R35, one ``make signoff`` from an
+empty build folder in a clean clone of commit 1576bcc, rebuilt every stage
+file and view of R34 byte for byte and ended ``signoff`` with SIGNOFF PASS
+(record "R35 Closing make from an empty build folder"), so the committed
+views are R35's as well. The other figures of this document are R32's and
+R33's, and R34's differ from them only a little (R32 to R34 record). The
+project's own checks passed on R33, R34 and R35, except the power ratio
+check on the idle ratio, a requirement that the level misses. Release 1.1 is run R28 (commit 33a0907), whose stage
 files and views equal R23's. Release 1.0 is run R15 (commit bf3f756), which
 missed both power ratios. The miss that stands in ``signoff/pending`` is given
 in the following table.
 
 ==============  ===============================================  =============================================
-Pending row     Figure, R33                                      Effect at the top
+Pending row     Figure, R33 to R35                               Effect at the top
 ==============  ===============================================  =============================================
 ``idle_ratio``  idle power 30.9% of full load against 15%        the idle power of section 7 is above the
                                                                  specification's limit

@@ -54,6 +54,7 @@ R31    f74e266    8          signoff  +0.054      0.000        +0.037       0 (g
 R32    69aff77    8          views    +0.082      0.000        +0.029       0 (grt)      0          55,673         900,209
 R33    13a2c65    8          signoff  +0.082      0.000        +0.035       0 (grt)      0          55,673         907,231
 R34    97b3f7c    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
+R35    1576bcc    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -142,3 +143,8 @@ fixed ECO stage (8b71a96) and every later stage on a copy of R33's build
 folder at four threads, and ran ``make signoff SIGNOFF_ARGS=--record`` there
 on 97b3f7c, which adds its views. The hold of R33 and R34 is the sign-off
 figure at the fast corner.
+R35 is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+in a clean clone of 1576bcc, recorded in "R35 Closing make from an empty
+build folder"; every stage file and view equals R34's byte for byte, and
+``signoff`` ended with SIGNOFF PASS. Its hold is the sign-off figure at the
+fast corner.

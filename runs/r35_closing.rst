@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------------
+.. r35_closing.rst  Record of run R35, the closing make from an empty folder
+.. ----------------------------------------------------------------------------
+
+==========================================
+R35 Closing make from an empty build folder
+==========================================
+
+1 What ran
+==========
+
+R34 ended ``signoff`` with SIGNOFF PASS, but on a copy of R33's build folder
+in which only the fixed ECO stage and the stages after it were rerun ("R32
+to R34 Shared bank adder and the closing runs", sections 3 and 5). R35 is
+the run that closure asks for: one
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8
+
+from an empty build folder, in a clean clone of 1576bcc, the head of main,
+with no other run on the machine. It took 147 minutes (wall clock, 694 CPU
+minutes). Every stage, from synthesis to the views, ran from the start, since
+the build folder held nothing.
+
+2 Equal to R34
+==============
+
+The files of the stages were compared with R34's build folder by their MD5
+sums: ``1_synth.v``, ``2_floorplan.odb``, ``5_gpl.odb``, ``7_dpl.odb``,
+``8_cts.odb``, ``9_grt.odb``, ``10_drt.odb``, ``10_eco.odb``, ``final.odb``
+and ``final.v`` are equal byte for byte, and so are the six files of the
+views (abstract, three Liberty models, two SDC views) to those committed in
+``views/``. The ``--record`` run wrote ``runs/signoff.csv`` byte for byte as
+R34 had, so the committed file is R35's record as it stands. R34 ran its
+last stages at four threads and R35 all of them at eight, which agrees with
+R25's finding that the flow does not depend on the thread count. All the
+figures of R35 are therefore R34's, and the R34 layout picture shows R35's
+database as well.
+
+3 Sign-off
+==========
+
+``signoff`` passed every check and ended with **SIGNOFF PASS** (30 checks;
+``frozen``, ``levels``, ``faults`` and ``record`` not applicable, the last
+because ``--record`` writes the figures rather than comparing them). The
+lines are in ``runs/excerpts/r35_signoff.txt``.
+
+==================================  ==================
+Figure                              R35 (= R34)
+==================================  ==================
+setup, ``func``, slow (ns)          +0.087
+setup, ``shift``, slow (ns)         +1.082
+hold, fast (ns)                     +0.033
+timed endpoints                     31,924
+power, sustained load (mW)          4.349
+cell area (um2)                     907,167
+wire length (um)                    3,469,000
+mutants                             26 of 30, 20 of 20
+==================================  ==================
+
+The mutant survivors are 13, 14, 23 and 24, the same draw as R34's, each
+shown equivalent in the bench cases document, section 4. The ``rtl`` check
+noted that 62 of its 19,497 compare points (bits of the weighting unit's
+product) rest on 20,000 random cycles rather than a proof, as in R34.
+
+4 The project's checks
+======================
+
+After ``signoff`` the same make ran the project's checks on the routed
+design. The four-state check, scan shift (eight chains of 763 or 764
+flip-flops, no mismatch), the cell count, the utilization (52.94% at the
+floorplan), clock insertion (core_clk 2.306 ns, hclk 0.768 ns at slow,
+against 2.7 ns), the gating share (99.62%), partial load (36.6%), the
+abstract, the SDC views and the three Liberty models passed. The idle ratio
+failed at 30.9% of full load against 15%, the listed miss, and make ended
+with status 2 from it alone. Every check failed on its bad inputs as it
+should.
+
+5 Outcome
+=========
+
+R35 is the closing run of the rake level: one make from an empty build
+folder on a clean checkout of main ends ``signoff`` with SIGNOFF PASS, and
+``runs/signoff.csv`` is its record. What stays open is the idle power ratio
+(30.9% against 15%), missed by three attempts and listed in
+``signoff/pending``. It is the project's own check of a requirement, so
+``make signoff`` still ends with status 2, and the level does not meet every
+requirement while it fails.
+
+Not run in R35: no layout picture of its own was taken, since the database
+equals R34's byte for byte; the integration notes keep the figures that
+they name.

@@ -65,6 +65,11 @@ Sign-off
   its `make signoff SIGNOFF_ARGS=--record` on 97b3f7c ended with SIGNOFF
   PASS, mutants 26 of 30; idle ratio 30.9%, partial 36.6% (R32 to R34
   record).
+- Run R35, one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an
+  empty build folder on 1576bcc, rebuilt every stage file and view of R34
+  byte for byte and ended `signoff` with SIGNOFF PASS (30 checks, mutants 26
+  of 30); `runs/signoff.csv` is its record, unchanged from R34's. The idle
+  ratio, 30.9%, stays the one missed requirement (R35 record).
 
 ## 1.1
 

@@ -14,25 +14,26 @@ neighbour's 136-bit pass-through bus through two register stages.
 Main carries a post-freeze RTL change, the shared bank adder (69aff77: one
 saturating adder for the six bank read-modify-writes and the complex product
 from three multipliers), which brings the starting utilization to 52.94%.
-Run R33, one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an
-empty build folder in a clean clone of 13a2c65, rebuilt the stages of R32,
-whose views were committed, byte for byte, and `signoff` failed one item:
-the port skew of `u_tpc_unit/tpc_down` at 0.502 ns against 0.5 ns at the
-slow corner, because the ECO stage's delay cell in front of that port
-register overshot the mean. The ECO stage now swaps such a cell for a
-buffer (8b71a96). Run R34 reran the ECO stage and every later stage on a
-copy of R33's build folder at four threads, its views were committed
-(97b3f7c), and `make signoff SIGNOFF_ARGS=--record` in the same folder on
-97b3f7c ended `signoff` with **SIGNOFF PASS** (30 checks; mutants 26 of 30 and 20 of 20). R34 meets timing in both modes at every corner (setup +0.087 ns in `func` at the slow corner, hold +0.033 ns at the fast corner), and its clocks (port skew 0.376 ns), electrical limits, DRC, LVS, antennas, IR drop, bench, coverage, gate-level runs and mutants pass; `runs/signoff.csv` was recorded from it. The stages up to
-detailed routing are R33's, which R33 built from an empty folder. A `make
-signoff` from an empty build folder with the fixed ECO stage has not been
-run yet. The runs are recorded in `runs/`, R32 to R34 as "R32 to R34 Shared
-bank adder and the closing runs".
 
-The design is **not signed off**. The project's checks fail on one listed
-miss, the idle power ratio (30.9% against 15%, three attempts). Partial
-load meets its limit (36.6% against 40%), and the starting utilization
-its window (52.94% against 52% within 1%).
+Run R35, one `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8` from an
+empty build folder in a clean clone of 1576bcc, ended `signoff` with
+**SIGNOFF PASS** (30 checks; mutants 26 of 30 and 20 of 20), and
+`runs/signoff.csv` is its record. Its stages, its views and its record are
+byte for byte those of R34, which had rerun the fixed ECO stage (8b71a96) on
+a copy of R33's build folder, so the figures below are R34's and R35's
+alike, and the layout picture is R34's of the same database. R35 meets
+timing in both modes at every corner (setup +0.087 ns in `func` at the slow
+corner, hold +0.033 ns at the fast corner), and its clocks (port skew
+0.376 ns), electrical limits, DRC, LVS, antennas, IR drop, bench, coverage,
+gate-level runs and mutants pass. The runs are recorded in `runs/`, R35 as
+"R35 Closing make from an empty build folder" and R32 to R34 as "R32 to R34
+Shared bank adder and the closing runs".
+
+One requirement is missed: the idle power ratio (30.9% against 15%, three
+attempts), which the project's own check measures, so `make signoff` ends
+with status 2 from it alone. Partial load meets its limit (36.6% against
+40%), and the starting utilization its window (52.94% against 52% within
+1%).
 
 Release 1.1 (tag `v1.1`) was cut from run R28 and is the last release; its
 release commit adds documents alone to R28's build, and `signoff run
@@ -44,9 +45,10 @@ log lists.
 
 ## Targets and results
 
-Figures come from R34 unless the row names another run. Sign-off figures
-are `signoff`'s own, the others come from the project's scripts on R34's
-routed database with its extracted parasitics, in the same `make signoff`.
+Figures come from R35 (equal to R34's byte for byte) unless the row names
+another run. Sign-off figures are `signoff`'s own, the others come from the
+project's scripts on R35's routed database with its extracted parasitics, in
+the same `make signoff`.
 R23's figures, the build before the shared bank adder, stand in parentheses
 where they help.
 
@@ -93,17 +95,20 @@ bit-exact model and its cases, the RTL of every unit, the testbench,
 constraints for `func` and `shift`, the flow from synthesis to GDS with its
 two-round ECO stage, and the hand-off views. The flow repeats byte for byte
 from one build to the next at four and at eight threads (R22, R23, R25, R28,
-R31, and R33 against R32), so one `make signoff` from an empty build folder
-passed `rebuilt` against the views of the build before it. R34's Liberty
-models have not yet been rebuilt from an empty folder. The starting utilization is
+R31, R33 against R32, and R35 against R34), so one `make signoff` from an
+empty build folder passed `rebuilt` against the views of the build before
+it. By class: setup, hold, clocks and electrical
+limits are met (R35), and so are partial-load power, the starting
+utilization and the mutant bars. The starting utilization is
 inside its window since the shared bank adder (52.94%). The hand-off views
 (LEF, Liberty at three corners, `func` and `shift` SDC) are committed under
 `views/`: the Liberty models from R34 (97b3f7c), the SDC views from R32
-(equal in R34), and the abstract, unchanged since R15.
+(equal in R34 and R35), and the abstract, unchanged since R15; R35 rebuilt
+all six byte for byte from an empty folder.
 
 Open, each listed in `signoff/pending` with its figure where it is a check:
 
-- the idle power ratio: 30.9% against 15% (R34, `signoff` power of each
+- the idle power ratio: 30.9% against 15% (R35 and R34, `signoff` power of each
   workload; R23 31.7%). Three attempts have missed it: R12 (29.9%, the best figure), R14
   (37.0%, with the TPC branch gate and split branch gates) and R17 (30.7%,
   clock buffers above the branch gates sized from their loads). The clock
@@ -111,10 +116,6 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   symbol rate over six active banks and the hclk tree draw most of it ("P2
   Idle and partial-load power of R14b"); the changes that remain need RTL
   gating and a new clock root, and are estimated at 15.2% at best;
-- a closing `make signoff` from an empty build folder with the fixed ECO
-  stage (8b71a96). R34's stages up to detailed routing are R33's, which R33
-  built from an empty folder, and R34 reran the rest on a copy of that build
-  folder;
 - DRC density and fill: the block carries no metal fill. `signoff` runs the
   kit's density rules only with `[decks] density`, which is off. A run of the
   kit's density deck on R17c's GDS found Metal1 to Metal5 at 12% to 30%
@@ -130,7 +131,7 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   TPC unit over two (`runs/r20_units.png`; R21 to R23 placed the same);
 - clock insertion depends on where the tree stage's far-group rule splits a
   branch: in R15 two splits fell just below its 500 um threshold and gave
-  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R34 gives
+  2.646 ns, in R17 just above it (R18 to R20 record, section 7). R35 gives
   2.306 ns against 2.7 ns (R23 2.355 ns);
 - hold at the top from the timing model: the model keeps the latest
   clock-to-output per edge, so the earliest can be up to 246 ps earlier at
@@ -154,9 +155,11 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   removed 7 there without a crash, so the fault depends on the nets
   involved and main's flow is exposed to it;
 - the repeat of the flow was shown on this machine only: R22 and R23 at
-  eight threads gave byte-identical stage files and views, and R25 at four
+  eight threads gave byte-identical stage files and views, R25 at four
   threads gave stage files byte-identical to R23's (the GDS and SPEF differ in
-  their date fields alone). Another machine was not tried;
+  their date fields alone), and R35 at eight threads, from an empty folder,
+  gave the stage files and views of R34, whose last stages ran at four.
+  Another machine was not tried;
 - the ECO stage's second round numbered its SRAM input buffers and port
   register delays from 0 again, and stopped on the first name that the
   first round had taken (trial R26b). R22 and R23 added none of them in the
@@ -169,7 +172,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   changes no output does not always finish within the check's limit: it did
   not in one of nine runs on the RTL before the bank adder (the first CI
   run of 47de6ac, 25 of 30). It finished in every run on the current RTL
-  so far (the bench checks of 69aff77, CI of 7e26ffe, R33 and R34). Such a
+  so far (the bench checks of 69aff77, CI of 7e26ffe and 563a4fb, R33, R34
+  and R35). Such a
   run would fail `mutants`. The design and the draw are unchanged for it;
 - the shared bank adder's proofs: the k-induction of the six banks runs
   every register on one clock, which matches the gated bank clocks only
@@ -198,7 +202,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   ECO stage and what follows it. Its figures, which move the TPC port
   registers and the power a little, are in the R32 to R34 record, and the
   notes give them only for the port skew, the latest clock arrival and the
-  sign-off verdict (sections 1, 3.1, 3.2 and 10).
+  sign-off verdict (sections 1, 3.1, 3.2 and 10). R35 equals R34 byte for
+  byte.
 
 The level is flat, so its sign-off timing is already flat timing.
 
@@ -226,7 +231,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal checks: two mutants' equivalence (the sample register and the bank adder's saturation compare) and the shared bank adder against the previous bank wrappers |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
-| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A build from an empty folder repeated the build of the committed views up to R33 (R22, R23, R28, R31 and R33 at eight threads, the default, R25 at four); the committed Liberty models come from R34, which reran the ECO stage on R33's build folder |
+| `make signoff` | the flow through the views, the full `signoff` run and every own check on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A build from an empty folder repeated the build of the committed views (R22, R23, R28, R31, R33 and R35 at eight threads, the default, R25 at four); R35, on 1576bcc, rebuilt every committed view byte for byte and ended `signoff` with SIGNOFF PASS |
 
 The documents are in `doc/`: the specification, the interface, the integration
 notes and the design review.
