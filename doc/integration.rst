@@ -651,7 +651,8 @@ file and view of R34 byte for byte and ended ``signoff`` with SIGNOFF PASS
 views are R35's as well. The other figures of this document are R32's and
 R33's, and R34's differ from them only a little (R32 to R34 record). The
 project's own checks passed on R33, R34 and R35, except the power ratio
-check on the idle ratio, a requirement that the level misses. Release 1.1 is run R28 (commit 33a0907), whose stage
+check on the idle ratio, a requirement that the level misses. Release 1.2 is
+run R35 (commit 1576bcc), and release 1.1 is run R28 (commit 33a0907), whose stage
 files and views equal R23's. Release 1.0 is run R15 (commit bf3f756), which
 missed both power ratios. The miss that stands in ``signoff/pending`` is given
 in the following table.

@@ -1,6 +1,14 @@
 # Change log
 
-## Unreleased (main after 1.1)
+## 1.2
+
+Third release of the `rake` level to chip integration, built by run R35
+(commit 1576bcc) from an empty build folder in a clean checkout. `signoff`
+passes it (SIGNOFF PASS, 30 checks). The project's checks fail on the idle
+power ratio alone, a requirement that three attempts have missed (see the
+known misses). It replaces release 1.1: the starting utilization is inside
+its window, and the port skew of the TPC outputs is fixed at the ECO stage.
+Later commits up to the release commit change documents and `runs/` alone.
 
 Design
 - Post-freeze area recovery (69aff77): one saturating adder serves the read-
@@ -70,6 +78,16 @@ Sign-off
   byte for byte and ended `signoff` with SIGNOFF PASS (30 checks, mutants 26
   of 30); `runs/signoff.csv` is its record, unchanged from R34's. The idle
   ratio, 30.9%, stays the one missed requirement (R35 record).
+
+Known misses
+- Idle power is 30.9% of full load against 15%, after three attempts.
+- The `mutants` check has no mutant of margin (26 of 30 against 85%); a run
+  in which its own proof of mutant 10 does not finish would fail it.
+- The shared bank adder's k-induction assumes that every bank register loads
+  with its gate open, as read from the RTL; the three-multiplier product has
+  a written proof only.
+- The block carries no metal fill, and DRC density is not checked.
+- The other open items are listed in the README.
 
 ## 1.1
 

@@ -35,10 +35,12 @@ with status 2 from it alone. Partial load meets its limit (36.6% against
 40%), and the starting utilization its window (52.94% against 52% within
 1%).
 
-Release 1.1 (tag `v1.1`) was cut from run R28 and is the last release; its
-release commit adds documents alone to R28's build, and `signoff run
---release` judged it (R28 record, section on release 1.1). It has the idle
-power ratio and the starting utilization as known misses. Release 1.0 (tag
+Release 1.2 (tag `v1.2`) is cut from run R35 and is the last release; its
+release commit adds documents alone to R35's build, and `signoff run
+--release` judges it (R35 record, section on release 1.2). It has the idle
+power ratio as its known miss. Release 1.1 (tag `v1.1`) was cut from run
+R28 (R28 record, section on release 1.1) and had the idle power ratio and
+the starting utilization as known misses. Release 1.0 (tag
 `v1.0`, commit 9954b3b, run R15) has the TPC round map fault, the TPC
 unassignment fault and both power ratios as known misses, which the change
 log lists.
