@@ -91,3 +91,30 @@ requirement while it fails.
 Not run in R35: no layout picture of its own was taken, since the database
 equals R34's byte for byte; the integration notes keep the figures that
 they name.
+
+6 Release 1.2
+=============
+
+Release 1.2 is R35's build. The release commit (5725ce8) adds to main the
+change log section 1.2 and the documents that name the release; from
+1576bcc to it, no file that the flow reads changed, and of the files that
+``signoff`` reads only the reason text of the ``idle_ratio`` row in
+``signoff/pending`` (it now names R35). ``signoff run signoff/rake.toml
+--release -j 8`` ran in a clean clone of 5725ce8 with R35's build folder and
+its own output folder, from 22:40:50 to 23:07:17 UTC (27 minutes, with no
+other run on the machine), and ended with **SIGNOFF PASS**: 31 checks
+passed, among them ``record``, which compared the figures with the committed
+``runs/signoff.csv`` (18 of 18), ``rebuilt`` (6 of 6) and ``lock`` (2 of 2);
+frozen, levels and faults were not applicable. Mutants gave 26 of 30 and 20
+of 20 with survivors 13, 14, 23 and 24. The ``drc`` check left out the
+kit's extra rules, as it does for a release of over 10,000 cells, and
+density was not checked. The shell that wrapped the command was ended
+before it printed its time and exit status, so the verdict is read from the
+run's printed last line and its ``report.json`` (verdict PASS, release
+true). The lines are in ``runs/excerpts/r35_release.txt``. The tag
+``v1.2`` marks 5725ce8.
+
+Not run for the release: the kit's extra DRC rules (the ``make signoff`` of
+R35 ran all 862 rules of the kit's deck without a marker), the kit's density
+deck, and the
+stricter copy of the kit's antenna deck that release 1.0 ran by hand.
