@@ -35,9 +35,10 @@ with status 2 from it alone. Partial load meets its limit (36.6% against
 40%), and the starting utilization its window (52.94% against 52% within
 1%).
 
-Release 1.2 (tag `v1.2`) is cut from run R35 and is the last release; its
-release commit adds documents alone to R35's build, and `signoff run
---release` judges it (R35 record, section on release 1.2). It has the idle
+Release 1.2 (tag `v1.2`, commit 5725ce8) was cut from run R35 and is the
+last release; its release commit adds documents alone to R35's build, and
+`signoff run --release` judged it with SIGNOFF PASS (31 checks; R35 record,
+section 6). It has the idle
 power ratio as its known miss. Release 1.1 (tag `v1.1`) was cut from run
 R28 (R28 record, section on release 1.1) and had the idle power ratio and
 the starting utilization as known misses. Release 1.0 (tag
