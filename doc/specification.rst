@@ -588,18 +588,21 @@ region.
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The placer is not fenced, because fences broke it, and the units settle as
-follows in R15, the run of release 1.0, whose placement is equal to R14's
-(``runs/r14_units.png``). The fingers fill the west region and the west half
+follows in R35, the run of release 1.2, as its detailed placement shows
+(``runs/r35_units.png``). The fingers fill the west region and the west half
 of the north band, and the bank wrappers and the combiner fill the channel,
 as planned. Part of the combiner also sits in the south-east corner. The
-weighting unit sits in the south band under the SRAM block and in a strip of
-the north band, not at the channel's west mouth. The estimator is split into
-four groups, in the north-east corner, at the channel's west mouth, and in
-the south band on either side of the weighting unit. The configuration
-registers, the input and reference logic and the TPC unit sit in the north
-band, the TPC unit in its east half, not in the south band. The pass-through
-stages sit at the west and east pins of the south band. Guiding the
-estimator and the weighting unit into their planned places is left for a
+weighting unit sits along the south edge under the SRAM block and in a strip
+of the north band, not at the channel's west mouth. The estimator is split
+into four groups: in the north-east corner, in the middle of the north band,
+in the channel and in the south band above the weighting unit. The
+configuration registers and the input and reference logic sit in the north
+band. The TPC unit sits in two groups, in the middle of the north band and
+in the south band's east half, not in the south band alone. The pass-through
+stages sit at the west and east pins of the south band. R15, the run of
+release 1.0, placed the units in much the same way (``runs/r14_units.png``),
+except the TPC unit, which it kept in the north band's east half. Guiding
+the estimator and the weighting unit into their planned places is left for a
 later run.
 
 13.2 Power grid

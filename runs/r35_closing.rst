@@ -88,9 +88,13 @@ folder on a clean checkout of main ends ``signoff`` with SIGNOFF PASS, and
 ``make signoff`` still ends with status 2, and the level does not meet every
 requirement while it fails.
 
-Not run in R35: no layout picture of its own was taken, since the database
-equals R34's byte for byte; the integration notes keep the figures that
-they name.
+After the run, ``make unit-image`` drew the detailed placement of R35 with
+each unit in its own colour (``runs/r35_units.png``; 49,738 placed cells,
+fingers 21,293, estimator 7,675, weighting unit 5,759, TPC unit 4,274,
+combiner 3,858, banks 1,831); the specification's section on the placement
+as built now describes it. No routed picture of its own was taken, since
+the database equals R34's byte for byte, and the integration notes keep the
+figures that they name.
 
 6 Release 1.2
 =============

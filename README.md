@@ -131,7 +131,8 @@ Open, each listed in `signoff/pending` with its figure where it is a check:
   each unit's count are in the specification, section 1.1;
 - unit placement guidance: the weighting unit and the estimator are not where
   the floorplan puts them, the estimator spreads over several regions and the
-  TPC unit over two (`runs/r20_units.png`; R21 to R23 placed the same);
+  TPC unit over two (`runs/r35_units.png`, R35's detailed placement;
+  `runs/r20_units.png` for R20, and R21 to R23 placed the same);
 - clock insertion depends on where the tree stage's far-group rule splits a
   branch: in R15 two splits fell just below its 500 um threshold and gave
   2.646 ns, in R17 just above it (R18 to R20 record, section 7). R35 gives
