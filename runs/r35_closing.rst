@@ -118,6 +118,9 @@ run's printed last line and its ``report.json`` (verdict PASS, release
 true). The lines are in ``runs/excerpts/r35_release.txt``. The tag
 ``v1.2`` marks 5725ce8.
 
+``.ci/run`` passed on d902a79 (22.3 minutes) and on 60cd5bb (22.1
+minutes), each in a clean clone with an empty home folder.
+
 Not run for the release: the kit's extra DRC rules (the ``make signoff`` of
 R35 ran all 862 rules of the kit's deck without a marker), the kit's density
 deck, and the
