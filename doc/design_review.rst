@@ -67,3 +67,35 @@ DR-17  serious   A DPCH symbol that ends on the chip of a pilot is weighted     
 DR-18  serious   ``sb_ready`` held low until the FIFO is full drops symbols      A 16-symbol FIFO. A lost symbol is sent later as two zero         bench ``backpressure``
                  and misaligns the deinterleaver for good.                       soft bits in its position, counted and flagged.
 =====  ========  ==============================================================  ================================================================  ===============================
+
+3 Always-on clock network
+=========================
+
+The change that removes the always-on clock network (specification, section 11)
+was reviewed in the same way, by a reviewer who had no part in it and who was
+given the requirements, the changed plan, the power split of R14b and the
+specification as built. The rows below were checked against the RTL and the run
+records, and the plan was corrected before the RTL was changed. The faults are
+listed in the following table.
+
+=====  ========  ==============================================================  ================================================================  ===============================
+Row    Severity  Failing case                                                    Fix                                                               Covered by
+=====  ========  ==============================================================  ================================================================  ===============================
+DR-19  serious   The frame mark shares the load of the sample I and Q. With      The sample strobe and the frame mark load on ``rx_valid``         bench ``idle`` and ``config``,
+                 I and Q loading only while a finger is assigned, the idle       whatever ``ASSIGN`` holds. Only I and Q wait for an assigned      four-state script
+                 case never loads the mark, the reference frame is lost and      finger.
+                 no soft bits come out.
+DR-20  serious   A stage-one gate moved into the root cluster takes the OR of    One ungated feed runs from the root to the west pins. Stage       ``signoff`` slack, gate-enable
+                 its group compares across about 1.5 mm after a 3.3 ns input     one, its change flag and the sample gates hang on it beside       class of each run record,
+                 delay and misses setup by about 2 ns (R10).                     the pins.                                                         bench pass-through checks
+DR-21  serious   The bridge's window and late flags have no reset and clear      The bus gate is also open while the synchronized ``hresetn``      bench ``resets`` and ``config``,
+                 during ``hresetn``. A bus gate open only on a selected          is low and until ``live`` is set.                                 four-state script
+                 transfer leaves them unknown after power-up and adds a wait
+                 state to the first access after each reset.
+DR-22  moderate  The cluster's gate clock pins and buffer feeds alone use        The feeds of the finger, estimator, weighting and TPC gates       power-split script of each run,
+                 most of the idle budget, so 10% of full load is out of reach    are clock gates. The shared bank adder has a branch gate of       ``signoff`` power of the three
+                 with buffer feeds.                                              its own. Routing waits for 12% or less at the clock tree.         workloads
+DR-23  moderate  A free-running cluster register at the end of a scan chain      No chain ends on a free-running cluster register, and the ECO     ``signoff`` clocks, CI scan
+                 becomes a port register through ``scan_out``, about 1.1 ns      stage still balances the port registers.                          check of chain ends
+                 ahead of the mean arrival (R14).
+=====  ========  ==============================================================  ================================================================  ===============================
