@@ -26,7 +26,9 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# The mutant proof must pass with legal sample spacing and fail without it.
+# The gated sample registers must give every finger read the sample of the
+# ungated ones, and must not when a finger may read a sample that arrived in
+# the cycle before its assignment.
 # The bank adder proof must pass with legal grants and end in a counterexample
 # (status 2, not a time-out or an error) without them or with a broken sum.
 BANK_BAD_TASKS := two_grants same_bank broken_sum
@@ -40,7 +42,7 @@ COMPARE_MUTANT = script bank_adder_compare_front.ys; \
 formal:
 	@mkdir -p build/formal
 	cd tests/formal && sby -f --prefix ../../build/formal/sample_register sample_register.sby legal
-	cd tests/formal && ! sby -f --prefix ../../build/formal/sample_register sample_register.sby back_to_back
+	cd tests/formal && ! sby -f --prefix ../../build/formal/sample_register sample_register.sby assigned_late
 	cd tests/formal && sby -f --prefix ../../build/formal/bank_rmw bank_rmw.sby legal reach
 	cd tests/formal && for task in $(BANK_BAD_TASKS); do \
 	  sby -f --prefix ../../build/formal/bank_rmw bank_rmw.sby $$task; \

@@ -457,17 +457,42 @@ cuts may or may not take effect. The core domain carries on.
 11 Clock gating and power
 =========================
 
-Gating is in two levels. Branch gates stand beside the clock root, and every
-register bank below a branch has its own gate on its load enable. The root clocks
-only the branch gates, the synchronizers of the core reset and of the
-configuration request, ``core_alive``, the sample strobe and the gate of the
-sample register, and the change flag of the pass-through. The design target is
-98% of flip-flops behind a gate, against the requirement of 90%.
+Gating is in two levels below the clock root, with a feed gate above the busiest
+branch gates. Branch gates stand beside the root, and every register bank below a
+branch has its own gate on its load enable. The feed gates stand in place of the
+buffers that fed the finger gates and the gates of the estimator, the weighting
+unit and the TPC unit. Each feed is open in every cycle in which a gate below it
+is open, so with no finger assigned the finger branches stop at the feed. The
+``core_clk`` root clocks only the feed gates, the branch gates that have no feed,
+the synchronizers of the core reset and of the configuration request, and
+``core_alive``. It also drives one ungated feed to the west pins, on which the
+sample gates and the gates of pass-through stage one and its change flag stand.
+The ``hclk`` root clocks only the bus gate and the bus reset, alive and
+acknowledge synchronizers. The design target is 98% of flip-flops behind a gate,
+against the requirement of 90%.
+
+The feed gates are listed in the following table. The enable of each feed is the
+OR of the enables of the gates that it clocks, so no gate below it loses an edge.
+
+=====================  ====================================  ==========================================
+Feed                   Gate                                  Clocks the gates
+=====================  ====================================  ==========================================
+fingers 4k to 4k + 3   ``g_finger_feed[k].u_feed``           ``g_finger[f].u_gate`` and
+                                                             ``g_finger[f].u_gate_track`` of those
+                                                             fingers
+channel estimation     ``u_feed_chan_est``                   ``u_gate_chan_est``
+weighting              ``u_feed_weight_unit``                ``u_gate_weight_unit``
+TPC                    ``u_feed_tpc_unit``                   ``u_gate_tpc_unit``
+=====================  ====================================  ==========================================
+
+A feed of four fingers clocks eight gates, the kit's fanout limit. When a branch
+gate of the estimator, the weighting unit or the TPC unit is copied for groups of
+registers far apart, every copy hangs on the unit's feed.
 
 The branch gates and the cycles in which each one is open are listed in the
-following table. Each enable is a register or a short OR of registers, because
-a branch gate's clock arrives more than 1 ns ahead of the clock at the registers
-it feeds. Pass-through stage one is the exception, described below the table.
+following table. Each enable is a register or a short OR of registers, because a
+branch gate's clock arrives more than 1 ns ahead of the clock at the registers it
+feeds. The gates at the pins are the exception, described below the table.
 
 ======================  ==============================  ==============================  ==================================================
 Branch                  Gate                            Registers                       Open in cycles with
@@ -487,9 +512,12 @@ channel estimation      ``u_gate_chan_est``             the whole unit          
                                                                                         announced in the cycle before, the cycle after a
                                                                                         configuration write, a pending filter clear or a
                                                                                         stale cell
-weighting               ``u_gate_weight_unit``          the whole unit and the shared   a DPCH request or a queued one, a pipeline step
-                                                        bank adder                      announced in the cycle before, ``rd_sym_end``
-                                                                                        and the four cycles after it
+weighting               ``u_gate_weight_unit``          the whole unit                  a DPCH request or a queued one, a pipeline step
+                                                                                        announced in the cycle before, a weighted TPC
+                                                                                        symbol, ``rd_sym_end`` and the four cycles after
+                                                                                        it
+bank adder              ``u_gate_bank_adder``           ``bank_adder``                  a contribution (``acc_valid``) and the cycle after
+                                                                                        it
 combiner                ``u_gate_combiner``             the whole unit                  ``rd_sym_end``, the read slot and the FIFO
                                                                                         announced in the cycle before, the cycle after a
                                                                                         configuration write, the stop count, a sweep
@@ -498,8 +526,16 @@ TPC                     ``u_gate_tpc_unit``             the whole unit          
                                                                                         the cycle after any of these, ``tpc_valid``
 deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write         a bank read, write, clear or sweep issued or in
                                                         flags and read data registers   flight
+sample strobe           ``u_gate_sample_strobe``        ``smp_valid``, ``smp_frame``    ``rx_valid`` or ``smp_valid``
+sample                  ``u_gate_sample``               ``smp_i``, ``smp_q``            ``rx_valid`` with any bit of ``ASSIGN`` set
 pass-through stage one  ``u_gate_pass_one``             stage one                       any stage one group loading in this cycle
+pass-through change     ``u_gate_pass_changed``         change flag                     any stage one group loading in this cycle, or the
+                                                                                        change flag set
 pass-through stage two  ``u_gate_pass_through``         stage two                       the cycle after any stage one group loaded
+AHB-Lite bridge         ``u_gate_bus`` (``hclk``)       every bridge register but the   a selected transfer in its address phase, a data
+                                                        synchronizers                   phase start or window flag, a state other than
+                                                                                        IDLE, the bus domain in reset and until ``live``
+                                                                                        is set
 ======================  ==============================  ==============================  ==================================================
 
 A write to a unit whose branch is stopped is never lost, because the
@@ -514,14 +550,52 @@ sample, the chip strobe, the finger gate enable or a request still waiting for
 its grant, so the track branch stops between samples while the finger is
 assigned.
 
+The weighting branch opens on ``rd_sym_end`` and for the four cycles after it
+because the unit's own hold-off pipe of the combiner slot shifts then, so reads
+and clears of the combiner slot still open it. The shared bank adder has a branch
+of its own, and the weighting branch no longer opens in the cycle after a
+contribution unless that contribution was a TPC symbol.
+
+The reference timer reads the frame mark also with no finger assigned, so the
+sample strobe and the frame mark load on every ``rx_valid``. The sample itself
+loads only when some finger is assigned. A finger reads ``smp_i`` and ``smp_q``
+only in its chip cycle, which follows a cycle with ``smp_valid`` in which the
+finger was assigned and had left the idle phase. The phase leaves idle only at an
+edge that ends a cycle with the finger assigned, so the finger was assigned in the
+cycle of the sample as well, and the sample was loaded. A sample that arrives in
+the cycle in which ``ASSIGN`` is written is therefore never read.
+
 A stage one group of the pass-through loads only when its input differs from
-its contents. These loads are known only from the input pins within the cycle,
-so the stage one enable is the OR of the eight group compares and no register.
-It must be kept that shallow, because the input delay and the early clock at
-the gate leave it less time than a group gate's enable. A stage two group can
-differ from its stage one group only in the cycle after stage one loaded, so one
-change flag opens stage two. A quiet bus clocks nothing below either gate, and
-the outputs still follow the inputs exactly two cycles later.
+its contents. A stage two group can differ from its stage one group only in the
+cycle after stage one loaded, so one change flag opens stage two. A quiet bus
+clocks nothing below any of the three gates, and the outputs still follow the
+inputs exactly two cycles later.
+
+The window and late flags of the bridge have no reset and are cleared only by
+the ``hclk`` edges while the bus domain is in reset, so the bus gate stays open
+from the assertion of the synchronized ``hresetn`` until ``live`` is set. A
+transfer opens the gate from its own address phase, so the first access after
+``hresetn`` has no wait state more than with a free-running clock.
+
+Five gate enables come from input pins within the cycle and cannot be registered.
+Their gates stand at the pins, the core gates on the ungated west feed and the
+bus gate at the ``hclk`` root below the AHB-Lite pins. The budget of each enable
+path, from the pin to the gate's enable pin, is the period less the input delay
+and the clock uncertainty, as listed in the following table. The lead of the
+gate's clock over the mean clock arrival at the registers and the setup time of
+the gate come out of this budget.
+
+=========================  ================================  ===========  ==========================  ========
+Gate                       Enable                            Input delay  Logic after the pins        Budget
+=========================  ================================  ===========  ==========================  ========
+``u_gate_sample_strobe``   ``rx_valid`` or ``smp_valid``     2.9 ns       one OR with a register      4.994 ns
+``u_gate_sample``          ``rx_valid`` and ``ASSIGN`` set   2.9 ns       one AND with an OR of       4.994 ns
+                                                                          registers
+``u_gate_pass_one``        any group compare                 3.3 ns       17-bit compare, OR of 8     4.594 ns
+``u_gate_pass_changed``    any group compare or ``changed``  3.3 ns       as stage one, one OR more   4.594 ns
+``u_gate_bus``             ``ahb_hsel``, ``ahb_htrans[1]``,  6.3 ns       one AND, OR with registers  5.825 ns
+                           ``ahb_hready``
+=========================  ================================  ===========  ==========================  ========
 
 Standard-cell power is budgeted at 10% of full load when idle (configured, no
 finger assigned) against the required 15%, so that four fingers on one cell at

@@ -4,6 +4,7 @@
 
 module ahb_bridge (
   input  logic         hclk,
+  input  logic         bus_gclk,
   input  logic         hrst_n,
 
   input  logic         ahb_hsel,
@@ -24,7 +25,8 @@ module ahb_bridge (
   input  logic         ack_async,
   input  logic         err,
   input  logic [31:0]  rdata,
-  input  logic         core_alive_async
+  input  logic         core_alive_async,
+  output logic         gate_en
 );
 
   // Each state code is its own {req, hresp, hreadyout}, so req leaves a
@@ -86,7 +88,7 @@ module ahb_bridge (
   assign unused_htrans_seq = ahb_htrans[0];
   assign word_access       = ahb_hsize == 3'd2;
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge bus_gclk) begin
     if (transfer) begin
       addr_phase  <= ahb_haddr;
       write_phase <= ahb_hwrite;
@@ -96,7 +98,7 @@ module ahb_bridge (
   // -----------------------------------------------------------------------------
   // Data phase start
   // -----------------------------------------------------------------------------
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  always_ff @(posedge bus_gclk or negedge hrst_n) begin
     if (!hrst_n) begin
       live        <= 1'b0;
       data_start  <= 1'b0;
@@ -114,7 +116,7 @@ module ahb_bridge (
   // They have no reset so that they can load in that window. They set only
   // before live, and a master in reset drives IDLE, so they are clear
   // whenever hresetn is low.
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge bus_gclk) begin
     window_start  <= transfer & ~live;
     window_reject <= transfer & ~live & ~(word_access & core_alive);
     late_start    <= window_start;
@@ -166,7 +168,7 @@ module ahb_bridge (
     endcase
   end
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  always_ff @(posedge bus_gclk or negedge hrst_n) begin
     if (!hrst_n) begin
       state <= IDLE;
     end else begin
@@ -185,20 +187,29 @@ module ahb_bridge (
   assign ahb_hreadyout = state[0] & ~data_start & ~window_start & ~late_wait;
 
   // -----------------------------------------------------------------------------
+  // Bus gate enable
+  // -----------------------------------------------------------------------------
+  // Open for the address phase of a transfer, from the pins, and while any
+  // register of the bridge can change: a data phase flag, a state other than
+  // IDLE, and reset until live is set. The window and late flags have no
+  // reset and are cleared only by the edges of that reset.
+  assign gate_en = transfer | ~live | data_start | window_start | late_start | (state != IDLE);
+
+  // -----------------------------------------------------------------------------
   // Holding registers
   // -----------------------------------------------------------------------------
   // Loaded only on the edge that opens a request, so they never change while
   // the core domain may sample them. No reset, so hresetn cannot disturb them.
   assign open_request = (state != OPEN) & (state_next == OPEN);
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge bus_gclk) begin
     if (open_request) begin
       haddr_held  <= addr_phase;
       hwrite_held <= write_phase;
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge bus_gclk) begin
     if (open_request & write_phase) begin
       hwdata_held <= ahb_hwdata;
     end
@@ -209,7 +220,7 @@ module ahb_bridge (
   // -----------------------------------------------------------------------------
   assign read_done = (state == OPEN) & core_alive & ack_sync & ~err & ~hwrite_held;
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  always_ff @(posedge bus_gclk or negedge hrst_n) begin
     if (!hrst_n) begin
       ahb_hrdata <= '0;
     end else if (read_done) begin

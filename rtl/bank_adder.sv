@@ -11,7 +11,8 @@ module bank_adder (
   input  logic [5:0]       rmw_write,
   input  logic [5:0][31:0] bank_rdata,
   output logic [8:0]       rmw_addr,
-  output logic [31:0]      rmw_sum
+  output logic [31:0]      rmw_sum,
+  output logic             gate_en
 );
 
   logic        read_stage;
@@ -70,6 +71,9 @@ module bank_adder (
     assign rmw_sum[16*c+:16] = (total > 17'sd32767)  ? 16'sd32767  :
                                (total < -17'sd32767) ? -16'sd32767 : total[15:0];
   end
+
+  // Branch enable
+  assign gate_en = (|acc_valid) || read_stage;
 
   // One contribution starts and one bank writes per cycle at most
   always @(posedge clk) begin

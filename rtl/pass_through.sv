@@ -3,14 +3,15 @@
 // -----------------------------------------------------------------------------
 
 module pass_through (
-  input  logic           clk,
   input  logic           stage_one_gclk,
+  input  logic           changed_gclk,
   input  logic           stage_two_gclk,
   input  logic           rst_n,
   input  logic [135:0]   pt_in_data,
   output logic [135:0]   pt_out_data,
   output logic           stage_one_gate_en,
-  output logic           stage_two_gate_en
+  output logic           stage_two_gate_en,
+  output logic           changed_gate_en
 );
 
   localparam int GROUPS      = 8;
@@ -58,15 +59,16 @@ module pass_through (
   // -----------------------------------------------------------------------------
   // Branch enables
   // -----------------------------------------------------------------------------
-  // Stage one opens in any cycle in which one of its groups loads. Its gate
-  // stands beside the clock root and sees its clock early, so the enable is
-  // only the OR of the group compares.
+  // Stage one opens in any cycle in which one of its groups loads. The enable
+  // comes from the input pins within the cycle, so it is only the OR of the
+  // group compares, and the gate stands at the west pins.
   assign load_any          = |load_one;
   assign stage_one_gate_en = load_any;
 
   // A stage two group differs from its stage one group only in the cycle after
   // stage one loaded it, so one register of that load opens the east branch.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The flag has a gate of its own beside stage one.
+  always_ff @(posedge changed_gclk or negedge rst_n) begin
     if (!rst_n) begin
       changed <= 1'b0;
     end else begin
@@ -75,5 +77,6 @@ module pass_through (
   end
 
   assign stage_two_gate_en = changed;
+  assign changed_gate_en   = load_any | changed;
 
 endmodule

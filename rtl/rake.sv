@@ -44,7 +44,8 @@ module rake #(
   output logic [7:0]     scan_out
 );
 
-  localparam int N = NUM_FINGERS;
+  localparam int N      = NUM_FINGERS;
+  localparam int GROUPS = (NUM_FINGERS + 3) / 4;
 
   // -----------------------------------------------------------------------------
   // Nets
@@ -148,17 +149,24 @@ module rake #(
   logic                  overflow;
   logic                  sweep_busy;
 
+  logic [GROUPS-1:0]     finger_feed_en;
+  logic [GROUPS-1:0]     finger_feed_gclk;
   logic [N-1:0]          finger_gate_en;
   logic [N-1:0]          finger_gclk;
   logic                  ref_timer_gate_en;
   logic                  ref_timer_gclk;
   logic                  chan_est_gate_en;
+  logic                  chan_est_feed_gclk;
   logic                  chan_est_gclk;
   logic                  weight_unit_gate_en;
+  logic                  weight_unit_feed_gclk;
   logic                  weight_unit_gclk;
+  logic                  bank_adder_gate_en;
+  logic                  bank_adder_gclk;
   logic                  combiner_gate_en;
   logic                  combiner_gclk;
   logic                  tpc_unit_gate_en;
+  logic                  tpc_unit_feed_gclk;
   logic                  tpc_unit_gclk;
   logic                  config_gate_en;
   logic                  config_written;
@@ -171,6 +179,14 @@ module rake #(
   logic                  pass_one_gclk;
   logic                  pass_gate_en;
   logic                  pass_gclk;
+  logic                  pass_changed_gate_en;
+  logic                  pass_changed_gclk;
+  logic                  sample_strobe_gate_en;
+  logic                  sample_strobe_gclk;
+  logic                  sample_gate_en;
+  logic                  sample_gclk;
+  logic                  bus_gate_en;
+  logic                  bus_gclk;
 
   // -----------------------------------------------------------------------------
   // Resets
@@ -192,6 +208,46 @@ module rake #(
   );
 
   // -----------------------------------------------------------------------------
+  // Feed clock gates
+  // -----------------------------------------------------------------------------
+  // Each feed stands in place of the buffer that drove its branch gates, and
+  // its enable is the OR of theirs, so it is open whenever one of them is.
+  for (genvar k = 0; k < GROUPS; k++) begin : g_finger_feed
+    localparam int FIRST = 4 * k;
+    localparam int LAST  = (4 * k + 3 < N) ? 4 * k + 3 : N - 1;
+
+    assign finger_feed_en[k] = |(finger_gate_en[LAST:FIRST] | track_gate_en[LAST:FIRST]);
+
+    clock_gate u_feed (
+      .clk     (core_clk),
+      .enable  (finger_feed_en[k]),
+      .scan_en (scan_en),
+      .gclk    (finger_feed_gclk[k])
+    );
+  end
+
+  clock_gate u_feed_chan_est (
+    .clk     (core_clk),
+    .enable  (chan_est_gate_en),
+    .scan_en (scan_en),
+    .gclk    (chan_est_feed_gclk)
+  );
+
+  clock_gate u_feed_weight_unit (
+    .clk     (core_clk),
+    .enable  (weight_unit_gate_en),
+    .scan_en (scan_en),
+    .gclk    (weight_unit_feed_gclk)
+  );
+
+  clock_gate u_feed_tpc_unit (
+    .clk     (core_clk),
+    .enable  (tpc_unit_gate_en),
+    .scan_en (scan_en),
+    .gclk    (tpc_unit_feed_gclk)
+  );
+
+  // -----------------------------------------------------------------------------
   // Branch clock gates
   // -----------------------------------------------------------------------------
   clock_gate u_gate_ref_timer (
@@ -202,17 +258,24 @@ module rake #(
   );
 
   clock_gate u_gate_chan_est (
-    .clk     (core_clk),
+    .clk     (chan_est_feed_gclk),
     .enable  (chan_est_gate_en),
     .scan_en (scan_en),
     .gclk    (chan_est_gclk)
   );
 
   clock_gate u_gate_weight_unit (
-    .clk     (core_clk),
+    .clk     (weight_unit_feed_gclk),
     .enable  (weight_unit_gate_en),
     .scan_en (scan_en),
     .gclk    (weight_unit_gclk)
+  );
+
+  clock_gate u_gate_bank_adder (
+    .clk     (core_clk),
+    .enable  (bank_adder_gate_en),
+    .scan_en (scan_en),
+    .gclk    (bank_adder_gclk)
   );
 
   clock_gate u_gate_combiner (
@@ -223,7 +286,7 @@ module rake #(
   );
 
   clock_gate u_gate_tpc_unit (
-    .clk     (core_clk),
+    .clk     (tpc_unit_feed_gclk),
     .enable  (tpc_unit_gate_en),
     .scan_en (scan_en),
     .gclk    (tpc_unit_gclk)
@@ -234,13 +297,6 @@ module rake #(
     .enable  (config_gate_en),
     .scan_en (scan_en),
     .gclk    (config_gclk)
-  );
-
-  clock_gate u_gate_pass_one (
-    .clk     (core_clk),
-    .enable  (pass_one_gate_en),
-    .scan_en (scan_en),
-    .gclk    (pass_one_gclk)
   );
 
   clock_gate u_gate_pass_through (
@@ -260,10 +316,51 @@ module rake #(
   end
 
   // -----------------------------------------------------------------------------
+  // West pin gates
+  // -----------------------------------------------------------------------------
+  // These enables come from the west input pins within the cycle, so the gates
+  // stand at those pins on the one ungated feed from the root.
+  clock_gate u_gate_pass_one (
+    .clk     (core_clk),
+    .enable  (pass_one_gate_en),
+    .scan_en (scan_en),
+    .gclk    (pass_one_gclk)
+  );
+
+  clock_gate u_gate_sample_strobe (
+    .clk     (core_clk),
+    .enable  (sample_strobe_gate_en),
+    .scan_en (scan_en),
+    .gclk    (sample_strobe_gclk)
+  );
+
+  clock_gate u_gate_sample (
+    .clk     (core_clk),
+    .enable  (sample_gate_en),
+    .scan_en (scan_en),
+    .gclk    (sample_gclk)
+  );
+
+  clock_gate u_gate_pass_changed (
+    .clk     (core_clk),
+    .enable  (pass_changed_gate_en),
+    .scan_en (scan_en),
+    .gclk    (pass_changed_gclk)
+  );
+
+  // -----------------------------------------------------------------------------
   // Configuration
   // -----------------------------------------------------------------------------
+  clock_gate u_gate_bus (
+    .clk     (hclk),
+    .enable  (bus_gate_en),
+    .scan_en (scan_en),
+    .gclk    (bus_gclk)
+  );
+
   ahb_bridge u_ahb_bridge (
     .hclk             (hclk),
+    .bus_gclk         (bus_gclk),
     .hrst_n           (hrst_n),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
@@ -282,7 +379,8 @@ module rake #(
     .ack_async        (ack),
     .err              (err),
     .rdata            (rdata),
-    .core_alive_async (core_alive)
+    .core_alive_async (core_alive),
+    .gate_en          (bus_gate_en)
   );
 
   cfg_regs #(
@@ -335,17 +433,23 @@ module rake #(
   // -----------------------------------------------------------------------------
   // Sample input and reference timing
   // -----------------------------------------------------------------------------
-  rx_front u_rx_front (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .rx_i      (rx_i),
-    .rx_q      (rx_q),
-    .rx_valid  (rx_valid),
-    .rx_frame  (rx_frame),
-    .smp_i     (smp_i),
-    .smp_q     (smp_q),
-    .smp_valid (smp_valid),
-    .smp_frame (smp_frame)
+  rx_front #(
+    .NUM_FINGERS (N)
+  ) u_rx_front (
+    .strobe_gclk    (sample_strobe_gclk),
+    .sample_gclk    (sample_gclk),
+    .rst_n          (rst_n),
+    .rx_i           (rx_i),
+    .rx_q           (rx_q),
+    .rx_valid       (rx_valid),
+    .rx_frame       (rx_frame),
+    .assigned       (assigned),
+    .smp_i          (smp_i),
+    .smp_q          (smp_q),
+    .smp_valid      (smp_valid),
+    .smp_frame      (smp_frame),
+    .strobe_gate_en (sample_strobe_gate_en),
+    .sample_gate_en (sample_gate_en)
   );
 
   ref_timer u_ref_timer (
@@ -379,14 +483,14 @@ module rake #(
   // -----------------------------------------------------------------------------
   for (genvar f = 0; f < N; f++) begin : g_finger
     clock_gate u_gate (
-      .clk     (core_clk),
+      .clk     (finger_feed_gclk[f / 4]),
       .enable  (finger_gate_en[f]),
       .scan_en (scan_en),
       .gclk    (finger_gclk[f])
     );
 
     clock_gate u_gate_track (
-      .clk     (core_clk),
+      .clk     (finger_feed_gclk[f / 4]),
       .enable  (track_gate_en[f]),
       .scan_en (scan_en),
       .gclk    (track_gclk[f])
@@ -501,10 +605,9 @@ module rake #(
   // Deskew banks
   // -----------------------------------------------------------------------------
   // One adder serves the six banks, because at most one of them writes a
-  // contribution in any cycle. It runs on the weighting branch, which is open
-  // in the cycle of each contribution and in the one after.
+  // contribution in any cycle.
   bank_adder u_bank_adder (
-    .clk        (weight_unit_gclk),
+    .clk        (bank_adder_gclk),
     .rst_n      (rst_n),
     .acc_valid  (acc_valid),
     .acc_addr   (acc_addr),
@@ -512,7 +615,8 @@ module rake #(
     .rmw_write  (rmw_write),
     .bank_rdata (bank_rdata),
     .rmw_addr   (rmw_addr),
-    .rmw_sum    (rmw_sum)
+    .rmw_sum    (rmw_sum),
+    .gate_en    (bank_adder_gate_en)
   );
 
   deskew_bank u_bank_0 (
@@ -673,14 +777,15 @@ module rake #(
   // Pass-through bus
   // -----------------------------------------------------------------------------
   pass_through u_pass_through (
-    .clk               (core_clk),
     .stage_one_gclk    (pass_one_gclk),
+    .changed_gclk      (pass_changed_gclk),
     .stage_two_gclk    (pass_gclk),
     .rst_n             (rst_n),
     .pt_in_data        (pt_in_data),
     .pt_out_data       (pt_out_data),
     .stage_one_gate_en (pass_one_gate_en),
-    .stage_two_gate_en (pass_gate_en)
+    .stage_two_gate_en (pass_gate_en),
+    .changed_gate_en   (pass_changed_gate_en)
   );
 
   // -----------------------------------------------------------------------------

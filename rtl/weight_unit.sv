@@ -394,17 +394,19 @@ module weight_unit #(
   // is arbitrated in the cycle it rises, and the arbiter queue and the slot
   // pipe also load in the cycle they are seen, so their registers join the
   // enable directly. The bank ready copy follows bank_ready only while the
-  // branch runs, which covers every cycle that decides a grant.
+  // branch runs, which covers every cycle that decides a grant. The cycle
+  // after a contribution belongs to the bank adder's own branch, and this one
+  // opens then only to drop a TPC symbol.
   logic pipe_busy;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_busy <= 1'b0;
     end else begin
-      pipe_busy <= grant_any_next || grant_any || op_valid || prod_valid || z_valid;
+      pipe_busy <= grant_any_next || grant_any || op_valid || prod_valid;
     end
   end
 
-  assign gate_en = pipe_busy || (|dreq) || waiting || rd_sym_end || (|slot_pipe);
+  assign gate_en = pipe_busy || tpc_valid_w || (|dreq) || waiting || rd_sym_end || (|slot_pipe);
 
 endmodule
