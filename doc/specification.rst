@@ -512,10 +512,11 @@ channel estimation      ``u_gate_chan_est``             the whole unit          
                                                                                         announced in the cycle before, the cycle after a
                                                                                         configuration write, a pending filter clear or a
                                                                                         stale cell
-weighting               ``u_gate_weight_unit``          the whole unit                  a DPCH request or a queued one, a pipeline step
-                                                                                        announced in the cycle before, a weighted TPC
-                                                                                        symbol, ``rd_sym_end`` and the four cycles after
-                                                                                        it
+weighting               ``u_gate_weight_unit``          the whole unit but the          a DPCH request or a queued one, a pipeline step
+                                                        hold-off pipe                   announced in the cycle before, a weighted TPC
+                                                                                        symbol
+weighting hold-off      ``u_gate_weight_slot``          hold-off pipe of the combiner   ``rd_sym_end`` and the four cycles after it
+                                                        slot (``slot_pipe``)
 bank adder              ``u_gate_bank_adder``           ``bank_adder``                  a contribution (``acc_valid``) and the cycle after
                                                                                         it
 combiner                ``u_gate_combiner``             the whole unit                  ``rd_sym_end``, the read slot and the FIFO
@@ -550,11 +551,13 @@ sample, the chip strobe, the finger gate enable or a request still waiting for
 its grant, so the track branch stops between samples while the finger is
 assigned.
 
-The weighting branch opens on ``rd_sym_end`` and for the four cycles after it
-because the unit's own hold-off pipe of the combiner slot shifts then, so reads
-and clears of the combiner slot still open it. The shared bank adder has a branch
-of its own, and the weighting branch no longer opens in the cycle after a
-contribution unless that contribution was a TPC symbol.
+The hold-off pipe of the combiner slot shifts on ``rd_sym_end`` and for the four
+cycles after it, whether or not a symbol waits, so it has a gate of its own and
+the reads and clears of the combiner slot no longer open the weighting branch. The
+pipe is read only in cycles that decide a grant, in which the weighting branch is
+open. The shared bank adder also has a branch of its own, and the weighting branch
+no longer opens in the cycle after a contribution unless that contribution was a
+TPC symbol.
 
 The reference timer reads the frame mark also with no finger assigned, so the
 sample strobe and the frame mark load on every ``rx_valid``. The sample itself

@@ -161,6 +161,8 @@ module rake #(
   logic                  weight_unit_gate_en;
   logic                  weight_unit_feed_gclk;
   logic                  weight_unit_gclk;
+  logic                  weight_slot_gate_en;
+  logic                  weight_slot_gclk;
   logic                  bank_adder_gate_en;
   logic                  bank_adder_gclk;
   logic                  combiner_gate_en;
@@ -269,6 +271,13 @@ module rake #(
     .enable  (weight_unit_gate_en),
     .scan_en (scan_en),
     .gclk    (weight_unit_gclk)
+  );
+
+  clock_gate u_gate_weight_slot (
+    .clk     (core_clk),
+    .enable  (weight_slot_gate_en),
+    .scan_en (scan_en),
+    .gclk    (weight_slot_gclk)
   );
 
   clock_gate u_gate_bank_adder (
@@ -574,6 +583,7 @@ module rake #(
     .NUM_FINGERS (N)
   ) u_weight_unit (
     .gclk          (weight_unit_gclk),
+    .slot_gclk     (weight_slot_gclk),
     .rst_n         (rst_n),
     .dreq          (dreq),
     .dsym_i        (dsym_i),
@@ -598,7 +608,8 @@ module rake #(
     .tpc_finger    (tpc_finger),
     .tpc_sum       (tpc_sum),
     .tpc_last      (tpc_last),
-    .gate_en       (weight_unit_gate_en)
+    .gate_en       (weight_unit_gate_en),
+    .slot_gate_en  (weight_slot_gate_en)
   );
 
   // -----------------------------------------------------------------------------

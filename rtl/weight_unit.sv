@@ -6,6 +6,7 @@ module weight_unit #(
   parameter int NUM_FINGERS = 12
 ) (
   input  logic                         gclk,
+  input  logic                         slot_gclk,
   input  logic                         rst_n,
   input  logic [NUM_FINGERS-1:0]       dreq,
   input  logic [NUM_FINGERS-1:0][11:0] dsym_i,
@@ -30,7 +31,8 @@ module weight_unit #(
   output logic [3:0]                   tpc_finger,
   output logic [16:0]                  tpc_sum,
   output logic                         tpc_last,
-  output logic                         gate_en
+  output logic                         gate_en,
+  output logic                         slot_gate_en
 );
 
   // -----------------------------------------------------------------------------
@@ -62,13 +64,17 @@ module weight_unit #(
   logic                   prod_valid;
   logic [5:0]             prod_bank;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  // The hold-off pipe has a gate of its own, so that the combiner slot does
+  // not open the whole unit when no symbol waits.
+  always_ff @(posedge slot_gclk or negedge rst_n) begin
     if (!rst_n) begin
       slot_pipe <= '0;
-    end else if (rd_sym_end || (|slot_pipe)) begin
+    end else begin
       slot_pipe <= {slot_pipe[2:0], rd_sym_end};
     end
   end
+
+  assign slot_gate_en = rd_sym_end || (|slot_pipe);
 
   // A grant writes its bank only if the bank was also ready when the grant
   // was decided, because only then was the bank checked against the schedule.
@@ -391,9 +397,8 @@ module weight_unit #(
   // Branch enable
   // -----------------------------------------------------------------------------
   // The pipeline stages are covered one cycle ahead by pipe_busy. A request
-  // is arbitrated in the cycle it rises, and the arbiter queue and the slot
-  // pipe also load in the cycle they are seen, so their registers join the
-  // enable directly. The bank ready copy follows bank_ready only while the
+  // is arbitrated in the cycle it rises, and the arbiter queue also loads in
+  // the cycle it is seen, so its register joins the enable directly. The bank ready copy follows bank_ready only while the
   // branch runs, which covers every cycle that decides a grant. The cycle
   // after a contribution belongs to the bank adder's own branch, and this one
   // opens then only to drop a TPC symbol.
@@ -407,6 +412,6 @@ module weight_unit #(
     end
   end
 
-  assign gate_en = pipe_busy || tpc_valid_w || (|dreq) || waiting || rd_sym_end || (|slot_pipe);
+  assign gate_en = pipe_busy || tpc_valid_w || (|dreq) || waiting;
 
 endmodule
