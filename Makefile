@@ -31,6 +31,10 @@ model-test:
 # (status 2, not a time-out or an error) without them or with a broken sum.
 BANK_BAD_TASKS := two_grants same_bank broken_sum
 
+# The skip of untouched banks must pass with the combiner's sweep and end in a
+# counterexample with free sweep writes or with the clean flag stuck at 1.
+SKIP_BAD_TASKS := free_sweep always_clean
+
 # Mutant 13 of the draw on the shared bank adder (bit 5 of the Q component's
 # sum stuck at 0 in its compare with +32767) must be equivalent to the design,
 # and the same fault on bit 15 must not be: its log must name unproven pairs.
@@ -46,6 +50,12 @@ formal:
 	  sby -f --prefix ../../build/formal/bank_rmw bank_rmw.sby $$task; \
 	  status=$$?; \
 	  test $$status -eq 2 || { echo "bank_rmw $$task: status $$status, expected a counterexample"; exit 1; }; \
+	done
+	cd tests/formal && sby -f --prefix ../../build/formal/bank_skip bank_skip.sby prove reach
+	cd tests/formal && for task in $(SKIP_BAD_TASKS); do \
+	  sby -f --prefix ../../build/formal/bank_skip bank_skip.sby $$task; \
+	  status=$$?; \
+	  test $$status -eq 2 || { echo "bank_skip $$task: status $$status, expected a counterexample"; exit 1; }; \
 	done
 	cd tests/formal && yosys -q -l ../../build/formal/bank_adder_compare.log \
 	  -p "$(COMPARE_MUTANT) 5; script bank_adder_compare_back.ys"

@@ -332,6 +332,15 @@ After ``core_rst_n`` is released, and whenever a bank is activated in
 cycles. The weighting unit grants nothing to the bank until the sweep ends, and the
 combiner reads it as zero meanwhile.
 
+A bank is clean from the last write of its sweep until a contribution is next
+written to it, and every word of a clean bank is zero. The combiner's clear of a
+clean bank is not sent to the SRAM, and neither is its read once the bank's read
+data register holds a word read from the clean bank, because the register already
+holds the zero that the read would load. Both cycles keep their place in the
+schedule, and no soft bit, ``bank_ready``, ``DROP_COUNT`` or status bit changes.
+A bank that takes no contribution (the idle case) thus makes at most one SRAM read
+after its sweep and no other access.
+
 The worst load is sixteen fingers on one cell at SF4: 16 x 3 + 4 = 52 bank cycles
 in every 128. Each grant is decided in the cycle before it is given, so a symbol
 is granted at the earliest in the cycle after its request rises, and it waits at
@@ -496,8 +505,9 @@ combiner                ``u_gate_combiner``             the whole unit          
 TPC                     ``u_gate_tpc_unit``             the whole unit                  a TPC field end, a weighted TPC symbol, a change
                                                                                         of a running flag, an unassigned round member,
                                                                                         the cycle after any of these, ``tpc_valid``
-deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write         a bank read, write, clear or sweep issued or in
-                                                        flags and read data registers   flight
+deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write and     a bank read, write, clear or sweep issued or in
+                                                        clean flags, read data          flight, except the combiner's reads and clears
+                                                        registers                       that a clean bank leaves out (section 6.3)
 pass-through stage one  ``u_gate_pass_one``             stage one                       any stage one group loading in this cycle
 pass-through stage two  ``u_gate_pass_through``         stage two                       the cycle after any stage one group loaded
 ======================  ==============================  ==============================  ==================================================

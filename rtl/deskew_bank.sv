@@ -23,6 +23,10 @@ module deskew_bank (
   logic        read_issued;
   logic        rmw_read;
 
+  logic        clean;
+  logic        rdata_zero;
+  logic        cmb_access;
+
   logic        sram_enable;
   logic        sram_write;
   logic        sram_read;
@@ -37,7 +41,7 @@ module deskew_bank (
   // registered at the next edge, and the saturated sum of the shared adder is
   // written at the one after. The bank schedule keeps every other access off
   // those two edges.
-  assign pipe_load = acc_valid || cmb_read || rmw_read || rmw_write || read_issued;
+  assign pipe_load = sram_read || rmw_read || rmw_write || read_issued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,15 +51,44 @@ module deskew_bank (
     end else if (pipe_load) begin
       rmw_read    <= acc_valid;
       rmw_write   <= rmw_read;
-      read_issued <= acc_valid || cmb_read;
+      read_issued <= sram_read;
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Untouched bank
+  // -----------------------------------------------------------------------------
+  // A bank is clean from the last write of a sweep, which ends 512 writes of
+  // zero in a row, to its next contribution. Every word then reads as zero, so
+  // a combiner clear is left out, and so is a combiner read once the read data
+  // register holds a word of the clean bank. The register then keeps its zero
+  // and the macro and the bank branch stay stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clean <= 1'b0;
+    end else if (rmw_write) begin
+      clean <= 1'b0;
+    end else if (sweep_write && (sweep_addr == 9'd511)) begin
+      clean <= 1'b1;
+    end
+  end
+
+  // The flag is set at the read and rdata loads one edge later, so a read left
+  // out in between still finds zero in rdata.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_zero <= 1'b0;
+    end else if (sram_read) begin
+      rdata_zero <= clean;
     end
   end
 
   // -----------------------------------------------------------------------------
   // Port selection
   // -----------------------------------------------------------------------------
-  assign sram_write  = rmw_write || cmb_clear || sweep_write;
-  assign sram_read   = acc_valid || cmb_read;
+  assign cmb_access  = cmb_read && !(clean && rdata_zero);
+  assign sram_write  = rmw_write || (cmb_clear && !clean) || sweep_write;
+  assign sram_read   = acc_valid || cmb_access;
   assign sram_enable = sram_write || sram_read;
   assign sram_din    = rmw_write ? rmw_sum : '0;
 
@@ -111,9 +144,8 @@ module deskew_bank (
   // -----------------------------------------------------------------------------
   // Branch enable
   // -----------------------------------------------------------------------------
-  // The bank clock, macro included, runs only in cycles with a bank operation
-  // or one in flight. The macro does nothing at an edge without A_MEN.
-  assign gate_en = acc_valid || cmb_read || cmb_clear || sweep_write || rmw_read || rmw_write ||
-                   read_issued;
+  // The bank clock, macro included, runs only in cycles with a macro access or
+  // one in flight. The macro does nothing at an edge without A_MEN.
+  assign gate_en = sram_enable || rmw_read || read_issued;
 
 endmodule

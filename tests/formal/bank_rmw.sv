@@ -31,6 +31,7 @@ module bank_rmw (
   logic [5:0][31:0] after_din;
   logic [5:0][31:0] after_rdata;
   logic [5:0]       after_gate_en;
+  logic [5:0]       after_clean;
   logic [5:0]       rmw_write;
   logic [8:0]       rmw_addr;
   logic [31:0]      rmw_sum;
@@ -88,6 +89,7 @@ module bank_rmw (
       .rdata              (after_rdata[b]),
       .rmw_write          (rmw_write[b]),
       .gate_en            (after_gate_en[b]),
+      .clean              (after_clean[b]),
       .u_sram_A_MEN       (after_enable[b]),
       .u_sram_A_WEN       (after_write[b]),
       .u_sram_A_REN       (after_read[b]),
@@ -167,6 +169,11 @@ module bank_rmw (
       if (acc_valid[b]) assume (!grant_1[b] && !grant_2[b]);
 `endif
 
+      // No sweep ends here, so no bank is ever clean and every combiner access
+      // reaches the macro as before. The skip of clean banks has a proof of its
+      // own.
+      assume (!(sweep_write[b] && (sweep_addr[b] == 9'd511)));
+
       // The bank takes one access per cycle, its write-back included
       assume ((3'(acc_valid[b]) + 3'(cmb_read[b]) + 3'(cmb_clear[b]) +
                3'(sweep_write[b]) + 3'(write_model[b])) <= 3'd1);
@@ -184,6 +191,7 @@ module bank_rmw (
       assert (after_addr == before_addr);
       assert (after_din == before_din);
       assert (after_gate_en == before_gate_en);
+      assert (after_clean == '0);
 
       // The data register holds no value before the first read
       for (int b = 0; b < 6; b++) begin
