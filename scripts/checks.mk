@@ -14,7 +14,7 @@ GATING_NETLIST ?= $(FLOW_OUT)/7_dpl.v
 POWER_ARGS = --db $(POWER_DB) --out $(POWER_OUT) --threads $(POWER_THREADS) \
              $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(if $(POWER_MEASURED),--measured $(POWER_MEASURED))
 
-.PHONY: power power-case power-runs gating gating-case
+.PHONY: power power-case power-runs power-split power-split-case gating gating-case
 
 # ------------------------------------------------------------------------------
 # Power ratios
@@ -68,6 +68,32 @@ power-case: $(POWER_DB)
 	  | sort -u | diff - <(sort -u tests/cases/power/expected.txt)
 	@echo "power check fails on both bad inputs as expected"
 endif
+
+# ------------------------------------------------------------------------------
+# Power by class
+# ------------------------------------------------------------------------------
+# The sign-off tool's power of each workload, split by clock class on the
+# routed netlist, for example make power-split POWER_MEASURED=build/signoff/power_
+SPLIT_NETLIST ?= $(FLOW_OUT)/final.v
+SPLIT_PREFIX   = $(or $(POWER_MEASURED),build/signoff/power_)
+SPLIT_CASE     = $(POWER_OUT)/cases/split_truncated
+
+power-split: $(SPLIT_NETLIST)
+	$(PYTHON_EXE) scripts/power_split.py --netlist $(SPLIT_NETLIST) --measured $(SPLIT_PREFIX)
+
+# The split must fail on a per-instance power file that ends in mid-line. The
+# case takes the idle run's own report, so that only the file is at fault.
+power-split-case: $(SPLIT_NETLIST)
+	@rm -rf $(SPLIT_CASE) && mkdir -p $(SPLIT_CASE)/power
+	@cp $(SPLIT_PREFIX)idle/report.json $(SPLIT_CASE)/
+	@cp tests/cases/power/split_truncated/instances.tsv $(SPLIT_CASE)/power/
+	@$(PYTHON_EXE) scripts/power_split.py --netlist $(SPLIT_NETLIST) --measured $(SPLIT_PREFIX) \
+	  --report idle=$(SPLIT_CASE) > $(POWER_OUT)/cases/split_truncated.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "power split gave status $$status on the truncated file, expected 1"; exit 1; fi
+	@grep -xF -f tests/cases/power/split_expected.txt $(POWER_OUT)/cases/split_truncated.log \
+	  | sort -u | diff - <(sort -u tests/cases/power/split_expected.txt)
+	@echo "power split fails on the truncated file as expected"
 
 # ------------------------------------------------------------------------------
 # Clock gating share
