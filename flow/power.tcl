@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# power.tcl  Netlist listing and typical-corner power of one workload
+# power.tcl  Netlist views and typical-corner power of one workload
 # ------------------------------------------------------------------------------
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
@@ -45,6 +45,16 @@ if {$::env(POWER_MODE) eq "netlist"} {
 }
 
 # ------------------------------------------------------------------------------
+# Gate-level netlist
+# ------------------------------------------------------------------------------
+# The netlist that the bench simulates, without the cells that have no logic.
+if {$::env(POWER_MODE) eq "verilog"} {
+  write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold} $::env(POWER_VERILOG)
+  puts "POWER netlist written"
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 # The SDC propagates its clocks once the tree is built.
@@ -57,12 +67,16 @@ if {$spef ne ""} {
   report_parasitic_annotation -report_unannotated > $::env(POWER_PARASITICS)
 } else {
   # The layer fit lives in setup.tcl, which also defines the slow and fast
-  # corners, so only its set_estimates procedure is taken from it.
+  # corners, so only its set_estimates procedure and the wire capacitance
+  # scale that it reads are taken from it.
   set setup [open $flow_dir/setup.tcl]
   set setup_text [read $setup]
   close $setup
   if {![regexp {\nproc set_estimates \{\} \{\n.*?\n\}\n} $setup_text estimates]} {
     error "setup.tcl holds no set_estimates procedure"
+  }
+  if {![regexp {\nset signal_cap_scale ([0-9.]+)\n} $setup_text -> ::signal_cap_scale]} {
+    error "setup.tcl sets no signal_cap_scale"
   }
   eval $estimates
   set_estimates

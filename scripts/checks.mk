@@ -14,7 +14,7 @@ GATING_NETLIST ?= $(FLOW_OUT)/7_dpl.v
 POWER_ARGS = --db $(POWER_DB) --out $(POWER_OUT) --threads $(POWER_THREADS) \
              $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(if $(POWER_MEASURED),--measured $(POWER_MEASURED))
 
-.PHONY: power power-case power-runs power-split power-split-case gating gating-case
+.PHONY: power power-case power-runs power-split power-split-case power-estimate gating gating-case
 
 # ------------------------------------------------------------------------------
 # Power ratios
@@ -94,6 +94,19 @@ power-split-case: $(SPLIT_NETLIST)
 	@grep -xF -f tests/cases/power/split_expected.txt $(POWER_OUT)/cases/split_truncated.log \
 	  | sort -u | diff - <(sort -u tests/cases/power/split_expected.txt)
 	@echo "power split fails on the truncated file as expected"
+
+# ------------------------------------------------------------------------------
+# Power estimate before routing
+# ------------------------------------------------------------------------------
+# The clock-tree database, simulated at gate level in the bench. Routing waits
+# for an idle ratio of 12% or less here. POWER_MEASURED compares each class
+# with the sign-off tool's power of the routed design beside the database.
+ESTIMATE_DB  = $(if $(filter command line environment,$(origin POWER_DB)),$(POWER_DB),$(FLOW_OUT)/8_cts.odb)
+ESTIMATE_OUT ?= build/power_estimate
+
+power-estimate: $(ESTIMATE_DB)
+	$(PYTHON_EXE) scripts/power_estimate.py --db $(ESTIMATE_DB) --out $(ESTIMATE_OUT) --threads $(POWER_THREADS) \
+	  $(if $(POWER_MEASURED),--measured $(POWER_MEASURED))
 
 # ------------------------------------------------------------------------------
 # Clock gating share

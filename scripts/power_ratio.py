@@ -130,7 +130,9 @@ def design_sources():
     return design
 
 
-def build_harness(design, out, threads):
+def build_harness(design, out, threads, netlist=None, trace=("--trace",)):
+    """Bench binary around the RTL, or around a gate-level netlist given as
+    its own list of sources (cell models first)."""
     sim_dir = os.path.join(out, "sim")
     os.makedirs(sim_dir, exist_ok=True)
     bench = design["bench"]
@@ -145,12 +147,12 @@ def build_harness(design, out, threads):
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
     models = [os.path.join(kit, f"{macro}.v") for macro in design["macros"]]
     models.append(os.path.join(kit, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
-    sources = models + [harness] + design["files"] + bench["files"]
+    sources = models + [harness] + (netlist or design["files"]) + bench["files"]
     for source in sources:
         if not os.path.isfile(os.path.join(ROOT, source)):
             raise CheckError(f"simulation source {source} is missing")
 
-    flags = ["--binary", "--timing", "--trace", "--timescale", bench.get("timescale", "1ns/1ps"),
+    flags = ["--binary", "--timing", *trace, "--timescale", bench.get("timescale", "1ns/1ps"),
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
              "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique"]
     for directory in design.get("inc", []) + bench.get("inc", []):
@@ -187,11 +189,11 @@ def soft_bit_pairs(run):
     return count // 2
 
 
-def simulate(binary, run, period, out):
+def simulate(binary, run, period, out, dump="activity.vcd"):
     run_dir = os.path.join(out, run)
     os.makedirs(run_dir, exist_ok=True)
     pairs = soft_bit_pairs(run)
-    vcd = os.path.join(run_dir, "activity.vcd")
+    vcd = os.path.join(run_dir, dump)
     log = os.path.join(run_dir, "bench.log")
     if os.path.exists(vcd):
         os.remove(vcd)

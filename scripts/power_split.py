@@ -290,20 +290,17 @@ NOTES = (
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
-def split(options):
-    for name, path in (("netlist", options.netlist), ("database", options.db)):
+def measured_split(netlist_path, db, folders):
+    """Class split of the sign-off tool's power of each run, in W."""
+    for name, path in (("netlist", netlist_path), ("database", db)):
         if not os.path.isfile(path):
             raise CheckError(f"{name} {path} is missing")
-    folders = {run: f"{options.measured}{run}" for run in RUNS}
-    folders.update(pairs_of(options.report, "--report"))
-    db_digest = digest_file(options.db)
-    measured = {run: measured_run(folders[run], run, options.db, db_digest) for run in RUNS}
+    db_digest = digest_file(db)
+    measured = {run: measured_run(folders[run], run, db, db_digest) for run in RUNS}
 
     cells = read_liberty(kit_liberty())
-    netlist = read_netlist(options.netlist, "rake")
-    network = classify(netlist, cells)
+    network = classify(read_netlist(netlist_path, "rake"), cells)
 
-    failures = []
     split_power = {}
     by_branch = {}
     counts = None
@@ -318,12 +315,22 @@ def split(options):
             raise CheckError(f"{folders[run]}/power/instances.tsv names {len(extra)} instances that the netlist "
                              f"lacks, such as {extra[0]}")
         split_power[run], by_branch[run], counts = class_power(network, powers)
+    return dict(measured=measured, network=network, split=split_power, branches=by_branch, counts=counts)
+
+
+def split(options):
+    folders = {run: f"{options.measured}{run}" for run in RUNS}
+    folders.update(pairs_of(options.report, "--report"))
+    result = measured_split(options.netlist, options.db, folders)
+    measured = result["measured"]
+    split_power = result["split"]
+    failures = []
 
     print(f"netlist       {options.netlist}")
     print(f"power         the sign-off tool's per instance, mode {measured['workload']['mode']}, "
           f"corner {measured['workload']['corner']}, from {', '.join(folders[run] for run in RUNS)}")
     print()
-    print_split(RUNS, split_power, counts, network, by_branch, NOTES)
+    print_split(RUNS, split_power, result["counts"], result["network"], result["branches"], NOTES)
     print()
 
     print("Totals against the tool's report, mW")
