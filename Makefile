@@ -133,7 +133,7 @@ probe-unassign: $(PROBE_OUT)/obj/unassign
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_OUT  = build/signoff/rake
 SIGNOFF_ARGS ?=
-ROUTED_CHECKS = own-checks own-checks-cases gating gating-case power-runs power power-case view-checks view-checks-cases
+ROUTED_CHECKS = own-checks own-checks-cases gating gating-case power-runs power power-case power-split power-split-case view-checks view-checks-cases
 ROUTED_SETTINGS = CELL_NETLIST=$(FLOW_OUT)/7_dpl.v GATING_NETLIST=$(FLOW_OUT)/final.v \
                   POWER_DB=$(FLOW_OUT)/final.odb POWER_MEASURED=build/signoff/power_ \
                   INSERTION_DB=$(FLOW_OUT)/final.odb INSERTION_SPEF=$(FLOW_OUT)/views/rake_slow.spef
