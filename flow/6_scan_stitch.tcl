@@ -147,6 +147,19 @@ proc serpentine {units band} {
   return $order
 }
 
+# Registers clocked straight from a clock pin
+set free_running {}
+foreach name {core_clk hclk} {
+  foreach term [[[$block findBTerm $name] getNet] getITerms] {
+    dict set free_running [$term getInst] 1
+  }
+}
+
+proc chain_end {units index} {
+  lassign [lindex $units $index] clock synchronizer x y instances
+  return [expr {$clock eq "core_clk" && !$synchronizer && ![dict exists $::free_running [lindex $instances 0]]}]
+}
+
 # Registers of hclk join their chain as one run, placed where the run is
 # nearest in space. A chain then changes clock at most twice, and starts and
 # ends on core_clk registers.
@@ -169,16 +182,25 @@ foreach strip $strips {
     set core [linsert $core $best {*}$bus]
   }
 
-  # A chain ends on its last plain core_clk register, never on a synchronizer.
+  # Both ends of a chain are plain core_clk registers behind a clock gate.
+  # scan_in and scan_out make their end registers port registers in the
+  # functional mode, and a free-running one there is clocked about 1.1 ns
+  # before the mean arrival of the others (R14: u_cfg_regs/core_alive).
   set last [llength $core]
   while {[incr last -1] > 0} {
-    lassign [lindex $core $last] clock synchronizer
-    if {$clock eq "core_clk" && !$synchronizer} break
+    if {[chain_end $core $last]} break
   }
   if {$last <= 0} {
-    error "a strip holds no plain core_clk register to end its chain"
+    error "a strip holds no gated core_clk register to end its chain"
   }
   set core [concat [lreplace $core $last $last] [list [lindex $core $last]]]
+  for {set first 0} {$first < [llength $core] - 1} {incr first} {
+    if {[chain_end $core $first]} break
+  }
+  if {$first == [llength $core] - 1} {
+    error "a strip holds no gated core_clk register to start its chain"
+  }
+  set core [concat [list [lindex $core $first]] [lreplace $core $first $first]]
   lappend order $core
 }
 
