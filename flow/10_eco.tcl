@@ -232,38 +232,9 @@ proc split_slow_bank_gates {limit_ns} {
 # ------------------------------------------------------------------------------
 # Port registers early on the clock
 # ------------------------------------------------------------------------------
-# Sign-off holds the registers on core_clk's port paths within 0.5 ns of their
-# mean clock arrival (clock gates are not counted). The tree stage counts the
-# data ports only, so a scan
-# chain that ends on a register of the trunk drives scan_out from 1.1 ns
-# before the mean (R14: u_cfg_regs/core_alive). Such a register gets delay
-# cells in front of its clock pin until it is within the given window below
-# the mean, on the extracted clock nets.
-proc port_register_pins {} {
-  set skip    {core_clk hclk core_rst_n hresetn scan_en scan_mode}
-  set inputs  [lmap port [all_inputs] {
-    set name [get_full_name $port]
-    expr {$name in $skip || [string match scan_in* $name] ? [continue] : $port}}]
-  set found [dict create]
-  foreach {side ports point clock} [list -from $inputs endpoint endpoint_clock \
-                                         -to [all_outputs] startpoint startpoint_clock] {
-    set paths [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 100000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach path $paths {
-      set pin [get_property $path $point]
-      if {[string first / [get_full_name $pin]] < 0} continue
-      if {[get_full_name [get_property $path $clock]] ne "core_clk"} continue
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell ref_name] eq $::clock_gate_cell} continue
-      set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
-      if {[llength $clock_pin] == 1} {
-        dict set found [get_full_name $clock_pin] $clock_pin
-      }
-    }
-  }
-  return [dict values $found]
-}
-
+# A port register early on the clock gets delay cells in front of its clock
+# pin until it is within the given window below the mean, on the extracted
+# clock nets.
 proc delay_early_port_registers {window} {
   set block   [ord::get_db_block]
   set pins    [port_register_pins]

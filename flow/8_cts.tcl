@@ -8,15 +8,16 @@ free_scan_pins
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Root, branch gates and bank gate clones
+# Root cluster, branch gates and bank gate clones
 # ------------------------------------------------------------------------------
 source $flow_dir/clock_tree.tcl
 set block   [ord::get_db_block]
+set feeds   [gates_named $feed_gate_names]
 set gates   [branch_gates]
-clone_bank_gates $gates
+clone_bank_gates [concat $gates $feeds]
 set gates   [split_branch_gates $gates 500]
 set trees   [build_clock_root $gates]
-lappend trees [[$block findBTerm hclk] getNet]
+lappend trees {*}[build_bus_root]
 detailed_placement
 
 # The clones load the enable and scan_en nets of their gates, which are
@@ -25,10 +26,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
-# The root buffers and branch gates keep their places while the tree is built.
+# The cluster and the branch gates keep their places while the tree is built.
+set held [concat $gates $feeds]
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]] || [string match *_buffer [$inst getName]]
-      || [lsearch -exact $gates $inst] >= 0} {
+      || [lsearch -exact $held $inst] >= 0} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -36,8 +38,8 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
-# Only the trunk, the branch nets and hclk are buffered: a bank gate drives
-# its sinks itself. The kit's fanout limit of eight binds the leaves. Without
+# Only the branch nets and hclk are buffered: a bank gate drives its sinks
+# itself. The kit's fanout limit of eight binds the leaves. Without
 # -no_insertion_delay the tree builder padded the ungated sinks with chains of
 # up to 30 delay buffers, about 3 ns, to match its estimate of the gated
 # branches (R06). Buffers of drive 4 and 8 without dummy loads gave the same
@@ -59,7 +61,6 @@ clock_tree_synthesis \
 add_clock_repeaters 400
 upsize_long_clock_buffers 250
 split_clock_fanout 8
-pad_port_branches
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
@@ -133,5 +134,6 @@ tee -append -file $flow_out/8_cts.timing.rpt -quiet {report_check_types -max_sle
   -max_fanout -violators}
 tee -append -file $flow_out/8_cts.timing.rpt -quiet {report_design_area}
 report_gate_enables $flow_out/8_cts.timing.rpt
+report_port_registers $flow_out/8_cts.timing.rpt
 puts [exec head -3 $flow_out/8_cts.timing.rpt]
 save_stage 8_cts

@@ -75,181 +75,239 @@ proc branch_gates {} {
   return $gates
 }
 
-# Registers with a path from an input or to an output, as a dictionary of
-# instances. Clocks, resets and the scan controls are left out, but scan_in
-# and scan_out count, because sign-off times them in the functional mode: a
-# scan chain that ended on a trunk register put it 1.1 ns before the mean
-# (R14, u_cfg_regs/core_alive on scan_out[5]).
-proc port_registers {} {
-  set skip    {core_clk hclk core_rst_n hresetn scan_en scan_mode}
-  set inputs  [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
-  set outputs [all_outputs]
-  set found   {}
-  foreach {side ports point} [list -from $inputs endpoint -to $outputs startpoint] {
-    set paths [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1000 -unique_paths_to_endpoint]
-    foreach path $paths {
-      set pin [get_property $path $point]
-      if {[string first / [get_full_name $pin]] < 0} continue
-      dict set found [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+# ------------------------------------------------------------------------------
+# Root cluster and west feed
+# ------------------------------------------------------------------------------
+# Only the root cluster and the west feed run in every cycle. The root buffer
+# sits below the core_clk pin and drives the feed gates, the group buffers of
+# the gates that hang on the root, and the west feed. Each feed gate stands
+# in the cluster with the branch gates that it clocks, and every branch gate
+# drives a buffer of its own, so that the weak gate sees one short load and
+# the branch tree starts from a strong driver. A netlist without some of the
+# named gates gets a cluster of those that it has.
+set feed_gate_names  {g_finger_feed*.u_feed/u_icg u_feed_*/u_icg}
+set west_gate_names  {u_gate_pass_one/u_icg u_gate_pass_changed/u_icg u_gate_sample_strobe/u_icg u_gate_sample/u_icg}
+set bus_gate_name    u_gate_bus/u_icg
+set cluster_radius   150.0
+set feed_repeater_um 380.0
+
+proc gates_named {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
     }
   }
   return $found
 }
 
-proc gate_of_port_registers {inst port_registers} {
-  if {[[$inst getMaster] getName] ne $::clock_gate_cell} {
-    return 0
-  }
-  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[dict exists $port_registers [$term getInst]]} {
-      return 1
-    }
-  }
-  return 0
+proc sink_terms {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  return [lmap term [$net getITerms] {expr {[$term getInst] eq $gate ? [continue] : $term}}]
 }
 
-# ------------------------------------------------------------------------------
-# Root and branch gates
-# ------------------------------------------------------------------------------
-# The root buffer sits below the core_clk pin and drives the buffers beside
-# it: the trunk, which takes the loads of the port other than the branch gates
-# and the port registers, and one buffer for each group of up to eight branch
-# gates, finger gates first. Each branch gate stands beside its buffer and
-# drives a buffer of its own, so that the weak gate sees one short load and
-# the branch trunk starts from a strong driver. Returns the nets that the tree
-# builder is to buffer.
+proc sink_centre {terms} {
+  set xs [lmap term $terms {lindex [[$term getInst] getLocation] 0}]
+  set ys [lmap term $terms {lindex [[$term getInst] getLocation] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Places a branch gate on the given clock net and gives it a buffer beside
+# it, which takes over its sinks. Returns the buffer's net.
+proc drive_branch {gate clock_net x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set sinks [sink_terms $gate]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $clock_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set name [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_buffer
+  lassign [add_clock_buffer $name sg13g2_buf_16 [[$gate findITerm GCLK] getNet] [expr {$x + 6 * $dbu}] $y] \
+    buffer buffer_net
+  foreach term $sinks {
+    $term disconnect
+    $term connect $buffer_net
+  }
+  return $buffer_net
+}
+
+# Returns the nets that the tree builder is to buffer.
 proc build_clock_root {gates} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDefUnits]
-  set port  [$block findBTerm core_clk]
-  set box   [$port getBBox]
-  set x0    [expr {([$box xMin] + [$box xMax]) / 2}]
-  set row   [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
-  set y0    [expr {[[$block getCoreArea] yMax] - 3 * $row}]
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set port   [$block findBTerm core_clk]
+  set box    [$port getBBox]
+  set x0     [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row    [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
+  set y0     [expr {[[$block getCoreArea] yMax] - 3 * $row}]
+  set radius [expr {$::cluster_radius * $dbu}]
+
+  # Cluster slots, eight to a line below the root, lines two rows apart
+  set slot_x [lmap index {0 1 2 3 4 5 6 7} {expr {$x0 + round(($index - 3.5) * 16 * $dbu)}}]
+  set slot   0
 
   set port_net [$port getNet]
-  set loads    [lmap term [$port_net getITerms] {set term}]
-  lassign [add_clock_buffer clock_root  sg13g2_buf_16 $port_net $x0 $y0] root root_net
-  lassign [add_clock_buffer clock_trunk sg13g2_buf_16 $root_net [expr {$x0 + 20 * $dbu}] $y0] trunk trunk_net
+  set loads    [lmap term [$port_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  lassign [add_clock_buffer clock_root sg13g2_buf_16 $port_net $x0 $y0] root root_net
 
-  # Port registers
-  # Registers on port paths that hang from the root skip the branch gate and
-  # its trunk, and came 0.9 ns before the mean arrival (R11), against the
-  # port skew limit of 0.5 ns. They get branches of their own from the root,
-  # in which each gate level that they skip is stood in for by a drive 1
-  # buffer and a level buffer. The level buffers are made at drive 16 and come
-  # down to drive 2 with the other sizes above the gates, and the depth of
-  # the branch trees is stood in for by the buffers that bring every sink of
-  # a port branch to one depth once its tree is built.
-  set port_registers [port_registers]
-  set port_gates     {}
-  set port_flops     {}
+  # Loads of the port by kind
+  # A load west of the cluster that is none of the named gates (the sample
+  # gate and registers of a netlist without the west gates) joins the west
+  # feed as it is.
+  set feeds      [gates_named $::feed_gate_names]
+  set west_named [gates_named $::west_gate_names]
+  set feed_gates {}
+  set west_gates {}
+  set west_loads {}
+  set local      {}
+  set free       {}
   foreach term $loads {
     set inst [$term getInst]
-    if {[lsearch -exact $gates $inst] >= 0} continue
     $term disconnect
-    if {[gate_of_port_registers $inst $port_registers]} {
-      lappend port_gates $term
-    } elseif {[dict exists $port_registers $inst] && [[$inst getMaster] getName] ne $::clock_gate_cell} {
-      lappend port_flops $term
+    lassign [$inst getLocation] x y
+    if {[lsearch -exact $feeds $inst] >= 0} {
+      lappend feed_gates $inst
+    } elseif {[lsearch -exact $west_named $inst] >= 0} {
+      lappend west_gates $inst
+    } elseif {$x < $x0 - $radius} {
+      lappend west_loads $term
+    } elseif {[lsearch -exact $gates $inst] >= 0} {
+      lappend local $inst
     } else {
-      $term connect $trunk_net
+      lappend free $term
     }
   }
-  # Both port branches share one buffer at the root, whose fanout limit of
-  # eight the group buffers of the split branch gates need.
+
+  # Feed gates and their branch gates
+  # A feed gate takes the place of a group buffer, so its branch gates are at
+  # the depth of those that hang on the root.
   set nets {}
-  if {[llength $port_gates] || [llength $port_flops]} {
-    lassign [add_clock_buffer clock_port_group sg13g2_buf_16 $root_net [expr {$x0 - 70 * $dbu}] $y0] \
-      port_group port_group_net
-  }
-  foreach {name terms stages offset} [list clock_port_gates $port_gates 2 60 clock_port_flops $port_flops 2 80] {
-    if {![llength $terms]} continue
-    set x [expr {$x0 - $offset * $dbu}]
-    set net $port_group_net
-    for {set level 1} {$level <= $stages} {incr level} {
-      set y [expr {$y0 - $level * 2 * $row}]
-      lassign [add_clock_buffer ${name}_stand_in$level sg13g2_buf_1 $net $x $y] stage net
-      set suffix [expr {$level == $stages ? "_buffer" : "_level$level"}]
-      lassign [add_clock_buffer ${name}$suffix sg13g2_buf_16 $net [expr {$x + 6 * $dbu}] $y] stage net
+  set below 0
+  foreach feed $feed_gates {
+    lassign [list [lindex $slot_x [expr {$slot % 8}]] [expr {$y0 - (1 + $slot / 8) * 2 * $row}]] x y
+    [$feed findITerm CLK] connect $root_net
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+    incr slot
+    set feed_net [[$feed findITerm GCLK] getNet]
+    foreach term [sink_terms $feed] {
+      set gate [$term getInst]
+      if {[[$gate getMaster] getName] ne $::clock_gate_cell} {
+        puts "Feed gate [plain_name $feed] clocks [plain_name $gate], which is no gate: its net is left to the tree builder"
+        lappend nets $feed_net
+        continue
+      }
+      set x [lindex $slot_x [expr {$slot % 8}]]
+      set y [expr {$y0 - (1 + $slot / 8) * 2 * $row}]
+      lappend nets [drive_branch $gate $feed_net $x $y]
+      incr slot
+      incr below
     }
-    foreach term $terms {
-      $term connect $net
-    }
-    lappend nets $net
-  }
-  puts "Port paths: [dict size $port_registers] cells, [llength $port_flops] registers and [llength $port_gates] gates moved from the root to port branches"
-
-  # Gates at their loads
-  # Stage one of the pass-through takes its gate enable from the west input
-  # pins within the cycle, which is 1.5 mm from the root and left R10 2 ns
-  # short at global route. Its gate stands at its loads instead, fed by a
-  # buffer of its own beside the root and the repeaters of that wire.
-  set remote [lmap gate $gates {expr {[string match u_gate_pass_one/* [plain_name $gate]] ? $gate : [continue]}}]
-  foreach gate $remote {
-    set gate_net [[$gate findITerm GCLK] getNet]
-    set sinks [lmap term [$gate_net getITerms] {expr {[$term getInst] eq $gate ? [continue] : $term}}]
-    set sum_x 0
-    set sum_y 0
-    foreach term $sinks {
-      lassign [[$term getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {round($sum_x / double([llength $sinks]))}]
-    set y [expr {round($sum_y / double([llength $sinks]))}]
-    set name [string map {/ _ . _ [ _ ] _} [plain_name $gate]]
-    lassign [add_clock_buffer ${name}_feed_buffer sg13g2_buf_16 $root_net [expr {$x0 - 40 * $dbu}] $y0] feed feed_net
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $feed_net
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    lassign [add_clock_buffer ${name}_buffer sg13g2_buf_16 $gate_net [expr {$x + 6 * $dbu}] $y] buffer buffer_net
-    foreach term $sinks {
-      $term disconnect
-      $term connect $buffer_net
-    }
-    lappend nets $buffer_net
   }
 
-  # Finger gates first, then the units, eight to a group buffer at most
-  set local   [lmap gate $gates {expr {[lsearch -exact $remote $gate] >= 0 ? [continue] : $gate}}]
+  # Gates on the root, eight to a group buffer
   set fingers [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? $gate : [continue]}}]
   set units   [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? [continue] : $gate}}]
   set ordered [concat $fingers $units]
   set groups  [expr {([llength $ordered] + 7) / 8}]
-  lappend nets $trunk_net
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $ordered [expr {$group * 8}] [expr {$group * 8 + 7}]]
-    set x1 [expr {$x0 + round((($group - ($groups - 1) / 2.0) * 60 - 20) * $dbu)}]
-    lassign [add_clock_buffer clock_group$group sg13g2_buf_16 $root_net $x1 $y0] group_buffer group_net
-    set index 0
+    set first   $slot
+    set line_y  [expr {$y0 - (1 + $first / 8) * 2 * $row}]
+    lassign [add_clock_buffer clock_group$group sg13g2_buf_16 $root_net \
+      [lindex $slot_x [expr {$first % 8}]] [expr {$line_y + $row}]] group_buffer group_net
     foreach gate $members {
-      set x [expr {$x1 + ($index % 4 - 2) * 14 * $dbu}]
-      set y [expr {$y0 - (1 + $index / 4) * 2 * $row}]
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $group_net
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
-      set gate_net [[$gate findITerm GCLK] getNet]
-      set sinks [lmap term [$gate_net getITerms] {expr {[$term getInst] eq $gate ? [continue] : $term}}]
-      set buffer_name [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_buffer
-      lassign [add_clock_buffer $buffer_name sg13g2_buf_16 $gate_net [expr {$x + 6 * $dbu}] $y] buffer buffer_net
-      foreach term $sinks {
-        $term disconnect
-        $term connect $buffer_net
-      }
-      lappend nets $buffer_net
-      incr index
+      set x [lindex $slot_x [expr {$slot % 8}]]
+      set y [expr {$y0 - (1 + $slot / 8) * 2 * $row}]
+      lappend nets [drive_branch $gate $group_net $x $y]
+      incr slot
     }
   }
-  puts "Clock root: [llength $fingers] finger and [llength $units] unit gates beside the root, $groups group buffers, [llength $remote] at their loads"
+
+  # Free registers
+  # The registers that see every edge hang on the first buffer of the west
+  # feed, and those placed outside the cluster are moved into it.
+  lassign [add_clock_buffer clock_west_feed sg13g2_buf_16 $root_net [expr {$x0 - 10 * $dbu}] $y0] \
+    west_feed net
+  set moved 0
+  foreach term $free {
+    set inst [$term getInst]
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > 100 * $dbu} {
+      $inst setLocation [lindex $slot_x [expr {$slot % 8}]] [expr {$y0 - (1 + $slot / 8) * 2 * $row}]
+      $inst setPlacementStatus PLACED
+      incr slot
+      incr moved
+    }
+    $term connect $net
+  }
+
+  # West feed
+  # The west gates take their enables from the west pins within the cycle,
+  # which lie 1.5 mm from the root: a gate in the cluster left R10 2 ns short
+  # at global route. Each gate stands at its loads, and one feed of drive 16
+  # buffers, one every 380 um, runs from the root to the middle of the gates.
+  set places {}
+  foreach gate $west_gates {
+    lappend places [sink_centre [sink_terms $gate]]
+  }
+  foreach term $west_loads {
+    lappend places [[$term getInst] getLocation]
+  }
+  if {[llength $places]} {
+    set tap_x [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places]))}]
+    set tap_y [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places]))}]
+    set length [expr {abs($tap_x - $x0) + abs($tap_y - $y0)}]
+    set pieces [expr {max(1, int(ceil($length / ($::feed_repeater_um * $dbu))))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+      set share [expr {double($piece) / $pieces}]
+      lassign [add_clock_buffer clock_west_feed_$piece sg13g2_buf_16 $net \
+        [expr {round($x0 + $share * ($tap_x - $x0))}] [expr {round($y0 + $share * ($tap_y - $y0))}]] repeater net
+    }
+    foreach gate $west_gates place [lrange $places 0 [expr {[llength $west_gates] - 1}]] {
+      lappend nets [drive_branch $gate $net {*}$place]
+    }
+    foreach term $west_loads {
+      $term connect $net
+    }
+    if {[llength $places] > 8} {
+      error "west feed drives [llength $places] loads, over the fanout limit of 8"
+    }
+  }
+
+  puts [format "Clock root: %d feed gates with %d branch gates, %d gates in %d groups, %d free registers (%d moved), west feed of %d gates and %d other loads" \
+    [llength $feed_gates] $below [llength $local] $groups [llength $free] $moved [llength $west_gates] [llength $west_loads]]
   set root_loads [llength [lmap term [$root_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
   if {$root_loads > 8} {
-    error "clock root drives $root_loads buffers, over the fanout limit of 8"
+    error "clock root drives $root_loads loads, over the fanout limit of 8"
+  }
+  if {[llength $free] + 1 > 8} {
+    error "west feed buffer drives [expr {[llength $free] + 1}] loads, over the fanout limit of 8"
   }
   return $nets
+}
+
+# The bus gate stands below the hclk pin with its buffer, and the registers
+# that see every hclk edge hang on the pin's net beside it.
+proc build_bus_root {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set port  [$block findBTerm hclk]
+  set net   [$port getNet]
+  set gate  [gates_named [list $::bus_gate_name]]
+  if {![llength $gate] || [[[lindex $gate 0] findITerm CLK] getNet] ne $net} {
+    return [list $net]
+  }
+  set box [$port getBBox]
+  set row [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2 + 40 * $dbu}]
+  set y   [expr {[[$block getCoreArea] yMax] - 14 * $row}]
+  return [list $net [drive_branch [lindex $gate 0] $net $x $y]]
 }
 
 # ------------------------------------------------------------------------------
@@ -342,8 +400,9 @@ proc clone_bank_gates {branch} {
 # group after the first gets a clone of the gate, with the same clock, enable
 # and test enable, so that each group gets a tree of its own from beside the
 # root. The finger gates are left whole: their registers lie in two groups
-# too, but none came late, and five groups of eight gates are all that the
-# root's fanout limit allows. Returns the branch gates with their clones.
+# too, but none came late, and a finger feed gate clocks exactly eight. The
+# west gates and the bus gate stand at their loads and are not split.
+# Returns the branch gates with their clones.
 # Two means over sinks {term x y}, Manhattan distance, started from the two
 # ends of the longer side. Returns {group0 group1 distance} with the distance
 # between the two centres in database units.
@@ -433,9 +492,11 @@ proc split_branch_gates {gates distance_um} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
   set result {}
+  set kept   [concat $::west_gate_names [list $::bus_gate_name]]
   foreach gate $gates {
     lappend result $gate
-    if {[string match u_gate_pass_one/* [plain_name $gate]] || [string match *g_finger* [plain_name $gate]]} continue
+    set name [plain_name $gate]
+    if {[string match *g_finger* $name] || [lsearch -exact $kept $name] >= 0} continue
     set net   [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach term [$net getITerms] {
@@ -476,10 +537,8 @@ proc split_branch_gates {gates distance_um} {
 # the far branches.
 #
 # The buffers between the clock port and the first gates are treated alike,
-# load by load. The port registers lie far apart, and the tree builder gave
-# the three registers of the port-flop branch two leaves, one of which drove
-# u_pass_through/changed over 840 um with a slew of 247 ps at the typical
-# corner (C2 at 8_cts).
+# load by load, which covers the wires from the end of the west feed to the
+# west gates.
 proc free_clock_buffers {port} {
   set found {}
   set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -502,7 +561,7 @@ proc add_clock_repeaters {step_um} {
   set count  0
   set drivers [lmap inst [$block getInsts] {
     set name [$inst getName]
-    expr {$name eq "clock_trunk" || [string match *_buffer $name] ? $inst : [continue]}}]
+    expr {[string match *_buffer $name] ? $inst : [continue]}}]
   foreach inst [free_clock_buffers core_clk] {
     if {[lsearch -exact $drivers $inst] < 0} {
       lappend drivers $inst
@@ -531,52 +590,6 @@ proc add_clock_repeaters {step_um} {
     }
   }
   puts "Clock repeaters: $count"
-}
-
-# ------------------------------------------------------------------------------
-# Port branches at one depth
-# ------------------------------------------------------------------------------
-# A port branch clocks a few registers far apart, and its tree and repeaters
-# left them at two to four buffers below the branch buffer: 0.53 ns apart at
-# the slow corner, u_rx_front/smp_valid 0.22 ns before the mean and
-# u_pass_through/changed 0.51 ns after it at global route (C2). Each sink
-# with fewer buffers above it than the deepest gets buffers beside it until
-# all are at one depth.
-proc pad_port_branches {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach start [$block getInsts] {
-    if {![string match clock_port_*_buffer [$start getName]]} continue
-    set sinks {}
-    set queue [list [list [[$start findITerm X] getNet] 1]]
-    while {[llength $queue]} {
-      set queue [lassign $queue item]
-      lassign $item net depth
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-          lappend queue [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
-        } else {
-          lappend sinks [list $term $depth]
-        }
-      }
-    }
-    set deepest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-    foreach sink $sinks {
-      lassign $sink term depth
-      if {$depth == $deepest} continue
-      lassign [[$term getInst] getLocation] x y
-      set net [$term getNet]
-      $term disconnect
-      for {} {$depth < $deepest} {incr depth} {
-        lassign [add_clock_buffer clock_port_pad_${count}_$depth sg13g2_buf_16 $net $x $y] pad net
-      }
-      $term connect $net
-      incr count
-    }
-  }
-  puts "Port branch sinks brought to one depth: $count"
 }
 
 # ------------------------------------------------------------------------------
@@ -668,15 +681,12 @@ proc split_clock_fanout {limit} {
 # database, against 51 fF once the database is read again).
 #
 # On core_clk a buffer with a clock gate below it (the root, the group
-# buffers, the pass-through feed and the port-gate branch) sets the clock of
-# every register behind that gate and takes the tight limit. Smaller group
-# buffers pushed the latest register over 2.7 ns (P2 record, section 3). The
-# feed at drive 4 put the 136 stage-one registers 0.2 ns later, which moved
-# the mean arrival of the port registers by 0.1 ns, and the port-gate branch
-# at drive 4 put the sample registers 0.11 ns later, which every finger path
-# from them lost (C2). The port-flop branch, the trunk and all of hclk take
-# the loose limit, since the latest hclk register is at 1.1 ns. Drive 1
-# stand-ins stay as they are.
+# buffers and the west feed) sets the clock of every register behind that
+# gate and takes the tight limit. Smaller group buffers pushed the latest
+# register over 2.7 ns (P2 record, section 3), and the pass-through feed at
+# drive 4 put the 136 stage-one registers 0.2 ns later, which moved the mean
+# arrival of the port registers by 0.1 ns (C2). All of hclk takes the loose
+# limit, since the latest hclk register is at 1.1 ns.
 set clock_drive_tight 8.0
 set clock_drive_loose 16.0
 set clock_drives {2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8 16 sg13g2_buf_16}
@@ -737,6 +747,55 @@ proc size_clock_buffers {port gate_limit} {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# Sign-off holds the registers on core_clk's port paths within 0.5 ns of their
+# mean clock arrival (clock gates are not counted). The scan ports count as
+# well, since the functional mode times them, so the first register of each
+# chain is one of the set (R35 left those eight out, 311 registers against
+# sign-off's 319).
+proc port_register_pins {} {
+  set skip    {core_clk hclk core_rst_n hresetn scan_en scan_mode}
+  set inputs  [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
+  set found [dict create]
+  foreach {side ports point clock} [list -from $inputs endpoint endpoint_clock \
+                                         -to [all_outputs] startpoint startpoint_clock] {
+    set paths [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set pin [get_property $path $point]
+      if {[string first / [get_full_name $pin]] < 0} continue
+      if {[get_full_name [get_property $path $clock]] ne "core_clk"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] eq $::clock_gate_cell} continue
+      set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+      if {[llength $clock_pin] == 1} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc report_port_registers {file} {
+  set pins     [port_register_pins]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean     [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set order    [lsort -real -indices $arrivals]
+  set first    [lindex $order 0]
+  set last     [lindex $order end]
+  set over     [llength [lmap arrival $arrivals {expr {abs($arrival - $mean) > 0.5 ? 1 : [continue]}}]]
+  set report   [open $file a]
+  puts $report [format "\nPort registers of core_clk: %d, mean arrival %.3f ns at slow, %d more than 0.5 ns from it" \
+    [llength $pins] $mean $over]
+  foreach index [list $first $last] {
+    puts $report [format "  %8.3f ns  %+.3f  %s" [lindex $arrivals $index] [expr {[lindex $arrivals $index] - $mean}] \
+      [get_full_name [lindex $pins $index]]]
+  }
+  close $report
+}
+
+# ------------------------------------------------------------------------------
 # Gate enable report
 # ------------------------------------------------------------------------------
 # The branch gates stand beside the root and see their clock about 0.9 ns
@@ -753,10 +812,24 @@ proc report_gate_enables {file} {
     }
   }
   set report [open $file a]
-  puts $report "\nGate enables: [llength $pins] enable pins, $failing failing setup at slow"
+  puts $report [format "\nGate enables: %d enable pins, worst %.3f ns, %d failing setup at slow" \
+    [llength $pins] [get_property [lindex $paths 0] slack] $failing]
   foreach path [lrange $paths 0 9] {
     puts $report [format "  %8.3f ns  %s -> %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+
+  # Feed, west and bus gates by name
+  set named [gates_named [concat $::feed_gate_names $::west_gate_names [list $::bus_gate_name u_gate_bank_adder/u_icg]]]
+  foreach gate $named {
+    set pin  [get_pins [plain_name $gate]/GATE]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+    if {$path eq ""} {
+      puts $report [format "  %8s     %s (no path)" - [plain_name $gate]]
+      continue
+    }
+    puts $report [format "  %8.3f ns  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [plain_name $gate]]
   }
   close $report
 }
