@@ -528,9 +528,12 @@ weighting hold-off      ``u_gate_weight_slot``          hold-off pipe of the com
                                                         slot (``slot_pipe``)
 bank adder              ``u_gate_bank_adder``           ``bank_adder``                  a contribution (``acc_valid``) and the cycle after
                                                                                         it
-combiner                ``u_gate_combiner``             the whole unit                  ``rd_sym_end``, the read slot and the FIFO
-                                                                                        announced in the cycle before, the cycle after a
-                                                                                        configuration write, the stop count, a sweep
+combiner                ``u_gate_combiner``             the whole unit but the          ``rd_sym_end``, the read slot and the FIFO
+                                                        result, FIFO and soft-bit       announced in the cycle before, the cycle after a
+                                                        registers                       configuration write, the stop count, a sweep
+combiner output         ``u_gate_combiner_fifo``        result, FIFO, soft-bit          a sum stage, a valid result, a queued or owed
+                                                        register, lost count and        symbol, ``sb_valid``, a set overflow flag
+                                                        overflow flag
 TPC                     ``u_gate_tpc_unit``             the whole unit                  a TPC field end, a weighted TPC symbol, a change
                                                                                         of a running flag, an unassigned round member,
                                                                                         the cycle after any of these, ``tpc_valid``

@@ -4,6 +4,7 @@
 
 module combiner (
   input  logic             gclk,
+  input  logic             fifo_gclk,
   input  logic             rst_n,
   input  logic             run,
   input  logic [5:0]       bank_active,
@@ -26,7 +27,8 @@ module combiner (
   output logic [15:0]      sb_lost,
   output logic             overflow,
   output logic             sweep_busy,
-  output logic             gate_en
+  output logic             gate_en,
+  output logic             fifo_gate_en
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -283,7 +285,7 @@ module combiner (
                           (scaled == 8'h80) ? 8'h81 : scaled;
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else if (sum_stage || result_valid) begin
@@ -291,7 +293,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge fifo_gclk) begin
     if (sum_stage) begin
       result <= {soft_bits[1], soft_bits[0]};
     end
@@ -326,13 +328,13 @@ module combiner (
   assign push      = room && (result_valid || owing);
   assign push_data = owing ? 16'd0 : result;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge fifo_gclk) begin
     if (push) begin
       fifo_data[write_ptr] <= push_data;
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
     end else if (push) begin
@@ -340,7 +342,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       owed <= '0;
     end else if (lose && !(push && owing)) begin
@@ -352,7 +354,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sb_lost <= '0;
     end else if (lose && !(&sb_lost)) begin
@@ -360,7 +362,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
     end else if (lose || overflow) begin
@@ -377,7 +379,7 @@ module combiner (
   assign present       = !sb_valid && (fifo_count != 5'd0);
   assign fire_data     = sending_q ? fifo_data[read_ptr_next][15:8] : fifo_data[read_ptr][7:0];
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr <= '0;
     end else if (pop) begin
@@ -385,7 +387,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
     end else if (push != pop) begin
@@ -393,7 +395,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge fifo_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sb_valid  <= 1'b0;
       sending_q <= 1'b0;
@@ -403,7 +405,7 @@ module combiner (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge fifo_gclk) begin
     if (present) begin
       sb_data <= fifo_data[read_ptr][15:8];
     end else if (fire) begin
@@ -431,5 +433,11 @@ module combiner (
 
   assign gate_en = slot_busy || rd_sym_end || slot_start || config_written || (stop_count != 3'd0) ||
                    (|sweep_write);
+
+  // The result register, the FIFO and the soft-bit register sit by the east
+  // pins, far from the read slot, so they have a gate of their own. Every
+  // register on it loads only with a sum, a result, a queued or owed symbol,
+  // a soft bit on the port or a set overflow flag.
+  assign fifo_gate_en = sum_stage || result_valid || owing || (fifo_count != 5'd0) || sb_valid || overflow;
 
 endmodule

@@ -167,6 +167,8 @@ module rake #(
   logic                  bank_adder_gclk;
   logic                  combiner_gate_en;
   logic                  combiner_gclk;
+  logic                  combiner_fifo_gate_en;
+  logic                  combiner_fifo_gclk;
   logic                  tpc_unit_gate_en;
   logic                  tpc_unit_feed_gclk;
   logic                  tpc_unit_gclk;
@@ -292,6 +294,13 @@ module rake #(
     .enable  (combiner_gate_en),
     .scan_en (scan_en),
     .gclk    (combiner_gclk)
+  );
+
+  clock_gate u_gate_combiner_fifo (
+    .clk     (core_clk),
+    .enable  (combiner_fifo_gate_en),
+    .scan_en (scan_en),
+    .gclk    (combiner_fifo_gclk)
   );
 
   clock_gate u_gate_tpc_unit (
@@ -737,6 +746,7 @@ module rake #(
   // -----------------------------------------------------------------------------
   combiner u_combiner (
     .gclk           (combiner_gclk),
+    .fifo_gclk      (combiner_fifo_gclk),
     .rst_n          (rst_n),
     .run            (run),
     .bank_active    (bank_active),
@@ -759,7 +769,8 @@ module rake #(
     .sb_lost        (sb_lost),
     .overflow       (overflow),
     .sweep_busy     (sweep_busy),
-    .gate_en        (combiner_gate_en)
+    .gate_en        (combiner_gate_en),
+    .fifo_gate_en   (combiner_fifo_gate_en)
   );
 
   tpc_unit #(
