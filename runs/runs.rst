@@ -55,6 +55,7 @@ R32    69aff77    8          views    +0.082      0.000        +0.029       0 (g
 R33    13a2c65    8          signoff  +0.082      0.000        +0.035       0 (grt)      0          55,673         907,231
 R34    97b3f7c    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
 R35    1576bcc    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
+G4     R35 files  8          7_dpl    -1.460      -3.097       +0.059       2 (7_dpl)    not run    49,612         not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -72,6 +73,9 @@ database, and its sign-off passed.
 R15 is release 1.0, built from an empty build folder in a clean checkout by
 one ``make signoff`` and passed by ``signoff run --release``; its record is
 "R15 Release run from an empty build folder".
+G1 to G4 placed R35's stage files again with unit guidance in global
+placement. G1 to G3 stopped, G4 left the units split, and none changed the
+flow; their record is "G1 to G4: unit placement guidance on R35".
 P2 split the power of R14b's three workloads by what draws it and estimated
 the changes that would lower the ratios, without a flow run; its record is
 "P2 Idle and partial-load power of R14b". C2 put P2's set A into the tree
