@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. s15_unit_guidance.rst  Unit placement guidance trials on R35
+.. g1_g4_unit_guidance.rst  Unit placement guidance trials on R35
 .. ----------------------------------------------------------------------------
 
 =============================================
@@ -87,7 +87,7 @@ their order, and started the Nesterov placement from there
 not hold. The density penalty starts near 1e-13, so within 60 iterations the
 wirelength term pulled the design together (HPWL from 5.78e6 to 1.06e6 um,
 overflow from 0.82 to 0.92), and the units settled from there much as in R35
-(``runs/s15_units_trial.png``). A further try with the remaining cells spread
+(``runs/g4_units.png``). A further try with the remaining cells spread
 as well and ``-init_density_penalty 0.001`` collapsed in the same way in its
 first 60 iterations and was stopped.
 
