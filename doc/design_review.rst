@@ -88,9 +88,9 @@ DR-19  serious   The frame mark shares the load of the sample I and Q. With     
 DR-20  serious   A stage-one gate moved into the root cluster takes the OR of    One ungated feed runs from the root to the west pins. Stage       ``signoff`` slack, gate-enable
                  its group compares across about 1.5 mm after a 3.3 ns input     one, its change flag and the sample gates hang on it beside       class of each run record,
                  delay and misses setup by about 2 ns (R10).                     the pins.                                                         bench pass-through checks
-DR-21  serious   The bridge's window and late flags have no reset and clear      The bus gate is also open while the synchronized ``hresetn``      bench ``resets`` and ``config``,
-                 during ``hresetn``. A bus gate open only on a selected          is low and until ``live`` is set.                                 four-state script
-                 transfer leaves them unknown after power-up and adds a wait
+DR-21  serious   The bridge's window and late flags have no reset and clear      The bus gate is also open while the synchronized ``hresetn``      bus reset bench
+                 during ``hresetn``. A bus gate open only on a selected          is low and until ``live`` is set.                                 (``bus_reset_tb``), four-state
+                 transfer leaves them unknown after power-up and adds a wait                                                                       script
                  state to the first access after each reset.
 DR-22  moderate  The cluster's gate clock pins and buffer feeds alone use        The feeds of the finger, estimator, weighting and TPC gates       power-split script of each run,
                  most of the idle budget, so 10% of full load is out of reach    are clock gates. The shared bank adder has a branch gate of       ``signoff`` power of the three

@@ -67,6 +67,14 @@ committed = "views/rake_typ.lib"
 built     = "build/flow/views/rake_typ.lib"
 
 # ------------------------------------------------------------------------------
+# Bus reset bench, beside the locked one
+# ------------------------------------------------------------------------------
+[[extra_bench]]
+top      = "bus_reset_tb"
+files    = ["tests/bus/bus_reset_tb.sv"]
+plusargs = ["+test=bus_reset"]
+
+# ------------------------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------------------------
 # The window is the bench's sustained one, from soft-bit pair P/4 to the last
