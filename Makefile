@@ -33,9 +33,11 @@ model-test:
 # (status 2, not a time-out or an error) without them or with a broken sum.
 BANK_BAD_TASKS := two_grants same_bank broken_sum
 
-# Mutant 13 of the draw on the shared bank adder (bit 5 of the Q component's
-# sum stuck at 0 in its compare with +32767) must be equivalent to the design,
-# and the same fault on bit 15 must not be: its log must name unproven pairs.
+# Mutant 14 of the draw (bit 5 of the Q component's sum stuck at 0 in its
+# compare with +32767) must be equivalent to the design, and the same fault on
+# bit 15 must not be: its log must name unproven pairs.
+# The work gate enable of a finger must imply its track gate enable (mutant 10
+# of the draw, in the feed enable), and the converse must fail.
 COMPARE_MUTANT = script bank_adder_compare_front.ys; \
   mutate -mode const0 -module mutant -cell mutated_compare_0 -port A -portbit
 
@@ -54,6 +56,10 @@ formal:
 	cd tests/formal && { ! yosys -q -l ../../build/formal/bank_adder_compare_bad.log \
 	  -p "$(COMPARE_MUTANT) 15; script bank_adder_compare_back.ys" >/dev/null 2>&1; } && \
 	  grep -q "unproven .equiv cells in 'equiv_status -assert'" ../../build/formal/bank_adder_compare_bad.log
+	cd tests/formal && sby -f --prefix ../../build/formal/finger_feed finger_feed.sby claim
+	cd tests/formal && sby -f --prefix ../../build/formal/finger_feed finger_feed.sby converse; \
+	  status=$$?; \
+	  test $$status -eq 2 || { echo "finger_feed converse: status $$status, expected a counterexample"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Bench and CI checks
