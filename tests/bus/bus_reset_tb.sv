@@ -216,14 +216,14 @@ module bus_reset_tb;
 
   // Both outputs settle between edges, so they are judged at the falling edge.
   always @(negedge hclk) begin : output_monitor
-    if (bus_reset_seen && $isunknown({ahb_hreadyout, ahb_hresp}))
+    if (bus_reset_seen && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
       fail($sformatf("unknown value on hreadyout %b or hresp %b", ahb_hreadyout, ahb_hresp));
     if (!hresetn && reset_edge && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail($sformatf("hresetn low: hreadyout %b hresp %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
   end
 
   always @(ahb_hreadyout or ahb_hresp) begin : glitch_monitor
-    if (bus_reset_seen && $isunknown({ahb_hreadyout, ahb_hresp}))
+    if (bus_reset_seen && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
       fail($sformatf("hreadyout %b or hresp %b unknown between edges", ahb_hreadyout, ahb_hresp));
   end
 
