@@ -28,7 +28,7 @@ module bus_reset_tb;
   localparam int  IDLE_CYCLES   = 12;
   localparam int  EARLY_EDGES   = 3;
   localparam int  LATE_EDGES    = 8;
-  localparam int  AFTER_CYCLES  = 4;
+  localparam int  AFTER_CYCLES  = 6;
   localparam int  AHB_TIMEOUT   = 200;
   localparam real WATCHDOG_NS   = 2.0e6;
 
