@@ -37,9 +37,11 @@ BANK_BAD_TASKS := two_grants same_bank broken_sum
 # counterexample with free sweep writes or with the clean flag stuck at 1.
 SKIP_BAD_TASKS := free_sweep always_clean
 
-# Mutant 13 of the draw on the shared bank adder (bit 5 of the Q component's
-# sum stuck at 0 in its compare with +32767) must be equivalent to the design,
-# and the same fault on bit 15 must not be: its log must name unproven pairs.
+# Mutant 14 of the draw (bit 5 of the Q component's sum stuck at 0 in its
+# compare with +32767) must be equivalent to the design, and the same fault on
+# bit 15 must not be: its log must name unproven pairs.
+# The work gate enable of a finger must imply its track gate enable (mutant 10
+# of the draw, in the feed enable), and the converse must fail.
 COMPARE_MUTANT = script bank_adder_compare_front.ys; \
   mutate -mode const0 -module mutant -cell mutated_compare_0 -port A -portbit
 
@@ -64,6 +66,10 @@ formal:
 	cd tests/formal && { ! yosys -q -l ../../build/formal/bank_adder_compare_bad.log \
 	  -p "$(COMPARE_MUTANT) 15; script bank_adder_compare_back.ys" >/dev/null 2>&1; } && \
 	  grep -q "unproven .equiv cells in 'equiv_status -assert'" ../../build/formal/bank_adder_compare_bad.log
+	cd tests/formal && sby -f --prefix ../../build/formal/finger_feed finger_feed.sby claim
+	cd tests/formal && sby -f --prefix ../../build/formal/finger_feed finger_feed.sby converse; \
+	  status=$$?; \
+	  test $$status -eq 2 || { echo "finger_feed converse: status $$status, expected a counterexample"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Bench and CI checks
