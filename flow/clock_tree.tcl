@@ -176,7 +176,7 @@ proc build_clock_root {gates} {
       lappend west_gates $inst
     } elseif {$x < $x0 - $radius} {
       lappend west_loads $term
-    } elseif {[lsearch -exact $gates $inst] >= 0} {
+    } elseif {[lsearch -exact $gates $inst] >= 0 || [[$inst getMaster] getName] eq $::clock_gate_cell} {
       lappend local $inst
     } else {
       lappend free $term
@@ -210,25 +210,6 @@ proc build_clock_root {gates} {
     }
   }
 
-  # Gates on the root, eight to a group buffer
-  set fingers [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? $gate : [continue]}}]
-  set units   [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? [continue] : $gate}}]
-  set ordered [concat $fingers $units]
-  set groups  [expr {([llength $ordered] + 7) / 8}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * 8}] [expr {$group * 8 + 7}]]
-    set first   $slot
-    set line_y  [expr {$y0 - (1 + $first / 8) * 2 * $row}]
-    lassign [add_clock_buffer clock_group$group sg13g2_buf_16 $root_net \
-      [lindex $slot_x [expr {$first % 8}]] [expr {$line_y + $row}]] group_buffer group_net
-    foreach gate $members {
-      set x [lindex $slot_x [expr {$slot % 8}]]
-      set y [expr {$y0 - (1 + $slot / 8) * 2 * $row}]
-      lappend nets [drive_branch $gate $group_net $x $y]
-      incr slot
-    }
-  }
-
   # Free registers
   # The registers that see every edge hang on the first buffer of the west
   # feed, and those placed outside the cluster are moved into it.
@@ -245,6 +226,35 @@ proc build_clock_root {gates} {
       incr moved
     }
     $term connect $net
+  }
+
+  # Gates on the root, eight to a group buffer
+  # The root's fanout limit leaves room for 8 - feeds - 1 group buffers. Gates
+  # beyond them hang on the first buffer of the west feed, which stands at
+  # the same depth as a group buffer.
+  set fingers [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? $gate : [continue]}}]
+  set units   [lmap gate $local {expr {[string match *g_finger* [plain_name $gate]] ? [continue] : $gate}}]
+  set ordered [concat $fingers $units]
+  set groups  [expr {min(([llength $ordered] + 7) / 8, 8 - [llength $feed_gates] - 1)}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * 8}] [expr {$group * 8 + 7}]]
+    set first   $slot
+    set line_y  [expr {$y0 - (1 + $first / 8) * 2 * $row}]
+    lassign [add_clock_buffer clock_group$group sg13g2_buf_16 $root_net \
+      [lindex $slot_x [expr {$first % 8}]] [expr {$line_y + $row}]] group_buffer group_net
+    foreach gate $members {
+      set x [lindex $slot_x [expr {$slot % 8}]]
+      set y [expr {$y0 - (1 + $slot / 8) * 2 * $row}]
+      lappend nets [drive_branch $gate $group_net $x $y]
+      incr slot
+    }
+  }
+  set beside [lrange $ordered [expr {$groups * 8}] end]
+  foreach gate $beside {
+    set x [lindex $slot_x [expr {$slot % 8}]]
+    set y [expr {$y0 - (1 + $slot / 8) * 2 * $row}]
+    lappend nets [drive_branch $gate $net $x $y]
+    incr slot
   }
 
   # West feed
@@ -280,14 +290,17 @@ proc build_clock_root {gates} {
     }
   }
 
-  puts [format "Clock root: %d feed gates with %d branch gates, %d gates in %d groups, %d free registers (%d moved), west feed of %d gates and %d other loads" \
-    [llength $feed_gates] $below [llength $local] $groups [llength $free] $moved [llength $west_gates] [llength $west_loads]]
+  puts [format "Clock root: %d feed gates with %d branch gates, %d gates in %d groups and %d beside the free registers, %d free registers (%d moved), west feed of %d gates and %d other loads" \
+    [llength $feed_gates] $below [llength $local] $groups [llength $beside] [llength $free] $moved \
+    [llength $west_gates] [llength $west_loads]]
   set root_loads [llength [lmap term [$root_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
   if {$root_loads > 8} {
     error "clock root drives $root_loads loads, over the fanout limit of 8"
   }
-  if {[llength $free] + 1 > 8} {
-    error "west feed buffer drives [expr {[llength $free] + 1}] loads, over the fanout limit of 8"
+  set feed_loads [llength [lmap term [[[$west_feed findITerm X] getNet] getITerms] {
+    expr {[$term isInputSignal] ? $term : [continue]}}]]
+  if {$feed_loads > 8} {
+    error "west feed buffer drives $feed_loads loads, over the fanout limit of 8"
   }
   return $nets
 }
