@@ -692,40 +692,79 @@ the block's supply pins. TopMetal2 carries nothing of the block.
 13.3 Clocks
 -----------
 
-The clock pins sit on the north edge above the boundary between the finger region
-and the SRAM block. A root buffer below the ``core_clk`` pin drives at most eight
-buffers beside it: the trunk, which carries every sink that hangs on the root,
-the port-branch buffer, the feed of the pass-through stage-one gate and five
-group buffers, each for up to eight branch gates, finger gates first. The branch
-gates stand beside these buffers, and each drives a buffer of its own, from
-which its branch is buffered out to the unit. A unit's branch gate whose
-registers lie in groups more than 500 um apart is copied once for each group,
-and a group of fewer than eight registers joins the nearest larger one, so that
-the gates fit on the five group buffers. The gate of pass-through stage one stands at its
-loads by the west pins instead, fed by a buffer of its own beside the root,
-because its enable comes from the west input pins within the cycle. The
-registers on port paths that no branch gate covers (the change flag of the
-pass-through, the sample valid register and the sample bank gate with its
-clones) hang on two port branches from the root, with stand-in stages of the
-depth of a gated branch, so that they are clocked near the mean arrival on
-which the port budgets count. Clock buffers cannot stand on the SRAMs, so branches to the east run along
-the bands and the channel, with a repeater every 400 um on the long wire to the
-first buffer of a branch.
+The clock pins sit on the north edge above the boundary between the finger
+region and the SRAM block. Only the root cluster and the west feed run in every
+cycle. No ungated ``core_clk`` wire runs farther than about 150 um from the root
+buffer, except the west feed.
 
-Every bank gate drives its flip-flops directly. A gate whose register bank is
-wider than eight flip-flops, or whose sinks would load it with more than about
-22 fF, is cloned, and each copy sits at the middle of its own sinks. This keeps
-the gate's output slew under 150 ps at the typical corner and removes the leaf
-buffers below the bank gates. No gate or buffer drives more than eight sinks,
-which is the kit's fanout limit. The insertion budget of 2.7 ns is shared out as
-follows.
+The root buffer sits below the ``core_clk`` pin and drives at most eight loads:
+the feed gates, the group buffers and the west feed. Within about 100 um of it
+stand the gates and registers listed in the following table.
 
-==================  ========
-Stage               Budget
-==================  ========
-port and root       0.30 ns
-branch gate         0.35 ns
-trunk branch        1.40 ns
-bank gate           0.35 ns
-margin              0.30 ns
-==================  ========
+====================  ==========================================================  ======================
+Cluster part          Cells                                                       Clocked from
+====================  ==========================================================  ======================
+feed gates            ``g_finger_feed[k].u_feed`` (k = 0, 1, four fingers each),  root buffer
+                      ``u_feed_chan_est``, ``u_feed_weight_unit``,
+                      ``u_feed_tpc_unit``
+branch gates below    ``g_finger[f].u_gate``, ``g_finger[f].u_gate_track``,       their feed gate
+a feed                ``u_gate_chan_est``, ``u_gate_weight_unit``,
+                      ``u_gate_tpc_unit`` and their copies
+branch gates on the   ``u_gate_ref_timer``, ``u_gate_combiner``,                  group buffer
+root                  ``u_gate_config``, ``g_bank_gate[b].u_gate``,
+                      ``u_gate_pass_through``, ``u_gate_bank_adder``,
+                      ``u_gate_weight_slot`` and their copies
+free-running          the stages of ``u_core_reset`` and                          first buffer of the
+registers             ``u_cfg_regs/u_req_sync``, ``u_cfg_regs/core_alive``        west feed
+====================  ==========================================================  ======================
+
+A feed gate takes the place of a group buffer, so the branch gates below it are
+at the same depth as those on the root. It drives its branch gates directly,
+at most eight of them. Every branch gate drives a buffer of its own beside it,
+so that the weak gate sees one short load, and its branch is buffered out to
+the unit from there. A unit's branch gate whose registers lie in groups more
+than 500 um apart is copied once for each group, and a group of fewer than
+eight registers joins the nearest larger one. Free-running registers that the
+placer puts outside the cluster are moved into it.
+
+The west gates (``u_gate_pass_one``, ``u_gate_pass_changed``,
+``u_gate_sample_strobe`` and ``u_gate_sample``) take their enables from the west
+input pins within the cycle. A gate in the cluster would be about 1.5 mm from
+those pins, so each west gate stands at the middle of its loads instead, with
+its buffer. They hang on the one ungated west feed, a chain of drive 16 buffers
+about 380 um apart from the root to the middle of the west gates. The bus gate
+``u_gate_bus`` stands below the ``hclk`` pin and clocks the bridge, and only
+the reset, alive and acknowledge synchronizers of ``hclk`` hang on the pin's
+net beside it.
+
+Clock buffers cannot stand on the SRAMs, so branches to the east run along the
+bands and the channel, with a repeater every 400 um on the long wire to the
+first buffer of a branch. Every bank gate drives its flip-flops directly. A
+gate whose register bank is wider than eight flip-flops, or whose sinks would
+load it with more than about 22 fF, is cloned, and each copy sits at the middle
+of its own sinks. This keeps the gate's output slew under 150 ps at the typical
+corner. No gate or buffer drives more than eight sinks, which is the kit's
+fanout limit.
+
+The registers on port paths, the first and last register of every scan chain
+included, must be clocked within 0.5 ns of their mean arrival at the slow
+corner. They are clocked without stand-in stages. The west gates' registers
+reach the same depth as the branches on the root through the west feed, and no
+scan chain starts or ends on a free-running register. The ECO stage then adds
+delay cells in front of any port register clocked more than 0.3 ns before the
+mean, which it takes over the same registers as the sign-off check.
+
+The insertion delay must be at most 2.7 ns at every corner. It is shared out
+as follows on the latest branches, those below a feed gate. A west branch
+spends on the feed, about 1.1 ns to its gate, what the others spend on their
+longer trees.
+
+=======================================  ========
+Stage                                    Budget
+=======================================  ========
+port, root and group buffer or feed      0.40 ns
+branch gate and its buffer               0.40 ns
+branch tree                              1.30 ns
+bank gate                                0.35 ns
+margin                                   0.25 ns
+=======================================  ========
