@@ -70,7 +70,10 @@ address, a byte offset other than zero, and a write to an assigned finger's
 registers are decided in the core domain, so their ERROR follows the usual wait
 states. SEQ is served as NONSEQ, and BUSY as IDLE. While ``hresetn`` is low,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` is low from the first hclk edge on,
-and no transfer is taken.
+and no transfer is taken. An access whose address phase ends at the first,
+second or third hclk edge after ``hresetn`` is released takes one wait state
+more than the same access on an idle bus, because it waits for the bus reset
+synchronizer. From the fourth edge on, accesses take their usual wait states.
 
 The bridge sees the core domain go down within three hclk cycles of
 ``core_rst_n`` falling, and up again within about 62 ns of its release.
@@ -199,7 +202,7 @@ Access to an unmapped address                     ERROR, no effect
 Access while the core domain is in reset          ERROR, no effect
 Write to the F_* registers of an assigned finger  ERROR, no effect; unassign the finger first
 ``hresetn`` during an access                      the access ends; a write may or may not take effect
-Access in the first cycle after ``hresetn``       served normally
+Access in the first cycle after ``hresetn``       served, with one more wait state (section 1.5)
 Weighting unit and combiner on one bank           the combiner's read and clear win; no weighting
                                                   read-modify-write overlaps them
 Two fingers of one cell on one symbol             both are added, in order of completion time, then
