@@ -613,9 +613,59 @@ Gate                       Enable                            Input delay  Logic 
                            ``ahb_hready``
 =========================  ================================  ===========  ==========================  ========
 
+11.1 Power budget
+-----------------
+
 Standard-cell power is budgeted at 10% of full load when idle (configured, no
 finger assigned) against the required 15%, so that four fingers on one cell at
-SF128 stay below the required 40%.
+SF128 stay below the required 40%. The budget is set from the sign-off power of
+R35, the last build with the earlier clock structure, split by clock class with
+``make power-split``. In R35 the standard cells drew 4.319 mW at full load (F)
+and 1.334 mW in idle (I), a ratio of 30.9%. The following table gives the
+split in mW.
+
+=========================================  ======  =====  =======
+Class                                      Full    Idle   Partial
+=========================================  ======  =====  =======
+root and trunk                             0.092   0.092  0.092
+feed buffers of the branch gates           0.102   0.102  0.102
+port branches and their stand-in stages    0.220   0.220  0.220
+pass-through feed                          0.081   0.081  0.081
+branch-gate clock pins                     0.117   0.092  0.094
+free-running flip-flops                    0.037   0.037  0.037
+``hclk`` tree, gates and flip-flops        0.148   0.148  0.148
+buffers below the branch gates             1.175   0.315  0.205
+bank-gate clock pins                       0.595   0.110  0.170
+flip-flops behind gates                    0.826   0.078  0.210
+logic and data                             0.926   0.058  0.218
+=========================================  ======  =====  =======
+
+The first seven rows, 0.772 mW, run at every load. A saving s in that network
+lowers both figures, so the idle ratio becomes (I - s) / (F - s). The limit of
+15% needs s = (I - 0.15 F) / 0.85 = 0.807 mW, and the budget of 10% needs
+s = (I - 0.10 F) / 0.90 = 1.002 mW. Both exceed the whole always-on network, so
+the branches that the idle case opens must shrink as well. In R35 these were the
+combiner (0.277 mW with its gates), the reference timer (0.109 mW), the
+weighting unit (0.076 mW), the six banks (0.060 mW) and the sample register
+(0.023 mW). The design budget in idle is 0.10 mW for the root cluster, 0.06 mW
+for the west feed, 0.03 mW for ``hclk``, 0.15 mW for the branches that idle
+opens and 0.08 mW for logic, 0.42 mW in all. Full load then falls by the
+removed network to about 3.7 mW, so idle comes to about 11% and partial load to
+about 25%.
+
+Before routing, the power of the three workloads is estimated on the
+clock-tree database with ``make power-estimate``. Its netlist is simulated in
+the testbench with Verilator, with cell models read from the typical Liberty
+file of the standard cells, a latch model of the clock gate and the SRAM model
+of the PDK. The toggle count and high time of every net are taken over the
+sustained window of each run, every cell pin is annotated with them in
+OpenSTA, parasitics are estimated from placement with the layer fit of the
+flow, and power is reported at the typical corner (1.20 V, 25 C) with the
+Liberty files of the sign-off tool. On R35's clock-tree database the estimate
+gave 4.237, 1.273 and 1.572 mW against the sign-off tool's 4.319, 1.334 and
+1.579 mW on the routed design, and reads the buffers below the branch gates up
+to 15% low. The design is routed only when the idle ratio of this estimate is
+at most 12%.
 
 12 Limits and special cases
 ===========================
