@@ -128,6 +128,50 @@ VSS   3% (36.0 mV)   0.026% (0.312 mV)     2.974% (35.7 mV)
 asynchronous, so the top needs no phase relation between them. Every port is
 timed against one of them, and no crossing lies at the block's boundary.
 
+Both clock pins lie on the north edge above the boundary between the finger
+region and the SRAM block (section 1.1). Since the idle power change, only a
+small cluster at the ``core_clk`` root and one feed to the west pins run in
+every cycle, and no other ungated ``core_clk`` wire runs farther than about
+150 um from the root buffer. The root buffer stands below the pin. It drives
+the feed gates, the group buffers of the branch gates that hang on the root,
+and the west feed. Each feed gate takes the place of a group buffer and clocks
+the branch gates of four fingers, of the estimator, of the weighting unit or of
+the TPC unit. A feed is open in every cycle in which a gate below it is open, so
+with no finger assigned the finger branches stop at their feeds. The registers
+that must see every edge (the stages of the core reset synchronizer, the
+configuration request synchronizer and ``core_alive``) stand inside the
+cluster. The specification lists every gate and the cycles in which it is open
+in section 11, and gives the structure in section 13.3.
+
+Four gates take their enables from the west input pins within the cycle: the
+sample strobe and frame mark, the sample, pass-through stage one and its change
+flag. A gate in the cluster would lie about 1.5 mm from those pins, so these
+gates stand at their loads near the west edge and hang on one ungated feed of
+buffers from the root. Their enable paths are part of the input budgets of
+``rx_*`` and ``pt_in_data`` (section 3.2).
+
+The bus gate ``u_gate_bus`` stands below the ``hclk`` pin and clocks the
+AHB-Lite bridge. Only the bus reset, alive and acknowledge synchronizers hang
+on the pin's net beside it. The gate opens in the address phase of a selected
+transfer, decoded from ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` at the
+pins, and it stays open from the assertion of the synchronized ``hresetn``
+until the bridge's ``live`` flag is set, because the bridge's window and late
+flags have no reset and clear on the ``hclk`` edges of that time. Its enable path is part of the input budget of
+the AHB-Lite group.
+
+The registers on port paths, the first and last register of every scan chain
+included, have no branch of their own. They are clocked from the branches of
+their units, without stand-in stages, and they must lie within 0.5 ns of their
+mean clock arrival at the slow corner. The west gates reach the depth of the
+branches on the root through the west feed. The ECO stage adds delay cells in
+front of a port register clocked more than 0.3 ns before the mean, taken over
+the same registers as the ``clocks`` check of ``signoff``. The insertion delay
+is held to 2.7 ns at every corner as before. The figures of sections 3.1 and
+3.2 were taken on runs R32 and R33, built before this change, in which the
+``core_clk`` root and trunk and two port branches with their stand-in stages
+ran in every cycle.
+The figures of the new structure come from its closing run in ``runs/``.
+
 3.1 Clock insertion delay
 -------------------------
 
@@ -332,8 +376,10 @@ Reset           Clears                                  Seen at the ports
 ==============  ======================================  ============================================
 
 After ``core_rst_n`` rises, the core domain is released at the second rising
-edge of core_clk and takes its first new values at the third. An access in the
-first hclk cycle after ``hresetn`` rises is served normally. In the shift mode
+edge of core_clk and takes its first new values at the third. An access whose
+address phase ends at the first, second or third hclk edge after ``hresetn``
+rises is served with one wait state more than on an idle bus, because it waits
+for the bus reset synchronizer (interface specification, section 1.5). In the shift mode
 the tester holds both resets high, and ``scan_mode`` bypasses the reset
 synchronizers.
 
@@ -344,8 +390,13 @@ In the ``shift`` mode both clocks come from one tester clock at 40 ns (25 MHz),
 ``scan_mode`` and ``scan_en`` are high, and every flip-flop of the block lies on
 one of eight chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. A
 chain that passes from one clock tree to the other does so through a lockup latch
-(``sg13g2_dllrq_1``), open while the launching clock is low. No chain ends on a
-synchronizer's first stage. In ``func`` both scan controls must be held low.
+(``sg13g2_dllrq_1``), open while the launching clock is low. Every chain starts
+and ends on a gated ``core_clk`` register, because ``scan_in`` and ``scan_out``
+make its end registers port registers in ``func`` (section 3), and a
+free-running register there would be clocked about 1.1 ns before their mean
+(R14: 1.129 ns of port skew). In R35, built before this rule, chain 4 started
+on the first stage of the core reset synchronizer. In ``func`` both scan
+controls must be held low.
 
 The chains of run R32 are given in the following table, from the chains file
 of its scan stitching stage (``6_scan_stitch.chains.json``). The flow reported
@@ -515,7 +566,11 @@ window from soft-bit pair P/4 to the last pair (the bench prints the window as
 ``power_start_ns`` and ``power_end_ns``). ``make power-runs`` measures the three
 runs and ``make power`` forms the ratios from their standard-cell power, which
 excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
-estimates.
+estimates. ``make power-split`` splits the sign-off power of each workload by
+clock class, and ``make power-estimate`` estimates the three workloads on the
+clock-tree database from gate-level activity before routing (specification,
+section 11.1). The figures below were taken before the idle power change and
+describe the clock structure that it replaced.
 
 The figures of the R33 database are given in the following table, in mW, with
 those of R15 beside them. The ratios are taken from the standard cells. R33's
