@@ -13,7 +13,19 @@ Tahr-RAKE integration notes
 GDS, an abstract LEF, Liberty timing models at the slow, typical and fast
 corners, a timing and a physical netlist, SPEF at each corner and the SDC of
 the functional and the scan shift modes. All of them are rebuilt by
-``make views`` from the repository and the installed IHP SG13G2 PDK.
+``make views`` from the repository and the installed IHP SG13G2 PDK. The level
+is flat, so its sign-off timing is already the flat timing of the block.
+
+The RTL was frozen at commit 19687ba. The die outline that 52% starting
+utilization gave for it is 1,843.68 x 1,152.90 um (2,125,579 um2), with a core
+of 1,828.32 x 1,137.78 um. From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names it. Two such
+changes are in. The shared bank adder and the three-multiplier complex product
+(69aff77) brought the starting utilization to 52.94%, which three attempts
+without an RTL change had missed, and their reason and proofs are in the commit
+message and in the record "R32 to R34 Shared bank adder and the closing runs".
+The idle power change (section 3, specification section 11) answers the idle
+power ratio of section 10.1.
 
 The outline is 1,843.68 x 1,152.90 um, wide east-west. Every figure that comes
 from a run names it. The committed SDC views (commit 13a2c65) are those of run
@@ -691,85 +703,303 @@ including accesses during a reset, in section 3 (Access outcomes).
 The SDC views come from run R32 (commit 13a2c65, built from 69aff77), and the
 Liberty models from run R34 (commit 97b3f7c). Run R33, one ``make signoff``
 from an empty build folder in a clean clone of 13a2c65, failed ``signoff`` on
-one item, the port skew of ``core_clk`` at the slow corner. The clock of the
-TPC output register ``tpc_down`` arrived at 2.211 ns, 0.502 ns after the mean
-arrival of the 319 port registers (1.709 ns), against a limit of 0.5 ns,
-because the ECO stage's delay cell in front of it overshot (``10_eco.log``:
-from 1.557 to 2.243 ns, against a mean of 1.864 ns over 311 port registers in
-its own timing). The stage now swaps such a cell for a buffer. Run R34 reran
-it and every later stage on a copy of R33's build folder and passed
-``signoff`` (SIGNOFF PASS, port skew 0.376 ns at ``u_combiner/sb_data[6]``,
-setup +0.087 ns, hold +0.033 ns). Run R35, one ``make signoff`` from an
-empty build folder in a clean clone of commit 1576bcc, rebuilt every stage
-file and view of R34 byte for byte and ended ``signoff`` with SIGNOFF PASS
-(record "R35 Closing make from an empty build folder"), so the committed
-views are R35's as well. The other figures of this document are R32's and
-R33's, and R34's differ from them only a little (R32 to R34 record). The
-project's own checks passed on R33, R34 and R35, except the power ratio
-check on the idle ratio, a requirement that the level misses. Release 1.2 is
-run R35 (commit 1576bcc), and release 1.1 is run R28 (commit 33a0907), whose stage
-files and views equal R23's. Release 1.0 is run R15 (commit bf3f756), which
-missed both power ratios. The miss that stands in ``signoff/pending`` is given
-in the following table.
+one item, the port skew of ``core_clk`` at the slow corner (section 10.7). Run
+R34 reran the fixed ECO stage and every later stage on a copy of R33's build
+folder and passed ``signoff`` (SIGNOFF PASS, port skew 0.376 ns at
+``u_combiner/sb_data[6]``, setup +0.087 ns, hold +0.033 ns). Run R35, one
+``make signoff`` from an empty build folder in a clean clone of commit
+1576bcc, rebuilt every stage file and view of R34 byte for byte and ended
+``signoff`` with SIGNOFF PASS (30 checks, record "R35 Closing make from an
+empty build folder"), so the committed views are R35's as well. The project's
+own checks passed on R33, R34 and R35, except the power ratio check on the
+idle ratio, a requirement that the level misses (section 10.1).
+
+This document gives R32's figures from the project's scripts and R33's
+sign-off figures in sections 2, 3.1, 3.2, 4, 7, 8 and 10, and R15's or an
+earlier run's elsewhere, as the text says. R34 changed only the ECO stage and
+what follows it. Its figures, which move the TPC port registers and the power
+a little, are in the record "R32 to R34 Shared bank adder and the closing
+runs", and this document gives them only for the port skew, the latest clock
+arrival and the sign-off verdict (sections 1, 3.1, 3.2 and 10). R35 equals
+R34 byte for byte. The figures that still name R11 are the comparisons of
+section 7 and the faults of R11's own models (sections 6.2 and 8), which later
+runs do not repeat. Main now carries the idle power change (section 3 and the
+specification, section 11), whose closing run is recorded in ``runs/``, and
+the figures of this document that name R32 to R35 describe the build before
+it.
+
+Release 1.2 is run R35 (run commit 1576bcc, release commit 5725ce8). The
+release commit adds documents alone to R35's build, and ``signoff run
+--release`` judged it with SIGNOFF PASS (31 checks, R35 record, section 6).
+Its known miss is the idle power ratio. Release 1.1 is run R28 (commit
+33a0907), whose stage files and views equal R23's, and its known misses were
+the idle power ratio and the starting utilization (R28 record, section 4).
+Release 1.0 is run R15 (run commit bf3f756, release commit 9954b3b), and its
+known misses were the TPC round map fault, the TPC unassignment fault
+(section 10.14) and both power ratios.
+
+The starting utilization, which R23 missed at 53.93%, is 52.94% on R32's
+floorplan against 52% within 1% (``make utilization``, which R33 passed as
+well) since the shared bank adder, and its row has left ``signoff/pending``.
+The items that stay open are described in the subsections below, each with
+its figure, its run and the record that describes it.
+
+10.1 Idle power ratio
+---------------------
+
+The miss that stands in ``signoff/pending`` is given in the following table.
+Because it is the project's own check of a requirement, ``make signoff`` ends
+with status 2 from it alone.
 
 ==============  ===============================================  =============================================
 Pending row     Figure, R33 to R35                               Effect at the top
 ==============  ===============================================  =============================================
 ``idle_ratio``  idle power 30.9% of full load against 15%        the idle power of section 7 is above the
-                                                                 specification's limit
+                (1.334 of 4.319 mW, ``signoff`` power of the     specification's limit
+                standard cells)
 ==============  ===============================================  =============================================
 
-The starting utilization, which R23 missed at 53.93%, is 52.94% on R32's
-floorplan against 52% within 1% (``make utilization``, which R33 passed as
-well), and its row has left ``signoff/pending``.
+R23 gave 31.7%. Three attempts that kept the clock structure missed the limit:
+R12 (29.9%, the best figure), R14 (37.0%, with the TPC branch gate and split
+branch gates) and R17 (30.7%, clock buffers above the branch gates sized from
+their loads). The clock network above the branch gates, the idle case's read
+timeline at the full symbol rate over six active banks and the ``hclk`` tree
+draw most of it (record "P2 Idle and partial-load power of R14b"). The changes
+that remained within that structure were estimated at 15.2% at best. Main
+therefore carries a structural change, which removes the always-on clock
+network (section 3) and keeps the reads and clears of untouched banks away
+from the SRAMs. Its budget and the split of R35's power by clock class are in
+the specification, section 11.1, and its figures come from its closing run in
+``runs/``.
 
-The following were not run or not measured:
+10.2 Unit placement
+-------------------
 
-* DRC density, which ``signoff`` checks only with ``[decks] density``, and
-  the inside of the SRAM macros, which DRC and LVS take as black boxes from
-  the PDK. The block carries no metal fill, and its abstract blocks every
-  layer that it uses, so the top cannot fill inside it. A run of the kit's
-  density deck on R17c's GDS gave Metal1 to Metal5 at 29.8%, 16.4%, 22.9%,
-  14.4% and 12.0% against a minimum of 35%, and a trial fill stage left 10
-  windows of 800 um on Metal2 and Metal3 below 25% (record "R18 to R20 TPC
-  unassignment fix and the closing run", section 6),
-* the kit's extra DRC rules in release 1.0's release run, which ``signoff``
-  leaves out for a release of over 10,000 cells (the ``make signoff`` runs of
-  R15 and R17c checked all 862 rules without a marker),
-* the power of a busy pass-through bus (section 5),
-* scan capture, since no mode of the constraints times ``scan_mode`` high with
-  ``scan_en`` low.
+The weighting unit and the estimator are not where the floorplan puts them.
+In R35's detailed placement the estimator spreads over four groups, the
+weighting unit over two and the TPC unit over two (``runs/r35_units.png``,
+specification, section 13.1.1). R20 placed them as ``runs/r20_units.png``
+shows, R21 to R23 placed them the same, and R32 and R15 placed the weighting
+unit and the estimator away from their planned places as well.
 
-The figures that still name R11 are the comparisons of section 7 and the faults
-of R11's own models (sections 6.2 and 8), which later runs do not repeat.
-Fences broke the placer, so the units are placed by the placer alone, and in
-R32, as in R15, the weighting unit and the estimator are not where the
-floorplan puts them (the unit picture that the commands of ``make unit-image``
-drew from R32's detailed placement). In R33 the ``mutants`` check caught 26 of
-the 30 drawn mutants and 20 of 20 control mutants, within its bar, and proved
-mutant 10 equivalent itself. The four survivors (13, 14, 23 and 24) are each
-shown equivalent in the bench cases document, section 4.1. Mutant 29, in the
-weighting unit's grant, moves only the cycle of ``tpc_valid`` under contention,
-and the ``backpressure`` run catches it, because the specification bounds the
-TPC latency of symbols on inactive banks (bench cases document, section 4.2).
+Fences broke the placer, so the units are placed by the placer alone. The
+trials of the record "G1 to G4: unit placement guidance on R35" found why. The
+placer charges every placement blockage of the floorplan (the keep-outs around
+the SRAM block and along its pin edges, and the east routing strip, 57,089 um2
+in all) to each region as fixed area, whether or not it lies inside, so the
+first region stopped with ``GPL-0301`` at 373.76% utilization. With the
+keep-outs lifted for global placement, the timing-driven repair stopped with
+``RSZ-2008`` in two trials, after 4,836 and 4,891 buffers. Without timing-driven placement the
+rest of the design did not converge, and seeded initial locations did not
+hold. The units are therefore still not in their planned regions, and the
+flow is unchanged.
+
+10.3 Cell count
+---------------
+
+The plan of the requirements gave about 32,000 cells, and that figure is
+missed. R35 has 49,738 cells at detailed placement and 55,670 routed. The
+corrected planned size of about 50,000 and each unit's count are in the
+specification, section 1.1.
+
+10.4 Metal density and fill
+---------------------------
+
+The block carries no metal fill. ``signoff`` runs the kit's density rules only
+with ``[decks] density``, which is off, so DRC density is not checked. A run
+of the kit's density deck on R17c's GDS gave Metal1 to Metal5 at 29.8%, 16.4%,
+22.9%, 14.4% and 12.0% against a minimum of 35%. A trial fill stage left 10
+windows of 800 um on Metal2 and Metal3 below 25%. It lives on the branch
+``fill-stage``, which is not in R20 to R23 and still carries the density
+script that commit 3fb571b removed. The abstract blocks every layer that the block uses, so the top cannot
+fill inside it (record "R18 to R20 TPC unassignment fix and the closing run",
+section 6).
+
+10.5 Clock insertion and the far-group rule
+-------------------------------------------
+
+The latest clock arrival depends on where the tree stage's far-group rule
+splits a branch gate's registers at its 500 um threshold. In R15 two splits
+fell just below the threshold and gave 2.646 ns, and in R17 they fell just
+above it (record "R18 to R20 TPC unassignment fix and the closing run",
+section 7). R35 gives 2.306 ns against 2.7 ns (R23 2.355 ns, section 3.1).
+The new clock structure keeps the rule for copies of a unit's branch gate.
+
+10.6 Hold at the top from the timing models
+-------------------------------------------
+
+The models keep the latest clock-to-output delay of each edge, so the earliest
+arrival at an output can lie up to 246 ps before it at the fast corner and
+635 ps at the slow corner (R32, section 8). Hold at the top on such outputs
+must be checked with the netlist and the SPEF.
+
+10.7 Port registers of the ECO stage
+------------------------------------
+
+In R32 to R35 the TPC unit's branch clocked ``tpc_valid`` and ``tpc_down``
+about 0.3 ns before the mean arrival of the port registers, and the ECO stage
+delayed each of them by two cells. In R33 the second cell, a delay cell, took
+``tpc_down`` to 2.211 ns, 0.502 ns past sign-off's mean of 1.709 ns over 319
+port registers, against a limit of 0.5 ns, and ``clocks`` failed. In the ECO
+stage's own timing it had moved from 1.557 to 2.243 ns against a mean of
+1.864 ns over 311 port registers (``10_eco.log``). The stage now swaps such a
+cell for a buffer, and R34 placed the two at 1.745 ns and 1.769 ns against the
+stage's mean of 1.864 ns (record "R32 to R34 Shared bank adder and the closing
+runs"). The stage's mean, over 311 registers, lay 0.155 ns above sign-off's,
+over 319, and R35 did not trace the difference. On main the flow takes the
+port registers as sign-off does, and on R35's final database it finds the
+same 319. The eight registers that the stage had left out are the first
+registers of the eight chains, and they explain 0.003 ns of the difference.
+The rest is the difference in clock arrival between the flow's extraction and
+sign-off's, 0.07 to 0.10 ns on each of those eight registers (commit 24dd42f).
+
+10.8 Global-route estimate
+--------------------------
+
+The global-route estimate stays pessimistic and was not recalibrated. R32 gave
+-0.823 ns at global route against -0.344 ns extracted after detailed routing,
+before the ECO stage, and R23 gave -1.121 and -0.020 ns. Probe C3 found that
+the estimate doubles the shortest nets and falls a third short on the longest,
+and that the placement estimate's 25% capacitance factor adds to it, so no
+single factor corrects it (record "C3 Global-route estimate against
+extraction").
+
+10.9 Crash of the global router
+-------------------------------
+
+OpenROAD crashed (signal 11 in the global router's net removal) when the
+global-route stage removed 29 rebuffer cells in trial R26. R22 and R23 removed
+7 there without a crash, so the fault depends on the nets involved, and the
+flow of main is exposed to it (record "R26 Area recovery in the RTL").
+
+10.10 Repeat of the flow
+------------------------
+
+The flow repeats byte for byte from one build to the next at four and at eight
+threads (R22, R23, R25, R28, R31, R33 against R32, and R35 against R34), so
+one ``make signoff`` from an empty build folder passed ``rebuilt`` against
+the views of the build before it. This was shown on one machine only. R22 and
+R23 at eight threads gave byte-identical stage files and views, R25 at four
+threads gave stage files byte-identical to R23's (the GDS and SPEF differ in
+their date fields alone), and R35 at eight threads, from an empty folder,
+gave the stage files and views of R34, whose last stages ran at four. Another
+machine was not tried (records "R25 The flow at four threads" and "R35
+Closing make from an empty build folder").
+
+10.11 Names in the second ECO round
+-----------------------------------
+
+The ECO stage's second round numbered its SRAM input buffers and port register
+delays from 0 again, and stopped on the first name that the first round had
+taken (trial R26b, record "R26 Area recovery in the RTL", section 5). R22 and
+R23 added none of them in the second round. The numbering now continues, and
+run R28 repeated R23's build with the fixed stage (record "R28 Closing run
+after the ECO numbering fix").
+
+10.12 Mutant margin
+-------------------
+
+The ``mutants`` check has no mutant of margin. On the RTL of R35 it caught 26
+of 30 against a bar of 85% (26), and 20 of 20 control mutants against 70%,
+with survivors 13, 14, 23 and 24, each shown equivalent in the bench cases
+document as it stood for that RTL. Survivors 13, 23 and 24 are mutants 14, 24
+and 25 of the current draw, whose proofs stand (section 4.1 of that document).
+The proof of survivor 14 (``smp_i[3]`` of ``rx_front`` inverted at the register
+output) rested on the hold path of a load enable, which the gated sample
+register of the idle power change does not have, and it left that document
+with the draw of that change. The check's own proof that mutant 10 of that
+draw (finger 5's track branch enable stuck at 1, at its clock gate) changes no
+output did not always finish within the check's limit. It did not in one of nine runs on the
+RTL before the bank adder (the first CI run of 47de6ac, 25 of 30), and it
+finished in every run on the RTL of R33 to R35 (the bench checks of 69aff77,
+CI of 7e26ffe and 563a4fb, R33, R34 and R35). A run in which it did not finish
+would fail ``mutants``.
+
+The draw on the RTL of the idle power change is no better. It catches 26 of 30
+against the bar of 26, with survivors 10, 14, 24 and 25, each shown to change
+no output in the bench cases document, section 4.1. The draw proved mutant 11
+(the same fault as mutant 10 before) equivalent in two runs and set it aside
+by its rule, without proof, in a third. A run in which mutant 11 is neither
+proved nor set aside would give 25 of 30 and fail. The design and the draw
+are unchanged for it.
+
+10.13 Proofs of the shared bank adder
+-------------------------------------
+
+The k-induction of the six banks runs every register on one clock. This
+matches the gated bank clocks only because every bank register loads with its
+gate open, which was read from the RTL and not proved. The three-multiplier
+complex product has a written proof, and a machine miter did not finish in 20
+minutes (bench cases document, section 4.6).
+
+10.14 Cases that the bench does not play
+----------------------------------------
 
 In release 1.0, a write of ``RLS_MAP`` or ``SLOTFMT`` while a TPC round is
 open can give a wrong or a missing TPC command for that slot. The fault was
 found by bench cases written after the release run and is fixed in R17c,
 where each round holds its map and each slot its format (interface
-specification, section 2.2). A finger unassigned between its first TPC symbol of a slot and the opening of
-that slot's round kept that symbol in its set's sum up to commit 2a37577, which
-the specification's round membership does not allow. The probe of the bench
-cases document, section 4.4, showed it on the RTL, where such a symbol turned an
-up command down. Commits 6d4640e and 0d79b1e take the symbols of such a finger
-back out of the sum, the probe's three cases pass on them, and the ``tpc`` run
-plays the case. A finger unassigned after its round has opened keeps the
-symbols that it has added, as the specification, section 9, states. The model
-refuses that case, so the bench does not play it.
+specification, section 2.2). A finger unassigned between its first TPC symbol
+of a slot and the opening of that slot's round kept that symbol in its set's
+sum up to commit 2a37577, which the specification's round membership does not
+allow. The probe of the bench cases document, section 4.4, showed it on the
+RTL, where such a symbol turned an up command down. Commits 6d4640e and
+0d79b1e take the symbols of such a finger back out of the sum, the probe's
+three cases pass on them, and the ``tpc`` run plays the case.
+
+A finger unassigned after its round has opened keeps the symbols that it has
+added, as the specification, section 9, states. The model refuses that case,
+so the bench does not play it. Mutant 29, in the weighting unit's grant,
+moves only the cycle of ``tpc_valid`` under contention, and the
+``backpressure`` run catches it, because the specification bounds the TPC
+latency of symbols on inactive banks (bench cases document, section 4.2).
+
+The ``resets`` run plays the edge of the deskew window with two fingers on
+bank 0, one that ends every symbol on the sample that reads it and one that
+ends it a sample later. The first is summed into the read and the second is
+dropped, as the specification states (section 6.2), and ``DROP_COUNT`` and
+``STATUS.late`` are read against the model (bench cases document, section
+4.7). The model still refuses every other contribution between six samples
+before a read and two after it, so a symbol whose grant waits across the read
+is not played, and the specification leaves its side of the read open.
+
+10.15 Combiner clear against the stop sweep
+-------------------------------------------
+
+Reading the RTL of the idle power change shows one case that no run has
+simulated. If ``CTRL.run`` clears in the cycle right after an ``rd_sym_end``
+that started a combiner slot, the combiner's clear of that slot and the first
+write of the sweep that follows the stop can fall on the same bank cycle. That
+would trip the one-access assertion of ``deskew_bank``. The sweep later clears
+the same word, so no data is wrong. No record describes it beyond this
+section.
+
+10.16 Bus reset bench
+---------------------
+
+The bus reset bench (``tests/bus/bus_reset_tb.sv``, bench cases document,
+section 3.1) covers DR-21 and is the only check that sees a bus gate enable
+without its ``live`` term. It is an extra bench, which ``signoff`` runs only in
+its coverage and mutant checks. Its bench check and a release run the locked
+bench alone, so a release does not run the bus reset bench.
+
+10.17 Not run or not measured
+-----------------------------
+
+The following were not run or not measured:
+
+* the inside of the SRAM macros, which DRC and LVS take as black boxes from
+  the PDK,
+* the kit's extra DRC rules in the release runs, which ``signoff`` leaves out
+  for a release of over 10,000 cells (the ``make signoff`` runs of R15, R17c
+  and R35 checked all 862 rules without a marker),
+* the power of a busy pass-through bus (section 5),
+* scan capture, since no mode of the constraints times ``scan_mode`` high with
+  ``scan_en`` low.
 
 The stricter copy of the PDK's antenna deck, which counts a driver that only
 a higher metal joins as no protection, was run on R17c's GDS outside
 ``signoff`` and wrote no marker. On R15's GDS it marked one input of the
 clock-gate clone ``_67434__clone9``, at a cumulative ratio of 200.07 against
 200 with no diode, which the accepted ratio of 220 for this deck let stand.
-``signoff``'s own antenna check passed on both.
+``signoff``'s own antenna check passed on both. It was not run for release 1.2.
