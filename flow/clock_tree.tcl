@@ -568,10 +568,78 @@ proc free_clock_buffers {port} {
   return $found
 }
 
+# The SRAM block takes no buffer, and a straight wire across it was global
+# routed around the rows: the first build of the root cluster reached the
+# combiner's output registers in the south-east corner at 3.3 ns, over a
+# 0.5 pF wire from a repeater in the channel. A wire whose straight line
+# crosses the block therefore runs along the west or the east gap of the
+# block, whichever is shorter, and its repeaters stand along that path.
+proc macro_block_box {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![llength $boxes]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+               [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+               [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+               [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+}
+
+proc crosses_box {x0 y0 x1 y1 box} {
+  lassign $box left bottom right top
+  for {set step 0} {$step <= 64} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Corner points of the path from (x0, y0) to (x1, y1), ends included
+proc repeater_path {x0 y0 x1 y1 box gap} {
+  if {![llength $box] || ![crosses_box $x0 $y0 $x1 $y1 $box]} {
+    return [list [list $x0 $y0] [list $x1 $y1]]
+  }
+  lassign $box left bottom right top
+  set west [expr {$left - $gap}]
+  set east [expr {$right + $gap}]
+  set via_west [expr {abs($x0 - $west) + abs($y0 - $y1) + abs($x1 - $west)}]
+  set via_east [expr {abs($x0 - $east) + abs($y0 - $y1) + abs($x1 - $east)}]
+  set x_gap [expr {$via_west <= $via_east ? $west : $east}]
+  return [list [list $x0 $y0] [list $x_gap $y0] [list $x_gap $y1] [list $x1 $y1]]
+}
+
+# The point at the given distance along a path of corner points
+proc point_along {path distance} {
+  set left $distance
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path [expr {$index - 1}]] xa ya
+    lassign [lindex $path $index] xb yb
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$left <= $length || $index == [llength $path] - 1} {
+      set share [expr {$length > 0 ? min(1.0, $left / double($length)) : 0.0}]
+      return [list [expr {round($xa + $share * ($xb - $xa))}] [expr {round($ya + $share * ($yb - $ya))}]]
+    }
+    set left [expr {$left - $length}]
+  }
+}
+
 proc add_clock_repeaters {step_um} {
   set block  [ord::get_db_block]
-  set step   [expr {$step_um * [$block getDefUnits]}]
+  set dbu    [$block getDefUnits]
+  set step   [expr {$step_um * $dbu}]
+  set box    [macro_block_box]
+  set gap    [expr {15 * $dbu}]
   set count  0
+  set detours 0
   set drivers [lmap inst [$block getInsts] {
     set name [$inst getName]
     expr {[string match *_buffer $name] ? $inst : [continue]}}]
@@ -587,22 +655,31 @@ proc add_clock_repeaters {step_um} {
     set index 0
     foreach load $loads {
       lassign [[$load getInst] getLocation] x1 y1
-      set pieces [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $step)}]
+      set path   [repeater_path $x0 $y0 $x1 $y1 $box $gap]
+      set length 0
+      for {set corner 1} {$corner < [llength $path]} {incr corner} {
+        lassign [lindex $path [expr {$corner - 1}]] xa ya
+        lassign [lindex $path $corner] xb yb
+        set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+      }
+      set pieces [expr {int($length / $step)}]
       if {$pieces < 1} continue
+      if {[llength $path] > 2} {
+        incr detours
+      }
       $load disconnect
       set net $source
       for {set piece 1} {$piece <= $pieces} {incr piece} {
-        set share  [expr {double($piece) / ($pieces + 1)}]
         set suffix [expr {[llength $loads] > 1 ? "_${index}_$piece" : $piece}]
-        lassign [add_clock_buffer [$driver getName]_repeater$suffix sg13g2_buf_16 $net \
-          [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]] repeater net
+        lassign [point_along $path [expr {$length * double($piece) / ($pieces + 1)}]] x y
+        lassign [add_clock_buffer [$driver getName]_repeater$suffix sg13g2_buf_16 $net $x $y] repeater net
         incr count
       }
       $load connect $net
       incr index
     }
   }
-  puts "Clock repeaters: $count"
+  puts "Clock repeaters: $count, $detours wires around the SRAM block"
 }
 
 # ------------------------------------------------------------------------------
