@@ -732,23 +732,30 @@ registers             ``u_cfg_regs/u_req_sync``, ``u_cfg_regs/core_alive``      
 ====================  ==========================================================  ======================
 
 A feed gate takes the place of a group buffer, so the branch gates below it are
-at the same depth as those on the root. It drives its branch gates directly,
-at most eight of them. Every branch gate drives a buffer of its own beside it,
-so that the weak gate sees one short load, and its branch is buffered out to
-the unit from there. A unit's branch gate whose registers lie in groups more
-than 500 um apart is copied once for each group, and a group of fewer than
-eight registers joins the nearest larger one. Free-running registers that the
-placer puts outside the cluster are moved into it.
+at the same depth as those on the root. It drives its branch gates directly, at
+most eight of them. Every branch gate drives a buffer of its own beside it, so
+that the weak gate sees one short load, and its branch is buffered out to the
+unit from there. A unit's branch gate whose registers lie in groups more than
+500 um apart is copied once for each group, and a group of fewer than eight
+registers joins the nearest larger one. Free-running registers that the placer
+puts outside the cluster are moved into it.
 
 The west gates (``u_gate_pass_one``, ``u_gate_pass_changed``,
 ``u_gate_sample_strobe`` and ``u_gate_sample``) take their enables from the west
 input pins within the cycle. A gate in the cluster would be about 1.5 mm from
-those pins, so each west gate stands at the middle of its loads instead, with
-its buffer. They hang on the one ungated west feed, a chain of drive 16 buffers
-about 380 um apart from the root to the middle of the west gates. The bus gate
-``u_gate_bus`` stands below the ``hclk`` pin and clocks the bridge, and only
-the reset, alive and acknowledge synchronizers of ``hclk`` hang on the pin's
-net beside it.
+those pins, so the west gates hang on the one ungated west feed instead. The
+feed is a single spine from the root. It runs south, west of the SRAMs, to the
+row of the sample registers, then west to the sample gate and south along the
+edge to the stage-one gate. Both gates stand at the middle of their registers,
+each with its buffer. Drive 4 repeaters stand on the spine at equal steps of at
+most 400 um. The sample strobe gate stands at its two registers, less than 400
+um from the spine, drives them directly and taps the spine at its nearest point.
+The placer puts the change flag register far from the spine, so its gate stands
+at the end of the spine together with the cell that drives its enable, and its
+gated branch runs out to the register. This keeps the enable from the pins
+short. The bus gate ``u_gate_bus`` stands below the ``hclk`` pin and clocks the
+bridge, and only the reset, alive and acknowledge synchronizers of ``hclk`` hang
+on the pin's net beside it.
 
 Clock buffers cannot stand on the SRAMs, so branches to the east run along the
 bands and the channel, with a repeater every 400 um on the long wire to the
@@ -761,11 +768,13 @@ fanout limit.
 
 The registers on port paths, the first and last register of every scan chain
 included, must be clocked within 0.5 ns of their mean arrival at the slow
-corner. They are clocked without stand-in stages. The west gates' registers
-reach the same depth as the branches on the root through the west feed, and no
-scan chain starts or ends on a free-running register. The ECO stage then adds
-delay cells in front of any port register clocked more than 0.3 ns before the
-mean, which it takes over the same registers as the sign-off check.
+corner. They are clocked without stand-in stages. The stage-one, change flag
+and sample registers reach about the depth of the branches on the root through
+the west spine. The sample strobe registers tap the spine near the root and are
+clocked about 1.5 ns before the mean. No scan chain starts or ends on a
+free-running register. The ECO stage then adds delay cells in front of any port
+register clocked more than 0.3 ns before the mean, which it takes over the same
+registers as the sign-off check.
 
 The insertion delay must be at most 2.7 ns at every corner. It is shared out
 as follows on the latest branches, those below a feed gate. A west branch

@@ -89,7 +89,10 @@ set feed_gate_names  {g_finger_feed*.u_feed/u_icg u_feed_*/u_icg}
 set west_gate_names  {u_gate_pass_one/u_icg u_gate_pass_changed/u_icg u_gate_sample_strobe/u_icg u_gate_sample/u_icg}
 set bus_gate_name    u_gate_bus/u_icg
 set cluster_radius   150.0
-set feed_repeater_um 380.0
+set feed_repeater_um 400.0
+set feed_repeater_cell sg13g2_buf_4
+set west_edge_um     150.0
+set west_stub_um     400.0
 
 proc gates_named {patterns} {
   set found {}
@@ -134,6 +137,74 @@ proc drive_branch {gate clock_net x y} {
     $term connect $buffer_net
   }
   return $buffer_net
+}
+
+# The spine is a line of points joined by straight pieces.
+proc spine_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc spine_point {points position} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set piece [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    if {$piece > 0 && $position <= $piece} {
+      set share [expr {$position / double($piece)}]
+      return [list [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                   [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+    }
+    set position [expr {$position - $piece}]
+  }
+  return [lindex $points end]
+}
+
+# Returns {position x y} of the spine point nearest to (x, y).
+proc spine_nearest {points x y} {
+  set best {}
+  set start 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set near_x [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]
+    set near_y [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
+    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {$start + abs($near_x - $x1) + abs($near_y - $y1)}] $near_x $near_y]
+    }
+    set start [expr {$start + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  return [lrange $best 1 3]
+}
+
+proc spine_position {points x y} {
+  return [lindex [spine_nearest $points $x $y] 0]
+}
+
+# Moves an upright line at x west of every macro that it would cross
+# between y1 and y2, since no buffer can stand on an SRAM.
+proc clear_of_macros {x y1 y2} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    if {[$box yMax] < min($y1, $y2) || [$box yMin] > max($y1, $y2)} continue
+    set x [expr {[$box xMin] - 10 * $dbu}]
+  }
+  return $x
+}
+
+proc enable_driver {gate} {
+  set net [[$gate findITerm GATE] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
 }
 
 # Returns the nets that the tree builder is to buffer.
@@ -257,37 +328,93 @@ proc build_clock_root {gates} {
     incr slot
   }
 
-  # West feed
+  # West spine
   # The west gates take their enables from the west pins within the cycle,
-  # which lie 1.5 mm from the root: a gate in the cluster left R10 2 ns short
-  # at global route. Each gate stands at its loads, and one feed of drive 16
-  # buffers, one every 380 um, runs from the root to the middle of the gates.
-  set places {}
+  # which lie 1.5 mm from the root. A gate in the cluster left R10 2 ns short
+  # at global route. The gates whose loads lie at the west edge stand at those
+  # loads, and one spine runs from the root south to the first of them, west
+  # to it and on along the edge. Four separate repeater chains to the gates
+  # drew 0.247 mW in the idle estimate, three times R35's single pass-through
+  # feed. A gate with loads near the spine stands at them and taps the spine
+  # at its nearest point. A gate whose loads lie far from it (the change flag,
+  # about 1.6 mm east at placement) stands at the spine's end with the cell
+  # that drives its enable, so that the enable stays short, and its gated
+  # branch runs out to the load.
+  set edge_x [[$block getCoreArea] xMin]
+  set spine_gates {}
+  set other_gates {}
   foreach gate $west_gates {
-    lappend places [sink_centre [sink_terms $gate]]
+    set place [sink_centre [sink_terms $gate]]
+    if {[lindex $place 0] - $edge_x < $::west_edge_um * $dbu} {
+      lappend spine_gates [list $gate {*}$place]
+    } else {
+      lappend other_gates [list $gate {*}$place]
+    }
+  }
+  set spine_gates [lsort -integer -decreasing -index 2 $spine_gates]
+  set spine_x [expr {$x0 - 10 * $dbu}]
+  if {[llength $spine_gates]} {
+    set spine_x [clear_of_macros $spine_x [lindex $spine_gates 0 2] $y0]
+  }
+  set points [list [list [expr {$x0 - 10 * $dbu}] $y0] [list $spine_x $y0]]
+  foreach entry $spine_gates {
+    lassign $entry gate x y
+    lassign [lindex $points end] last_x last_y
+    lappend points [list $last_x $y] [list $x $y]
+  }
+  set taps {}
+  foreach entry $spine_gates {
+    lassign $entry gate x y
+    lappend taps [list $gate $x $y [spine_position $points $x $y]]
+  }
+  set spine_end [lindex $points end]
+  foreach entry $other_gates {
+    lassign $entry gate x y
+    lassign [spine_nearest $points $x $y] position near_x near_y
+    if {abs($x - $near_x) + abs($y - $near_y) <= $::west_stub_um * $dbu} {
+      lappend taps [list $gate $x $y $position]
+      continue
+    }
+    lassign $spine_end x y
+    set y [expr {$y - 2 * $row}]
+    set driver [enable_driver $gate]
+    if {$driver ne ""} {
+      $driver setLocation [expr {$x + 4 * $dbu}] [expr {$y - $row}]
+      $driver setPlacementStatus PLACED
+    }
+    lappend taps [list $gate $x $y [spine_length $points]]
+  }
+
+  # Repeaters at equal steps along the spine, each gate on the piece that
+  # passes it
+  set length [spine_length $points]
+  set pieces [expr {max(1, int(ceil($length / ($::feed_repeater_um * $dbu))))}]
+  set piece_nets [list $net]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    lassign [spine_point $points [expr {$length * $piece / double($pieces)}]] x y
+    lassign [add_clock_buffer clock_west_spine_$piece $::feed_repeater_cell [lindex $piece_nets end] $x $y] \
+      repeater piece_net
+    lappend piece_nets $piece_net
+  }
+  foreach tap $taps {
+    lassign $tap gate x y position
+    set piece [expr {min($pieces - 1, int($position * $pieces / double($length)))}]
+    set sinks [sink_terms $gate]
+    set placed [lmap term $sinks {list $term {*}[[$term getInst] getLocation]}]
+    if {[llength $sinks] <= $::gate_sink_limit && [sink_load $placed] <= $::gate_load_limit
+        && abs($x - [lindex [sink_centre $sinks] 0]) + abs($y - [lindex [sink_centre $sinks] 1]) < 50 * $dbu} {
+      [$gate findITerm CLK] connect [lindex $piece_nets $piece]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      continue
+    }
+    lappend nets [drive_branch $gate [lindex $piece_nets $piece] $x $y]
   }
   foreach term $west_loads {
-    lappend places [[$term getInst] getLocation]
+    $term connect [lindex $piece_nets end]
   }
-  if {[llength $places]} {
-    set tap_x [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places]))}]
-    set tap_y [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places]))}]
-    set length [expr {abs($tap_x - $x0) + abs($tap_y - $y0)}]
-    set pieces [expr {max(1, int(ceil($length / ($::feed_repeater_um * $dbu))))}]
-    for {set piece 1} {$piece <= $pieces} {incr piece} {
-      set share [expr {double($piece) / $pieces}]
-      lassign [add_clock_buffer clock_west_feed_$piece sg13g2_buf_16 $net \
-        [expr {round($x0 + $share * ($tap_x - $x0))}] [expr {round($y0 + $share * ($tap_y - $y0))}]] repeater net
-    }
-    foreach gate $west_gates place [lrange $places 0 [expr {[llength $west_gates] - 1}]] {
-      lappend nets [drive_branch $gate $net {*}$place]
-    }
-    foreach term $west_loads {
-      $term connect $net
-    }
-    if {[llength $places] > 8} {
-      error "west feed drives [llength $places] loads, over the fanout limit of 8"
-    }
+  if {[llength $west_loads] > 4} {
+    error "west spine ends in [llength $west_loads] loads besides the gates"
   }
 
   puts [format "Clock root: %d feed gates with %d branch gates, %d gates in %d groups and %d beside the free registers, %d free registers (%d moved), west feed of %d gates and %d other loads" \
@@ -550,8 +677,7 @@ proc split_branch_gates {gates distance_um} {
 # the far branches.
 #
 # The buffers between the clock port and the first gates are treated alike,
-# load by load, which covers the wires from the end of the west feed to the
-# west gates.
+# load by load. The west spine has repeaters of its own and is left out.
 proc free_clock_buffers {port} {
   set found {}
   set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -576,6 +702,7 @@ proc add_clock_repeaters {step_um} {
     set name [$inst getName]
     expr {[string match *_buffer $name] ? $inst : [continue]}}]
   foreach inst [free_clock_buffers core_clk] {
+    if {[string match clock_west* [$inst getName]]} continue
     if {[lsearch -exact $drivers $inst] < 0} {
       lappend drivers $inst
     }
