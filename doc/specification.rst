@@ -737,8 +737,13 @@ most eight of them. Every branch gate drives a buffer of its own beside it, so
 that the weak gate sees one short load, and its branch is buffered out to the
 unit from there. A unit's branch gate whose registers lie in groups more than
 500 um apart is copied once for each group, and a group of fewer than eight
-registers joins the nearest larger one. Free-running registers that the placer
-puts outside the cluster are moved into it.
+registers joins the nearest larger one. Each copy gets a tree of its own, so the
+parts are balanced once the trees are built. Delay cells are placed between the
+gate of every earlier part and its buffer until the latest register of the part
+is within 0.1 ns of the latest register of the whole gate at the slow corner.
+The latest register does not move, so the insertion delay stays as built.
+Free-running registers that the placer puts outside the cluster are moved into
+it.
 
 The west gates (``u_gate_pass_one``, ``u_gate_pass_changed``,
 ``u_gate_sample_strobe`` and ``u_gate_sample``) take their enables from the west

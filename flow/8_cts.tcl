@@ -86,6 +86,13 @@ size_clock_buffers hclk $clock_drive_loose
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Parts of split branch gates
+# ------------------------------------------------------------------------------
+balance_split_gates 0.1
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Setup is repaired with a margin of 0.4 ns, because the global route's

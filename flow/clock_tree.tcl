@@ -628,6 +628,8 @@ proc merge_small_groups {groups minimum} {
   return $large
 }
 
+set split_parts [dict create]
+
 proc split_branch_gates {gates distance_um} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
@@ -646,6 +648,7 @@ proc split_branch_gates {gates distance_um} {
     set groups [merge_small_groups [far_groups $sinks [expr {$distance_um * $dbu}]] 8]
     if {[llength $groups] < 2} continue
     set parts {}
+    dict set ::split_parts $name [list $gate]
     set number 0
     foreach group $groups {
       set xs [lmap sink $group {lindex $sink 1}]
@@ -660,6 +663,7 @@ proc split_branch_gates {gates distance_um} {
         $clone setLocation $x $y
         $clone setPlacementStatus PLACED
         lappend result $clone
+        dict lappend ::split_parts [plain_name $gate] $clone
       }
       incr number
     }
@@ -804,6 +808,107 @@ proc split_clock_fanout {limit} {
     }
   }
   puts "Clock buffers added under fanout limit: $count"
+}
+
+# ------------------------------------------------------------------------------
+# Parts of a split branch gate
+# ------------------------------------------------------------------------------
+# Each part of a split gate gets a tree of its own, and the parts came out up
+# to 0.8 ns apart (the estimator at 1.85 and 2.66 ns at the slow corner, the
+# combiner at 0.64 and 1.53 ns at the fast corner), which led both setup and
+# hold at global route. Delay cells go between every earlier part's gate and
+# its buffer until its latest register is within the tolerance of the latest
+# register of the whole gate, so the latest register never moves. The cells
+# are tried from the longest down, and one that overshoots is taken back.
+set balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+proc clock_sinks {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst   [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend found {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc latest_arrival {gate} {
+  set latest -1e9
+  foreach inst [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    set pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "is_clock == 1"]
+    foreach one $pin {
+      set arrival [get_property $one arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  return $latest
+}
+
+proc insert_clock_delay {gate master number} {
+  set block  [ord::get_db_block]
+  set source [[$gate findITerm GCLK] getNet]
+  set loads  [lmap term [$source getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  lassign [$gate getLocation] x y
+  set name [string map {/ _ . _ [ _ ] _} [plain_name $gate]]_delay$number
+  lassign [add_clock_buffer $name $master $source $x [expr {$y + 2 * [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]}]] \
+    cell net
+  foreach term $loads {
+    $term disconnect
+    $term connect $net
+  }
+  return $cell
+}
+
+proc remove_clock_delay {cell} {
+  set input [[$cell findITerm A] getNet]
+  set net   [[$cell findITerm X] getNet]
+  foreach term [$net getITerms] {
+    if {[$term getInst] eq $cell} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+
+# The delay cells stand beside their gates, so their short nets are timed
+# without estimates, which would take half a minute for every trial.
+proc balance_split_gates {tolerance} {
+  set inserted 0
+  dict for {name parts} $::split_parts {
+    set arrivals [lmap part $parts {latest_arrival $part}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set before [lmap arrival $arrivals {format %.3f $arrival}]
+    set after {}
+    foreach part $parts arrival $arrivals {
+      set number 0
+      foreach master $::balance_cells {
+        while {$latest - $arrival > $tolerance} {
+          set cell [insert_clock_delay $part $master $number]
+          set next [latest_arrival $part]
+          if {$next > $latest + $tolerance / 2} {
+            remove_clock_delay $cell
+            break
+          }
+          set arrival $next
+          incr number
+          incr inserted
+        }
+      }
+      lappend after [format %.3f $arrival]
+    }
+    puts "Split gate $name: latest registers of the parts at [join $before {, }] ns, after [join $after {, }] ns"
+  }
+  puts "Delay cells below split gates: $inserted"
 }
 
 # ------------------------------------------------------------------------------
