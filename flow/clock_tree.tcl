@@ -594,47 +594,134 @@ proc group_centre {group} {
                [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
 }
 
-# Parts of fewer than eight sinks join the nearest larger part. A single
-# estimator register 400 um from its neighbours got a gate of its own in R17,
-# and the 41 gates then needed a sixth group buffer, one more than the root's
-# fanout limit of eight leaves room for.
-proc merge_small_groups {groups minimum} {
+set split_parts [dict create]
+
+# The SRAM rows take no buffer, and a tree whose sinks lie on both sides of a
+# row was global routed around it: a leaf of the weighting branch south of the
+# lower row drove registers in the channel and the north band over 0.42 pF
+# (0.84 ns), and the hold repair then put up to 6 ns of delay cells on the
+# paths from those registers. The sinks of a branch are therefore split by
+# region first (west of the SRAM block, east of it, north band, channel, south
+# band), and then by distance within each region. A small part joins the
+# nearest larger part of a region that it reaches without crossing a row (the
+# west and east regions touch all three bands), or else the nearest larger
+# part, because a lone register with a gate of its own once needed more group
+# buffers than the root's fanout allows (R17). Parts of regions that meet are
+# joined again when they lie within the distance.
+proc sink_region {x y box} {
+  if {![llength $box]} {
+    return all
+  }
+  lassign $box left bottom right top
+  if {$x <= $left} {
+    return west
+  }
+  if {$x >= $right} {
+    return east
+  }
+  if {$y >= $top} {
+    return north
+  }
+  if {$y <= $bottom} {
+    return south
+  }
+  return channel
+}
+
+proc regions_meet {first second} {
+  if {$first eq $second} {
+    return 1
+  }
+  return [expr {$first in {west east all} || $second in {west east all}}]
+}
+
+proc part_distance {first second} {
+  lassign [group_centre [lindex $first 1]] x0 y0
+  lassign [group_centre [lindex $second 1]] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+proc joined_region {first second} {
+  return [expr {$first in {west east all} ? $second : $first}]
+}
+
+proc region_groups {sinks distance box} {
+  set by_region [dict create]
+  foreach sink $sinks {
+    dict lappend by_region [sink_region [lindex $sink 1] [lindex $sink 2] $box] $sink
+  }
+  set parts {}
+  dict for {region members} $by_region {
+    foreach group [far_groups $members $distance] {
+      lappend parts [list $region $group]
+    }
+  }
+
+  # Parts of regions that meet, with centres within the distance, are one
+  set joined 1
+  while {$joined} {
+    set joined 0
+    for {set first 0} {$first < [llength $parts] && !$joined} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < [llength $parts]} {incr second} {
+        set one [lindex $parts $first]
+        set two [lindex $parts $second]
+        if {[lindex $one 0] eq [lindex $two 0] || ![regions_meet [lindex $one 0] [lindex $two 0]]} continue
+        if {[part_distance $one $two] > $distance} continue
+        lset parts $first [list [joined_region [lindex $one 0] [lindex $two 0]] [concat [lindex $one 1] [lindex $two 1]]]
+        set parts [lreplace $parts $second $second]
+        set joined 1
+        break
+      }
+    }
+  }
+
+  # Small parts join the nearest large part that they meet, or else the
+  # nearest large part
   set large {}
   set small {}
-  foreach group $groups {
-    if {[llength $group] >= $minimum} {
-      lappend large $group
+  foreach part $parts {
+    if {[llength [lindex $part 1]] >= 8} {
+      lappend large $part
     } else {
-      lappend small $group
+      lappend small $part
     }
   }
   if {![llength $large]} {
-    return [list [concat {*}$groups]]
+    return [list [concat {*}[lmap part $parts {lindex $part 1}]]]
   }
-  foreach group $small {
-    lassign [group_centre $group] x y
-    set best 0
-    set best_distance 0
+  foreach part $small {
+    set best -1
+    set best_rank {}
     for {set index 0} {$index < [llength $large]} {incr index} {
-      lassign [group_centre [lindex $large $index]] centre_x centre_y
-      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {$index == 0 || $distance < $best_distance} {
+      set other [lindex $large $index]
+      set rank [list [expr {![regions_meet [lindex $part 0] [lindex $other 0]]}] [part_distance $part $other]]
+      if {$best < 0 || [lindex $rank 0] < [lindex $best_rank 0]
+          || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
         set best $index
-        set best_distance $distance
+        set best_rank $rank
       }
     }
-    lset large $best [concat [lindex $large $best] $group]
+    set target [lindex $large $best]
+    lset large $best [list [lindex $target 0] [concat [lindex $target 1] [lindex $part 1]]]
   }
-  return $large
+  return [lmap part $large {lindex $part 1}]
 }
 
-set split_parts [dict create]
+# Where a sink is: the clock pin of a macro, which lies on its edge, or else
+# the cell's place
+proc sink_point {term} {
+  if {[[[$term getInst] getMaster] isBlock]} {
+    return [lrange [$term getAvgXY] 1 2]
+  }
+  return [[$term getInst] getLocation]
+}
 
 proc split_branch_gates {gates distance_um} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
   set result {}
   set kept   [concat $::west_gate_names [list $::bus_gate_name]]
+  set box    [macro_block_box]
   foreach gate $gates {
     lappend result $gate
     set name [plain_name $gate]
@@ -643,9 +730,9 @@ proc split_branch_gates {gates distance_um} {
     set sinks {}
     foreach term [$net getITerms] {
       if {[$term getInst] eq $gate} continue
-      lappend sinks [list $term {*}[[$term getInst] getLocation]]
+      lappend sinks [list $term {*}[sink_point $term]]
     }
-    set groups [merge_small_groups [far_groups $sinks [expr {$distance_um * $dbu}]] 8]
+    set groups [region_groups $sinks [expr {$distance_um * $dbu}] $box]
     if {[llength $groups] < 2} continue
     set parts {}
     dict set ::split_parts $name [list $gate]
