@@ -727,23 +727,23 @@ region.
 13.1.1 Placement as built
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The placer is not fenced, because fences broke it, and the units settle as
-follows in R35, the run of release 1.2, as its detailed placement shows
-(``runs/r35_units.png``). The fingers fill the west region and the west half
-of the north band, and the bank wrappers and the combiner fill the channel,
-as planned. Part of the combiner also sits in the south-east corner. The
-weighting unit sits along the south edge under the SRAM block and in a strip
-of the north band, not at the channel's west mouth. The estimator is split
-into four groups: in the north-east corner, in the middle of the north band,
-in the channel and in the south band above the weighting unit. The
-configuration registers and the input and reference logic sit in the north
-band. The TPC unit sits in two groups, in the middle of the north band and
-in the south band's east half, not in the south band alone. The pass-through
-stages sit at the west and east pins of the south band. R15, the run of
-release 1.0, placed the units in much the same way (``runs/r14_units.png``),
-except the TPC unit, which it kept in the north band's east half. Guiding
-the estimator and the weighting unit into their planned places is left for a
-later run.
+The placer is not fenced, because the placer charges every placement blockage
+of the floorplan to each fence or region as fixed area (GPL-0301), and with the
+keep-outs lifted during global placement its timing-driven repair stopped
+(RSZ-2008). Initial places for each unit were pulled back together within 60
+iterations. The record "G1 to G4: unit placement guidance on R35" gives the
+trials. The units settle as follows in R36 and R37, the runs of the idle power
+change, as their detailed placement shows (``runs/r36_units.png``). The fingers
+fill the west region and the west half of the north band, and the bank wrappers
+fill the channel, as planned. The combiner sits in the east half of the channel
+and, with its output registers, in the south-east corner. The weighting unit
+sits along the south edge, in the west half of the channel and in a strip of
+the north band. The estimator is split between the south band and the north-east
+corner. The TPC unit sits in the south band's east half, in the channel and in
+the north band. The configuration registers and the input and reference logic
+sit in the north band, the reference timer east of the clock root. The
+pass-through stages sit at the west and east pins of the south band. R35
+placed the units in much the same way (``runs/r35_units.png``).
 
 13.2 Power grid
 ---------------
