@@ -55,7 +55,7 @@ formal:
 	  status=$$?; \
 	  test $$status -eq 2 || { echo "bank_rmw $$task: status $$status, expected a counterexample"; exit 1; }; \
 	done
-	cd tests/formal && sby -f --prefix ../../build/formal/bank_skip bank_skip.sby prove reach
+	cd tests/formal && sby -f --prefix ../../build/formal/bank_skip bank_skip.sby prove never_clean reach
 	cd tests/formal && for task in $(SKIP_BAD_TASKS); do \
 	  sby -f --prefix ../../build/formal/bank_skip bank_skip.sby $$task; \
 	  status=$$?; \
