@@ -56,6 +56,12 @@ R33    13a2c65    8          signoff  +0.082      0.000        +0.035       0 (g
 R34    97b3f7c    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
 R35    1576bcc    8          signoff  +0.087      0.000        +0.033       0 (grt)      0          55,670         907,167
 G4     R35 files  8          7_dpl    -1.460      -3.097       +0.059       2 (7_dpl)    not run    49,612         not counted
+C4     814492f    8          8_cts    +0.179      0.000        +0.040       not run      not run    not counted    not counted
+C5     52c7d78    8          9_grt    -1.268      -309.0       -0.334       0 (grt)      not run    not counted    not counted
+R36    88c57fe    8          10_drt   -1.342      -117.2       not taken    0 (grt)      0          not counted    not counted
+C6     550a0f5    8          9_grt    -3.606      -782.7       -3.965       0 (grt)      not run    not counted    not counted
+C7     049745f    8          9_grt    -3.069      -579.6       -2.500       0 (grt)      not run    not counted    not counted
+C8     8dacae9    8          9_grt    -2.200      -636.3       -0.270       0 (grt)      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -152,3 +158,12 @@ in a clean clone of 1576bcc, recorded in "R35 Closing make from an empty
 build folder"; every stage file and view equals R34's byte for byte, and
 ``signoff`` ended with SIGNOFF PASS. Its hold is the sign-off figure at the
 fast corner.
+C4 to C8, R36 and R37 are the builds of the change that removes the always-on
+clock network, recorded in "R36 and R37 Root cluster, feed gates and the west
+feed". C4 is the first root cluster on main, stopped after the tree stage to
+estimate power. C5 to C8 ran at four or six threads on branches, C6 on
+a placement of its own and C7 and C8 on R36's placement, and were stopped at
+global route. R36 was built from an empty build folder in a clean clone of
+88c57fe and stopped in the ECO stage with GRT-0703; its row gives the
+extraction of its detailed routing before that stage, with the start-point
+TNS.
