@@ -114,6 +114,8 @@ def classify(netlist, cells):
             return "flop" if pin in cell.pins_with("clock", "true") else None
         if cell.latch:
             return "flop"
+        if not cell.signal_pins("output"):
+            return "passive"
         return None
 
     network = ClockNetwork()
@@ -129,6 +131,10 @@ def classify(netlist, cells):
         result = []
         for instance, pin in sinks_of(net):
             kind = kind_of(instance, pin)
+            # An antenna diode on a clock wire draws only leakage, which stays
+            # with logic and data.
+            if kind == "passive":
+                continue
             if kind is None:
                 master = netlist.instances[instance][0]
                 raise CheckError(f"clock net {net} reaches pin {pin} of {instance} ({master}), "
