@@ -124,23 +124,91 @@ global route from -3.069 to -2.200 ns and hold from -2.500 to -0.270 ns on
 the same placement, but a bank gate's tree in the channel still reached a
 gate clone over 0.425 pF (1.1 ns), and 69 gate enables failed.
 
-R36 went on to detailed routing. Its extraction before the ECO stage read
-setup at -1.342 ns (TNS -117.2 ns at the start points), against R35's -0.344
-ns, and the ECO stage stopped in its first setup repair:
+R36 went on to detailed routing, which ended with no violation. Its
+extraction, as the ECO stage read it before any repair, gave setup -1.761 ns
+(TNS -224.3 ns) and hold -0.295 ns, against R35's -0.344 ns setup. The ECO
+stage stopped in its first setup repair, which started from -1.342 ns
+(``runs/excerpts/r36_eco.txt``):
 
 .. code-block:: text
 
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
    Error: 10_eco.tcl, 304 GRT-0703
 
-4 Outcome
+4 R37 and its power
+===================
+
+R37 is C8 taken on through detailed routing on the same build folder, at
+eight threads, from the flow files of main (8a16013). Detailed routing ended
+with no violation. The ECO stage read setup at -0.973 ns (TNS -61.2 ns) and
+hold at -0.240 ns, and stopped in its first setup repair with GRT-0703, as
+R36's did (``runs/excerpts/r37_eco.txt``). To measure power, a scratch copy
+of the build folder took the detailed routing as the ECO stage's result, and
+the final stage (``flow/11_final.tcl``) added the fill cells and wrote the
+database. ``signoff run signoff/rake.toml --only power -D power_run=RUN`` then
+measured each workload on it, and ``make power-split`` split the result
+(``runs/excerpts/r37_power_split.txt``). The database missed timing, so R37
+is a measurement of power and of nothing else, and no ``signoff`` check but
+``power`` ran on it. The routed picture ``runs/r37_routed.png`` is of this
+database.
+
+The following table sets R37's split beside R35's, in mW of the sign-off
+tool's power. The idle ratio fell from 30.9% to 17.1%, and partial load from
+36.6% to 29.6%.
+
+=========================================  ======  =====  =======  ======  =====  =======
+Class                                      R35                     R37
+-----------------------------------------  ----------------------  ----------------------
+..                                         Full    Idle   Partial  Full    Idle   Partial
+=========================================  ======  =====  =======  ======  =====  =======
+root and trunk                             0.092   0.092  0.092    0.034   0.034  0.034
+feed gates and feed buffers                0.102   0.102  0.102    0.060   0.051  0.054
+port branches and stand-in stages          0.220   0.220  0.220    0.000   0.000  0.000
+pass-through feed, west feed               0.081   0.081  0.081    0.100   0.099  0.100
+branch-gate clock pins                     0.117   0.092  0.094    0.061   0.028  0.036
+free-running flip-flops                    0.037   0.037  0.037    0.030   0.030  0.030
+``hclk`` tree, gates and flip-flops        0.148   0.148  0.148    0.053   0.053  0.053
+buffers below the branch gates             1.175   0.315  0.205    1.082   0.180  0.200
+bank-gate clock pins                       0.595   0.110  0.170    0.564   0.066  0.177
+flip-flops behind gates                    0.826   0.078  0.210    0.824   0.060  0.210
+logic and data                             0.926   0.058  0.218    0.979   0.045  0.226
+standard cells                             4.319   1.334  1.579    3.787   0.647  1.120
+ratio                                      100%    30.9%  36.6%    100%    17.1%  29.6%
+=========================================  ======  =====  =======  ======  =====  =======
+
+The network that runs at every load fell from 0.772 to 0.295 mW, against a
+design budget of 0.19 mW for the cluster, the west feed and ``hclk``
+(specification, section 11.1). The root cluster and its feeds draw 0.113 mW,
+the west feed 0.099 mW (of which the stage-one gate and the sample gates take
+a little), the free registers 0.030 mW and ``hclk`` 0.053 mW. Of the
+branches that idle opens, the combiner draws 0.121 mW and its output gate
+0.062 mW, the reference timer 0.112 mW, and every other branch 0.007 mW or
+less, against a budget of 0.15 mW for all of them. The estimate of C8 on the
+clock-tree database read 0.591 mW in idle, 9% below the routed 0.647 mW,
+almost all of it in the buffers below the branch gates (0.128 against 0.180
+mW), as it read R35's.
+
+The idle ratio misses 15% by 2.1 points. The network at every load is about
+0.1 mW over its budget, and the larger miss is in the branches that idle opens: the
+combiner's two branches and the reference timer's draw 0.295 mW, twice their
+budget, because their registers lie spread over the channel, the south-east
+corner and the north band (``runs/r36_units.png``), so each opening drives a
+tree of about 1.2 mm. The next structural step is to place the combiner, its
+output registers and the reference timer compactly (the combiner in the
+channel at its east mouth, the reference timer beside the clock root), which
+needs placement guidance that the placer accepts (record "G1 to G4: unit
+placement guidance on R35"), and to build the branch trees with the SRAM rows
+as obstacles, so that timing closes with the root cluster.
+
+5 Outcome
 =========
 
-The change removes most of the network that runs at every load: the
-estimate's idle figure fell from 1.273 to 0.590 mW, and the ratio from 30.0%
-to 16.5%. It does not yet close timing. The clock trees of the branches still
-cross the SRAM rows through the global route, the early clock of the root
-cluster and of the west feed widens the skew that the hold repair must meet,
-and the ECO stage stops on R36's database. Main carries this change, so its
+The change removes most of the network that runs at every load. The sign-off
+tool's idle power fell from 1.334 to 0.647 mW and the ratio from 30.9% to
+17.1% (R37), against the limit of 15%. It does not yet close timing. The
+clock trees of the branches still cross the SRAM rows through the global
+route, the early clock of the root cluster and of the west feed widens the
+skew that the hold repair must meet, and the ECO stage stops on R36's and
+R37's databases. Main carries this change, so its
 flow does not reach sign-off until the trees are fixed. Release 1.2
 (5725ce8, run R35) remains the last build that ``signoff`` passed.

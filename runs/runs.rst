@@ -58,10 +58,11 @@ R35    1576bcc    8          signoff  +0.087      0.000        +0.033       0 (g
 G4     R35 files  8          7_dpl    -1.460      -3.097       +0.059       2 (7_dpl)    not run    49,612         not counted
 C4     814492f    8          8_cts    +0.179      0.000        +0.040       not run      not run    not counted    not counted
 C5     52c7d78    8          9_grt    -1.268      -309.0       -0.334       0 (grt)      not run    not counted    not counted
-R36    88c57fe    8          10_drt   -1.342      -117.2       not taken    0 (grt)      0          not counted    not counted
+R36    88c57fe    8          10_drt   -1.761      -224.3       -0.295       0 (grt)      0          not counted    not counted
 C6     550a0f5    8          9_grt    -3.606      -782.7       -3.965       0 (grt)      not run    not counted    not counted
 C7     049745f    8          9_grt    -3.069      -579.6       -2.500       0 (grt)      not run    not counted    not counted
 C8     8dacae9    8          9_grt    -2.200      -636.3       -0.270       0 (grt)      not run    not counted    not counted
+R37    8a16013    8          10_drt   -0.973      -61.2        -0.240       0 (grt)      0          not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -165,5 +166,10 @@ estimate power. C5 to C8 ran at four or six threads on branches, C6 on
 a placement of its own and C7 and C8 on R36's placement, and were stopped at
 global route. R36 was built from an empty build folder in a clean clone of
 88c57fe and stopped in the ECO stage with GRT-0703; its row gives the
-extraction of its detailed routing before that stage, with the start-point
-TNS.
+extraction of its detailed routing as the ECO stage read it before any
+repair.
+R37 took C8 through detailed routing on its build folder at eight threads
+and stopped in the ECO stage with GRT-0703, as R36 did; its row gives the
+extraction as that stage read it. A scratch copy of its routed database with
+fill cells gave the sign-off tool's power of the three workloads, 17.1% in
+idle and 29.6% at partial load.
