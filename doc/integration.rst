@@ -241,6 +241,23 @@ hclk      fast     0.154        0.242     0.275
 The Liberty models of section 6 carry each clock's insertion delay, so a top
 timed with them takes the arrivals from the models and not from these tables.
 
+On R37, the routed database of the idle power change, which missed timing
+and did not reach the ECO stage (section 10.18), the same script on the
+extraction of its detailed routing gave the arrivals in the following table.
+The latest ``core_clk`` arrival at slow lies 0.786 ns over the budget, at the
+combiner's lost-symbol count (``u_combiner/sb_lost``), whose registers in the
+north band joined the tree of the combiner's output gate in the south-east
+corner. The earliest arrivals are the registers of the root cluster.
+
+========  =======  ===========  ========  ===========
+Clock     Corner   Minimum, ns  Mean, ns  Maximum, ns
+========  =======  ===========  ========  ===========
+core_clk  slow     0.316        2.199     3.486
+core_clk  fast     0.134        0.958     1.845
+hclk      slow     0.598        1.591     1.742
+hclk      fast     0.224        0.646     0.708
+========  =======  ===========  ========  ===========
+
 3.2 Port budgets
 ----------------
 
@@ -581,8 +598,28 @@ excludes the SRAMs. The SRAM figures rest on the kit's typical model and are
 estimates. ``make power-split`` splits the sign-off power of each workload by
 clock class, and ``make power-estimate`` estimates the three workloads on the
 clock-tree database from gate-level activity before routing (specification,
-section 11.1). The figures below were taken before the idle power change and
-describe the clock structure that it replaced.
+section 11.1).
+
+The idle power change was measured on R37, whose detailed routing missed
+timing and stopped in the ECO stage (section 10.18), so its figures hold for
+the clock structure and the RTL of main but not for a signed-off database. The
+following table gives the sign-off tool's standard-cell power of each workload
+on R37 beside R35's, in mW.
+
+========  ===============  ==========  =====  ==========  =====
+Workload  Window, us       R37 cells   Ratio  R35 cells   Ratio
+========  ===============  ==========  =====  ==========  =====
+workload  294.2 to 860.8   3.787       100%   4.319       100%
+idle      154.6 to 301.5   0.647       17.1%  1.334       30.9%
+partial   254.6 to 821.3   1.120       29.6%  1.579       36.6%
+========  ===============  ==========  =====  ==========  =====
+
+In R37 the clock network that runs at every load draws 0.295 mW, against 0.772
+mW in R35, and the rest of the idle figure is mostly the combiner's two
+branches (0.183 mW) and the reference timer's (0.112 mW). The record "R36 and
+R37 Root cluster, feed gates and the west feed" gives the split by class. The
+figures below were taken before the idle power change and describe the clock
+structure that it replaced.
 
 The figures of the R33 database are given in the following table, in mW, with
 those of R15 beside them. The ratios are taken from the standard cells. R33's
@@ -724,9 +761,12 @@ arrival and the sign-off verdict (sections 1, 3.1, 3.2 and 10). R35 equals
 R34 byte for byte. The figures that still name R11 are the comparisons of
 section 7 and the faults of R11's own models (sections 6.2 and 8), which later
 runs do not repeat. Main now carries the idle power change (section 3 and the
-specification, section 11), whose closing run is recorded in ``runs/``, and
-the figures of this document that name R32 to R35 describe the build before
-it.
+specification, section 11), and the figures of this document that name R32 to
+R35 describe the build before it. The change has not closed timing (section
+10.18). Its runs R36 and R37 are recorded in "R36 and R37 Root cluster, feed
+gates and the west feed", and sections 3.1, 7 and 10.1 give R37's figures
+beside R35's. No view has been committed from the change, so the committed
+views are still R35's.
 
 Release 1.2 is run R35 (run commit 1576bcc, release commit 5725ce8). The
 release commit adds documents alone to R35's build, and ``signoff run
@@ -738,11 +778,14 @@ Release 1.0 is run R15 (run commit bf3f756, release commit 9954b3b), and its
 known misses were the TPC round map fault, the TPC unassignment fault
 (section 10.14) and both power ratios.
 
-The starting utilization, which R23 missed at 53.93%, is 52.94% on R32's
-floorplan against 52% within 1% (``make utilization``, which R33 passed as
-well) since the shared bank adder, and its row has left ``signoff/pending``.
-The items that stay open are described in the subsections below, each with
-its figure, its run and the record that describes it.
+The starting utilization, which R23 missed at 53.93%, was 52.94% on R32's
+floorplan against 52% within 1% since the shared bank adder. The gates of the
+idle power change and the flags of untouched banks add 2,239 um2 of cells at
+synthesis, which puts it at 53.05% on the outline fixed at RTL freeze, 0.05
+points over the window (CI's floorplan check), and its row stands in
+``signoff/pending`` again. The items that stay open are described in the
+subsections below, each with its figure, its run and the record that
+describes it.
 
 10.1 Idle power ratio
 ---------------------
@@ -752,11 +795,12 @@ Because it is the project's own check of a requirement, ``make signoff`` ends
 with status 2 from it alone.
 
 ==============  ===============================================  =============================================
-Pending row     Figure, R33 to R35                               Effect at the top
+Pending row     Figure                                           Effect at the top
 ==============  ===============================================  =============================================
-``idle_ratio``  idle power 30.9% of full load against 15%        the idle power of section 7 is above the
-                (1.334 of 4.319 mW, ``signoff`` power of the     specification's limit
-                standard cells)
+``idle_ratio``  idle power 17.1% of full load against 15% in     the idle power of section 7 is above the
+                R37 (0.647 of 3.787 mW, ``signoff`` power of     specification's limit
+                the standard cells on the routed database
+                before the ECO stage); 30.9% in R33 to R35
 ==============  ===============================================  =============================================
 
 R23 gave 31.7%. Three attempts that kept the clock structure missed the limit:
@@ -769,8 +813,13 @@ that remained within that structure were estimated at 15.2% at best. Main
 therefore carries a structural change, which removes the always-on clock
 network (section 3) and keeps the reads and clears of untouched banks away
 from the SRAMs. Its budget and the split of R35's power by clock class are in
-the specification, section 11.1, and its figures come from its closing run in
-``runs/``.
+the specification, section 11.1. In R37 the network that runs at every load
+fell from 0.772 to 0.295 mW, and the ratio to 17.1%. The combiner's two
+branches and the reference timer's draw 0.295 mW in idle, twice their budget,
+because their registers lie spread over the channel, the south-east corner
+and the north band. Placing them compactly is the next structural step
+(record "R36 and R37 Root cluster, feed gates and the west feed", section
+4).
 
 10.2 Unit placement
 -------------------
@@ -923,6 +972,14 @@ by its rule, without proof, in a third. A run in which mutant 11 is neither
 proved nor set aside would give 25 of 30 and fail. The design and the draw
 are unchanged for it.
 
+The draw on main's RTL, which adds the combiner's output gate and the skip of
+untouched banks, catches 25 of 30 and misses the bar (CI's ``make test`` on
+837653a). Its new survivor 0, ``u_bank_4.clean`` stuck at 0, turns the skip off
+for one bank and changes no output. The draw cannot show that, because its
+proof cuts the SRAM instances out, and ``make formal`` proves it instead
+(``bank_skip.sby``, task ``never_clean``). The miss stands in
+``signoff/pending`` as a tool row, so a release cannot pass while it stands.
+
 10.13 Proofs of the shared bank adder
 -------------------------------------
 
@@ -1003,3 +1060,24 @@ a higher metal joins as no protection, was run on R17c's GDS outside
 clock-gate clone ``_67434__clone9``, at a cumulative ratio of 200.07 against
 200 with no diode, which the accepted ratio of 220 for this deck let stand.
 ``signoff``'s own antenna check passed on both. It was not run for release 1.2.
+
+10.18 Timing with the new clock structure
+-----------------------------------------
+
+No build of the idle power change has closed timing, and none has been
+signed off. Each build met setup and hold at the clock-tree stage and missed
+both at global route by more than R35 (R35 -0.823 ns setup and -0.026 ns
+hold, C8 -2.200 and -0.270 ns, with 69 clock-gate enables failing). Tree
+buffers on one side of an SRAM row drive sinks on the other side, the global
+route takes those nets around the rows, and the hold repair at global route
+then puts delay cells on data paths. On R37's detailed routing the extraction
+read setup at -0.973 ns and hold at -0.240 ns, the ECO stage stopped in its
+first setup repair with GRT-0703 (as on R36), and the latest ``core_clk``
+arrival was 3.486 ns at the slow corner (``u_combiner/sb_lost``, a small group
+of the combiner's output registers in the north band that joined the output
+gate's tree in the south-east corner) against the limit of 2.7 ns, 1.845 ns
+at the fast corner. The port registers of the sample strobe get their clock
+about 2 ns before the mean, which the ECO stage would have to delay. ``make
+signoff`` on main therefore stops at the ECO stage. The record "R36 and R37
+Root cluster, feed gates and the west feed" gives the runs and the fixes
+tried.
