@@ -9,66 +9,70 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout, run R34: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r34_routed.png)
+![Routed layout of run R37, detailed routing of main before the ECO stage: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r37_routed.png)
 
 ## Status
 
-Main carries the idle power change, which removes the always-on clock network
-and spares the SRAM of a deskew bank that holds only zeros the combiner's reads
-and clears (specification, sections 6.3, 11 and 13.3). Its closing run is
-recorded in `runs/`. The table below gives the
-figures of R35, the build before that change and of release 1.2 (commit
-5725ce8). R35 ended `signoff` with SIGNOFF PASS but misses the idle power
-ratio, a requirement that the project's own check measures, so `make signoff`
-ends with status 2 and the design is not signed off. The runs are listed with
-their records in `runs/`, and the releases in the integration notes, section 10.
+Main carries the idle power change: feed gates, branch gates of their own for
+the bank adder, the weighting hold-off pipe and the combiner's output
+registers, gates at the west pins for the samples and the pass-through change
+flag, a bus gate on `hclk`, reads of untouched banks kept off their SRAMs, and
+a new clock root of one cluster and one west feed (specification, sections
+6.3, 11 and 13.3). Its bench, four-state check and formal proofs pass. Run R37
+(main's flow files, 8a16013) measured it with the sign-off tool's power on the
+routed database: idle 17.1% of full load against 15% (R35: 30.9%), partial load
+29.6%. That database missed timing, and the ECO stage stopped on it, so
+**main is not signed off** and `make signoff` stops at the ECO stage
+(integration notes, section 10.18; record "R36 and R37 Root cluster, feed
+gates and the west feed"). Release 1.2 (commit 5725ce8, run R35 on 1576bcc)
+stays the last build that `signoff` passed (SIGNOFF PASS), with the idle ratio
+as its known miss. No release was cut from main.
 
 ## Targets and results
 
-Sign-off figures are `signoff`'s own. The others come from the project's
-scripts on the routed database with its extracted parasitics, in the same
-`make signoff`.
+Sign-off figures are `signoff`'s own, the others the project's scripts. The
+main column gives R37's figures where they were measured and the CI run of
+95a31a4 for the checks that CI makes. R37 ran no sign-off check but `power`.
 
-| Target | Required | Measured | Source | Run, commit |
+| Target | Required | Main (R37, 8a16013, unless named) | Release 1.2 (R35, 1576bcc) | Source |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | +0.087 ns in `func`, +1.082 ns in `shift` | signoff `slack` | R35, 1576bcc |
-| Hold | >= 0 | +0.033 ns (fast corner, both modes) | signoff `slack` | R35, 1576bcc |
-| Fabric clock | 12.5 ns | met; hclk port skew 0.227 ns | signoff `slack`, `clocks` | R35, 1576bcc |
-| Throughput at SF4 | one symbol per 128 cycles | 128 cycles | bench `workload` | R35, 1576bcc |
-| TPC latency, no contention | <= 12 cycles | met on every marked command | bench `tpc`, `partial`, `compressed` | R35, 1576bcc |
-| Outline | 1.6:1, 52% start, fixed at freeze | 1,843.68 x 1,152.90 um; 52.94% at the floorplan, 66.60% routed | utilization script, signoff `placement` | R35, 1576bcc |
-| Clock insertion delay | <= 2.7 ns | core_clk latest 2.306 ns, hclk 0.768 ns, slow corner | insertion script, slow SPEF | R35, 1576bcc |
-| Clock port skew and slew | 0.5 ns, 150 ps | port skew 0.376 ns; slew 134 ps, typical corner | signoff `clocks` | R35, 1576bcc |
-| Clock gating | >= 90% of flip-flops | 99.62% | gating script, final netlist | R35, 1576bcc |
-| Idle power | <= 15% of full load | 30.9% (1.334 of 4.319 mW), a miss | signoff power, power script | R35, 1576bcc |
-| Partial-load power | <= 40% of full load | 36.6% (1.579 mW) | signoff power, power script | R35, 1576bcc |
-| Cells, as placed | about 50,000 (specification, section 1.1) | 49,738 placed, 55,670 routed (plan of about 32,000 missed) | cell-count script, signoff `placement` | R35, 1576bcc |
-| Static IR drop | <= 3% per rail | 0.026%, ideal supplies at the TopMetal1 pins | signoff `ir` | R35, 1576bcc |
-| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, 0 antenna violations | signoff `drc`, `lvs`, `antenna` | R35, 1576bcc |
-| Electrical | Liberty and SDC limits | met | signoff `electrical` | R35, 1576bcc |
-| Layers | Metal1 to TopMetal1 | held | CI floorplan check | CI of every landing |
-| Bench on RTL | every run passes | 16 of 16 items (12 runs) | signoff `bench` | R35, 1576bcc |
-| Gate-level simulation | every run passes | 24 of 24, synthesized and final netlists | signoff `gatesim` | R35, 1576bcc |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | signoff `coverage` | R35, 1576bcc |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 20 of 20, no mutant of margin | signoff `mutants` | R35, 1576bcc |
-| Scan | eight chains within 5% | eight chains of 763 or 764, flushed without a mismatch | scan-shift script | R35, 1576bcc |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | not met: -0.973 ns extracted, before the ECO stage | +0.087 ns `func`, +1.082 ns `shift` | R37 ECO stage log; signoff `slack` |
+| Hold | >= 0 | not met: -0.240 ns extracted, before the ECO stage | +0.033 ns, fast corner | R37 ECO stage log; signoff `slack` |
+| Throughput at SF4 | one symbol per 128 cycles | 128 cycles (CI, 95a31a4) | 128 cycles | bench `workload` |
+| TPC latency, no contention | <= 12 cycles | met (locked bench, CI) | met | bench `tpc`, `partial`, `compressed` |
+| Outline, starting utilization | 1.6:1, 52% within 1%, fixed at freeze | 1,843.68 x 1,152.90 um; 53.05%, a miss (CI) | 52.94% | floorplan check, utilization script |
+| Clock insertion delay | <= 2.7 ns | 3.486 ns at slow, a miss; hclk 1.742 ns | 2.306 ns; hclk 0.768 ns | insertion script on the extraction |
+| Clock port skew and slew | 0.5 ns, 150 ps | not measured | 0.376 ns; 134 ps | signoff `clocks` |
+| Clock gating | >= 90% of flip-flops | 99.82% | 99.62% | gating script, final netlist |
+| Idle power | <= 15% of full load | 17.1% (0.647 of 3.787 mW), a miss | 30.9% (1.334 of 4.319 mW), a miss | signoff `power`, power split |
+| Partial-load power | <= 40% of full load | 29.6% (1.120 mW) | 36.6% (1.579 mW) | signoff `power`, power split |
+| Cells, as placed | about 50,000 (specification, section 1.1) | not counted | 49,738 placed, 55,670 routed | cell-count script |
+| Static IR drop, DRC, LVS, antennas, electrical | clean | not run | met | signoff `ir`, `drc`, `lvs`, `antenna`, `electrical` |
+| Layers | Metal1 to TopMetal1 | held (CI) | held | CI floorplan check |
+| Bench on RTL | every run passes | 16 of 16 items (CI) | 16 of 16 | signoff `bench` |
+| Gate-level simulation | every run passes | not run | 24 of 24 | signoff `gatesim` |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.5% branches (CI) | 99.8%, 98.7% | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30, a miss listed as a tool row; 20 of 20 (CI) | 26 of 30, 20 of 20 | signoff `mutants` |
+| Scan | eight chains within 5% | eight chains of 765 (CI) | eight chains of 763 or 764 | CI scan check, scan-shift script |
 
 ## Open items
 
 Each item is described in the integration notes, section 10, with its figure
 and its record.
 
-- Idle power ratio 30.9% against 15% (R35), the one row of `signoff/pending` (10.1, record "R35 Closing make from an empty build folder").
+- Timing of the new clock structure: setup and hold missed, insertion 3.486 ns, ECO stage stops with GRT-0703 (10.18, record "R36 and R37 Root cluster, feed gates and the west feed").
+- Idle power ratio 17.1% against 15% (R37), in `signoff/pending` (10.1).
+- Starting utilization 53.05% against 52% within 1%, in `signoff/pending` (section 10).
+- Mutant check 25 of 30 against 26, a tool row in `signoff/pending`: the draw cannot prove the skip of untouched banks equivalent, `make formal` does (10.12).
 - Units not in their planned regions, because fences and regions broke the placer (10.2, record "G1 to G4: unit placement guidance on R35").
 - Cell count above the plan's 32,000 (10.3, specification section 1.1).
-- No metal fill, and metal density not checked (10.4, record "R18 to R20 TPC unassignment fix and the closing run", section 6).
-- Clock insertion depends on where the far-group rule splits a branch (10.5).
+- No metal fill, and metal density not checked (10.4).
+- Clock insertion depends on how the tree stage splits a branch into parts (10.5).
 - Hold at the top from the timing models is optimistic by up to 635 ps (10.6).
-- ECO stage's mean clock arrival of the port registers 0.155 ns above sign-off's in R35, now traced (10.7).
+- The ECO stage's port-register mean lay 0.155 ns above sign-off's in R35, traced to the extraction (10.7).
 - Global-route estimate pessimistic and not recalibrated (10.8, record "C3 Global-route estimate against extraction").
 - Global router crash on removing rebuffer cells, seen in trial R26 (10.9).
 - Repeat of the flow shown on one machine only (10.10).
-- Mutant check without margin, 26 of 30 against a bar of 26 (10.12).
 - Shared bank adder proofs partly read from the RTL, not proved (10.13).
 - Cases that the bench does not play (10.14).
 - Combiner clear and stop sweep on one bank cycle, read from the RTL, not simulated (10.15).
