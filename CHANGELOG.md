@@ -1,5 +1,52 @@
 # Change log
 
+## Unreleased (main after 1.2)
+
+Main carries a structural change for the idle power ratio. It is not signed
+off and no release was cut from it. Release 1.2 (5725ce8) stays the last
+build that `signoff` passed.
+
+Design
+- Feed gates above the finger, estimator, weighting and TPC branch gates, each
+  open whenever a gate below it would open. Branch gates of their own for the
+  shared bank adder, the weighting unit's hold-off pipe and the combiner's
+  output registers. Gates at the west pins for the sample strobe and frame
+  mark (on every `rx_valid`), the sample (with a finger assigned) and the
+  pass-through change flag. A bus gate on `hclk`, open while the bus domain is
+  in reset and until `live` is set. Function is unchanged: the locked bench,
+  `make cases`, `make xcheck` and `make formal` pass.
+- A bank that has taken no contribution since its sweep skips the SRAM and
+  its read register for the combiner's read and clear.
+- The clock root is one cluster beside the `core_clk` pin and one ungated
+  spine to the west pins. The port branches and their stand-in stages are
+  gone. Scan chains start and end on gated registers. Long clock wires run
+  around the SRAM block, branch sinks are split by region, and the parts of a
+  split gate are balanced.
+
+Interface
+- An access whose address phase ends at the first three `hclk` edges after
+  `hresetn` is released takes one more wait state (interface specification,
+  sections 1.5 and 3). The RTL before the change behaves the same.
+
+Tests and scripts
+- The bus reset bench (extra bench) covers DR-21.
+- `make power-split` splits the sign-off power by clock class, and
+  `make power-estimate` estimates the three workloads on the clock-tree
+  database from gate-level activity.
+- New formal tasks: `bank_skip.sby` (untouched-bank skip, and mutant 0 of the
+  new draw), `finger_feed.sby` (mutant 10).
+
+Runs
+- R37, on main's flow files: idle 17.1% and partial load 29.6% of full load
+  (the sign-off tool's power on the routed database before the ECO stage),
+  against 30.9% and 36.6% in R35. Setup -0.973 ns and hold -0.240 ns
+  extracted, clock insertion 3.486 ns at slow, and the ECO stage stops with
+  GRT-0703 (record "R36 and R37 Root cluster, feed gates and the west feed").
+
+Known misses
+- Timing of the new clock structure, the idle ratio (17.1%), the starting
+  utilization (53.05%) and the mutant bar (25 of 30, a tool row).
+
 ## 1.2
 
 Third release of the `rake` level to chip integration, built by run R35
