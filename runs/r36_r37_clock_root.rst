@@ -124,6 +124,28 @@ global route from -3.069 to -2.200 ns and hold from -2.500 to -0.270 ns on
 the same placement, but a bank gate's tree in the channel still reached a
 gate clone over 0.425 pF (1.1 ns), and 69 gate enables failed.
 
+The clock-gate enable class of C8 at global route is listed by gate in the
+following table, for the new gates at the root and on the west feed, with the
+start point of each worst path. Of the 2,325 enable pins, 69 failed, the worst
+at bank 4's gate (-0.806 ns from ``u_weight_unit/acc_valid[4]``) and most of
+the rest at bank gate clones of the TPC unit (from ``u_tpc_unit/member[5]``).
+
+===========================  ===========  ======================================
+Gate                         Slack (ns)   Start point
+===========================  ===========  ======================================
+``g_finger_feed[0].u_feed``  +1.564       ``g_finger[3].u_finger/dreq``
+``g_finger_feed[1].u_feed``  +1.389       ``g_finger[7].u_finger/dreq``
+``u_feed_chan_est``          +2.682       ``u_chan_est/u_arbiter/queued[4]``
+``u_feed_tpc_unit``          -0.252       ``g_finger[1].u_finger/phase[0]``
+``u_feed_weight_unit``       +1.138       ``g_finger[3].u_finger/dreq``
+``u_gate_bank_adder``        +1.513       ``u_weight_unit/acc_valid[3]``
+``u_gate_bus``               +2.769       ``ahb_htrans[1]``
+``u_gate_pass_changed``      -0.084       ``pt_in_data[92]``
+``u_gate_pass_one``          +0.314       ``pt_in_data[92]``
+``u_gate_sample``            +2.111       ``rx_valid``
+``u_gate_sample_strobe``     +2.097       ``rx_valid``
+===========================  ===========  ======================================
+
 R36 went on to detailed routing, which ended with no violation. Its
 extraction, as the ECO stage read it before any repair, gave setup -1.761 ns
 (TNS -224.3 ns) and hold -0.295 ns, against R35's -0.344 ns setup. The ECO
