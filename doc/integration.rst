@@ -174,15 +174,16 @@ the AHB-Lite group.
 The registers on port paths, the first and last register of every scan chain
 included, have no branch of their own. They are clocked from the branches of
 their units, without stand-in stages, and they must lie within 0.5 ns of their
-mean clock arrival at the slow corner. The west gates reach the depth of the
-branches on the root through the west feed. The ECO stage adds delay cells in
+mean clock arrival at the slow corner. The ECO stage adds delay cells in
 front of a port register clocked more than 0.3 ns before the mean, taken over
-the same registers as the ``clocks`` check of ``signoff``. The insertion delay
-is held to 2.7 ns at every corner as before. The figures of sections 3.1 and
-3.2 were taken on runs R32 and R33, built before this change, in which the
-``core_clk`` root and trunk and two port branches with their stand-in stages
-ran in every cycle.
-The figures of the new structure come from its closing run in ``runs/``.
+the same registers as the ``clocks`` check of ``signoff``. The west feed is
+shallower than the branches on the root, so the sample registers come early
+(about 2 ns before the mean at the global route of C8) and need those delay
+cells. The insertion limit of 2.7 ns is not yet met with this structure
+(section 3.1), and neither are setup and hold (section 10.18). The figures of
+sections 3.1 and 3.2 that name R32 to R35 were taken before this change, when
+the ``core_clk`` root and trunk and two port branches with their stand-in
+stages ran in every cycle, and section 3.1 gives R37's arrivals beside them.
 
 3.1 Clock insertion delay
 -------------------------
