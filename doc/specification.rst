@@ -785,9 +785,14 @@ A feed gate takes the place of a group buffer, so the branch gates below it are
 at the same depth as those on the root. It drives its branch gates directly, at
 most eight of them. Every branch gate drives a buffer of its own beside it, so
 that the weak gate sees one short load, and its branch is buffered out to the
-unit from there. A unit's branch gate whose registers lie in groups more than
-500 um apart is copied once for each group, and a group of fewer than eight
-registers joins the nearest larger one. Each copy gets a tree of its own, so the
+unit from there. A unit's branch gate is copied once for each region that its
+registers occupy (west of the SRAM block, east of it, the north band, the
+channel and the south band), so that no branch tree spans an SRAM row, and
+again for groups more than 500 um apart within a region. Groups of regions
+that meet without a row between them (the west and east regions meet all
+three bands) are joined when they lie within 500 um, and a group of fewer than
+eight registers joins the nearest larger group that it meets, or else the
+nearest larger group. Each copy gets a tree of its own, so the
 parts are balanced once the trees are built. Delay cells are placed between the
 gate of every earlier part and its buffer until the latest register of the part
 is within 0.1 ns of the latest register of the whole gate at the slow corner.
@@ -814,7 +819,9 @@ on the pin's net beside it.
 
 Clock buffers cannot stand on the SRAMs, so branches to the east run along the
 bands and the channel, with a repeater every 400 um on the long wire to the
-first buffer of a branch. Every bank gate drives its flip-flops directly. A
+first buffer of a branch. A wire whose straight line would cross the SRAM
+block runs along the block's west or east gap instead, whichever is shorter,
+with its repeaters on that path. Every bank gate drives its flip-flops directly. A
 gate whose register bank is wider than eight flip-flops, or whose sinks would
 load it with more than about 22 fF, is cloned, and each copy sits at the middle
 of its own sinks. This keeps the gate's output slew under 150 ps at the typical
@@ -831,8 +838,11 @@ free-running register. The ECO stage then adds delay cells in front of any port
 register clocked more than 0.3 ns before the mean, which it takes over the same
 registers as the sign-off check.
 
-The insertion delay must be at most 2.7 ns at every corner. It is shared out
-as follows on the latest branches, those below a feed gate. A west branch
+The insertion delay must be at most 2.7 ns at every corner. R37 missed it at
+3.486 ns at the slow corner, where a group of five output registers of the
+combiner in the north band joined the output gate's tree in the south-east
+corner, the one case in which a small group still joins a group across a row.
+It is shared out as follows on the latest branches, those below a feed gate. A west branch
 spends on the feed, about 1.1 ns to its gate, what the others spend on their
 longer trees.
 
