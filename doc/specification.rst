@@ -841,7 +841,7 @@ registers as the sign-off check.
 The insertion delay must be at most 2.7 ns at every corner. R37 missed it at
 3.486 ns at the slow corner, where a group of five output registers of the
 combiner in the north band joined the output gate's tree in the south-east
-corner, the one case in which a small group still joins a group across a row.
+corner across both rows, as a small group does when no larger group meets it.
 It is shared out as follows on the latest branches, those below a feed gate. A west branch
 spends on the feed, about 1.1 ns to its gate, what the others spend on their
 longer trees.
