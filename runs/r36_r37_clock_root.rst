@@ -174,6 +174,14 @@ is a measurement of power and of nothing else, and no ``signoff`` check but
 ``power`` ran on it. The routed picture ``runs/r37_routed.png`` is of this
 database.
 
+Three trials on copies of R37's detailed routing looked for the cause of the
+stop. E2 left out the delay cells in front of early port registers, E3 the
+bank gate splits for clock slew and E4 the SRAM input and output buffers, each
+alone, with the ECO script changed in a scratch clone only. Each stopped with
+GRT-0703 at the first move of the same setup repair (start -0.972 ns), so the
+stop does not come from the cells that the stage adds before that repair, and
+its cause was not found.
+
 The following table sets R37's split beside R35's, in mW of the sign-off
 tool's power. The idle ratio fell from 30.9% to 17.1%, and partial load from
 36.6% to 29.6%.
