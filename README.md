@@ -26,7 +26,9 @@ routed database: idle 17.1% of full load against 15% (R35: 30.9%), partial load
 (integration notes, section 10.18; record "R36 and R37 Root cluster, feed
 gates and the west feed"). Release 1.2 (commit 5725ce8, run R35 on 1576bcc)
 stays the last build that `signoff` passed (SIGNOFF PASS), with the idle ratio
-as its known miss. No release was cut from main.
+as its known miss. No release was cut from main. CI (`.ci/run`, whose test
+command is `make ci`) passed on 95a31a4 in a clean clone with an empty home
+folder, with the mutant bar and the starting utilization as listed misses.
 
 ## Targets and results
 
