@@ -182,6 +182,21 @@ GRT-0703 at the first move of the same setup repair (start -0.972 ns), so the
 stop does not come from the cells that the stage adds before that repair, and
 its cause was not found.
 
+R37's latest clock came from the rule that lets a small group of sinks join
+a larger group across a row when no larger group meets it. Trial C9 kept such
+groups as parts of their own on R36's placement. The tree stage then stopped
+on the root's fanout limit:
+
+.. code-block:: text
+
+   Clock root: 5 feed gates with 27 branch gates, 17 gates in 2 groups and 1 beside the free registers, ...
+   Error: 8_cts.tcl, 19 west feed buffer drives 9 loads, over the fanout limit of 8
+
+The root buffer drives five feed gates, two group buffers and the west feed,
+so the branch gates on the root have 16 places, and C9 needed 17. The change
+was not kept. A third group buffer, with the feed gates moved onto a group
+buffer of their own, would make room.
+
 The following table sets R37's split beside R35's, in mW of the sign-off
 tool's power. The idle ratio fell from 30.9% to 17.1%, and partial load from
 36.6% to 29.6%.
