@@ -193,9 +193,12 @@ on the root's fanout limit:
    Error: 8_cts.tcl, 19 west feed buffer drives 9 loads, over the fanout limit of 8
 
 The root buffer drives five feed gates, two group buffers and the west feed,
-so the branch gates on the root have 16 places, and C9 needed 17. The change
-was not kept. A third group buffer, with the feed gates moved onto a group
-buffer of their own, would make room.
+so the branch gates on the root have 16 places, and C9 needed 17. C10 made
+room by hanging the free registers on a buffer of their own below the west
+feed's first buffer. Its tree stage met setup (+0.376 ns) and hold (+0.019 ns)
+with an insertion of 2.501 ns, but at global route it read setup at -2.850 ns
+and hold at -3.077 ns, worse than C8, with the worst path into bank 4's gate
+enable. Neither change was kept.
 
 The following table sets R37's split beside R35's, in mW of the sign-off
 tool's power. The idle ratio fell from 30.9% to 17.1%, and partial load from

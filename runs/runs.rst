@@ -64,6 +64,7 @@ C7     049745f    8          9_grt    -3.069      -579.6       -2.500       0 (g
 C8     8dacae9    8          9_grt    -2.200      -636.3       -0.270       0 (grt)      not run    not counted    not counted
 R37    8a16013    8          10_drt   -0.973      -61.2        -0.240       0 (grt)      0          not counted    not counted
 C9     a05a87f    8          8_cts    stopped     not run      not run      not run      not run    not counted    not counted
+C10    a05a87f    8          9_grt    -2.850      -639.9       -3.077       0 (grt)      not run    not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -176,4 +177,6 @@ fill cells gave the sign-off tool's power of the three workloads, 17.1% in
 idle and 29.6% at partial load.
 C9 kept small groups of a branch's sinks as parts of their own, on R36's
 placement with a change to the tree stage that was not committed, and its
-tree stage stopped on the root's fanout limit.
+tree stage stopped on the root's fanout limit. C10 added a buffer for the
+free registers to make room and reached global route, worse than C8; its
+change was not committed either.
