@@ -96,6 +96,7 @@ module rake #(
   logic [15:0]           ref_next_cm;
   logic                  rd_sym_end;
   logic [9:0]            rd_sym_num;
+  logic                  ref_frame;
   logic                  rd_gap;
   logic                  rd_jump;
   logic                  rd_jump_ahead;
@@ -496,6 +497,7 @@ module rake #(
     .ref_next_cm    (ref_next_cm),
     .rd_sym_end     (rd_sym_end),
     .rd_sym_num     (rd_sym_num),
+    .ref_frame      (ref_frame),
     .rd_gap         (rd_gap),
     .rd_jump        (rd_jump),
     .rd_jump_ahead  (rd_jump_ahead),
@@ -790,6 +792,7 @@ module rake #(
     .gclk        (tpc_unit_gclk),
     .rst_n       (rst_n),
     .run         (run),
+    .ref_frame   (ref_frame),
     .running     (running),
     .assigned    (assigned),
     .tpc_end     (tpc_end),

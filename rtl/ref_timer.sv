@@ -24,6 +24,7 @@ module ref_timer (
   output logic [15:0]      ref_next_cm,
   output logic             rd_sym_end,
   output logic [9:0]       rd_sym_num,
+  output logic             ref_frame,
   output logic             rd_gap,
   output logic             rd_jump,
   output logic             rd_jump_ahead,
@@ -274,6 +275,16 @@ module ref_timer (
     end else begin
       rd_sym_end <= read_step & rd_end;
       rd_jump    <= read_step & jump;
+    end
+  end
+
+  // Reference frame start of a run, for the TPC unit
+  // The read step of its sample follows one cycle later and drops it.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_frame <= 1'b0;
+    end else begin
+      ref_frame <= smp_valid & run & frame_start;
     end
   end
 

@@ -8,6 +8,7 @@ module tpc_unit #(
   input  logic                               gclk,
   input  logic                               rst_n,
   input  logic                               run,
+  input  logic                               ref_frame,
   input  logic [NUM_FINGERS-1:0]             running,
   input  logic [NUM_FINGERS-1:0]             assigned,
   input  logic [NUM_FINGERS-1:0]             tpc_end,
@@ -62,6 +63,8 @@ module tpc_unit #(
   logic [NUM_FINGERS-1:0][3:0]                 symbol_slot;
   logic                                        run_seen;
   logic                                        run_rise;
+  logic                                        aged;
+  logic                                        forget;
   logic                                        all_gone;
 
   logic [ROUNDS-1:0]                           round_open;
@@ -239,6 +242,19 @@ module tpc_unit #(
   end
 
   assign run_rise = run && !run_seen;
+
+  // Slot names repeat, after eight frames at SF4, so the slots of past rounds
+  // are also forgotten at the second reference frame start after the newest
+  // opening. No field end of an answered slot comes that late.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged <= 1'b0;
+    end else if ((|opening) || ref_frame) begin
+      aged <= !(|opening);
+    end
+  end
+
+  assign forget = ref_frame && aged;
 
   // -----------------------------------------------------------------------------
   // Slot matching
@@ -458,7 +474,7 @@ module tpc_unit #(
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         round_known[r] <= 1'b0;
-      end else if (run_rise || allocating[r] || opening[r]) begin
+      end else if (run_rise || forget || allocating[r] || opening[r]) begin
         round_known[r] <= !run_rise && opening[r];
       end
     end
@@ -706,7 +722,8 @@ module tpc_unit #(
   // -----------------------------------------------------------------------------
   // The unit changes state only with a TPC field end, a weighted TPC symbol, a
   // running flag that differs from running_last, a round member that has been
-  // unassigned, a change of run, or a drop or release that waits. Each is
+  // unassigned, a change of run, a drop or release that waits, or a reference
+  // frame start while a slot is remembered. Each is
   // acted on in the cycle it is seen, so these terms join the enable directly.
   // The round close comes one cycle later under work_seen, and tpc_valid opens
   // the branch once more to drop the command or to close a round that waited
@@ -716,7 +733,8 @@ module tpc_unit #(
 
   assign work = (|tpc_end) || tpc_valid_w || (|(running ^ running_last))
                 || (|((member[0] | member[1]) & ~assigned)) || (run != run_seen)
-                || (|drop_want) || drop_active || (|release_round);
+                || (|drop_want) || drop_active || (|release_round)
+                || (ref_frame && |round_known);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
