@@ -115,30 +115,29 @@ or a second jump during it, the owed count and the stop sweep gave no fault that
 could be shown. The bounds were recomputed and hold: a jump within a frame is at
 most 9,600 symbols at SF4, the owed count of 16,777,215 symbols lasts 17.5 s at
 SF4, and first symbol numbers repeat after eight frames at SF4 and after no fewer
-with any mix of SF and SF/2 frames. The plan is not changed in this review, so
-every fix below is open and is the fix proposed. The faults are listed in the
-following table.
+with any mix of SF and SF/2 frames. The faults are listed in the following
+table, with the rule of the specification that settles each.
 
 =====  ========  ==============================================================  ================================================================  ===============================
 Row    Severity  Failing case                                                    Fix                                                               Covered by
 =====  ========  ==============================================================  ================================================================  ===============================
-DR-24  serious   Cell B starts its DPCH frame 1,000 chips after cell A, with     Open. A running finger whose slot s began, before the opening,    bench ``tpc_pair`` with
-                 finger E on A and finger L on B, and the TPC field ends 384     in a frame that it could not number is not one of the fingers     ``CTRL.run`` set again between
-                 chips into each slot. ``CTRL.run`` is cleared and set again     of the round of slot s. Each finger's field of slot s then ends   the two cells' DPCH frame
-                 500 chips after A's frame start. E stays running but cannot     either before the opening and outside the round, or after it.     starts (not yet in the bench)
+DR-24  serious   Cell B starts its DPCH frame 1,000 chips after cell A, with     A finger whose field end of slot s came before the opening is     TPC unit read (membership at
+                 finger E on A and finger L on B, and the TPC field ends 384     not one of the fingers of the round of slot s (specification,     the opening), not simulated
+                 chips into each slot. ``CTRL.run`` is cleared and set again     section 9). E's next field end is of slot s + 1, so the round
+                 500 chips after A's frame start. E stays running but cannot     closes with L and the next round takes E again.
                  number that frame, so its gap field end of slot 0 comes at
                  384 chips. L loads number 0 and opens the round of slot 0 at
                  1,384 chips with E as one of its fingers. The round has no
                  record of the earlier field end, so it waits for E, and slot
                  1 fails in the same way. Every later slot is a third slot,
                  so no command is sent until E is unassigned.
-DR-25  serious   Cells as in DR-24, with E on A and finger G on B, both          Open. Only a stop that takes effect at a sample clears the        bench ``tpc_pair`` with a stop
-                 numbered. E opens and closes the round of slot 0 near 384       slots of the last two rounds, because only that stop restarts     shorter than one sample between
-                 chips, and G starts running at 1,000 chips, so it joins from    the numbering. Setting ``CTRL.run`` after a shorter stop leaves   a round and a joining finger's
-                 slot 1. ``CTRL.run`` is cleared and set again between two       them as they are.                                                 field end (not yet in the
-                 samples, so the numbering runs on, but the set clears the                                                                         bench)
-                 slots of the last two rounds. G's field end of slot 0 at
-                 1,384 chips then opens a second round of slot 0 with E as
+DR-25  serious   Cells as in DR-24, with E on A and finger G on B, both          No fix. The case breaks the rule that ``CTRL.run`` stays low      scratch simulation of the
+                 numbered. E opens and closes the round of slot 0 near 384       until at least one sample has been taken (specification,          AHB-Lite bridge at the rated
+                 chips, and G starts running at 1,000 chips, so it joins from    section 12). Two ``CTRL`` writes back to back take effect 12 or   clocks, all 13 hclk phases;
+                 slot 1. ``CTRL.run`` is cleared and set again between two       13 core_clk edges apart at the rated clocks, fewer than the 16    the case itself not simulated
+                 samples, so the numbering runs on, but the set clears the       cycles between samples, so software must put an access between
+                 slots of the last two rounds. G's field end of slot 0 at        them. A read of ``STATUS`` between them gives 24 or 25 edges,
+                 1,384 chips then opens a second round of slot 0 with E as       which always holds a sample.
                  one of its fingers. E's field end has passed, so the round
                  never closes, the round of slot 1 waits behind it in slot
                  order, and no command is sent until E is unassigned.

@@ -1137,14 +1137,9 @@ xcheck`` and ``make formal``. The following points stay open:
   proves the rule only under the assumption that a finger that has left is
   not assigned again). It was not simulated at the level, and the locked
   bench, whose accesses are four samples apart, cannot play it.
-* A slot is known by its number and the first symbol number of its frame,
-  which repeats when frames are eight or more apart at SF4. After seven
-  frames or more without a running finger, the slots of such a frame up to
-  the newest round's slot can go without a command (specification, section
-  12).
-* The specification does not say what a finger that ends a slot as a gap
-  before another finger opens that slot's round does to the round. The RTL
-  leaves it out, and the model refuses the case.
+* The model refuses a round whose opening finds a running finger that has
+  already ended the round's slot as a gap, so no bench case plays that rule of
+  specification section 9.
 * Contributions granted while the jump clear runs are discarded, up to about
   520 cycles for a clear of all 512 words (specification, section 6.3). The
   model refuses a raised ``DPCH.t_ref`` or ``DESKEW.depth``, a jump back, a
@@ -1163,13 +1158,14 @@ xcheck`` and ``make formal``. The following points stay open:
   and the bench's sample spacing the worst case is 34 cycles. No case reaches
   it.
 * The two-round TPC unit and the jump clear were reviewed only after the RTL
-  was written, in a short review of the plan (design review, section 4). It
-  found two serious faults of the plan, DR-24 (a restart between two cells'
-  frame starts) and DR-25 (a stop shorter than one sample), in each of which
-  a TPC round can wait for a field end that never comes. Both are open and
-  were not simulated. For DR-24 the RTL is read to leave out a finger whose
-  gap field end of the slot came before the opening, which the specification
-  does not state, and the model refuses the case.
+  was written (design review, section 4). DR-24, a restart between two cells'
+  frame starts, is settled by the membership rule of specification section 9,
+  which was read in the TPC unit and not simulated. DR-25 needs a stop shorter
+  than one sample, which specification section 12 does not allow. Two
+  ``CTRL`` writes back to back can land between two samples, so the software
+  that stops and restarts the block must put an access between them (design
+  review, row DR-25, with the spacings from a scratch simulation that is kept
+  outside the repository).
 * The mutant check gives 24 of 30 against 26 (bench cases document, section
   4.1). Survivors 0, 10, 14, 28 and 29 are proved or argued there. Survivor 5,
   which needs two neighbouring slots to open on one edge and every finger to

@@ -471,7 +471,8 @@ transmitted frame.
 A round belongs to one slot s. It opens at the first field end of slot s from a
 running finger that is not a gap, unless slot s is the slot of one of the last
 two rounds that opened or comes before the slot of the newest round in the same
-frame. Every field end and TPC symbol of such a slot is ignored. A gap is a
+frame, while those slots are remembered (section 12). Every field end and TPC
+symbol of such a slot is ignored. A gap is a
 field end in a gap slot or in a frame that the finger could not number (section
 12), so a slot that every finger ends as a gap has no round and no command. The
 TPC unit holds up to two rounds in flight, so the round of slot s + 1 can open
@@ -479,7 +480,8 @@ while the round of slot s still waits for a lagging finger. Each round keeps its
 own fingers, field ends, set sums, map and reliable flags.
 
 The fingers of the round are those that were running at the sample before the
-opening, except a finger whose slot s began before it was running. Each of them
+opening, except a finger whose slot s began before it was running or whose field
+end of slot s came before the opening. Each of them
 counts in the round with its own field end of slot s, and a field end of the
 slot before that comes first goes to the round of that slot. A field end or TPC
 symbol of a finger that is not one of the fingers of its slot's round is
@@ -822,13 +824,13 @@ The following rules complete the sections above.
   the first field end of a running finger after it opens a round whatever its
   slot. Setting ``CTRL.run`` clears the slots of the last two rounds, because the
   symbol numbering restarts, and leaves the rounds in flight as they are.
-* Symbol numbers repeat modulo 1,024, so a slot whose slot number and first frame
-  symbol number equal those of one of the last two rounds, or that comes before
-  the newest round in a frame with the same first symbol number, is taken as
-  already answered. Two frames of one run share their first symbol number only
-  when they are at least eight frames apart. After seven frames or more without a
-  running finger, the slots of such a frame up to the slot of the newest round can
-  therefore get no command.
+* Symbol numbers repeat modulo 1,024, so two frames of one run share their first
+  symbol number when they are eight frames apart at SF4, and never when they are
+  fewer than eight apart. The slots of the last two rounds are therefore
+  forgotten at the second reference DPCH frame start after the newest round
+  opened, 10 to 20 ms after the opening, counting only frame starts while
+  ``CTRL.run`` is set. A field end of an answered slot never comes that late, and
+  fingers that return after any pause get a command for every slot.
 
 13 Floorplan and clocking
 =========================

@@ -39,6 +39,15 @@ Function repairs
   `SB_LOST` (7, 12).
 - The stop sweep starts after the clear of the last slot begun before the
   stop, so no bank takes two accesses in one cycle (12).
+- The TPC unit forgets the slots of its last two rounds at the second
+  reference frame start after the newest opening, so fingers that return in a
+  frame whose first symbol number repeats (eight frames later at SF4) get a
+  command for every slot (12).
+
+Documents
+- A finger whose field end of slot s came before the opening is not one of
+  the round's fingers (specification 9). Design review rows DR-24 and DR-25
+  give the rule that settles each.
 
 Interface
 - An access whose address phase ends at the first three `hclk` edges after
