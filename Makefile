@@ -178,6 +178,40 @@ combiner-bench: $(COMBINER_OUT)/obj/combiner_tb
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Long bench
+# ------------------------------------------------------------------------------
+# Cases longer than the locked bench's 131,072 samples, whose samples.hex holds
+# one reference frame that repeats. tpc_return is also an extra bench of
+# signoff. The status is non-zero when a run fails or cannot build or end.
+LONG_OUT     ?= build/long
+LONG_RUNS    ?= tpc_return
+LONG_SOURCES  = $(PROBE_MODELS) $(PROBE_RTL) tests/long/long_tb.sv
+
+.PHONY: long-bench
+
+$(LONG_OUT)/obj/long_tb: $(LONG_SOURCES)
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 2; }
+	@mkdir -p $(LONG_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module long_tb --Mdir $(LONG_OUT)/obj -o long_tb -j 2 \
+	  $(LONG_SOURCES) > $(LONG_OUT)/build.log 2>&1 || { tail -20 $(LONG_OUT)/build.log; exit 2; }
+
+long-bench: $(LONG_OUT)/obj/long_tb
+	@status=0; \
+	for name in $(LONG_RUNS); do \
+	  log=$(LONG_OUT)/$$name.log; \
+	  timeout 900 $(LONG_OUT)/obj/long_tb +test=$$name +period_ns=8.138 > $$log 2>&1; \
+	  run=$$?; \
+	  grep -E '^ERROR|Assertion failed' $$log | head -5 | sed "s|^|$$name: |"; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$name: $${verdict:-no verdict} (status $$run)"; \
+	  if [ $$run -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # Rebuilds whatever the flow lacks, through GDS and the hand-off views, runs

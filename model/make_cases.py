@@ -10,9 +10,9 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from model import rake_model as rm
-from model.codes import gold_chips, ovsf_chips, x_seed
+from model.codes import FRAME_CHIPS, gold_chips, ovsf_chips, x_seed
 from model.rake_model import Hold, Read, Write
-from model.signal import Cell, Downlink, Path, antenna_samples, frame_symbols
+from model.signal import SLOTS_PER_FRAME, Cell, Downlink, Path, antenna_samples, frame_symbols
 
 CASE_ROOT   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_FILES  = ("samples.hex", "events.hex", "softbits.hex", "tpc.hex")
@@ -61,6 +61,7 @@ class Scenario:
     reset: "Restart" = None
     frames: list = field(default_factory=list)
     link_sets: tuple = None
+    periodic: bool = False
 
 
 @dataclass
@@ -885,9 +886,37 @@ def tpc_pair(num_fingers):
     return scenario
 
 
+def tpc_return(num_fingers):
+    # Two cells 200 chips apart at SF4, in sets 0 and 1, both sending down in
+    # even slots. Both fingers leave after the slot 14 round of frame 0 and
+    # come back in frame 7 with the same registers, so they run from frame 8,
+    # whose first symbol number is that of frame 0 again. The input repeats
+    # every reference frame, and the run ends after slot 0 of frame 9.
+    bits = tuple(slot % 15 % 2 for slot in range(30))
+    link = Downlink(4, tpc_first=320, tpc_length=8, data_seed=1818, tpc_bits={0: bits, 1: bits})
+    cells = {
+        0: Cell(736, 48, 0, 1, 0, 8, 12, (Path(0, 0.55 + 0.20j),)),
+        1: Cell(752, 448, 0, 2, 1, 8, 12, (Path(0, -0.35 + 0.45j),)),
+    }
+    fingers = [Finger(0, 0, 0), Finger(1, 1, 0)]
+    scenario = Scenario("tpc_return", cells, link, 694600, sigma=512, seed=1019, t_ref=0, depth=256,
+                        scale=(3, 7, 1), threshold=0, fingers=fingers, banks=0x03, periodic=True)
+
+    # Every symbol of both fingers ends on a sample 6 mod 8, so the writes
+    # land on samples 3 mod 8, clear of them
+    scenario.timed = [
+        Write(75003, rm.ASSIGN, 0b00),
+        Read(75007, rm.ASSIGN),
+        Write(600003, rm.ASSIGN, 0b11),
+        Read(600007, rm.ASSIGN),
+    ]
+    scenario.finals = final_reads(694000, [0, 1])
+    return scenario
+
+
 RUNS = (workload, idle, partial, handover, window, schedule, resets, config, compressed,
         backpressure, tpc, core_reset, restart, jump, lowered, tpc_join, tpc_format, tpc_fill,
-        tpc_again, jump_edge, tpc_zero, tpc_leave, tpc_pair)
+        tpc_again, jump_edge, tpc_zero, tpc_leave, tpc_pair, tpc_return)
 
 
 # ------------------------------------------------------------------------------
@@ -916,6 +945,8 @@ def refuse_races(name, problems):
 def build(scenario, num_fingers):
     if scenario.reset is not None:
         return build_with_reset(scenario, num_fingers)
+    if scenario.periodic:
+        return build_periodic(scenario, num_fingers)
     samples_i, samples_q = scenario_samples(scenario, scenario.length, scenario.seed)
     pin_samples(samples_i, samples_q, scenario.pinned)
     requests = configuration(scenario, num_fingers) + scenario.timed + scenario.finals
@@ -927,6 +958,44 @@ def build(scenario, num_fingers):
     result.samples_i = samples_i[:result.samples]
     result.samples_q = samples_q[:result.samples]
     result.marks = [mark for mark in marks if mark < result.samples]
+    return result
+
+
+def build_periodic(scenario, num_fingers):
+    """A run whose input repeats every reference frame, written as one period.
+
+    Two frames are generated and the second is taken, so that it holds the
+    tail of every path's frame before. The TPC bits depend on the slot number
+    alone, so each DPCH frame carries the same TPC fields. The model plays the
+    period tiled to the length of the run, with rx_frame at every period start.
+    """
+    period = rm.FRAME_HALF_CHIPS
+    if scenario.pinned or scenario.frames or scenario.cm_enable:
+        raise rm.AmbiguousCase(f"{scenario.name}: a periodic run has no pinned samples, "
+                               "early rx_frame or compressed mode")
+    sent = scenario.link.tpc_bits
+    bits = [sent[cell.rls] for cell in scenario.cells.values() if cell.rls in sent]
+    if any(len(sequence) < 2 * SLOTS_PER_FRAME
+           or any(bit != sequence[slot % SLOTS_PER_FRAME] for slot, bit in enumerate(sequence))
+           for sequence in bits):
+        raise rm.AmbiguousCase(f"{scenario.name}: TPC bits must follow the slot number over both frames")
+    generated_i, generated_q = scenario_samples(scenario, 2 * period, scenario.seed)
+    period_i = generated_i[period:]
+    period_q = generated_q[period:]
+
+    repeats = -(-scenario.length // period)
+    samples_i = np.tile(period_i, repeats)[:scenario.length]
+    samples_q = np.tile(period_q, repeats)[:scenario.length]
+    requests = configuration(scenario, num_fingers) + scenario.timed + scenario.finals
+    requests = [request for request in requests if not _beyond_fingers(request, num_fingers)]
+    check_bus_spacing(requests)
+    marks = tuple(range(0, scenario.length, period))
+    result = rm.simulate(samples_i, samples_q, requests, num_fingers, scenario.length - 120, marks=marks,
+                         limit=scenario.length)
+    refuse_races(scenario.name, result.problems)
+    result.samples_i = period_i
+    result.samples_q = period_q
+    result.marks = [0]
     return result
 
 
@@ -1047,7 +1116,7 @@ def write_case(folder, result):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*.hex"):
         stale.unlink()
-    frame = np.zeros(result.samples, dtype=np.int64)
+    frame = np.zeros(len(result.samples_i), dtype=np.int64)
     frame[getattr(result, "marks", [0])] = 1
     words = (frame << 16) | ((result.samples_i & 0xFF) << 8) | (result.samples_q & 0xFF)
     (folder / "samples.hex").write_text("".join(f"{word:05x}\n" for word in words))
@@ -1068,15 +1137,18 @@ def summary(scenario, result):
     receiver = result.notes["receiver"]
     soft = result.soft_bits
     cell = next(iter(scenario.cells.values()))
-    wanted_i, wanted_q = frame_symbols(scenario.link, cell, len(soft) + 1)
+    per_frame = FRAME_CHIPS // settings.sf_effective
+    wanted_i, wanted_q = frame_symbols(scenario.link, cell, max(len(soft), 2 * per_frame) + 1)
     tpc_low, tpc_high = settings.tpc_range()
     agree = total = 0
     for number, (soft_i, soft_q) in enumerate(soft):
         position = number % settings.per_slot
         if soft_i == 0 and soft_q == 0 or tpc_low <= position < tpc_high:
             continue
+        # A periodic run repeats the second generated frame
+        wanted = per_frame + number % per_frame if scenario.periodic else number
         total += 2
-        agree += int(np.sign(soft_i) == wanted_i[number]) + int(np.sign(soft_q) == wanted_q[number])
+        agree += int(np.sign(soft_i) == wanted_i[wanted]) + int(np.sign(soft_q) == wanted_q[wanted])
     saturated = sum(1 for pair in soft for value in pair if abs(value) == 127)
     marks = {rm.LATENCY_CONTENDED: "", rm.LATENCY_ALONE: "*", rm.LATENCY_BANK_FREE: "+"}
     commands = " ".join(("D" if down else "U") + marks[latency.kind] + (str(latency.extra) if latency.extra else "")

@@ -83,6 +83,7 @@ OUTPUT_GAP        = 7
 END_DEADLINE      = 48
 FIFO_SYMBOLS      = 16
 RESET_MARGIN      = 4
+FORGET_MARGIN     = 2
 SATURATE_COUNT    = 0xFFFF
 OWED_LIMIT        = 0xFFFFFF
 JUMP_CLEAR_START  = 10
@@ -710,7 +711,7 @@ def despread_finger(epoch, settings, samples_i, samples_q, problems, formats=Non
     if assign_time > 0:
         if assign_time - 1 <= start <= assign_time + WRITE_AFTER:
             problems.append((start, f"finger {epoch.finger} assigned at {assign_time} as its frame starts"))
-        if start < assign_time + WRITE_AFTER:
+        while start < assign_time + WRITE_AFTER:
             start += FRAME_HALF_CHIPS
     stop = count if epoch.unassign_index is None else epoch.unassign_index + 1
     dpch_start = start + 512 * config.t_n
@@ -905,6 +906,8 @@ class Receiver:
         self.rounds = []
         self.answered = []
         self.newest = None
+        self.forget_at = None
+        self.forgotten = None
         self.last_ends = {}
         self.last_close = None
         self.fields = {}
@@ -1024,6 +1027,7 @@ class Receiver:
         if running:
             self.answered = []
             self.newest = None
+            self.forget_at = None
             return
 
         # A stop drains the stream and then sweeps every active bank
@@ -1311,15 +1315,41 @@ class Receiver:
             return number, self.frame_bases[frame]
         return number, FRAME_CHIPS // self.settings.sf_effective * frame % 1024
 
-    def answered_before(self, slot):
+    def answered_before(self, slot, memory=None):
         # One of the last two rounds, or before the newest round in a frame of the same name
+        answered, newest = (self.answered, self.newest) if memory is None else memory
         number, frame = self.slot_name(slot)
-        if (number, frame) in self.answered:
+        if (number, frame) in answered:
             return True
-        if self.newest is None:
+        if newest is None:
             return False
-        newest_number, newest_frame = self.slot_name(self.newest)
+        newest_number, newest_frame = self.slot_name(newest)
         return frame == newest_frame and number < newest_number
+
+    def second_frame_start(self, time):
+        # Reference frame starts of a run after the opening sample, not on it
+        timeline = self.timeline
+        later = [start for start in timeline.starts[bisect.bisect_right(timeline.starts, time):]
+                 if timeline.run_at(start)][:2]
+        return later[1] if len(later) == 2 else None
+
+    def on_forget(self, time):
+        # Slot names repeat, so the unit forgets them at the second frame start after the newest opening
+        if self.forget_at != time:
+            return
+        self.forgotten = (time, (self.answered, self.newest))
+        self.answered = []
+        self.newest = None
+        self.forget_at = None
+
+    def forget_race(self, time, slot):
+        # The forget may land on either side of a field end this close to it
+        upcoming = self.forget_at is not None and self.forget_at - time <= FORGET_MARGIN
+        if upcoming and self.answered_before(slot):
+            return True
+        if self.forgotten is None or time - self.forgotten[0] > FORGET_MARGIN:
+            return False
+        return self.answered_before(slot, self.forgotten[1])
 
     def check_neighbour(self, time, finger, slot, what):
         # Only the rounds of two neighbouring slots can be in flight
@@ -1349,6 +1379,8 @@ class Receiver:
         # A gap, in a gap slot or a frame not numbered, opens no round and leaves no slot behind
         if gap:
             return
+        if self.forget_race(time, slot):
+            self.problem(time, f"finger {finger} ends slot {slot} as the TPC unit forgets its last rounds")
         if self.answered_before(slot):
             self.ignored.add(key)
             return
@@ -1371,6 +1403,9 @@ class Receiver:
         current.ended[finger] = (time, key, gap)
         self.rounds.append(current)
         self.answered = (self.answered + [self.slot_name(slot)])[-2:]
+        self.forget_at = self.second_frame_start(time)
+        if self.forget_at is not None:
+            self.push(self.forget_at, 0, -1, ("forget",))
         for cell in {member.epoch.config.cell for member in members.values()}:
             for other in range(CELLS):
                 if rls[other] != rls[cell]:
@@ -1448,9 +1483,9 @@ class Receiver:
 # ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
-def simulate(samples_i, samples_q, requests, num_fingers, end, cut=False, marks=(0,)):
+def simulate(samples_i, samples_q, requests, num_fingers, end, cut=False, marks=(0,), limit=MAX_SAMPLES):
     count = len(samples_i)
-    if count > MAX_SAMPLES:
+    if count > limit:
         raise AmbiguousCase(f"run of {count} samples is longer than the bench takes")
 
     # Bus order

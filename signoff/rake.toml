@@ -97,6 +97,16 @@ files    = ["tests/combiner/combiner_tb.sv"]
 plusargs = ["+test=stop_sweep"]
 
 # ------------------------------------------------------------------------------
+# Long bench, beside the locked one
+# ------------------------------------------------------------------------------
+# tpc_return runs past nine reference frames, because slot names repeat only
+# after eight frames at SF4, and takes 80 s or more on its own.
+[[extra_bench]]
+top      = "long_tb"
+files    = ["tests/long/long_tb.sv"]
+plusargs = ["+test=tpc_return"]
+
+# ------------------------------------------------------------------------------
 # Power workload
 # ------------------------------------------------------------------------------
 # The window is the bench's sustained one, from soft-bit pair P/4 to the last

@@ -587,6 +587,79 @@ def test_setting_run_forgets_the_slots_of_the_last_rounds(restart, commands):
     assert [time for time, *_ in receiver.commands] == commands
 
 
+def slot_fields(first_slot, count, start):
+    # Field ends on symbols 320 to 327 at SF4, 2,622 samples after each slot start
+    return [(start + 5120 * step + 2622, first_slot + step, False) for step in range(count)]
+
+
+def test_return_eight_frames_later_is_answered():
+    # Finger 0 answers every slot of frame 0 and leaves. Finger 1 runs from
+    # frame 8, whose slots carry the names of frame 0 at SF4, long after the
+    # unit has forgotten them.
+    first = finger(0, 0, fields=slot_fields(0, 15, 48), start=48)
+    first.stop = 75_004
+    second = finger(1, 1, fields=slot_fields(120, 15, 8 * 76_800 + 48), start=8 * 76_800 + 48)
+    second.first_slot = 120
+    second.stop = 9 * 76_800
+    receiver = receive(settings(tpc_first=320, tpc_length=8), [first, second], banks=(0, 1), count=9 * 76_800)
+    assert receiver.slot_name(0) == receiver.slot_name(120)
+    assert receiver.problems == []
+    assert [latest for _, _, _, latest, *_ in receiver.commands] == [
+        time for output in (first, second) for time, *_ in output.fields]
+
+
+def test_takeover_across_a_frame_start_is_not_answered_again():
+    # Finger 1, on a later path, takes over from finger 0 within slot 14 of
+    # the same frame and ends that slot after finger 0 has answered it and
+    # the reference frame start at 76,800 has passed. The slot is still
+    # remembered, and slot 0 of the next frame is answered.
+    first = finger(0, 0, fields=[(71_000, 13, False), (76_790, 14, False)], start=48)
+    first.stop = 76_820
+    second = finger(1, 1, fields=[(76_900, 14, False), (82_020, 15, False)], start=76_830)
+    second.first_slot = 14
+    second.stop = 90_000
+    receiver = receive(settings(tpc_first=320, tpc_length=8), [first, second], banks=(0, 1), count=90_000)
+    assert receiver.problems == []
+    assert (second.epoch.number, 14) in receiver.ignored
+    assert [latest for _, _, _, latest, *_ in receiver.commands] == [71_000, 76_790, 82_020]
+
+
+def named_again(opened, ended):
+    # Finger 1 ends slot 0 of the frame two after the one that finger 0
+    # answered, and both frames are given the first symbol number 0
+    opened_slot = 15 * (opened // 76_800)
+    ended_slot = opened_slot + 30
+    first = finger(0, 0, fields=[(opened, opened_slot, False)], start=opened - 50)
+    first.stop = opened + 20
+    first.frame_bases = {opened_slot // 15: 0}
+    second = finger(1, 1, fields=[(ended, ended_slot, False)], start=ended - 50)
+    second.first_slot = ended_slot
+    second.stop = ended + 100
+    second.frame_bases = {ended_slot // 15: 0}
+    return receive(settings(), [first, second], banks=(0, 1), count=ended + 1000)
+
+
+@pytest.mark.parametrize("opened, ended, answered", [
+    (100, 153_590, False),
+    (100, 153_610, True),
+    (76_800, 153_700, False),
+    (76_800, 230_410, True),
+])
+def test_slots_are_forgotten_at_the_second_frame_start_after_the_opening(opened, ended, answered):
+    # The reference frame starts at 0, 76,800, 153,600 and 230,400, and one
+    # on the sample of the opening does not count
+    receiver = named_again(opened, ended)
+    assert receiver.problems == []
+    assert len(receiver.commands) == (2 if answered else 1)
+
+
+@pytest.mark.parametrize("ended", [153_598, 153_600, 153_602])
+def test_field_end_as_the_unit_forgets_is_refused(ended):
+    receiver = named_again(100, ended)
+    assert [message for _, message in receiver.problems] == [
+        "finger 1 ends slot 30 as the TPC unit forgets its last rounds"]
+
+
 def test_fingers_name_the_frames_of_a_restart_from_0():
     result = make_cases.build(make_cases.restart(8), 8)
     receiver = result.notes["receiver"]
@@ -1046,11 +1119,30 @@ def test_tpc_again_case_answers_slot_0_of_each_frame_once():
         next(time for time, slot, _ in again.fields if slot == 15)]
 
 
+def test_tpc_return_case_answers_every_slot_of_frame_8():
+    # The fingers leave after the slot 14 round of frame 0 and run again from
+    # frame 8, which repeats the first symbol number of frame 0
+    result = make_cases.build(make_cases.tpc_return(8), 8)
+    receiver = result.notes["receiver"]
+    assert receiver.frame_bases[0] == receiver.frame_bases[8] == 0
+    outputs = sorted(result.notes["outputs"], key=lambda output: output.epoch.number)
+    assert [output.first_slot for output in outputs] == [0, 0, 120, 120]
+    slots = sorted({slot for output in outputs for _, slot, _ in output.fields})
+    assert slots == list(range(15)) + list(range(120, 136))
+    latest = {}
+    for output in outputs:
+        for time, slot, _ in output.fields:
+            latest[slot] = max(latest.get(slot, 0), time)
+    assert [command[3] for command in result.tpc] == [latest[slot] for slot in slots]
+    assert [down for _, down, *_ in result.tpc] == [slot % 15 % 2 == 0 for slot in slots]
+    assert not receiver.ignored
+
+
 def test_cases_rebuild_exactly(tmp_path):
     if not (CASES / "partial").exists():
         pytest.skip("cases not generated")
     names = ["partial", "backpressure", "tpc", "core_reset", "restart", "jump", "lowered", "tpc_format",
-             "tpc_fill", "jump_edge", "tpc_zero"]
+             "tpc_fill", "jump_edge", "tpc_zero", "tpc_return"]
     make_cases.main(["--out", str(tmp_path), "--only", *names])
     for name in names:
         for file_name in make_cases.CASE_FILES:

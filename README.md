@@ -103,6 +103,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal proofs: equivalent mutants, the shared bank adder, the clean-bank skip, the gated sample registers and the TPC unit's drop of leaving fingers |
 | `make combiner-bench` | the combiner bench's runs outside `signoff`, `owed_zeros` (65,552 lost symbols) among them |
+| `make long-bench` | the long bench's runs on a repeating input, `tpc_return` (a return after eight frames at SF4); also an extra bench of `signoff` |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
 | `make signoff` | the flow through the views, the full `signoff` run and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
