@@ -70,6 +70,7 @@ T1     095e09a    8          9_grt    stopped     not run      not run      not 
 C11    cc8bd3e    8          9_grt    -0.833      -293.8       -0.039       0 (grt)      not run    not counted    not counted
 C12    f60d929    8          9_grt    -0.858      -249.6       +0.025       0 (grt)      not run    not counted    not counted
 R39    58aada1    8          signoff  -0.487      -26.6        +0.020       0 (grt)      0          54,530         1,005,539
+R40    7ff2c13    8          signoff  -1.967      -543.8       -0.032       0 (grt)      0          55,183         1,016,993
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -196,3 +197,7 @@ with the function repairs from an empty build folder at eight threads, whose
 global-route stage was changed eight times in the run (flow files of 58aada1
 at the end), and ``signoff`` ran on its result at 2343926; its row gives the
 sign-off figures.
+R40 is recorded in "R40 Layout of the slot-name repair". It is one build of
+7ff2c13 from an empty build folder at eight threads with the flow files of
+58aada1, and ``signoff`` ran on its result with its views committed
+(cfd20b2); its row gives the sign-off figures.

@@ -61,6 +61,9 @@ Tests and scripts
   RTL before the repairs. The combiner bench (`tests/combiner`) adds
   `stop_sweep` (extra bench) and `owed_zeros` (`make combiner-bench`).
 - The bus reset bench (extra bench) covers DR-21.
+- The long bench (`tests/long`, `make long-bench`, an extra bench of
+  `signoff`) plays cases whose input repeats every reference frame, and
+  `tpc_return` checks a return of the fingers eight frames later at SF4.
 - `make power-split` splits the sign-off power by clock class, and
   `make power-estimate` estimates the three workloads on the clock-tree
   database from gate-level activity.
@@ -81,6 +84,14 @@ Runs
   30). Idle 15.9% and partial load 30.0% of full load. Views renewed from R39
   (record "R38 and R39 ECO stop, clock trees across the SRAM rows, and R39").
 
+- R40, main with the slot-name repair, from an empty build folder with the
+  same flow files: `signoff` ended with SIGNOFF FAIL (25 checks passed;
+  `slack` -1.967 ns into the TPC unit's gate enables and hold -0.032 ns,
+  `antenna` with two nets, `clocks` with the `hclk` port skew at 0.950 ns and
+  clock slew at two pins, `electrical` with slew at 49 tied SRAM inputs;
+  `mutants` open at 24 of 30). Idle 15.7% and partial load 29.8%. Views
+  renewed from R40 (record "R40 Layout of the slot-name repair").
+
 Flow
 - The tree stage builds without the tree builder's obstruction handling and
   clock-net repair, keeps tree buffers in their loads' region and splits trees
@@ -92,9 +103,10 @@ Flow
   buffers in the setup repair, and leaves feed gates out of the slew split.
 
 Known misses
-- Setup in the TPC unit, clock insertion (2.804 ns), the `hclk` port skew,
-  slew at tied SRAM inputs, the idle ratio (15.9%), the starting utilization
-  (55.18%) and the mutant bar (24 of 30).
+- Setup into the TPC unit's gate enables and hold at four scan inputs, two
+  antenna nets, clock insertion (2.859 ns), the `hclk` port skew, clock slew
+  at two pins, slew at tied SRAM inputs, the idle ratio (15.7%), the starting
+  utilization (55.26%) and the mutant bar (24 of 30).
 
 ## 1.2
 
