@@ -127,13 +127,34 @@ against flat timing) passed, and each of them failed on its bad input as
 before. The utilization, insertion and idle-ratio checks failed with the
 figures above.
 
-3 What was not done
+3 Trial E2, a third ECO round
+=============================
+
+After the sign-off, the unchanged ECO stage ran once more on a copy of R40's
+last round (``ECO_FROM=10_eco2``, six threads, outside the flow's make
+rules). Its repair read -0.684 ns on the estimate and took diodes for the
+2 antenna nets that R40 left. The check after its first route found 7 nets,
+and the one after its second found none. The result read as follows:
+
+.. code-block:: text
+
+   before: setup slow -1.967 ns (-543.829), hold fast -0.023 ns (-0.033)
+   repaired: setup slow -0.684 ns (-65.995), hold fast 0.041 ns (0.000)
+   routed: setup slow -1.646 ns (-370.176), hold fast 0.021 ns (0.000)
+
+The worst path now starts at ``u_tpc_unit/early_round[2]`` and again ends at
+a TPC gate enable. A third round mends the hold and antenna misses that the
+second left, and gains 0.3 ns of setup, but stays far from R39's -0.487 ns.
+The trial took 45 minutes, most of it in detailed routing, and was not taken
+into the flow, so the views, the sign-off and the figures above remain R40's.
+It did not run ``signoff``.
+
+4 What was not done
 ===================
 
-No third ECO round, no tie cell for each tied SRAM input and no region for
-the TPC unit were tried in this run. A third round would repair the antenna
-nets and could act on the hold and clock-slew misses, and a tie cell beside
-each tied SRAM input would remove the slew miss there. The setup miss needs the TPC unit's gate enables to arrive
+No tie cell for each tied SRAM input and no region for the TPC unit were
+tried, and the third ECO round of E2 is not part of the flow. A tie cell
+beside each tied SRAM input would remove the slew miss there. The setup miss needs the TPC unit's gate enables to arrive
 earlier, by a pipeline stage or a placement on one side of the SRAM rows
 (integration notes, section 10.18). The views are R40's, and R39's build is
 no longer the one the documents describe.

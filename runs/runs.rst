@@ -71,6 +71,7 @@ C11    cc8bd3e    8          9_grt    -0.833      -293.8       -0.039       0 (g
 C12    f60d929    8          9_grt    -0.858      -249.6       +0.025       0 (grt)      not run    not counted    not counted
 R39    58aada1    8          signoff  -0.487      -26.6        +0.020       0 (grt)      0          54,530         1,005,539
 R40    7ff2c13    8          signoff  -1.967      -543.8       -0.032       0 (grt)      0          55,183         1,016,993
+E2     R40 ECO    8          10_eco3  -1.646      -370.2       +0.021       not run      0 rt       not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -200,4 +201,7 @@ sign-off figures.
 R40 is recorded in "R40 Layout of the slot-name repair". It is one build of
 7ff2c13 from an empty build folder at eight threads with the flow files of
 58aada1, and ``signoff`` ran on its result with its views committed
-(cfd20b2); its row gives the sign-off figures.
+(cfd20b2); its row gives the sign-off figures. E2 ran the unchanged ECO
+stage a third time on a copy of R40's last round at six threads; its row
+gives the stage's own extraction and the router's count, and it did not run
+``signoff``.
