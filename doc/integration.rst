@@ -773,10 +773,10 @@ beside R35's.
 
 Main with the function repairs and the repair of the TPC slot names was laid
 out in run R40 (RTL of 7ff2c13, flow files of 58aada1, record "R40 Layout of
-the slot-name repair"), and ``signoff`` on it with its views
-committed (cfd20b2) ended with SIGNOFF FAIL: 25 checks passed, ``antenna``, ``electrical``, ``slack`` and
-``clocks`` failed (section 10.18), and ``mutants`` stayed open on its pending
-row (section 10.19). The committed views are R40's, and the figures of
+the slot-name repair"), and ``signoff`` on it with its views committed
+(cfd20b2) ended with SIGNOFF FAIL: 25 checks passed, ``antenna``,
+``electrical``, ``slack`` and ``clocks`` failed (section 10.18), and
+``mutants`` stayed open on its pending row (section 10.19). The committed views are R40's, and the figures of
 sections 10.1, 10.18 and 10.19 are R40's. R39, the layout of the function
 repairs before the slot-name repair, came closer (section 10.18).
 

@@ -31,7 +31,8 @@ failed).
 **Main is not signed off.** Release 1.2 (commit 5725ce8, run R35 on 1576bcc)
 stays the last build that `signoff` passed (SIGNOFF PASS), on the RTL before
 the repairs, with the idle ratio as its known miss. No release was cut from
-main. CI (`.ci/run`, whose test command is `make ci`) last passed on f39e290.
+main. CI (`.ci/run`, whose test command is `make ci`) last passed on f39e290
+at its landing, and `.ci/run` passed in a clean clone of 231f38d.
 
 ## Targets and results
 
