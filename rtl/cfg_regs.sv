@@ -30,6 +30,7 @@ module cfg_regs #(
   input  logic [NUM_FINGERS-1:0][7:0]       cfg_tn,
 
   output logic                              run,
+  output logic                              stop_toggle,
   output logic                              cm_enable,
   output logic [NUM_FINGERS-1:0]            assigned,
   output logic [5:0]                        bank_active,
@@ -242,6 +243,16 @@ module cfg_regs #(
     end else if (write & global_page & (word == WORD_CTRL)) begin
       run       <= hwdata_held[0];
       cm_enable <= hwdata_held[1];
+    end
+  end
+
+  // Each write that clears run flips stop_toggle, so the reference timer sees
+  // a stop that ends before its next sample.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_toggle <= 1'b0;
+    end else if (write & global_page & (word == WORD_CTRL) & run & ~hwdata_held[0]) begin
+      stop_toggle <= ~stop_toggle;
     end
   end
 

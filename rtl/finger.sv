@@ -17,6 +17,7 @@ module finger #(
   input  logic [16:0] hc,
   input  logic        ref_first_half,
   input  logic        ref_num_valid,
+  input  logic        ref_after_stop,
   input  logic [9:0]  ref_last_num,
   input  logic [9:0]  ref_next_num,
   input  logic [15:0] ref_last_cm,
@@ -409,19 +410,20 @@ module finger #(
     end
   end
 
-  // ref_num_valid stays high from the first numbered frame of a run to the
-  // first sample after run is cleared, so a chip taken while it is low ends
-  // the numbering. The frame in progress then hands off nothing more, and no
-  // symbol numbered before a restart reaches the banks after it.
+  // ref_num_valid is low at the first sample after run is cleared, and
+  // ref_after_stop is high at the sample after that, so the first chip of
+  // either phase after a stop ends the numbering. The frame in progress then
+  // hands off nothing more, and no symbol numbered before a restart reaches
+  // the banks after it.
   always_ff @(posedge gclk) begin
     if (preload) begin
       frame_numbered <= 1'b0;
-    end else if (chip_go && (frame_start || !ref_num_valid)) begin
-      frame_numbered <= ref_num_valid;
+    end else if (chip_go && (frame_start || !ref_num_valid || ref_after_stop)) begin
+      frame_numbered <= ref_num_valid & (frame_start | !ref_after_stop);
     end
   end
 
-  assign numbered = frame_numbered & ref_num_valid;
+  assign numbered = frame_numbered & ref_num_valid & !ref_after_stop;
 
   always_ff @(posedge gclk) begin
     if (chip_go && (frame_start || dpch_last)) begin

@@ -68,6 +68,7 @@ module rake #(
   logic                  core_alive;
 
   logic                  run;
+  logic                  stop_toggle;
   logic                  cm_enable;
   logic [N-1:0]          assigned;
   logic [5:0]            bank_active;
@@ -90,6 +91,7 @@ module rake #(
   logic [16:0]           hc;
   logic                  ref_first_half;
   logic                  ref_num_valid;
+  logic                  ref_after_stop;
   logic [9:0]            ref_last_num;
   logic [9:0]            ref_next_num;
   logic [15:0]           ref_last_cm;
@@ -431,6 +433,7 @@ module rake #(
     .cfg_code         (cfg_code),
     .cfg_tn           (cfg_tn),
     .run              (run),
+    .stop_toggle      (stop_toggle),
     .cm_enable        (cm_enable),
     .assigned         (assigned),
     .bank_active      (bank_active),
@@ -481,6 +484,7 @@ module rake #(
     .smp_valid      (smp_valid),
     .smp_frame      (smp_frame),
     .run            (run),
+    .stop_toggle    (stop_toggle),
     .sf_log         (sf_log),
     .t_ref          (t_ref),
     .deskew         (deskew),
@@ -491,6 +495,7 @@ module rake #(
     .hc             (hc),
     .ref_first_half (ref_first_half),
     .ref_num_valid  (ref_num_valid),
+    .ref_after_stop (ref_after_stop),
     .ref_last_num   (ref_last_num),
     .ref_next_num   (ref_next_num),
     .ref_last_cm    (ref_last_cm),
@@ -536,6 +541,7 @@ module rake #(
       .hc             (hc),
       .ref_first_half (ref_first_half),
       .ref_num_valid  (ref_num_valid),
+      .ref_after_stop (ref_after_stop),
       .ref_last_num   (ref_last_num),
       .ref_next_num   (ref_next_num),
       .ref_last_cm    (ref_last_cm),

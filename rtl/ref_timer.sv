@@ -8,6 +8,7 @@ module ref_timer (
   input  logic             smp_valid,
   input  logic             smp_frame,
   input  logic             run,
+  input  logic             stop_toggle,
   input  logic [2:0]       sf_log,
   input  logic [7:0]       t_ref,
   input  logic [11:0]      deskew,
@@ -18,6 +19,7 @@ module ref_timer (
   output logic [16:0]      hc,
   output logic             ref_first_half,
   output logic             ref_num_valid,
+  output logic             ref_after_stop,
   output logic [9:0]       ref_last_num,
   output logic [9:0]       ref_next_num,
   output logic [15:0]      ref_last_cm,
@@ -46,6 +48,31 @@ module ref_timer (
   function automatic logic [3:0] symbol_log(input logic [2:0] sf, input logic sf2);
     return {1'b0, sf} + 4'd2 - {3'b000, sf2 & (sf != 3'd0)};
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stop at the next sample
+  // ---------------------------------------------------------------------------
+  // A stop that ends before the next sample still stops the timelines there,
+  // because two CTRL writes back to back leave run low for only 12 or 13
+  // cycles. The fingers that take the sample after it as their chip see the
+  // stop through ref_after_stop.
+  logic stop_seen;
+  logic run_now;
+  logic sample_stopped;
+
+  assign run_now = run & (stop_toggle == stop_seen);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_seen      <= 1'b0;
+      sample_stopped <= 1'b1;
+      ref_after_stop <= 1'b1;
+    end else if (smp_valid) begin
+      stop_seen      <= stop_toggle;
+      sample_stopped <= !run_now;
+      ref_after_stop <= sample_stopped;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Reference counters, one step per sample
@@ -106,7 +133,7 @@ module ref_timer (
   assign cm_index_step = (cm_index == cm_length) ? cm_repeat : cm_index + 3'd1;
 
   always_comb begin
-    if (!run || !cm_enable) begin
+    if (!run_now || !cm_enable) begin
       cm_index_next = 3'd0;
     end else if (frame_start) begin
       cm_index_next = cm_index_step;
@@ -115,8 +142,8 @@ module ref_timer (
     end
   end
 
-  assign next_cm_next    = (run && cm_enable) ? cm_pattern[cm_index_next] : 16'h0000;
-  assign last_valid_next = run & (last_valid | frame_start);
+  assign next_cm_next    = (run_now && cm_enable) ? cm_pattern[cm_index_next] : 16'h0000;
+  assign last_valid_next = run_now & (last_valid | frame_start);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,7 +161,7 @@ module ref_timer (
       cm_index       <= cm_index_next;
       ref_next_cm    <= next_cm_next;
       last_valid     <= last_valid_next;
-      ref_num_valid  <= run & (last_valid_next | !first_half_next);
+      ref_num_valid  <= run_now & (last_valid_next | !first_half_next);
     end
   end
 
@@ -149,7 +176,7 @@ module ref_timer (
       ref_last_count <= 15'd0;
       ref_next_count <= 15'd0;
       ref_last_cm    <= 16'h0000;
-    end else if (smp_valid && !run) begin
+    end else if (smp_valid && !run_now) begin
       ref_next_count <= 15'd0;
       ref_last_cm    <= 16'h0000;
     end else if (smp_valid && frame_start) begin
@@ -190,7 +217,7 @@ module ref_timer (
     if (!rst_n) begin
       read_step <= 1'b0;
     end else begin
-      read_step <= smp_valid & (run | rd_valid);
+      read_step <= smp_valid & (run_now | rd_valid);
     end
   end
 
@@ -210,7 +237,7 @@ module ref_timer (
 
   assign rd_cm_next    = rd_start ? ref_last_cm : rd_cm;
   assign rd_num_now    = rd_start ? ref_last_count : rd_num;
-  assign rd_valid_next = run & (rd_start ? last_valid : rd_valid);
+  assign rd_valid_next = run_now & (rd_start ? last_valid : rd_valid);
   assign rd_mask       = 9'((10'd1 << symbol_log(sf_log, rd_cm_next[15])) - 10'd1);
 
   // A symbol ends on the first half-chip of its last chip
@@ -284,7 +311,7 @@ module ref_timer (
     if (!rst_n) begin
       ref_frame <= 1'b0;
     end else begin
-      ref_frame <= smp_valid & run & frame_start;
+      ref_frame <= smp_valid & run_now & frame_start;
     end
   end
 
