@@ -324,8 +324,9 @@ timing_line repaired
 # Antenna diodes
 # ------------------------------------------------------------------------------
 # The diodes that the antenna report of detailed routing asks for join the
-# same round, and every net whose pins changed or moved is routed again. A
-# second round of diodes follows if the check still finds nets.
+# same round, and every net whose pins changed or moved is routed again. Up
+# to two more rounds of diodes follow while the check still finds nets (R40:
+# 2 nets left after the second).
 add_report_diodes $flow_out/$eco_from.antenna.rpt
 global_connect
 detailed_placement
@@ -333,13 +334,13 @@ check_placement
 unroute_changed $places
 global_route -end_incremental
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   detailed_route \
     -output_drc $flow_out/$eco_to.drc.rpt \
     -verbose 1
   set report $flow_out/$eco_to.antenna.rpt
   check_antennas -report_file $report
-  if {[antenna_nets $report] == 0 || $round == 2} break
+  if {[antenna_nets $report] == 0 || $round == 3} break
   set places [snapshot]
   add_report_diodes $report
   global_connect

@@ -2,7 +2,7 @@
 # 11_final.tcl  Fill cells and the hand-off database, DEF and netlist
 # ------------------------------------------------------------------------------
 source [file dirname [info script]]/setup.tcl
-open_stage 10_eco2
+open_stage 10_eco3
 source $flow_dir/clock_tree.tcl
 read_tree_constraints
 

@@ -66,19 +66,42 @@ foreach inst $held {
 # ------------------------------------------------------------------------------
 # Scan replacement gave every tied pin its own tie cell. Neighbouring pins now
 # share one, up to the kit's fanout limit of eight, within rows of four cell
-# heights and 40 um, and the tie moves to the middle of its loads.
+# heights and 40 um, and the tie moves to the middle of its loads. A tied SRAM
+# pin keeps its own tie beside the pin, because a shared one drove a wire
+# along the pin edge and broke the SRAM's slew limit (R40: 49 pins of bank 4).
 proc share_ties {master_name port_name} {
   set block [ord::get_db_block]
   set band  [um 15.12]
   set reach [um 40.0]
+  set clear [um 11.34]
   set ties {}
+  set own 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
     set net [[$inst findITerm $port_name] getNet]
     if {$net eq "NULL"} continue
     set loads [lmap term [$net getITerms] {expr {[$term getInst] eq $inst ? [continue] : $term}}]
     if {![llength $loads]} continue
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set first [lindex $loads 0]
+    if {[[[$first getInst] getMaster] isBlock]} {
+      if {[llength $loads] != 1} {
+        error "[$inst getName] ties [llength $loads] pins with an SRAM pin"
+      }
+      lassign [$first getAvgXY] found x y
+      if {!$found} {
+        error "no position for [[$first getInst] getName]/[[$first getMTerm] getName]"
+      }
+      set box [[$first getInst] getBBox]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $clear - [[$inst getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $clear}]
+      }
+      $inst setLocation $x $y
+      incr own
+      continue
+    }
+    lassign [[$first getInst] getLocation] x y
     lappend ties [list [expr {$y / $band}] $x $inst $net $loads]
   }
   set ties [lsort -integer -index 0 [lsort -integer -index 1 $ties]]
@@ -86,6 +109,7 @@ proc share_ties {master_name port_name} {
   set before [llength $ties]
   set after 0
   set keeper ""
+  set kept {}
   foreach tie $ties {
     lassign $tie row x inst net loads
     if {$keeper ne "" && $row == $keeper_row && $x - $keeper_x <= $reach
@@ -100,6 +124,7 @@ proc share_ties {master_name port_name} {
       continue
     }
     set keeper $inst
+    lappend kept $inst
     set keeper_row $row
     set keeper_x $x
     set keeper_net $net
@@ -107,9 +132,8 @@ proc share_ties {master_name port_name} {
     incr after
   }
 
-  # Each tie to the middle of its loads
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} continue
+  # Each shared tie to the middle of its loads
+  foreach inst $kept {
     set net [[$inst findITerm $port_name] getNet]
     set xs {}
     set ys {}
@@ -124,7 +148,7 @@ proc share_ties {master_name port_name} {
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     $inst setLocation $x $y
   }
-  puts "Ties: $before $master_name cells shared as $after"
+  puts "Ties: $before $master_name cells shared as $after, $own beside SRAM pins"
 }
 share_ties [lindex $tie_high 0] [lindex $tie_high 1]
 share_ties [lindex $tie_low 0] [lindex $tie_low 1]

@@ -120,7 +120,14 @@ $(FLOW_OUT)/10_eco2.inputs: $(FLOW_OUT)/10_eco.odb flow/10_eco.tcl $(TREE_KIT) $
 $(FLOW_OUT)/10_eco2.odb: $(FLOW_OUT)/10_eco2.inputs
 	$(call run_stage,ECO_FROM=10_eco ECO_TO=10_eco2 EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) flow/10_eco.tcl)
 
-$(FLOW_OUT)/11_final.inputs: $(FLOW_OUT)/10_eco2.odb flow/11_final.tcl $(TREE_KIT) FORCE
+# A third round mends the hold misses and antennas that the second leaves
+# after rerouting its own changes (trial E2 on R40)
+$(FLOW_OUT)/10_eco3.inputs: $(FLOW_OUT)/10_eco2.odb flow/10_eco.tcl $(TREE_KIT) $(FUNC_SDC) $(EXTRACT_RULES) FORCE
+	$(call record_inputs)
+$(FLOW_OUT)/10_eco3.odb: $(FLOW_OUT)/10_eco3.inputs
+	$(call run_stage,ECO_FROM=10_eco2 ECO_TO=10_eco3 EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) flow/10_eco.tcl)
+
+$(FLOW_OUT)/11_final.inputs: $(FLOW_OUT)/10_eco3.odb flow/11_final.tcl $(TREE_KIT) FORCE
 	$(call record_inputs)
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/11_final.inputs
 	@echo "11_final: running"
@@ -142,7 +149,7 @@ place:        $(FLOW_OUT)/7_dpl.odb
 cts:          $(FLOW_OUT)/8_cts.odb
 grt:          $(FLOW_OUT)/9_grt.odb
 drt:          $(FLOW_OUT)/10_drt.odb
-eco:          $(FLOW_OUT)/10_eco2.odb
+eco:          $(FLOW_OUT)/10_eco3.odb
 final:        $(FLOW_OUT)/final.odb
 gds:          $(FLOW_OUT)/final.gds
 
