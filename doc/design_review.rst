@@ -131,14 +131,14 @@ DR-24  serious   Cell B starts its DPCH frame 1,000 chips after cell A, with    
                  record of the earlier field end, so it waits for E, and slot
                  1 fails in the same way. Every later slot is a third slot,
                  so no command is sent until E is unassigned.
-DR-25  serious   Cells as in DR-24, with E on A and finger G on B, both          No fix. The case breaks the rule that ``CTRL.run`` stays low      scratch simulation of the
-                 numbered. E opens and closes the round of slot 0 near 384       until at least one sample has been taken (specification,          AHB-Lite bridge at the rated
-                 chips, and G starts running at 1,000 chips, so it joins from    section 12). Two ``CTRL`` writes back to back take effect 12 or   clocks, all 13 hclk phases;
-                 slot 1. ``CTRL.run`` is cleared and set again between two       13 core_clk edges apart at the rated clocks, fewer than the 16    the case itself not simulated
-                 samples, so the numbering runs on, but the set clears the       cycles between samples, so software must put an access between
-                 slots of the last two rounds. G's field end of slot 0 at        them. A read of ``STATUS`` between them gives 24 or 25 edges,
-                 1,384 chips then opens a second round of slot 0 with E as       which always holds a sample.
-                 one of its fingers. E's field end has passed, so the round
-                 never closes, the round of slot 1 waits behind it in slot
-                 order, and no command is sent until E is unassigned.
+DR-25  serious   Cells as in DR-24, with E on A and finger G on B, both          A stop takes effect in the timelines at the first sample after    long bench run stop_pair (bench
+                 numbered. E opens and closes the round of slot 0 near 384       the clearing write, even when ``CTRL.run`` is set again before    cases document, section 3.7)
+                 chips, and G starts running at 1,000 chips, so it joins from    it, and in each finger at its first chip after the write
+                 slot 1. ``CTRL.run`` is cleared and set again between two       (specification, sections 3.2 and 4.1). The numbering restarts,
+                 samples, so the numbering runs on, but the set clears the       G's field end of slot 0 is a gap, and no second round of slot 0
+                 slots of the last two rounds. G's field end of slot 0 at 1,384  opens.
+                 chips then opens a second round of slot 0 with E as one of its
+                 fingers. E's field end has passed, so the round never closes,
+                 the round of slot 1 waits behind it in slot order, and no
+                 command is sent until E is unassigned.
 =====  ========  ==============================================================  ================================================================  ===============================

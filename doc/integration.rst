@@ -1185,12 +1185,10 @@ of the bench cases document (sections 3.2 to 3.6), ``make combiner-bench``,
 * The two-round TPC unit and the jump clear were reviewed only after the RTL
   was written (design review, section 4). DR-24, a restart between two cells'
   frame starts, is settled by the membership rule of specification section 9,
-  which was read in the TPC unit and not simulated. DR-25 needs a stop shorter
-  than one sample, which specification section 12 does not allow. Two
-  ``CTRL`` writes back to back can land between two samples, so the software
-  that stops and restarts the block must put an access between them (design
-  review, row DR-25, with the spacings from a scratch simulation that is kept
-  outside the repository).
+  which was read in the TPC unit and not simulated. DR-25, a stop by two
+  ``CTRL`` writes back to back, is settled by the stop rule of specification
+  sections 3.2 and 4.1 and played by the long bench (bench cases document,
+  section 3.7).
 * The mutant check gives 24 of 30 against 26 (bench cases document, section
   4.1). Survivors 0, 10, 14, 28 and 29 are proved or argued there. Survivor 5,
   which needs two neighbouring slots to open on one edge and every finger to

@@ -157,7 +157,10 @@ for its next frame start. Until that first frame start the reference timeline's
 position is taken from hc and the T_ref written at the time, so a T_ref written
 after the reset counts from the current hc. Clearing ``CTRL.run`` stops both
 timelines and the soft-bit stream, and setting it again restarts the numbering.
-A DPCH frame that starts while ``CTRL.run`` is low is not numbered.
+The stop takes effect at the first sample taken after the edge at which the
+write takes effect, even when ``CTRL.run`` is set again before that sample, so
+a stop of any length restarts the numbering. A DPCH frame that starts while
+``CTRL.run`` is low, or on that sample, is not numbered.
 
 The read timeline is the reference DPCH timeline delayed by the deskew depth D
 (``DESKEW.depth``, 1 to 2,560 chips). It ends symbol k exactly D chips after the
@@ -216,6 +219,8 @@ Clearing ``CTRL.run`` ends the numbering of every finger's frame. A finger hands
 off no DPCH symbol whose last chip is taken at or after the edge at which the
 write takes effect, and none until its first numbered DPCH frame start after
 ``CTRL.run`` is set again. Its TPC fields in between end as gaps (section 12).
+The finger ends its numbering at the first of the two samples after that edge
+that it takes as its chip, even when ``CTRL.run`` is set again before it.
 
 4.2 Codes
 ---------
@@ -804,9 +809,10 @@ The following rules complete the sections above.
   still ends its TPC field as a gap, so a round never waits for it. These are the
   finger's frames while ``CTRL.run`` is low and until its next numbered frame
   start. A finger that is not yet running ends no TPC field.
-* A stop takes effect in the timelines and the fingers at a sample, so
-  ``CTRL.run`` must stay low until at least one sample has been taken. A shorter
-  stop still sweeps the banks but leaves the numbering running.
+* Two ``CTRL`` writes back to back, which clear and set ``CTRL.run`` 12 or 13
+  core_clk edges apart at the rated clocks, can hold no sample between them.
+  The stop still takes effect at the next sample (sections 3.2 and 4.1), so
+  the numbering restarts as after a longer stop, and the banks are swept.
 * If a finished symbol is still waiting when the next one finishes, the new one
   replaces it. Within the stated load this never happens.
 * Clearing ``CTRL.run`` still produces the symbols that the read timeline has

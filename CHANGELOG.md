@@ -43,6 +43,11 @@ Function repairs
   reference frame start after the newest opening, so fingers that return in a
   frame whose first symbol number repeats (eight frames later at SF4) get a
   command for every slot (12).
+- A stop takes effect in the timelines at the first sample after the write
+  that clears `CTRL.run`, even when `CTRL.run` is set again before it, and in
+  each finger at its first chip after that write. Two `CTRL` writes back to
+  back, 12 or 13 core_clk edges apart, now stop and restart the numbering as
+  a longer stop does (3.2, 4.1, 12).
 
 Documents
 - A finger whose field end of slot s came before the opening is not one of

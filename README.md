@@ -74,7 +74,7 @@ and its record.
 - Idle power ratio 15.7% against 15%, in `signoff/pending` (10.1).
 - Starting utilization 55.26% against 52% within 1%, in `signoff/pending` (section 10).
 - Mutant check 24 of 30 against 26, in `signoff/pending` (10.12, 10.19).
-- Open points of the function repairs: a quick reassignment while leaving fingers' symbols are taken out, cases that the model refuses, and a stop that needs an access between its two `CTRL` writes (10.19).
+- Open points of the function repairs: a quick reassignment while leaving fingers' symbols are taken out, and cases that the model refuses (10.19).
 - Units not in their planned regions, because fences and regions broke the placer (10.2).
 - Cell count above the plan's 32,000 (10.3, specification section 1.1).
 - No metal fill, and metal density not checked (10.4).
