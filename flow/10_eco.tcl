@@ -231,6 +231,63 @@ proc split_slow_bank_gates {limit_ns} {
 }
 
 # ------------------------------------------------------------------------------
+# Far sinks of clock leaf nets
+# ------------------------------------------------------------------------------
+# A tree leaf can keep a sink far from its buffer. In R40, tpc_end of finger 7
+# sat 360 um from its leaf buffer and saw 262 ps of clock slew at typical,
+# against 150. The sinks of a buffer-driven leaf net whose slew is above the
+# limit on the extraction move to a drive 4 buffer halfway between the leaf
+# buffer and them.
+proc repeat_far_clock_sinks {limit_ns} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_repeater_*]]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set far {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set far {}
+        break
+      }
+      set pin [get_pins [plain_name $inst]/[[$term getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit_ns} {
+        lappend far $term
+      }
+    }
+    if {![llength $far]} continue
+
+    set name  clock_repeater_$count
+    set cell  [odb::dbInst_create $block $master $name]
+    set local [odb::dbNet_create $block ${name}_out]
+    $local setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $local
+    set xs {}
+    set ys {}
+    foreach term $far {
+      $term disconnect
+      $term connect $local
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $cell setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $cell setPlacementStatus PLACED
+    puts [format "  %s: %d sinks of %s" $name [llength $far] [$net getName]]
+    incr count
+  }
+  puts "Clock repeaters: $count"
+}
+
+# ------------------------------------------------------------------------------
 # Port registers early on the clock
 # ------------------------------------------------------------------------------
 # A port register early on the clock gets delay cells in front of its clock
@@ -308,6 +365,7 @@ global_route -start_incremental
 buffer_sram_inputs [expr {0.85 * 0.5952}]
 buffer_sram_outputs [expr {0.9 * 0.064}]
 split_slow_bank_gates 0.225
+repeat_far_clock_sinks 0.2
 delay_early_port_registers 0.3
 repair_design -slew_margin 5 -cap_margin 5
 # Buffer removal is left out: the repair's first move on R39 removed a
