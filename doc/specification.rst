@@ -157,9 +157,9 @@ for its next frame start. Until that first frame start the reference timeline's
 position is taken from hc and the T_ref written at the time, so a T_ref written
 after the reset counts from the current hc. Clearing ``CTRL.run`` stops both
 timelines and the soft-bit stream, and setting it again restarts the numbering.
-The stop takes effect at the first sample taken after the edge at which the
-write takes effect, even when ``CTRL.run`` is set again before that sample, so
-a stop of any length restarts the numbering. A DPCH frame that starts while
+The stop takes effect at the first sample taken at or after the edge at which
+the write takes effect, even when ``CTRL.run`` is set again before that sample,
+so a stop of any length restarts the numbering. A DPCH frame that starts while
 ``CTRL.run`` is low, or on that sample, is not numbered.
 
 The read timeline is the reference DPCH timeline delayed by the deskew depth D
@@ -219,8 +219,9 @@ Clearing ``CTRL.run`` ends the numbering of every finger's frame. A finger hands
 off no DPCH symbol whose last chip is taken at or after the edge at which the
 write takes effect, and none until its first numbered DPCH frame start after
 ``CTRL.run`` is set again. Its TPC fields in between end as gaps (section 12).
-The finger ends its numbering at the first of the two samples after that edge
-that it takes as its chip, even when ``CTRL.run`` is set again before it.
+The finger ends its numbering at the first of the two samples taken at or
+after that edge that it takes as its chip, even when ``CTRL.run`` is set again
+before it.
 
 4.2 Codes
 ---------

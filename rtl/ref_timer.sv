@@ -237,7 +237,9 @@ module ref_timer (
 
   assign rd_cm_next    = rd_start ? ref_last_cm : rd_cm;
   assign rd_num_now    = rd_start ? ref_last_count : rd_num;
-  assign rd_valid_next = run_now & (rd_start ? last_valid : rd_valid);
+  // The read step comes a cycle after its sample, when stop_seen has already
+  // caught up, so it takes the stop from sample_stopped.
+  assign rd_valid_next = run_now & !sample_stopped & (rd_start ? last_valid : rd_valid);
   assign rd_mask       = 9'((10'd1 << symbol_log(sf_log, rd_cm_next[15])) - 10'd1);
 
   // A symbol ends on the first half-chip of its last chip
