@@ -184,7 +184,7 @@ combiner-bench: $(COMBINER_OUT)/obj/combiner_tb
 # one reference frame that repeats. tpc_return is also an extra bench of
 # signoff. The status is non-zero when a run fails or cannot build or end.
 LONG_OUT     ?= build/long
-LONG_RUNS    ?= tpc_return
+LONG_RUNS    ?= tpc_return stop_pair
 LONG_SOURCES  = $(PROBE_MODELS) $(PROBE_RTL) tests/long/long_tb.sv
 
 .PHONY: long-bench

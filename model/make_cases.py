@@ -11,7 +11,7 @@ import numpy as np
 
 from model import rake_model as rm
 from model.codes import FRAME_CHIPS, gold_chips, ovsf_chips, x_seed
-from model.rake_model import Hold, Read, Write
+from model.rake_model import Hold, Read, StopPair, Write
 from model.signal import SLOTS_PER_FRAME, Cell, Downlink, Path, antenna_samples, frame_symbols
 
 CASE_ROOT   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -914,9 +914,36 @@ def tpc_return(num_fingers):
     return scenario
 
 
+def stop_pair(num_fingers):
+    # Two paths of each of two cells at SF32, one finger of each chip phase
+    # on each cell, every DPCH frame starting late in the reference frame.
+    # Each stop is a pair of CTRL writes back to back and lands between two
+    # rounds. The first holds sample 136,401, in the second half of reference
+    # frame 1, so the fingers run again from their next frame start with
+    # next_num 0. The second holds no sample and lands in the first half of
+    # reference frame 3. The input repeats every reference frame.
+    bits = tuple(slot % 15 % 3 == 0 for slot in range(30))
+    link = Downlink(32, tpc_first=40, tpc_length=2, data_seed=1919, tpc_bits={0: bits, 1: bits})
+    cells = {
+        0: Cell(768, 48, 136, 5, 0, 8, 12, (Path(0, 0.55 + 0.20j), Path(7, -0.25 + 0.30j))),
+        1: Cell(784, 1300, 134, 9, 1, 8, 12, (Path(0, -0.35 + 0.45j), Path(13, 0.30 + 0.15j))),
+    }
+    fingers = [Finger(0, 0, 0), Finger(1, 0, 1), Finger(2, 1, 0), Finger(3, 1, 1)]
+    scenario = Scenario("stop_pair", cells, link, 369400, sigma=512, seed=1020, t_ref=0, depth=256,
+                        scale=(3, 7, 1), threshold=0, fingers=fingers, banks=0x03, periodic=True)
+    scenario.timed = [
+        StopPair(136400, 12),
+        Read(136404, rm.CTRL),
+        StopPair(254000, 19),
+        Read(254004, rm.CTRL),
+    ]
+    scenario.finals = final_reads(368600, [0, 1])
+    return scenario
+
+
 RUNS = (workload, idle, partial, handover, window, schedule, resets, config, compressed,
         backpressure, tpc, core_reset, restart, jump, lowered, tpc_join, tpc_format, tpc_fill,
-        tpc_again, jump_edge, tpc_zero, tpc_leave, tpc_pair, tpc_return)
+        tpc_again, jump_edge, tpc_zero, tpc_leave, tpc_pair, tpc_return, stop_pair)
 
 
 # ------------------------------------------------------------------------------

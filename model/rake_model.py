@@ -57,6 +57,7 @@ END          = 6
 READ_MASKED  = 7
 CORE_RESET   = 8
 TIMED_WRITE  = 9
+STOP_PAIR    = 10
 
 # ------------------------------------------------------------------------------
 # Timing of the model
@@ -99,6 +100,15 @@ TIMED_EARLIEST    = 8
 TIMED_LATEST      = 47
 RECHECK_BEFORE    = 4
 RECHECK_AFTER     = 2
+
+# A stop made by two CTRL writes back to back. The second write takes effect
+# 12 or 13 edges after the first, and a read is still produced when its sample
+# is taken at least three edges before the first.
+PAIR_GAP          = 12
+PAIR_SPREAD       = 1
+READ_STOP_EDGES   = 3
+PAIR_READ_MARGIN  = 3
+PAIR_OPEN_MARGIN  = 2
 
 # Open windows of the mid-run settings, in cycles before the edge at which a
 # write takes effect. An item taken inside one may use either value. The slot
@@ -156,6 +166,13 @@ class Read:
 class Hold:
     index: int
     samples: int
+
+
+@dataclass
+class StopPair:
+    index: int
+    cycle: int
+    address: int = CTRL
 
 
 # Latency classes of a TPC command, as carried in tpc.hex
@@ -316,6 +333,18 @@ def taken_edge(time):
     return SAMPLE_CYCLES * time + TAKE_CYCLES
 
 
+def stopped_sample(edge):
+    """First sample taken at or after the edge at which CTRL.run is cleared."""
+    return -(-(edge - TAKE_CYCLES) // SAMPLE_CYCLES)
+
+
+def forget_sample(edge):
+    """First sample whose field end opens a round after the TPC unit forgets at
+    the edge after `edge`, the earlier edge at which CTRL.run is set again."""
+    last = edge + PAIR_SPREAD + 1
+    return (last - ROUND_OPEN_CYCLES) // SAMPLE_CYCLES + 1
+
+
 def scale_fields(value):
     return {"weight_shift": value & 0xF, "comb_shift": (value >> 8) & 0xF, "est_k": (value >> 16) & 7}
 
@@ -421,6 +450,19 @@ class Bus:
         landing = SAMPLE_CYCLES * request.index + request.cycle
         self.controls.append((request.index, what, value, landing))
 
+    def stop_pair(self, request):
+        # CTRL.run cleared and set again with cm_enable kept, the first write
+        # landing on the edge given and the second 12 or 13 edges later
+        value = self.values[CTRL]
+        if request.index == 0 or not value & 1:
+            raise AmbiguousCase(f"stop pair at {request.index}: CTRL.run is not set")
+        if not TIMED_EARLIEST <= request.cycle <= TIMED_LATEST:
+            raise AmbiguousCase(f"stop pair at {request.index}: cycle {request.cycle} out of range")
+        edge = SAMPLE_CYCLES * request.index + request.cycle
+        self.controls.append((request.index, "run", False, edge))
+        self.controls.append((request.index, "run", True, edge + PAIR_GAP))
+        self.events.append(Event(request.index, STOP_PAIR, CTRL, value, request.cycle))
+
     def assign(self, index, new):
         old = self.values[ASSIGN]
         for finger in range(self.num_fingers):
@@ -468,13 +510,22 @@ class Timeline:
     rx_frame marks, the CTRL.run changes and the lowered T_ref and D. The SF
     stays as set at index 0."""
 
-    def __init__(self, settings, count, marks=(0,), runs=None, t_refs=(), depths=()):
+    def __init__(self, settings, count, marks=(0,), runs=None, t_refs=(), depths=(), pairs=()):
         self.settings = settings
         self.count = count
         sf = settings.sf_effective
         self.per_frame = FRAME_CHIPS // sf
         self.problems = []
         self.runs = sorted(runs) if runs is not None else [(-1, settings.run)]
+
+        # CTRL.run by sample. A plain write holds from the sample after its
+        # index. A stop pair stops exactly the first sample taken at or after
+        # its first edge, even when the second write lands before that sample.
+        self.pair_edges = {stopped_sample(edge): edge for edge in pairs}
+        self.run_changes = [(effective_run(index), running) for index, running in self.runs]
+        for stop in self.pair_edges:
+            self.run_changes += [(stop, False), (stop + 1, True)]
+        self.run_changes.sort()
         self.t_refs = [(-1, settings.t_ref)] + sorted((effective_time(index), value) for index, value in t_refs)
         self.depths = [(-1, settings.depth)] + sorted((effective_time(index), value) for index, value in depths)
         for changes, what in ((self.t_refs, "T_ref"), (self.depths, "D")):
@@ -522,11 +573,18 @@ class Timeline:
             for time, _ in self.runs[1:]:
                 if abs(time - start) <= WRITE_AFTER + 2:
                     self.problems.append((start, "reference frame starts as CTRL.run changes"))
+            for stop in self.pair_edges:
+                if abs(stop - start) <= WRITE_AFTER:
+                    self.problems.append((start, "reference frame starts at a stop pair"))
 
-        # A stop must last past a sample, or the numbering runs on
+        # A plain stop must last past a sample, or the numbering runs on
         for (first, _), (second, _) in zip(self.runs[1:], self.runs[2:]):
             if second - first <= WRITE_BEFORE + WRITE_AFTER:
                 self.problems.append((second, "CTRL.run set again as it is cleared"))
+        for time, _ in self.runs[1:]:
+            for stop in self.pair_edges:
+                if abs(effective_run(time) - stop) <= WRITE_BEFORE + WRITE_AFTER:
+                    self.problems.append((time, "CTRL.run written beside a stop pair"))
 
         # Reference symbol ends, numbered one by one on the read timeline. An
         # hc frame start sets the reference count to 76,800 - 512 T_ref, so an
@@ -568,7 +626,14 @@ class Timeline:
                     if time <= next_read + 1:
                         self.problems.append((time, "read as the read timeline starts a frame"))
                     break
-                if stop is not None and time >= stop - 1:
+                if stop in self.pair_edges:
+                    # A read is produced when its sample was taken three edges before the stop
+                    edge = self.pair_edges[stop]
+                    if taken_edge(time) > edge - READ_STOP_EDGES - PAIR_READ_MARGIN and time <= stop:
+                        self.problems.append((time, "read as a stop pair clears CTRL.run"))
+                    if taken_edge(time) > edge - READ_STOP_EDGES:
+                        break
+                elif stop is not None and time >= stop - 1:
                     if time <= stop + 2:
                         self.problems.append((time, "read as CTRL.run is cleared"))
                     break
@@ -589,6 +654,9 @@ class Timeline:
         # r after each read, stop and jump
         changes = [(time, 1, number) for time, number in zip(self.reads, self.read_numbers)]
         changes += [(time, 0, 1023) for time, running in self.runs[1:] if not running]
+        # A symbol handed off before a stop pair is judged against the read
+        # before it, and none is handed off in the samples after it
+        changes += [(stop + BANK_LATE, 0, 1023) for stop in self.pair_edges]
         changes += [(jump.time, 0, jump.numbers[-1]) for jump in self.jumps]
         changes.sort()
         self.r_times = [time for time, *_ in changes]
@@ -626,18 +694,18 @@ class Timeline:
 
     def run_at(self, time):
         running = False
-        for changed, value in self.runs:
-            if effective_run(changed) <= time:
+        for changed, value in self.run_changes:
+            if changed <= time:
                 running = value
         return running
 
     def stopped_between(self, low, high):
-        return any(low < effective_run(time) <= high and not value for time, value in self.runs[1:])
+        return any(low < changed <= high and not value for changed, value in self.run_changes[1:])
 
     def next_stop(self, time):
-        for changed, value in self.runs[1:]:
-            if effective_run(changed) > time and not value:
-                return effective_run(changed)
+        for changed, value in self.run_changes[1:]:
+            if changed > time and not value:
+                return changed
         return None
 
     def last_read_at(self, time):
@@ -797,8 +865,12 @@ def despread_finger(epoch, settings, samples_i, samples_q, problems, formats=Non
         time = completion(first + sf - 1)
         base = frames[frame][1] if frame < len(frames) else None
         if base is not None:
+            # After a stop pair, the first chip of either phase ends the numbering
             halt = timeline.next_stop(frames[frame][0])
-            if halt is not None and time >= halt - WRITE_BEFORE - 1:
+            if halt in timeline.pair_edges:
+                if time >= halt:
+                    base = None
+            elif halt is not None and time >= halt - WRITE_BEFORE - 1:
                 if time <= halt + WRITE_AFTER:
                     problems.append((time, f"symbol of finger {epoch.finger} as CTRL.run is cleared"))
                 base = None
@@ -957,10 +1029,15 @@ class Receiver:
         for jump in self.timeline.jumps:
             self.push(jump.time, 4, -1, ("jump", jump))
         # SCALE, SLOTFMT and RLS_MAP are looked up by edge where they are used
+        self.restart_edges = []
         for index, what, target, value in controls:
             if what in ("scale", "slot_format", "link_sets", "t_ref", "depth"):
                 continue
             time = value // SAMPLE_CYCLES if what == "threshold" else effective_time(index)
+            if what == "run" and value is not None:
+                time = forget_sample(value) if target else stopped_sample(value)
+                if target:
+                    self.restart_edges.append(value)
             self.push(time, 0, -1, (what, index, target, value))
         # A hold that outlasts the run, as one cut by a core reset, never releases
         for hold in holds:
@@ -1022,7 +1099,7 @@ class Receiver:
             low, high = -1, START_GUARD
         self.bank_changes.append((bank, low, high))
 
-    def on_run(self, time, index, running, _):
+    def on_run(self, time, index, running, edge):
         # Symbol numbers restart with run, so the TPC unit forgets the slots of its last rounds
         if running:
             self.answered = []
@@ -1030,12 +1107,16 @@ class Receiver:
             self.forget_at = None
             return
 
-        # A stop drains the stream and then sweeps every active bank
+        # A stop drains the stream and then sweeps every active bank. A symbol
+        # handed off before a stop pair is written before the sweep or not at
+        # all, so only a plain write, which may land two samples late, needs a
+        # margin before it.
         for bank in range(CELLS):
             if self.active[bank]:
                 self.words[bank] = 0
                 self.sweep_end[bank] = time + FIFO_SYMBOLS + SWEEP_SAMPLES
-        self.bank_changes.append((-1, index - WRITE_BEFORE, time + FIFO_SYMBOLS + SWEEP_SAMPLES + BANK_LATE))
+        first = index - WRITE_BEFORE if edge is None else time
+        self.bank_changes.append((-1, first, time + FIFO_SYMBOLS + SWEEP_SAMPLES + BANK_LATE))
 
     def on_jump(self, time, jump):
         # The words that the read timeline passes over are cleared in every active bank
@@ -1212,6 +1293,10 @@ class Receiver:
         else:
             before = after = (number - edge) % 1024
         accept = 1 <= before <= 512
+        # A late symbol just before a stop pair counts as a drop only if it
+        # is granted before the banks close
+        if not accept and any(stop - WRITE_BEFORE <= time < stop for stop in self.timeline.pair_edges):
+            self.problem(time, f"late symbol {number} of finger {finger} as a stop pair closes the banks")
         if accept != (1 <= after <= 512):
             self.problem(time, f"symbol {number} of finger {finger} at the edge of the window")
         if not accept:
@@ -1379,6 +1464,10 @@ class Receiver:
         # A gap, in a gap slot or a frame not numbered, opens no round and leaves no slot behind
         if gap:
             return
+        opening = SAMPLE_CYCLES * time + ROUND_OPEN_CYCLES
+        for edge in self.restart_edges:
+            if edge + 1 - PAIR_OPEN_MARGIN <= opening <= edge + PAIR_SPREAD + 1 + PAIR_OPEN_MARGIN:
+                self.problem(time, f"finger {finger} ends slot {slot} as a stop pair sets CTRL.run again")
         if self.forget_race(time, slot):
             self.problem(time, f"finger {finger} ends slot {slot} as the TPC unit forgets its last rounds")
         if self.answered_before(slot):
@@ -1397,7 +1486,6 @@ class Receiver:
         reliable = {cell: self.flag_at_opening(cell, time) for cell in range(CELLS)}
 
         # The unit holds RLS_MAP from the first TPC symbol, so a write just before opening may go either way
-        opening = SAMPLE_CYCLES * time + ROUND_OPEN_CYCLES
         rls = self.link_sets_at(self.first_tpc_edge(slot, opening), opening, time)
         current = Round(time, slot, members, reliable, rls)
         current.ended[finger] = (time, key, gap)
@@ -1500,6 +1588,9 @@ def simulate(samples_i, samples_q, requests, num_fingers, end, cut=False, marks=
         if isinstance(request, Write):
             bus.write(request)
             last_write = effective_time(request.index)
+        elif isinstance(request, StopPair):
+            bus.stop_pair(request)
+            last_write = effective_time(request.index)
         elif isinstance(request, Read):
             ok, value = bus.read(request)
             event = Event(request.index, READ if ok else READ_ERROR, request.address, value or 0)
@@ -1512,10 +1603,12 @@ def simulate(samples_i, samples_q, requests, num_fingers, end, cut=False, marks=
     settings = bus.settings or Settings.from_registers(bus.values)
     if settings.cm_enable and (count > FRAME_HALF_CHIPS or len(set(marks) | {0}) > 1):
         raise AmbiguousCase("compressed mode is modelled in reference frame 0 only")
-    runs = [(0, settings.run)] + [(index, running) for index, what, running, _ in bus.controls if what == "run"]
+    runs = [(0, settings.run)] + [(index, running) for index, what, running, edge in bus.controls
+                                  if what == "run" and edge is None]
+    pairs = [edge for _, what, running, edge in bus.controls if what == "run" and edge is not None and not running]
     t_refs = [(index, value) for index, what, value, _ in bus.controls if what == "t_ref"]
     depths = [(index, value) for index, what, value, _ in bus.controls if what == "depth"]
-    timeline = Timeline(settings, count, marks, runs, t_refs, depths)
+    timeline = Timeline(settings, count, marks, runs, t_refs, depths, pairs)
 
     # Fingers
     problems = []

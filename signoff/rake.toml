@@ -104,7 +104,7 @@ plusargs = ["+test=stop_sweep"]
 [[extra_bench]]
 top      = "long_tb"
 files    = ["tests/long/long_tb.sv"]
-plusargs = ["+test=tpc_return"]
+plusargs = ["+test=tpc_return", "+test=stop_pair"]
 
 # ------------------------------------------------------------------------------
 # Power workload

@@ -36,8 +36,12 @@ module long_tb;
   localparam int  KIND_READ       = 3;
   localparam int  KIND_END        = 6;
   localparam int  KIND_MASKED     = 7;
+  localparam int  KIND_PAIR       = 10;
+  localparam int  PAIR_EARLIEST   = 8;
+  localparam int  PAIR_LATEST     = 47;
 
   localparam logic [11:0] REG_ID     = 12'h000;
+  localparam logic [11:0] REG_CTRL   = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
 
   // ---------------------------------------------------------------------------
@@ -126,6 +130,13 @@ module long_tb;
   int           first_timed     = 0;
   int           end_index       = -1;
 
+  // clocks
+  real          core_rise         = 0.0;
+  real          core_rise_before  = 0.0;
+  real          hclk_rise         = 0.0;
+  real          hclk_stretch      = 0.0;
+  real          hclk_stretch_from = 0.0;
+
   // core domain
   int           core_cycle      = 0;
   int           core_up         = 0;
@@ -141,6 +152,7 @@ module long_tb;
   bit           tpc_previous    = 1'b0;
 
   // bus events
+  int           event_target [0:MAX_EVENTS-1];
   int           queue_data [0:QUEUE_SIZE-1];
   int           queue_head      = 0;
   int           queue_tail      = 0;
@@ -180,7 +192,9 @@ module long_tb;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     #(CORE_START);
     forever begin
-      core_clk = 1'b1;
+      core_rise_before = core_rise;
+      core_rise        = $realtime;
+      core_clk         = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
@@ -190,10 +204,18 @@ module long_tb;
   initial begin : fabric_clock
     #(HCLK_START);
     forever begin
-      hclk = 1'b1;
+      hclk_rise = $realtime;
+      hclk      = 1'b1;
       #(HCLK_PERIOD / 2.0);
       hclk = 1'b0;
-      #(HCLK_PERIOD / 2.0);
+
+      // A longer low phase only ever adds slack, so a stop pair may stretch one
+      if (hclk_stretch > 0.0 && $realtime > hclk_stretch_from) begin
+        #(HCLK_PERIOD / 2.0 + hclk_stretch);
+        hclk_stretch = 0.0;
+      end else begin
+        #(HCLK_PERIOD / 2.0);
+      end
     end
   end
 
@@ -264,15 +286,19 @@ module long_tb;
                        command_words[n][27:24], command_words[n][23:20]));
     end
 
-    // Only plain writes, reads and the end are played here
+    // Only plain writes, reads, stop pairs and the end are played here
     last_index = 0;
     for (int n = 0; n < num_events; n++) begin
       int kind;
       kind = event_kind(n);
       if (event_index(n) < last_index) fail($sformatf("events.hex line %0d: sample index goes back", n + 1));
       last_index = event_index(n);
-      if (kind != KIND_WRITE && kind != KIND_READ && kind != KIND_END && kind != KIND_MASKED)
+      if (kind != KIND_WRITE && kind != KIND_READ && kind != KIND_END && kind != KIND_MASKED && kind != KIND_PAIR)
         fail($sformatf("events.hex line %0d: kind %0d is not played by this bench", n + 1, kind));
+      if (kind == KIND_PAIR && (last_index == 0 || event_words[n][59:48] != REG_CTRL || !event_words[n][16]))
+        fail($sformatf("events.hex line %0d: stop pair other than a mid-run CTRL write with run set", n + 1));
+      if (kind == KIND_PAIR && (event_words[n][15:0] < PAIR_EARLIEST || event_words[n][15:0] > PAIR_LATEST))
+        fail($sformatf("events.hex line %0d: stop pair at cycle %0d of its sample", n + 1, event_words[n][15:0]));
       if (kind != KIND_END && event_words[n][49:48] != 2'b00)
         fail($sformatf("events.hex line %0d: address not word aligned", n + 1));
       if (kind == KIND_END && end_index < 0) end_index = last_index;
@@ -389,6 +415,7 @@ module long_tb;
         finish_run();
         return;
       end
+      event_target[next_event] = core_cycle + int'(event_words[next_event][15:0]);
       queue_data[queue_tail % QUEUE_SIZE] = next_event;
       queue_tail++;
       next_event++;
@@ -435,6 +462,90 @@ module long_tb;
     finish_run();
   endtask
 
+  // Waits out the data phase in progress, which ends at an edge with HREADY high
+  task automatic data_phase_end(input string prefix, output int response);
+    bit readyout;
+    bit error;
+    for (int cycle = 0; cycle < AHB_TIMEOUT; cycle++) begin
+      @(negedge hclk);
+      readyout = ahb_hreadyout;
+      error    = ahb_hresp;
+      next_cycle();
+      if (!readyout) continue;
+      response = error ? RESP_ERROR : RESP_OKAY;
+      return;
+    end
+    response = RESP_HUNG;
+    fail($sformatf("%s: no response in %0d hclk cycles", prefix, AHB_TIMEOUT));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stop pair
+  // ---------------------------------------------------------------------------
+
+  // The request of the first write opens at the hclk edge after the one that
+  // takes its address, and the write takes effect at the third core_clk edge
+  // after it. One hclk low phase is stretched so that the request edge falls
+  // half a core_clk period before the edge two cycles ahead of the target, as
+  // the locked bench places a timed write. The second write's address phase
+  // is held in the first write's data phase and taken at the edge that ends it.
+  task automatic stop_pair(input int n, input int target);
+    real         period;
+    real         landing;
+    real         request;
+    real         start;
+    real         stretch;
+    int          response;
+    logic [31:0] data;
+    string       prefix;
+
+    prefix = $sformatf("event %0d at sample %0d, stop pair", n + 1, event_index(n));
+    data   = event_words[n][47:16];
+
+    // core_cycle and core_rise are read between edges, where both are settled
+    @(negedge core_clk);
+    period  = core_rise - core_rise_before;
+    landing = core_rise + real'(target - core_cycle) * period;
+    request = landing - 2.5 * period;
+    while (hclk_rise + 4.0 * HCLK_PERIOD <= request) @(posedge hclk);
+    start   = hclk_rise + HCLK_PERIOD;
+    stretch = request - start - 2.0 * HCLK_PERIOD;
+    if (stretch < 0.0) begin
+      fail($sformatf("%s: bus free too late for core cycle %0d", prefix, target - play_start));
+      return;
+    end
+    hclk_stretch_from = start + HCLK_PERIOD / 4.0;
+    hclk_stretch      = stretch;
+
+    // address phase of the first write
+    next_cycle();
+    if ($realtime - DRIVE_DELAY - start > 0.01 || start - $realtime + DRIVE_DELAY > 0.01)
+      fail($sformatf("%s: address phase at %0.3f ns, planned after %0.3f ns", prefix, $realtime, start));
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= REG_CTRL;
+    ahb_hwrite <= 1'b1;
+    next_cycle();
+
+    // data phase of the first, address phase of the second
+    ahb_hwdata <= {data[31:1], 1'b0};
+    data_phase <= 1'b1;
+    data_phase_end({prefix, ", run cleared"}, response);
+    if (response != RESP_OKAY) fail($sformatf("%s: write of 0x%08h not OKAY", prefix, {data[31:1], 1'b0}));
+
+    // data phase of the second
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data;
+    data_phase_end({prefix, ", run set"}, response);
+    if (response != RESP_OKAY) fail($sformatf("%s: write of 0x%08h not OKAY", prefix, data));
+    data_phase <= 1'b0;
+
+    if (hclk_stretch != 0.0 || core_rise - core_rise_before - period > 0.01 || period - core_rise + core_rise_before > 0.01)
+      fail($sformatf("%s: clocks moved while it was placed", prefix));
+  endtask
+
   task automatic play_event(input int n);
     logic [11:0] address;
     logic [31:0] data;
@@ -446,7 +557,9 @@ module long_tb;
     address = event_words[n][59:48];
     data    = event_words[n][47:16];
     prefix  = $sformatf("event %0d at sample %0d, 0x%03h", n + 1, event_index(n), address);
-    if (event_kind(n) == KIND_WRITE) begin
+    if (event_kind(n) == KIND_PAIR) begin
+      stop_pair(n, event_target[n]);
+    end else if (event_kind(n) == KIND_WRITE) begin
       transfer(1'b1, address, data, response, read_data);
       if (response != RESP_OKAY) fail($sformatf("%s: write of 0x%08h not OKAY", prefix, data));
     end else begin

@@ -966,6 +966,136 @@ def test_restart_gives_gap_fields_and_no_symbols_while_stopped():
     assert len(result.tpc) == 5
 
 
+def test_plain_stop_set_again_within_a_sample_window_is_refused():
+    chosen = settings(sf_log=4, t_ref=2, depth=256)
+    timeline = rm.Timeline(chosen, 20000, runs=[(0, True), (10000, False), (10004, True)])
+    assert (10004, "CTRL.run set again as it is cleared") in timeline.problems
+
+
+# ------------------------------------------------------------------------------
+# Stop made by two CTRL writes back to back
+# ------------------------------------------------------------------------------
+@pytest.mark.parametrize("cycle, stopped, inside", [
+    (12, 10001, True), (17, 10001, True), (18, 10002, False), (20, 10002, False), (28, 10002, True)])
+def test_stop_pair_stops_the_first_sample_taken_at_or_after_its_edge(cycle, stopped, inside):
+    # SF64, T_ref 2, D 256: read k on sample 1,662 + 128 k and the reference
+    # frame starts at 1,024 and 77,824. The second write lands 12 or 13 edges
+    # after the first, before or after the stopped sample, which stops either way.
+    edge = 16 * 10000 + cycle
+    assert rm.stopped_sample(edge) == stopped
+    assert (rm.taken_edge(stopped) < edge + rm.PAIR_GAP) == inside
+    chosen = settings(sf_log=4, t_ref=2, depth=256)
+    timeline = rm.Timeline(chosen, 95000, runs=[(0, True)], pairs=[edge])
+    assert timeline.problems == []
+    assert [timeline.run_at(time) for time in (stopped - 1, stopped, stopped + 1)] == [True, False, True]
+    assert timeline.numbers == [0, 0]
+    assert not [time for time in timeline.reads if stopped <= time < 77824]
+    first = timeline.reads.index(next(time for time in timeline.reads if time > stopped))
+    assert timeline.read_numbers[first - 1:first + 1] == [65, 0]
+    assert timeline.last_read_at(stopped + rm.BANK_LATE) == 1023
+
+
+@pytest.mark.parametrize("margin, produced, refused", [(9, True, False), (3, True, True), (2, False, True)])
+def test_read_three_edges_before_a_stop_pair_is_produced(margin, produced, refused):
+    # Read 65 is on sample 9,982, taken at edge 159,713
+    chosen = settings(sf_log=4, t_ref=2, depth=256)
+    timeline = rm.Timeline(chosen, 95000, runs=[(0, True)], pairs=[rm.taken_edge(9982) + margin])
+    assert (9982 in timeline.reads) == produced
+    assert bool(timeline.problems) == refused
+
+
+def test_stop_pair_ends_the_numbering_of_both_chip_phases():
+    # SF32, T_ref 0: the pair holds sample 10,001. Fingers at offsets 19 and
+    # 20 end a symbol on the stopped sample and on the one after it, and the
+    # finger at 18 on the sample before. Each hands off nothing more, and ends
+    # its TPC fields as gaps, until its frame 1 start, which is numbered 0.
+    chosen = settings(sf_log=3, t_ref=0, tpc_first=0)
+    count = 95000
+    edge = 16 * 10000 + 12
+    stopped = rm.stopped_sample(edge)
+    timeline = rm.Timeline(chosen, count, runs=[(0, True)], pairs=[edge])
+    samples = np.zeros(count, dtype=np.int64)
+    for offset, end in ((18, stopped - 1), (19, stopped), (20, stopped + 1)):
+        assert offset + 62 + 64 * 155 == end
+        config = rm.FingerConfig(offset=offset, seed=1, code=5, cell=0, t_n=0)
+        problems = []
+        output = rm.despread_finger(rm.Epoch(0, 0, config, 0), chosen, samples, samples, problems,
+                                    timeline=timeline)
+        assert problems == []
+        ends = [time for time, *_ in output.symbols]
+        restart = offset + rm.FRAME_HALF_CHIPS
+        last = end if end < stopped else end - 64
+        assert max(time for time in ends if time < restart) == last
+        assert min(time for time in ends if time > last) == restart + 62
+        assert output.symbols[ends.index(restart + 62)][1] == 0
+        fields = [(time, gap) for time, _, gap in output.fields]
+        assert all(gap == (stopped <= time < restart) for time, gap in fields)
+        assert any(gap for _, gap in fields)
+
+
+@pytest.mark.parametrize("index, expected", [(50000, 0), (10000, None)])
+def test_finger_frame_start_after_the_stopped_sample_is_numbered_as_usual(index, expected):
+    # SF64, T_ref 2: the reference frame starts at 1,024, so a frame start at
+    # 50,002 lies in its second half and takes next_num 0, and one at 10,002
+    # would take the invalid last_num and waits for its next frame start
+    chosen = settings(sf_log=4, t_ref=2, depth=256)
+    timeline = rm.Timeline(chosen, 95000, runs=[(0, True)], pairs=[16 * index + 12])
+    stopped = index + 1
+    assert timeline.frame_number(stopped, 0) is None
+    assert timeline.frame_number(stopped + 1, 0) == expected
+    assert timeline.frame_number(stopped - 1, 0) == (600 if index == 50000 else 0)
+    assert timeline.problems == []
+
+
+@pytest.mark.parametrize("opening, commands, refused", [
+    (10, 1, False), (11, 1, True), (14, None, True), (16, 2, True), (17, 2, False)])
+def test_round_opening_as_a_stop_pair_sets_run_again(opening, commands, refused):
+    # Finger 1 ends slot 15, which carries the name of the slot 0 that finger
+    # 0 has answered, on sample 300. Its round opens at edge 4,804, so the
+    # stop pair's first write lands `opening` edges before. The unit forgets
+    # at the edge after the second write, 12 or 13 edges after the first, so
+    # the slot is answered again only when the round opens after the forget
+    # for both, and a round opening within two edges of either is refused.
+    first = finger(0, 0, [(45, (40, 10))], [], [(100, 0, False)])
+    first.stop = 120
+    first.frame_bases = {0: 0}
+    second = finger(1, 1, [(210, (40, 10))], [], [(300, 15, False)], start=200)
+    second.first_slot = 15
+    second.frame_bases = {1: 0}
+    edge = 16 * 300 + rm.ROUND_OPEN_CYCLES - opening
+    controls = [(0, "bank", bank, True) for bank in (0, 1)]
+    controls += [(0, "assign", output.epoch.finger, output.epoch) for output in (first, second)]
+    controls += [(edge // 16, "run", False, edge), (edge // 16, "run", True, edge + rm.PAIR_GAP)]
+    receiver = rm.Receiver(settings(tpc_first=0), [first, second], controls, [], 2000)
+    receiver.run({})
+    messages = [message for _, message in receiver.problems]
+    assert messages == (["finger 1 ends slot 15 as a stop pair sets CTRL.run again"] if refused else [])
+    if commands is not None:
+        assert len(receiver.commands) == commands
+
+
+def test_stop_pair_beside_a_plain_run_write_is_refused():
+    chosen = settings(sf_log=4, t_ref=2, depth=256)
+    timeline = rm.Timeline(chosen, 20000, runs=[(0, True), (10004, False)], pairs=[16 * 10000 + 12])
+    assert (10004, "CTRL.run written beside a stop pair") in timeline.problems
+
+
+def test_stop_pair_event_and_its_limits():
+    # The event carries CTRL with run set and the cycle of the first write
+    bus = rm.Bus(12)
+    bus.write(rm.Write(0, rm.CTRL, 3))
+    bus.stop_pair(rm.StopPair(300, 20))
+    assert bus.events[-1].hex() == "0000012c" + "a" + "004" + "00000003" + "0014"
+    assert bus.controls == [(300, "run", False, 4820), (300, "run", True, 4832)]
+    assert bus.values[rm.CTRL] == 3
+    for cycle in (7, 48):
+        with pytest.raises(rm.AmbiguousCase, match="out of range"):
+            bus.stop_pair(rm.StopPair(400, cycle))
+    bus.write(rm.Write(0, rm.CTRL, 0))
+    with pytest.raises(rm.AmbiguousCase, match="CTRL.run is not set"):
+        bus.stop_pair(rm.StopPair(500, 20))
+
+
 def test_early_rx_frame_jumps_the_read_timeline_over_the_ends_it_passes():
     # SF32, T_ref 2, D 1,024: rx_frame 600 samples early sets the reference
     # count from 75,176 to 75,776, past the ends of symbols 1,174 to 1,183
@@ -1142,7 +1272,7 @@ def test_cases_rebuild_exactly(tmp_path):
     if not (CASES / "partial").exists():
         pytest.skip("cases not generated")
     names = ["partial", "backpressure", "tpc", "core_reset", "restart", "jump", "lowered", "tpc_format",
-             "tpc_fill", "jump_edge", "tpc_zero", "tpc_return"]
+             "tpc_fill", "jump_edge", "tpc_zero", "tpc_return", "stop_pair"]
     make_cases.main(["--out", str(tmp_path), "--only", *names])
     for name in names:
         for file_name in make_cases.CASE_FILES:
@@ -1212,3 +1342,38 @@ def test_tpc_pair_case_opens_two_neighbouring_slots_on_one_sample():
     closes = [latest for _, _, _, latest, *_ in result.tpc]
     assert closes[14:16] == [lagging[14], lagging[15]]
     assert len(result.tpc) == len(lagging)
+
+
+def test_stop_pair_case_holds_one_sample_and_then_none():
+    # The first pair holds one sample, in the second half of reference frame
+    # 1, and the second none. Fingers of both chip phases run at each stop,
+    # hand off nothing from it until their next frame start, and end the
+    # fields in between as gaps, which send no command.
+    result = make_cases.build(make_cases.stop_pair(8), 8)
+    edges = [16 * event.index + event.argument for event in result.events if event.kind == rm.STOP_PAIR]
+    first, second = [rm.stopped_sample(edge) for edge in edges]
+    assert rm.taken_edge(first) < edges[0] + rm.PAIR_GAP
+    assert rm.taken_edge(second) >= edges[1] + rm.PAIR_GAP + rm.PAIR_SPREAD
+    assert first % rm.FRAME_HALF_CHIPS >= rm.FRAME_HALF_CHIPS // 2
+    outputs = result.notes["outputs"]
+    assert {output.epoch.config.offset % 2 for output in outputs} == {0, 1}
+    latest = [command[3] for command in result.tpc]
+    for stop in (first, second):
+        restarts = []
+        for output in outputs:
+            config = output.epoch.config
+            assert output.running_start < stop
+            restart = config.offset + 512 * config.t_n
+            while restart <= stop:
+                restart += rm.FRAME_HALF_CHIPS
+            restarts.append(restart)
+            assert not [time for time, *_ in output.symbols if stop <= time < restart]
+            assert all(gap == (stop <= time < restart) for time, _, gap in output.fields
+                       if stop - 6000 <= time < restart + 6000)
+            assert any(gap for time, _, gap in output.fields if stop <= time < restart)
+        assert not [time for time in latest if stop <= time < min(restarts)]
+    # A finger of the other phase would end a symbol on the sample after the first stop
+    assert any((output.running_start + 62 - first - 1) % 64 == 0 for output in outputs)
+    slots = sorted({slot for output in outputs for time, slot, gap in output.fields
+                    if not gap and time <= latest[-1]})
+    assert [down for _, down, *_ in result.tpc] == [slot % 15 % 3 != 0 for slot in slots]
