@@ -1145,9 +1145,10 @@ port registers of ``core_clk`` only. The latest ``core_clk`` arrival was
 -----------------------------------------
 
 The repairs of the TPC rounds, the restart, the read-timeline jump, the owed
-count, the stop sweep and the slot names pass the locked bench, the new runs
-of the bench cases document (sections 3.2 to 3.6), ``make combiner-bench``,
-``make long-bench``, ``make xcheck`` and ``make formal``. The following points stay open:
+count, the stop sweep, the slot names and the stop at the next sample pass the
+locked bench, the new runs of the bench cases document (sections 3.2 to 3.7),
+``make combiner-bench``, ``make long-bench``, ``make xcheck`` and ``make
+formal``. The following points stay open:
 
 * The TPC unit holds two rounds. It has 285 more flip-flops at eight fingers
   (789 against 504), and its standalone mapping grew from 58,961 to
