@@ -94,6 +94,27 @@ proc unroute_changed {places} {
   }
   puts "ECO: [dict size $touched] nets to route again"
 }
+# Only new and resized cells are legalized. Every other cell is held, so that
+# its nets keep their wires. In R40's first round, legalization moved 756
+# unchanged cells beside 280 new and 193 resized ones, 2,036 nets were routed
+# again, and a net that had crossed the south SRAM row on TopMetal1 came back
+# around the row's west end with 0.50 pF instead of 0.06 pF.
+proc place_changed {places} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $places $name]
+        || [dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized with [llength $held] cells held"
+}
 proc antenna_nets {report} {
   if {![file exists $report]} {
     error "no antenna report $report"
@@ -374,7 +395,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # routes were loaded. The buffers of the stage's own steps stay as placed.
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.04
-detailed_placement
+place_changed $places
 check_placement
 timing_line repaired
 
@@ -385,9 +406,10 @@ timing_line repaired
 # same round, and every net whose pins changed or moved is routed again. Up
 # to two more rounds of diodes follow while the check still finds nets (R40:
 # 2 nets left after the second).
+set repaired [snapshot]
 add_report_diodes $flow_out/$eco_from.antenna.rpt
 global_connect
-detailed_placement
+place_changed $repaired
 check_placement
 unroute_changed $places
 global_route -end_incremental
@@ -402,7 +424,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set places [snapshot]
   add_report_diodes $report
   global_connect
-  detailed_placement
+  place_changed $places
   unroute_changed $places
 }
 
