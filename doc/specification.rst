@@ -645,11 +645,10 @@ combiner output         ``u_gate_combiner_fifo``        result, FIFO, soft-bit  
                                                         overflow flag
 TPC                     ``u_gate_tpc_unit``             the whole unit                  a TPC field end, a weighted TPC symbol, a change
                                                                                         of a running flag or of ``CTRL.run``, an
-                                                                                        unassigned round member, an early symbol taken, a
-                                                                                        drop in progress, a round that holds its map, a
-                                                                                        reference frame start while a slot is remembered,
-                                                                                        the cycle after a change of the unit's state,
-                                                                                        ``tpc_valid``
+                                                                                        unassigned round member, symbols of a finger that
+                                                                                        left to take out of a sum or being taken out, the
+                                                                                        clear of a round that never opened, the cycle
+                                                                                        after any of these, ``tpc_valid``
 deskew bank b           ``g_bank_gate[b].u_gate``       SRAM, read-modify-write and     a bank read, write, clear or sweep issued or in
                                                         clean flags, read data          flight, except the combiner's reads and clears
                                                         registers                       that a clean bank leaves out (section 6.3)

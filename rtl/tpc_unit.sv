@@ -723,8 +723,11 @@ module tpc_unit #(
   // The unit changes state only with a TPC field end, a weighted TPC symbol, a
   // running flag that differs from running_last, a round member that has been
   // unassigned, a change of run, a drop or release that waits, or a reference
-  // frame start while a slot is remembered. Each is acted on in the cycle it
-  // is seen, and the round close comes one cycle later under work_seen.
+  // frame start while a slot is remembered. Each is
+  // acted on in the cycle it is seen, so these terms join the enable directly.
+  // The round close comes one cycle later under work_seen, and tpc_valid opens
+  // the branch once more to drop the command or to close a round that waited
+  // for the round of the slot before.
   logic work;
   logic work_seen;
 
@@ -741,15 +744,6 @@ module tpc_unit #(
     end
   end
 
-  // The feed and branch gates stand beside the clock root, whose clock leads
-  // the unit's registers by about 2.7 ns, so their enable is a short OR of
-  // registers and inputs that covers every term of work. A held map stands
-  // for a release and an early symbol taken for a drop. tpc_valid opens the
-  // branch once more to drop the command or to close a round that waited for
-  // the round of the slot before.
-  assign gate_en = (|tpc_end) || tpc_valid_w || (|(running ^ running_last))
-                   || (|((member[0] | member[1]) & ~assigned)) || (run != run_seen)
-                   || (|early_taken) || drop_active || (|map_held)
-                   || (ref_frame && |round_known) || work_seen || tpc_valid;
+  assign gate_en = work || work_seen || tpc_valid;
 
 endmodule
