@@ -60,6 +60,8 @@ Interface
   sections 1.5 and 3). The RTL before the change behaves the same.
 
 Tests and scripts
+- Long bench run `stop_pair` and event kind 10, a stop by two `CTRL` writes
+  back to back (bench cases document, section 3.7).
 - New cases of the locked bench, played as an extra bench because the design
   check allows twelve runs in `design.json`: `tpc_join`, `tpc_format`,
   `tpc_fill`, `tpc_again`, `restart`, `jump` and `lowered`. Each fails on the
@@ -98,6 +100,11 @@ Runs
   renewed from R40 (record "R40 Layout of the slot-name repair").
 
 Flow
+- Global placement gives each tied SRAM pin its own tie, placed beside the
+  pin outside the pin-edge keep-out.
+- ECO stage: only new and resized cells are legalized while the rest are
+  held, up to three passes of antenna diodes, a repeater halfway to clock
+  leaf sinks whose slew is above 0.2 ns at slow, and a third round.
 - The tree stage builds without the tree builder's obstruction handling and
   clock-net repair, keeps tree buffers in their loads' region and splits trees
   whose sinks lie in two bands.
