@@ -740,7 +740,7 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views (LEF, SDC and Liberty) come from run R40 (section 10.18).
+The committed views (LEF, SDC and Liberty) come from run R41 (section 10.18).
 Run R33, one ``make signoff``
 from an empty build folder in a clean clone of 13a2c65, failed ``signoff`` on
 one item, the port skew of ``core_clk`` at the slow corner (section 10.7). Run
@@ -771,14 +771,14 @@ R35 describe the build before it. The change has not closed timing (section
 gates and the west feed", and sections 3.1, 7 and 10.1 give R37's figures
 beside R35's.
 
-Main with the function repairs and the repair of the TPC slot names was laid
-out in run R40 (RTL of 7ff2c13, flow files of 58aada1, record "R40 Layout of
-the slot-name repair"), and ``signoff`` on it with its views committed
-(cfd20b2) ended with SIGNOFF FAIL: 25 checks passed, ``antenna``,
-``electrical``, ``slack`` and ``clocks`` failed (section 10.18), and
-``mutants`` stayed open on its pending row (section 10.19). The committed views are R40's, and the figures of
-sections 10.1, 10.18 and 10.19 are R40's. R39, the layout of the function
-repairs before the slot-name repair, came closer (section 10.18).
+Main with the function repairs, the repair of the TPC slot names and the
+stop at the next sample was laid out in run R41 (RTL of 2d51257, flow files
+of d520b77, record "R41 and R42 Layouts of the stop repair"), and ``signoff``
+on it with its views committed (076f79c) ended with SIGNOFF FAIL: 27 checks
+passed, ``slack`` and ``clocks`` failed (section 10.18), and ``mutants``
+stayed open on its pending row (section 10.19). The committed views are
+R41's, and the figures of sections 10.1, 10.18 and 10.19 are R41's. R39, the
+layout of the function repairs alone, had less negative setup (section 10.18).
 
 Release 1.2 is run R35 (run commit 1576bcc, release commit 5725ce8). The
 release commit adds documents alone to R35's build, and ``signoff run
@@ -809,11 +809,11 @@ with status 2 from it alone.
 ==============  ===============================================  =============================================
 Pending row     Figure                                           Effect at the top
 ==============  ===============================================  =============================================
-``idle_ratio``  idle power 15.7% of full load against 15% in     the idle power of section 7 is above the
-                R40 (0.624 of 3.972 mW, ``signoff`` power of     specification's limit
+``idle_ratio``  idle power 16.6% of full load against 15% in     the idle power of section 7 is above the
+                R41 (0.666 of 4.008 mW, ``signoff`` power of     specification's limit
                 the standard cells on the routed database);
-                15.9% in R39, 17.1% in R37, 30.9% in R33 to
-                R35
+                15.7% in R40, 15.9% in R39, 17.1% in R37,
+                30.9% in R33 to R35
 ==============  ===============================================  =============================================
 
 R23 gave 31.7%. Three attempts that kept the clock structure missed the limit:
@@ -831,7 +831,10 @@ fell from 0.772 to 0.295 mW, and the ratio to 17.1%. R39, with the trees
 kept out of the SRAM rows and the function repairs, gave 15.9% and a partial
 load of 30.0% (``make power-split``, record "R38 and R39 ECO stop, clock trees
 across the SRAM rows, and R39"); R39's split by class was not set beside
-R37's. R40, with the slot-name repair, gave 15.7% and 29.8%. In R37 the combiner's two
+R37's. R40, with the slot-name repair, gave 15.7% and 29.8%, and R41 16.6% and
+30.6%, where the bank adder's gate (0.027 against 0.002 mW in idle) and the
+bus bridge (0.049 against 0.033 mW) gave most of the rise, which was not
+traced. In R37 the combiner's two
 branches and the reference timer's draw 0.295 mW in idle, twice their budget,
 because their registers lie spread over the channel, the south-east corner
 and the north band. Placing them compactly is the next structural step
@@ -1099,47 +1102,44 @@ the clock nets across an SRAM row from 48 to 2 and global route from -2.200 to
 the global routes before its repair and keeps its own buffers, without which it
 stopped with GRT-0703 (R36 to R39).
 
-R39, main with the function repairs, read setup at -1.861 ns and hold at
--0.093 ns on the extraction of its detailed routing, and the two ECO rounds
-took them to -0.592 and then -0.487 ns (TNS -26.6 ns) and +0.015 ns, with
-every failing path inside the two-round TPC unit. R40, the same flow on the
-RTL with the slot-name repair, placed the TPC unit in the same two parts, the
-west half of the channel and the middle of the south band, and read -2.567 ns
-after detailed routing. Its ECO rounds repaired to about -0.45 ns on the
-placement estimate each time, but new nets of the TPC unit's gate-enable
-paths crossed the south SRAM row, and the rounds routed to -3.932 ns and then
--1.967 ns (TNS -543.8 ns, 615 of 15,802 endpoints). The worst path runs from
-``u_tpc_unit/running_last[1]`` to the enables of the TPC unit's clock gates.
-The TPC unit needs another pipeline stage or a shorter round selection, and a
-placement on one side of the SRAM rows, before the level can close.
+R41, main with the stop at the next sample, was laid out with the flow of
+d520b77, whose ECO stage holds unchanged cells while it legalizes and runs a
+third round. Its rounds routed to -1.455, -1.250 and -0.954 ns (TNS -98.6 ns),
+with hold met. The worst paths run inside the two-round TPC unit, from
+``early_round`` and ``running_last`` into its round registers and to the
+enables of its feed and branch gates beside the clock root, whose clock leads
+the unit's registers by about 2.7 ns. The placer puts the unit in two parts,
+the west half of the channel and the middle of the south band, with the south
+SRAM row between them, and the nets that the ECO stage changes between them
+route longer than its estimate (record "R41 and R42 Layouts of the stop
+repair"). A short enable for those gates (R42) removed the gate paths but not
+the paths inside the unit, and routed worse, so it was not kept. The TPC unit
+needs another pipeline stage or a shorter round selection, and a placement on
+one side of the SRAM rows, before the level can close.
 
-``signoff`` on R40 failed four checks. The failures are listed in the
-following table, with R39's figures beside them.
+``signoff`` on R41 failed two checks. The failures are listed in the
+following table, with R39's and R40's figures beside them.
 
-==============================  ==================================  ==================================
-Item                            R39                                 R40
-==============================  ==================================  ==================================
-setup, ``func``, slow           -0.487 ns (TNS -26.6 ns)            -1.967 ns (TNS -543.8 ns)
-hold, fast                      +0.020 ns                           -0.032 ns at 4 endpoints (a
-                                                                    finger's scan input)
-antenna                         met                                 2 nets on Metal4 (ratios 228 and
-                                                                    340 against 200)
-slew at tied SRAM inputs        9 pins of bank 4 (``A_DLY``         49 pins of bank 4 (``A_BM[2]``
-                                2.028 ns against 1 ns)              2.665 ns against 0.595 ns)
-clock slew, typical             met                                 262 ps at 2 pins against 150 ps
-                                                                    (``g_finger[7]`` ``tpc_end``)
-port skew, ``hclk``             0.959 ns at slow                    0.950 ns at slow
-==============================  ==================================  ==================================
+==============================  ==========================  ==========================  ==========================
+Item                            R39                         R40                         R41
+==============================  ==========================  ==========================  ==========================
+setup, ``func``, slow           -0.487 ns (TNS -26.6 ns)    -1.967 ns (TNS -543.8 ns)   -0.954 ns (TNS -98.5 ns,
+                                                                                        320 endpoints)
+hold, fast                      +0.020 ns                   -0.032 ns                   +0.034 ns
+antenna                         met                         2 nets                      met
+slew at tied SRAM inputs        9 pins                      49 pins                     met
+clock slew, typical             met                         262 ps at 2 pins            met
+port skew, ``hclk``, slow       0.959 ns                    0.950 ns                    0.949 ns
+port skew, ``hclk``, typical    met                         met                         0.605 ns
+==============================  ==========================  ==========================  ==========================
 
-The ECO stage's second round stops its antenna repair after two passes, and
-two nets were still over after the second. A tie cell that serves several
-SRAM pins drives a wire along the pin edge, and the stage buffers no tied
-input. The port skew of ``hclk`` comes from the second stage of the bus reset
+The port skew of ``hclk`` comes from the second stage of the bus reset
 synchronizer (``u_bus_reset/release_stage2``), a port register that runs free
-beside the root, whose clock arrives at 0.592 ns against a mean of 1.542 ns
-for the port registers behind the bus gate, and the ECO stage delays early
-port registers of ``core_clk`` only. The latest ``core_clk`` arrival was
-2.859 ns at slow against 2.7 ns (insertion script), and ``hclk`` 1.783 ns.
+beside the root, whose clock arrives at 0.672 ns at slow against a mean of
+1.621 ns for the port registers behind the bus gate, and at 0.403 against
+1.008 ns at typical. The ECO stage delays early port registers of
+``core_clk`` only. The latest ``core_clk`` arrival was 2.959 ns at slow
+against 2.7 ns (insertion script, R39 2.804 ns), and ``hclk`` 1.877 ns.
 
 10.19 Open points of the function repairs
 -----------------------------------------
@@ -1153,7 +1153,7 @@ formal``. The following points stay open:
 * The TPC unit holds two rounds. It has 285 more flip-flops at eight fingers
   (789 against 504), and its standalone mapping grew from 58,961 to
   99,820 um2. Its paths from the weighting unit into the set sums and from
-  ``running_last`` to its own gate enables are the worst of R39 and R40
+  ``running_last`` to its own gate enables are the worst of R39 to R41
   (section 10.18).
 * A finger that is unassigned and assigned again while the TPC unit still
   takes the early symbols of leaving fingers out of their sums (about 24

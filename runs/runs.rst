@@ -72,6 +72,11 @@ C12    f60d929    8          9_grt    -0.858      -249.6       +0.025       0 (g
 R39    58aada1    8          signoff  -0.487      -26.6        +0.020       0 (grt)      0          54,530         1,005,539
 R40    7ff2c13    8          signoff  -1.967      -543.8       -0.032       0 (grt)      0          55,183         1,016,993
 E2     R40 ECO    8          10_eco3  -1.646      -370.2       +0.021       not run      0 rt       not counted    not counted
+R41b   2d51257    8          9_grt    -2.270      -917.0       -0.221       0 (grt)      not run    not counted    not counted
+L1     R40 ECO    8          10_eco   -2.139      -830.3       -0.113       not run      0 rt       not counted    not counted
+S1     R40 ECO    8          10_eco   -2.862      -427.3       -0.007       not run      0 rt       not counted    not counted
+R41    2d51257    8          signoff  -0.954      -98.5        +0.034       0 (grt)      0          56,294         1,019,366
+R42    d3db620    8          10_eco3  -1.892      -135.6       +0.024       0 (grt)      0 rt       not counted    not counted
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -205,3 +210,12 @@ R40 is recorded in "R40 Layout of the slot-name repair". It is one build of
 stage a third time on a copy of R40's last round at six threads; its row
 gives the stage's own extraction and the router's count, and it did not run
 ``signoff``.
+R41 and R42 are recorded in "R41 and R42 Layouts of the stop repair". R41 is
+one build of 2d51257 from an empty build folder at seven threads with the
+flow files of d520b77, and ``signoff`` ran on its result with its views
+committed (076f79c); its row gives the sign-off figures. R41b ran the same
+placement with a clock lead on the clock gates to global route; L1 and S1 ran
+the first ECO round with held cells, and with held cells and sizing alone, on
+a copy of R40's routed database at six threads. R42 is one build of d3db620,
+the TPC unit's short gate enable, at seven threads through the third ECO
+round; it did not run ``signoff``, and its RTL change was reverted.

@@ -9,7 +9,7 @@ the combiner sums the six cells into 8-bit soft bits. The TPC unit votes the
 power-control command across the radio link sets. The block also carries a
 neighbour's 136-bit pass-through bus through two register stages.
 
-![Routed layout of run R40, main with the function repairs and the slot-name repair: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r40_routed.png)
+![Routed layout of run R41, main with the function repairs, the slot-name repair and the stop at the next sample: cells, wires and the TopMetal1 straps; the wide light bands are the two SRAM rows](runs/r41_routed.png)
 
 ## Status
 
@@ -17,62 +17,63 @@ Main carries the idle power change of the always-on clock network and the
 function repairs of the TPC rounds (rounds by slot, two in flight, slots
 forgotten at the second reference frame start after the newest round), the
 restart with fingers assigned, the jump of the read timeline, the owed zero
-soft bits and the stop sweep (specification, sections 3.2, 6.3, 7, 9 and 12).
-Its locked bench, the new runs of the bench cases document, `make
+soft bits, the stop sweep and the stop at the next sample, which a stop by two
+`CTRL` writes back to back needs (specification, sections 3.2, 4.1, 6.3, 7, 9
+and 12). Its locked bench, the new runs of the bench cases document, `make
 combiner-bench`, `make long-bench`, `make xcheck` and `make formal` pass. Run
-R40 laid main out from an empty build folder (RTL of 7ff2c13, flow files of
-58aada1), and `signoff` on it with its views committed (cfd20b2) ended with
-SIGNOFF FAIL: 25 checks passed, and `slack` (setup of the TPC unit's gate
-enables, hold at four scan inputs), `antenna` (two nets), `clocks` (the `hclk`
-port skew, clock slew at two pins) and `electrical` (slew at tied SRAM
-inputs) failed, with `mutants` open on its pending row. R39, the layout
-before the slot-name repair, came closer (setup -0.487 ns, three checks
-failed).
+R41 laid main out from an empty build folder (RTL of 2d51257, flow files of
+d520b77), and `signoff` on it with its views committed (076f79c) ended with
+SIGNOFF FAIL: 27 checks passed, and `slack` (setup inside the TPC unit) and
+`clocks` (the `hclk` port skew of the bus reset synchronizer at slow and at
+typical) failed, with `mutants` open on its pending row. Against R39, the
+layout of the function repairs alone, R41 now meets hold, the antenna rule,
+the clock slew and the slew at tied SRAM inputs, but misses setup by more
+(-0.954 against -0.487 ns), and its insertion, idle ratio and `hclk` port skew
+at typical are worse (record "R41 and R42 Layouts of the stop repair").
 **Main is not signed off.** Release 1.2 (commit 5725ce8, run R35 on 1576bcc)
 stays the last build that `signoff` passed (SIGNOFF PASS), on the RTL before
 the repairs, with the idle ratio as its known miss. No release was cut from
-main. CI (`.ci/run`, whose test command is `make ci`) last passed on f39e290
-at its landing, and `.ci/run` passed in a clean clone of 231f38d.
+main. CI (`.ci/run`, whose test command is `make ci`) last passed on 16ab256
+at its landing. No ECO script or metal patch lies outside the flow.
 
 ## Targets and results
 
 Sign-off figures are `signoff`'s own, the others the project's scripts. The
-main column gives R40's figures (record "R40 Layout of the slot-name
+main column gives R41's figures (record "R41 and R42 Layouts of the stop
 repair").
 
-| Target | Required | Main (R40, 7ff2c13) | Release 1.2 (R35, 1576bcc) | Source |
+| Target | Required | Main (R41, 2d51257) | Release 1.2 (R35, 1576bcc) | Source |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | not met: -1.967 ns `func` (615 of 15,802 endpoints, -543.8 ns in all, the worst into the TPC unit's gate enables); `shift` met | +0.087 ns `func`, +1.082 ns `shift` | signoff `slack` |
-| Hold | >= 0 | not met: -0.032 ns at the fast corner, 4 scan inputs of a finger | +0.033 ns, fast corner | signoff `slack` |
+| Core clock, setup at slow corner | 8.138 ns, slack >= 0 | not met: -0.954 ns `func` (320 of 15,893 endpoints, -98.5 ns in all, the worst inside the TPC unit); `shift` met | +0.087 ns `func`, +1.082 ns `shift` | signoff `slack` |
+| Hold | >= 0 | met: +0.034 ns at the fast corner | +0.033 ns, fast corner | signoff `slack` |
 | Throughput at SF4 | one symbol per 128 cycles | 128 cycles | 128 cycles | bench `workload` |
 | TPC latency, no contention | <= 12 cycles | met | met | bench `tpc`, `partial`, `compressed` |
-| Outline, starting utilization | 1.6:1, 52% within 1%, fixed at freeze | 1,843.68 x 1,152.90 um; 55.26%, a miss | 52.94% | floorplan check, utilization script |
-| Clock insertion delay | <= 2.7 ns | 2.859 ns at slow, a miss; hclk 1.783 ns | 2.306 ns; hclk 0.768 ns | insertion script on the extraction |
-| Clock port skew and slew | 0.5 ns, 150 ps | `core_clk` met; `hclk` 0.950 ns at slow, a miss (`u_bus_reset/release_stage2`); slew 262 ps at typical at 2 pins, a miss | 0.376 ns; 134 ps | signoff `clocks` |
+| Outline, starting utilization | 1.6:1, 52% within 1%, fixed at freeze | 1,843.68 x 1,152.90 um; 55.31%, a miss | 52.94% | floorplan check, utilization script |
+| Clock insertion delay | <= 2.7 ns | 2.959 ns at slow, a miss; hclk 1.877 ns | 2.306 ns; hclk 0.768 ns | insertion script on the extraction |
+| Clock port skew and slew | 0.5 ns, 150 ps | `core_clk` met; `hclk` 0.949 ns at slow and 0.605 ns at typical, a miss (`u_bus_reset/release_stage2`); slew met (134 ps at typical) | 0.376 ns; 134 ps | signoff `clocks` |
 | Clock gating | >= 90% of flip-flops | 99.83% on the final netlist | 99.62% on the final netlist | gating script |
-| Idle power | <= 15% of full load | 15.7% (0.624 of 3.972 mW), a miss | 30.9% (1.334 of 4.319 mW), a miss | signoff `power`, power split |
-| Partial-load power | <= 40% of full load | 29.8% (1.183 mW) | 36.6% (1.579 mW) | signoff `power`, power split |
-| Cells, as placed | about 32,000 | 55,183, a miss | 49,738 placed, a miss; 55,670 routed | cell-count script |
-| Static IR drop, LVS, antennas | clean | IR and LVS met; 2 nets over the antenna ratio (228 and 340 against 200) | met | signoff `ir`, `lvs`, `antenna` |
+| Idle power | <= 15% of full load | 16.6% (0.666 of 4.008 mW), a miss | 30.9% (1.334 of 4.319 mW), a miss | signoff `power`, power split |
+| Partial-load power | <= 40% of full load | 30.6% (1.226 mW) | 36.6% (1.579 mW) | signoff `power`, power split |
+| Cells, as placed | about 32,000 | 56,294, a miss | 49,738 placed, a miss; 55,670 routed | cell-count script |
+| Static IR drop, LVS, antennas | clean | met | met | signoff `ir`, `lvs`, `antenna` |
 | DRC | clean | met | met | signoff `drc` |
-| Electrical | clean | not met: slew at 49 tied inputs of bank 4's SRAM (`A_BM[2]` 2.665 ns against 0.595 ns) | met | signoff `electrical` |
-| Layers | Metal1 to TopMetal1 | flow settings unchanged; the CI floorplan check was not run on R40 | held | CI floorplan check |
+| Electrical | clean | met | met | signoff `electrical` |
+| Layers | Metal1 to TopMetal1 | flow settings unchanged; the CI floorplan check was not run on R41 | held | CI floorplan check |
 | Bench on RTL | every run passes | 16 of 16 items, and every extra run | 16 of 16 | signoff `bench`, `coverage` |
 | Gate-level simulation | every run passes | 24 of 24 | 24 of 24 | signoff `gatesim` |
 | Coverage | 90% of lines and branches | 99.7% lines, 98.1% branches (own bench alone) | 99.8%, 98.7% | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 | 24 of 30, a miss listed in `signoff/pending`; 19 of 20 | 26 of 30, 20 of 20 | signoff `mutants` |
-| Scan | eight chains within 5% | eight chains of 817 | eight chains of 763 or 764 | scan-shift script |
+| Scan | eight chains within 5% | eight chains of 817 or 818 | eight chains of 763 or 764 | scan-shift script |
 
 ## Open items
 
 Each item is described in the integration notes, section 10, with its figure
 and its record.
 
-- Setup of the two-round TPC unit's gate enables, -1.967 ns, and hold at four scan inputs, -0.032 ns (10.18).
-- Clock insertion 2.859 ns against 2.7 ns, the `hclk` port skew of the bus reset synchronizer, 0.950 ns, and clock slew at two pins, 262 ps at typical (10.18).
-- Slew at tied inputs of bank 4's SRAM, and two nets over the antenna ratio (10.18).
-- Idle power ratio 15.7% against 15%, in `signoff/pending` (10.1).
-- Starting utilization 55.26% against 52% within 1%, in `signoff/pending` (section 10).
+- Setup inside the two-round TPC unit, -0.954 ns (10.18).
+- Clock insertion 2.959 ns against 2.7 ns, and the `hclk` port skew of the bus reset synchronizer, 0.949 ns at slow and 0.605 ns at typical (10.18).
+- Idle power ratio 16.6% against 15%, in `signoff/pending` (10.1).
+- Starting utilization 55.31% against 52% within 1%, in `signoff/pending` (section 10).
 - Mutant check 24 of 30 against 26, in `signoff/pending` (10.12, 10.19).
 - Open points of the function repairs: a quick reassignment while leaving fingers' symbols are taken out, and cases that the model refuses (10.19).
 - Units not in their planned regions, because fences and regions broke the placer (10.2).
@@ -112,7 +113,7 @@ Liberty (revision 0.1.3) is the one that `signoff` reads and the flow times with
 | `make unit-cells`, `make unit-image` | placed cells of each unit against the plan, and the placed design coloured by unit |
 | `make formal` | the formal proofs: equivalent mutants, the shared bank adder, the clean-bank skip, the gated sample registers and the TPC unit's drop of leaving fingers |
 | `make combiner-bench` | the combiner bench's runs outside `signoff`, `owed_zeros` (65,552 lost symbols) among them |
-| `make long-bench` | the long bench's runs on a repeating input, `tpc_return` (a return after eight frames at SF4); also an extra bench of `signoff` |
+| `make long-bench` | the long bench's runs on a repeating input, `tpc_return` (a return after eight frames at SF4) and `stop_pair` (a stop by two `CTRL` writes back to back); also an extra bench of `signoff` |
 | `make probe-unassign` | the three TPC unassignment cases with a trace of the TPC unit's set sums, outside the bench (`PROBE_CASES` picks cases) |
 | `make signoff` | the flow through the views, the full `signoff` run and every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
