@@ -34,7 +34,9 @@ at typical are worse (record "R41 and R42 Layouts of the stop repair").
 stays the last build that `signoff` passed (SIGNOFF PASS), on the RTL before
 the repairs, with the idle ratio as its known miss. No release was cut from
 main. CI (`.ci/run`, whose test command is `make ci`) last passed on 16ab256
-at its landing. No ECO script or metal patch lies outside the flow.
+at its landing, and `.ci/run` passed in a clean clone of ea6da5a in 30
+minutes (mutants 1,061 s, with the long bench's two runs), against the aim of
+20. No ECO script or metal patch lies outside the flow.
 
 ## Targets and results
 
