@@ -311,15 +311,67 @@ proc repeat_far_clock_sinks {limit_ns} {
 # ------------------------------------------------------------------------------
 # Port registers early on the clock
 # ------------------------------------------------------------------------------
-# A port register early on the clock gets delay cells in front of its clock
-# pin until it is within the given window below the mean, on the extracted
-# clock nets.
-proc delay_early_port_registers {window} {
+# A port register early on its clock gets delay cells in front of its clock
+# pin until it is within the given window below the clock's mean, on the
+# extracted clock nets. A register that feeds its data pin, through buffers at
+# most, from the same clock net is the stage before it in a synchronizer, and
+# moves behind the same delay cells, since a delay on the later stage alone
+# would take the hold margin of the path between the two.
+proc stages_before {inst clock_net} {
+  set found {}
+  set term  [$inst findITerm D]
+  for {set depth 0} {$term ne "NULL" && $depth < 4} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set clock  [$source findITerm CLK]
+    if {$clock ne "NULL"} {
+      if {[$clock getNet] eq $clock_net} {
+        lappend found $clock
+      }
+      break
+    }
+    if {![string match sg13g2_buf* [[$source getMaster] getName]]
+        && ![string match sg13g2_dlygate* [[$source getMaster] getName]]} break
+    set term [$source findITerm A]
+  }
+  return $found
+}
+
+# port_register_pins takes the worst path into each output only, so a
+# register that starts a shorter one (the bus reset synchronizer into
+# ahb_hresp) is added here from every path into the outputs, as sign-off
+# counts them.
+proc output_register_pins {clock} {
+  set found [dict create]
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow -group_path_count 1000000 \
+                  -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set start_clock [get_property $path startpoint_clock]
+    if {$start_clock eq "NULL" || [get_full_name $start_clock] ne $clock} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::clock_gate_cell} continue
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $found
+}
+
+proc delay_early_port_registers {clock window} {
   set block   [ord::get_db_block]
-  set pins    [port_register_pins]
+  set found   [output_register_pins $clock]
+  foreach pin [port_register_pins $clock] {
+    dict set found [get_full_name $pin] $pin
+  }
+  set pins    [dict values $found]
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   set mean    [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  puts [format "Port registers: %d clock pins, mean arrival %.3f ns at slow" [llength $pins] $mean]
+  puts [format "Port registers of %s: %d clock pins, mean arrival %.3f ns at slow" $clock [llength $pins] $mean]
   set delay  [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set buffer [[ord::get_db] findMaster sg13g2_buf_2]
   set count  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_port_delay_*_0]]
@@ -329,6 +381,7 @@ proc delay_early_port_registers {window} {
     set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set term  [sta::sta_to_db_pin $pin]
     set start $arrival
+    set with  [stages_before $inst [$term getNet]]
 
     # A buffer drives the clock pin, and delay cells go in ahead of it. A
     # delay cell adds about 0.6 ns at slow, so one that takes the register
@@ -341,10 +394,12 @@ proc delay_early_port_registers {window} {
       set cell [odb::dbInst_create $block $master clock_port_delay_${count}_$stage]
       set out  [odb::dbNet_create $block clock_port_delay_${count}_${stage}_out]
       $out setSigType CLOCK
-      $term disconnect
+      foreach moved [concat [list $term] [expr {$stage == 0 ? $with : {}}]] {
+        $moved disconnect
+        $moved connect $out
+      }
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $out
-      $term connect $out
       $cell setLocation {*}[$inst getLocation]
       $cell setPlacementStatus PLACED
       set term [$cell findITerm A]
@@ -356,7 +411,8 @@ proc delay_early_port_registers {window} {
       }
       if {$arrival >= $mean - $window / 2} break
     }
-    puts [format "  %s: %.3f to %.3f ns with %d cells" $name $start $arrival $stage]
+    puts [format "  %s: %.3f to %.3f ns with %d cells, %d stages before it beside" \
+      $name $start $arrival $stage [llength $with]]
     incr count
   }
 }
@@ -387,7 +443,8 @@ buffer_sram_inputs [expr {0.85 * 0.5952}]
 buffer_sram_outputs [expr {0.9 * 0.064}]
 split_slow_bank_gates 0.225
 repeat_far_clock_sinks 0.2
-delay_early_port_registers 0.3
+delay_early_port_registers core_clk 0.3
+delay_early_port_registers hclk 0.3
 repair_design -slew_margin 5 -cap_margin 5
 # Buffer removal is left out: the repair's first move on R39 removed a
 # buffer whose nets the stage had just made or changed, which have no route

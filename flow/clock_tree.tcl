@@ -1327,23 +1327,23 @@ proc size_clock_buffers {port gate_limit} {
 # ------------------------------------------------------------------------------
 # Port registers
 # ------------------------------------------------------------------------------
-# Sign-off holds the registers on core_clk's port paths within 0.5 ns of their
-# mean clock arrival (clock gates are not counted). The scan ports count as
+# Sign-off holds the registers on each clock's port paths within 0.5 ns of
+# their mean clock arrival (clock gates are not counted). The scan ports count as
 # well, since the functional mode times them, so the first register of each
 # chain is one of the set (R35 left those eight out, 311 registers against
 # sign-off's 319).
-proc port_register_pins {} {
+proc port_register_pins {{clock core_clk}} {
   set skip    {core_clk hclk core_rst_n hresetn scan_en scan_mode}
   set inputs  [lmap port [all_inputs] {expr {[get_full_name $port] in $skip ? [continue] : $port}}]
   set found [dict create]
-  foreach {side ports point clock} [list -from $inputs endpoint endpoint_clock \
+  foreach {side ports point clock_of} [list -from $inputs endpoint endpoint_clock \
                                          -to [all_outputs] startpoint startpoint_clock] {
     set paths [find_timing_paths $side $ports -path_delay max -corner slow -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach path $paths {
       set pin [get_property $path $point]
       if {[string first / [get_full_name $pin]] < 0} continue
-      if {[get_full_name [get_property $path $clock]] ne "core_clk"} continue
+      if {[get_full_name [get_property $path $clock_of]] ne $clock} continue
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell ref_name] eq $::clock_gate_cell} continue
       set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
@@ -1355,8 +1355,8 @@ proc port_register_pins {} {
   return [dict values $found]
 }
 
-proc report_port_registers {file} {
-  set pins     [port_register_pins]
+proc report_port_registers {file {clock core_clk}} {
+  set pins     [port_register_pins $clock]
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   set mean     [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set order    [lsort -real -indices $arrivals]
@@ -1364,8 +1364,8 @@ proc report_port_registers {file} {
   set last     [lindex $order end]
   set over     [llength [lmap arrival $arrivals {expr {abs($arrival - $mean) > 0.5 ? 1 : [continue]}}]]
   set report   [open $file a]
-  puts $report [format "\nPort registers of core_clk: %d, mean arrival %.3f ns at slow, %d more than 0.5 ns from it" \
-    [llength $pins] $mean $over]
+  puts $report [format "\nPort registers of %s: %d, mean arrival %.3f ns at slow, %d more than 0.5 ns from it" \
+    $clock [llength $pins] $mean $over]
   foreach index [list $first $last] {
     puts $report [format "  %8.3f ns  %+.3f  %s" [lindex $arrivals $index] [expr {[lindex $arrivals $index] - $mean}] \
       [get_full_name [lindex $pins $index]]]
