@@ -395,7 +395,9 @@ clear then writes one word per cycle and skips the read and clear cycles of ever
 combiner slot. A contribution to an active bank that is granted from the cycle
 that begins at edge E + 3 to the cycle of the last clear write is discarded
 without status, as for a bank being swept, and its TPC copy counts as usual.
-Without contention these are the symbols that end on the jump sample and later,
+Without contention these are the symbols that end on the jump sample and later
+and, with samples two cycles apart, a symbol that ends on the sample before the
+jump sample when the read timeline ended a symbol on the sample before that,
 until the clear ends. The combiner reads the banks as usual meanwhile, so a
 symbol after the jump keeps the contributions that it had before it unless its
 word is cleared. After the clear, a contribution for a passed-over number lies
@@ -821,7 +823,8 @@ The following rules complete the sections above.
   core_clk edges before the write takes effect, and drains the FIFO and the owed
   zeros. The sweep of the active banks writes its first word at the ninth edge
   after the write takes effect, after the read and clear of the last of those
-  symbols. r is held at 1,023 while stopped.
+  symbols. r becomes 1,023 at the edge after the write takes effect and is held
+  there while stopped.
 * The count of owed zero symbols holds up to 16,777,215, about 17 s of symbols at
   SF4. Only a stall that loses more than that many symbols leaves the stream
   short.
