@@ -30,6 +30,9 @@ layout of the function repairs alone, R41 now meets hold, the antenna rule,
 the clock slew and the slew at tied SRAM inputs, but misses setup by more
 (-0.954 against -0.487 ns), and its insertion, idle ratio and `hclk` port skew
 at typical are worse (record "R41 and R42 Layouts of the stop repair").
+Main's flow has changed since (f7f80cf and later: the ECO stage delays the
+`hclk` port registers as well), and no layout of main's flow since f7f80cf
+has finished, so R41 is the last finished layout and its figures stand below.
 **Main is not signed off.** Release 1.2 (commit 5725ce8, run R35 on 1576bcc)
 stays the last build that `signoff` passed (SIGNOFF PASS), on the RTL before
 the repairs, with the idle ratio as its known miss. No release was cut from
