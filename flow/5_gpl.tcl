@@ -51,6 +51,80 @@ foreach {pattern side} {pt_in_data* west pt_out_data* east} {
 puts "Pass-through: [llength $held] stage flip-flops held at their pins"
 
 # ------------------------------------------------------------------------------
+# TPC unit's control registers in one box
+# ------------------------------------------------------------------------------
+# The TPC unit's control (rounds, members, slots, frames, the running flags
+# and the drop state) draws on the fingers in the west, the configuration
+# registers in the north-east, the weighting unit and the clock gates at the
+# root. Left free, the placer split it three ways around the SRAM rows, with
+# paths of 1 mm inside the unit. Its registers are held on a grid of two-row
+# pitch in one box north of the north SRAM row's west end, near the clock
+# root, during global placement, so that the logic between them gathers
+# there, and are legalized with the rest. The vote's sums, set and map
+# registers and drop state, and the two output registers, stay free.
+proc sram_block_edges {} {
+  set block [ord::get_db_block]
+  set left 1e18
+  set top -1e18
+  set south_top -1e18
+  set north_bottom 1e18
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set top  [expr {max($top, [$box yMax])}]
+    if {[$inst getOrient] eq "MX"} {
+      set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+  }
+  return [list $left $south_top $north_bottom $top]
+}
+
+set tpc_free {set_sum early_sum early_set drop_set_hot drop_value round_map held_reliable
+              tpc_valid tpc_down}
+proc hold_tpc_control {box free} {
+  set block [ord::get_db_block]
+  lassign $box x1 y1 x2 y2
+  set regs {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![regexp {^u_tpc_unit/([A-Za-z0-9_]+)} $name -> base]} continue
+    if {![[$inst getMaster] isSequential] || $base in $free} continue
+    lappend regs [list $name $inst]
+  }
+  if {![llength $regs]} {
+    error "no TPC control registers found"
+  }
+  set regs [lsort -dictionary -index 0 $regs]
+  set row_height [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
+  set pitch_y [expr {2 * $row_height}]
+  set rows [expr {int(($y2 - $y1) / $pitch_y)}]
+  set per_row [expr {int(ceil([llength $regs] / double($rows)))}]
+  set pitch_x [expr {($x2 - $x1) / $per_row}]
+  set held {}
+  set index 0
+  foreach pair $regs {
+    set inst [lindex $pair 1]
+    set x [expr {$x1 + ($index % $per_row) * $pitch_x}]
+    set y [expr {$y1 + ($index / $per_row) * $pitch_y}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+  }
+  puts [format "TPC control: %d registers held in %.1f to %.1f by %.1f to %.1f um, %d rows of %d" \
+    [llength $held] [expr {$x1 / double($::dbu)}] [expr {$x2 / double($::dbu)}] [expr {$y1 / double($::dbu)}] \
+    [expr {$y2 / double($::dbu)}] $rows $per_row]
+  return $held
+}
+lassign [sram_block_edges] block_left south_top north_bottom block_top
+set tpc_box [list [expr {$block_left + [um 55]}] [expr {$block_top + [um 15]}] \
+                  [expr {$block_left + [um 315]}] [expr {$block_top + [um 135]}]]
+lappend held {*}[hold_tpc_control $tpc_box $tpc_free]
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # Outside the SRAM block the cells fill about 42% of the rows. Placement may
