@@ -101,6 +101,8 @@ estimate_parasitics -placement
 balance_split_gates 0.1
 detailed_placement
 estimate_parasitics -placement
+trim_split_gates 0.05 0.1
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -117,7 +119,7 @@ if {[remove_rebuffer_chains]} {
 }
 repair_timing -hold -hold_margin 0.04
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
-detailed_placement
+legalize_around_clock
 check_placement -verbose
 estimate_parasitics -placement
 

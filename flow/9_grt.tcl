@@ -19,7 +19,7 @@ read_tree_constraints
 # later estimate of global routing stop with EST-0104.
 if {[remove_rebuffer_chains]} {
   repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement
+  legalize_around_clock
 }
 
 # ------------------------------------------------------------------------------
@@ -59,7 +59,7 @@ foreach {net x y} $places {
 }
 puts "Diodes: $diodes at the SRAM nets"
 global_connect
-detailed_placement
+legalize_around_clock
 check_placement
 
 # ------------------------------------------------------------------------------
@@ -107,7 +107,7 @@ repair_timing -hold -hold_margin 0.04
 # without finishing its first pass (R10), so it is left out.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+legalize_around_clock
 global_route -end_incremental
 estimate_parasitics -global_routing
 

@@ -1244,6 +1244,150 @@ proc balance_split_gates {tolerance} {
   puts "Delay cells below split gates: $inserted"
 }
 
+# The delay cells below a part are judged without wire estimates, and once
+# the nets are estimated a delayed part can stand later than the latest part
+# without delay cells, which sets the insertion delay. After the estimate,
+# a part that stands more than the first tolerance after that part loses the
+# largest delay cell whose removal keeps it within the second tolerance below
+# it; where no removal fits, the one delay cell is made smaller, to a cell of
+# the balance list, that brings the part nearest that part's arrival, while
+# it comes nearer. The nets are estimated again after each change and each
+# trial, because a swapped cell's nets otherwise lose their wire estimates.
+proc part_delay_cells {part} {
+  set cells {}
+  set net [[$part findITerm GCLK] getNet]
+  while {1} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match *_delay* [$inst getName]]
+          && [lsearch -exact $::balance_cells [[$inst getMaster] getName]] >= 0} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    lappend cells $next
+    set net [[$next findITerm X] getNet]
+  }
+  return $cells
+}
+
+proc cell_delay {cell} {
+  set name [plain_name $cell]
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise]
+                - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+proc trim_split_gates {above below} {
+  set removed 0
+  set swapped 0
+  dict for {name parts} $::split_parts {
+    set arrivals [lmap part $parts {latest_arrival $part}]
+    set target -1e9
+    foreach part $parts arrival $arrivals {
+      if {![llength [part_delay_cells $part]]} {
+        set target [expr {max($target, $arrival)}]
+      }
+    }
+    if {$target < -1e8} continue
+    set before [lmap arrival $arrivals {format %.3f $arrival}]
+    set after {}
+    foreach part $parts arrival $arrivals {
+      while {$arrival - $target > $above} {
+        set cells [part_delay_cells $part]
+        set largest ""
+        set delay -1e9
+        foreach cell $cells {
+          set one [cell_delay $cell]
+          if {$one > $delay && $arrival - $one >= $target - $below} {
+            set largest $cell
+            set delay $one
+          }
+        }
+        if {$largest ne ""} {
+          remove_clock_delay $largest
+          estimate_parasitics -placement
+          incr removed
+          set arrival [latest_arrival $part]
+          continue
+        }
+        set best ""
+        set best_gap [expr {abs($arrival - $target)}]
+        foreach cell $cells {
+          set master [[$cell getMaster] getName]
+          set index  [lsearch -exact $::balance_cells $master]
+          foreach smaller [lrange $::balance_cells [expr {$index + 1}] end] {
+            $cell swapMaster [[ord::get_db] findMaster $smaller]
+            estimate_parasitics -placement
+            set next [latest_arrival $part]
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            if {abs($next - $target) < $best_gap} {
+              set best [list $cell $smaller]
+              set best_gap [expr {abs($next - $target)}]
+            }
+            if {$next < $target - $below} break
+          }
+        }
+        if {$best eq ""} {
+          estimate_parasitics -placement
+          break
+        }
+        lassign $best cell smaller
+        $cell swapMaster [[ord::get_db] findMaster $smaller]
+        estimate_parasitics -placement
+        set arrival [latest_arrival $part]
+        incr swapped
+      }
+      lappend after [format %.3f $arrival]
+    }
+    puts "Split gate $name: after the estimate [join $before {, }] ns, trimmed [join $after {, }] ns"
+  }
+  puts "Delay cells below split gates: $removed removed, $swapped made smaller"
+}
+
+# ------------------------------------------------------------------------------
+# Clock cells held while a repair's cells are legalized
+# ------------------------------------------------------------------------------
+# The cells of the root cluster stand packed, and the legalization after the
+# tree stage's repair moved a delay cell below a split gate of the estimator
+# 108 um south of its gate, whose part then came 0.22 ns later and set the
+# insertion delay. The clock gates and every cell that drives a clock net or
+# a clock pin keep their places while the cells of a repair are legalized.
+proc clock_cell {inst} {
+  if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc legalize_around_clock {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![clock_cell $inst]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized with [llength $held] clock cells held"
+}
+
 # ------------------------------------------------------------------------------
 # Buffer sizes above the clock gates
 # ------------------------------------------------------------------------------
