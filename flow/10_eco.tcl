@@ -450,7 +450,19 @@ repair_design -slew_margin 5 -cap_margin 5
 # buffer whose nets the stage had just made or changed, which have no route
 # until the incremental route ends, and stopped with GRT-0703 although the
 # routes were loaded. The buffers of the stage's own steps stay as placed.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+#
+# The rounds after the first repair setup by sizing and pin swaps alone. A
+# round that reads an ECO result takes the global routes from the guides
+# that the last round saved, and buffering builds its trees from them: in
+# the third rounds of R43, R45 and R47, a net that the rounds had not
+# changed, whose loaded route reached 5 of its 6 pin places, stopped the
+# repair with RSZ-0074. The second round of R47 inserted no buffer for
+# setup.
+if {$eco_from eq "10_drt"} {
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -skip_buffering
+}
 repair_timing -hold -hold_margin 0.04
 place_changed $places
 check_placement
