@@ -418,6 +418,134 @@ proc delay_early_port_registers {clock window} {
 }
 
 # ------------------------------------------------------------------------------
+# Parts of split gates on the extraction
+# ------------------------------------------------------------------------------
+# The delay cells below the parts are chosen on the placement estimate, and
+# on the extraction they come out slower than it: on R50's detailed route the
+# estimator's delayed parts stood at 2.772 to 2.855 ns against 2.725 ns for
+# its part without delay cells, and its delay cells took 0.04 to 0.10 ns more
+# than on the tree stage's estimate, so a delayed part set the insertion
+# delay. Each ECO round, on the extraction, gives a part that stands more
+# than the first tolerance after the latest part without delay cells of its
+# gate the masters, for its delay cells and for the buffer that they drive,
+# that bring it nearest that part and no more than the second tolerance
+# before it. Only masters change, so every net keeps its extracted wires and
+# each trial is timed on them; the trials cover every combination.
+set routed_delay_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 \
+                         sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set routed_part_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+# The delay cells in line below a part's gate, in order.
+proc routed_part_cells {part} {
+  set cells {}
+  set net [[$part findITerm GCLK] getNet]
+  while {1} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match *_delay* [$inst getName]]
+          && [lsearch -exact $::routed_delay_cells [[$inst getMaster] getName]] >= 0} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    lappend cells $next
+    set net [[$next findITerm X] getNet]
+  }
+  return $cells
+}
+
+proc split_gate_parts {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set parts [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+    set name [$inst getName]
+    if {[regexp {^(.*)_part[0-9]+$} $name -> base]} {
+      dict lappend parts $base $inst
+    } else {
+      dict set gates [string map {/ _ . _ [ _ ] _} [plain_name $inst]] $inst
+    }
+  }
+  set found [dict create]
+  dict for {base clones} $parts {
+    if {![dict exists $gates $base]} {
+      error "split gate part [[lindex $clones 0] getName] has no gate $base"
+    }
+    dict set found $base [concat [list [dict get $gates $base]] $clones]
+  }
+  return $found
+}
+
+# The masters of the cells in turn, every combination, as a list of lists.
+proc master_choices {lists} {
+  if {![llength $lists]} {
+    return [list {}]
+  }
+  set result {}
+  foreach rest [master_choices [lrange $lists 1 end]] {
+    foreach master [lindex $lists 0] {
+      lappend result [concat [list $master] $rest]
+    }
+  }
+  return $result
+}
+
+proc trim_split_parts {above below} {
+  set changed 0
+  dict for {base parts} [split_gate_parts] {
+    set arrivals [lmap part $parts {latest_arrival $part}]
+    set target -1e9
+    foreach part $parts arrival $arrivals {
+      if {![llength [routed_part_cells $part]]} {
+        set target [expr {max($target, $arrival)}]
+      }
+    }
+    if {$target < -1e8} continue
+    set after {}
+    foreach part $parts arrival $arrivals {
+      set cells [routed_part_cells $part]
+      if {$arrival - $target <= $above || ![llength $cells]} {
+        lappend after [format %.3f $arrival]
+        continue
+      }
+      set lists [lmap cell $cells {set ::routed_delay_cells}]
+      set buffer [[$part getBlock] findInst [string map {/ _ . _ [ _ ] _} [plain_name $part]]_buffer]
+      if {$buffer ne "NULL"} {
+        lappend cells $buffer
+        lappend lists $::routed_part_buffers
+      }
+      set now  [lmap cell $cells {[$cell getMaster] getName}]
+      set best $now
+      set gap  [expr {$arrival - $target}]
+      foreach choice [master_choices $lists] {
+        foreach cell $cells master $choice {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+        }
+        set next [latest_arrival $part]
+        if {$next >= $target - $below && abs($next - $target) < $gap} {
+          set best $choice
+          set gap  [expr {abs($next - $target)}]
+        }
+      }
+      foreach cell $cells master $best {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+      set next [latest_arrival $part]
+      if {$best ne $now} {
+        incr changed
+        puts "  [$part getName]: [format %.3f $arrival] to [format %.3f $next] ns, [join $now {, }] to [join $best {, }]"
+      }
+      lappend after [format %.3f $next]
+    }
+    puts "Split gate $base on the extraction: parts at [join [lmap a $arrivals {format %.3f $a}] {, }] ns, latest without delay cells [format %.3f $target] ns, after [join $after {, }] ns"
+  }
+  puts "Split gate parts changed on the extraction: $changed"
+}
+
+# ------------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 # Electrical limits first, then setup, then hold, each against the extracted
@@ -443,6 +571,7 @@ buffer_sram_inputs [expr {0.85 * 0.5952}]
 buffer_sram_outputs [expr {0.9 * 0.064}]
 split_slow_bank_gates 0.225
 repeat_far_clock_sinks 0.2
+trim_split_parts 0.03 0.1
 delay_early_port_registers core_clk 0.3
 delay_early_port_registers hclk 0.3
 repair_design -slew_margin 5 -cap_margin 5
