@@ -740,7 +740,7 @@ including accesses during a reset, in section 3 (Access outcomes).
 10 Known limitations
 ====================
 
-The committed views (LEF, SDC and Liberty) come from run R41 (section 10.18).
+The committed views (LEF, SDC and Liberty) come from run R51 (section 10.18).
 Run R33, one ``make signoff``
 from an empty build folder in a clean clone of 13a2c65, failed ``signoff`` on
 one item, the port skew of ``core_clk`` at the slow corner (section 10.7). Run
@@ -772,13 +772,13 @@ gates and the west feed", and sections 3.1, 7 and 10.1 give R37's figures
 beside R35's.
 
 Main with the function repairs, the repair of the TPC slot names and the
-stop at the next sample was laid out in run R41 (RTL of 2d51257, flow files
-of d520b77, record "R41 and R42 Layouts of the stop repair"), and ``signoff``
-on it with its views committed (076f79c) ended with SIGNOFF FAIL: 27 checks
-passed, ``slack`` and ``clocks`` failed (section 10.18), and ``mutants``
-stayed open on its pending row (section 10.19). The committed views are
-R41's, and the figures of sections 10.1, 10.18 and 10.19 are R41's. R39, the
-layout of the function repairs alone, had less negative setup (section 10.18).
+stop at the next sample was laid out in run R51 (RTL of 2d51257, flow files
+of bf657f2, record "R43 to R51 The hclk port registers, the TPC unit's
+control in one box and the split gates' parts"), and ``signoff`` on it with
+its views in the tree ended with SIGNOFF FAIL: 27 checks passed, `clocks` failed only on the two pending rows of the `hclk` port skew, under which nothing failed any more (they are removed), and `slack` (setup) and `mutants` stayed open on their pending rows; of the project's own checks, the utilization, insertion and idle-ratio checks failed (section 10.18). The committed
+views are R51's, and the figures of sections 10.1, 10.5, 10.7, 10.18 and
+10.19 are R51's. R41, the layout before it, and R39, the layout of the
+function repairs alone, are set beside it in section 10.18.
 
 Release 1.2 is run R35 (run commit 1576bcc, release commit 5725ce8). The
 release commit adds documents alone to R35's build, and ``signoff run
@@ -809,11 +809,11 @@ with status 2 from it alone.
 ==============  ===============================================  =============================================
 Pending row     Figure                                           Effect at the top
 ==============  ===============================================  =============================================
-``idle_ratio``  idle power 16.6% of full load against 15% in     the idle power of section 7 is above the
-                R41 (0.666 of 4.008 mW, ``signoff`` power of     specification's limit
+``idle_ratio``  idle power 16.7% of full load against 15% in     the idle power of section 7 is above the
+                R51 (0.631 of 3.788 mW, ``signoff`` power of     specification's limit
                 the standard cells on the routed database);
-                15.7% in R40, 15.9% in R39, 17.1% in R37,
-                30.9% in R33 to R35
+                16.6% in R41, 15.7% in R40, 15.9% in R39,
+                17.1% in R37, 30.9% in R33 to R35
 ==============  ===============================================  =============================================
 
 R23 gave 31.7%. Three attempts that kept the clock structure missed the limit:
@@ -833,8 +833,11 @@ load of 30.0% (``make power-split``, record "R38 and R39 ECO stop, clock trees
 across the SRAM rows, and R39"); R39's split by class was not set beside
 R37's. R40, with the slot-name repair, gave 15.7% and 29.8%, and R41 16.6% and
 30.6%, where the bank adder's gate (0.027 against 0.002 mW in idle) and the
-bus bridge (0.049 against 0.033 mW) gave most of the rise, which was not
-traced. In R37 the combiner's two
+bus bridge (0.049 against 0.033 mW) gave most of the rise. R51 gave 16.7% and
+31.7%: its idle power, 0.631 mW, is 0.004 mW above R39's, with the bank
+adder's gate at 0.002 mW and the bus bridge at 0.028 mW, and the ratio rose
+because the full load fell to 3.788 mW (R39 3.933 mW), which was not split by
+class against R39's (record "R43 to R51", section 8). In R37 the combiner's two
 branches and the reference timer's draw 0.295 mW in idle, twice their budget,
 because their registers lie spread over the channel, the south-east corner
 and the north band. Placing them compactly is the next structural step
@@ -862,6 +865,17 @@ keep-outs lifted for global placement, the timing-driven repair stopped with
 rest of the design did not converge, and seeded initial locations did not
 hold. The units are therefore still not in their planned regions, and the
 flow is unchanged.
+
+The global-placement stage holds the TPC unit's 119 control registers (every
+register of ``u_tpc_unit`` but the vote's sums, set and map registers, the
+drop state and the two output registers) on a grid in a box of 260 by
+120 um north of the north SRAM row's west end, near the clock root, and
+releases them for legalization (``flow/5_gpl.tcl``). R41 had split the unit
+across the south SRAM row, and its worst paths ran inside it. In R49's
+placement (``runs/r49_units.png``), whose stage figures R50 repeated and
+whose files R51 took from R50, the unit's control lies in the north band west
+of the middle, its sums at the west of the channel, and the estimator in the
+north-east and the south-east.
 
 10.3 Cell count
 ---------------
@@ -894,6 +908,20 @@ above it (record "R18 to R20 TPC unassignment fix and the closing run",
 section 7). R35 gives 2.306 ns against 2.7 ns (R23 2.355 ns, section 3.1).
 The new clock structure keeps the rule for copies of a unit's branch gate.
 
+On main the latest registers are the estimator's. Its branch gate is split
+into six parts, the far ones reached through 1.8 mm of repeated wire from
+the root, and the near ones delayed to meet them. The tree stage sets the
+delay cells below the parts on the placement estimate, on which they come
+out 0.04 to 0.10 ns faster than routed, so in R50 the delayed parts stood
+0.05 to 0.13 ns after the latest part without delay cells once routed, and
+the insertion was 2.859 ns. Each ECO round now sets the masters of the
+delay cells and of the part's buffer on the extraction (``flow/10_eco.tcl``,
+``trim_split_parts``). In R51 the latest arrival is the estimator's part
+without delay cells, at 2.716 ns at slow against 2.7 ns (insertion script
+on the final extraction; ``hclk`` 1.649 ns), and a faster way from the
+root to the estimator's far registers is what the limit still needs (record
+"R43 to R51", sections 6 and 7).
+
 10.6 Hold at the top from the timing models
 -------------------------------------------
 
@@ -921,6 +949,15 @@ same 319. The eight registers that the stage had left out are the first
 registers of the eight chains, and they explain 0.003 ns of the difference.
 The rest is the difference in clock arrival between the flow's extraction and
 sign-off's, 0.07 to 0.10 ns on each of those eight registers (commit 24dd42f).
+
+The stage treats the ``hclk`` port registers alike, and takes them from
+every path into the outputs, as sign-off counts them. The second stage of the
+bus reset synchronizer, ``u_bus_reset/release_stage2``, runs free beside the
+root and failed the ``hclk`` port skew in R39 to R41 (0.949 ns at slow in
+R41). The stage delays it, with the first stage behind the same cells so
+that the path between the two keeps its hold margin: in R51 both moved from
+0.501 to 1.427 ns behind four cells against the stage's mean of 1.555 ns
+over 63 port registers, and the ``hclk`` port skew passes at every corner.
 
 10.8 Global-route estimate
 --------------------------
@@ -957,7 +994,11 @@ threads gave stage files byte-identical to R23's (the GDS and SPEF differ in
 their date fields alone), and R35 at eight threads, from an empty folder,
 gave the stage files and views of R34, whose last stages ran at four. Another
 machine was not tried (records "R25 The flow at four threads" and "R35
-Closing make from an empty build folder").
+Closing make from an empty build folder"). R50, at seven threads on another
+machine than R49, repeated every stage figure that R49's logs had given, from
+global placement to the third ECO round; its stage files could not be
+compared with R49's, whose build folder was lost with its machine (record
+"R43 to R51", section 6).
 
 10.11 Names in the second ECO round
 -----------------------------------
@@ -1094,52 +1135,55 @@ clock-gate clone ``_67434__clone9``, at a cumulative ratio of 200.07 against
 ---------------------
 
 No build of main has closed timing since the idle power change, and none has
-been signed off. The tree stage now builds its trees without the tree
-builder's obstruction handling, keeps tree buffers in their loads' region and
-gives a tree whose sinks lie in two bands one buffer for each band, which took
-the clock nets across an SRAM row from 48 to 2 and global route from -2.200 to
--0.858 ns on the RTL before the function repairs (C12). The ECO stage loads
-the global routes before its repair and keeps its own buffers, without which it
-stopped with GRT-0703 (R36 to R39).
+been signed off. The tree stage builds its trees without the tree builder's
+obstruction handling, keeps tree buffers in their loads' region and gives a
+tree whose sinks lie in two bands one buffer for each band (C12). The ECO
+stage loads the global routes before its repair and keeps its own buffers,
+without which it stopped with GRT-0703 (R36 to R39).
 
-R41, main with the stop at the next sample, was laid out with the flow of
-d520b77, whose ECO stage holds unchanged cells while it legalizes and runs a
-third round. Its rounds routed to -1.455, -1.250 and -0.954 ns (TNS -98.6 ns),
-with hold met. The worst paths run inside the two-round TPC unit, from
-``early_round`` and ``running_last`` into its round registers and to the
-enables of its feed and branch gates beside the clock root, whose clock leads
-the unit's registers by about 2.7 ns. The placer puts the unit in two parts,
-the west half of the channel and the middle of the south band, with the south
-SRAM row between them, and the nets that the ECO stage changes between them
-route longer than its estimate (record "R41 and R42 Layouts of the stop
-repair"). A short enable for those gates (R42) removed the gate paths but not
-the paths inside the unit, and routed worse, so it was not kept. The TPC unit
-needs another pipeline stage or a shorter round selection, and a placement on
-one side of the SRAM rows, before the level can close.
+R51 is main's layout: the RTL of 2d51257 with the flow of bf657f2, built from
+an empty build folder up to detailed routing as R50 (main at 48454fd) and
+taken through the ECO stage of bf657f2 on a copy of that route. Its flow
+holds the TPC unit's control registers in one box during global placement
+(section 10.2), trims the delay cells below the split gates on the tree
+stage's estimate and holds the clock cells while repairs are legalized, and
+in each of its three ECO rounds sets the split gates' delay cells on the
+extraction (section 10.5), delays the early port registers of both clocks
+(section 10.7) and, after the first round, repairs setup by sizing and pin
+swaps alone. The rounds routed to -0.111, -0.149 and -0.099 ns in the flow's
+own timing, with hold +0.040 ns after the third.
 
-``signoff`` on R41 failed two checks. The failures are listed in the
-following table, with R39's and R40's figures beside them.
+Setup is the one timing item of ``signoff`` that R51 misses: -0.099 ns at
+slow in ``func``, 10 of 15,787 endpoints, -0.49 ns in all. The worst path
+runs from a finger's ``tpc_slot`` into ``u_tpc_unit/newest_frame``, from the
+fingers in the west into the TPC unit's control box. The following table
+sets R51 beside R39, the layout of the function repairs alone, and R41, the
+layout before it.
 
 ==============================  ==========================  ==========================  ==========================
-Item                            R39                         R40                         R41
+Item                            R39                         R41                         R51
 ==============================  ==========================  ==========================  ==========================
-setup, ``func``, slow           -0.487 ns (TNS -26.6 ns)    -1.967 ns (TNS -543.8 ns)   -0.954 ns (TNS -98.5 ns,
-                                                                                        320 endpoints)
-hold, fast                      +0.020 ns                   -0.032 ns                   +0.034 ns
-antenna                         met                         2 nets                      met
-slew at tied SRAM inputs        9 pins                      49 pins                     met
-clock slew, typical             met                         262 ps at 2 pins            met
-port skew, ``hclk``, slow       0.959 ns                    0.950 ns                    0.949 ns
-port skew, ``hclk``, typical    met                         met                         0.605 ns
+setup, ``func``, slow           -0.487 ns (TNS -26.6 ns)    -0.954 ns (TNS -98.5 ns,    -0.099 ns (TNS -0.49 ns,
+                                                            320 endpoints)              10 endpoints)
+hold, fast                      +0.020 ns                   +0.034 ns                   +0.023 ns
+antenna                         met                         met                         met
+slew at tied SRAM inputs        9 pins                      met                         met
+clock slew, typical             met                         met (134 ps)                met (130 ps)
+port skew, ``hclk``, slow       0.959 ns                    0.949 ns                    met (0.129 ns)
+port skew, ``hclk``, typical    met                         0.605 ns                    met (0.082 ns)
+insertion, slow                 2.804 ns                    2.959 ns                    2.716 ns
+idle ratio                      15.9%                       16.6%                       16.7%
 ==============================  ==========================  ==========================  ==========================
 
-The port skew of ``hclk`` comes from the second stage of the bus reset
-synchronizer (``u_bus_reset/release_stage2``), a port register that runs free
-beside the root, whose clock arrives at 0.672 ns at slow against a mean of
-1.621 ns for the port registers behind the bus gate, and at 0.403 against
-1.008 ns at typical. The ECO stage delays early port registers of
-``core_clk`` only. The latest ``core_clk`` arrival was 2.959 ns at slow
-against 2.7 ns (insertion script, R39 2.804 ns), and ``hclk`` 1.877 ns.
+Hold is met with +0.023 ns at fast, from ``g_finger[4]`` ``offset[8]`` to
+``g_finger[0]`` ``x_state[7]``, where the ECO stage read +0.040 ns; R41 had
++0.034 ns and R50 +0.039 ns, and the loss was not traced. The idle ratio is
+in section 10.1 and the insertion in section 10.5.
+
+R50, the same flow without the ECO step of section 10.5, had -0.185 ns at
+sign-off, from the pass-through input ``pt_in_data[24]`` to the enable of the
+pass-through change gate, and an insertion of 2.859 ns on its ECO stage's
+extraction; its ``signoff`` was stopped after ``gatesim``.
 
 10.19 Open points of the function repairs
 -----------------------------------------
@@ -1153,8 +1197,9 @@ formal``. The following points stay open:
 * The TPC unit holds two rounds. It has 285 more flip-flops at eight fingers
   (789 against 504), and its standalone mapping grew from 58,961 to
   99,820 um2. Its paths from the weighting unit into the set sums and from
-  ``running_last`` to its own gate enables are the worst of R39 to R41
-  (section 10.18).
+  ``running_last`` to its own gate enables were the worst of R39 to R41; in
+  R51, with its control registers held in one box, the worst run from the
+  fingers into that box (section 10.18).
 * A finger that is unassigned and assigned again while the TPC unit still
   takes the early symbols of leaving fingers out of their sums (about 24
   cycles at eight fingers) can keep its new early symbols in the sum, which

@@ -77,6 +77,17 @@ L1     R40 ECO    8          10_eco   -2.139      -830.3       -0.113       not 
 S1     R40 ECO    8          10_eco   -2.862      -427.3       -0.007       not run      0 rt       not counted    not counted
 R41    2d51257    8          signoff  -0.954      -98.5        +0.034       0 (grt)      0          56,294         1,019,366
 R42    d3db620    8          10_eco3  -1.892      -135.6       +0.024       0 (grt)      0 rt       not counted    not counted
+R43    f7f80cf    8          10_eco3  -1.153      -143.9       +0.038       not taken    not taken  not counted    not counted
+R44    trial      8          10_drt   -3.020      not taken    not taken    not taken    not taken  not counted    not counted
+G5     trial      8          9_grt    -1.967      -246.7       not taken    178 (grt)    not run    not counted    not counted
+G6     trial      8          5_gpl    -4.901      -1850        not taken    not run      not run    not counted    not counted
+R45    ef35493    8          10_eco3  -0.022      -0.033       +0.041       0 (grt)      not taken  not counted    not counted
+R46    trial      8          10_eco3  -0.045      -0.092       +0.035       0 (grt)      not taken  not counted    not counted
+R47    trial      8          10_eco3  -0.022      -0.033       +0.034       0 (grt)      not taken  not counted    not counted
+R48    trial      8          10_eco3  -0.034      -0.062       +0.040       0 (grt)      0 rt       not counted    not counted
+R49    48454fd    8          10_eco3  -0.110      -0.507       +0.040       0 (grt)      0 rt       not counted    not counted
+R50    48454fd    8          signoff  -0.185      -0.69        +0.039       0 (grt)      0 rt       56,284         not counted
+R51    bf657f2    8          signoff  -0.099      -0.49        +0.023       0 (grt)      0          56,284         1,007,790
 =====  =========  =========  =======  ==========  ===========  ===========  ===========  =========  =============  =================
 
 Each run has a record of its own under the title of the run, such as "R01 First
@@ -219,3 +230,19 @@ the first ECO round with held cells, and with held cells and sizing alone, on
 a copy of R40's routed database at six threads. R42 is one build of d3db620,
 the TPC unit's short gate enable, at seven threads through the third ECO
 round; it did not run ``signoff``, and its RTL change was reverted.
+R43 to R51 are recorded in "R43 to R51 The hclk port registers, the TPC
+unit's control in one box and the split gates' parts". R43 is one build of
+f7f80cf from an empty build folder at seven threads; R44 (a TPC unit RTL
+that was not kept), G5 and G6 (TPC registers held during global placement)
+were trials, and R45 to R47 stopped in the third ECO round, whose rows give
+the second round's routed figures, the stage's own. R45 is the placement of
+ef35493; R46 and R47 ran changes that were not kept, and R48 the trim of
+the split gates' delay cells alone, which 37eb87e commits with the held
+clock cells of R49. R49 ran the flow of 48454fd before that commit, from copies of
+R47's stage files up to ``7_dpl``. The build folders of R43 to R49 were lost
+with their machines. R50 is one build of 48454fd from an empty build folder
+at seven threads, which repeated R49's stage figures, and R51 took a copy of
+R50's detailed route through the ECO stage of bf657f2. ``signoff`` ran on
+both, each with its own views in the tree, and R50's was stopped after
+``gatesim``; their rows give the sign-off figures (R50's DRC column the
+router's count), and R51 is main's layout.

@@ -99,6 +99,22 @@ Runs
   `mutants` open at 24 of 30). Idle 15.7% and partial load 29.8%. Views
   renewed from R40 (record "R40 Layout of the slot-name repair").
 
+- R41, main with the stop at the next sample, from an empty build folder:
+  `signoff` ended with SIGNOFF FAIL (27 checks passed; `slack` -0.954 ns
+  inside the TPC unit, `clocks` with the `hclk` port skew at 0.949 ns at slow
+  and 0.605 ns at typical; `mutants` open at 24 of 30). Insertion 2.959 ns,
+  idle 16.6%. Views renewed from R41 (record "R41 and R42 Layouts of the stop
+  repair").
+
+- R51, main's layout: R50 (main at 48454fd from an empty build folder)
+  through detailed routing, and the ECO stage of bf657f2 on a copy of it.
+  `signoff` ended with SIGNOFF FAIL (27 checks passed; `clocks` failed only
+  on two pending rows that no longer failed, now removed; `slack` and
+  `mutants` open on their pending rows). Setup -0.099 ns (10 endpoints), hold
+  +0.023 ns, the `hclk` port skew met at every corner, insertion 2.716 ns, idle
+  16.7%. Views renewed from R51 (record "R43 to R51 The hclk port registers,
+  the TPC unit's control in one box and the split gates' parts").
+
 Flow
 - Global placement gives each tied SRAM pin its own tie, placed beside the
   pin outside the pin-edge keep-out.
@@ -113,12 +129,23 @@ Flow
   clear the channel's west mouth.
 - The ECO stage loads the global routes before its repair, keeps its own
   buffers in the setup repair, and leaves feed gates out of the slew split.
+- The ECO stage delays the early port registers of `hclk` as well as
+  `core_clk`, takes them from every path into the outputs, and puts a
+  synchronizer's first stage behind the same delay cells as its second.
+- Global placement holds the TPC unit's 119 control registers in one box
+  north of the north SRAM row's west end, near the clock root.
+- The tree stage trims the delay cells below split branch gates on the wire
+  estimate, and holds the clock gates and clock drivers while the cells of a
+  repair are legalized, there and in the global-route stage.
+- Each ECO round sets the masters of the split gates' delay cells and of the
+  buffers that they drive on the extraction, and the rounds after the first
+  repair setup by sizing and pin swaps alone.
 
 Known misses
-- Setup into the TPC unit's gate enables and hold at four scan inputs, two
-  antenna nets, clock insertion (2.859 ns), the `hclk` port skew, clock slew
-  at two pins, slew at tied SRAM inputs, the idle ratio (15.7%), the starting
-  utilization (55.26%) and the mutant bar (24 of 30).
+- On R51: setup (-0.099 ns, from the fingers into the TPC unit's control),
+  clock insertion (2.716 ns against 2.7 ns), the idle ratio (16.7%), the
+  starting utilization (55.31%) and the mutant bar (24 of 30). Hold is met
+  with +0.023 ns, 0.011 ns less than R41's margin.
 
 ## 1.2
 
