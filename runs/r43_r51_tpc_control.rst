@@ -283,8 +283,10 @@ run ended with SIGNOFF FAIL (27 checks passed; ``clocks`` failed only on the
 two pending rows of the ``hclk`` port skew, under which nothing failed any
 more, and they are removed; ``slack`` and ``mutants`` open on their pending
 rows), and its lines and the project's own checks are in
-``runs/excerpts/r51_signoff.txt``. The figures are given in the following
-table.
+``runs/excerpts/r51_signoff.txt``. With those rows removed, ``signoff run
+--only slack,clocks`` on the same build folder at 925965c passed ``clocks``
+(16 of 16 items) and kept ``slack`` open on its row. The figures are given in
+the following table.
 
 =======================  ==========================  ==========================  ==========================
 Figure                   R39                         R50                         R51
