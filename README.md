@@ -81,9 +81,9 @@ the TPC unit's control in one box and the split gates' parts").
 Each item is described in the integration notes, section 10, with its figure
 and its record.
 
-- Setup from the fingers into the TPC unit's control, -0.099 ns (10.18).
+- Setup from the fingers into the TPC unit's control, -0.099 ns, in `signoff/pending` (10.18).
 - Hold met at +0.023 ns, 0.011 ns less margin than R41 (10.18).
-- Clock insertion 2.716 ns against 2.7 ns, set by the estimator's far part (10.5).
+- Clock insertion 2.716 ns against 2.7 ns, set by the estimator's registers, in `signoff/pending` (10.5).
 - Idle power ratio 16.7% against 15%, in `signoff/pending` (10.1).
 - Starting utilization 55.31% against 52% within 1%, in `signoff/pending` (section 10).
 - Mutant check 24 of 30 against 26, in `signoff/pending` (10.12, 10.19).
@@ -93,7 +93,7 @@ and its record.
 - No metal fill, and metal density not checked (10.4).
 - Hold at the top from the timing models is optimistic by up to 635 ps (10.6).
 - Global-route estimate pessimistic and not recalibrated (10.8).
-- Repeat of the flow shown on one machine only (10.10).
+- Byte-for-byte repeat of the flow shown on one machine only; R50 repeated R49's stage figures on another (10.10).
 - Shared bank adder proofs partly read from the RTL, not proved (10.13).
 - Cases that the bench does not play (10.14).
 - Bus reset bench not run by the bench check or at a release (10.16).
